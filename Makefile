@@ -52,7 +52,7 @@ pack-check: synth
 	    --lpf $(LPF) --json $(NETLIST) --log $(BUILD)/pack/nextpnr.log --quiet
 
 pnr: synth
-	python3 flow/stage.py $(BUILD)/pnr --input $(NETLIST) --input $(LPF) --input flow/pnr.sh \
+	python3 flow/stage.py $(BUILD)/pnr --input $(NETLIST) --input $(LPF) --input flow/pnr.sh --input flow/place_dsp.py \
 	    $(foreach seed,$(SEEDS),--output $(BUILD)/pnr/seed$(seed)/report.json) -- \
 	    sh -c 'printf "%s\n" $(SEEDS) | xargs -P $(PNR_JOBS) -I SEED \
 	    flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr/seedSEED SEED'

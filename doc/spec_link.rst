@@ -161,7 +161,7 @@ The parameters of ``rfe_link`` are listed in the following table.
 Parameter            Default  Meaning
 ===================  =======  ==========================================================
 ``FRAME_SAMPLES``    64       slots per frame, a power of 2 up to 256 (16 in short frames)
-``SLOT_PHASE``       0        ``dp_count[2:0]`` on the cycle that presents a slot, 0 to 5
+``SLOT_PHASE``       0        ``dp_count[2:0]`` on the cycle that presents a slot, 0 to 5 (1 in ``rfe_top``)
 ``FIFO_DEPTH_LOG2``  9        FIFO depth, 512 entries in eight DP16KD
 ===================  =======  ==========================================================
 

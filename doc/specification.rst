@@ -104,6 +104,11 @@ Signal               Width  Meaning
 ``slot_gain``        64     gain code of carrier c at bits ``[8c+7 -: 8]``, constant in a frame
 ===================  =====  ========================================================
 
+The top level registers the slot bus once for the link and once for the
+capture engine, each copy placed beside its consumer, because the two sit on
+opposite sides of the device. Both therefore take slot n on
+``dp_count == 8n + 105``, and the link runs with ``SLOT_PHASE`` 1.
+
 3.4 Register bus
 ----------------
 
@@ -444,13 +449,14 @@ Stage                                                 Time                  Sour
 ADC pin to band sample, plus up to 3.2 ns lane delay  114 to 122 ns         Clock and Reset Plan, section 5.4
 Band sample 8n to ``slot_strobe`` of n (104 cycles)   846 ns                Datapath, Image Canceller and Estimator,
                                                                             section 11
+Slot bus register copy at the top level (1 cycle)     8.14 ns               section 3.3
 Slot presented to the first bit at the link pins      73.0 to 77.1 ns       Baseband Link, section 4
-Sum of the stages                                     1,033 to 1,048 ns
-Measured, band A                                      1,088.5 ns            Top-Level Testbench and Simulation
+Sum of the stages                                     1,041 to 1,056 ns
+Measured, band A                                      1,096.6 ns            Top-Level Testbench and Simulation
                                                                             Models, section 6
-Measured, band B                                      1,085.5 ns            Top-Level Testbench and Simulation
+Measured, band B                                      1,093.6 ns            Top-Level Testbench and Simulation
                                                                             Models, section 6
-Limit                                                 3 us, margin 1.91 us
+Limit                                                 3 us, margin 1.90 us
 ====================================================  ====================  ========================================
 
 Every carrier is presented in the same slot, so the latency is equal for all

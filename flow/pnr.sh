@@ -11,7 +11,7 @@ seed=$4
 mkdir -p "$out"
 
 timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-    --placer static --seed "$seed" \
+    --placer static --seed "$seed" --pre-place flow/place_dsp.py \
     --lpf "$lpf" --json "$netlist" \
     --textcfg "$out/design.config" --write "$out/routed.json" \
     --report "$out/report.json" --detailed-timing-report \

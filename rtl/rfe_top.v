@@ -252,6 +252,36 @@ module rfe_top #(
    );
 
    // =========================================================================
+   // Slot bus copies
+   // =========================================================================
+   // The link and the capture engine sit far apart, so each takes the slot
+   // bus from a register copy of its own, placed beside it. Both see slot n
+   // one cycle after the datapath presents it.
+   wire         link_slot_strobe;
+   wire [28:0]  link_slot_index;
+   wire [255:0] link_slot_payload;
+   wire [1:0]   link_slot_band_ok;
+   wire [7:0]   link_slot_carrier_ok;
+   wire [63:0]  link_slot_gain;
+
+   rfe_hold #(.WIDTH(360)) link_slot_copy (
+      .clk (clk_dp),
+      .d   ({slot_strobe & ~rst_dp, slot_index, slot_payload, slot_band_ok, slot_carrier_ok, slot_gain}),
+      .q   ({link_slot_strobe, link_slot_index, link_slot_payload, link_slot_band_ok, link_slot_carrier_ok,
+             link_slot_gain})
+   );
+
+   wire         capture_slot_strobe;
+   wire [28:0]  capture_slot_index;
+   wire [255:0] capture_slot_payload;
+
+   rfe_hold #(.WIDTH(286)) capture_slot_copy (
+      .clk (clk_dp),
+      .d   ({slot_strobe & ~rst_dp, slot_index, slot_payload}),
+      .q   ({capture_slot_strobe, capture_slot_index, capture_slot_payload})
+   );
+
+   // =========================================================================
    // Baseband link
    // =========================================================================
 
@@ -274,17 +304,18 @@ module rfe_top #(
    wire [15:0] aux_slot9 = {10'd0, est_flags_dp, band_b_valid, band_a_valid};
 
    rfe_link #(
-      .FRAME_SAMPLES (1 << FRAME_LOG2)
+      .FRAME_SAMPLES (1 << FRAME_LOG2),
+      .SLOT_PHASE    (1)
    ) link (
       .clk_dp                (clk_dp),
       .rst_dp                (rst_dp),
       .dp_count              (dp_count),
-      .slot_strobe           (slot_strobe),
-      .slot_index            (slot_index),
-      .slot_payload          (slot_payload),
-      .slot_band_ok          (slot_band_ok),
-      .slot_carrier_ok       (slot_carrier_ok),
-      .slot_gain             (slot_gain),
+      .slot_strobe           (link_slot_strobe),
+      .slot_index            (link_slot_index),
+      .slot_payload          (link_slot_payload),
+      .slot_band_ok          (link_slot_band_ok),
+      .slot_carrier_ok       (link_slot_carrier_ok),
+      .slot_gain             (link_slot_gain),
       .aux_slot8             (aux_slot8),
       .aux_slot9             (aux_slot9),
       .clk_link_pll          (clk_link_pll),
@@ -331,9 +362,9 @@ module rfe_top #(
    ) capture (
       .clk_dp                  (clk_dp),
       .rst_dp                  (rst_dp),
-      .slot_strobe             (slot_strobe),
-      .slot_index              (slot_index),
-      .slot_payload            (slot_payload),
+      .slot_strobe             (capture_slot_strobe),
+      .slot_index              (capture_slot_index),
+      .slot_payload            (capture_slot_payload),
       .clk_mem                 (clk_mem),
       .clk_mem90               (clk_mem90),
       .rst_mem                 (rst_mem),
