@@ -7,6 +7,7 @@ set -euo pipefail
 file_list=$1
 top=$2
 out=$3
+lpf=$4
 mkdir -p "$out"
 
 files=$(sed -e 's://.*$::' -e '/^[[:space:]]*[-+]/d' "$file_list" | xargs)
@@ -18,5 +19,5 @@ yosys -q -l "$out/yosys.log" -p "
     tee -q -o $out/stat.txt stat;
     tee -q -o $out/stat.json stat -json"
 
-python3 flow/utilisation.py "$out/stat.json" > "$out/utilisation.txt"
+python3 flow/utilisation.py "$out/stat.json" "$lpf" > "$out/utilisation.txt"
 cat "$out/utilisation.txt"
