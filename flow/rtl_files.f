@@ -54,6 +54,7 @@ rtl/mem/rfe_capture_input.v
 rtl/mem/rfe_hyperram_ctrl.v
 
 // reg
+rtl/reg/rfe_read_group.v
 rtl/reg/rfe_regs.v
 rtl/reg/rfe_spi_slave.v
 

@@ -403,7 +403,6 @@ module rfe_regs #(
    reg [3:0]          delay_lane;
    reg [31:0]         read_value;
    integer            select_index;
-   integer            value_index;
 
    always @(posedge clk_reg)
       if (bus_read) begin
@@ -414,15 +413,65 @@ module rfe_regs #(
          delay_lane     <= lane;
       end
 
-   always @(*) begin
-      read_value = 32'd0;
-      for (value_index = 0; value_index < READABLE; value_index = value_index + 1)
-         read_value = read_value | ({32{read_select[value_index]}} & read_values[32*value_index +: 32]);
-      if (delay_a_select)
-         read_value = read_value | {23'd0, sts_adc_a_delay[9*delay_lane +: 9]};
-      if (delay_b_select)
-         read_value = read_value | {23'd0, sts_adc_b_delay[9*delay_lane +: 9]};
-   end
+   // Groups by source block
+   wire [31:0] capture_value, link_value, estimator_value, adc_a_value, adc_b_value, local_value;
+
+   rfe_read_group #(.COUNT(4)) capture_group (
+      .select      (read_select[35:32]),
+      .values      (read_values[32*32 +: 128]),
+      .lane_select (1'b0),
+      .lane        (4'd0),
+      .lane_values (9'd0),
+      .value       (capture_value)
+   );
+
+   rfe_read_group #(.COUNT(2)) link_group (
+      .select      ({read_select[29], read_select[27]}),
+      .values      ({read_values[32*29 +: 32], read_values[32*27 +: 32]}),
+      .lane_select (1'b0),
+      .lane        (4'd0),
+      .lane_values (9'd0),
+      .value       (link_value)
+   );
+
+   rfe_read_group #(.COUNT(2)) estimator_group (
+      .select      (read_select[26:25]),
+      .values      (read_values[32*25 +: 64]),
+      .lane_select (1'b0),
+      .lane        (4'd0),
+      .lane_values (9'd0),
+      .value       (estimator_value)
+   );
+
+   rfe_read_group #(.COUNT(2), .LANES(12)) adc_b_group (
+      .select      ({read_select[24], read_select[22]}),
+      .values      ({read_values[32*24 +: 32], read_values[32*22 +: 32]}),
+      .lane_select (delay_b_select),
+      .lane        (delay_lane),
+      .lane_values (sts_adc_b_delay),
+      .value       (adc_b_value)
+   );
+
+   rfe_read_group #(.COUNT(2), .LANES(12)) adc_a_group (
+      .select      ({read_select[23], read_select[21]}),
+      .values      ({read_values[32*23 +: 32], read_values[32*21 +: 32]}),
+      .lane_select (delay_a_select),
+      .lane        (delay_lane),
+      .lane_values (sts_adc_a_delay),
+      .value       (adc_a_value)
+   );
+
+   rfe_read_group #(.COUNT(24)) local_group (
+      .select      ({read_select[31:30], read_select[28], read_select[20:0]}),
+      .values      ({read_values[32*30 +: 64], read_values[32*28 +: 32], read_values[0 +: 672]}),
+      .lane_select (1'b0),
+      .lane        (4'd0),
+      .lane_values (9'd0),
+      .value       (local_value)
+   );
+
+   always @(*)
+      read_value = capture_value | link_value | estimator_value | adc_a_value | adc_b_value | local_value;
 
    // Bus response
    // CAP_DATA answers when the capture port does.

@@ -26,7 +26,7 @@ yosys -q -l "$out/yosys.log" -p "
     synth_ecp5 -top rfe_capture
     write_verilog -noattr $out/capture_netlist.v
     design -reset
-    read_verilog rtl/common/rfe_sync.v rtl/reg/rfe_spi_slave.v rtl/reg/rfe_regs.v
+    read_verilog rtl/common/rfe_sync.v rtl/reg/rfe_spi_slave.v rtl/reg/rfe_read_group.v rtl/reg/rfe_regs.v
     chparam -set FRAME_LOG2 4 rfe_regs
     synth_ecp5 -top rfe_regs
     write_verilog -noattr $out/regs_netlist.v
