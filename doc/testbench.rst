@@ -81,8 +81,10 @@ and I[2j+1] and Q[2j+1] from the falling edge, each lane with its own skew.
 A gap or a stop removes samples without renumbering the rest, so the stream
 after a disturbance is the one an undisturbed run gives. The sources are a
 counter (I = k + offset, Q = 5I xor 0x0F0), the alternating 0xAAA and 0x555
-test pattern, a step, and a file of I and Q lines. The model records the
-pin time and value of its last 4,096 samples for the checkers.
+test pattern, a step, and a file of I and Q lines, whose sample k is line
+k modulo the file length. The model records the pin time and value of its
+last 4,096 samples for the checkers, and can write every sample that it sends
+to a file.
 
 2.3 Link receiver
 -----------------
@@ -158,6 +160,84 @@ applies a step to both ADCs at the same sample. The latency of a carrier is
 the time from the ADC pin edge of the step sample to the first bit of the
 first slot in which the carrier's payload is not zero.
 
+3.3 Carrier path against the reference model
+--------------------------------------------
+
+The carriers case compares every slot of the carrier path, from the ADC pins
+to the link pins, with the bit-exact reference model. Both ADC models play a
+band file of 65,536 samples that ``tests/top_model.py`` writes from
+``tests/cases/top_carriers.json`` with the stimulus generator of the model:
+seven carriers of shaped noise at -12 to -32 dBFS and one empty carrier, with
+0.5 dB and 3 degrees of quadrature mismatch in each band. After lane training
+the host writes NCO_FREQ0 to NCO_FREQ3, AGC_TARGET, EST_STEP, CARRIER_ENABLE,
+EST_ENABLE and CONTROL (test path off) over SPI and reads them back.
+
+During the run the testbench writes a log that holds every sample sent by
+each ADC model and every slot word rebuilt by the link receiver. From the
+``rfe_datapath`` hierarchy it adds the ``dp_count`` of every change of
+``band_valid`` and ``rst_dp``, every configuration that the datapath applies
+with its frame start F, and the estimator restart sample R of each band
+(Datapath, Image Canceller and Estimator, section 9.3). ``tests/top_model.py``
+then runs the model on the logged ADC samples and compares the slots. The
+last configuration applied before the datapath reset and the one applied
+after it must hold exactly the values that the host wrote.
+
+The offset between band sample t and ADC sample k is derived once, from the
+latency given in the Clock and Reset Plan (section 5.4). Band sample t of ADC
+sample k is the one whose ``clk_dp`` cycle starts 114.0 to 122.1 ns after the
+ADC clock edge of k. The window is narrower than a period, so at most one
+cycle qualifies, and the case fails if none does. No offset is searched for.
+From then on every valid band sample at the datapath input is compared with
+the ADC sample it must carry. A model run whose band sample 0 is
+``dp_count`` T0, a multiple of 256 (one bank period), gives output n - T0/8
+for slot n, because slot n is presented at ``dp_count`` 8n + 104.
+
+A datapath reset divides the run into two spans, and the model is run once
+for each. The spans are given in the following table.
+
+========  ===============================================  ==================================================
+Span      Model run                                        Slots compared
+========  ===============================================  ==================================================
+1         From the first bank boundary after the log       From 64 outputs after the start of the model run,
+          opens. The configuration applied at power-up     where the 511-sample ``band_ok`` window lies
+          is in force, and each host configuration is an   inside it, to the last slot presented before the
+          event at its frame start F, with an NCO restart  reset.
+          at 8F for every pair whose word changed.
+Reset     None.                                            The last slot before the reset may be sent empty.
+                                                           The later ones must be empty up to slot 0 of the
+                                                           first frame presented 3 cycles or more after the
+                                                           reset ends (Baseband Link, section 5).
+2         From a bank boundary after both bands stopped    Every slot from there to the end of the run.
+          and not after the configuration that follows
+          the reset, in the model's reset state, with an
+          NCO restart of every pair at 8F and an
+          estimator reset at R.
+========  ===============================================  ==================================================
+
+Each slot is compared bit for bit with the model output: the eight 32-bit
+carrier words, the eight carrier flags, the two band flags and, in slots 0 to
+7 of a frame, the gain word of carrier s (``{code, 8'h00}``). The auxiliary
+word must be zero in slots 10 and up. Slots 8 and 9 carry buffer and status
+words that the model does not hold. The channel FIR delay lines keep their
+contents through a datapath reset (Carrier Front End and AGC, section 4),
+so the payload of an output whose filter reaches back before the CIC starts
+again (8n - 120 below the end of the reset plus 24 cycles) is not compared.
+Its flags and gain words are, and its band flag must be clear.
+
+The clock edge of ADC A drifts 2.1 ns earlier at 21 ps/us in span 1, after
+the offset has been derived. That takes its pin latency beyond the 122.1 ns
+end of the window, while the offset and every sample stay as they were,
+through the drift and the datapath reset. In span 2 the clock of ADC B misses
+4 cycles. Band B is flagged and recovers without the host, and the model
+follows its ``band_valid`` while band A must run on undisturbed. A band must
+become valid only where ``dp_count[2:0]`` is 0 (ADC Capture and Deskew,
+section 4).
+
+Two bad inputs change the model alone and are compared with the same run,
+and each must fail by a comparison: ``tests/cases/top_carriers_bad_nco.json``
+adds 1 to the NCO word of pair 0, and ``top_carriers_bad_offset.json`` moves
+band A by one sample.
+
 4 Cases
 =======
 
@@ -187,6 +267,9 @@ long          ADC A 30 ps before and ADC B 30 ps after the datapath edge, 20 ps 
 phase         one ADC phase, every single-domain reset, then a new run (reload)    short
               with the START records restored and another divider seed, same
               latency to the sample and at the pins
+carriers      eight carriers from both ADC models to the link against the          short
+              reference model, with host configuration, a 2.1 ns drift of ADC A,
+              a datapath reset and a 4-cycle gap of ADC B (section 3.3)
 xcheck        Icarus four-state run, no X or Z on the link pads, HyperRAM control  icarus
               pads, MISO and IRQ_N once the resets have ended
 ============  ===================================================================  =====
@@ -194,6 +277,8 @@ xcheck        Icarus four-state run, no X or Z on the link pads, HyperRAM contro
 The full set sweeps the phase case over 14 phases, with points 5 and 15 ps
 from the datapath edge and from its half-period point, trains the lanes with
 the band's own training from edge-aligned lanes, and captures 512 samples.
+It also runs the carriers case with the product's 64-slot frames
+(``tests/cases/top_carriers_frame64.json``) in a build of its own.
 Without ``+train`` the lanes lead the ADC clock by a quarter period with
 400 ps of random skew, which the reset taps and slips capture in order.
 
@@ -212,12 +297,21 @@ The commands are given in the following table. Results and logs go to
 Command                  Runs
 =======================  =========================================================
 ``tb/run.sh short``      Verilator build and the short set with the planted faults
-``tb/run.sh full``       short set, phase sweep, training, long run, long capture
+``tb/run.sh full``       short set, phase sweep, training, long run, long capture,
+                         carriers with 64-slot frames
 ``tb/run.sh icarus``     Icarus four-state case
 ``tb/run.sh models``     unit tests of the ECP5 and board models
 ``tb/run.sh gate``       pattern case on the netlist of ``build/synth/rfe_top.json``
+``tb/run.sh build``      Verilator build only
 ``tb/run.sh CASE ...``   the named cases
 =======================  =========================================================
+
+The carriers case is run by ``tests/run_top_vs_model.sh [CASE]``, which the
+short set calls. It writes the band files and plusargs, runs the testbench,
+compares the slots and then compares every ``CASE_bad_*.json`` with the same
+run. Its files go to ``build/top-model``, one folder a case, and the
+comparison alone can be repeated with
+``python3 tests/top_model.py compare tests/cases/top_carriers.json --run build/top-model/top_carriers``.
 
 With ``COVERAGE_DIR`` set in the environment, ``tb/run.sh`` builds with
 Verilator line coverage into ``build/coverage/tb_top`` and each case writes
@@ -229,7 +323,10 @@ merges their line coverage of ``rtl/``, which must reach 90%.
 Plusargs of ``tb_top``: ``+case``, ``+run_us``, ``+timeout_us``, ``+seed``,
 ``+phase_a``, ``+phase_b`` (ps), ``+jitter`` (peak ps), ``+train``,
 ``+miso_delay_ps``, ``+stuck_lane``, ``+start_a``, ``+start_b`` and
-``+expect_*`` for the reload run, ``+verbose``, and the model plusargs above.
+``+expect_*`` for the reload run, ``+verbose``, and for the carriers case
+``+band_a``, ``+band_b``, ``+model_log``, ``+segment_us``, ``+freq0`` to
+``+freq3``, ``+carrier_enable``, ``+agc_target``, ``+est_enable`` and
+``+est_step``.
 
 6 Results
 =========
@@ -244,10 +341,9 @@ Case                     Result   Figures
 pattern                  pass     307 slots word for word, no flagged slot
 capture                  pass     32 samples captured and read back, equal to the link
 capture (full set)       pass     512 samples, 1,024 words read back over SPI
-resets                   fail     STATUS.IN_RESET stays 0 under RESET.ADC_A and RESET.ADC_B,
-                                  and the link slot sequence jumps after RESET.DP (see below).
-                                  Output, latency and the memory capture after each reset
-                                  were correct
+resets                   pass     STATUS.IN_RESET seen for every RESET bit, no link receiver
+                                  error, output, latency and the memory capture correct after
+                                  each reset
 gaps                     pass     every gap and the runt flagged (197 to 199 slots each),
                                   same latency after each, no loss in the 2.1 ns drift
 stop                     pass     244 band B slots flagged, band A untouched, recovery
@@ -263,20 +359,36 @@ phase sweep (full set)   pass     14 phases and 2 reloads across the start thres
 train (full set)         pass     both bands trained from edge-aligned lanes
 planted faults           caught   stuck link lane (1,517 errors), MISO 24 ns early
                                   (14 errors)
-xcheck (Icarus)          not run  ``rtl/rfe_top.v`` uses ``cfg_link_phase`` before its
-                                  declaration, which Icarus 13 refuses
+xcheck (Icarus)          pass     no X or Z on any control output once the resets ended,
+                                  10 us of traffic
 gate (netlist)           pass     pattern case on the synthesized product build, 307 slots,
                                   same pin to pin latency as the RTL, 0.9 us a second
+carriers                 pass     6,557 slots compared and 6,557 equal to the model (3,525
+                                  before and 3,032 after the datapath reset), 107 empty
+                                  slots around the reset, 101,783 band samples equal to the
+                                  ADC samples, 808 us simulated in 46 s
+carriers, bad inputs     caught   NCO word of pair 0 plus 1 (3,916 slots equal), band A
+                                  shifted by one sample (236 slots equal)
+carriers, 64-slot        pass     6,477 slots compared and 6,477 equal to the model, the
+frames (full set)                 first full slot after the reset lies beyond the outputs
+                                  built from older filter history
 =======================  =======  ==========================================================
 
-After a datapath reset in mid-traffic the link receiver sees the slot
-number jump from 14 to 3 and, one frame later, from 2 to 15, about 15 us
-after the reset. The link datasheet says that framing continues through a
-datapath reset. The test path data after the reset is still correct and at
-the same latency.
+In the carriers case the band estimators applied 5,882 (band A) and 5,618
+(band B) slots, the largest tap reached 1,317, the gain codes ranged from 28
+to 134 and two-step gain corrections cleared carrier flags, so the canceller,
+the estimator, the AGC and the flags all take part in the comparison. No
+output saturated. The derived offset put band A at 120.07 ns and band B at
+117.07 ns from the ADC clock edge to the band sample, and band A ended the
+run at 122.17 ns after its drift with every sample in place. The gap voided
+band B from 7 samples before its first missing sample, for 1,575 samples in
+all. Of the 16 outputs after the reset whose payload is not compared, 9
+differ from the model, all with their band flag clear. The case with its
+comparisons takes 100 s, of which 46 s are the simulation and 40 s the
+Verilator build.
 
-The following were not covered at the top level: the carrier path against
-the bit-exact model (compared only in the datapath unit runs), band A carrier
-outputs compared with a run without the band B clock stop, a reset of the
-register domain (no RESET bit exists for it), image suppression and the
-estimator.
+The following were not covered at the top level: band A carrier outputs
+compared with a run without the band B clock stop, a reset of the register
+domain (no RESET bit exists for it), an estimator reset alone, an ADC clock
+stop long enough to be declared lost (16 cycles or more) in the carrier path,
+and image suppression, which needs runs far longer than the carriers case.

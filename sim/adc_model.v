@@ -132,6 +132,14 @@ module adc_model #(
       end
    endtask
 
+   // Sent samples go to an open file as "k value" lines, handle 0 stops them
+   integer log_file = 0;
+
+   task log_samples;
+      input integer handle;
+      log_file = handle;
+   endtask
+
    task stop_clock;
       clock_on = 1'b0;
    endtask
@@ -325,6 +333,8 @@ module adc_model #(
          pin_time[sample_index % HISTORY]  = $realtime + rise_delay;
          pin_value[sample_index % HISTORY] = sample;
          edges_sent = edges_sent + 1;
+         if (log_file != 0)
+            $fwrite(log_file, "%0d %h\n", sample_index, sample);
 
          push(12, $realtime + rise_delay, 1'b1);
          push(12, $realtime + fall_delay, 1'b0);

@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh : builds and runs the top-level testbench cases
 # ============================================================================
-# tb/run.sh short | full | icarus | models | gate | CASE [CASE ...]
+# tb/run.sh short | full | icarus | models | gate | build | CASE [CASE ...]
 # Run from the checkout. Builds go to build/sim/tb_top/.
 set -u
 cd "$(dirname "$0")/.."
@@ -25,10 +25,13 @@ MODELS="sim/adc_model.v sim/link_rx_model.v sim/hyperram_model.v sim/spi_host_mo
 passed=0
 failed=0
 
+# build_verilator [FRAME_LOG2 NAME]: short frames into verilator/ by default
 build_verilator() {
+   local frame_log2=${1:-4}
+   local name=${2:-verilator}
    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-      --top-module tb_top -GFRAME_LOG2=4 -Irtl/dsp -y sim/ecp5 $RTL $MODELS tb/tb_top.v \
-      --Mdir "$BUILD/verilator" -o vsim -j 3 -CFLAGS -O1 $COVERAGE_FLAGS > "$BUILD/verilator_build.log" 2>&1
+      --top-module tb_top -GFRAME_LOG2=$frame_log2 -Irtl/dsp -y sim/ecp5 $RTL $MODELS tb/tb_top.v \
+      --Mdir "$BUILD/$name" -o vsim -j 3 -CFLAGS -O1 $COVERAGE_FLAGS > "$BUILD/${name}_build.log" 2>&1
 }
 
 # run NAME EXPECT ARGS...: EXPECT is PASS, or FAIL for a planted fault
@@ -99,6 +102,35 @@ run_phase() {
       +expect_latency_a_ps="$latency_a" +expect_latency_b_ps="$latency_b"
 }
 
+# Eight carriers from the ADC models to the link against the reference
+# model, with the planted bad model inputs of the case
+run_model_case() {
+   local case_file=$1
+   local binary=${2:-$BUILD/verilator/vsim}
+   local name
+   name=$(basename "$case_file" .json)
+   local log="$BUILD/$name.log"
+   local extra=""
+   if [ -n "$COVERAGE_FLAGS" ]; then
+      mkdir -p "$COVERAGE_DIR/tb_top_$COVERAGE_SET"
+      extra="+verilator+coverage+file+$COVERAGE_DIR/tb_top_$COVERAGE_SET/$name.dat"
+   fi
+   VSIM="$binary" EXTRA_PLUSARGS="$extra" tests/run_top_vs_model.sh "$case_file" > "$log" 2>&1
+   local status=$?
+   local verdicts
+   verdicts=$(grep -cE '^(PASS|FAIL): ' "$log")
+   passed=$((passed + $(grep -c '^PASS: ' "$log")))
+   failed=$((failed + $(grep -c '^FAIL: ' "$log")))
+   grep -E '^(PASS|FAIL): |^ *slots compared' "$log"
+   if [ "$status" -ne 0 ] && ! grep -q '^FAIL: ' "$log"; then
+      failed=$((failed + 1))
+      echo "FAIL: $name (exit $status without a verdict, see $log)"
+   elif [ "$verdicts" -eq 0 ]; then
+      failed=$((failed + 1))
+      echo "FAIL: $name (no verdict, see $log)"
+   fi
+}
+
 short_set() {
    run pattern PASS +case=pattern
    run capture PASS +case=capture +run_us=32
@@ -109,6 +141,7 @@ short_set() {
    run latency PASS +case=latency
    run long    PASS +case=long +run_us=200
    run_phase 5
+   run_model_case tests/cases/top_carriers.json
    run_planted
 }
 
@@ -124,6 +157,14 @@ full_set() {
    done
    run_phase 4064 4074
    run_phase 4074 4064
+
+   # Carrier path with the product's 64-slot frames, in a build of its own
+   if build_verilator 6 verilator_frame64; then
+      run_model_case tests/cases/top_carriers_frame64.json "$BUILD/verilator_frame64/vsim"
+   else
+      failed=$((failed + 1))
+      echo "FAIL: 64-slot frame build, see $BUILD/verilator_frame64_build.log"
+   fi
 }
 
 icarus_set() {
@@ -236,6 +277,10 @@ case $target in
       ;;
    gate)
       gate_set
+      ;;
+   build)
+      build_verilator || { echo "FAIL: Verilator build, see $BUILD/verilator_build.log"; exit 1; }
+      exit 0
       ;;
    *)
       build_verilator || { echo "FAIL: Verilator build, see $BUILD/verilator_build.log"; echo "0 passed, 1 failed"; exit 1; }

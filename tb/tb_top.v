@@ -27,6 +27,7 @@ module tb_top;
    localparam [13:0] REG_CARRIER_ENABLE  = 14'h00C;
    localparam [13:0] REG_AGC_TARGET      = 14'h00D;
    localparam [13:0] REG_EST_ENABLE      = 14'h00E;
+   localparam [13:0] REG_EST_STEP        = 14'h00F;
    localparam [13:0] REG_ADC_A_START     = 14'h010;
    localparam [13:0] REG_ADC_B_START     = 14'h011;
    localparam [13:0] REG_ADC_A_STATUS    = 14'h012;
@@ -852,6 +853,313 @@ module tb_top;
    endtask
 
    // ========================================================================
+   // Carrier path against the reference model
+   // ========================================================================
+   // The monitor reads the datapath counter, flags and configuration by
+   // hierarchy, so the case does not exist in a netlist build.
+`ifndef GATE_LEVEL
+   localparam real LATENCY_MIN_PS = 114000.0;
+   localparam real LATENCY_MAX_PS = 122100.0;
+
+   integer    model_log = 0;
+   integer    adc_a_log = 0;
+   integer    adc_b_log = 0;
+   reg        slot_logging = 1'b0;
+   integer    slots_logged = 0;
+   integer    slots_first = 0;
+   realtime   dp_edge_time = 0.0;
+   realtime   cycle_start [0:4095];
+   reg [31:0] dp_now;
+   reg [1:0]  valid_seen;
+   reg        rst_dp_seen;
+   reg [15:0] apply_seen;
+   reg [1:0]  restart_valid_seen;
+   reg [28:0] restart_seen [0:1];
+   reg [1:0]  band_aligned = 2'b00;
+   integer    band_offset [0:1];
+   integer    band_checked = 0;
+   integer    band_errors = 0;
+   integer    monitor_band;
+   integer    monitor_index;
+   reg [23:0] monitor_sample;
+   reg [23:0] monitor_sent;
+
+   always @(posedge dut.clk_dp)
+      dp_edge_time = $realtime;
+
+   // Band samples and flags are read in the middle of the cycle they belong to
+   always @(negedge dut.clk_dp) begin
+      dp_now = dut.dp_count;
+      cycle_start[dp_now % 4096] = dp_edge_time;
+
+      for (monitor_band = 0; monitor_band < 2; monitor_band = monitor_band + 1) begin
+         monitor_sample = (monitor_band == 0) ? {dut.band_a_i, dut.band_a_q} : {dut.band_b_i, dut.band_b_q};
+         if (band_aligned[monitor_band] && ((monitor_band == 0) ? dut.band_a_valid : dut.band_b_valid)) begin
+            monitor_index = dp_now - band_offset[monitor_band];
+            monitor_sent  = adc_value(monitor_band, monitor_index);
+            band_checked  = band_checked + 1;
+            if (adc_time(monitor_band, monitor_index) < 0.0 || monitor_sent != monitor_sample) begin
+               band_errors = band_errors + 1;
+               if (band_errors <= 5)
+                  $display("band %0d sample %0d is %h, ADC sample %0d was %h", monitor_band, dp_now, monitor_sample,
+                           monitor_index, monitor_sent);
+            end
+         end
+      end
+
+      if (model_log != 0) begin
+         if ({dut.band_b_valid, dut.band_a_valid} != valid_seen) begin
+            if (dut.band_a_valid != valid_seen[0])
+               $fwrite(model_log, "VALID 0 %0d %0d\n", dp_now, dut.band_a_valid);
+            if (dut.band_b_valid != valid_seen[1])
+               $fwrite(model_log, "VALID 1 %0d %0d\n", dp_now, dut.band_b_valid);
+            valid_seen = {dut.band_b_valid, dut.band_a_valid};
+         end
+         if (dut.rst_dp != rst_dp_seen) begin
+            $fwrite(model_log, "RESET %0d %0d\n", dp_now, dut.rst_dp);
+            rst_dp_seen = dut.rst_dp;
+         end
+         if (dut.datapath.config_count != apply_seen) begin
+            if (!dut.rst_dp)
+               $fwrite(model_log, "APPLY %0d %h\n", dut.datapath.config_index, dut.datapath.config_next);
+            apply_seen = dut.datapath.config_count;
+         end
+         if (dut.datapath.band_estimator[0].restart_valid != restart_valid_seen[0] ||
+             dut.datapath.band_estimator[0].restart_index != restart_seen[0]) begin
+            $fwrite(model_log, "RESTART 0 %0d %0d\n", dut.datapath.band_estimator[0].restart_index,
+                    dut.datapath.band_estimator[0].restart_valid);
+            restart_valid_seen[0] = dut.datapath.band_estimator[0].restart_valid;
+            restart_seen[0]       = dut.datapath.band_estimator[0].restart_index;
+         end
+         if (dut.datapath.band_estimator[1].restart_valid != restart_valid_seen[1] ||
+             dut.datapath.band_estimator[1].restart_index != restart_seen[1]) begin
+            $fwrite(model_log, "RESTART 1 %0d %0d\n", dut.datapath.band_estimator[1].restart_index,
+                    dut.datapath.band_estimator[1].restart_valid);
+            restart_valid_seen[1] = dut.datapath.band_estimator[1].restart_valid;
+            restart_seen[1]       = dut.datapath.band_estimator[1].restart_index;
+         end
+         while (slot_logging && slots_logged < link_rx.slot_count) begin
+            $fwrite(model_log, "SLOT %0d %h\n", dp_now, link_rx.slot_word[slots_logged % 8192]);
+            slots_logged = slots_logged + 1;
+         end
+      end
+   end
+
+   // The state in force when the log opens is written first, so the log
+   // alone gives every flag and configuration from then on
+   task open_model_log;
+      input [8 * 256 - 1:0] file_name;
+      begin
+         model_log = $fopen(file_name, "w");
+         if (model_log == 0) begin
+            fail("cannot open the model log");
+         end else begin
+            @(negedge dut.clk_dp);
+            $fwrite(model_log, "FRAME %0d\n", FRAME_SAMPLES);
+            $fwrite(model_log, "VALID 0 %0d %0d\n", dut.dp_count, dut.band_a_valid);
+            $fwrite(model_log, "VALID 1 %0d %0d\n", dut.dp_count, dut.band_b_valid);
+            $fwrite(model_log, "RESET %0d %0d\n", dut.dp_count, dut.rst_dp);
+            $fwrite(model_log, "APPLY %0d %h\n", dut.datapath.config_index, dut.datapath.config_next);
+            $fwrite(model_log, "RESTART 0 %0d %0d\n", dut.datapath.band_estimator[0].restart_index,
+                    dut.datapath.band_estimator[0].restart_valid);
+            $fwrite(model_log, "RESTART 1 %0d %0d\n", dut.datapath.band_estimator[1].restart_index,
+                    dut.datapath.band_estimator[1].restart_valid);
+            valid_seen            = {dut.band_b_valid, dut.band_a_valid};
+            rst_dp_seen           = dut.rst_dp;
+            apply_seen            = dut.datapath.config_count;
+            restart_valid_seen[0] = dut.datapath.band_estimator[0].restart_valid;
+            restart_valid_seen[1] = dut.datapath.band_estimator[1].restart_valid;
+            restart_seen[0]       = dut.datapath.band_estimator[0].restart_index;
+            restart_seen[1]       = dut.datapath.band_estimator[1].restart_index;
+            slots_logged          = link_rx.slot_count;
+            slots_first           = slots_logged;
+            slot_logging          = 1'b1;
+         end
+      end
+   endtask
+
+   // Band sample t of ADC sample k is the one whose clk_dp cycle starts
+   // 114.0 to 122.1 ns after the ADC clock edge of k. That window is
+   // narrower than a period, so at most one cycle qualifies.
+   task align_band;
+      input  integer band_number;
+      output integer offset;
+      integer        sample;
+      integer        now;
+      integer        candidate;
+      integer        chosen;
+      realtime       pin;
+      realtime       error_ps;
+      realtime       best_ps;
+      realtime       latency_ps;
+      begin
+         @(negedge dut.clk_dp);
+         now     = dut.dp_count;
+         sample  = ((band_number == 0) ? adc_a.sample_index : adc_b.sample_index) - 64;
+         pin     = adc_time(band_number, sample);
+         chosen  = now - 48;
+         best_ps = 1.0e12;
+         for (candidate = now - 64; candidate < now; candidate = candidate + 1) begin
+            error_ps = cycle_start[candidate % 4096] - pin - 0.5 * (LATENCY_MIN_PS + LATENCY_MAX_PS);
+            if (error_ps < 0.0)
+               error_ps = -error_ps;
+            if (error_ps < best_ps) begin
+               best_ps = error_ps;
+               chosen  = candidate;
+            end
+         end
+         latency_ps = cycle_start[chosen % 4096] - pin;
+         offset     = chosen - sample;
+         $display("band %0d: ADC sample %0d is band sample %0d, %0.3f ns", band_number, sample, chosen,
+                  latency_ps / 1000.0);
+         if (pin < 0.0 || latency_ps < LATENCY_MIN_PS || latency_ps > LATENCY_MAX_PS)
+            fail("ADC pin to band sample latency outside 114.0 to 122.1 ns");
+         if (model_log != 0)
+            $fwrite(model_log, "ALIGN %0d %0d %0d\n", band_number, offset, $rtoi(latency_ps));
+      end
+   endtask
+
+   task show_band_latency;
+      input integer band_number;
+      integer       sample;
+      realtime      pin;
+      begin
+         @(negedge dut.clk_dp);
+         sample = ((band_number == 0) ? adc_a.sample_index : adc_b.sample_index) - 64;
+         pin    = adc_time(band_number, sample);
+         $display("band %0d: ADC sample %0d is band sample %0d, %0.3f ns", band_number, sample,
+                  sample + band_offset[band_number],
+                  (cycle_start[(sample + band_offset[band_number]) % 4096] - pin) / 1000.0);
+      end
+   endtask
+
+   reg [8 * 256 - 1:0] file_a;
+   reg [8 * 256 - 1:0] file_b;
+   reg [8 * 256 - 1:0] log_name;
+   reg [31:0]          host_value [0:8];
+   reg [31:0]          setting;
+   reg                 settings_found;
+   reg [13:0]          host_address [0:8];
+   integer             host_index;
+   integer             link_errors_start;
+   integer             segment_us;
+
+   task run_carriers;
+      begin
+         // Icarus takes only plain variables as plusarg targets
+         settings_found = $value$plusargs("band_a=%s", file_a) && $value$plusargs("band_b=%s", file_b) &&
+                          $value$plusargs("model_log=%s", log_name);
+         settings_found = settings_found && $value$plusargs("freq0=%h", setting);
+         host_value[0]  = setting;
+         settings_found = settings_found && $value$plusargs("freq1=%h", setting);
+         host_value[1]  = setting;
+         settings_found = settings_found && $value$plusargs("freq2=%h", setting);
+         host_value[2]  = setting;
+         settings_found = settings_found && $value$plusargs("freq3=%h", setting);
+         host_value[3]  = setting;
+         settings_found = settings_found && $value$plusargs("agc_target=%h", setting);
+         host_value[4]  = setting;
+         settings_found = settings_found && $value$plusargs("est_step=%h", setting);
+         host_value[5]  = setting;
+         settings_found = settings_found && $value$plusargs("carrier_enable=%h", setting);
+         host_value[6]  = setting;
+         settings_found = settings_found && $value$plusargs("est_enable=%h", setting);
+         host_value[7]  = setting;
+         if (!settings_found) begin
+            fail("case files or configuration missing from the plusargs");
+            finish_case;
+         end
+         if (!$value$plusargs("segment_us=%d", segment_us))
+            segment_us = 120;
+         host_address[0] = REG_NCO_FREQ0;
+         host_address[1] = REG_NCO_FREQ0 + 14'd1;
+         host_address[2] = REG_NCO_FREQ0 + 14'd2;
+         host_address[3] = REG_NCO_FREQ0 + 14'd3;
+         host_address[4] = REG_AGC_TARGET;
+         host_address[5] = REG_EST_STEP;
+         host_address[6] = REG_CARRIER_ENABLE;
+         host_address[7] = REG_EST_ENABLE;
+         host_address[8] = REG_CONTROL;
+         host_value[8]   = 32'd0;
+
+         bring_up(1'b1);
+
+         // Stimulus and logs
+         adc_a.use_file(file_a);
+         adc_b.use_file(file_b);
+         if (adc_a.file_samples == 0 || adc_b.file_samples == 0)
+            fail("band file not read");
+         adc_a_log = $fopen({log_name, ".adc_a"}, "w");
+         adc_b_log = $fopen({log_name, ".adc_b"}, "w");
+         if (adc_a_log == 0 || adc_b_log == 0)
+            fail("cannot open the ADC logs");
+         adc_a.log_samples(adc_a_log);
+         adc_b.log_samples(adc_b_log);
+         open_model_log(log_name);
+         link_errors_start = link_rx.errors;
+         #(4.0e6);
+         align_band(0, band_offset[0]);
+         align_band(1, band_offset[1]);
+         band_aligned = 2'b11;
+
+         // Host configuration, test path off
+         for (host_index = 0; host_index < 9; host_index = host_index + 1)
+            reg_write(host_address[host_index], host_value[host_index]);
+         for (host_index = 0; host_index < 9; host_index = host_index + 1) begin
+            reg_read(host_address[host_index], read_value);
+            if (read_value != host_value[host_index])
+               fail("configuration register read back");
+         end
+         #(segment_us * 0.25e6);
+
+         // Band A clock edge drifts 2.1 ns earlier
+         adc_a.set_drift(-21.0, -2100.0);
+         #(segment_us * 1.0e6);
+
+         // Datapath reset. The offsets are not derived again, because the
+         // drift has moved the pin latency out of the window, and the band
+         // check shows that every sample keeps its latency across the reset.
+         reg_write(REG_RESET, 32'h4);
+         #(2.0e6);
+         reg_write(REG_RESET, 32'h0);
+         wait_register(REG_STATUS, 32'h3F0000, 32'h0, 50.0, "datapath did not leave reset");
+         wait_register(REG_STATUS, 32'h73, 32'h73, 200.0, "bands did not run again after the datapath reset");
+         #(segment_us * 0.5e6);
+
+         // Band B loses 4 clock cycles and recovers alone
+         adc_b.gap(4);
+         #(segment_us * 1.0e6);
+
+         // The ADC logs run on past the last slot, which needs later samples
+         show_band_latency(0);
+         show_band_latency(1);
+         slot_logging = 1'b0;
+         #(4.0e6);
+         adc_a.log_samples(0);
+         adc_b.log_samples(0);
+         $fclose(adc_a_log);
+         $fclose(adc_b_log);
+         $fwrite(model_log, "END %0d\n", dp_now);
+         $fclose(model_log);
+         model_log = 0;
+
+         if (band_checked == 0)
+            fail("no band sample checked against the ADC");
+         if (band_errors != 0)
+            fail("band samples differ from the ADC samples");
+         if (link_rx.errors != link_errors_start)
+            fail("link receiver errors (CRC, slot or frame sequence)");
+         $display("band samples checked against the ADC %0d, differing %0d; slots logged %0d", band_checked,
+                  band_errors, slots_logged - slots_first);
+      end
+   endtask
+`else
+   task run_carriers;
+      fail("the carriers case needs the RTL hierarchy");
+   endtask
+`endif
+
+   // ========================================================================
    // Sequence
    // ========================================================================
    real     phase_value;
@@ -867,7 +1175,7 @@ module tb_top;
          run_us = 20;
       if (!$value$plusargs("stuck_lane=%d", stuck_lane))
          stuck_lane = -1;
-      trained = $test$plusargs("train");
+      trained = $test$plusargs("train") || case_name == "carriers";
       for (index = 0; index < INDEX_MOD; index = index + 1)
          slot_position[index] = -1;
 
@@ -893,17 +1201,18 @@ module tb_top;
          adc_b.set_jitter(phase_value);
       end
 
-      if      (case_name == "pattern") run_pattern;
-      else if (case_name == "capture") run_capture;
-      else if (case_name == "resets")  run_resets;
-      else if (case_name == "phase")   run_phase;
-      else if (case_name == "long")    run_long;
-      else if (case_name == "gaps")    run_gaps;
-      else if (case_name == "stop")    run_stop;
-      else if (case_name == "spi")     run_spi;
-      else if (case_name == "latency") run_latency;
-      else if (case_name == "xcheck")  run_xcheck;
-      else                             fail("unknown case");
+      if      (case_name == "pattern")  run_pattern;
+      else if (case_name == "capture")  run_capture;
+      else if (case_name == "resets")   run_resets;
+      else if (case_name == "phase")    run_phase;
+      else if (case_name == "long")     run_long;
+      else if (case_name == "gaps")     run_gaps;
+      else if (case_name == "stop")     run_stop;
+      else if (case_name == "spi")      run_spi;
+      else if (case_name == "latency")  run_latency;
+      else if (case_name == "xcheck")   run_xcheck;
+      else if (case_name == "carriers") run_carriers;
+      else                              fail("unknown case");
       finish_case;
    end
 
