@@ -96,6 +96,11 @@ delay, set by the ADC clock phase, and repeats to the sample across every
 reset, clock recovery and reload with the START record restored. Band sample t is the one on ``band_i`` in the ``clk_dp`` cycle where
 ``dp_count`` equals t.
 
+These figures hold for trained lanes. Untrained lanes run with the reset
+slip, and the top-level testbench then measures a band one cycle earlier
+(111.9 ns and 108.9 ns for bands A and B, against 120.07 ns and 117.07 ns
+after training).
+
 While ``band_valid`` is 0, ``band_i`` and ``band_q`` are exactly zero. The
 band becomes valid on a cycle where ``dp_count[2:0]`` is 0.
 

@@ -54,8 +54,8 @@ Place-and-route figures come from the release run on commit 0fa8bcd, whose RTL i
 | Capture of two carriers into HyperRAM and read-back over SPI at 12.5 MHz | met | top-level case `capture`; a full 921,600-sample capture in `tb/unit/run_mem_reg.sh` (Verilator, `-GLONG_CAPTURE=1`) |
 | Every single-domain reset in mid-traffic, access in the first cycle after it | met | top-level case `resets`, unit testbenches |
 | Lost ADC clock: other band undisturbed, flags, recovery without the host | met | top-level case `stop` |
-| Latency under 3 us, equal for all carriers, repeating across resets and reloads | met | 1,088.5 ns (band A) and 1,085.5 ns (band B), all four carriers of a band in the same slot, in case `latency` on the final RTL; phase sweep with reloads |
-| Bit-exact match with the reference model | met | `tests/run_datapath_vs_model.sh`: 4334 of 4334 slots on four cases |
+| Latency under 3 us, equal for all carriers, repeating across resets and reloads | met | 1,096.6 ns (band A) and 1,093.6 ns (band B), all four carriers of a band in the same slot, in case `latency` on commit 5c870b2; phase sweep with reloads |
+| Bit-exact match with the reference model | met | top-level case `carriers` (ADC models to link pins, with ADC drift, a datapath reset and a clock gap): 6,556 of 6,556 slots on commit 5c870b2; `tests/run_datapath_vs_model.sh`: 4334 of 4334 slots on four cases |
 | 60 dB image suppression against 0.5 dB and 3 degrees | met at 0, +-20 and 40 dB pair ratios in the bit-exact model (61.9 to 65.6 dB after 2 s), not met for the carrier with an empty partner (59.7 dB) | Reference Model Results (`runs/model-results.md`) |
 | NCO spurs below -85 dBc | met, worst -118.1 dBc in RTL | `tests/check_nco_spurs.py` |
 | Ripple within 0.1 dB to 4.68 MHz, CIC alias below -85 dBc | met, 0.0021 dB and -85.6 dB | `model/gen_coeffs.py --check`, Reference Model Results |
