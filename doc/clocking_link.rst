@@ -39,7 +39,7 @@ EHXPLLL                ``EHXPLL_LR``          CLKOP, 245.76 MHz, input on U16/T1
 ECLKBRIDGECS           ``ECLKBRIDGECS0``      CLK0 and CLK1 from CLKOP, SEL 0
 ECLKSYNCB              ``BRGECLKSYNC0``       ECLKI from the bridge, STOP from the phase check
 Bank 2 and 3 ECLK0     ``ECLKBUF0``           driven by the bridge synchronizer
-CLKDIVF                ``CLKDIV0``            DIV "2.0", CLKI from bank 2 ECLK0, RST from the phase check
+CLKDIVF                ``CLKDIV0``            DIV "2.0", CLKI from bank 2 ECLK0, RST from its reset copy
 ODDRX2F (12)           A/B pairs              ECLK from ECLK0 of their bank, SCLK from ``clk_link``
 =====================  =====================  ===============================================
 
@@ -70,6 +70,41 @@ toggles at the start of every bit time, rising at the start of bits 0 and 2
 of each four. The ODDRX2F RST input follows the divider reset, so the gearing
 restarts with the divider.
 
+2.3 Gearing reset
+-----------------
+
+The CLKDIVF RST and the RST of each of the twelve ODDRX2F are driven by a
+``clk_dp`` register of their own (``reset_copy`` in ``link_io``, kept
+``rfe_hold`` instances so that synthesis does not merge them). The copies
+take the reset request of the phase check through one more register
+(``gearing_reset`` in ``rfe_link``), which the loss of PLL lock sets
+asynchronously. No logic follows a copy, and its only load is one I/O cell,
+so the placer pulls each copy next to its own cell and the crossing into the
+gearing is a short route. The phase check itself is placed with the
+``dp_count`` timebase, which can lie at the opposite edge of the device. Its
+request crosses the device as a ``clk_dp`` path to the copies, which nextpnr
+times.
+
+The relaunch delays RST by two ``clk_dp`` cycles. RST is therefore asserted
+while the edge clock is already stopped and released while it is still
+stopped, as given in the following table for cycles counted from the start
+of the STOP step.
+
+=================  ================  =====================================
+Event              ``clk_dp`` cycle  Note
+=================  ================  =====================================
+STOP asserted      0                 edge clock stops
+RST asserted       3                 request at cycle 1, plus 2 stages
+RST released       11                request at cycle 9, plus 2 stages
+STOP released      16, or 16.5       falling edge on alternate attempts
+=================  ================  =====================================
+
+After a loss of PLL lock STOP is asserted at once and RST on the next
+``clk_dp`` edge. The RST release thus leads the STOP release by at least 5
+``clk_dp`` cycles (40.7 ns), and its routed delay has no effect on the
+divider start edge. The link testbench fails if RST falls while STOP is low
+or less than 4 cycles before STOP falls.
+
 3 Divider phase
 ===============
 
@@ -84,9 +119,9 @@ choice moves ``clk_link`` by half a ``clk_link`` cycle (4.07 ns) against
 ``clk_dp``. Because ``clk_dp`` and the edge clock come from one VCO, a release
 launched from one ``clk_dp`` edge reaches the ECLKSYNCB at the same point of
 the edge clock on every attempt, so restarts from a fixed register would
-always find the same edge. STOP and RST are therefore each driven by the OR of
-a rising-edge and a falling-edge register of ``clk_dp``, and successive
-attempts release them on alternate edges, as given in the following table.
+always find the same edge. STOP is therefore driven by the OR of a
+rising-edge and a falling-edge register of ``clk_dp``, and successive
+attempts release it on alternate edges, as given in the following table.
 
 ==========================================  ===================  ==========================
 Attempt                                     Release edge         Release time at the cell
@@ -240,6 +275,15 @@ full flags, and the framer registers its tag checks and the empty flag again
 before they drive the read pointer, so neither the pointer compare nor the
 block RAM output reaches the read address in one cycle.
 
+The block RAM output is valid 4.10 ns after the clock, so the framer
+registers the whole head (``head``) before any logic, and the tag checks and
+the slot word load both use that register. The checks therefore work on the
+head read one cycle before the one paired with the empty flag. This is safe
+because the write pointer takes two flops and the flag register to clear the
+empty flag, so that earlier read already follows the write by more than one
+``clk_link`` cycle. After a pop the head of the next two cycles is the old
+one, and checks made on them are ignored.
+
 5.2 Depth
 ---------
 
@@ -283,7 +327,8 @@ From             To               Signal                           Structure    
 ``clk_link``     ``clk_dp``       ``link_toggle``, both edges      detector        0.96        4.07
 ``clk_dp``       ``clk_link``     ``phase_ok``, ``rst_dp``         reset sync      1.87        8.14
 ``clk_link``     ``clk_dp``       ``rst_link``                     reset sync      1.85        8.14
-``clk_dp``       ODDRX2F          divider reset and STOP           asynchronous    3.83        none
+``clk_dp``       ECLKSYNCB        STOP                             asynchronous    3.83        none
+``clk_dp``       RST inputs       ``reset_copy`` (one per cell)    clear           1.98        8.14
 ``clk_reg``      ``clk_dp``       ``cfg_link_phase``               two flops       none        8.14
 ``clk_reg``      ``clk_link``     ``link_soft_reset``              reset sync      none        8.14
 ``clk_dp``       ``clk_reg``      restart and error counters       handshake       1.36        8.14
@@ -292,8 +337,9 @@ both             ``clk_reg``      status levels                    two flops    
 ===============  ===============  ===============================  ==============  ==========  ========
 
 The rows for ``clk_reg`` inputs were not routed in the test top, whose
-register clock stands in for ``clk_reg``. The divider reset and STOP are each
-launched by a rising-edge and a falling-edge register, and the routed figure
-was taken before the falling-edge register was added. The reset synchronizer inputs are
+register clock stands in for ``clk_reg``. STOP is launched by a rising-edge
+and a falling-edge register, and its routed figure was taken before the
+falling-edge register was added. The RST figure is the route from the
+farthest copy plus its clock to output. The reset synchronizer inputs are
 the OR of two resets. The crossing check accepts that logic because it
 reaches only the asynchronous set of each synchronizer stage.

@@ -218,9 +218,10 @@ The ports of ``link_io`` are listed in the following table.
 ==================  =====  =====  ================================================
 Port                Width  Dir    Meaning
 ==================  =====  =====  ================================================
+``clk_dp``          1      in     clock of the per-cell RST copies
 ``clk_link_pll``    1      in     PLL CLKOP into the bridge
 ``eclk_stop``       1      in     ECLKSYNCB STOP
-``div_reset``       1      in     CLKDIVF RST and ODDRX2F RST
+``div_reset``       1      in     CLKDIVF RST and ODDRX2F RST, one ``clk_dp`` copy per cell
 ``clk_link``        1      out    CLKDIVF output
 ``tx_data``         40     in     chunk of the slot word, lane L at ``[39-4L -: 4]``
 ``tx_frame``        4      in     frame bits, bit 3 first

@@ -117,6 +117,19 @@ def register_modules(design):
     return derived
 
 
+def logic_modules(design):
+    """Kept submodules made only of logic cells, as logic: every input reaches every output."""
+    derived = {}
+    for module_name, module in design["modules"].items():
+        cells = module.get("cells", {}).values()
+        if not cells or any(cell["type"] not in COMBINATIONAL for cell in cells):
+            continue
+        inputs = [p for p, info in module["ports"].items() if info["direction"] == "input"]
+        outputs = [p for p, info in module["ports"].items() if info["direction"] == "output"]
+        derived[module_name] = (inputs, outputs)
+    return derived
+
+
 def netlist_crossings(path, top):
     """Every launch register to capture register arc between two clocks in a synthesized netlist."""
     with open(path) as handle:
@@ -125,6 +138,8 @@ def netlist_crossings(path, top):
     cells = module["cells"]
     sequential = dict(SEQUENTIAL)
     sequential.update(register_modules(design))
+    logic_cells = dict(COMBINATIONAL)
+    logic_cells.update(logic_modules(design))
 
     def ports_of(cell):
         width = str(cell.get("parameters", {}).get("DATA_WIDTH_A", "0"))
@@ -133,7 +148,7 @@ def netlist_crossings(path, top):
         return sequential.get(cell["type"], [])
 
     unknown = sorted({cell["type"] for cell in cells.values()
-                      if cell["type"] not in sequential and cell["type"] not in COMBINATIONAL
+                      if cell["type"] not in sequential and cell["type"] not in logic_cells
                       and cell["type"] not in TERMINAL and cell["type"] not in ("DELAYF", "DELAYG")})
     if unknown:
         raise ValueError(f"cell types with unknown timing: {', '.join(unknown)}")
@@ -208,7 +223,7 @@ def netlist_crossings(path, top):
             if clock is not None:
                 found.add((cell_name, port, clock, False))
                 continue
-            inputs, outputs = COMBINATIONAL.get(cell["type"], ([], []))
+            inputs, outputs = logic_cells.get(cell["type"], ([], []))
             if port_matches(port, inputs):
                 for out_port, out_bits in cell["connections"].items():
                     if port_matches(out_port, outputs):

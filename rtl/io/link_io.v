@@ -4,6 +4,7 @@
 `default_nettype none
 
 module link_io (
+   input  wire        clk_dp,
    input  wire        clk_link_pll,
    input  wire        eclk_stop,
    input  wire        div_reset,
@@ -16,6 +17,27 @@ module link_io (
    output wire        link_clk_pad,
    output wire        link_frame_pad
 );
+
+   // Gearing reset copies
+   // Every RST input takes its own clk_dp register, held apart from its
+   // copies, so the placer pulls each copy next to its own cell. The crossing
+   // into the I/O cells is then a short route wherever the phase check is
+   // placed.
+   wire [12:0] cell_reset;
+
+   genvar index;
+   generate
+      for (index = 0; index < 13; index = index + 1) begin : reset_copy
+         rfe_hold #(
+            .WIDTH (1),
+            .RESET (1)
+         ) copy (
+            .clk (clk_dp),
+            .d   (div_reset),
+            .q   (cell_reset[index])
+         );
+      end
+   endgenerate
 
    // Edge clock for banks 2 and 3
    // The bridge takes the PLL output directly and its synchronizer drives the
@@ -43,7 +65,7 @@ module link_io (
       .GSR ("DISABLED")
    ) divider (
       .CLKI    (clk_link_edge),
-      .RST     (div_reset),
+      .RST     (cell_reset[12]),
       .ALIGNWD (1'b0),
       .CDIVX   (clk_link)
    );
@@ -55,7 +77,7 @@ module link_io (
          ODDRX2F #(.GSR ("DISABLED")) gearing (
             .SCLK (clk_link),
             .ECLK (clk_link_edge),
-            .RST  (div_reset),
+            .RST  (cell_reset[lane]),
             .D0   (tx_data[39-4*lane]),
             .D1   (tx_data[38-4*lane]),
             .D2   (tx_data[37-4*lane]),
@@ -69,7 +91,7 @@ module link_io (
    ODDRX2F #(.GSR ("DISABLED")) clock_gearing (
       .SCLK (clk_link),
       .ECLK (clk_link_edge),
-      .RST  (div_reset),
+      .RST  (cell_reset[10]),
       .D0   (1'b1),
       .D1   (1'b0),
       .D2   (1'b1),
@@ -80,7 +102,7 @@ module link_io (
    ODDRX2F #(.GSR ("DISABLED")) frame_gearing (
       .SCLK (clk_link),
       .ECLK (clk_link_edge),
-      .RST  (div_reset),
+      .RST  (cell_reset[11]),
       .D0   (tx_frame[3]),
       .D1   (tx_frame[2]),
       .D2   (tx_frame[1]),

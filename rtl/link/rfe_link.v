@@ -109,6 +109,19 @@ module rfe_link #(
       .mark_index     (mark_index)
    );
 
+   // Gearing reset relaunch
+   // The divider control is placed with the datapath timebase, which can be
+   // far from the link pins. Its RST request is registered once here and
+   // once more beside each gearing cell in link_io, and is still released 5
+   // cycles ahead of STOP.
+   reg gearing_reset;
+
+   always @(posedge clk_dp or posedge rst_lock)
+      if (rst_lock)
+         gearing_reset <= 1'b1;
+      else
+         gearing_reset <= div_reset;
+
    rfe_reset_sync #(.STAGES(3)) sync_rst_timebase (
       .clk     (clk_link),
       .rst_in  (~phase_ok),
@@ -219,9 +232,10 @@ module rfe_link #(
    );
 
    link_io io (
+      .clk_dp         (clk_dp),
       .clk_link_pll   (clk_link_pll),
       .eclk_stop      (eclk_stop),
-      .div_reset      (div_reset),
+      .div_reset      (gearing_reset),
       .clk_link       (clk_link),
       .tx_data        (tx_data),
       .tx_frame       (tx_frame),

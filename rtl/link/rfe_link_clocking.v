@@ -151,25 +151,23 @@ module rfe_link_clocking #(
       end
 
    // Release edge
-   // clk_dp and the edge clock share one VCO, so a release launched from one
-   // clk_dp edge always reaches the edge clock synchronizer at the same
+   // clk_dp and the edge clock share one VCO, so a STOP release launched from
+   // one clk_dp edge always reaches the edge clock synchronizer at the same
    // point and the divider always starts on the same edge. Every other
    // attempt is therefore released from the falling edge, one edge clock
    // period later, so a restart moves the divider to its other start edge.
+   // RST is released while the edge clock is stopped, so its edge does not
+   // matter.
    reg stop_fall;
-   reg reset_fall;
 
    always @(negedge clk_dp or posedge rst_lock)
-      if (rst_lock) begin
-         stop_fall  <= 1'b0;
-         reset_fall <= 1'b0;
-      end else begin
-         stop_fall  <= stop_rise & release_late;
-         reset_fall <= reset_rise & release_late;
-      end
+      if (rst_lock)
+         stop_fall <= 1'b0;
+      else
+         stop_fall <= stop_rise & release_late;
 
    assign eclk_stop = stop_rise | stop_fall;
-   assign div_reset = reset_rise | reset_fall;
+   assign div_reset = reset_rise;
 
    // Frame marker
    // Toggled on every frame boundary of dp_count, with the slot index of

@@ -40,16 +40,18 @@ module rfe_link_framer #(
    // ==========================================================================
    // Timebase
    // ==========================================================================
-   // tb_index and tb_cycle count slots and link cycles at a fixed offset from
-   // dp_count, with slots numbered as slot_index numbers them. They are
+   // index_ahead and tb_cycle count slots and link cycles at a fixed offset
+   // from dp_count, with slots numbered as slot_index numbers them. They are
    // loaded from the frame marker once after the divider is locked and then
-   // only checked, so a link reset does not move them. target is the slot
-   // that the next load cycle builds.
+   // only checked, so a link reset does not move them. index_ahead is one
+   // ahead of the current slot, so the marker check is a plain compare.
+   // target is the slot that the next load cycle builds.
    wire mark_sync;
    reg  mark_last;
-   reg  [15:0] tb_index;
+   reg  [15:0] index_ahead;
    reg  [2:0]  tb_cycle;
    reg  [15:0] target;
+   reg         load_cycle;
 
    rfe_sync #(.WIDTH(1), .STAGES(2)) sync_mark (
       .clk (clk_link),
@@ -64,9 +66,13 @@ module rfe_link_framer #(
    always @(posedge clk_link)
       mark_held <= mark_index;
 
+   // load_cycle is kept as a register, set when tb_cycle equals LOAD_CYCLE,
+   // so that the slot word load passes a single LUT.
+   localparam [2:0] LOAD_FIRST = LOAD_CYCLE[2:0];
+   localparam [2:0] LOAD_AHEAD = LOAD_FIRST - 3'd1;
+
    wire mark_seen = mark_sync ^ mark_last;
-   wire in_step   = (tb_cycle == 3'd7) && (tb_index + 1'b1 == mark_held);
-   wire load_cycle = (tb_cycle == LOAD_CYCLE[2:0]);
+   wire in_step   = (tb_cycle == 3'd7) && (index_ahead == mark_held);
 
    // The marker edge detector runs through reset, so a toggle that happened
    // while the timebase was held is never taken as a fresh frame boundary.
@@ -78,25 +84,31 @@ module rfe_link_framer #(
 
    always @(posedge clk_link or posedge rst_timebase)
       if (rst_timebase) begin
-         tb_index <= 16'd0;
          tb_cycle <= 3'd0;
          target   <= 16'd0;
          aligned  <= 1'b0;
          realigns <= 8'd0;
+
+         index_ahead <= 16'd1;
+         load_cycle  <= (LOAD_FIRST == 3'd0);
       end else begin
          if (mark_seen && !(aligned && in_step)) begin
-            tb_index <= mark_held;
             tb_cycle <= 3'd0;
             target   <= mark_held;
             aligned  <= 1'b1;
+
+            index_ahead <= mark_held + 1'b1;
+            load_cycle  <= (LOAD_FIRST == 3'd0);
             if (aligned && realigns != 8'hFF)
                realigns <= realigns + 1'b1;
          end else begin
             tb_cycle <= tb_cycle + 1'b1;
             if (tb_cycle == 3'd7)
-               tb_index <= tb_index + 1'b1;
+               index_ahead <= index_ahead + 1'b1;
             if (load_cycle)
                target <= target + 1'b1;
+
+            load_cycle <= (tb_cycle == LOAD_AHEAD);
          end
       end
 
@@ -105,34 +117,38 @@ module rfe_link_framer #(
    // ==========================================================================
    // Tag checks and the empty flag are registered, so neither the block RAM
    // output nor the pointer compare reaches the FIFO read address in one
-   // cycle. A check made on the cycle of a pop is ignored on the cycle after
-   // it, because the head has moved on.
+   // cycle. The head itself is registered before any logic, because the block
+   // RAM output comes 4.1 ns into the cycle. The RAM shows an entry one cycle
+   // before the empty flag clears, so the registered head is valid by the
+   // time the checks and the slot word use it. After a pop the head of the
+   // next two cycles is still the old one, so the checks on it are dropped.
    localparam [8:0] SLOT_SPAN = 9'd1 << FRAME_LOG2;
    localparam [7:0] SLOT_MASK = SLOT_SPAN[7:0] - 8'd1;
 
-   wire [5:0] head_tag = fifo_head[5:0];
-   wire [5:0] tag_age  = target[5:0] - head_tag;
-   reg        head_valid;
-   reg        tag_match;
-   reg        tag_stale;
-   reg        popped;
+   reg  [287:0] head;
+   wire [5:0]   tag_age = target[5:0] - head[5:0];
+   reg          match_ready;
+   reg          stale_ready;
+   reg          popped;
 
-   wire use_head  = load_cycle && head_valid && tag_match && !popped;
-   wire drop_head = !load_cycle && head_valid && tag_stale && !popped;
+   wire use_head  = load_cycle && match_ready;
+   wire drop_head = !load_cycle && stale_ready;
+   wire head_open = !fifo_empty && !fifo_read && !popped;
 
    assign fifo_read = use_head | drop_head;
 
    always @(posedge clk_link)
+      head <= fifo_head;
+
+   always @(posedge clk_link)
       if (rst_local) begin
-         head_valid <= 1'b0;
-         tag_match  <= 1'b0;
-         tag_stale  <= 1'b0;
-         popped     <= 1'b0;
+         match_ready <= 1'b0;
+         stale_ready <= 1'b0;
+         popped      <= 1'b0;
       end else begin
-         head_valid <= !fifo_empty;
-         tag_match  <= (tag_age == 6'd0);
-         tag_stale  <= (tag_age != 6'd0) && !tag_age[5];
-         popped     <= fifo_read;
+         match_ready <= head_open && (tag_age == 6'd0);
+         stale_ready <= head_open && (tag_age != 6'd0) && !tag_age[5];
+         popped      <= fifo_read;
       end
 
    wire [7:0] slot_number  = target[7:0] & SLOT_MASK;
@@ -168,10 +184,10 @@ module rfe_link_framer #(
       end
 
    // An empty slot keeps only its slot and frame numbers.
-   wire [255:0] payload    = fifo_head[287:32] & {256{use_head}};
-   wire [7:0]   carrier_ok = fifo_head[31:24]  & {8{use_head}};
-   wire [1:0]   band_ok    = fifo_head[23:22]  & {2{use_head}};
-   wire [15:0]  aux_word   = fifo_head[21:6]   & {16{use_head}};
+   wire [255:0] payload    = head[287:32] & {256{use_head}};
+   wire [7:0]   carrier_ok = head[31:24]  & {8{use_head}};
+   wire [1:0]   band_ok    = head[23:22]  & {2{use_head}};
+   wire [15:0]  aux_word   = head[21:6]   & {16{use_head}};
 
    always @(posedge clk_link)
       if (load_cycle)

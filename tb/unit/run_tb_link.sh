@@ -10,7 +10,7 @@ out=build/link/tb
 mkdir -p "$out"
 
 models="sim/ecp5/ECLKBRIDGECS.v sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v sim/ecp5/ODDRX2F.v"
-common="rtl/common/rfe_reset_sync.v rtl/common/rfe_sync.v rtl/common/rfe_crossing_reset.v
+common="rtl/dsp/rfe_hold.v rtl/common/rfe_reset_sync.v rtl/common/rfe_sync.v rtl/common/rfe_crossing_reset.v
         rtl/common/rfe_handshake.v rtl/common/rfe_async_fifo.v"
 failures=0
 

@@ -360,6 +360,34 @@ module tb_link;
    end
 
    // ==========================================================================
+   // Gearing reset order
+   // ==========================================================================
+   // The divider and gearing RST must fall while the edge clock is stopped
+   // and at least four clk_dp cycles before STOP falls. Faults are counted
+   // here, outages included, and reported at the end.
+   localparam integer RST_LEAD_PS = 4 * 4 * EDGE_HALF_PS;
+
+   integer gearing_releases = 0;
+   integer gearing_faults   = 0;
+   time    gearing_release_time = 0;
+
+   always @(negedge dut.io.cell_reset[12]) begin
+      gearing_releases     = gearing_releases + 1;
+      gearing_release_time = $time;
+      if (dut.io.eclk_stop !== 1'b1) begin
+         gearing_faults = gearing_faults + 1;
+         $display("%0t ERROR gearing reset released with the edge clock running", $time);
+      end
+   end
+
+   always @(negedge dut.io.eclk_stop)
+      if (dut.io.cell_reset[12] !== 1'b0 || $time - gearing_release_time < RST_LEAD_PS) begin
+         gearing_faults = gearing_faults + 1;
+         $display("%0t ERROR STOP released less than %0d ps after the gearing reset",
+                  $time, RST_LEAD_PS);
+      end
+
+   // ==========================================================================
    // Sequence
    // ==========================================================================
    integer run;
@@ -544,9 +572,13 @@ module tb_link;
 
       if (slots_full < 100 || slots_empty < FRAME_SAMPLES || latency_count < 100)
          report_error("too few slots checked");
+      if (gearing_releases == 0)
+         report_error("gearing reset never released");
+      if (gearing_faults != 0)
+         report_error("gearing reset order");
 
-      $display("slots checked %0d (full %0d, empty %0d), latency %0t ps, divider restarts %0d",
-               slots_checked, slots_full, slots_empty, latency_ref, restarts_seen);
+      $display("slots checked %0d (full %0d, empty %0d), latency %0t ps, divider restarts %0d, gearing releases %0d",
+               slots_checked, slots_full, slots_empty, latency_ref, restarts_seen, gearing_releases);
       if (errors == 0)
          $display("PASS tb_link");
       else

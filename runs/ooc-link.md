@@ -178,3 +178,140 @@ crossings: 208 arcs in 11 clock pairs, 0 faults
 
 The full design was not placed again. One seed was run for each FIFO
 instance alone.
+
+# Framer head register and gearing reset copies
+
+## Cause and fix
+
+In the full device (seed 4) `clk_link` reached 122.06 MHz against 122.88 MHz.
+Its worst path started at the unregistered output of the slot FIFO block RAM,
+which nextpnr gives 4.10 ns from clock to output, and ran through the 6-bit
+tag subtraction of the framer into `tag_stale` (8.19 ns against 8.13 ns).
+About 4 ns of the cycle were left for the compare and the route from the
+RAM, so the path failed wherever the RAM and the framer were placed apart.
+The same path limited the unit out of context at 135 to 137 MHz.
+
+The framer now registers the whole FIFO head (`head`, 288 flip-flops) before
+any logic. The RAM shows an entry one `clk_link` cycle before the FIFO's empty
+flag clears, so the tag checks see the same entry in the same cycle as
+before, and the slot word loads from the register. After a pop the checks
+are masked for two cycles instead of one. The check results and the load
+decision are combined into `match_ready` and `stale_ready`, and `load_cycle`
+is a register, so the word load passes one LUT. The timebase compare, which
+limited an intermediate version at 159.8 MHz, now compares against
+`index_ahead`, one slot ahead, without an adder. The load cycle, the frame
+format and the slot timing are unchanged. The block RAM output register
+would remove the 4.10 ns at its source, but it lies in the common FIFO and
+was not used.
+
+The gearing reset (`link.div_reset`) reached the last lane's IOLOGIC 8.140 ns
+after its `clk_dp` edge, against its 8.14 ns bound. The routed report of
+seed 4 shows where the time went.
+
+```
+clk-to-q  0.40  divider_control reset register (5,62)
+routing   6.07  -> link.io.div_reset_LUT4_Z (124,41)
+logic     0.18  OR of the rising-edge and falling-edge release registers
+routing   1.49  -> link_data[0]$tr_io$IOL (126,14)
+```
+
+The phase check is placed at the left edge with the `dp_count` timebase,
+the lanes are on the right edge, and the OR gate sat beside the pins, so the
+whole width of the device lay in the crossing. RST is released while the
+edge clock is stopped, so its release edge is irrelevant and only STOP needs
+the alternating edges. RST now comes from the rising-edge request alone,
+through one `clk_dp` register (`gearing_reset`) and then a `clk_dp` copy for
+each of the 13 RST inputs (`reset_copy` in `link_io`, kept `rfe_hold`
+instances). The long route is now a `clk_dp` path into the copies, which
+nextpnr times, and each crossing is one route from a register whose only
+load is its own I/O cell. RST is released 5 `clk_dp` cycles before STOP
+instead of 7, and the link testbench now fails if RST falls while STOP is low
+or less than 4 cycles before it.
+
+A single relaunch register was tried first. In the link test top it stayed
+beside the phase check (X86 to X91, Y50), because wirelength does not pull a
+register toward 13 sinks spread over 75 rows of the right edge, and the
+route reached 4.01 and 4.12 ns on seeds 1 and 2, worse than the 3.83 ns
+before. With one copy per cell the placer puts every copy beside its cell.
+The routed figures of the link test top (the unit with the datapath PLL, a
+counter slot source and the link pins, placed by hand under
+`build/link/top/`) are given in the following table.
+
+| Structure | Seed | Worst route into RST ns | clk_link MHz | clk_dp MHz |
+|---|---|---|---|---|
+| OR of two registers (committed) | 1 and 2 | 3.83 | 137.14 | 192.57 |
+| one relaunch register | 1 | 4.01 | 194.06 | 201.78 |
+| one relaunch register | 2 | 4.12 | 189.68 | 190.51 |
+| copy per cell (final) | 1 | 1.14 | 187.76 | 198.02 |
+| copy per cell (final) | 2 | 1.58 | 189.50 | 196.12 |
+
+The arrival at the I/O cell is the route plus 0.40 ns from clock to output,
+at most 1.98 ns against the 8.14 ns bound. Because each copy has no load but
+its own cell, it is placed beside the pins whatever the placement of the
+phase check.
+
+## Out-of-context figures
+
+`rfe_link` was run with `flow/ooc.sh` at 163.4 MHz, with the edge clock
+cells replaced by the fabric stand-in `tests/cases/ooc_link_io.v`, in which
+`clk_link` is the PLL input port and every gearing input ends on a
+`clk_link` register. The same netlist was then placed on seeds 2 and 3 side
+by side. The commands were:
+
+```
+printf '%s\n' rtl/common/rfe_{async_fifo,crossing_reset,handshake,reset_sync,sync}.v \
+    rtl/link/rfe_link{_clocking,_framer,_write,}.v tests/cases/ooc_link_io.v > build/link/ooc/files.f
+flow/ooc.sh rfe_link 163.4 build/link/ooc/files.f build/link/ooc/new_default
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --out-of-context --freq 163.4 \
+    --seed N --json build/link/ooc/new_default/rfe_link.json --report build/link/ooc/new_seedN/report.json
+```
+
+The committed RTL was run in the same way for comparison. The figures are
+given in the following table (`clk_link` is the port `clk_link_pll`).
+
+| Seed | clk_link before | clk_link after | clk_dp before | clk_dp after | clk_reg after |
+|---|---|---|---|---|---|
+| default | 137.27 | 171.97 | 165.86 | 166.09 | 425.17 |
+| 2 | 134.86 | 190.69 | 176.80 | 177.62 | 453.93 |
+| 3 | 136.93 | 189.32 | 172.95 | 172.15 | 431.59 |
+
+Synthesis gave 994 LUT4 and 876 flip-flops before and 983 LUT4 and 1,164
+flip-flops after, with 8 DP16KD in both. The worst paths after the change
+are these.
+
+```
+clk_link default  5.82 ns  slot_fifo.rd_binary -> increment -> compare -> slot_fifo.empty_flag
+clk_link seed 2   5.24 ns  slot_fifo.memory.0.3 (4.26 ns clock to output) -> framer.head
+clk_link seed 3   5.28 ns  slot_fifo.memory.0.0 (4.26 ns clock to output) -> framer.head
+clk_dp   all      5.63 to 6.02 ns  slot_fifo.wr_binary -> increment -> compare -> slot_fifo.full_flag
+clk_link before   7.28 to 7.41 ns  slot_fifo.memory.0.0 (4.10) -> tag subtraction -> framer.tag_stale
+```
+
+The `clk_link` limit is now the FIFO's own empty flag, or the bare route
+from the RAM into the head register, with at least 0.30 ns of slack at
+163.4 MHz on every seed. The `clk_dp` limit is the FIFO's full flag, which
+the change does not touch, and it holds 0.10 ns on the default seed.
+
+## Tests
+
+`tb/unit/run_tb_link.sh` passes its 16 runs and catches its 6 mutants,
+including the new `tests/cases/link_gearing_with_stop.sed`, which ties the
+gearing reset to STOP and is caught on the first release. The latency of
+every run equals that of the committed RTL (74,258 ps at the default phase,
+73,025 to 77,091 ps over the phase sweep). `tb/run.sh short` passes 12 of
+12, the latency case included. The drawn mutant 5 of the framer (the
+realign value of `tb_cycle`) still applies and is caught. `make
+crossings-netlist` finds 1,682 arcs in 32 clock pairs with no fault, against
+1,697 in 33 before. The 12 arcs from the falling `clk_dp` edge into the
+gearing and 3 of the 6 rising-to-falling relaunch arcs are gone with the
+falling-edge RST register.
+
+## Not run
+
+The full device was placed again on seed 4 with an intermediate version of
+the change (one relaunch register, the same framer). Router1 still had
+158,386 arcs left after 1,546 s, against none at 1,296 s in the release
+run, and the run was stopped, so there is no full-device figure for either
+path. The routed crossing check was therefore not run on the new structure,
+and the claim that the copies land beside the pins rests on the two
+placements of the link test top.
