@@ -30,9 +30,9 @@ PHASES = ["0", "15", "4054", "4064", "4074", "4084", "1017", "2034", "3051",
 
 TOP_SHORT = ["tb_top_short/" + name for name in
              ["pattern", "capture", "resets", "gaps", "stop", "spi", "latency", "long",
-              "phase_5", "phase_5_reload_5"]]
+              "phase_5", "phase_5_reload_5", "top_carriers"]]
 
-TOP_FULL = ["tb_top_full/" + name for name in ["train", "long_full", "capture_512"]]
+TOP_FULL = ["tb_top_full/" + name for name in ["train", "long_full", "capture_512", "top_carriers_frame64"]]
 TOP_FULL += ["tb_top_full/phase_%s" % phase for phase in PHASES]
 TOP_FULL += ["tb_top_full/phase_%s_reload_%s" % (phase, phase) for phase in PHASES]
 TOP_FULL += ["tb_top_full/phase_4064_reload_4074", "tb_top_full/phase_4074_reload_4064"]
