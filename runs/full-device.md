@@ -150,3 +150,60 @@ The bitstream was packed by ecppack from seed 4's configuration
 target packs the committed seed and waits for it, so this was run by hand
 on seed 4.
 
+
+## Routing congestion
+
+Three of the four release seeds stopped converging in router1, so the next
+runs looked for the cause before any further timing work.
+
+### Run 4: router2 with heat maps, release netlist
+
+Seed 1 of the release netlist was placed again (same placement, SA 539 s)
+and routed with `--router router2 --threads 3 --router2-heatmap`. The
+overused wires fell from 64,757 in the first iteration to 171 in the 30th
+and then stalled between 204 and 345 up to iteration 65, rising again to
+1,497 by iteration 103, when the run was stopped.
+
+```
+iter=1   overused=64757
+iter=10  overused=1406
+iter=30  overused=171
+iter=65  overused=324
+```
+
+The heat map of iteration 65 held all of its 648 overuse in one area,
+x 11 to 26 and y 51 to 65, on general wires (H02, V02, H06, V06). The nets
+there were the flat register read multiplexer (with `sts_rst_dp` at its head),
+the register bus address and write data, the datapath configuration
+crossing and its status crossing. The earlier iterations also showed x 82 to
+87 at the same height.
+
+Fix: the read multiplexer was split into kept groups, one per source block,
+so that each group's AND-OR sits beside its block and only 32 bits of each
+reach the register file.
+
+### Run 5: slot bus copies and estimator DSP blocks, seeds 1 and 2
+
+Commit 9b83850 (slot bus copies, estimator multipliers fixed to two whole
+DSP blocks) was placed on seeds 1 and 2. Both reached router1's congested
+mode, with about 600 rip-ups in every 1,000 arcs and 45 to 166 s for each
+1,000 arcs. At 270,000 arcs seed 2 still had 53,930 left, and both were
+stopped without routed figures.
+
+### Run 6: read multiplexer groups, seeds 1 and 3
+
+Commit 5c870b2 (read groups) was placed on seeds 1 and 3, and both became
+congested in the same way (162,000 and 203,000 arcs left when stopped). A
+router2 heat map of seed 1 of this netlist (run 7) moved the congestion to
+y 55 to 61 and to x 93 to 102 and 29 to 30. The nets were those of the FIR
+(670 overuse units of the map), the estimator history and operands, the AGC
+limits and power, the mixer and canceller products and the link framer.
+The band y 55 to 61 holds the bottom DSP row (Y58). In the routed seed 4 of
+the release run that row carries 49 of its 52 multipliers, against 21 in row
+Y10 and 26 in row Y34, and the rows around it use the most general wires of
+the device (5,000 to 5,600 wire segments a row, against about 4,000
+elsewhere).
+
+Fix: `flow/place_dsp.py` offers the chains every bel of rows Y10 and Y34 and
+only MULT18_0 and MULT18_4 of each block of row Y58 (122 bels for 88
+multipliers), and moves the estimator blocks to X78/Y10 and X69/Y34.
