@@ -143,14 +143,14 @@ MASK28 = (1 << 28) - 1
 
 
 class FrontEnd:
-    def __init__(self, unique):
+    def __init__(self, unique, carriers=CARRIERS):
         self.taps = np.concatenate([unique, unique[::-1]])
-        self.integrators = np.zeros((6, 2, CARRIERS), dtype=np.int64)
-        self.combs = np.zeros((6, 2, CARRIERS), dtype=np.int64)
-        self.history = np.zeros((2, CARRIERS, 30), dtype=np.int64)
+        self.integrators = np.zeros((6, 2, carriers), dtype=np.int64)
+        self.combs = np.zeros((6, 2, carriers), dtype=np.int64)
+        self.history = np.zeros((2, carriers, 30), dtype=np.int64)
 
     def cic(self, samples):
-        # samples: (2, CARRIERS, length) mixer outputs
+        # samples: (2, carriers, length) mixer outputs
         value = samples & MASK28
         for stage in range(6):
             value = (np.cumsum(value, axis=2) + self.integrators[stage][:, :, None]) & MASK28
@@ -166,9 +166,9 @@ class FrontEnd:
         ext = np.concatenate([self.history, c], axis=2)
         self.history = ext[:, :, -30:]
         count = c.shape[2]
-        out = np.empty((2, CARRIERS, count // 2), dtype=np.int64)
+        out = np.empty((2, c.shape[1], count // 2), dtype=np.int64)
         for part in range(2):
-            for k in range(CARRIERS):
+            for k in range(c.shape[1]):
                 acc = np.convolve(ext[part, k], self.taps)[31:31 + count:2]
                 out[part, k] = sat((acc + 65536) >> 17, 18)
         return out

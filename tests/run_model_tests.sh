@@ -11,6 +11,7 @@ status=0
 # Expected pass
 python3 model/gen_coeffs.py --check || status=1
 python3 tests/run_model_selfcheck.py tests/cases/selfcheck.json || status=1
+python3 -m model.pair_study check --case tests/cases/pair_check.json || status=1
 tests/run_carrier_front_vs_model.sh tests/cases/dp_short.json || status=1
 tests/run_carrier_front_vs_model.sh tests/cases/nco_words_a.json || status=1
 tests/run_carrier_front_vs_model.sh tests/cases/nco_words_b.json || status=1
@@ -35,6 +36,7 @@ expect_fail() {
 }
 expect_fail python3 model/gen_coeffs.py --check --model-dir tests/cases/fir_bad
 expect_fail python3 tests/run_model_selfcheck.py tests/cases/selfcheck_bad_target.json
+expect_fail python3 -m model.pair_study check --case tests/cases/pair_check_bad_track.json
 expect_fail tests/run_carrier_front_vs_model.sh tests/cases/dp_short_bad_nco.json
 expect_fail tests/run_agc_vs_model.sh tests/cases/dp_short_bad_target.json
 expect_fail tests/run_datapath_vs_model.sh tests/cases/dp_short_bad_nco.json

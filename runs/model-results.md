@@ -238,17 +238,54 @@ mantissa (2^21 to 2^23), while the float runs assumed 2^24. The time
 constants of the chain are therefore two to eight times longer for the same
 shifts.
 
-## Bit-exact chain with the rounded update and the chain's own shifts
+## Bit-exact chain at the EST_STEP reset settings
 
 The chain's v power is two to eight times lower than the float runs
 assumed, so the float settings ACQ 6 and TRACK 15 become ACQ 4 and TRACK 13
-for the chain. The case `tests/cases/dp_long_round.json` was run with those
-shifts and 2^21 acquisition slots (EST_STEP.ACQ_UPDATES = 32768 in units of
-64 slots), for 2.0 s of signal (65 minutes):
+for the chain, with 2^21 acquisition slots (EST_STEP.ACQ_UPDATES = 32768 in
+units of 64 slots). These are the reset values of EST_STEP and AGC_TARGET.
+The case `tests/cases/dp_long_reset.json` is `dp_long_round.json` with these
+shifts, and it was run for 2.0 s of signal (66 minutes):
 
-    python3 -m model.results chain --chain-case <dp_long_round with est_acq 4, est_track 13> --seconds 2.0 --toggle-seconds 0.05
+    python3 -m model.results chain --chain-case tests/cases/dp_long_reset.json --seconds 2.0 --toggle-seconds 0.05 --json build/dsp-model/results/chain_reset.json
 
 The suppression of each carrier is given in the following table.
+
+| Window | 0 | 1 | 2 | 3 | 4 | 5 | 7 |
+|---|---|---|---|---|---|---|---|
+| 150 ms | 45.8 | 45.7 | 51.8 | 52.0 | 75.6 | 61.1 | 71.4 |
+| 450 ms | 41.3 | 41.3 | 59.7 | 59.8 | 81.0 | 60.1 | 89.5 |
+| 950 ms | 49.6 | 49.7 | 65.4 | 65.6 | 88.2 | 62.0 | 90.1 |
+| 1450 ms | 54.3 | 54.3 | 68.2 | 68.4 | 91.4 | 59.3 | 90.3 |
+| 1850 ms | 57.8 | 57.8 | 69.0 | 69.3 | 90.6 | 59.4 | 90.6 |
+| 1.90 to 1.95 s, before the AGC steps | 59.0 | 59.0 | 69.6 | 69.6 | 91.7 | 69.0 | 91.4 |
+| 1.95 to 2.00 s, AGC steps every frame | 58.5 | 58.6 | 69.6 | 69.7 | 92.1 | 65.7 | 91.5 |
+
+Carrier 7, the empty partner of carrier 6, passes 60 dB before 150 ms and
+holds 89.5 to 91.5 dB from 450 ms on, as in the float model. The 20 dB pair
+passes 60 dB after about 0.5 s and ends at 69.6 dB, and carrier 4 of the
+40 dB pair ends at 91.7 dB. The 0 dB pair is still rising at the end and
+reaches 59.0 dB at 1.9 s, 1.0 dB short of the target and 2.9 dB below the
+earlier run at ACQ 6 and TRACK 14. ACQ 4 leaves about four times the
+gradient noise of ACQ 6 in the taps of an equal-power pair when the
+acquisition ends (38.0 dB at 350 ms), and TRACK 13 removes it slowly.
+
+Carrier 5 has its image source, carrier 4, 40 dB below it, so its fit is
+limited by the noise of the chain (about 3.6 of one LSB squared in d against
+2,700 for carrier 4). That limit is about 62 dB over the 16,384 samples of
+the timed windows and 69 dB over the 65,536 samples of the last two, which
+accounts for the 56.7 to 62.1 dB of carrier 5 in the timed windows.
+The pair study of that pair (below) gives both carriers 81.0 dB from the
+taps at 450 ms, the output figure of carrier 4, where carrier 5 measures
+60.1 dB from its output.
+
+The output power of every driven carrier is 69.2 to 69.3 dB against the
+target of 69.24 dB. Carrier 7 sits at the highest gain code with 61.8 dB.
+The AGC steps of the last 50 ms move no figure by more than 0.5 dB, apart
+from the fit-limited carrier 5.
+
+An earlier 2.0 s run was meant to use the same shifts and gave the
+suppression in the following table.
 
 | Window | 0 | 1 | 2 | 3 | 4 | 5 | 7 |
 |---|---|---|---|---|---|---|---|
@@ -259,37 +296,152 @@ The suppression of each carrier is given in the following table.
 | 1.90 to 1.95 s, before the AGC steps | 61.9 | 61.8 | 62.0 | 62.1 | 65.6 | 64.3 | 59.7 |
 | 1.95 to 2.00 s, AGC steps every frame | 61.7 | 61.7 | 62.2 | 62.1 | 65.6 | 64.4 | 59.7 |
 
-The 0 dB pair (carriers 0 and 1) passes 60 dB after about 1.8 s, and the
-20 dB and 40 dB pairs are above it at the end of the run. Carrier 7, the
-empty partner of carrier 6, holds 59.6 to 59.7 dB from 450 ms on. That
-carrier has no wanted signal, so its figure is the fit of the residual image
-of carrier 6 against the quantization noise at the AGC's highest gain, and
-the flat value points to that floor rather than to the taps. This was not
-checked further. The output power of every driven carrier is 69.2 to
-69.3 dB against the 69.24 dB target, also with the mirror 40 dB stronger
-(carrier 4), and the AGC steps of the last 50 ms leave every figure within
-0.2 dB. The register reset values of AGC_TARGET (2^23) and EST_STEP
-(ACQ 4, TRACK 13, ACQ_UPDATES 32768) are these settings.
+Its 450 ms row equals the 450 ms row of the 0.6 s run at ACQ 6 and TRACK 14
+above on all seven carriers. The pair study below gives carrier 7 its
+59.6 dB at ACQ 6 and TRACK 14, and 90.9 dB at 400 ms with ACQ 4. That run
+therefore kept the shifts of `dp_long_round.json` (ACQ 6, TRACK 14), and
+its figures do not describe the reset settings.
+
+## Carrier with an empty partner
+
+Carrier 7, the partner of carrier 6 in the pair at plus and minus 40 MHz,
+carries no signal of its own. Its output holds the image of carrier 6 and
+the noise of the chain, and its figure is the fit of that output, divided
+by its gain, to the image reference against a wanted gain of mu. The figure
+therefore gives how far below a signal in carrier 7 the image of carrier 6
+would sit, as for every other carrier. Carrier 6 has no image source and is
+not measured from its output, but with the tied tap set its figure from the
+taps equals that of carrier 7 within 0.1 dB. The fit over 65,536 samples
+resolves about 100 dB against the noise in r7 (8 dB of one LSB squared, at
+72.6 dB in carrier 6), so it does not limit the figure.
+
+`model/pair_study.py` runs the back end of one pair (canceller, AGC,
+estimator input and tap slots) on d from the bit-exact front end, and can
+replace each rounding by exact arithmetic. Its `check` compares every r, y,
+v, gain code and bank of the pair with the model over 2^20 band samples of
+`tests/cases/pair_check.json`, which passes from ACQ to TRACK within the
+run. All 2,362,813 values match. The bad case `pair_check_bad_track.json`
+runs the model at TRACK 12 and fails with 8,696 differences. At ACQ 6 and
+TRACK 14 the study gives carrier 7 the chain's 51.36, 55.01, 58.72 and
+59.57 dB at 50, 150, 250 and 350 ms, and its output power to every printed
+digit. Three measures agree on the same output at
+400 ms with ACQ 4: the fit of `results.py` applied once to the study's
+output (90.92 dB), the study's fit of r7 to conj(d6) at lags -3 to 3
+(90.9 dB) and the figure from the published taps (90.6 dB).
+
+The runs of the pair are given in the following table, with carrier 7
+measured from its output. The products of the tap update and the
+canceller's 40-bit sum are exact in the model and the RTL, so no product
+truncation is listed.
+
+| EST_STEP (ACQ, TRACK, ACQ_UPDATES) | Exact in place of the rounding | 100 ms | 200 ms | 300 ms | 400 ms | 500 ms |
+|---|---|---|---|---|---|---|
+| 6, 14, 32768 | none | 53.3 | 57.0 | 59.6 | 59.6 | |
+| 6, 14, 32768 | canceller sum and output | 53.3 | 57.0 | 59.6 | 59.6 | |
+| 6, 14, 32768 | 18-bit taps | 53.3 | 57.0 | 59.6 | 59.6 | |
+| 6, 14, 32768 | rounded tap update | 53.3 | 57.0 | 59.6 | 59.6 | |
+| 6, 14, 32768 | estimator input v | 53.3 | 57.0 | 59.6 | 59.6 | |
+| 6, 14, 32768 | all four | 53.3 | 57.0 | 59.6 | 59.6 | |
+| 6, 14, 131072 | none | 53.3 | 57.0 | 60.7 | 64.4 | 68.1 |
+| 5, 13, 32768 | none | 57.0 | 64.4 | 69.8 | 69.8 | |
+| 4, 13, 32768 | none | 64.5 | 79.3 | 91.1 | 90.9 | 91.8 |
+
+No rounding moves the figure by 0.1 dB, so the floor is set by the
+acquisition. The taps at the end of the ACQ 6 run differ from the converged
+taps of the ACQ 4 run almost only in the slowest mode of the five-lag set,
+which holds 99.97% of the image power of the difference. That mode has the
+lag weights 0.41, -0.82, 1, -0.82 and 0.41 and an eigenvalue 0.97% of the
+largest in the lag correlation of carrier 6, because carrier 6 fills only
+plus and minus 4.5 MHz of the 15.36 MHz output rate. Held at ACQ 6 for
+2^23 slots, carrier 7 gains 3.7 dB every 100 ms (768,000 slots of the
+pair), which is a time constant of about 1.8 x 10^6 slots at the chain's v
+power of about 2^22. The 2^21 acquisition slots therefore remove only about
+10 dB of that mode, and TRACK 14 makes its time constant 256 times longer,
+so the remainder stays for many seconds. ACQ 4 shortens the time constant
+four times and clears the mode within the acquisition. The final taps show
+the mode directly (real parts of W[-2] to W[2]):
+
+    ACQ 6, TRACK 14   182  -360  -3335  -359  181
+    ACQ 4, TRACK 13     5   -10  -3762    -9    5
+
+Carrier 7 sits at the highest gain code (191) in every run. Once its image
+is gone its output is 61.8 dB, 7.4 dB below the target, and this does not
+reach the estimator, because v is scaled by the smaller exponent of the
+pair (that of carrier 6).
+
+The fix is the setting and not the arithmetic. ACQ 4, TRACK 13 and
+ACQ_UPDATES 32768 are already the EST_STEP reset values, so no register,
+model arithmetic or RTL changes. The case with these settings is committed,
+and the 2.0 s run above replaces the earlier one. At these settings the
+0 dB pair is 1.0 dB short of 60 dB at 1.9 s (see Misses). The suppression of each
+carrier before and after, over 1.90 to 1.95 s, is given in the following
+table.
+
+| Carrier | Own power against its mirror | ACQ 6, TRACK 14 (earlier run) | ACQ 4, TRACK 13 (reset values) |
+|---|---|---|---|
+| 0 | 0 dB | 61.9 | 59.0 |
+| 1 | 0 dB | 61.8 | 59.0 |
+| 2 | +20 dB | 62.0 | 69.6 |
+| 3 | -20 dB | 62.1 | 69.6 |
+| 4 | -40 dB | 65.6 | 91.7 |
+| 5 | +40 dB | 64.3 | 69.0, fit-limited |
+| 7 | no signal, image of carrier 6 only | 59.7 | 91.4 |
+
+The commands of the pair study are:
+
+    python3 -m model.pair_study check --case tests/cases/pair_check.json
+    python3 -m model.pair_study check --case tests/cases/pair_check_bad_track.json
+    python3 -m model.pair_study run --seconds 0.6 --d-cache build/dsp-model/pair/pair3_d.npy --json build/dsp-model/pair/reset.json
+    python3 -m model.pair_study run --acq 6 --track 14 --reference build/dsp-model/pair/reset.json --d-cache build/dsp-model/pair/pair3_d.npy
+    python3 -m model.pair_study run --acq 6 --track 14 --exact float_cancel float_taps float_update float_v --d-cache build/dsp-model/pair/pair3_d.npy
+    python3 -m model.pair_study run --seconds 0.6 --acq 6 --track 14 --updates 131072 --d-cache build/dsp-model/pair/pair3_d.npy
+    python3 -m model.pair_study run --seconds 0.4 --acq 6 --track 14 --windows 50 150 250 350 --window-samples 16384 --d-cache build/dsp-model/pair/pair3_d.npy
+    python3 -m model.pair_study run --pair 2 --seconds 0.5 --windows 150 250 350 450 --d-cache build/dsp-model/pair/pair2_d.npy
+
+with `--exact` naming one rounding at a time for the single rows. A run of
+0.45 s takes about 7 minutes.
 
 ## Misses
 
-The following targets are listed with their best figure and cause.
+The following targets are listed with their best figure and cause, for the
+EST_STEP reset values unless stated.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| 60 dB at a 0 dB pair ratio, quarter share | met in the bit-exact chain after about 1.8 s (61.9 dB at 1.9 s, ACQ 4, TRACK 13, 2^21 acquisition slots) | convergence time of an equal-power pair: gradient noise and the slow mode of the five-lag set |
-| 60 dB at +-20 dB, bit-exact | met (62.0 and 62.1 dB at 1.9 s) | none |
-| 60 dB with an empty partner, bit-exact | 59.7 dB on the empty carrier, flat from 450 ms (float model 91 dB) | not established; the empty carrier holds only the residual image and quantization noise at the highest AGC gain |
-| 60 dB through AGC steps (R2) | met wherever 60 dB is reached (within 0.2 dB) | none, the taps do not depend on a gain |
+| 60 dB at a 0 dB pair ratio, quarter share | not met within 2 s: 59.0 dB at 1.9 s and rising. ACQ 6 and TRACK 14 give 61.9 dB but leave an empty partner at 59.7 dB, and ACQ 5 and TRACK 13 give 61.8 dB in the pair study (not run in the chain) | gradient noise of an equal-power pair left by the acquisition step, which TRACK 13 removes slowly |
+| 60 dB at +-20 dB | met (69.6 dB at 1.9 s) | none |
+| 60 dB at +-40 dB | met (91.7 dB on carrier 4, carrier 5 fit-limited at 69.0 dB) | none |
+| 60 dB with an empty partner | met (89.5 to 91.5 dB from 450 ms on) | the earlier 59.7 dB was the slowest tap mode left by ACQ 6 |
+| 60 dB through AGC steps (R2) | met wherever 60 dB is reached (within 0.5 dB) | none, the taps do not depend on a gain |
 | output level with the mirror 40 dB stronger (R3) | 0.05 dB from target | met |
+
+The pair study of the 0 dB pair (carriers 0 and 1) over 2.0 s gives the
+figures from the taps in the following table. Its ACQ 4 row equals the
+chain's output figures at 450, 950, 1450 and 1850 ms within 0.1 dB.
+
+| EST_STEP (ACQ, TRACK, ACQ_UPDATES) | 450 ms | 950 ms | 1450 ms | 1850 ms | 1900 ms |
+|---|---|---|---|---|---|
+| 4, 13, 32768 (reset values) | 41.3 | 49.7 | 54.3 | 57.8 | 58.4 |
+| 5, 13, 32768 | 45.8 | 54.1 | 58.0 | 60.9 | 61.8 |
+| 5, 14, 32768 | 43.3 | 49.9 | 53.2 | 55.2 | 55.6 |
+
+ACQ 5 with TRACK 13 brings the 0 dB pair to 61.8 dB at 1.9 s and the empty
+partner to 69.8 dB, so it is the candidate for the reset value of
+EST_STEP.ACQ. The 20 dB and 40 dB pairs were not run with it, and neither
+was the whole chain, so the reset values stay at ACQ 4 and TRACK 13 until a
+2.0 s chain run of `dp_long_reset.json` at ACQ 5 shows every carrier above
+60 dB. The commands of these runs are of the form
+
+    python3 -m model.pair_study run --pair 0 --seconds 2.0 --acq 5 --track 13 --windows 450 950 1450 1850 1900 --d-cache build/dsp-model/pair/pair0_d.npy
 
 ## Not run
 
-A bit-exact run longer than 2 s was not made, and the full-length RTL case
-was not rerun with the rounded update and the new shifts. The float runs use one
-noise realization per setting, and two realizations of the same setting
-differed by 8 dB at 3 to 4 s. The full-length RTL case (200 ms) was run
-only with the truncated update.
+No bit-exact chain run longer than 2 s was made, and no other EST_STEP
+setting was run in the chain. The float runs use one noise realization per
+setting, and two realizations of the same setting differed by 8 dB at 3 to
+4 s. The pair study covers one pair at a time, and its figures for the
+pairs with two signals come from the taps, not from the output. ACQ 5 was
+run only for the 0 dB pair and the pair with an empty partner.
 
 ## RTL against the model
 
@@ -326,10 +478,14 @@ switches the AGC target one sample later, so the target of frame f governs
 the decision at the end of frame f as in the model. With the final RTL,
 `tests/run_datapath_vs_model.sh` gives 4334 passed, 0 failed on dp_short,
 front_gap, dp_changes and dp_changes_no_target, with its Verilator build
-made afresh. The 200 ms full-length case was not rerun.
+made afresh. The 200 ms full-length case `tests/run_datapath_full.sh` with
+the final RTL and model gives 3071982 passed, 0 failed (21 minutes, of
+which 381 s are simulation), and `tests/run_model_tests.sh` passes every
+case and catches every bad one.
 
 Each bad case in `tests/cases/` was seen to fail by a comparison:
 `fir_bad` (two coefficients moved by one LSB, rejection 104.3 dB),
 `selfcheck_bad_target` (4462 mismatches), `dp_short_bad_nco` (frequency
 word one LSB off in the model, carrier front and datapath) and
-`dp_short_bad_target` (AGC target changed in the model).
+`dp_short_bad_target` (AGC target changed in the model) and
+`pair_check_bad_track` (8696 differences in the pair study check).
