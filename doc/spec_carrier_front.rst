@@ -28,10 +28,13 @@ The input register of every chain (band sample, NCO word, restart and tag)
 is an ``rfe_hold``, so that synthesis keeps one copy per chain.
 
 The CIC runs six pipelined 28-bit integrators on every band sample and six
-combs on every fourth sample. The channel FIR has ``FIR_UNIQUE / 4`` lanes.
+combs on every fourth sample. The integrator clear is a register of its own
+chain. The channel FIR has ``FIR_UNIQUE / 4`` lanes.
 Each lane holds its own copy of the 64-word delay line in a DP16KD, reads two
 words per coefficient pair, forms the symmetric pre-add and multiplies the I
-sum and then the Q sum by the same coefficient on one MULT18X18D. A lane
+sum and then the Q sum by the same coefficient on one MULT18X18D. Operand
+and coefficient are registered a cycle ahead in fabric and again in the
+cell's input registers, and the product register is that of the cell. A lane
 therefore takes four coefficient pairs in the 8 cycles of an output sample.
 The lane products of a cycle are summed by a three-level adder tree and
 accumulated in two registers that alternate between I and Q. The 32-tap
@@ -113,8 +116,10 @@ last sample is complete 7 cycles after its strobe, the four threshold flags
 are registered in the next cycle, and the code is chosen from them while the
 mantissa of the following sample is loaded. The thresholds are compared with
 ``p = P >> FRAME_LOG2`` in the form ``p >= 2T``, ``p > T + (T >> 3)``,
-``p <= T >> 1`` and ``p < T - (T >> 3)``, and the clamped candidates
-``g - 2``, ``g - 1``, ``g + 1`` and ``g + 2`` are prepared in advance.
+``p <= T >> 1`` and ``p < T - (T >> 3)``. The clamped candidates ``g - 2``,
+``g - 1``, ``g + 1`` and ``g + 2`` are prepared in advance, each with its
+mantissa, shift, window index and settled test, so the choice is a plain
+select.
 
 4 Reset and start-up
 ====================

@@ -189,8 +189,12 @@ recovered within ten samples after each publish.
 5.2 Pipeline and forwarding
 ---------------------------
 
-The stages of an operation are listed in the following table. Stage 1 is the
-cycle after issue.
+The issue logic registers every operation twice before it enters the
+pipeline, first as select values next to the sample history and then as
+operands, so the issue control, the history select and the route to the
+multipliers fall in separate cycles. The stages of an operation are listed
+in the following table, where stage 1 is the cycle after the operand
+register.
 
 =====  ============================================================================
 Stage  Action
@@ -231,34 +235,35 @@ residual N+1 leaves the canceller     93 + 8       101
 AGC output of sample N+1              99 + 8       107
 entry N+1 written to the FIFO         118          118
 entry N+1 taken by the estimator      125 at most  123.3
-last bank word written, publish sent  159 at most  156.6
-bank ready on ``clk_dp`` (handshake)  165 at most  160
-swap decided for residual N+16        194          194
+last bank word written, publish sent  161 at most  159.2
+bank ready on ``clk_dp`` (handshake)  167 at most  162
+swap decided for residual N+16        195          195
 residual N+16 starts                  202          202
 ====================================  ===========  ==========
 
 The FIFO crossing is two ``clk_est`` flops of Gray pointer, the registered
 empty flag and one head register (at most 5 cycles of ``clk_est``, 6.7 of
-``clk_dp``). From the pop to the publish the estimator takes 25 cycles of
-``clk_est`` (one through the entry buffer, 15 issue, 5 pipeline, one for the
-bank write and three for the write port), which is 33.3 cycles of
-``clk_dp``. The tap write port (enable, address and data) leaves the
+``clk_dp``). From the pop to the publish the estimator takes 27 cycles of
+``clk_est`` (one through the entry buffer, 15 issue, two operand registers,
+5 pipeline, one for the bank write and three for the write port), which is
+36 cycles of ``clk_dp``. The tap write port (enable, address and data) leaves the
 estimator through one register per band and two registers per canceller,
 the last of them next to the canceller's tap bank, and the publish is
 delayed by the same three cycles, so the ready never overtakes the last
 tap word. The ready
 handshake takes one ``clk_est`` cycle and three ``clk_dp`` cycles. An entry never waits behind another one at this point,
 because the previous publish was 32 samples earlier and its ten extra cycles
-are recovered after ten samples. The bound is therefore 8N+165 against a
-deadline of 8N+194, a margin of 29 cycles, and 34 cycles were measured.
+are recovered after ten samples. The bound is therefore 8N+167 against a
+deadline of 8N+195, a margin of 28 cycles, and 32 cycles were measured.
 
-The swap for residual N+16 is decided on the ``d_strobe`` that starts
-residual N+15, and the cancellers sample it with the strobe of N+16. If the
+The swap for residual N+16 is decided in the cycle after the ``d_strobe``
+that starts residual N+15, from that strobe's index and the publish state
+registered with it, and the cancellers sample it with the strobe of N+16. If the
 publish of N has not arrived by then, the feed keeps the old bank and sets
 ``sts_est_late``.
 
 The estimator writes the bank that is not in use by entry N+1, between
-8N+127 and 8N+157. That bank was last read for residual N-17, whose reads end
+8N+129 and 8N+159. That bank was last read for residual N-17, whose reads end
 before 8N-54, and it is next read for residual N+16 from 8N+202, so a bank is
 never read while it is written. No acknowledge from ``clk_dp`` is needed,
 because the entry's own tag shows that the cancellers have left the bank.
@@ -383,6 +388,18 @@ EST_ENABLE, EST_STEP                  requests and slots of samples m >= F
 test path                             band sample 8F (slot F, section 8)
 ====================================  ================================================
 
+The pending bundle is held in groups of 64 bits, and every group is written
+and loaded by its own registered copy of the enable. The scheduling logic
+sees the arrival and ``dp_count`` one cycle late, so F is the same as if it
+saw them at once, and the pending value appears two cycles after the
+decision. Every stage takes the pending value, F and the valid flag through a
+registered copy next to it, and every chain takes its NCO word and its AGC
+settings the same way. The NCO apply strobe is formed three cycles ahead
+and reaches each chain through two registered copies. The AGC target
+switches with the output settings after the AGC output of sample F-1 and
+reaches each AGC in the cycle after the decision that ends frame F-1, as
+the target did when it switched on the AGC input of sample F.
+
 11 Latency
 ==========
 
@@ -427,7 +444,7 @@ Testbench                        Result
 ``tb_canceller``, mutant         ``tests/cases/canceller_no_reverse.sed`` fails
 ``tb_dp_est``                    slot latency 104 constant through a datapath reset, an
                                  estimator reset and the test path, minimum publish margin
-                                 34 cycles, no bank written while in use, image of a tone
+                                 32 cycles, no bank written while in use, image of a tone
                                  pair at 0.5 dB and 3 degrees down to -90.6 dB, estimator
                                  reset released on 24 consecutive ``clk_est`` edges around
                                  the first entry of a restart with no entry refused

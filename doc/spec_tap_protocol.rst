@@ -182,7 +182,7 @@ AGC exponents, requests, EST_ENABLE and the round robin (every sample is
 granted), configuration changes, the register domain and ``rst_reg``, the
 second band, FIFO overflow under a slow ``clk_est`` (forced away by the
 FIFO guard), and the cycle timing of the publish. The margin of that timing
-(ready by 8N + 165 against a swap decision at 8N + 194) is arithmetic in
+(ready by 8N + 167 against a swap decision at 8N + 195) is arithmetic in
 the Datapath datasheet (section 6) and is checked in simulation, while the
 model checks that a publish that misses its sample is handled.
 

@@ -119,10 +119,59 @@ module rfe_agc #(
       else
          code_next = code;
 
+   // Candidate settings
+   // Every candidate code carries its window index, shift and mantissa. They
+   // settle two cycles after a code change, well before the next stage 1,
+   // which then only selects among them. A step of one code is always
+   // settled, and a step of two only where the clamp makes it one.
+   function [25:0] setting;
+      input [7:0] candidate_code;
+      setting = {4'd11 - candidate_code[7:4], 5'd17 - {1'b0, candidate_code[7:4]},
+                 mantissa(candidate_code[3:0])};
+   endfunction
+
+   reg [25:0] candidate [0:4];
+   reg [25:0] chosen;
+   reg        near_low;
+   reg        near_high;
+   reg        near_previous;
+   reg        chosen_settled;
+
+   always @(posedge clk_dp) begin
+      candidate[0]  <= setting(code);
+      candidate[1]  <= setting(code_down_2);
+      candidate[2]  <= setting(code_down_1);
+      candidate[3]  <= setting(code_up_2);
+      candidate[4]  <= setting(code_up_1);
+      near_low      <= code[7:1] == 7'd0;
+      near_high     <= code[7:1] == MAX_CODE[7:1];
+      near_previous <= code == previous_code || code == previous_code + 8'd1 ||
+                       code + 8'd1 == previous_code;
+   end
+
+   always @(*) begin
+      chosen         = candidate[0];
+      chosen_settled = 1'b1;
+      if (pending) begin
+         if (step_down_2) begin
+            chosen         = candidate[1];
+            chosen_settled = near_low;
+         end else if (step_down_1)
+            chosen = candidate[2];
+         else if (step_up_2) begin
+            chosen         = candidate[3];
+            chosen_settled = near_high;
+         end else if (step_up_1)
+            chosen = candidate[4];
+      end
+   end
+
    // Shared multiplier, two gain products and two power products
    reg signed [17:0] operand_a;
    reg signed [17:0] operand_b;
-   reg signed [35:0] product;
+   reg signed [17:0] operand_a_next;
+   reg signed [17:0] operand_b_next;
+   wire signed [35:0] product;
    reg [4:0]         shift_amount;
    reg [3:0]         fit_index;
    reg [7:0]         code_used;
@@ -130,24 +179,51 @@ module rfe_agc #(
 
    wire signed [15:0] y_now;
 
-   always @(posedge clk_dp) begin
+   always @(*) begin
+      operand_a_next = operand_a;
+      operand_b_next = operand_b;
       if (stage[1]) begin
-         operand_a    <= sample_i;
-         operand_b    <= $signed({1'b0, mantissa(code_next[3:0])});
-         code_used    <= code_next;
-         settled_used <= code_next == previous_code || code_next == previous_code + 8'd1 ||
-                         code_next + 8'd1 == previous_code;
-         shift_amount <= 5'd17 - {1'b0, code_next[7:4]};
-         fit_index    <= 4'd11 - code_next[7:4];
+         operand_a_next = sample_i;
+         operand_b_next = $signed({1'b0, chosen[16:0]});
       end else if (stage[2])
-         operand_a    <= sample_i;
+         operand_a_next = sample_i;
       else if (stage[4] || stage[5]) begin
-         operand_a    <= {{2{y_now[15]}}, y_now};
-         operand_b    <= {{2{y_now[15]}}, y_now};
+         operand_a_next = {{2{y_now[15]}}, y_now};
+         operand_b_next = {{2{y_now[15]}}, y_now};
       end
-
-      product <= operand_a * operand_b;
    end
+
+   always @(posedge clk_dp) begin
+      operand_a <= operand_a_next;
+      operand_b <= operand_b_next;
+      if (stage[1]) begin
+         // While a decision is pending, previous_code equals code
+         code_used    <= code_next;
+         settled_used <= pending ? chosen_settled : near_previous;
+         shift_amount <= chosen[21:17];
+         fit_index    <= chosen[25:22];
+      end
+   end
+
+   // In synthesis the operand and product registers are those of the
+   // MULT18X18D, loaded with the same next values as the operand registers
+   // above. This file is also simulated on its own, so simulation keeps the
+   // product register in behavioural form.
+`ifdef SYNTHESIS
+   rfe_mult18 multiplier (
+      .clk (clk_dp),
+      .a   (operand_a_next),
+      .b   (operand_b_next),
+      .p   (product)
+   );
+`else
+   reg signed [35:0] product_held;
+
+   always @(posedge clk_dp)
+      product_held <= operand_a * operand_b;
+
+   assign product = product_held;
+`endif
 
    // Output scaling, y = sat16(((product >>> s) + 1) >>> 1) with s = 17 - e
    /* verilator lint_off UNUSEDSIGNAL */

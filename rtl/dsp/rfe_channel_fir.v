@@ -61,7 +61,7 @@ module rfe_channel_fir #(
    end
 
    // Q products follow their I product by one slot
-   wire [1:0] coef_pair_e = slot_e[2:1] - {1'b0, ~slot_e[0]};
+   wire [1:0] coef_pair_d = slot_d[2:1] - {1'b0, ~slot_d[0]};
 
    // Product lanes
    wire signed [35:0] lane_product [0:7];
@@ -99,22 +99,26 @@ module rfe_channel_fir #(
             // Symmetric pre-add
             reg signed [16:0] hold_i;
             reg signed [16:0] hold_q;
-            reg signed [17:0] pair_i;
             reg signed [17:0] pair_q;
+            wire signed [17:0] sum_i = hold_i + $signed(word[33:17]);
+            wire signed [17:0] sum_q = hold_q + $signed(word[16:0]);
 
             always @(posedge clk_dp)
-               if (slot_d[0]) begin
-                  pair_i <= hold_i + $signed(word[33:17]);
-                  pair_q <= hold_q + $signed(word[16:0]);
-               end else begin
+               if (slot_d[0])
+                  pair_q <= sum_q;
+               else begin
                   hold_i <= word[33:17];
                   hold_q <= word[16:0];
                end
 
             // Coefficient and multiply
+            // Operand and coefficient are formed a cycle ahead into fabric
+            // registers that feed only the MULT18X18D input registers, and
+            // the product register is that of the cell. The I sum goes
+            // straight to the operand, the Q sum a cycle later.
             reg signed [17:0] coef;
             reg signed [17:0] operand;
-            reg signed [35:0] product;
+            wire signed [35:0] product;
 
             wire [17:0] coef_0 = FIR_COEFFS[18 * (4 * m)     +: 18];
             wire [17:0] coef_1 = FIR_COEFFS[18 * (4 * m + 1) +: 18];
@@ -122,15 +126,21 @@ module rfe_channel_fir #(
             wire [17:0] coef_3 = FIR_COEFFS[18 * (4 * m + 3) +: 18];
 
             always @(posedge clk_dp) begin
-               case (coef_pair_e)
+               case (coef_pair_d)
                   2'd0:    coef <= coef_0;
                   2'd1:    coef <= coef_1;
                   2'd2:    coef <= coef_2;
                   default: coef <= coef_3;
                endcase
-               operand <= slot_e[0] ? pair_i : pair_q;
-               product <= operand * coef;
+               operand <= slot_d[0] ? sum_i : pair_q;
             end
+
+            rfe_mult18 multiplier (
+               .clk (clk_dp),
+               .a   (operand),
+               .b   (coef),
+               .p   (product)
+            );
 
             assign lane_product[m] = product;
 

@@ -25,15 +25,20 @@ module rfe_cic #(
    // value enters them.
    localparam FILL = 24;
 
+   // The clear is registered, so it is asserted from the second cycle of a
+   // reset. It drives the reset of every integrator register.
    reg [4:0] fill_count;
+   reg       integ_clear;
 
    always @(posedge clk_dp)
-      if (rst_dp)
-         fill_count <= 5'd0;
-      else if (fill_count != FILL)
-         fill_count <= fill_count + 5'd1;
-
-   wire integ_clear = rst_dp || fill_count != FILL;
+      if (rst_dp) begin
+         fill_count  <= 5'd0;
+         integ_clear <= 1'b1;
+      end else begin
+         if (fill_count != FILL)
+            fill_count <= fill_count + 5'd1;
+         integ_clear <= fill_count < FILL - 1;
+      end
 
    reg [WIDTH-1:0] integ_i [1:STAGES];
    reg [WIDTH-1:0] integ_q [1:STAGES];

@@ -79,38 +79,29 @@ module rfe_datapath #(
    wire [31:0]  next_est_step       = config_next[207:176];
    wire         next_test_path      = config_next[208];
 
-   // NCO words and restarts, registered for band sample 8F
-   reg  [127:0] nco_word;
-   reg  [3:0]   nco_restart;
-   reg  [3:0]   nco_first;
-   reg          test_mode;
-   reg          nco_apply;
-   integer      pair;
+   // NCO apply and test mode for band sample 8F
+   // The apply strobe is formed three cycles early and reaches each chain
+   // through two registered copies, because the NCO words of the eight
+   // chains are spread across the device.
+   reg        nco_early;
+   reg  [1:0] nco_delay;
+   reg        test_mode;
 
-   // The apply strobe is formed a cycle early and registered, because it
-   // reaches the NCO words of all eight chains across the device.
-   always @(posedge clk_dp)
-      if (rst_dp)
-         nco_apply <= 1'b0;
-      else
-         nco_apply <= config_valid & (dp_count + 32'd2 == {config_index, 3'b000});
+   // Pair restarts, read by the testbench
+   /* verilator lint_off UNUSEDSIGNAL */
+   wire [3:0] nco_restart;
+   /* verilator lint_on UNUSEDSIGNAL */
 
    always @(posedge clk_dp)
       if (rst_dp) begin
-         nco_word    <= 128'd0;
-         nco_restart <= 4'd0;
-         nco_first   <= 4'hF;
-         test_mode   <= 1'b0;
+         nco_early <= 1'b0;
+         nco_delay <= 2'd0;
+         test_mode <= 1'b0;
       end else begin
-         nco_restart <= 4'd0;
-         if (nco_apply) begin
-            nco_word  <= next_freq;
-            nco_first <= 4'd0;
+         nco_early <= config_valid & (dp_count + 32'd4 == {config_index, 3'b000});
+         nco_delay <= {nco_delay[0], nco_early};
+         if (nco_delay[1])
             test_mode <= next_test_path;
-            for (pair = 0; pair < 4; pair = pair + 1)
-               nco_restart[pair] <= nco_first[pair] |
-                                    (next_freq[32*pair +: 32] != nco_word[32*pair +: 32]);
-         end
       end
 
    // ========================================================================
@@ -166,6 +157,8 @@ module rfe_datapath #(
    wire [3:0]  gain_exp [0:7];
    wire [7:0]  settled;
 
+   wire [41:0] slot_held [0:7];
+
    wire [1:0]  tap_bank;
    wire [1:0]  tap_zero;
    wire [31:0] band_ok_copy [0:7];
@@ -179,12 +172,8 @@ module rfe_datapath #(
    reg  [3:0]  tap_stage_address [0:1];
    reg  [35:0] tap_stage_data [0:1];
 
-   // AGC settings for the sample at the canceller output
-   // The enable is sampled with the first input of a frame, while the target
-   // is still read by the decision that follows the last input of the
-   // previous frame, so the target switches one sample later.
+   // AGC enable for the sample at the canceller output
    wire [7:0]  agc_enable;
-   wire [31:0] agc_target;
 
    rfe_cfg_stage #(.WIDTH(8), .LEAD(1)) agc_enable_stage (
       .clk_dp     (clk_dp),
@@ -197,21 +186,76 @@ module rfe_datapath #(
       .value      (agc_enable)
    );
 
-   rfe_cfg_stage #(.WIDTH(32), .LEAD(0)) agc_target_stage (
+   // Settings for the sample at the AGC output
+   // The AGC target switches with them, after the output of sample F-1.
+   // The decision that follows the last input of frame F-1 still reads the
+   // old target, because it comes two cycles after that output.
+   wire [79:0] output_setting;
+   wire [7:0]  slot_enable = output_setting[7:0];
+   wire [7:0]  est_enable  = output_setting[15:8];
+   wire [31:0] est_step    = output_setting[47:16];
+   wire [31:0] agc_target  = output_setting[79:48];
+
+   rfe_cfg_stage #(.WIDTH(80), .LEAD(1)) output_stage (
       .clk_dp     (clk_dp),
       .rst_dp     (rst_dp),
-      .strobe     (r_strobe[0]),
-      .index      (r_index[0]),
-      .next_value (next_agc_target),
+      .strobe     (y_strobe[0]),
+      .index      (y_index[0]),
+      .next_value ({next_agc_target, next_est_step, next_est_enable, next_carrier_enable}),
       .next_index (config_index),
       .next_valid (config_valid),
-      .value      (agc_target)
+      .value      (output_setting)
+   );
+
+   // NCO words of each band, first hop
+   wire [64:0] nco_band [0:1];
+
+   rfe_hold #(.WIDTH(65)) nco_band_a (
+      .clk (clk_dp),
+      .d   ({nco_early, next_freq[63:0]}),
+      .q   (nco_band[0])
+   );
+
+   rfe_hold #(.WIDTH(65)) nco_band_b (
+      .clk (clk_dp),
+      .d   ({nco_early, next_freq[127:64]}),
+      .q   (nco_band[1])
    );
 
    genvar c;
    generate
       for (c = 0; c < 8; c = c + 1) begin : chain
          localparam B = c / 4;
+
+         // NCO word of this chain
+         wire [32:0] nco_held;
+         reg  [31:0] nco_word;
+         reg         nco_first;
+         reg         restart;
+
+         rfe_hold #(.WIDTH(33)) nco_hold (
+            .clk (clk_dp),
+            .d   ({nco_band[B][64], nco_band[B][32*((c/2)%2) +: 32]}),
+            .q   (nco_held)
+         );
+
+         always @(posedge clk_dp)
+            if (rst_dp) begin
+               nco_word  <= 32'd0;
+               nco_first <= 1'b1;
+               restart   <= 1'b0;
+            end else begin
+               restart <= 1'b0;
+               if (nco_held[32]) begin
+                  nco_word  <= nco_held[31:0];
+                  nco_first <= 1'b0;
+                  restart   <= nco_first | (nco_held[31:0] != nco_word);
+               end
+            end
+
+         if (c % 2 == 0) begin : pair_restart
+            assign nco_restart[c/2] = restart;
+         end
 
          // Band flag ring of this chain
          wire [7:0] flag_held;
@@ -265,8 +309,8 @@ module rfe_datapath #(
             .dp_count    (dp_count),
             .band_i      ((B == 1) ? band_b_i : band_a_i),
             .band_q      ((B == 1) ? band_b_q : band_a_q),
-            .nco_freq    ((c % 2 == 1) ? 32'd0 - nco_word[32*(c/2) +: 32] : nco_word[32*(c/2) +: 32]),
-            .nco_restart (nco_restart[c/2]),
+            .nco_freq    ((c % 2 == 1) ? 32'd0 - nco_word : nco_word),
+            .nco_restart (restart),
             .d_strobe    (d_strobe[c]),
             .d_index     (d_index[c]),
             .d_i         (d_i[c]),
@@ -294,6 +338,15 @@ module rfe_datapath #(
             .out_q          (r_q[c])
          );
 
+         // AGC settings of this chain
+         wire [32:0] agc_held;
+
+         rfe_hold #(.WIDTH(33)) agc_hold (
+            .clk (clk_dp),
+            .d   ({agc_enable[c], agc_target}),
+            .q   (agc_held)
+         );
+
          rfe_agc #(.FRAME_LOG2(FRAME_LOG2)) agc (
             .clk_dp     (clk_dp),
             .rst_dp     (rst_dp),
@@ -302,8 +355,8 @@ module rfe_datapath #(
             .in_i       (r_i[c]),
             .in_q       (r_q[c]),
             .in_band_ok (band_ok_ring[r_index[c][4:0]]),
-            .enable     (agc_enable[c]),
-            .target     (agc_target),
+            .enable     (agc_held[32]),
+            .target     (agc_held[31:0]),
             .out_strobe (y_strobe[c]),
             .out_index  (y_index[c]),
             .out_i      (y_i[c]),
@@ -312,25 +365,25 @@ module rfe_datapath #(
             .gain_exp   (gain_exp[c]),
             .settled    (settled[c])
          );
+
+         // Outputs of this chain for the slot assembly
+         wire band_ok_now = band_ok_ring[y_index[c][4:0]];
+
+         wire [41:0] slot_near;
+
+         rfe_hold #(.WIDTH(42)) slot_hold (
+            .clk (clk_dp),
+            .d   ({band_ok_now, band_ok_now & slot_enable[c] & settled[c], gain_code[c], y_i[c], y_q[c]}),
+            .q   (slot_near)
+         );
+
+         rfe_hold #(.WIDTH(42)) slot_hold_last (
+            .clk (clk_dp),
+            .d   (slot_near),
+            .q   (slot_held[c])
+         );
       end
    endgenerate
-
-   // Settings for the sample at the AGC output
-   wire [47:0] output_setting;
-   wire [7:0]  slot_enable     = output_setting[7:0];
-   wire [7:0]  est_enable      = output_setting[15:8];
-   wire [31:0] est_step        = output_setting[47:16];
-
-   rfe_cfg_stage #(.WIDTH(48)) output_stage (
-      .clk_dp     (clk_dp),
-      .rst_dp     (rst_dp),
-      .strobe     (y_strobe[0]),
-      .index      (y_index[0]),
-      .next_value ({next_est_step, next_est_enable, next_carrier_enable}),
-      .next_index (config_index),
-      .next_valid (config_valid),
-      .value      (output_setting)
-   );
 
    // ========================================================================
    // Estimators
@@ -540,17 +593,36 @@ module rfe_datapath #(
    reg [1:0]   held_band_ok;
    integer     k;
 
+   // The outputs arrive two cycles after the AGC strobe through two
+   // registered copies of each chain, still two cycles ahead of the slot
+   // phase.
+   wire        ready;
+   wire [28:0] ready_index;
+   wire [29:0] ready_near;
+
+   rfe_hold #(.WIDTH(30)) ready_hold (
+      .clk (clk_dp),
+      .d   ({y_strobe[0], y_index[0]}),
+      .q   (ready_near)
+   );
+
+   rfe_hold #(.WIDTH(30)) ready_hold_last (
+      .clk (clk_dp),
+      .d   (ready_near),
+      .q   ({ready, ready_index})
+   );
+
    always @(posedge clk_dp)
       if (rst_dp)
          held <= 1'b0;
-      else if (y_strobe[0]) begin
+      else if (ready) begin
          held         <= 1'b1;
-         held_index   <= y_index[0];
-         held_band_ok <= {band_ok_copy[4][y_index[0][4:0]], band_ok_copy[0][y_index[0][4:0]]};
+         held_index   <= ready_index;
+         held_band_ok <= {slot_held[4][41], slot_held[0][41]};
          for (k = 0; k < 8; k = k + 1) begin
-            held_payload[255-32*k -: 32] <= {y_i[k], y_q[k]};
-            held_gain[8*k +: 8]          <= gain_code[k];
-            held_carrier_ok[k]           <= band_ok_copy[k][y_index[0][4:0]] & slot_enable[k] & settled[k];
+            held_payload[255-32*k -: 32] <= slot_held[k][31:0];
+            held_gain[8*k +: 8]          <= slot_held[k][39:32];
+            held_carrier_ok[k]           <= slot_held[k][40];
          end
       end else if (slot_strobe)
          held <= 1'b0;
@@ -580,8 +652,12 @@ module rfe_datapath #(
    end
 
    // Slot output in the cycle with dp_count[2:0] == 0, registered one cycle
-   // ahead
-   wire slot_phase = (dp_count[2:0] == 3'd7);
+   // ahead. The phase is decoded a cycle earlier still, because it enables
+   // every slot register.
+   reg slot_phase;
+
+   always @(posedge clk_dp)
+      slot_phase <= (dp_count[2:0] == 3'd6);
 
    always @(posedge clk_dp)
       if (rst_dp)

@@ -8,6 +8,7 @@
 
 module rfe_dp_config #(
    parameter WIDTH      = 209,
+   parameter GROUP_BITS = 64,
    parameter FRAME_LOG2 = 6
 ) (
    input  wire             clk_reg,
@@ -69,39 +70,83 @@ module rfe_dp_config #(
 
    // Datapath side
    // A value waits in the incoming register until the previous one has been
-   // taken by every stage, which is 32 samples after its frame start.
+   // taken by every stage, which is 32 samples after its frame start. The
+   // register has a group of GROUP_BITS bits for each end of the datapath,
+   // and every group is written and loaded by its own registered copy of the
+   // enable. The control therefore sees the arrival and the count a cycle
+   // late, which keeps every frame start as it was, and decides the load a
+   // cycle before the pending value is written.
+   localparam GROUPS = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
+
    reg [WIDTH-1:0] incoming_value;
+   reg             arrived_late;
+   reg  [28:0]     sample;
    reg             incoming;
    reg             holding;
+   reg             load;
+   reg  [28:0]     load_index;
 
-   wire [28:0] sample      = dp_count[31:3];
    wire [28:0] ahead       = sample + 29'd2;
    wire [28:0] frame_start = ((ahead >> FRAME_LOG2) + 29'd1) << FRAME_LOG2;
    wire [28:0] elapsed     = sample - next_index;
+   wire        decide      = incoming && !arrived_late && !holding && !load;
+
+   always @(posedge clk_dp) begin
+      arrived_late <= arrived;
+      sample       <= dp_count[31:3];
+   end
 
    always @(posedge clk_dp)
       if (rst_dp) begin
          incoming    <= 1'b0;
          holding     <= 1'b0;
+         load        <= 1'b0;
          next_valid  <= 1'b0;
          next_index  <= 29'd0;
          apply_count <= 16'd0;
       end else begin
-         if (arrived) begin
-            incoming_value <= arrived_value;
-            incoming       <= 1'b1;
-         end
+         if (arrived_late)
+            incoming <= 1'b1;
+         else if (decide)
+            incoming <= 1'b0;
          if (holding && !elapsed[28] && elapsed >= 29'd32)
             holding <= 1'b0;
-         if (incoming && !arrived && !holding) begin
-            next_value  <= incoming_value;
-            next_index  <= frame_start;
+         load       <= decide;
+         load_index <= frame_start;
+         if (load) begin
+            next_index  <= load_index;
             next_valid  <= 1'b1;
             holding     <= 1'b1;
-            incoming    <= 1'b0;
             apply_count <= apply_count + 16'd1;
          end
       end
+
+   // Incoming and pending value by groups
+   // The handshake holds its value for several cycles after the arrival, so
+   // it is still in place when the late copy writes it.
+   genvar group;
+   generate
+      for (group = 0; group < GROUPS; group = group + 1) begin : value_group
+         localparam LOW  = group * GROUP_BITS;
+         localparam HIGH = (LOW + GROUP_BITS > WIDTH) ? WIDTH - 1 : LOW + GROUP_BITS - 1;
+
+         wire group_arrived;
+         wire group_load;
+
+         rfe_hold #(.WIDTH(2)) enable_copy (
+            .clk (clk_dp),
+            .d   ({arrived & ~rst_dp, decide & ~rst_dp}),
+            .q   ({group_arrived, group_load})
+         );
+
+         always @(posedge clk_dp) begin
+            if (group_arrived)
+               incoming_value[HIGH:LOW] <= arrived_value[HIGH:LOW];
+            if (group_load)
+               next_value[HIGH:LOW] <= incoming_value[HIGH:LOW];
+         end
+      end
+   endgenerate
 
 endmodule
 

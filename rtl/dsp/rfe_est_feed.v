@@ -219,14 +219,32 @@ module rfe_est_feed (
    // Tap bank swap
    // The swap for residual N+16 is decided one sample early, on the strobe
    // that starts residual N+15, so the cancellers sample it with their own
-   // strobe.
+   // strobe. The strobe and everything the decision reads are registered
+   // first and the swap follows a cycle later, because the start index
+   // comes from the far end of the band.
    reg        published;
    reg [7:0]  published_index;
-   wire [28:0] next_residual = start_index - 29'd1;
-   wire [28:0] boundary      = next_residual - 29'd16;
-   wire [28:0] since_restart = boundary - restart_index;
-   wire        due           = start_strobe & (next_residual[4:0] == 5'd16) &
-                               restart_valid & ~since_restart[28];
+   reg        due_strobe;
+   reg        due_phase;
+   reg [28:0] boundary;
+   reg        due_published;
+   reg [7:0]  due_published_index;
+   reg        due_restart_valid;
+   reg [28:0] due_restart_index;
+
+   // Next residual is start_index - 1 and its boundary 16 below that
+   always @(posedge clk_dp) begin
+      due_strobe          <= start_strobe;
+      due_phase           <= start_index[4:0] == 5'd17;
+      boundary            <= start_index - 29'd17;
+      due_published       <= published;
+      due_published_index <= published_index;
+      due_restart_valid   <= restart_valid;
+      due_restart_index   <= restart_index;
+   end
+
+   wire [28:0] since_restart = boundary - due_restart_index;
+   wire        due           = due_strobe & due_phase & due_restart_valid & ~since_restart[28];
 
    always @(posedge clk_dp)
       if (rst_dp || rst_cross) begin
@@ -244,7 +262,7 @@ module rfe_est_feed (
          late       <= 1'b0;
          swap_index <= 29'd0;
       end else if (due) begin
-         if (published && published_index == boundary[12:5]) begin
+         if (due_published && due_published_index == boundary[12:5]) begin
             tap_bank   <= ~tap_bank;
             tap_zero   <= 1'b0;
             swap_index <= boundary;

@@ -31,12 +31,14 @@ module rfe_estimator (
    // Entry buffer
    // The FIFO is refilled only into an empty buffer, so its read port never
    // waits on the issue logic. An entry without a slot then costs two cycles
-   // instead of one, which the budget of six cycles per sample allows.
+   // instead of one, which the budget of six cycles per sample allows. The
+   // pop needs no reset term, because the FIFO reads as empty from the edge
+   // that asserts the estimator reset until three cycles after its release.
    reg  [174:0] buffer;
    reg          buffer_valid;
    wire         take;
 
-   assign entry_pop = ~buffer_valid & ~entry_empty & ~rst_est;
+   assign entry_pop = ~buffer_valid & ~entry_empty;
 
    always @(posedge clk_est)
       if (rst_est)
@@ -98,8 +100,17 @@ module rfe_estimator (
 
    integer row, carrier;
 
+   // History, sequence check and step counters follow the take a cycle
+   // later, so the take drives only the issue control. The buffer still
+   // holds the entry in that cycle, and the next take is at least two
+   // cycles away.
+   reg taken;
+
    always @(posedge clk_est)
-      if (take) begin
+      taken <= take;
+
+   always @(posedge clk_est)
+      if (taken) begin
          for (carrier = 0; carrier < 4; carrier = carrier + 1)
             history[carrier] <= entry_v[32*carrier +: 32];
          for (row = 1; row < 5; row = row + 1)
@@ -113,7 +124,7 @@ module rfe_estimator (
          run_length   <= 3'd0;
          have_tag     <= 1'b0;
          expected_tag <= 16'd0;
-      end else if (take) begin
+      end else if (taken) begin
          run_length   <= run_next;
          have_tag     <= 1'b1;
          expected_tag <= entry_tag + 16'd1;
@@ -130,7 +141,7 @@ module rfe_estimator (
       if (rst_est) begin
          update_count[0] <= 22'd0;
          update_count[1] <= 22'd0;
-      end else if (take && apply_slot && update_count[slot_pair] != 22'h3FFFFF)
+      end else if (taken && apply_slot && update_count[slot_pair] != 22'h3FFFFF)
          update_count[slot_pair] <= update_count[slot_pair] + 22'd1;
 
    // Op sequencing
@@ -171,14 +182,45 @@ module rfe_estimator (
 
    // Operands
    // Lag l = slot_step - 2 takes the mirror sample n-2-l from row slot_step.
-   // The odd carrier of a pair walks the shared taps in reverse order.
-   wire [1:0]  mirror_carrier = slot_carrier ^ 2'd1;
-   wire [31:0] own_sample     = history[{3'd2, slot_carrier}];
-   wire [31:0] mirror_sample  = history[{slot_step, mirror_carrier}];
-   wire [2:0]  slot_lag       = slot_carrier[0] ? 3'd4 - slot_step : slot_step;
+   // The odd carrier of a pair walks the shared taps in reverse order. Each
+   // operation is registered twice before the update pipeline, first as
+   // select values next to the history and then as operands, so the issue
+   // control, the history select and the route to the multipliers fall in
+   // separate cycles. The history has shifted by the time the first step
+   // of an entry reads it.
+   wire [2:0]  slot_lag = slot_carrier[0] ? 3'd4 - slot_step : slot_step;
 
-   wire        op_valid   = issuing_slot | issuing_copy;
-   wire [3:0]  op_address = issuing_slot ? {slot_carrier[1], slot_lag} : {copy_pair, copy_lag};
+   reg         select_valid;
+   reg         select_copy;
+   reg  [3:0]  select_address;
+   reg  [2:0]  select_row;
+   reg  [1:0]  select_carrier;
+   reg  [4:0]  select_shift;
+
+   always @(posedge clk_est) begin
+      select_valid   <= (issuing_slot | issuing_copy) & ~rst_est;
+      select_copy    <= issuing_copy;
+      select_address <= issuing_slot ? {slot_carrier[1], slot_lag} : {copy_pair, copy_lag};
+      select_row     <= slot_step;
+      select_carrier <= slot_carrier;
+      select_shift   <= slot_shift;
+   end
+
+   reg         op_valid;
+   reg         op_copy;
+   reg  [3:0]  op_address;
+   reg  [31:0] op_own;
+   reg  [31:0] op_mirror;
+   reg  [4:0]  op_shift;
+
+   always @(posedge clk_est) begin
+      op_valid   <= select_valid & ~rst_est;
+      op_copy    <= select_copy;
+      op_address <= select_address;
+      op_own     <= history[{3'd2, select_carrier}];
+      op_mirror  <= history[{select_row, select_carrier ^ 2'd1}];
+      op_shift   <= select_shift;
+   end
 
    wire        wb_valid;
    wire        wb_copy;
@@ -190,13 +232,13 @@ module rfe_estimator (
       .clk           (clk_est),
       .rst           (rst_est),
       .op_valid      (op_valid),
-      .op_copy       (issuing_copy),
+      .op_copy       (op_copy),
       .op_address    (op_address),
-      .op_a_re       (own_sample[31:16]),
-      .op_a_im       (own_sample[15:0]),
-      .op_b_re       (mirror_sample[31:16]),
-      .op_b_im       (mirror_sample[15:0]),
-      .op_shift      (slot_shift),
+      .op_a_re       (op_own[31:16]),
+      .op_a_im       (op_own[15:0]),
+      .op_b_re       (op_mirror[31:16]),
+      .op_b_im       (op_mirror[15:0]),
+      .op_shift      (op_shift),
       .clear_en      (~clear_done & ~rst_est),
       .clear_address (clear_count[3:0]),
       .wb_valid      (wb_valid),
