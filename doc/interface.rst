@@ -319,12 +319,12 @@ LINK_COUNTS    23:16    slots refused by a full FIFO
 LINK_COUNTS    31:24    entries dropped behind the timebase
 =============  =======  ==================================================
 
-Three STATUS bits are wired differently from the register bus datasheet
-(section 4.3). Bit 6 (LINK_PHASE_OK) shows that the framer is sending
-frames, which is also true after 15 failed restarts, so LINK_STATUS bit 0
-must be read for the phase. Bit 9 (EST_A_ERROR) is set by a late bank
-publish of either band and bit 10 (EST_B_ERROR) by an estimator FIFO
-overflow of either band, and the band is found in slot 9 of the link frame.
+STATUS bit 6 (LINK_PHASE_OK) shows that the framer is sending frames, which
+is also true after 15 failed restarts, so LINK_STATUS bit 0 must be read for
+the phase. Bit 9 (EST_A_ERROR) is set by a late bank publish or an estimator
+FIFO overflow of band A and bit 10 (EST_B_ERROR) by either of band B, as the
+register bus datasheet (section 4.3) gives them, and which of the two
+happened is found in slot 9 of the link frame.
 STATUS.IN_RESET shows an ADC domain in reset while its RESET bit is set or
 its clock is absent.
 
@@ -342,10 +342,11 @@ ADC A or B  The band's samples become zero and its carriers are flagged in every
             slot. After release the band restarts from its stored lane settings and  stop), ADC unit
             start record at the same latency to the sample. The other band runs on.
 Datapath    Both bands restart as above. Slots presented during the reset and the    top level (resets,
-            3 cycles after it are sent empty, and full slots resume with slot 0 of   fails, see below),
-            a frame. The configuration is sent again and applied at the next frame   link and datapath
-            start with an NCO restart. Taps are zero up to residual R+15. A running  units
-            capture is aborted.
+            3 cycles after it are sent empty, and full slots resume with slot 0 of   dp_resets), link and
+            the first frame that the datapath presents after that. The               datapath units
+            configuration is sent again and applied at the next frame start with an
+            NCO restart. Taps are zero up to residual R+15. A running capture is
+            aborted.
 Estimator   Tap state cleared. The cancellers keep the last bank up to residual      datapath unit
             R+15 and use zero taps from R+16. Slots and latency are unaffected.
 Link        Data and frame lanes are 0 and the clock lane runs. Framing resumes      top level, link unit
@@ -354,9 +355,10 @@ Link        Data and frame lanes are 0 and the clock lane runs. Framing resumes 
 Memory      ``hr_reset_n`` pulsed low for 320 ns, MEM_READY 0 for 150 us. A running  top level, capture
             capture is aborted, a read stream stops and the memory contents are      unit
             undefined.
-Register    Every register returns to its reset value and IRQ_N falls with           unit testbenches
-            CONFIG_LOST. The reset values reach the other domains and are applied    only (capture, link,
-            at their next frame start, so every carrier is disabled. A running SPI   ADC)
+Register    Every register returns to its reset value and IRQ_N falls with           top level
+            CONFIG_LOST. The reset values reach the other domains and are applied    (reg_reset), unit
+            at their next frame start, so every carrier is disabled. A running SPI   testbenches (capture,
+                                                                                     link, ADC)
             transaction is ignored until CS_N rises. A running capture burst is cut
             short and the samples already written stay in memory. Band and link
             timing are untouched.
@@ -365,13 +367,11 @@ PLL lock    Every domain of that PLL is reset. A loss of the datapath PLL also  
             restarts.
 ==========  =======================================================================  =====================
 
-In the last recorded top-level run the resets case failed on two points.
-STATUS.IN_RESET stayed 0 under RESET.ADC_A and RESET.ADC_B, which the top
-level now shows but which has not been run again, and after RESET.DP the link receiver
-saw the slot number jump from 14 to 3 and one frame later from 2 to 15,
-although framing is specified to continue through a datapath reset. The
-second point is not explained and stays a known issue. The register-domain
-reset has no RESET bit and is not applied by the top-level testbench.
+After a datapath reset the datapath presents no slot for 106 to 201 cycles
+(dp_resets case), so full slots can resume one frame later than the first
+frame start 3 cycles after the reset. Slot and frame numbers follow
+``dp_count`` through every reset. The register domain has no RESET bit, and
+the reg_reset case forces its reset synchronizer (section 7.5).
 
 7 Requests that meet
 ====================
@@ -383,7 +383,10 @@ The SPI slave is the only master of the register bus and issues one access
 at a time, so two host requests never meet on the bus. Two writes to one
 register take effect in the order in which the host sends them. A
 transaction that CS_N ends within a word writes nothing of that word. A
-command with bit 14 set is ignored until CS_N rises.
+command with bit 14 set is ignored until CS_N rises. An IRQ_STATUS event in
+the same ``clk_reg`` cycle as the write that clears its bit leaves the bit
+set, which the capture unit testbench checks with the event placed on the
+cycle of the write strobe.
 
 7.2 Configuration and frame boundaries
 --------------------------------------
@@ -397,22 +400,33 @@ next bundle is not scheduled before sample F + 32, so a stage never sees a
 mix of two bundles. The cases in which a write meets the application of an
 earlier one are given in the following table.
 
-=========================================  =========================================================  =============
+=========================================  =========================================================  ===================
 Case                                       Outcome                                                    Tested
-=========================================  =========================================================  =============
-Two writes within one transfer time        only the last value is guaranteed to be applied            no
-Write while the previous bundle waits for  the new bundle replaces any bundle not yet scheduled, and  no
-its frame start                            is scheduled at the first frame start after sample F + 34
+=========================================  =========================================================  ===================
+Two writes within one transfer time        only the last value is guaranteed to be applied            no, see below
+Write while the previous bundle waits for  the new bundle replaces any bundle not yet scheduled, and  top level
+its frame start                            is scheduled at the first frame start after sample F + 34  (config_meet)
 Write arriving in the cycle in which a     the waiting bundle is dropped, and the arriving one is     no
 waiting bundle would be scheduled          scheduled one cycle later for the first frame start after
                                            s + 2
 Write of several fields between frames     all fields of one bundle take effect at one frame start    datapath unit
                                                                                                       (dp_changes)
-=========================================  =========================================================  =============
+=========================================  =========================================================  ===================
 
 With 64-sample frames a write that meets a pending frame start therefore
 takes effect one frame later than it would have alone, and a write never
 reaches the datapath in part.
+
+At 12.5 MHz two register writes are at least 2.56 us apart (consecutive
+words of one transaction), and a bundle is scheduled about 0.1 us after
+the last bit of its word, so two writes meet at the ports only through the
+hold of the second row. The config_meet case writes NCO_FREQ3 and
+CARRIER_ENABLE in one transaction, timed so that the first bundle is
+scheduled 4 samples after a frame start. The second bundle is then
+scheduled at sample F + 32 for the frame start after F + 34, and the
+carrier flags at the link pins switch in exactly that slot. The replacement
+of a waiting bundle by a later one needs two more bundles within one hold,
+which the ports cannot give with 16-slot frames, and is not tested.
 
 7.3 Capture and read-back
 -------------------------
@@ -425,21 +439,21 @@ first, and every write of CAP_CONTROL also sets CARRIER_A and CARRIER_B.
 ==================================================  =========================================================  =======================
 Case                                                Outcome                                                    Tested
 ==================================================  =========================================================  =======================
-START while a capture is BUSY                       refused (REFUSED set), the capture continues                no
+START while a capture is BUSY                       refused (REFUSED set), the capture continues                capture unit
 START during a memory reset or before MEM_READY     refused (REFUSED set), taken once MEM_READY is 1            capture unit
-START during a datapath reset                       refused, taken from the first cycle after the reset         first cycle after only
-START and STOP in one write                         STOP only, so nothing when no capture is BUSY               no
-START and READ in one write                         START only, READ neither taken nor refused                  no
-STOP and READ in one write                          STOP only, READ neither taken nor refused                   no
-STOP while not BUSY                                 ignored                                                     no
+START during a datapath reset                       refused, taken from the first cycle after the reset         capture unit
+START and STOP in one write                         STOP only, so nothing when no capture is BUSY               capture unit
+START and READ in one write                         START only, READ neither taken nor refused                  capture unit
+STOP and READ in one write                          STOP only, READ neither taken nor refused                   capture unit
+STOP while not BUSY                                 ignored                                                     capture unit
 STOP before the first frame boundary                capture ends with DONE and CAP_COUNT 0                      capture unit
 READ while a capture is BUSY                        refused, an earlier stream stays stopped                    capture unit
 READ during a memory reset or before MEM_READY      refused                                                     capture unit
-START while a read stream runs                      the stream stops and its words are dropped                  no
-CAP_READ_ADDR written during a stream               the stream stops, CAP_DATA returns 0 with UNDERRUN          no
+START while a read stream runs                      the stream stops and its words are dropped                  capture unit
+CAP_READ_ADDR written during a stream               the stream stops, CAP_DATA returns 0 with UNDERRUN          capture unit
                                                     until the next READ
-CAP_LENGTH or carriers written while BUSY           used by the next START                                      no
-CAP_DATA with no word within 8 cycles               returns 0, sets UNDERRUN, address unchanged                 after a memory reset
+CAP_LENGTH or carriers written while BUSY           used by the next START                                      capture unit
+CAP_DATA with no word within 8 cycles               returns 0, sets UNDERRUN, address unchanged                 capture unit
 CAP_DATA word begun and cut by CS_N                 the word counts as read and is lost                         capture unit
 CAP_DATA word fetched but not begun at CS_N high    returned to the head of the port, address decremented       capture unit
 Memory reset during a read stream                   stream stops, CAP_DATA returns 0 with UNDERRUN              capture unit
@@ -462,9 +476,10 @@ written into the lane store at once.
 ========================================  ==========================================================  ================
 Case                                      Outcome                                                     Tested
 ========================================  ==========================================================  ================
-Training request while the band is lost,  dropped without trace, TRAINING stays 0, and the host must  no
-in reset or reloading its lanes           request it again once BAND_VALID is 1
-Training request while training           dropped                                                     no
+Training request while the band is lost,  dropped without trace, TRAINING stays 0, and the host must  ADC unit
+in reset or reloading its lanes           request it again once BAND_VALID is 1                       (collisions)
+Training request while training           dropped                                                     ADC unit
+                                                                                                      (collisions)
 DELAY write while the band runs           lane store written, every lane reloaded, samples invalid    ADC unit (preset
                                           for about 520 ADC cycles                                    lanes)
 DELAY write during training               written into the store, with no reload. The lane ends with  no
@@ -473,7 +488,8 @@ DELAY write during training               written into the store, with no reload
                                           has gone, and a training result stored in the same
                                           ``clk_reg`` cycle as the write is lost
 DELAY write while the band is lost        written into the store and loaded at recovery               no
-START write while the band runs           band restarted with the new record                          no
+START write while the band runs           band restarted with the new record                          ADC unit
+                                                                                                      (collisions)
 Requests of the other band                independent                                                 no
 ========================================  ==========================================================  ================
 
@@ -491,17 +507,32 @@ table.
 ================  ===================================================================  ======================
 Reset that ended  First access                                                         Tested
 ================  ===================================================================  ======================
-Register          a transaction already running is ignored to CS_N high, the next      capture unit
-                  one is served, and its first read returns reset values
+Register          a transaction already running is ignored to CS_N high, the next      capture unit, top
+                  one is served, and its first read returns reset values               level (reg_reset)
 Memory            START and READ refused until MEM_READY, 150 us later                 capture unit
 Datapath          START taken, and the first link slot accepted is the one at a frame  capture unit, link
-                  boundary presented with ``rst_dp`` low for that cycle and the three  unit
-                  before it
+                  boundary presented with ``rst_dp`` low for that cycle and the three  unit, top level
+                  before it                                                            (dp_resets)
 Estimator         the feed waits until the entry FIFO accepts writes, then restarts    datapath unit (release
                   at the first sample S with S mod 32 = 30                             sweep, planted fault)
 Link              framing resumes with slot 0 of the next frame                        link unit
 ADC               band restarts after the clock has run for 1,024 cycles               ADC unit
 ================  ===================================================================  ======================
+
+The datapath presents no slot after its reset until the carrier chains have
+refilled and, in the test path, until the configuration sent again is
+applied at its frame start. The first frame boundary presented can
+therefore lie up to one frame after the 3 cycles, and in the dp_resets case
+it came 106 to 201 ``clk_dp`` cycles after the reset at four release
+phases across a frame. Every slot in between is sent empty and counted in
+LINK_COUNTS, and the slot and frame numbers continue through the reset.
+
+The register domain has no RESET bit, so the reg_reset case forces the
+release synchronizer of ``rst_reg`` to its reset state for 2 us, which
+resets the register domain alone with the same 3-cycle release as a loss
+of the local PLL. The first read, started on the ``clk_reg`` edge that
+ends the reset, returns IRQ_STATUS 0xAC (CONFIG_LOST, both bands recovered,
+LINK_RESTARTED) and IRQ_MASK 0x7F.
 
 8 Untested and undefined behaviour
 ==================================
@@ -510,8 +541,6 @@ The following behaviours are undefined or not budgeted in the design as
 built:
 
 - a DELAY write while the band is training (section 7.4),
-- the slot numbers on the link after a datapath reset, which jumped in the
-  last top-level run although they are specified to continue (section 6),
 - the split of the 20 ns MISO budget between pin, board and host,
 - the skew between link lanes at the pins, the ECLK to ``clk_link`` gearing
   transfer and the RWDS capture skew on the routed design, none of which
@@ -519,14 +548,15 @@ built:
 
 The following behaviours are specified but not exercised by any testbench:
 
-- two writes of one datapath setting within one transfer time, and a write
-  that meets a scheduled frame start,
-- START while BUSY or during a datapath reset, the combined commands of
-  CAP_CONTROL, STOP while idle,
-  START during a read stream, CAP_READ_ADDR written during a stream and
-  CAP_LENGTH written during a capture,
-- a START write of an ADC band while it runs,
-- a training request while the band is lost, reloading or training,
-- an interrupt event in the same cycle as the write that clears its bit,
-- a register-domain reset at the top level,
-- the STATUS bits 6, 9 and 10 as wired (section 5), at the top level.
+- two writes of one datapath setting within one transfer time, which the
+  ports cannot produce (section 7.2), the replacement of a waiting bundle
+  by a later one, and a write that arrives in the cycle in which a waiting
+  bundle would be scheduled,
+- a DELAY write while the band is lost, and requests of one band while the
+  other band trains or restarts,
+- a loss of the local PLL at the top level, which resets the register and
+  memory domains together,
+- STATUS bit 6 after 15 failed divider restarts, which the top-level models
+  cannot produce,
+- a register-domain reset during a capture at the top level (capture unit
+  only).

@@ -304,8 +304,8 @@ carrier c payload       band (c div 4) sample t = 8n + 96 + (c mod 4) as {I, 4'b
 Test slot n has its ``slot_strobe`` at ``dp_count == 8n + 104``, the same
 lag as carrier slots, so the slot index runs on without a gap or a repeat
 when the mode changes and when a datapath reset returns the mode to carrier
-slots. The switch takes effect at band sample 8F of a frame start F
-(section 10).
+slots. The switch takes effect at slot F of a frame start F, the slot
+presented at ``dp_count == 8F + 104`` (section 10).
 The carrier chains run on unchanged while the test path is selected.
 
 9 Resets
@@ -385,7 +385,7 @@ CARRIER_ENABLE (AGC)                  AGC input sample F
 AGC_TARGET                            AGC decision at the end of frame F
 CARRIER_ENABLE (``slot_carrier_ok``)  slot F
 EST_ENABLE, EST_STEP                  requests and slots of samples m >= F
-test path                             band sample 8F (slot F, section 8)
+test path                             slot F (section 8)
 ====================================  ================================================
 
 The pending bundle is held in groups of 64 bits, and every group is written

@@ -238,6 +238,69 @@ and each must fail by a comparison: ``tests/cases/top_carriers_bad_nco.json``
 adds 1 to the NCO word of pair 0, and ``top_carriers_bad_offset.json`` moves
 band A by one sample.
 
+3.4 Slot numbering and datapath resets
+--------------------------------------
+
+In the dp_resets, reg_reset and config_meet cases each slot at the link
+pins is numbered from ``dp_count``. Slot n is presented on ``dp_count``
+8n + 104 and its first bit leaves the pins 73 to 90 ns later, so the last
+``clk_dp`` edge 60 ns before that bit lies 1 to 4 cycles after the
+presentation and names n. The frame and slot numbers of every slot must
+equal n.
+
+The dp_resets case applies RESET.DP four times, with the release placed a
+quarter frame later each time. For each reset the testbench takes the
+``dp_count`` of the first cycle in reset and of the first cycle out of it,
+and the first slot 0 of a frame that the datapath presents with ``rst_dp``
+low for that cycle and the three before it. Every slot from the first one
+presented in reset up to that slot must be empty at the pins, and
+LINK_COUNTS must count exactly those slots, or one more for the slot lost
+from the FIFO when the reset rose. LINK_STATUS bits 23:8 (timebase reloads,
+slot strobes off phase or with a changed lag) must not change.
+
+3.5 Register-domain reset
+-------------------------
+
+The register domain has no RESET bit. The reg_reset case forces the release
+synchronizer of ``rst_reg`` to its reset state for 2 us and lets it go, which
+resets the register domain alone and releases it 3 ``clk_reg`` cycles later,
+as a loss of the local PLL would. The first reset lands inside a write of
+NCO_FREQ1, which must not be taken. The second is followed by a read whose
+CS_N falls on the ``clk_reg`` edge that ends the reset. The checks are the
+following:
+
+- IRQ_N is high in reset and low one ``clk_reg`` cycle after it,
+- the first read returns IRQ_STATUS with CONFIG_LOST, both band recovered
+  bits and LINK_RESTARTED if the restart count is not zero, and IRQ_MASK
+  0x7F, and NCO_FREQ0, NCO_FREQ1 and CONTROL read 0,
+- the START records and the band timing are unchanged, no band flag clears,
+  and the slot numbers and LINK_STATUS bits 23:8 are undisturbed,
+- the reset values reach the datapath at a frame start, from which every
+  carrier flag is clear,
+- IRQ_N stays low until the host clears CONFIG_LOST.
+
+The host then writes the test path again, and the test path check resumes
+with the offset D learnt before the reset.
+
+3.6 STATUS bits and configuration timing
+----------------------------------------
+
+The status_bits case checks STATUS bit 6 while frames are sent and during a
+link reset, and bits 9 and 10 against the estimator flags of slot 9 of the
+frame, with the mapping of the register bus datasheet (section 4.3): a
+late publish or an overflow of band A sets bit 9 and either of band B bit
+10. An
+estimator error is made by holding the band A entry FIFO full for 2 us, and
+a datapath reset must then clear the flags and both bits.
+
+The config_meet case times a write of NCO_FREQ3 and CARRIER_ENABLE in one
+transaction so that the first bundle is scheduled 4 samples after a frame
+start, measured from a lone write before it. The second bundle must be
+scheduled on sample F + 32 for the first frame start after F + 34, and the
+carrier flags at the link pins must switch to 0xFF in exactly that slot.
+The samples come from ``configuration.apply_count`` and ``next_index``
+(Datapath, Image Canceller and Estimator, section 9.3).
+
 4 Cases
 =======
 
@@ -270,6 +333,12 @@ phase         one ADC phase, every single-domain reset, then a new run (reload) 
 carriers      eight carriers from both ADC models to the link against the          short
               reference model, with host configuration, a 2.1 ns drift of ADC A,
               a datapath reset and a 4-cycle gap of ADC B (section 3.3)
+dp_resets     four datapath resets across a frame, empty slots, LINK_COUNTS and    short
+              slot numbers against ``dp_count`` (section 3.4)
+reg_reset     two register-domain resets alone in mid-traffic, a write across      short
+              the release and a read in its first cycle (section 3.5)
+status_bits   STATUS bits 6, 9 and 10 (section 3.6)                                short
+config_meet   two configuration words meeting a held bundle (section 3.6)          short
 xcheck        Icarus four-state run, no X or Z on the link pads, HyperRAM control  icarus
               pads, MISO and IRQ_N once the resets have ended
 ============  ===================================================================  =====
@@ -282,10 +351,22 @@ It also runs the carriers case with the product's 64-slot frames
 Without ``+train`` the lanes lead the ADC clock by a quarter period with
 400 ps of random skew, which the reset taps and slips capture in order.
 
-Two planted faults in ``tests/cases`` must make their case fail:
-``tb_top_stuck_lane.args`` holds link lane 3 at 0, and
-``tb_top_late_miso.args`` takes MISO 24 ns early, beyond the 20 ns budget of
-the register bus datasheet.
+The planted faults in ``tests/cases`` listed in the following table must
+make their case fail. The last four are forced on the RTL hierarchy by a
+plusarg and stop the case at its first error (``+stop_on_error``).
+
+==============================  ===================================================================
+Args file                       Fault
+==============================  ===================================================================
+``tb_top_stuck_lane.args``      link lane 3 held at 0 on the board
+``tb_top_late_miso.args``       MISO taken 24 ns early, beyond the 20 ns budget of the register
+                                bus datasheet
+``tb_top_test_slot_lag.args``   test slots numbered by ``dp_count`` without the 13-slot lag of
+                                carrier slots
+``tb_top_no_hold.args``         a configuration bundle scheduled while the previous one is held
+``tb_top_regs_unreset.args``    the register file kept out of the register-domain reset
+``tb_top_link_ok_stuck.args``   STATUS bit 6 held at 1
+==============================  ===================================================================
 
 5 Running
 =========
@@ -326,7 +407,9 @@ Plusargs of ``tb_top``: ``+case``, ``+run_us``, ``+timeout_us``, ``+seed``,
 ``+expect_*`` for the reload run, ``+verbose``, and for the carriers case
 ``+band_a``, ``+band_b``, ``+model_log``, ``+segment_us``, ``+freq0`` to
 ``+freq3``, ``+carrier_enable``, ``+agc_target``, ``+est_enable`` and
-``+est_step``.
+``+est_step``, and for the planted faults ``+plant_test_slot_lag``,
+``+plant_no_hold``, ``+plant_regs_unreset``, ``+plant_link_ok_stuck`` and
+``+stop_on_error``.
 
 6 Results
 =========
@@ -357,8 +440,28 @@ phase sweep (full set)   pass     14 phases and 2 reloads across the start thres
                                   (between 4,064 and 4,074 ps), latency to the sample equal
                                   at every phase, pins 244.1 to 252.3 ns for sample 8n
 train (full set)         pass     both bands trained from edge-aligned lanes
+dp_resets                pass     first frame presented 139, 106, 201 and 170 cycles after the
+                                  four resets, so one frame after the 3 cycles at three of the
+                                  phases, LINK_COUNTS equal to the rule plus the lost slot each
+                                  time, 4,126 slots numbered and none differing from
+                                  ``dp_count``
+reg_reset                pass     first read 0xAC and 0x7F, write across the release not
+                                  taken, IRQ_N as specified, band timing kept, and the test
+                                  path ends at slot 0 of the frame start of the configuration
+                                  sent again (it ended 12 slots early until the slot stage
+                                  switched at its own sample F)
+status_bits              pass     bit 6 as specified, and an overflow and a late publish of
+                                  band A (slot 9 flags 0101) give bit 9 alone (STATUS 0x27F),
+                                  as the register bus datasheet gives them
+config_meet              pass     first bundle for frame start 880 taken at sample 867, the
+                                  second at 912 (F + 32) for 928, carrier flags 0xFF from slot
+                                  0 of frame 58
 planted faults           caught   stuck link lane (1,517 errors), MISO 24 ns early
-                                  (14 errors)
+                                  (14 errors), test slot lag (full slot in the reset window,
+                                  empty count, slot numbers), bundle scheduled while held
+                                  (sample 907 for frame start 912), register file without
+                                  reset (IRQ_N low in reset), STATUS bit 6 stuck (set during a
+                                  link reset)
 xcheck (Icarus)          pass     no X or Z on any control output once the resets ended,
                                   10 us of traffic
 gate (netlist)           pass     pattern case on the synthesized product build, 307 slots,
@@ -387,8 +490,14 @@ differ from the model, all with their band flag clear. The case with its
 comparisons takes 100 s, of which 46 s are the simulation and 40 s the
 Verilator build.
 
+The dp_resets, reg_reset, status_bits and config_meet rows and the last
+four planted faults come from the short set on the RTL of commit f5ae572
+with the START restart of the elastic buffer. They add 53 s to the short
+set, 37 s of cases and 15 s of planted faults, which now takes 5 min 2 s
+with its build.
+
 The following were not covered at the top level: band A carrier outputs
-compared with a run without the band B clock stop, a reset of the register
-domain (no RESET bit exists for it), an estimator reset alone, an ADC clock
+compared with a run without the band B clock stop, a loss of the local PLL
+(register and memory domains together), an estimator reset alone, an ADC clock
 stop long enough to be declared lost (16 cycles or more) in the carrier path,
 and image suppression, which needs runs far longer than the carriers case.

@@ -141,6 +141,7 @@ module spi_host_model #(
    // One process moves every transaction, and the tasks only post a request
    // and wait for it, which keeps the code of each call site small.
    reg [31:0] burst_data [0:BURST_DEPTH - 1];
+   reg [31:0] write_words [0:15];
    reg [31:0] read_word;
    reg        request_read;
    reg [13:0] request_address;
@@ -165,8 +166,13 @@ module spi_host_model #(
                burst_data[word_index] = read_word;
          end
       end else begin
-         for (word_index = 0; word_index < 4; word_index = word_index + 1)
-            clock_byte(request_data[31 - 8 * word_index -: 8], discard);
+         for (word_index = 0; word_index < request_count; word_index = word_index + 1) begin
+            request_data = (request_count == 1) ? request_data : write_words[word_index];
+            clock_byte(request_data[31:24], discard);
+            clock_byte(request_data[23:16], discard);
+            clock_byte(request_data[15:8], discard);
+            clock_byte(request_data[7:0], discard);
+         end
       end
       end_transaction;
       request_pending = 1'b0;
@@ -180,6 +186,19 @@ module spi_host_model #(
          request_address = address;
          request_data    = data;
          request_count   = 1;
+         request_pending = 1'b1;
+         wait (!request_pending);
+      end
+   endtask
+
+   // count words of write_words from address up, in one transaction
+   task write_burst;
+      input [13:0]  address;
+      input integer count;
+      begin
+         request_read    = 1'b0;
+         request_address = address;
+         request_count   = count;
          request_pending = 1'b1;
          wait (!request_pending);
       end

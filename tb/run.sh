@@ -141,6 +141,10 @@ short_set() {
    run latency PASS +case=latency
    run long    PASS +case=long +run_us=200
    run_phase 5
+   run dp_resets   PASS +case=dp_resets
+   run reg_reset   PASS +case=reg_reset
+   run status_bits PASS +case=status_bits
+   run config_meet PASS +case=config_meet
    run_model_case tests/cases/top_carriers.json
    run_planted
 }

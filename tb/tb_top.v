@@ -122,12 +122,17 @@ module tb_top;
    integer            errors = 0;
    reg                verbose;
 
+   // A planted fault run can end at its first error (+stop_on_error)
+   reg stop_on_error = 1'b0;
+
    task fail;
       input [8 * 96 - 1:0] what;
       begin
          errors = errors + 1;
          if (errors <= 20)
             $display("ERROR: %0s at %0t ps", what, $time);
+         if (stop_on_error)
+            finish_case;
       end
    endtask
 
@@ -1153,9 +1158,492 @@ module tb_top;
                   band_errors, slots_logged - slots_first);
       end
    endtask
+
+   // ========================================================================
+   // Slot numbering and datapath reset windows
+   // ========================================================================
+   // Slot n is presented on dp_count 8n + 104 and its first bit reaches the
+   // pins 73 to 90 ns later, so the last clk_dp edge 60 ns before that bit
+   // lies 1 to 4 cycles after the presentation and names n without doubt.
+   reg        numbering_checking = 1'b0;
+   integer    numbered_slot = 0;
+   integer    numbering_errors = 0;
+   integer    slot_sample [0:8191];
+   integer    edge_index;
+   integer    sample_of_slot;
+
+   always @(posedge ref_clk)
+      while (numbered_slot < link_rx.slot_count) begin
+         edge_index = dp_now;
+         while (edge_index > 0 && cycle_start[edge_index % 4096] > link_rx.slot_time[numbered_slot % 8192] - 60000.0)
+            edge_index = edge_index - 1;
+         sample_of_slot = (edge_index - 104) >>> 3;
+         slot_sample[numbered_slot % 8192] = sample_of_slot;
+         word = link_rx.slot_word[numbered_slot % 8192];
+         if (numbering_checking && word[47:40] * FRAME_SAMPLES + word[63:56] != sample_of_slot % INDEX_MOD) begin
+            numbering_errors = numbering_errors + 1;
+            if (numbering_errors <= 5)
+               $display("slot at %0t ps numbered frame %0d slot %0d, dp_count gives sample %0d (frame %0d slot %0d)",
+                        link_rx.slot_time[numbered_slot % 8192], word[47:40], word[63:56], sample_of_slot,
+                        (sample_of_slot / FRAME_SAMPLES) % 256, sample_of_slot % FRAME_SAMPLES);
+         end
+         numbered_slot = numbered_slot + 1;
+      end
+
+   // dp_count of the first cycle that ends in reset, and of the first that does not
+   integer reset_first = 0;
+   integer reset_last  = 0;
+   reg     rst_dp_last = 1'b1;
+
+   // First slot 0 of a frame that the datapath presents after the reset,
+   // with rst_dp low for that cycle and the three before it
+   integer resume_presented = -1;
+
+   always @(negedge dut.clk_dp) begin
+      if (dut.rst_dp && !rst_dp_last) begin
+         reset_first      = dut.dp_count;
+         resume_presented = -1;
+      end
+      if (!dut.rst_dp && rst_dp_last)
+         reset_last = dut.dp_count;
+      rst_dp_last = dut.rst_dp;
+      if (!dut.rst_dp && dut.slot_strobe && dut.slot_index % FRAME_SAMPLES == 0 && resume_presented < 0 &&
+          reset_last > reset_first && dut.dp_count >= reset_last + 3)
+         resume_presented = dut.slot_index;
+   end
+
+   // Planted fault: test slots numbered by dp_count alone, without the
+   // 13-slot lag of the carrier slots
+   reg plant_test_slot_lag = 1'b0;
+
+   always @(negedge dut.clk_dp)
+      if (plant_test_slot_lag && dut.datapath.test_mode && dut.dp_count[2:0] == 3'd0)
+         dut.datapath.slot_index = dut.dp_count[31:3] - 29'd1;
+
+   function slot_empty;
+      input [319:0] slot_word;
+      slot_empty = slot_word[319:64] == 256'd0 && slot_word[55:48] == 8'd0 && slot_word[39:38] == 2'd0 &&
+                   slot_word[31:16] == 16'd0;
+   endfunction
+
+   // ========================================================================
+   // Datapath resets against the link
+   // ========================================================================
+   // Slots presented from the first cycle in reset to 3 cycles after it are
+   // empty, and full slots resume with the first slot 0 of a frame that the
+   // datapath presents 3 or more cycles after it. LINK_COUNTS gives the
+   // empty count, so that slot is checked even where a restarting band
+   // leaves a full slot zero.
+   integer    trial;
+   integer    first_position;
+   integer    first_empty;
+   integer    resume_sample;
+   integer    sample;
+   integer    empty_count;
+   reg [31:0] link_status_before;
+   reg [31:0] link_counts_before;
+   reg [31:0] link_counts_after;
+
+   task check_dp_reset_slots;
+      begin
+         first_empty   = (reset_first - 104 + 7) >>> 3;
+         resume_sample = resume_presented;
+         if (resume_presented < 0)
+            fail("no frame start presented after a datapath reset");
+         for (position = first_position; position < link_rx.slot_count; position = position + 1) begin
+            sample = slot_sample[position % 8192];
+            word   = link_rx.slot_word[position % 8192];
+            if (sample >= first_empty && sample < resume_sample && !slot_empty(word)) begin
+               fail("full slot sent between a datapath reset and the next frame");
+               if (verbose)
+                  $display("  sample %0d presented at %0d, reset from %0d to %0d", sample, 8 * sample + 104,
+                           reset_first, reset_last);
+            end
+         end
+         empty_count = link_counts_after[15:0] - link_counts_before[15:0];
+         $display("datapath reset in dp_count %0d to %0d: slots %0d to %0d empty by rule, %0d empty slots counted, %0d cycles to the first frame presented",
+                  reset_first, reset_last - 1, first_empty, resume_sample - 1, empty_count,
+                  8 * resume_sample + 104 - reset_last);
+         if (empty_count != resume_sample - first_empty && empty_count != resume_sample - first_empty + 1)
+            fail("empty slot count across a datapath reset");
+      end
+   endtask
+
+   task run_dp_resets;
+      begin
+         bring_up(trained);
+         read_start_records;
+         use_test_path;
+         numbering_checking = 1'b1;
+         #(5.0e6);
+         for (trial = 0; trial < 4; trial = trial + 1) begin
+            reg_read(REG_LINK_STATUS, link_status_before);
+            reg_read(REG_LINK_COUNTS, link_counts_before);
+            first_position     = link_rx.slot_count;
+            link_errors_before = link_rx.errors;
+            exempt(40.0);
+            reg_write(REG_RESET, 32'h4);
+            #(1.0e6);
+
+            // Each trial releases the reset a quarter frame later
+            wait (dut.dp_count % (8 * FRAME_SAMPLES) == trial * 2 * FRAME_SAMPLES);
+            reg_write(REG_RESET, 32'h0);
+            wait_register(REG_STATUS, 32'h3F0000, 32'h0, 50.0, "datapath did not leave reset");
+            #(20.0e6);
+            reg_read(REG_LINK_STATUS, read_value);
+            if (read_value[23:8] != link_status_before[23:8])
+               fail("link timebase reloaded or slot lag changed by a datapath reset");
+            reg_read(REG_LINK_COUNTS, link_counts_after);
+            check_dp_reset_slots;
+            link_errors_since(link_errors_before);
+            if (numbering_errors != 0)
+               fail("link slot numbers do not follow dp_count");
+            #(5.0e6);
+         end
+         if (numbering_errors != 0)
+            fail("link slot numbers do not follow dp_count");
+         $display("slots numbered against dp_count %0d, differing %0d", numbered_slot, numbering_errors);
+         check_latency_steady;
+         report_traffic;
+      end
+   endtask
+
+   // ========================================================================
+   // Register-domain reset alone
+   // ========================================================================
+   // The register domain has no RESET bit, so its release synchronizer is
+   // forced to its reset state and released, which gives the same 3-cycle
+   // release as a loss of the local PLL without touching the memory domain.
+   reg [31:0] expected_irq;
+   reg [31:0] irq_after_reset;
+   reg [31:0] mask_after_reset;
+   reg        irq_seen_high;
+   integer    band_flag_errors;
+   integer    switch_position;
+
+   // Planted fault: the register file misses the register-domain reset
+   reg plant_regs_unreset = 1'b0;
+
+   task pulse_register_reset;
+      begin
+         if (plant_regs_unreset)
+            force dut.regs.rst_reg = 1'b0;
+         force dut.reg_reset.release_sync.chain = 3'b111;
+         #(2.0e6);
+         irq_seen_high = irq_n;
+         @(negedge dut.clk_reg) release dut.reg_reset.release_sync.chain;
+      end
+   endtask
+
+   task run_reg_reset;
+      begin
+         bring_up(trained);
+         read_start_records;
+         use_test_path;
+         numbering_checking = 1'b1;
+         reg_write(REG_NCO_FREQ0, 32'h1357_9BDF);
+         reg_write(REG_IRQ_MASK, 32'h0);
+         reg_write(REG_IRQ_STATUS, 32'hFF);
+         #(5.0e6);
+         reg_read(REG_LINK_STATUS, link_status_before);
+         link_errors_before = link_rx.errors;
+         test_checking      = 1'b0;
+         first_position     = link_rx.slot_count;
+
+         // A write that spans the release is ignored to CS_N high
+         fork
+            reg_write(REG_NCO_FREQ0 + 14'd1, 32'h2468_ACE0);
+            begin
+               wait (spi_cs_n == 1'b0);
+               #(1.0e6);
+               pulse_register_reset;
+            end
+         join
+         if (!irq_seen_high)
+            fail("IRQ_N low during a register-domain reset");
+
+         // Second reset, with a read whose CS_N falls in the first cycle after it
+
+         pulse_register_reset;
+         @(negedge dut.rst_reg);
+         fork
+            spi.read_burst(REG_IRQ_STATUS, 2);
+            begin
+               @(posedge dut.clk_reg);
+               #(1000);
+               if (irq_n !== 1'b0)
+                  fail("IRQ_N not low one cycle after a register-domain reset");
+            end
+         join
+         irq_after_reset  = spi.burst_data[0];
+         mask_after_reset = spi.burst_data[1];
+         reg_read(REG_LINK_STATUS, read_value);
+         reg_read(REG_STATUS, status_word);
+         expected_irq = 32'h8C | ((read_value[7:4] != 4'd0) ? 32'h20 : 32'h0) | ((status_word[10:9] != 2'd0) ? 32'h40 : 32'h0);
+         if (irq_after_reset != expected_irq)
+            fail("IRQ_STATUS after a register-domain reset");
+         if (mask_after_reset != 32'h7F)
+            fail("IRQ_MASK after a register-domain reset");
+         $display("first read after the register reset: IRQ_STATUS %h, IRQ_MASK %h", irq_after_reset,
+                  mask_after_reset);
+         reg_read(REG_NCO_FREQ0, read_value);
+         if (read_value != 32'd0)
+            fail("NCO_FREQ0 kept through a register-domain reset");
+         reg_read(REG_NCO_FREQ0 + 14'd1, read_value);
+         if (read_value != 32'd0)
+            fail("write across a register-domain reset was taken");
+         reg_read(REG_CONTROL, read_value);
+         if (read_value != 32'd0)
+            fail("CONTROL kept through a register-domain reset");
+         reg_read(REG_ADC_A_START, read_value);
+         if (read_value != start_record[0])
+            fail("band A start record changed by a register-domain reset");
+         reg_read(REG_ADC_B_START, read_value);
+         if (read_value != start_record[1])
+            fail("band B start record changed by a register-domain reset");
+
+         // The reset values reach the datapath at a frame start
+         #(4.0 * FRAME_SAMPLES * 8.0 * REF_PERIOD);
+         switch_position  = -1;
+         band_flag_errors = 0;
+         for (position = first_position; position < link_rx.slot_count; position = position + 1) begin
+            word = link_rx.slot_word[position % 8192];
+            if (word[39:38] != 2'b11)
+               band_flag_errors = band_flag_errors + 1;
+            if (switch_position < 0 && word[55:48] == 8'd0)
+               switch_position = position;
+            else if (switch_position >= 0 && word[55:48] != 8'd0)
+               fail("carrier enabled after the register-domain reset took effect");
+         end
+         if (switch_position >= 0)
+            $display("carrier flags clear from slot %0d of frame %0d (sample %0d), configuration frame start %0d",
+                     link_rx.slot_word[switch_position % 8192][63:56], link_rx.slot_word[switch_position % 8192][47:40],
+                     slot_sample[switch_position % 8192], dut.datapath.config_index);
+         if (switch_position < 0)
+            fail("register reset values never reached the datapath");
+         else if (link_rx.slot_word[switch_position % 8192][63:56] != 8'd0)
+            fail("register reset values applied off a frame start");
+         if (band_flag_errors != 0)
+            fail("band flagged by a register-domain reset");
+         reg_read(REG_LINK_STATUS, read_value);
+         if (read_value[23:8] != link_status_before[23:8])
+            fail("link timebase reloaded or slot lag changed by a register-domain reset");
+         link_errors_since(link_errors_before);
+         if (irq_n !== 1'b0)
+            fail("IRQ_N released before CONFIG_LOST was cleared");
+         reg_write(REG_IRQ_STATUS, 32'hFF);
+         #(1.0e6);
+         if (irq_n !== 1'b1)
+            fail("IRQ_N low after CONFIG_LOST was cleared");
+
+         // The host writes the configuration again, and band timing is unchanged
+         use_test_path;
+         #(20.0e6);
+         if (numbering_errors != 0)
+            fail("link slot numbers do not follow dp_count");
+         check_latency_steady;
+         report_traffic;
+      end
+   endtask
+
+   // ========================================================================
+   // STATUS bits 6, 9 and 10
+   // ========================================================================
+   // Bit 6 is 1 while the framer sends frames. Bit 9 is set by a late bank
+   // publish and bit 10 by an estimator FIFO overflow, of either band, which
+   // slot 9 of the frame shows by band.
+   reg [3:0]  slot9_flags;
+   reg        slot9_seen;
+
+   task read_slot9_flags;
+      begin
+         slot9_seen = 1'b0;
+         for (position = link_rx.slot_count - 1; position >= link_rx.slot_count - 2 * FRAME_SAMPLES && !slot9_seen;
+              position = position - 1) begin
+            word = link_rx.slot_word[position % 8192];
+            if (word[63:56] == 8'd9) begin
+               slot9_flags = word[21:18];
+               slot9_seen  = 1'b1;
+            end
+         end
+         if (!slot9_seen)
+            fail("no slot 9 on the link");
+      end
+   endtask
+
+   task check_estimator_status;
+      input [8 * 96 - 1:0] what;
+      begin
+         read_slot9_flags;
+         reg_read(REG_STATUS, status_word);
+         if (verbose)
+            $display("slot 9 flags %b (overflow B A, late B A), STATUS %h", slot9_flags, status_word);
+         if (status_word[9] != (slot9_flags[2] | slot9_flags[0]) || status_word[10] != (slot9_flags[3] | slot9_flags[1]))
+            fail(what);
+      end
+   endtask
+
+   // Planted fault: STATUS bit 6 stuck at 1
+   reg plant_link_ok_stuck = 1'b0;
+
+   task run_status_bits;
+      begin
+         if (plant_link_ok_stuck)
+            force dut.sts_link_phase_ok = 1'b1;
+         bring_up(trained);
+         reg_read(REG_STATUS, status_word);
+         if (!status_word[STATUS_LINK_OK])
+            fail("STATUS bit 6 clear while the link sends frames");
+
+         reg_write(REG_RESET, 32'h10);
+         #(2.0e6);
+         reg_read(REG_STATUS, status_word);
+         if (status_word[STATUS_LINK_OK])
+            fail("STATUS bit 6 set during a link reset");
+         reg_write(REG_RESET, 32'h0);
+         wait_register(REG_STATUS, 32'h40, 32'h40, 50.0, "STATUS bit 6 did not return after a link reset");
+
+         // Receiver errors are expected only while the link is held
+         #(45.0e6);
+         link_errors_before = link_rx.errors;
+
+         check_estimator_status("STATUS bits 9 and 10 with no estimator error");
+         if (slot9_flags != 4'd0)
+            fail("estimator error flagged before any fault");
+
+         // Band A entry FIFO held full, so its feed overflows
+         force dut.datapath.band_estimator[0].feed_full = 1'b1;
+         #(2.0e6);
+         release dut.datapath.band_estimator[0].feed_full;
+         #(5.0e6);
+         check_estimator_status("STATUS bits 9 and 10 after a band A estimator error");
+         if (slot9_flags == 4'd0)
+            fail("no estimator error flagged in slot 9");
+
+         // A datapath reset clears the flags, and STATUS follows them
+         reg_write(REG_RESET, 32'h4);
+         #(1.0e6);
+         reg_write(REG_RESET, 32'h0);
+         wait_register(REG_STATUS, 32'h3F0000, 32'h0, 50.0, "datapath did not leave reset");
+         #(20.0e6);
+         check_estimator_status("STATUS bits 9 and 10 after a datapath reset");
+         if (status_word[10:9] != 2'b00)
+            fail("estimator error left in STATUS after a datapath reset");
+         link_errors_since(link_errors_before);
+      end
+   endtask
+
+   // ========================================================================
+   // Configuration write meeting a scheduled frame start
+   // ========================================================================
+   // A bundle that arrives while the previous one is held (up to sample F+32)
+   // is scheduled for the first frame start after F+34. Two words of one
+   // transaction arrive 2.56 us (39.3 samples) apart, and the first is timed
+   // to arrive 4 samples after a frame start, so its own F lies 12 samples
+   // on and the second word arrives while it is held.
+   integer  applies_seen = 0;
+   integer  apply_cycle [0:3];
+   integer  apply_sample [0:3];
+   integer  apply_frame [0:3];
+   integer  arrival_cycles;
+   integer  launch_count;
+   integer  expected_frame;
+   integer  flag_position;
+   reg      plant_no_hold = 1'b0;
+   reg [15:0] config_count_seen = 16'd0;
+
+   always @(negedge dut.clk_dp) begin
+      if (dut.datapath.config_count != config_count_seen && !dut.rst_dp) begin
+         if (applies_seen < 4) begin
+            apply_cycle[applies_seen]  = dut.dp_count;
+            apply_sample[applies_seen] = dut.dp_count[31:3];
+            apply_frame[applies_seen]  = dut.datapath.config_index;
+         end
+         applies_seen = applies_seen + 1;
+      end
+      config_count_seen = dut.datapath.config_count;
+   end
+
+   task run_config_meet;
+      begin
+         bring_up(trained);
+         numbering_checking = 1'b1;
+         #(20.0e6);
+
+         // Calibration: arrival of a lone write against the start of its transaction
+         applies_seen = 0;
+         @(posedge dut.clk_dp);
+         launch_count = dut.dp_count;
+         reg_write(REG_NCO_FREQ0 + 14'd3, 32'h0100_0000);
+         wait (applies_seen == 1);
+         arrival_cycles = apply_cycle[0] - launch_count;
+         $display("a lone configuration word is scheduled %0d cycles after CS_N falls", arrival_cycles);
+         #(10.0e6);
+
+         // Two words: NCO_FREQ3, then CARRIER_ENABLE
+         applies_seen = 0;
+         if (plant_no_hold)
+            force dut.datapath.configuration.holding = 1'b0;
+         wait ((dut.dp_count + arrival_cycles) % (8 * FRAME_SAMPLES) == 32);
+         first_position = link_rx.slot_count;
+         spi.write_words[0] = 32'h0200_0000;
+         spi.write_words[1] = 32'h0000_00FF;
+         spi.write_burst(REG_NCO_FREQ0 + 14'd3, 2);
+         #(10.0e6);
+         if (plant_no_hold)
+            release dut.datapath.configuration.holding;
+         if (applies_seen != 2) begin
+            fail("two configuration words did not give two schedules");
+         end else begin
+            $display("first bundle taken at sample %0d for frame start %0d, second at %0d for %0d",
+                     apply_sample[0], apply_frame[0], apply_sample[1], apply_frame[1]);
+            if (apply_sample[1] < apply_frame[0] + 32)
+               fail("bundle scheduled while the previous one was held");
+            else if (apply_sample[1] > apply_frame[0] + 32)
+               fail("configuration words did not meet, the case timing is off");
+            expected_frame = ((apply_frame[0] + 34) / FRAME_SAMPLES + 1) * FRAME_SAMPLES;
+            if (apply_frame[1] != expected_frame)
+               fail("bundle that met a held one not scheduled after F + 34");
+
+            // The carrier flags at the pins switch at exactly that slot
+            #(4.0e6);
+            flag_position = -1;
+            for (position = first_position; position < link_rx.slot_count; position = position + 1)
+               if (link_rx.slot_word[position % 8192][55:48] != 8'd0 && flag_position < 0)
+                  flag_position = position;
+            if (flag_position < 0) begin
+               fail("carriers never flagged after CARRIER_ENABLE");
+            end else begin
+               word = link_rx.slot_word[flag_position % 8192];
+               $display("carrier flags %h from slot %0d of frame %0d", word[55:48], word[63:56], word[47:40]);
+               if (word[55:48] != 8'hFF || slot_sample[flag_position % 8192] != expected_frame)
+                  fail("carrier flags did not switch at the scheduled frame start");
+            end
+         end
+         if (numbering_errors != 0)
+            fail("link slot numbers do not follow dp_count");
+         link_errors_since(0);
+      end
+   endtask
 `else
    task run_carriers;
       fail("the carriers case needs the RTL hierarchy");
+   endtask
+
+   task run_dp_resets;
+      fail("the dp_resets case needs the RTL hierarchy");
+   endtask
+
+   task run_reg_reset;
+      fail("the reg_reset case needs the RTL hierarchy");
+   endtask
+
+   task run_status_bits;
+      fail("the status_bits case needs the RTL hierarchy");
+   endtask
+
+   task run_config_meet;
+      fail("the config_meet case needs the RTL hierarchy");
    endtask
 `endif
 
@@ -1166,7 +1654,8 @@ module tb_top;
    real     timeout_us;
 
    initial begin
-      verbose = $test$plusargs("verbose");
+      verbose       = $test$plusargs("verbose");
+      stop_on_error = $test$plusargs("stop_on_error");
       if (!$value$plusargs("case=%s", case_name))
          case_name = "pattern";
       if (!$value$plusargs("seed=%d", seed))
@@ -1176,6 +1665,12 @@ module tb_top;
       if (!$value$plusargs("stuck_lane=%d", stuck_lane))
          stuck_lane = -1;
       trained = $test$plusargs("train") || case_name == "carriers";
+`ifndef GATE_LEVEL
+      plant_test_slot_lag = $test$plusargs("plant_test_slot_lag");
+      plant_no_hold       = $test$plusargs("plant_no_hold");
+      plant_regs_unreset  = $test$plusargs("plant_regs_unreset");
+      plant_link_ok_stuck = $test$plusargs("plant_link_ok_stuck");
+`endif
       for (index = 0; index < INDEX_MOD; index = index + 1)
          slot_position[index] = -1;
 
@@ -1201,18 +1696,22 @@ module tb_top;
          adc_b.set_jitter(phase_value);
       end
 
-      if      (case_name == "pattern")  run_pattern;
-      else if (case_name == "capture")  run_capture;
-      else if (case_name == "resets")   run_resets;
-      else if (case_name == "phase")    run_phase;
-      else if (case_name == "long")     run_long;
-      else if (case_name == "gaps")     run_gaps;
-      else if (case_name == "stop")     run_stop;
-      else if (case_name == "spi")      run_spi;
-      else if (case_name == "latency")  run_latency;
-      else if (case_name == "xcheck")   run_xcheck;
-      else if (case_name == "carriers") run_carriers;
-      else                              fail("unknown case");
+      if      (case_name == "pattern")     run_pattern;
+      else if (case_name == "capture")     run_capture;
+      else if (case_name == "resets")      run_resets;
+      else if (case_name == "phase")       run_phase;
+      else if (case_name == "long")        run_long;
+      else if (case_name == "gaps")        run_gaps;
+      else if (case_name == "stop")        run_stop;
+      else if (case_name == "spi")         run_spi;
+      else if (case_name == "latency")     run_latency;
+      else if (case_name == "xcheck")      run_xcheck;
+      else if (case_name == "carriers")    run_carriers;
+      else if (case_name == "dp_resets")   run_dp_resets;
+      else if (case_name == "reg_reset")   run_reg_reset;
+      else if (case_name == "status_bits") run_status_bits;
+      else if (case_name == "config_meet") run_config_meet;
+      else                                 fail("unknown case");
       finish_case;
    end
 

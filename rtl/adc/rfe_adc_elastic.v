@@ -327,7 +327,8 @@ module rfe_adc_elastic #(
                state <= S_DOWN;
          endcase
 
-         if (state != S_DOWN && (clock_lost || soft_reset)) begin
+         // A START write restarts a running band, so the new record is used
+         if (state != S_DOWN && (clock_lost || soft_reset || record_write)) begin
             state    <= S_DOWN;
             adc_hold <= 1'b1;
             if (state == S_RUN && loss_count != 8'hFF)

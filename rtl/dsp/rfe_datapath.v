@@ -79,12 +79,11 @@ module rfe_datapath #(
    wire [31:0]  next_est_step       = config_next[207:176];
    wire         next_test_path      = config_next[208];
 
-   // NCO apply and test mode for band sample 8F
+   // NCO apply for band sample 8F
    // The apply strobe is formed three cycles early and reaches each chain
    // through two registered copies, because the NCO words of the eight
    // chains are spread across the device.
    reg        nco_early;
-   reg  [1:0] nco_delay;
    reg        test_mode;
 
    // Pair restarts, read by the testbench
@@ -93,14 +92,26 @@ module rfe_datapath #(
    /* verilator lint_on UNUSEDSIGNAL */
 
    always @(posedge clk_dp)
-      if (rst_dp) begin
+      if (rst_dp)
          nco_early <= 1'b0;
-         nco_delay <= 2'd0;
-         test_mode <= 1'b0;
-      end else begin
+      else
          nco_early <= config_valid & (dp_count + 32'd4 == {config_index, 3'b000});
-         nco_delay <= {nco_delay[0], nco_early};
-         if (nco_delay[1])
+
+   // The slot stage switches at its own sample F, presented at 8F + 104, so
+   // the mode changes after the slot of F - 1 has been loaded at 8F + 95.
+   reg [31:0] test_target;
+   reg        test_early;
+
+   always @(posedge clk_dp)
+      test_target <= {config_index, 3'b000} + 32'd100;
+
+   always @(posedge clk_dp)
+      if (rst_dp) begin
+         test_early <= 1'b0;
+         test_mode  <= 1'b0;
+      end else begin
+         test_early <= config_valid & (dp_count + 32'd4 == test_target);
+         if (test_early)
             test_mode <= next_test_path;
       end
 

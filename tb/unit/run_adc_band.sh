@@ -6,7 +6,7 @@
 # settings in build/adc/trained_delays.hex, and the phase runs restore them.
 set -u
 out=build/adc
-mkdir -p $out/sweep
+mkdir -p $out/sweep $out/mutants
 
 iverilog -g2012 -o $out/tb_adc_band.vvp -y sim/ecp5 tb/unit/tb_adc_band.v \
     rtl/adc/*.v rtl/io/adc_lane_io.v rtl/common/*.v || exit 1
@@ -36,7 +36,37 @@ for seed in 1 4 6; do
 done
 wait
 
+# Requests that meet, on the trained lanes, and the mutants that must fail them
+vvp -n $out/tb_adc_band.vvp +skip_training=1 +phase=3000 +collisions=1 > $out/sweep/collisions.log &
+for case in tests/cases/adc_band_*.sed; do
+    name=$(basename $case .sed)
+    target=$(sed -n 's/^# target: //p' $case)
+    tree=$out/mutants/$name
+    rm -rf $tree
+    mkdir -p $tree/rtl
+    cp -r rtl/adc $tree/rtl/
+    sed -f $case $target > $tree/$target
+    if cmp -s $target $tree/$target; then
+        echo "$name does not change $target" > $out/mutants/$name.log
+        continue
+    fi
+    (iverilog -g2012 -o $tree/tb_adc_band.vvp -y sim/ecp5 tb/unit/tb_adc_band.v \
+        $tree/rtl/adc/*.v rtl/io/adc_lane_io.v rtl/common/*.v &&
+        vvp -n $tree/tb_adc_band.vvp +skip_training=1 +phase=3000 +collisions=1) > $out/mutants/$name.log 2>&1 &
+    while [ "$(jobs -r | wc -l)" -ge 3 ]; do sleep 1; done
+done
+wait
+
 grep -h "^tb_adc_band" $out/sweep/*.log
 failed=$(grep -L "^PASS" $out/sweep/*.log | wc -l)
+for case in tests/cases/adc_band_*.sed; do
+    name=$(basename $case .sed)
+    if grep -q "^FAIL" $out/mutants/$name.log; then
+        echo "$name caught: $(grep -m1 -E 'not detected|training started|starts, training' $out/mutants/$name.log | sed 's/^ *[0-9]* //')"
+    else
+        echo "$name not caught, see $out/mutants/$name.log"
+        failed=$((failed + 1))
+    fi
+done
 echo "$failed runs failed"
 [ "$failed" -eq 0 ]

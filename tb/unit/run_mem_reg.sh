@@ -17,11 +17,39 @@ for model in sim/hyperram_model.v sim/spi_host_model.v; do
     fi
 done
 
-sources="tb/unit/tb_capture.v sim/hyperram_model.v sim/spi_host_model.v rtl/mem/*.v rtl/io/hyperram_io.v rtl/reg/*.v rtl/common/*.v"
+sources="tb/unit/tb_capture.v sim/hyperram_model.v sim/spi_host_model.v rtl/io/hyperram_io.v rtl/common/*.v"
 
-# Nominal run must pass
-iverilog -g2012 -o "$out/tb_capture.vvp" $sources -y sim/ecp5 -Y .v
-timeout 900 vvp -n "$out/tb_capture.vvp" > "$out/tb_capture.log" 2>&1
+# run NAME RTL_TREE [IVERILOG_ARGS...]: one build and run into $out/NAME.log, in the background
+run() {
+    local name=$1 tree=$2
+    shift 2
+    (iverilog -g2012 "$@" -o "$out/$name.vvp" $sources "$tree"/rtl/mem/*.v "$tree"/rtl/reg/*.v -y sim/ecp5 -Y .v &&
+        timeout 900 vvp -n "$out/$name.vvp") > "$out/$name.log" 2>&1 &
+    while [ "$(jobs -r | wc -l)" -ge 3 ]; do sleep 1; done
+}
+
+# Nominal run, bad inputs and mutants, three at a time
+run tb_capture .
+for case_file in tests/cases/mem_reg_*.args; do
+    run "$(basename "$case_file" .args)" . $(cat "$case_file")
+done
+for case_file in tests/cases/mem_reg_*.sed; do
+    name=$(basename "$case_file" .sed)
+    target=$(sed -n 's/^# target: //p' "$case_file")
+    tree="$out/$name"
+    rm -rf "$tree"
+    mkdir -p "$tree/rtl"
+    cp -r rtl/mem rtl/reg "$tree/rtl/"
+    sed -f "$case_file" "$target" > "$tree/$target"
+    if cmp -s "$target" "$tree/$target"; then
+        echo "run_mem_reg: $name does not change $target" > "$out/$name.log"
+        continue
+    fi
+    run "$name" "$tree"
+done
+wait
+
+# The nominal run must pass
 tail -n 3 "$out/tb_capture.log"
 if grep -q "^PASS$" "$out/tb_capture.log"; then
     passed=$((passed + 1))
@@ -30,16 +58,15 @@ else
     failed=$((failed + 1))
 fi
 
-# Every bad input must be caught
-for case_file in tests/cases/mem_reg_*.args; do
-    name=$(basename "$case_file" .args)
-    iverilog -g2012 $(cat "$case_file") -o "$out/$name.vvp" $sources -y sim/ecp5 -Y .v
-    timeout 900 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
-    if grep -q "^FAIL" "$out/$name.log"; then
-        echo "run_mem_reg: $name caught ($(grep -c 'FAIL' "$out/$name.log") failures)"
+# Every bad input and every mutant must be caught
+for case_file in tests/cases/mem_reg_*.args tests/cases/mem_reg_*.sed; do
+    name=$(basename "${case_file%.*}")
+    log="$out/$name.log"
+    if grep -q "^FAIL" "$log"; then
+        echo "run_mem_reg: $name caught ($(grep -c 'FAIL' "$log") failures, first: $(grep -m1 'FAIL ' "$log" | sed 's/^ *[0-9]* FAIL //'))"
         passed=$((passed + 1))
     else
-        echo "run_mem_reg: $name not caught"
+        echo "run_mem_reg: $name not caught, see $log"
         failed=$((failed + 1))
     fi
 done

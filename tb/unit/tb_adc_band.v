@@ -274,8 +274,105 @@ module tb_adc_band;
    integer delay_file;
    reg [8*128-1:0] delay_path;
 
+   // ========================================================================
+   // Requests that meet
+   // ========================================================================
+   integer collisions;
+   integer training_starts = 0;
+   reg     training_last   = 1'b0;
+   integer starts_before;
+   integer training_cycles;
+   reg [31:0] record_before;
+
+   always @(posedge clk_dp) begin
+      if (dut.training_dp === 1'b1 && !training_last)
+         training_starts = training_starts + 1;
+      training_last <= (dut.training_dp === 1'b1);
+   end
+
+   task expect_no_training;
+      input [255:0] name;
+      begin
+         if (training_starts != starts_before || sts_status[3] !== 1'b0) begin
+            errors = errors + 1;
+            $display("%t %0s: training started", $time, name);
+         end else
+            $display("%t %0s: request dropped", $time, name);
+      end
+   endtask
+
+   task run_collisions;
+      begin
+         // START write while the band runs restarts it with the record
+         falls_before  = valid_falls;
+         record_before = sts_start;
+         write_start(record_before);
+         repeat (400) @(posedge clk_dp);
+         expect_loss(falls_before, "START write while running");
+         wait_running(40);
+         repeat (1000) @(posedge clk_dp);
+         if (sts_start !== record_before) begin
+            errors = errors + 1;
+            $display("%t record %h after the START write, written %h", $time, sts_start, record_before);
+         end
+
+         // Training request while the clock is lost
+         starts_before = training_starts;
+         stop_from = adc_slot + 10; stop_to = adc_slot + 10 + 300;
+         repeat (100) @(posedge clk_dp);
+         pulse_train;
+         wait_running(40);
+         repeat (2000) @(posedge clk_dp);
+         expect_no_training("training request while lost");
+
+         // Training request while the band is in reset
+         starts_before = training_starts;
+         @(posedge clk_reg) cfg_reset <= 1'b1;
+         reg_cycles(5);
+         pulse_train;
+         reg_cycles(5);
+         @(posedge clk_reg) cfg_reset <= 1'b0;
+         wait_running(40);
+         repeat (2000) @(posedge clk_dp);
+         expect_no_training("training request in reset");
+
+         // Training request while the lanes reload after a DELAY write
+         starts_before = training_starts;
+         write_delay(4'd0, sts_delay[8:0]);
+         repeat (40) @(posedge clk_dp);
+         pulse_train;
+         wait_running(40);
+         repeat (2000) @(posedge clk_dp);
+         expect_no_training("training request while reloading");
+
+         // Training request while training runs once
+         check_enable = 1'b0;
+         test_mode    = 1'b1;
+         repeat (100) @(posedge clk_dp);
+         starts_before = training_starts;
+         pulse_train;
+         wait (dut.training_dp === 1'b1);
+         repeat (2000) @(posedge clk_dp);
+         pulse_train;
+         training_cycles = 0;
+         while (dut.training_dp === 1'b1 && training_cycles < 80000) begin
+            @(posedge clk_dp);
+            training_cycles = training_cycles + 1;
+         end
+         repeat (4000) @(posedge clk_dp);
+         if (training_starts != starts_before + 1 || dut.training_dp !== 1'b0 || dut.train_error_dp !== 1'b0) begin
+            errors = errors + 1;
+            $display("%t training request while training: %0d starts, training %b, error %b", $time,
+                     training_starts - starts_before, dut.training_dp, dut.train_error_dp);
+         end else
+            $display("%t training request while training: dropped", $time);
+      end
+   endtask
+
+
    initial begin
       if (!$value$plusargs("skip_training=%d", skip_training)) skip_training = 0;
+      if (!$value$plusargs("collisions=%d", collisions)) collisions = 0;
       if (!$value$plusargs("delays=%s", delay_path)) delay_path = "build/adc/trained_delays.hex";
       if (skip_training) $readmemh(delay_path, preset_delay);
 
@@ -324,6 +421,14 @@ module tb_adc_band;
       check_enable = 1'b1;
       repeat (2000) @(posedge clk_dp);
       $display("%t start record %h fill %0d edges %b", $time, sts_start, buffer_fill, buffer_edges);
+
+      if (collisions) begin
+         run_collisions;
+         $display("tb_adc_band requests that meet: %0d samples checked, %0d valid starts, %0d training starts, %0d errors",
+                  checked, valid_rises, training_starts, errors);
+         if (errors == 0 && checked > 5000) $display("PASS"); else $display("FAIL");
+         $finish;
+      end
 
       // Band reset alone
       falls_before = valid_falls;

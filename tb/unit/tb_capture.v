@@ -596,6 +596,28 @@ module tb_capture #(
       check_value("IRQ_N lost", {31'd0, irq_n}, 32'd0);
       write_register(14'h003, 32'h7F);
 
+      // Event in the same cycle as the write that clears its bit
+      @(negedge clk_reg) band_a_valid = 1'b1;
+      #(100000);
+      @(negedge clk_reg) band_a_valid = 1'b0;
+      #(100000);
+      read_register(14'h003, value);
+      check_value("IRQ_STATUS before the clear", value, 32'h05);
+      fork
+         write_register(14'h003, 32'h04);
+         begin
+            @(posedge bus_write);
+            #(1000) band_a_valid = 1'b1;
+         end
+      join
+      read_register(14'h003, value);
+      check_value("event wins over its clear", value, 32'h05);
+      write_register(14'h003, 32'h04);
+      read_register(14'h003, value);
+      check_value("clear without an event", value, 32'h01);
+      @(negedge clk_reg) band_a_valid = 1'b0;
+      write_register(14'h003, 32'h7F);
+
       // Memory ready
       read_register(14'h052, value);
       while (!value[7])
@@ -840,6 +862,139 @@ module tb_capture #(
       check_value("read after timeout", read_words[1], expected_word(start_index, 3'd5, 3'd2, 1));
       read_register(14'h052, value);
       check_value("read error cleared", value & 32'h1C0, 32'h0C0);
+
+      // ======================================================================
+      // Capture commands that meet
+      // ======================================================================
+      write_register(14'h052, 32'h24);
+
+      // START while BUSY is refused and the capture runs on unchanged
+      write_register(14'h051, 32'd600);
+      write_register(14'h050, 32'h0000_0143);
+      write_register(14'h050, 32'h0000_0116);
+      read_register(14'h052, value);
+      check_value("START while BUSY refused", value & 32'h07, 32'h05);
+      wait_capture_end(2000);
+      read_register(14'h052, value);
+      check_value("capture after a refused START", value & 32'h1F, 32'h06);
+      read_register(14'h056, value);
+      check_value("CAP_COUNT after a refused START", value, 32'd600);
+      read_register(14'h053, value);
+      start_index = value[28:0];
+      check_memory(start_index, 3'd3, 3'd4, 600);
+      write_register(14'h052, 32'h04);
+
+      // CAP_LENGTH written while BUSY is used by the next START
+      write_register(14'h051, 32'd500);
+      write_register(14'h050, 32'h0000_0125);
+      write_register(14'h051, 32'd300);
+      wait_capture_end(2000);
+      read_register(14'h056, value);
+      check_value("CAP_LENGTH written while BUSY", value, 32'd500);
+      read_register(14'h053, value);
+      check_memory(value[28:0], 3'd5, 3'd2, 500);
+      write_register(14'h050, 32'h0000_0143);
+      wait_capture_end(2000);
+      read_register(14'h056, value);
+      check_value("next START takes the new CAP_LENGTH", value, 32'd300);
+      read_register(14'h053, value);
+      start_index = value[28:0];
+
+      // STOP while idle, and START with STOP while idle, change nothing
+      write_register(14'h050, 32'h0000_0243);
+      read_register(14'h052, value);
+      check_value("STOP while idle", value & 32'h5F, 32'h02);
+      write_register(14'h050, 32'h0000_0343);
+      read_register(14'h052, value);
+      check_value("START and STOP while idle", value & 32'h5F, 32'h02);
+      read_register(14'h056, value);
+      check_value("no capture from START and STOP", value, 32'd300);
+
+      // START and READ in one write perform the START alone
+      write_register(14'h054, 32'd0);
+      write_register(14'h050, 32'h0000_0543);
+      read_register(14'h052, value);
+      check_value("START and READ", value & 32'h47, 32'h01);
+      wait_capture_end(2000);
+      read_register(14'h052, value);
+      check_value("START and READ, no stream after", value & 32'h47, 32'h02);
+      read_register(14'h053, value);
+      start_index = value[28:0];
+
+      // STOP and READ in one write while idle perform neither
+      write_register(14'h050, 32'h0000_0643);
+      read_register(14'h052, value);
+      check_value("STOP and READ", value & 32'h47, 32'h02);
+
+      // START and STOP in one write while BUSY stop the capture
+      write_register(14'h051, 32'd3000);
+      write_register(14'h050, 32'h0000_0116);
+      #(20000000);
+      write_register(14'h050, 32'h0000_0316);
+      wait_capture_end(2000);
+      read_register(14'h052, value);
+      check_value("START and STOP while BUSY", value & 32'h1F, 32'h02);
+      read_register(14'h056, value);
+      checks = checks + 1;
+      if (value == 0 || value >= 3000) begin
+         errors = errors + 1;
+         $display("%t FAIL START and STOP while BUSY: count %0d", $time, value);
+      end
+      read_register(14'h053, start_index);
+      write_register(14'h051, 32'd400);
+
+      // START during a read stream stops the stream and drops its words
+      write_register(14'h054, 32'd0);
+      write_register(14'h050, 32'h0000_0416);
+      spi_read(14'h055, 4);
+      for (word_index = 0; word_index < 4; word_index = word_index + 1)
+         check_value("stream before START", read_words[word_index], expected_word(start_index, 3'd6, 3'd1, word_index));
+      write_register(14'h050, 32'h0000_0143);
+      read_register(14'h052, value);
+      check_value("START stops the stream", value & 32'h61, 32'h01);
+      spi_read(14'h055, 2);
+      check_value("stream words dropped by START", read_words[0] | read_words[1], 32'h0);
+      read_register(14'h052, value);
+      check_value("underrun after START", value & 32'h20, 32'h20);
+      write_register(14'h052, 32'h20);
+      wait_capture_end(2000);
+      read_register(14'h053, value);
+      start_index = value[28:0];
+
+      // CAP_READ_ADDR written during a stream stops it until the next READ
+      write_register(14'h054, 32'd8);
+      write_register(14'h050, 32'h0000_0443);
+      spi_read(14'h055, 2);
+      check_value("stream from word 8", read_words[0], expected_word(start_index, 3'd3, 3'd4, 8));
+      check_value("stream from word 8", read_words[1], expected_word(start_index, 3'd3, 3'd4, 9));
+      write_register(14'h054, 32'd100);
+      read_register(14'h052, value);
+      check_value("CAP_READ_ADDR stops the stream", value & 32'h60, 32'h00);
+      spi_read(14'h055, 2);
+      check_value("CAP_DATA after CAP_READ_ADDR", read_words[0] | read_words[1], 32'h0);
+      read_register(14'h052, value);
+      check_value("underrun after CAP_READ_ADDR", value & 32'h20, 32'h20);
+      read_register(14'h054, value);
+      check_value("CAP_READ_ADDR kept through the underrun", value, 32'd100);
+      write_register(14'h052, 32'h20);
+      write_register(14'h050, 32'h0000_0443);
+      spi_read(14'h055, 2);
+      check_value("READ resumes at CAP_READ_ADDR", read_words[0], expected_word(start_index, 3'd3, 3'd4, 100));
+      check_value("READ resumes at CAP_READ_ADDR", read_words[1], expected_word(start_index, 3'd3, 3'd4, 101));
+
+      // START during a datapath reset is refused
+      @(negedge clk_dp) raw_rst_dp = 1'b1;
+      #(1000000);
+      write_register(14'h050, 32'h0000_0143);
+      read_register(14'h052, value);
+      check_value("START during a datapath reset", value & 32'h05, 32'h04);
+      @(negedge clk_dp) raw_rst_dp = 1'b0;
+      #(1000000);
+      read_register(14'h052, value);
+      check_value("refused START not taken later", value & 32'h05, 32'h04);
+      write_register(14'h052, 32'h24);
+
+      $display("%t capture commands that meet done", $time);
 
       // Full-length capture at the default CAP_LENGTH
       if (LONG_CAPTURE != 0) begin
