@@ -10,8 +10,15 @@ out=$3
 seed=$4
 mkdir -p "$out"
 
+router=${PNR_ROUTER:-router1}
+router_options=""
+if [ "$router" = router2 ]; then
+    router_options="--threads ${PNR_THREADS:-2} --tmg-ripup"
+fi
+
 timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --placer static --seed "$seed" --pre-place flow/place_dsp.py \
+    --router "$router" $router_options \
     --lpf "$lpf" --json "$netlist" \
     --textcfg "$out/design.config" --write "$out/routed.json" \
     --report "$out/report.json" --detailed-timing-report \
