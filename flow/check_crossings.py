@@ -98,16 +98,24 @@ def port_matches(port, patterns):
 
 
 def register_modules(design):
-    """Kept submodules made only of flip-flops, as sequential cells: clock port, inputs, outputs."""
+    """Kept submodules of flip-flops of one clock, with logic only in front of them, as sequential
+    cells: clock port, inputs, outputs. Every output bit must come straight from a flip-flop."""
     derived = {}
     for module_name, module in design["modules"].items():
-        cells = module.get("cells", {}).values()
-        if not cells or any(cell["type"] != "TRELLIS_FF" for cell in cells):
+        cells = list(module.get("cells", {}).values())
+        flops = [cell for cell in cells if cell["type"] == "TRELLIS_FF"]
+        if not flops or any(cell["type"] != "TRELLIS_FF" and cell["type"] not in COMBINATIONAL for cell in cells):
+            continue
+        registered = {cell["connections"]["Q"][0] for cell in flops}
+        outputs_registered = all(bit in registered for info in module["ports"].values()
+                                 if info["direction"] == "output" for bit in info["bits"])
+        if not outputs_registered:
             continue
         port_of = {}
         for port, info in module["ports"].items():
             for bit in info["bits"]:
                 port_of[bit] = port
+        cells = flops
         clocks = {port_of.get(cell["connections"]["CLK"][0]) for cell in cells}
         if len(clocks) != 1 or None in clocks:
             continue

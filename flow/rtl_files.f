@@ -10,6 +10,7 @@ rtl/common/rfe_domain_reset.v
 rtl/common/rfe_handshake.v
 rtl/common/rfe_reset_sync.v
 rtl/common/rfe_sync.v
+rtl/common/rfe_sample_counter.v
 
 // io
 rtl/io/adc_lane_io.v

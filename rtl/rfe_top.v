@@ -112,13 +112,16 @@ module rfe_top #(
    // Sample counter
    // =========================================================================
 
-   reg [31:0] dp_count;
+   // One copy for the datapath and one for each block at the edges
+   wire [31:0] dp_count;
+   wire [31:0] adc_a_count;
+   wire [31:0] adc_b_count;
+   wire [31:0] link_count;
 
-   always @(posedge clk_dp)
-      if (rst_dp_count)
-         dp_count <= 32'd0;
-      else
-         dp_count <= dp_count + 32'd1;
+   rfe_sample_counter datapath_counter (.clk (clk_dp), .rst (rst_dp_count), .count (dp_count));
+   rfe_sample_counter adc_a_counter    (.clk (clk_dp), .rst (rst_dp_count), .count (adc_a_count));
+   rfe_sample_counter adc_b_counter    (.clk (clk_dp), .rst (rst_dp_count), .count (adc_b_count));
+   rfe_sample_counter link_counter     (.clk (clk_dp), .rst (rst_dp_count), .count (link_count));
 
    // =========================================================================
    // ADC bands
@@ -145,7 +148,7 @@ module rfe_top #(
       .adc_q_pad       (adc_a_q),
       .clk_dp          (clk_dp),
       .rst_dp          (rst_dp),
-      .dp_count        (dp_count),
+      .dp_count        (adc_a_count),
       .clk_reg         (clk_reg),
       .rst_reg         (rst_reg),
       .cfg_reset       (cfg_reset_adc_a),
@@ -173,7 +176,7 @@ module rfe_top #(
       .adc_q_pad       (adc_b_q),
       .clk_dp          (clk_dp),
       .rst_dp          (rst_dp),
-      .dp_count        (dp_count),
+      .dp_count        (adc_b_count),
       .clk_reg         (clk_reg),
       .rst_reg         (rst_reg),
       .cfg_reset       (cfg_reset_adc_b),
@@ -309,7 +312,7 @@ module rfe_top #(
    ) link (
       .clk_dp                (clk_dp),
       .rst_dp                (rst_dp),
-      .dp_count              (dp_count),
+      .dp_count              (link_count),
       .slot_strobe           (link_slot_strobe),
       .slot_index            (link_slot_index),
       .slot_payload          (link_slot_payload),

@@ -136,6 +136,23 @@ module tb_top;
       end
    endtask
 
+`ifndef GATE_LEVEL
+   // Sample counter copies
+   // Every block has its own copy of dp_count, and all copies must agree.
+   initial begin
+      #1;
+      if ($test$plusargs("plant_counter_skew")) begin
+         #(20.0e6);
+         force dut.link_count = dut.dp_count + 32'd1;
+      end
+   end
+
+   always @(posedge dut.clk_dp)
+      if (dut.adc_a_count !== dut.dp_count || dut.adc_b_count !== dut.dp_count ||
+          dut.link_count !== dut.dp_count)
+         fail("sample counter copies differ");
+`endif
+
    task finish_case;
       begin
          if (hyperram.errors != 0)
