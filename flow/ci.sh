@@ -37,13 +37,13 @@ build_group() {
 top_group() {
    step sim-short   tb/run.sh short
    step adc-band    bash tb/unit/run_adc_band.sh
+   step link        bash tb/unit/run_tb_link.sh
 }
 
 # Unit testbenches and the model comparisons
 unit_group() {
    step common      bash tb/unit/run_tb_common.sh
    step mem-reg     bash tb/unit/run_mem_reg.sh
-   step link        bash tb/unit/run_tb_link.sh
    step dsp-est     bash tests/run_dsp_est_units.sh
    step model       bash tests/run_model_tests.sh
 }

@@ -366,26 +366,48 @@ module rfe_adc_elastic #(
 
    reg keep;
 
-   // Valid rises only in a cycle where dp_count[2:0] is 0, so a band that
-   // comes back always starts on an output sample boundary.
-   wire allow = delay_valid[OUTPUT_DELAY-1] && delay_word[OUTPUT_DELAY-1][24] &&
-                (band_valid || dp_count[2:0] == 3'd7);
+   // The output word is formed a cycle ahead in a staging register beside
+   // this logic, and band_i, band_q and band_valid are plain copies of it,
+   // because the chains that read them sit across the device. Staged is
+   // what the outputs hold one cycle later, so every term below is taken a
+   // cycle early: keep from its own inputs, the delay line from its second
+   // last stage, and the sample boundary at dp_count[2:0] == 6.
+   wire keep_next = !rst_dp && (state == S_RUN) && !fill_fault && !clock_lost && !soft_reset;
+
+   reg  [11:0] staged_i;
+   reg  [11:0] staged_q;
+   reg         staged_valid;
+
+   // Valid rises only on an output sample boundary (dp_count[2:0] == 0)
+   wire last_valid = keep && delay_valid[OUTPUT_DELAY-2];
+   wire allow      = last_valid && delay_word[OUTPUT_DELAY-2][24] &&
+                     (staged_valid || dp_count[2:0] == 3'd6);
 
    always @(posedge clk_dp)
-      keep <= !rst_dp && (state == S_RUN) && !fill_fault && !clock_lost && !soft_reset;
+      keep <= keep_next;
 
    always @(posedge clk_dp)
-      if (!keep) begin
+      if (!keep)
          delay_valid <= {OUTPUT_DELAY{1'b0}};
-         band_valid  <= 1'b0;
-         band_i      <= 12'd0;
-         band_q      <= 12'd0;
-      end else begin
+      else
          delay_valid <= {delay_valid[OUTPUT_DELAY-2:0], read_word[24]};
-         band_valid  <= allow;
-         band_i      <= allow ? delay_word[OUTPUT_DELAY-1][23:12] : 12'd0;
-         band_q      <= allow ? delay_word[OUTPUT_DELAY-1][11:0]  : 12'd0;
+
+   always @(posedge clk_dp)
+      if (!keep_next) begin
+         staged_valid <= 1'b0;
+         staged_i     <= 12'd0;
+         staged_q     <= 12'd0;
+      end else begin
+         staged_valid <= allow;
+         staged_i     <= allow ? delay_word[OUTPUT_DELAY-2][23:12] : 12'd0;
+         staged_q     <= allow ? delay_word[OUTPUT_DELAY-2][11:0]  : 12'd0;
       end
+
+   always @(posedge clk_dp) begin
+      band_valid <= staged_valid;
+      band_i     <= staged_i;
+      band_q     <= staged_q;
+   end
 
    function [3:0] gray_to_binary;
       input [3:0] gray;
