@@ -118,8 +118,7 @@ mantissa of the following sample is loaded. The thresholds are compared with
 ``p = P >> FRAME_LOG2`` in the form ``p >= 2T``, ``p > T + (T >> 3)``,
 ``p <= T >> 1`` and ``p < T - (T >> 3)``. The clamped candidates ``g - 2``,
 ``g - 1``, ``g + 1`` and ``g + 2`` are prepared in advance, each with its
-mantissa, shift, window index and settled test, so the choice is a plain
-select.
+mantissa, shift and window index, so the choice is a plain select.
 
 4 Reset and start-up
 ====================

@@ -397,8 +397,8 @@ registered copy next to it, and every chain takes its NCO word and its AGC
 settings the same way. The NCO apply strobe is formed three cycles ahead
 and reaches each chain through two registered copies. The AGC target
 switches with the output settings after the AGC output of sample F-1 and
-reaches each AGC in the cycle after the decision that ends frame F-1, as
-the target did when it switched on the AGC input of sample F.
+reaches each AGC in the cycle after the decision that ends frame F-1, so
+that decision still uses the old target.
 
 11 Latency
 ==========

@@ -205,25 +205,12 @@ module rfe_agc #(
       end
    end
 
-   // In synthesis the operand and product registers are those of the
-   // MULT18X18D, loaded with the same next values as the operand registers
-   // above. This file is also simulated on its own, so simulation keeps the
-   // product register in behavioural form.
-`ifdef SYNTHESIS
-   rfe_mult18 multiplier (
-      .clk (clk_dp),
-      .a   (operand_a_next),
-      .b   (operand_b_next),
-      .p   (product)
-   );
-`else
    reg signed [35:0] product_held;
 
    always @(posedge clk_dp)
       product_held <= operand_a * operand_b;
 
    assign product = product_held;
-`endif
 
    // Output scaling, y = sat16(((product >>> s) + 1) >>> 1) with s = 17 - e
    /* verilator lint_off UNUSEDSIGNAL */

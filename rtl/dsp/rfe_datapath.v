@@ -198,9 +198,9 @@ module rfe_datapath #(
    );
 
    // Settings for the sample at the AGC output
-   // The AGC target switches with them, after the output of sample F-1.
-   // The decision that follows the last input of frame F-1 still reads the
-   // old target, because it comes two cycles after that output.
+   // The AGC target switches with them, after the output of sample F-1, and
+   // reaches each AGC through its chain copy in the cycle after the decision
+   // that ends frame F-1, so that decision still uses the old target.
    wire [79:0] output_setting;
    wire [7:0]  slot_enable = output_setting[7:0];
    wire [7:0]  est_enable  = output_setting[15:8];

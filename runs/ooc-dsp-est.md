@@ -273,3 +273,153 @@ its cancellers.
 The full device (`rfe_top`) was not run with these netlists, and step 3 was
 not placed. Hold, the routed crossing delays and a third seed of step 1
 were not examined.
+
+## Whole datapath: fan-out and multiplier distance
+
+### Cause
+
+The step 3 netlist above was placed and routed on seeds 1 to 3 with
+`--detailed-timing-report`. That report gives the arrival time at every
+endpoint but not the delay of each route, so `flow/long_routes.py` runs
+inside nextpnr after routing (`--post-route`), writes the routed delay of
+every sink, and lists the nets with a sink above 2.5 ns grouped by driver,
+with the fan-out, the sink blocks and the arrival at each sink.
+
+```
+clk_dp  s1  configuration.transfer.dst_valid (94,4) -> incoming (93,4) 0.67 ns -> (48,45) 3.94 ns -> next_value CE (112,9) 4.46 ns   9.82 ns
+clk_dp  s3  chain[5].fir.lane[1].coef (93,60) -> MULT18X18D (9,34) 4.95 ns, array 3.07 ns -> product (35,47) 2.09 ns               10.50 ns
+clk_est s3  estimator.copy_active (98,20) -> take (54,64) 4.14 ns ... take -> copy_active (98,20) 3.92 ns -> publish_bank CE   13.13 ns
+```
+
+Three causes account for most of the failing endpoints. The MULT18X18D
+sites lie in three rows of 13 blocks (rows 10, 34 and 58) and the datapath
+uses 96 of the 156, so the placer spreads the multipliers of one chain
+along a row, up to 100 columns apart. Every fabric register in front of or
+behind a multiplier (FIR lanes, AGC, mixer sums, estimator) paid that route
+in the same cycle as the 3.07 ns array. The 209-bit configuration registers
+and the 640-bit estimator history were loaded by single enables whose loads
+the placer spread across the device. And blocks that talk to several far
+ends (the configuration, the estimator issue control and its history, the
+feed between its four chains and its FIFO) were stretched, so their own
+control nets crossed the device.
+
+### Fix
+
+The arithmetic, the bit-exact output and the latency at `slot_strobe`
+(8n+104) are unchanged, and `tests/run_datapath_vs_model.sh` passes 4334 of
+4334 slots on each of its four cases after every step. The changes are
+listed in the following table.
+
+| Step | Change |
+|---|---|
+| 1 | CIC integrator clear registered, asserted from the second cycle of `rst_dp` |
+| 1 | NCO word and restart kept in each chain, apply formed three cycles early and passed through a band copy and a chain copy (`rfe_hold`) |
+| 1 | every configuration stage takes the pending value through its own `rfe_hold`, the AGC target moves into the output stage (switched after the AGC output of F-1, reaching the AGC in the same cycle as before), AGC settings through one copy per chain |
+| 1 | FIR multiply in `rfe_mult18`, estimator operands registered once before the update pipeline |
+| 1 | slot assembly fed through one copy per chain of the AGC outputs, flags and settings |
+| 2 | estimator history, sequence check and step counters updated a cycle after the take, so the take drives only the issue control |
+| 2 | feed swap decision taken a cycle after `d_strobe` from registered inputs, one subtraction fewer |
+| 2 | AGC candidate codes carry their mantissa, shift and window index, prepared two cycles ahead |
+| 3 | configuration held in 64-bit groups, each written and loaded by its own registered enable, the scheduling logic on a one-cycle-late arrival and count, so every frame start stays as it was |
+| 3 | FIR operand and coefficient registered a cycle ahead in fabric, in front of the cell's input registers |
+| 3 | slot phase decoded a cycle early, slot outputs through two copies per chain, FIFO pop without a reset term (the FIFO reads as empty while the estimator is in reset) |
+| 4 | estimator operations registered as select values next to the history before the operand register, AGC candidates reduced to mantissa, shift and window index |
+
+The estimator now takes 27 `clk_est` cycles from the pop to the publish
+instead of 25. In `tb_dp_est` the bank is ready at 8N+162 instead of 8N+160
+and the swap is decided at 8N+195 instead of 8N+194, and the minimum publish
+margin is 32 `clk_dp` cycles instead of 34. The Datapath, Image Canceller
+and Estimator datasheet (section 6) gives the new bound, 8N+167 against
+8N+195.
+
+Two changes were tried and taken out. A two-register path from the feed to
+the entry FIFO made `tb_dp_est` refuse 18 entries after the estimator reset
+releases, because the first entry no longer reached the FIFO in the cycle
+after the feed had seen it open. The AGC multiplier with its operand and
+product registers in the MULT18X18D (marked in the table below) moved the
+AGC's worst path to the operand select in front of the cell, whose route to
+a multiplier 55 columns away took 2.84 ns (9.49 ns in all). On seeds 2 and
+3 it reached 104.92 and 102.06 MHz against 114.67 and 87.02 MHz without it,
+which is within the spread between seeds, and the fabric product register
+was kept because it needs no separate code for synthesis and simulation.
+
+### Results
+
+The netlists were placed and routed out of context with the pre-pack clocks
+of the runs above (`clk_dp` 163.4 MHz, `clk_est` 122.9 MHz, `clk_reg`
+66.7 MHz), three seeds side by side. The results are given in the
+following table. COMB and FF are nextpnr's TRELLIS_COMB and TRELLIS_FF
+counts.
+
+| Netlist | Seed | clk_dp MHz | clk_est MHz | clk_reg MHz | COMB | FF |
+|---|---|---|---|---|---|---|
+| step 3 above | 1 | 101.85 | 116.93 | 81.16 | 42,633 | 49,455 |
+| step 3 above | 2 | not routed after 70 min | | | | |
+| step 3 above | 3 | 95.24 | 76.19 | 85.41 | | |
+| step 1 | 1 | 109.53 | 111.45 | 76.69 | 43,382 | 50,081 |
+| step 1 | 2 | 129.79 | 112.28 | 80.70 | | |
+| step 1 | 3 | 114.21 | 129.89 | 89.30 | | |
+| steps 1, 2 | 1 | 93.76 | 110.82 | 87.57 | 46,041 | 51,447 |
+| steps 1, 2 | 2 | 111.82 | 114.21 | 78.49 | | |
+| steps 1, 2 | 3 | 85.87 | 124.80 | 91.45 | | |
+| steps 1 to 3 | 2 | 142.25 | 125.20 | 78.24 | 45,987 | 51,955 |
+| steps 1 to 4, AGC multiplier in the cell | 2 | 104.92 | 137.46 | 86.18 | 44,782 | 51,459 |
+| steps 1 to 4, AGC multiplier in the cell | 3 | 102.06 | 118.33 | 79.83 | | |
+| steps 1 to 4 | 1 | 113.70 | 137.34 | 94.60 | 44,497 | 51,747 |
+| steps 1 to 4 | 2 | 114.67 | 136.09 | 82.90 | | |
+| steps 1 to 4 | 3 | 87.02 | 132.96 | 93.88 | | |
+
+```
+Info: Max frequency for clock 'clk_est': 137.34 MHz (PASS at 122.91 MHz)
+ERROR: Max frequency for clock  'clk_dp': 113.70 MHz (FAIL at 163.43 MHz)
+```
+
+With steps 1 to 4, `clk_est` is above its 122.9 MHz target on all three
+seeds. `clk_dp` reaches 113.70 and 114.67 MHz on seeds 1 and 2 but stays
+far from 163.4 MHz, and on seed 3 the AGC product path alone takes
+11.49 ns. The single seed of steps 1 to 3 that finished reached 142.25 MHz,
+which shows the spread between placements of nearly the same netlist. Steps
+1 to 4 cost 1,864 COMB and 2,292 FF against the step 3 netlist, most of the
+flip-flops in the registered copies.
+
+### What still limits
+
+The long routes now run mostly between two registers and arrive within the
+`clk_dp` period. On seed 1 of steps 1 to 4, 933 nets have a sink above
+2.5 ns and the longest single route is 4.76 ns. The remaining failing paths
+combine such a route with logic or with the multiplier array.
+
+```
+clk_dp  s1: chain[3].agc.operand_b (118,57) -> MULT18X18D (63,58) 2.75 ns, array 3.07 ns -> product_held (106,57) 2.58 ns   8.80 ns
+clk_est s1: estimator.update.s2_shift (12,48) -> rounding and u sum -> s3_u (19,57)                                      7.28 ns
+```
+
+The worst groups of endpoints are listed in the following table, for the
+three seeds of steps 1 to 4.
+
+| Path | Worst arrival, ns | Cause |
+|---|---|---|
+| AGC product, window and frame decision | 7.0 to 11.5 | the shared MULT18X18D sits up to 55 columns from the AGC, and moving its registers into the cell moves the route in front of it instead |
+| `configuration.transfer.dst_data` enable | 6.9 to 8.4 | the 209 loads of the destination register in `rfe_handshake` share one LUT on the synchronized request |
+| feed scaling and entry (`scaled`, `s2_index`, `round_robin`) | 6.6 to 7.9 | the feed stretches between its four chains and the entry FIFO next to the estimator |
+| canceller negation `t1` | 7.1 | product route from the MULT18X18D into the 37-bit negation |
+| slot copies into the slot registers | 6.7 to 7.1 | the two copies per chain and the shared slot registers |
+| estimator rounded sum (`clk_est`) | 7.3 | met at 122.9 MHz, the update arithmetic itself |
+
+The multipliers of a chain land far apart along a DSP row (those of one
+FIR on seed 2 of steps 1 to 3 sit at columns 18 and 115), which no RTL
+change can prevent. A placement region for each chain and band, covering
+a stretch of one DSP row, is the next step, together with a registered load
+of the handshake's destination register.
+
+### Not checked
+
+Only the seeds in the table finished, and the target for `clk_dp` is not
+met on any of them. Seeds 1 and 3 of steps 1 to 3 were
+stopped during placement to free cores for the next netlist, and seed 1 of
+the netlist with the AGC multiplier in the cell was stopped with 733 arcs
+left after routing had slowed to about 200 s per 1,000 iterations. The full
+device was not run, and hold, the routed crossing delays and the
+`clk_reg` domain were not examined. The AGC with its multiplier registers
+in the cell passed `tests/run_agc_vs_model.sh` with `-DSYNTHESIS` and the
+MULT18X18D cell model before it was taken out.
