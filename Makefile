@@ -19,6 +19,8 @@ SEEDS      ?= 1 2 3 4
 CLOCKS     ?= flow/clocks.csv
 CROSSINGS  ?= flow/crossings.csv
 PNR_JOBS   ?= 4
+PNR_ROUTER ?= router2
+PNR_THREADS ?= 2
 OOC_PLACER ?= static
 
 ECP5_CELLS := /usr/local/share/yosys/ecp5/cells_bb.v
@@ -55,7 +57,7 @@ pnr: synth
 	python3 flow/stage.py $(BUILD)/pnr --input $(NETLIST) --input $(LPF) --input flow/pnr.sh --input flow/place_dsp.py \
 	    $(foreach seed,$(SEEDS),--output $(BUILD)/pnr/seed$(seed)/report.json) -- \
 	    sh -c 'printf "%s\n" $(SEEDS) | xargs -P $(PNR_JOBS) -I SEED \
-	    flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr/seedSEED SEED'
+	    env PNR_ROUTER=$(PNR_ROUTER) PNR_THREADS=$(PNR_THREADS) flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr/seedSEED SEED'
 
 # ============================================================================
 # Checks

@@ -202,7 +202,7 @@ in the chain, are given in the following table.
 Setting            Float model           Chain, AGC_TARGET 0x00800000  Reason
 =================  ====================  ============================  ====================================
 v power per pair   2^25                  about 2^23                    AGC_TARGET over the mantissa squared
-EST_STEP.ACQ       6                     4                             tau about 2^12 slots
+EST_STEP.ACQ       6                     5                             tau about 2^13 slots
 EST_STEP.TRACK     15                    13                            tau about 2^21 slots, floor 64 dB
 ACQ_UPDATES        2^21 slots            32768 (2^21 slots)            clears the slow mode
 =================  ====================  ============================  ====================================
@@ -214,4 +214,7 @@ slots, so 2^21 slots is a field value of 32768. With 65535 acquisition slots
 the suppression of an equal-power pair stalls near 51 dB. The
 convergence time at the quarter share is 0.1 s with an empty partner, 0.5 s
 at a pair ratio of plus or minus 20 dB and about 4 s at 0 dB in the float
-model, and the chain column above was derived from it and not run.
+model. The chain column was run for 2 s in the bit-exact model
+(Reference Model Results). ACQ 4 leaves an equal-power pair at 59.0 dB
+after 2 s, because its gradient noise is cleared slowly at TRACK 13, so ACQ 5
+is the reset value.

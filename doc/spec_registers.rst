@@ -253,7 +253,7 @@ NCO_FREQ0 - 3          31:0     0           frequency word F of mirror pair p
 CARRIER_ENABLE         7:0      0           carrier c enabled at bit c
 AGC_TARGET             31:0     0x00800000  power target T of the AGC
 EST_ENABLE             7:0      0           estimator requests of carrier c at bit c
-EST_STEP.ACQ           4:0      4           shift during acquisition
+EST_STEP.ACQ           4:0      5           shift during acquisition
 EST_STEP.TRACK         12:8     13          shift while tracking
 EST_STEP.ACQ_UPDATES   31:16    32768       units of 64 slots of a pair at the ACQ step
 =====================  =======  ==========  =============================================

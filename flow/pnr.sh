@@ -10,7 +10,7 @@ out=$3
 seed=$4
 mkdir -p "$out"
 
-router=${PNR_ROUTER:-router1}
+router=${PNR_ROUTER:-router2}
 router_options=""
 if [ "$router" = router2 ]; then
     router_options="--threads ${PNR_THREADS:-2} --tmg-ripup"

@@ -27,7 +27,7 @@ FIR_REACH = 120         # band samples from the oldest FIR input of output n to 
 
 # Register reset values, which a datapath reset applies until the configuration returns
 DEFAULTS = {"freq": [0, 0, 0, 0], "carrier_enable": 0, "agc_target": 0x00800000, "est_enable": 0,
-            "est_step": 4 | 13 << 8 | 32768 << 16, "test_path": 0}
+            "est_step": 5 | 13 << 8 | 32768 << 16, "test_path": 0}
 
 
 class CheckError(Exception):

@@ -65,21 +65,29 @@ module rfe_handshake #(
       .q   (request_sync)
    );
 
+   // The load enable is registered, because it reaches every bit of a wide
+   // bus. The acknowledge toggles in the cycle of the load, so the held bus
+   // is still stable when it is sampled.
+   reg load;
+
    always @(posedge dst_clk)
       if (dst_reset) begin
          acknowledge <= 1'b0;
          dst_valid   <= 1'b0;
+         load        <= 1'b0;
       end else begin
-         acknowledge <= request_sync;
-         dst_valid   <= request_sync ^ acknowledge;
+         load      <= (request_sync ^ acknowledge) & ~load;
+         dst_valid <= load;
+         if (load)
+            acknowledge <= request_sync;
       end
 
-   // The held bus has been stable for two destination cycles when the
-   // request arrives, so it is sampled here without a synchronizer.
+   // The held bus has been stable for three destination cycles when it is
+   // loaded, so it is sampled here without a synchronizer.
    always @(posedge dst_clk)
       if (dst_rst)
          dst_data <= {WIDTH{1'b0}};
-      else if (!dst_reset && (request_sync ^ acknowledge))
+      else if (load)
          dst_data <= held;
 
 endmodule

@@ -228,7 +228,7 @@ module rfe_regs #(
          cfg_carrier_enable      <= 8'h00;
          cfg_agc_target          <= 32'h0080_0000;
          cfg_est_enable          <= 8'h00;
-         cfg_est_step_acq        <= 5'd4;
+         cfg_est_step_acq        <= 5'd5;
          cfg_est_step_track      <= 5'd13;
          cfg_est_acq_updates     <= 16'd32768;
          cfg_adc_a_start         <= 32'd0;

@@ -207,3 +207,57 @@ elsewhere).
 Fix: `flow/place_dsp.py` offers the chains every bel of rows Y10 and Y34 and
 only MULT18_0 and MULT18_4 of each block of row Y58 (122 bels for 88
 multipliers), and moves the estimator blocks to X78/Y10 and X69/Y34.
+
+### Run 8: DSP row limit, seeds 1 to 4 (commit 5ae4378)
+
+The multipliers followed the region (26, 44 and 26 in rows Y10, Y34 and
+Y58 on seed 4), but seeds 1 to 3 became congested in router1 again. Seed 4
+routed in 901 s, and `flow/check_timing.py` gave the following figures.
+
+| Clock | Target MHz | Achieved MHz | Setup slack ns | Hold |
+|---|---|---|---|---|
+| adc_a_clk | 122.88 | 142.05 | 1.098 | met |
+| adc_b_clk | 122.88 | 142.69 | 1.130 | met |
+| clk_dp | 122.88 | 81.43 | -4.143 | met |
+| clk_est | 92.16 | 110.22 | 1.777 | met |
+| clk_link | 122.88 | 129.53 | 0.414 | met |
+| clk_mem | 100.00 | 127.73 | 2.171 | met |
+| clk_reg | 50.00 | 119.89 | 11.659 | met |
+| RWDS capture | 100.00 | 283.13 | 6.468 | met |
+
+The link now meets with 0.41 ns to spare (the registered FIFO head). The
+worst `clk_dp` path was the datapath configuration crossing, whose
+destination valid reached the load enable of every group of the 209-bit
+bundle across the device:
+
+```
+routing 4.034  configuration.transfer.dst_valid (23,83) -> configuration.incoming (108,90)
+routing 3.510  configuration.incoming (108,90) -> holding CE logic (53,71)
+routing 3.982  -> configuration.next_value[128] (18,21)
+```
+
+The next longest `clk_dp` arrivals outside the datapath were the ADC
+elastic buffer outputs (`keep` to `band_i`, 10.98 ns), the link write side
+from `dp_count` (10.66 ns) and the link FIFO write data (10.13 ns).
+
+Fixes: the configuration is held and loaded in 64-bit groups with
+registered enables (datapath final round), each block counts its own copy of
+`dp_count`, the elastic buffer output is formed a cycle ahead, and the
+handshake destination loads from a registered enable.
+
+A router2 run of seed 1 of the same netlist (`--threads 2`, run 7's heat
+map run) converged after 115 iterations in 543 s. It gave `clk_dp`
+75.36 MHz, `clk_est` 79.28 MHz and `adc_b_clk` 114.98 MHz, all failing, and
+met the other clocks (`clk_link` 123.89 MHz).
+
+### Run 9: router1 against router2, seeds 1 to 4 (commit 958e827)
+
+The netlist with the second round of datapath fixes was routed on all four
+seeds with router1 and, from a placement of its own (`--threads 2` changes
+the static placer's result), with router2 and `--tmg-ripup`. All four
+router1 seeds became congested (between 117,797 and 221,651 arcs left, 12
+to 175 s for every 1,000 arcs) and were stopped. The router2 seeds were
+down to 7 to 17 overused wires after 63 to 80 iterations.
+
+The release flow therefore routes with router2 (`PNR_ROUTER=router2` in
+the Makefile, two threads a seed, timing-driven rip-up).

@@ -238,12 +238,13 @@ mantissa (2^21 to 2^23), while the float runs assumed 2^24. The time
 constants of the chain are therefore two to eight times longer for the same
 shifts.
 
-## Bit-exact chain at the EST_STEP reset settings
+## Bit-exact chain at ACQ 4 and TRACK 13
 
 The chain's v power is two to eight times lower than the float runs
 assumed, so the float settings ACQ 6 and TRACK 15 become ACQ 4 and TRACK 13
 for the chain, with 2^21 acquisition slots (EST_STEP.ACQ_UPDATES = 32768 in
-units of 64 slots). These are the reset values of EST_STEP and AGC_TARGET.
+units of 64 slots). These were the reset values of EST_STEP until the ACQ 5
+run below, and AGC_TARGET keeps its reset value.
 The case `tests/cases/dp_long_reset.json` is `dp_long_round.json` with these
 shifts, and it was run for 2.0 s of signal (66 minutes):
 
@@ -301,6 +302,35 @@ above on all seven carriers. The pair study below gives carrier 7 its
 59.6 dB at ACQ 6 and TRACK 14, and 90.9 dB at 400 ms with ACQ 4. That run
 therefore kept the shifts of `dp_long_round.json` (ACQ 6, TRACK 14), and
 its figures do not describe the reset settings.
+
+## Bit-exact chain at ACQ 5 and TRACK 13
+
+The case `tests/cases/dp_long_acq5.json` is `dp_long_reset.json` with ACQ 5,
+and it was run for 2.0 s of signal (68 minutes):
+
+    python3 -m model.results chain --chain-case tests/cases/dp_long_acq5.json --seconds 2.0 --toggle-seconds 0.05 --json build/dsp-model/results/chain_acq5.json
+
+The suppression of each carrier is given in the following table.
+
+| Window | 0 | 1 | 2 | 3 | 4 | 5 | 7 |
+|---|---|---|---|---|---|---|---|
+| 150 ms | 50.2 | 50.2 | 52.8 | 53.0 | 66.6 | 58.9 | 60.5 |
+| 450 ms | 45.8 | 45.8 | 62.2 | 62.3 | 78.4 | 59.5 | 69.7 |
+| 950 ms | 54.1 | 54.1 | 71.6 | 71.8 | 79.6 | 61.6 | 69.8 |
+| 1450 ms | 58.0 | 58.0 | 73.3 | 74.8 | 80.4 | 59.1 | 69.9 |
+| 1650 ms | 61.3 | 61.2 | 74.5 | 76.6 | 80.2 | 59.7 | 70.1 |
+| 1750 ms | 58.6 | 58.6 | 72.0 | 74.6 | 80.3 | 61.2 | 69.9 |
+| 1850 ms | 60.8 | 60.8 | 77.2 | 76.1 | 80.1 | 59.5 | 70.1 |
+| 1.90 to 1.95 s, before the AGC steps | 62.2 | 62.2 | 76.2 | 77.0 | 80.4 | 68.9 | 70.0 |
+| 1.95 to 2.00 s, AGC steps every frame | 61.4 | 61.5 | 77.8 | 77.1 | 80.5 | 66.2 | 70.1 |
+
+Every carrier is above 60 dB at the end of the run, the 0 dB pair with
+2.2 dB to spare, and it is within 1.4 dB of the target from 1.45 s on, with
+one window at 58.6 dB. The 20 dB and 40 dB pairs gain 7 to 8 dB over ACQ 4
+and the empty partner loses 21 dB but holds 69.7 to 70.1 dB from 450 ms on.
+Carrier 5 is again limited by its fit in the 16,384-sample windows. ACQ 5
+with TRACK 13 is therefore the reset value of EST_STEP, and the ACQ 4 table
+above is kept as the run that showed the 0 dB miss.
 
 ## Carrier with an empty partner
 
@@ -404,14 +434,14 @@ with `--exact` naming one rounding at a time for the single rows. A run of
 ## Misses
 
 The following targets are listed with their best figure and cause, for the
-EST_STEP reset values unless stated.
+EST_STEP reset values (ACQ 5, TRACK 13) unless stated.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| 60 dB at a 0 dB pair ratio, quarter share | not met within 2 s: 59.0 dB at 1.9 s and rising. ACQ 6 and TRACK 14 give 61.9 dB but leave an empty partner at 59.7 dB, and ACQ 5 and TRACK 13 give 61.8 dB in the pair study (not run in the chain) | gradient noise of an equal-power pair left by the acquisition step, which TRACK 13 removes slowly |
-| 60 dB at +-20 dB | met (69.6 dB at 1.9 s) | none |
-| 60 dB at +-40 dB | met (91.7 dB on carrier 4, carrier 5 fit-limited at 69.0 dB) | none |
-| 60 dB with an empty partner | met (89.5 to 91.5 dB from 450 ms on) | the earlier 59.7 dB was the slowest tap mode left by ACQ 6 |
+| 60 dB at a 0 dB pair ratio, quarter share | met at the end of 2 s at ACQ 5 (62.2 dB), with one window at 58.6 dB at 1.75 s; 59.0 dB at ACQ 4 | gradient noise of an equal-power pair left by the acquisition step, which TRACK 13 removes slowly |
+| 60 dB at +-20 dB | met (76.2 and 77.0 dB at 1.9 s at ACQ 5) | none |
+| 60 dB at +-40 dB | met (80.4 dB on carrier 4, carrier 5 fit-limited at 68.9 dB, at ACQ 5) | none |
+| 60 dB with an empty partner | met (69.7 to 70.1 dB from 450 ms on at ACQ 5, 89.5 to 91.5 dB at ACQ 4) | the earlier 59.7 dB was the slowest tap mode left by ACQ 6 |
 | 60 dB through AGC steps (R2) | met wherever 60 dB is reached (within 0.5 dB) | none, the taps do not depend on a gain |
 | output level with the mirror 40 dB stronger (R3) | 0.05 dB from target | met |
 
@@ -425,12 +455,9 @@ chain's output figures at 450, 950, 1450 and 1850 ms within 0.1 dB.
 | 5, 13, 32768 | 45.8 | 54.1 | 58.0 | 60.9 | 61.8 |
 | 5, 14, 32768 | 43.3 | 49.9 | 53.2 | 55.2 | 55.6 |
 
-ACQ 5 with TRACK 13 brings the 0 dB pair to 61.8 dB at 1.9 s and the empty
-partner to 69.8 dB, so it is the candidate for the reset value of
-EST_STEP.ACQ. The 20 dB and 40 dB pairs were not run with it, and neither
-was the whole chain, so the reset values stay at ACQ 4 and TRACK 13 until a
-2.0 s chain run of `dp_long_reset.json` at ACQ 5 shows every carrier above
-60 dB. The commands of these runs are of the form
+ACQ 5 with TRACK 13 brings the 0 dB pair to 61.8 dB at 1.9 s in the pair
+study and the empty partner to 69.8 dB, which the 2.0 s chain run above
+confirmed for every carrier. The commands of these runs are of the form
 
     python3 -m model.pair_study run --pair 0 --seconds 2.0 --acq 5 --track 13 --windows 450 950 1450 1850 1900 --d-cache build/dsp-model/pair/pair0_d.npy
 
@@ -441,7 +468,8 @@ setting was run in the chain. The float runs use one noise realization per
 setting, and two realizations of the same setting differed by 8 dB at 3 to
 4 s. The pair study covers one pair at a time, and its figures for the
 pairs with two signals come from the taps, not from the output. ACQ 5 was
-run only for the 0 dB pair and the pair with an empty partner.
+run in the chain once, on one noise realization, and the full-length RTL
+case was not rerun at ACQ 5.
 
 ## RTL against the model
 
