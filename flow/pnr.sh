@@ -13,7 +13,7 @@ mkdir -p "$out"
 router=${PNR_ROUTER:-router2}
 router_options=""
 if [ "$router" = router2 ]; then
-    router_options="--threads ${PNR_THREADS:-2} --tmg-ripup"
+    router_options="--threads ${PNR_THREADS:-2} ${PNR_ROUTER_OPTIONS:-}"
 fi
 
 timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
