@@ -145,7 +145,7 @@ sim-full:
 sim-icarus:
 	tb/run.sh icarus
 
-sim-gate:
+sim-gate: synth
 	tb/run.sh gate
 
 mutants: synth
