@@ -201,3 +201,21 @@ release run, in 1,208 s. The totals are given in the following table.
 
 The merged figure meets the 90 % target and the top-level testbench alone
 does not.
+
+## Rerun with the carriers and collision cases
+
+The top-level cases `carriers`, `dp_resets`, `reg_reset`, `status_bits` and
+`config_meet` were added to the sets, and `make coverage` was run on commit
+ce787b9, whose RTL is that of release run 10. The first merge failed on the
+four collision cases, whose files belonged to no set; they were added to the
+short set and the same data merged again with `--no-run`. The totals are
+given in the following table.
+
+| Set | Covered lines | Share |
+|---|---|---|
+| top level, short set | 2,291 of 2,499 | 91.7 % |
+| top level, full set | 2,291 of 2,499 | 91.7 % |
+| merged with the unit testbenches | 2,293 of 2,499 | 91.8 % |
+
+The top-level testbench alone now meets the 90 % target, mostly through the
+`carriers` case, which runs the whole carrier chain with the estimators.
