@@ -10,12 +10,6 @@
 ESTIMATOR_BLOCKS = [(78, 10), (69, 34)]
 BLOCK_OFFSETS    = [(0, 0), (1, 1), (4, 4), (5, 5)]
 
-# Shared row limit
-# The bottom DSP row (Y58) has no DSP row below it, so the placer filled it
-# (49 of 52 on the release run) and the router could not clear the wires
-# around it. Only MULT18_0 and MULT18_4 of each block in that row are offered.
-LIMITED_ROW  = 58
-LIMITED_BELS = (0, 4)
 
 estimator = []
 shared = []
@@ -51,8 +45,6 @@ if estimator:
         location = ctx.getBelLocation(bel)
         bel_name = "X%d/Y%d/MULT18_%d" % (location.x, location.y, location.z)
         if bel_name in reserved:
-            continue
-        if location.y == LIMITED_ROW and location.z not in LIMITED_BELS:
             continue
         ctx.addBelToRegion("dsp_shared", bel)
         offered += 1
