@@ -10,7 +10,6 @@
 ESTIMATOR_BLOCKS = [(78, 10), (69, 34)]
 BLOCK_OFFSETS    = [(0, 0), (1, 1), (4, 4), (5, 5)]
 
-
 estimator = []
 shared = []
 for name, cell in ctx.cells:
