@@ -177,3 +177,26 @@ the release run. The check of seed 1 was not run, because seed 1 had not
 finished. The capture engine's out-of-context runs were not repeated, and
 the merged table was checked against their existing reports (207 routed
 arcs in 11 clock pairs, no fault, on seeds 1 to 3).
+
+## Release run 10
+
+The routed check was run by `make release` on seed 1 of release run 10
+(commit ce787b9):
+
+    crossings: 1181 routed arcs in 32 clock pairs, 0 faults
+
+The netlist now has 1,682 arcs in 32 clock pairs. Both faults of seed 4 of
+the earlier release run are gone. The estimator multipliers sit in two DSP
+blocks of their own (`flow/place_dsp.py`), so no clk_dp to clk_est path
+remains that is not a crossing; the worst figures of that pair are 2.90 ns
+(clk_dp to clk_est) and 3.75 ns (clk_est to clk_dp) against 8.14 ns. The
+gearing reset now reaches every ODDRX2F and the CLKDIVF from a kept
+`clk_dp` copy beside the cell, and the clk_dp to clk_link pair peaks at
+2.49 ns. Its falling-edge launch is gone, and so is the clk_dp(neg) to
+clk_link row.
+
+The 12 arcs of the row `clk_dp -> *clk_link *gearing.RST` have no routed
+figure, because nextpnr reports no delay into the reset of an ODDRX2F. The
+check notes the row and does not fail on it, as for the memory arrays of
+the FIFOs, so the bound of those 12 arcs is not checked on the routed
+design. In the link test top their routes were 1.14 and 1.58 ns.

@@ -260,4 +260,61 @@ to 175 s for every 1,000 arcs) and were stopped. The router2 seeds were
 down to 7 to 17 overused wires after 63 to 80 iterations.
 
 The release flow therefore routes with router2 (`PNR_ROUTER=router2` in
-the Makefile, two threads a seed, timing-driven rip-up).
+the Makefile, two threads a seed). Timing-driven rip-up was left out after
+this run, because none of its seeds had converged after 113 to 133
+iterations, where run 7 without it converged after 115.
+
+## Release run 10 (commit ce787b9)
+
+`make -k release` ran on commit ce787b9 with all RTL fixes of this record
+(datapath final round, per-block sample counters, staged elastic buffer
+output, registered handshake load, EST_STEP.ACQ reset 5) and the half-row
+DSP limit. Synthesis gave 47,616 LUT4 equivalents, 57,747 flip-flops, 62
+DP16KD, 96 MULT18X18D and 97 of 205 pins. The pin check found no fault.
+All four seeds routed with router2 (placement 450 to 828 s, routing 373 to
+431 s), and `flow/check_timing.py` gave the following figures in MHz. Hold
+was met on every seed.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| adc_a_clk | 122.88 | 115.19 | 119.75 | 118.79 | 136.13 |
+| adc_b_clk | 122.88 | 116.35 | 121.58 | 120.57 | 118.60 |
+| clk_dp | 122.88 | 72.12 | 63.02 | 77.10 | 88.49 |
+| clk_est | 92.16 | 99.06 | 95.52 | 96.01 | 97.11 |
+| clk_link | 122.88 | 109.25 | 117.47 | 96.89 | 126.09 |
+| clk_mem | 100.00 | 115.83 | 111.33 | 111.33 | 124.61 |
+| clk_reg | 50.00 | 89.86 | 88.48 | 87.45 | 79.27 |
+| RWDS capture | 100.00 | 253.94 | 289.02 | 252.91 | 257.33 |
+
+```
+seed 1 (committed): FAILS    clk_dp 72.12, clk_link 109.25, adc_a_clk 115.19, adc_b_clk 116.35
+crossings: 1181 routed arcs in 32 clock pairs, 0 faults
+```
+
+The routed crossing check passes on the committed seed: the gearing reset
+now arrives at most 2.49 ns after its `clk_dp` edge (8.14 ns bound), and no
+clk_dp to clk_est arc remains that is not a crossing, because the estimator
+multipliers have DSP blocks of their own. The bitstream was packed from
+seed 1 (`ecppack --compress`, 1,347,118 bytes). Against router1 on seed 4 of
+run 8, router2 loses on every clock (ADC clocks 118 to 136 MHz against 142,
+`clk_est` 97 against 110, `clk_link` 126 against 130), and `clk_dp` stays
+far below its target on every seed.
+
+The worst `clk_dp` path of seed 4 runs from an AGC operand register of
+chain 4 at (89,73) to its multiplier on row Y34 at (91,34) and back to the
+product register at (100,77): 3.45 ns, 3.07 ns in the multiplier and
+4.39 ns. The half-row limit had pushed that multiplier out of row Y58, the
+only DSP row that the chains below it can reach. On seed 3 the worst path
+is the datapath reset (`rst_dp`, one register with 6,251 loads) into the
+estimator feed's crossing reset across the device (7.86 ns). The longest
+arrivals of seed 1 (`flow/long_routes.py`-style listing of the report) are
+the AGC products (13.9 ns), the register file's link read group (11.1 ns),
+the feed's crossing reset (10.8 ns), the link FIFO write data and write side
+(10.5 to 10.7 ns), the configuration send enable in `clk_reg` (fan-out
+408, 10.4 ns) and the ADC B elastic output (10.3 ns).
+
+Fix for run 11: the half-row limit is removed, so only the estimator blocks
+stay reserved. Registered copies of `rst_dp` per block and a placement
+region per chain or band were not made, because each changes the reset or
+placement behaviour that every test relies on and no time was left to run
+them.
