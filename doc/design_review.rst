@@ -36,10 +36,11 @@ The faults of the first review are given in the following table.
        uncorrelated over lags of both signs, which has the true image
        response as its fixed point at any power ratio.
      - ``python3 -m model.results estimator`` and ``chain`` (Reference
-       Model Results). The bit-exact chain reaches 61.9 dB at a 0 dB pair
-       ratio, 62.0 dB at 20 dB and 65.6 dB at 40 dB after 2 s. The carrier
-       whose partner is empty stays at 59.7 dB (known issues). The
-       full-length RTL case was not rerun with these settings.
+       Model Results). At the EST_STEP reset values the bit-exact chain
+       reaches 62.2 dB at a 0 dB pair ratio, 76.2 and 77.0 dB at 20 dB,
+       80.4 and 68.9 dB at 40 dB and 70.0 dB with an empty partner after
+       2 s. The full-length RTL case (200 ms) passes at ACQ 4 and was not
+       rerun at ACQ 5.
    * - R2
      - Taps that hold beta g(k)/g(k') are overwritten with the old gain ratio
        after a 1 dB AGC step of the mirror, and suppression falls to 47 dB.

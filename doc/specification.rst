@@ -476,9 +476,9 @@ Quantity                             Value
 Cycles per output sample             92.16 MHz / 15.36 Msps = 6
 Cycles per bank period (32 samples)  192
 Worst case (a slot every sample)     32 x 5 + 10 copy operations = 170, 22 to spare
-Bank ready on ``clk_dp``             8N + 165 at most
-Swap decided for residual N + 16     8N + 194
-Publish margin                       29 ``clk_dp`` cycles computed, 34 measured
+Bank ready on ``clk_dp``             8N + 167 at most
+Swap decided for residual N + 16     8N + 195
+Publish margin                       28 ``clk_dp`` cycles computed, 32 measured
 ===================================  ===================================================
 
 7.6 Resources

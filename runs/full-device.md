@@ -139,11 +139,10 @@ device. The next fix is a kept register copy of the slot bus for each of the
 two consumers, placed beside it. The `clk_link` path is the block RAM's
 unregistered output feeding the tag compare, and the next fix is the RAM's
 output register with the head read one cycle earlier. Neither fix has been
-made or run. The placement is shown in `placement-seed4.png` (blue
-datapath, purple estimators, red ADC A, orange ADC B, green link, yellow
-capture, grey register bus): the estimators are spread over four areas, and
-the link's FIFO and framer sit near the middle of the device, away from its
-pins on the right edge.
+made or run. In the placement the estimators were spread over four areas,
+and the link's FIFO and framer sat near the middle of the device, away from
+its pins on the right edge (the picture of this run was replaced by that of
+release run 11).
 
 The bitstream was packed by ecppack from seed 4's configuration
 (`ecppack --compress`, exit 0, 1,285,973 bytes). The `make bitstream`
@@ -318,3 +317,59 @@ stay reserved. Registered copies of `rst_dp` per block and a placement
 region per chain or band were not made, because each changes the reset or
 placement behaviour that every test relies on and no time was left to run
 them.
+
+## Release run 11 (commit 29af957)
+
+`make -k release` ran on commit 29af957, whose RTL is that of run 10, with
+every DSP bel but the estimator blocks offered to the chains. The netlist
+was the same (47,616 LUT4 equivalents, 57,747 flip-flops). The multipliers
+took 19, 36 and 41 bels of rows Y10, Y34 and Y58 on seed 1, and the
+placement used less wire than run 10 (SA wirelength 421,000 to 448,000
+against 499,000 to 542,000). The pin check found no fault.
+`flow/check_timing.py` gave the following figures in MHz; hold was met on
+every seed that finished.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| adc_a_clk | 122.88 | 134.41 | 133.46 | not routed | 112.61 |
+| adc_b_clk | 122.88 | 121.17 | 129.03 | not routed | 120.25 |
+| clk_dp | 122.88 | 95.49 | 78.19 | not routed | 74.95 |
+| clk_est | 92.16 | 104.30 | 106.53 | not routed | 102.92 |
+| clk_link | 122.88 | 121.95 | 123.70 | not routed | 107.94 |
+| clk_mem | 100.00 | 109.00 | 117.92 | not routed | 110.47 |
+| clk_reg | 50.00 | 85.22 | 72.20 | not routed | 82.26 |
+| RWDS capture | 100.00 | 289.69 | 278.71 | not routed | 271.74 |
+
+Seed 3 did not finish routing. Router2 came down to 6 overused wires but
+then moved between 11 and 35 from iteration 240 to 439, and the run was
+stopped after about 20 minutes of routing. Because `make pnr` then failed,
+`make -k release` did not run its crossing and bitstream steps, and both
+were run by hand on seed 1 with the commands of the Makefile.
+
+Seed 1, the committed seed, misses `clk_dp` by 2.33 ns, `adc_b_clk` by
+0.12 ns and `clk_link` by 0.07 ns. Seed 2 meets every clock but `clk_dp`.
+Against run 10 the committed seed gained on `clk_dp` (72.1 to 95.5 MHz),
+`clk_link` (109.3 to 122.0) and both ADC clocks. The best `clk_dp` of any
+full-device run is still the 100.3 MHz of seed 4 of the first release run
+(router1).
+
+On seeds 1 and 2 the worst `clk_dp` path is the datapath reset, one
+register (placed as `adc_a.elastic.rst_dp` beside ADC A) that drives 6,251
+loads across the device:
+
+```
+seed 1: rst_dp (18,80) -> chain[0].canceller.own_re[2] (104,37)    9.79 ns routing
+seed 2: rst_dp (16,72) -> band_estimator[0].feed.rst_cross (90,19) 6.82 ns, then 4.6 ns to restart_index
+```
+
+The next fix is a tree of kept `clk_dp` copies of `rst_dp`, one a block and
+one a chain, with every consumer taking the same number of stages so that
+the whole domain still leaves reset in one cycle. It was not made, because
+every reset test would need to run again on it.
+
+The routed crossing check of seed 1 gives `crossings: 1181 routed arcs in
+32 clock pairs, 0 faults` (clk_dp to clk_link 3.64 ns, clk_dp to clk_est
+2.30 ns, clk_est to clk_dp 2.35 ns, against 8.14 ns), and the bitstream of
+seed 1 packs (`ecppack --compress`, 1,322,995 bytes). The placement of seed
+1 is shown in `placement-seed1.png` (blue datapath, purple estimators, red
+ADC A, orange ADC B, green link, yellow capture, grey register bus).
