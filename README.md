@@ -72,7 +72,7 @@ Place-and-route figures come from release run 11 on commit 29af957 (`runs/full-d
 Each item is a missed target, a failing or missing test, or a weakness, with its reason.
 
 1. Timing of the full device is not closed (release run 11, `runs/full-device.md`). The committed seed 1 reaches clk_dp 95.49 MHz (slack -2.33 ns), adc_b_clk 121.17 MHz (-0.12 ns) and clk_link 121.95 MHz (-0.07 ns) against 122.88 MHz, and meets adc_a_clk, clk_est, clk_mem, clk_reg, the RWDS capture clock and hold. Seed 2 meets every clock but clk_dp (78.19 MHz); seed 4 misses clk_dp (74.95), both ADC clocks and clk_link; seed 3 did not finish routing (router2 moved between 11 and 35 overused wires for 200 iterations and was stopped), so the four seeds are reported but only three with figures. The best clk_dp of any full-device run is 100.32 MHz (router1, first release run). Eleven runs and three rounds of RTL fixes, each drawn from the worst routed paths (slot bus, link FIFO head, configuration crossing, sample counter, elastic buffer output, handshake load, datapath fan-out), moved the limit each time; on run 11 it is the datapath reset, one register with 6,251 loads routed across the device (9.79 ns). A tree of per-block and per-chain reset copies and a placement region per chain or band are the next steps and were not made.
-2. Router1 of nextpnr 0.11.1 no longer converges on this design: in runs 8 and 9 it became congested on every seed but one (12 to 175 s for every 1,000 arcs, stopped with 48,000 to 226,000 arcs left). The heat maps put the overuse around the bottom DSP row and the register file, and neither limiting that row to half its multipliers nor splitting the register read multiplexer cleared it. The release therefore routes with router2, which converged on 8 of the 9 seeds tried but gave lower clock figures than router1 on the one seed that router1 finished (run 8); seed 3 of run 11 did not converge.
+2. Router1 of nextpnr 0.11.1 no longer converges on this design: in runs 8 and 9 it became congested on every seed but one (12 to 175 s for every 1,000 arcs, stopped with 48,000 to 226,000 arcs left). The heat maps put the overuse around the bottom DSP row and the register file, and neither limiting that row to half its multipliers nor splitting the register read multiplexer cleared it. The release therefore routes with router2 without timing-driven rip-up, which converged on 8 of the 9 seeds tried (runs 7, 10 and 11; seed 3 of run 11 did not) but gave lower clock figures than router1 on the one seed that router1 finished (run 8). With timing-driven rip-up none of the four seeds of run 9 had converged when they were stopped.
 3. The image suppression of an equal-power pair settles slowly: at the reset values it is 62.2 dB at the end of the 2 s bit-exact run but 58.6 dB in one window at 1.75 s, and it needs about 1.5 s to reach 60 dB. The settings were chosen from one 2 s chain run of one noise realization, and the full-length RTL case (200 ms, 3,071,982 values compared) was run at ACQ 4, not at the new reset value ACQ 5.
 4. One tap set per mirror pair cannot cancel an image that differs between the two mirror frequencies, such as that of I/Q timing skew: 60 dB needs skew below about 10 ps for pairs near +-35 MHz and 25 ps near +-12.5 MHz.
 5. The carrier valid flag stays set on the 21 samples that mix the old and new frequency after an NCO change, and while the taps are zero after a datapath or estimator reset.
