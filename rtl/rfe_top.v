@@ -68,7 +68,7 @@ module rfe_top #(
 
    wire cfg_reset_adc_a, cfg_reset_adc_b, cfg_reset_dp;
    wire cfg_reset_est, cfg_reset_link, cfg_reset_mem;
-   wire rst_reg, rst_dp, rst_est, rst_mem, rst_link;
+   wire rst_reg, rst_dp_root, rst_est, rst_mem, rst_link;
    wire rst_dp_count;
 
    rfe_domain_reset reg_reset (
@@ -82,8 +82,35 @@ module rfe_top #(
       .clk        (clk_dp),
       .source_ok  (dp_locked),
       .soft_reset (cfg_reset_dp),
-      .rst        (rst_dp)
+      .rst        (rst_dp_root)
    );
+
+   // Datapath reset tree. The synchronizer drives six branch registers and
+   // each branch drives leaf registers beside its consumers, so that no
+   // reset net spans the device. Every clk_dp consumer takes its reset two
+   // registers after the synchronizer, so the whole domain still enters and
+   // leaves reset in one cycle. Branches 0 and 1 serve the chains of bands
+   // A and B, branch 2 the rest of the datapath, branches 3 and 4 the ADC
+   // bands and branch 5 the link, the capture and this level (rst_dp).
+   wire [5:0] rst_dp_branch;
+   wire       rst_dp, rst_dp_adc_a, rst_dp_adc_b, rst_dp_link, rst_dp_capture;
+
+   genvar branch;
+   generate
+      for (branch = 0; branch < 6; branch = branch + 1) begin : dp_reset_branch
+         rfe_hold #(.RESET(1)) copy (
+            .clk (clk_dp),
+            .d   (rst_dp_root),
+            .q   (rst_dp_branch[branch])
+         );
+      end
+   endgenerate
+
+   rfe_hold #(.RESET(1)) dp_reset_adc_a   (.clk (clk_dp), .d (rst_dp_branch[3]), .q (rst_dp_adc_a));
+   rfe_hold #(.RESET(1)) dp_reset_adc_b   (.clk (clk_dp), .d (rst_dp_branch[4]), .q (rst_dp_adc_b));
+   rfe_hold #(.RESET(1)) dp_reset_top     (.clk (clk_dp), .d (rst_dp_branch[5]), .q (rst_dp));
+   rfe_hold #(.RESET(1)) dp_reset_link    (.clk (clk_dp), .d (rst_dp_branch[5]), .q (rst_dp_link));
+   rfe_hold #(.RESET(1)) dp_reset_capture (.clk (clk_dp), .d (rst_dp_branch[5]), .q (rst_dp_capture));
 
    rfe_domain_reset est_reset (
       .clk        (clk_est),
@@ -147,7 +174,7 @@ module rfe_top #(
       .adc_i_pad       (adc_a_i),
       .adc_q_pad       (adc_a_q),
       .clk_dp          (clk_dp),
-      .rst_dp          (rst_dp),
+      .rst_dp          (rst_dp_adc_a),
       .dp_count        (adc_a_count),
       .clk_reg         (clk_reg),
       .rst_reg         (rst_reg),
@@ -175,7 +202,7 @@ module rfe_top #(
       .adc_i_pad       (adc_b_i),
       .adc_q_pad       (adc_b_q),
       .clk_dp          (clk_dp),
-      .rst_dp          (rst_dp),
+      .rst_dp          (rst_dp_adc_b),
       .dp_count        (adc_b_count),
       .clk_reg         (clk_reg),
       .rst_reg         (rst_reg),
@@ -221,7 +248,7 @@ module rfe_top #(
       .SINE_TABLE (SINE_TABLE)
    ) datapath (
       .clk_dp             (clk_dp),
-      .rst_dp             (rst_dp),
+      .rst_dp             (rst_dp_branch[2:0]),
       .dp_count           (dp_count),
       .band_a_i           (band_a_i),
       .band_a_q           (band_a_q),
@@ -311,7 +338,7 @@ module rfe_top #(
       .SLOT_PHASE    (1)
    ) link (
       .clk_dp                (clk_dp),
-      .rst_dp                (rst_dp),
+      .rst_dp                (rst_dp_link),
       .dp_count              (link_count),
       .slot_strobe           (link_slot_strobe),
       .slot_index            (link_slot_index),
@@ -364,7 +391,7 @@ module rfe_top #(
       .FRAME_LOG2 (FRAME_LOG2)
    ) capture (
       .clk_dp                  (clk_dp),
-      .rst_dp                  (rst_dp),
+      .rst_dp                  (rst_dp_capture),
       .slot_strobe             (capture_slot_strobe),
       .slot_index              (capture_slot_index),
       .slot_payload            (capture_slot_payload),

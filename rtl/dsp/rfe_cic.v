@@ -25,40 +25,58 @@ module rfe_cic #(
    // value enters them.
    localparam FILL = 24;
 
-   // The clear is registered, so it is asserted from the second cycle of a
-   // reset. It drives the reset of every integrator register.
+   // The clear is formed a cycle early and reaches the integrators through
+   // one kept register per stage, so that no single net resets all 336
+   // integrator bits. It is asserted from the third cycle of a reset and
+   // released in the same cycle as a single clear register would be.
    reg [4:0] fill_count;
-   reg       integ_clear;
+   reg       clear_early;
 
    always @(posedge clk_dp)
       if (rst_dp) begin
          fill_count  <= 5'd0;
-         integ_clear <= 1'b1;
+         clear_early <= 1'b1;
       end else begin
          if (fill_count != FILL)
             fill_count <= fill_count + 5'd1;
-         integ_clear <= fill_count < FILL - 1;
+         clear_early <= fill_count < FILL - 2;
       end
+
+   wire [STAGES:1] integ_clear;
+
+   genvar copy;
+   generate
+      for (copy = 1; copy <= STAGES; copy = copy + 1) begin : clear_copy
+         rfe_hold #(.RESET(1)) hold (
+            .clk (clk_dp),
+            .d   (clear_early),
+            .q   (integ_clear[copy])
+         );
+      end
+   endgenerate
 
    reg [WIDTH-1:0] integ_i [1:STAGES];
    reg [WIDTH-1:0] integ_q [1:STAGES];
 
    integer k;
 
-   always @(posedge clk_dp)
-      if (integ_clear) begin
-         for (k = 1; k <= STAGES; k = k + 1) begin
-            integ_i[k] <= {WIDTH{1'b0}};
-            integ_q[k] <= {WIDTH{1'b0}};
-         end
+   always @(posedge clk_dp) begin
+      if (integ_clear[1]) begin
+         integ_i[1] <= {WIDTH{1'b0}};
+         integ_q[1] <= {WIDTH{1'b0}};
       end else begin
          integ_i[1] <= integ_i[1] + {{(WIDTH-16){in_i[15]}}, in_i};
          integ_q[1] <= integ_q[1] + {{(WIDTH-16){in_q[15]}}, in_q};
-         for (k = 2; k <= STAGES; k = k + 1) begin
+      end
+      for (k = 2; k <= STAGES; k = k + 1)
+         if (integ_clear[k]) begin
+            integ_i[k] <= {WIDTH{1'b0}};
+            integ_q[k] <= {WIDTH{1'b0}};
+         end else begin
             integ_i[k] <= integ_i[k] + integ_i[k-1];
             integ_q[k] <= integ_q[k] + integ_q[k-1];
          end
-      end
+   end
 
    // Tag of the last integrator output
    reg [TAG_BITS*STAGES-1:0] tag_pipe;

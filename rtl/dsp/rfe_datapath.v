@@ -8,7 +8,7 @@ module rfe_datapath #(
    parameter SINE_TABLE = "rtl/dsp/sine_table.hex"
 ) (
    input  wire         clk_dp,
-   input  wire         rst_dp,
+   input  wire [2:0]   rst_dp,
    input  wire [31:0]  dp_count,
    input  wire [11:0]  band_a_i,
    input  wire [11:0]  band_a_q,
@@ -45,6 +45,28 @@ module rfe_datapath #(
 );
 
    // ========================================================================
+   // Reset leaves
+   // ========================================================================
+   // rst_dp[0] and rst_dp[1] are the reset branches of the chains of bands A
+   // and B, rst_dp[2] that of the rest. Every consumer takes a leaf register
+   // of its own, one cycle after its branch, so that all of them leave reset
+   // in the same cycle and no reset net spans the device.
+   wire       rst_common;
+   wire       rst_config;
+   wire       rst_agc_stage;
+   wire       rst_output_stage;
+   wire       rst_estimator;
+   wire [1:0] rst_feed;
+
+   rfe_hold #(.RESET(1)) reset_common       (.clk (clk_dp), .d (rst_dp[2]), .q (rst_common));
+   rfe_hold #(.RESET(1)) reset_config       (.clk (clk_dp), .d (rst_dp[2]), .q (rst_config));
+   rfe_hold #(.RESET(1)) reset_agc_stage    (.clk (clk_dp), .d (rst_dp[2]), .q (rst_agc_stage));
+   rfe_hold #(.RESET(1)) reset_output_stage (.clk (clk_dp), .d (rst_dp[2]), .q (rst_output_stage));
+   rfe_hold #(.RESET(1)) reset_estimator    (.clk (clk_dp), .d (rst_dp[2]), .q (rst_estimator));
+   rfe_hold #(.RESET(1)) reset_feed_a       (.clk (clk_dp), .d (rst_dp[2]), .q (rst_feed[0]));
+   rfe_hold #(.RESET(1)) reset_feed_b       (.clk (clk_dp), .d (rst_dp[2]), .q (rst_feed[1]));
+
+   // ========================================================================
    // Configuration
    // ========================================================================
    wire [208:0] config_next;
@@ -64,7 +86,7 @@ module rfe_datapath #(
                      cfg_carrier_enable, cfg_nco_freq3, cfg_nco_freq2, cfg_nco_freq1,
                      cfg_nco_freq0}),
       .clk_dp      (clk_dp),
-      .rst_dp      (rst_dp),
+      .rst_dp      (rst_config),
       .dp_count    (dp_count),
       .next_value  (config_next),
       .next_index  (config_index),
@@ -92,7 +114,7 @@ module rfe_datapath #(
    /* verilator lint_on UNUSEDSIGNAL */
 
    always @(posedge clk_dp)
-      if (rst_dp)
+      if (rst_common)
          nco_early <= 1'b0;
       else
          nco_early <= config_valid & (dp_count + 32'd4 == {config_index, 3'b000});
@@ -106,7 +128,7 @@ module rfe_datapath #(
       test_target <= {config_index, 3'b000} + 32'd100;
 
    always @(posedge clk_dp)
-      if (rst_dp) begin
+      if (rst_common) begin
          test_early <= 1'b0;
          test_mode  <= 1'b0;
       end else begin
@@ -129,7 +151,7 @@ module rfe_datapath #(
 
    always @(posedge clk_dp)
       for (band = 0; band < 2; band = band + 1)
-         if (rst_dp) begin
+         if (rst_common) begin
             valid_run[band] <= 10'd0;
          end else begin
             if (!band_valid[band])
@@ -140,7 +162,7 @@ module rfe_datapath #(
          end
 
    always @(posedge clk_dp)
-      if (rst_dp)
+      if (rst_common)
          flag_write <= 1'b0;
       else begin
          flag_write <= (dp_count[2:0] == 3'd7);
@@ -188,7 +210,7 @@ module rfe_datapath #(
 
    rfe_cfg_stage #(.WIDTH(8), .LEAD(1)) agc_enable_stage (
       .clk_dp     (clk_dp),
-      .rst_dp     (rst_dp),
+      .rst_dp     (rst_agc_stage),
       .strobe     (r_strobe[0]),
       .index      (r_index[0]),
       .next_value (next_carrier_enable),
@@ -209,7 +231,7 @@ module rfe_datapath #(
 
    rfe_cfg_stage #(.WIDTH(80), .LEAD(1)) output_stage (
       .clk_dp     (clk_dp),
-      .rst_dp     (rst_dp),
+      .rst_dp     (rst_output_stage),
       .strobe     (y_strobe[0]),
       .index      (y_index[0]),
       .next_value ({next_agc_target, next_est_step, next_est_enable, next_carrier_enable}),
@@ -238,6 +260,17 @@ module rfe_datapath #(
       for (c = 0; c < 8; c = c + 1) begin : chain
          localparam B = c / 4;
 
+         // Reset leaves of this chain
+         wire rst_chain;
+         wire rst_front;
+         wire rst_canceller;
+         wire rst_agc;
+
+         rfe_hold #(.RESET(1)) reset_chain     (.clk (clk_dp), .d (rst_dp[B]), .q (rst_chain));
+         rfe_hold #(.RESET(1)) reset_front     (.clk (clk_dp), .d (rst_dp[B]), .q (rst_front));
+         rfe_hold #(.RESET(1)) reset_canceller (.clk (clk_dp), .d (rst_dp[B]), .q (rst_canceller));
+         rfe_hold #(.RESET(1)) reset_agc       (.clk (clk_dp), .d (rst_dp[B]), .q (rst_agc));
+
          // NCO word of this chain
          wire [32:0] nco_held;
          reg  [31:0] nco_word;
@@ -251,7 +284,7 @@ module rfe_datapath #(
          );
 
          always @(posedge clk_dp)
-            if (rst_dp) begin
+            if (rst_chain) begin
                nco_word  <= 32'd0;
                nco_first <= 1'b1;
                restart   <= 1'b0;
@@ -274,7 +307,7 @@ module rfe_datapath #(
 
          rfe_hold #(.WIDTH(8)) flag_hold (
             .clk (clk_dp),
-            .d   ({rst_dp, flag_write, flag_slot, flag_ok[B]}),
+            .d   ({rst_chain, flag_write, flag_slot, flag_ok[B]}),
             .q   (flag_held)
          );
 
@@ -316,7 +349,7 @@ module rfe_datapath #(
 
          rfe_carrier_front #(.SINE_TABLE(SINE_TABLE)) front (
             .clk_dp      (clk_dp),
-            .rst_dp      (rst_dp),
+            .rst_dp      (rst_front),
             .dp_count    (dp_count),
             .band_i      ((B == 1) ? band_b_i : band_a_i),
             .band_q      ((B == 1) ? band_b_q : band_a_q),
@@ -330,7 +363,7 @@ module rfe_datapath #(
 
          rfe_canceller #(.REVERSE_LAGS(c % 2)) canceller (
             .clk_dp         (clk_dp),
-            .rst_dp         (rst_dp),
+            .rst_dp         (rst_canceller),
             .in_strobe      (d_strobe[c]),
             .in_index       (d_index[c]),
             .own_i          (d_i[c]),
@@ -360,7 +393,7 @@ module rfe_datapath #(
 
          rfe_agc #(.FRAME_LOG2(FRAME_LOG2)) agc (
             .clk_dp     (clk_dp),
-            .rst_dp     (rst_dp),
+            .rst_dp     (rst_agc),
             .in_strobe  (r_strobe[c]),
             .in_index   (r_index[c]),
             .in_i       (r_i[c]),
@@ -404,7 +437,7 @@ module rfe_datapath #(
 
    rfe_crossing_reset estimator_reset (
       .clk_a       (clk_dp),
-      .rst_a       (rst_dp),
+      .rst_a       (rst_estimator),
       .clk_b       (clk_est),
       .rst_b       (rst_est),
       .rst_cross_a (rst_cross_dp),
@@ -482,7 +515,7 @@ module rfe_datapath #(
 
          rfe_est_feed feed (
             .clk_dp          (clk_dp),
-            .rst_dp          (rst_dp),
+            .rst_dp          (rst_feed[b]),
             .rst_cross       (rst_dp_copy[0]),
             .residual_strobe (r_strobe[4*b]),
             .residual_index  (r_index[4*b]),
@@ -623,20 +656,37 @@ module rfe_datapath #(
       .q   ({ready, ready_index})
    );
 
+   // Each chain's 41 held bits take their own copy of the ready strobe, so
+   // that no single enable net reaches all eight chains.
+   wire [7:0] ready_chain;
+
+   generate
+      for (c = 0; c < 8; c = c + 1) begin : ready_copy
+         rfe_hold ready_hold_chain (
+            .clk (clk_dp),
+            .d   (ready_near[29]),
+            .q   (ready_chain[c])
+         );
+      end
+   endgenerate
+
    always @(posedge clk_dp)
-      if (rst_dp)
+      if (rst_common)
          held <= 1'b0;
       else if (ready) begin
          held         <= 1'b1;
          held_index   <= ready_index;
          held_band_ok <= {slot_held[4][41], slot_held[0][41]};
-         for (k = 0; k < 8; k = k + 1) begin
+      end else if (slot_strobe)
+         held <= 1'b0;
+
+   always @(posedge clk_dp)
+      for (k = 0; k < 8; k = k + 1)
+         if (ready_chain[k]) begin
             held_payload[255-32*k -: 32] <= slot_held[k][31:0];
             held_gain[8*k +: 8]          <= slot_held[k][39:32];
             held_carrier_ok[k]           <= slot_held[k][40];
          end
-      end else if (slot_strobe)
-         held <= 1'b0;
 
    // Test path capture of band samples 8n to 8n+3
    reg [95:0] test_a;
@@ -671,7 +721,7 @@ module rfe_datapath #(
       slot_phase <= (dp_count[2:0] == 3'd6);
 
    always @(posedge clk_dp)
-      if (rst_dp)
+      if (rst_common)
          slot_strobe <= 1'b0;
       else
          slot_strobe <= slot_phase & (test_mode | held);

@@ -172,7 +172,7 @@ module tb_datapath;
       .FRAME_LOG2 (FRAME_LOG2)
    ) dut (
       .clk_dp             (clk_dp),
-      .rst_dp             (rst_dp),
+      .rst_dp             ({3{rst_dp}}),
       .dp_count           (dp_count),
       .band_a_i           (a_valid ? word[47:36] : 12'd0),
       .band_a_q           (a_valid ? word[35:24] : 12'd0),

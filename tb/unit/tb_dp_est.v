@@ -77,7 +77,7 @@ module tb_dp_est;
    wire [31:0]  sts_est_tag_errors, sts_est_dropped;
 
    rfe_datapath #(.FRAME_LOG2(4)) dut (
-      .clk_dp (clk_dp), .rst_dp (rst_dp), .dp_count (dp_count),
+      .clk_dp (clk_dp), .rst_dp ({3{rst_dp}}), .dp_count (dp_count),
       .band_a_i (band_i[0]), .band_a_q (band_q[0]), .band_a_valid (band_valid[0]),
       .band_b_i (band_i[1]), .band_b_q (band_q[1]), .band_b_valid (band_valid[1]),
       .clk_est (clk_est), .rst_est (rst_est),
