@@ -42,7 +42,7 @@ run_units () {
         tb/unit/tb_front_chain.v $files > $build/front.log 2>&1 || return 2
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $coverage_build -GFRAME_LOG2=4 \
         --top-module tb_front_agc -Mdir $build/agc -o tb \
-        tb/unit/tb_front_agc.v $source_dir/rfe_agc.v > $build/agc.log 2>&1 || return 2
+        tb/unit/tb_front_agc.v $source_dir/rfe_agc.v $source_dir/rfe_mult18.v > $build/agc.log 2>&1 || return 2
     result=0
     for case in $cases; do
         # front_reset restarts every NCO at t = 16384, after a reset at t = 16000

@@ -167,10 +167,12 @@ module rfe_agc #(
    end
 
    // Shared multiplier, two gain products and two power products
-   reg signed [17:0] operand_a;
-   reg signed [17:0] operand_b;
+   // The operands and the product are registered inside the MULT18X18D. Its
+   // operand registers load every cycle, so the gain of the Q product is
+   // kept in a fabric copy rather than held in the operand register.
    reg signed [17:0] operand_a_next;
    reg signed [17:0] operand_b_next;
+   reg signed [17:0] gain_operand;
    wire signed [35:0] product;
    reg [4:0]         shift_amount;
    reg [3:0]         fit_index;
@@ -180,37 +182,32 @@ module rfe_agc #(
    wire signed [15:0] y_now;
 
    always @(*) begin
-      operand_a_next = operand_a;
-      operand_b_next = operand_b;
-      if (stage[1]) begin
-         operand_a_next = sample_i;
+      operand_a_next = sample_i;
+      operand_b_next = gain_operand;
+      if (stage[1])
          operand_b_next = $signed({1'b0, chosen[16:0]});
-      end else if (stage[2])
-         operand_a_next = sample_i;
       else if (stage[4] || stage[5]) begin
          operand_a_next = {{2{y_now[15]}}, y_now};
          operand_b_next = {{2{y_now[15]}}, y_now};
       end
    end
 
-   always @(posedge clk_dp) begin
-      operand_a <= operand_a_next;
-      operand_b <= operand_b_next;
+   always @(posedge clk_dp)
       if (stage[1]) begin
          // While a decision is pending, previous_code equals code
+         gain_operand <= $signed({1'b0, chosen[16:0]});
          code_used    <= code_next;
          settled_used <= pending ? chosen_settled : near_previous;
          shift_amount <= chosen[21:17];
          fit_index    <= chosen[25:22];
       end
-   end
 
-   reg signed [35:0] product_held;
-
-   always @(posedge clk_dp)
-      product_held <= operand_a * operand_b;
-
-   assign product = product_held;
+   rfe_mult18 multiplier (
+      .clk (clk_dp),
+      .a   (operand_a_next),
+      .b   (operand_b_next),
+      .p   (product)
+   );
 
    // Output scaling, y = sat16(((product >>> s) + 1) >>> 1) with s = 17 - e
    /* verilator lint_off UNUSEDSIGNAL */

@@ -71,8 +71,16 @@ module rfe_link_framer #(
    localparam [2:0] LOAD_FIRST = LOAD_CYCLE[2:0];
    localparam [2:0] LOAD_AHEAD = LOAD_FIRST - 3'd1;
 
+   // The index compare is registered a cycle ahead of its use. Both of its
+   // inputs are stable then, because mark_held has been held for half a
+   // frame when the toggle crosses and index_ahead only steps after cycle 7.
+   reg index_match;
+
+   always @(posedge clk_link)
+      index_match <= index_ahead == mark_held;
+
    wire mark_seen = mark_sync ^ mark_last;
-   wire in_step   = (tb_cycle == 3'd7) && (index_ahead == mark_held);
+   wire in_step   = (tb_cycle == 3'd7) && index_match;
 
    // The marker edge detector runs through reset, so a toggle that happened
    // while the timebase was held is never taken as a fresh frame boundary.
