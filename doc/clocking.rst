@@ -111,6 +111,16 @@ Memory       ``rst_mem``       local PLL unlocked or RESET.MEM set
 Register     ``rst_reg``       local PLL unlocked
 ===========  ================  ===============================================
 
+The datapath reset reaches its 6,300 loads through a tree of kept registers,
+because a single net from the synchronizer spanned the device and limited
+``clk_dp``. The synchronizer drives six branch registers (the chains of band
+A, the chains of band B, the rest of the datapath, ADC A, ADC B, and the link,
+capture and top level), and each branch drives leaf registers beside their
+consumers (one each for the NCO and decimation chain, canceller, AGC and
+control of every chain). Every ``clk_dp`` consumer is exactly two registers
+after the synchronizer, so the whole domain still enters and leaves reset in
+one cycle, two cycles after the synchronizer output.
+
 3.2 Effect of a single-domain reset
 -----------------------------------
 

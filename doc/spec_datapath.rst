@@ -39,7 +39,8 @@ Port                        Width  Domain   Meaning
 ``band_a_i``, ``band_a_q``  12     clk_dp   band A sample
 ``band_a_valid``            1      clk_dp   band A running
 ``band_b_*``                12, 1  clk_dp   band B, as band A
-``rst_dp``, ``rst_est``     1      own      domain resets
+``rst_dp``                  3      clk_dp   reset branches: chains of band A, of band B, the rest
+``rst_est``                 1      clk_est  estimator domain reset
 ``cfg_nco_freq0`` to ``3``  32     clk_reg  frequency word F of pairs 0 to 3
 ``cfg_carrier_enable``      8      clk_reg  carrier enables (AGC enable and ``slot_carrier_ok``)
 ``cfg_agc_target``          32     clk_reg  AGC target T
@@ -53,8 +54,12 @@ Port                        Width  Domain   Meaning
 ``slot_*``                  --     clk_dp   carrier output slot of the datasheet's interface section
 ==========================  =====  =======  =============================================================
 
-The sticky status bits are cleared by ``rst_dp``. The counters saturate at
-65,535 and are cleared by a reset of ``clk_dp`` or ``clk_est``.
+Every block inside takes its reset from a leaf register of its own, one
+cycle after the ``rst_dp`` branch that feeds it, and all three branches are
+driven alike, so the whole datapath leaves reset in one cycle. Below,
+``rst_dp`` means that leaf reset. The sticky status bits are cleared by
+``rst_dp``. The counters saturate at 65,535 and are cleared by a reset of
+``clk_dp`` or ``clk_est``.
 
 3 Image canceller
 =================
