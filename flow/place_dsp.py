@@ -3,52 +3,92 @@
 # ============================================================================
 # nextpnr pre-place script.
 
+# DSP blocks of the LFE5U-85F
+# Every row (Y10, Y34, Y58) holds 13 blocks, each with four MULT18X18D bels
+# at x, x+1, x+4 and x+5.
+BLOCK_X       = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
+BLOCK_OFFSETS = [(0, 0), (1, 1), (4, 4), (5, 5)]
+
+# Chain plan
+# The eleven multipliers of a chain (NCO and mixer, channel FIR, canceller,
+# AGC, in that order) take three whole blocks of one row, so that a chain's
+# logic gathers around its own multipliers instead of spreading over every
+# row. Pairs of mirror chains sit side by side, band A above band B.
+CHAIN_BLOCKS = {
+    0: (10, [4, 13, 22]),
+    1: (10, [31, 40, 49]),
+    2: (10, [69, 78, 87]),
+    3: (34, [69, 78, 87]),
+    4: (34, [4, 13, 22]),
+    5: (34, [31, 40, 49]),
+    6: (58, [4, 13, 22]),
+    7: (58, [31, 40, 49]),
+}
+
 # Estimator blocks
 # nextpnr lets multipliers of two clocks share a DSP block and then times the
-# block on one clock only, so the clk_est multipliers are fixed to two whole
-# blocks that no clk_dp multiplier can enter.
-ESTIMATOR_BLOCKS = [(78, 10), (69, 34)]
-BLOCK_OFFSETS    = [(0, 0), (1, 1), (4, 4), (5, 5)]
+# block on one clock only, so each estimator takes one whole block of its own.
+ESTIMATOR_BLOCKS = {0: (10, 58), 1: (34, 58)}
 
-estimator = []
-shared = []
+CHAIN_ORDER = ["front.nco_mixer.", "front.decimator.", "canceller.", "agc."]
+
+
+def bel_name(x, y, z):
+    return "X%d/Y%d/MULT18_%d" % (x, y, z)
+
+
+def block_bels(row, blocks):
+    return [bel_name(x + dx, row, z) for x in blocks for dx, z in BLOCK_OFFSETS]
+
+
+def chain_rank(name):
+    for rank, part in enumerate(CHAIN_ORDER):
+        if part in name:
+            return rank
+    raise RuntimeError("place_dsp: multiplier %s has no place in the chain order" % name)
+
+
+# Multipliers by owner
+chains = {c: [] for c in CHAIN_BLOCKS}
+estimators = {b: [] for b in ESTIMATOR_BLOCKS}
+others = []
 for name, cell in ctx.cells:
     if cell.type != "MULT18X18D":
         continue
-    net = cell.ports["CLK0"].net
-    if net is not None and "clk_est" in net.name:
-        estimator.append(name)
-    else:
-        shared.append(name)
+    placed = False
+    for c in CHAIN_BLOCKS:
+        if name.startswith("datapath.chain[%d]." % c):
+            chains[c].append(name)
+            placed = True
+    for b in ESTIMATOR_BLOCKS:
+        if name.startswith("datapath.band_estimator[%d].estimator." % b):
+            estimators[b].append(name)
+            placed = True
+    if not placed:
+        others.append(name)
 
-# Test designs without an estimator pass through untouched
-if estimator and len(estimator) != 4 * len(ESTIMATOR_BLOCKS):
-    raise RuntimeError("place_dsp: expected %d clk_est multipliers, found %d"
-                       % (4 * len(ESTIMATOR_BLOCKS), len(estimator)))
+# Test designs without the datapath pass through untouched
+if any(chains.values()) or any(estimators.values()):
+    if others:
+        raise RuntimeError("place_dsp: multipliers outside the plan: %s" % ", ".join(sorted(others)))
+    for c, names in chains.items():
+        if len(names) != 11:
+            raise RuntimeError("place_dsp: chain %d has %d multipliers, the plan has 11" % (c, len(names)))
+    for b, names in estimators.items():
+        if len(names) != 4:
+            raise RuntimeError("place_dsp: estimator %d has %d multipliers, the plan has 4" % (b, len(names)))
 
-reserved = set()
-for index, name in enumerate(sorted(estimator)):
-    x, y = ESTIMATOR_BLOCKS[index // 4]
-    dx, z = BLOCK_OFFSETS[index % 4]
-    bel = "X%d/Y%d/MULT18_%d" % (x + dx, y, z)
-    reserved.add(bel)
-    ctx.cells[name].setAttr("BEL", bel)
-    print("place_dsp: %s -> %s" % (name, bel))
+    plan = []
+    for c, (row, blocks) in sorted(CHAIN_BLOCKS.items()):
+        names = sorted(chains[c], key=lambda name: (chain_rank(name), name))
+        plan += zip(names, block_bels(row, blocks))
+    for b, (row, x) in sorted(ESTIMATOR_BLOCKS.items()):
+        plan += zip(sorted(estimators[b]), block_bels(row, [x]))
 
-if estimator:
-    ctx.createRectangularRegion("dsp_shared", 0, 0, 0, 0)
-    offered = 0
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) != "MULT18X18D":
-            continue
-        location = ctx.getBelLocation(bel)
-        bel_name = "X%d/Y%d/MULT18_%d" % (location.x, location.y, location.z)
-        if bel_name in reserved:
-            continue
-        ctx.addBelToRegion("dsp_shared", bel)
-        offered += 1
-    if offered < len(shared):
-        raise RuntimeError("place_dsp: %d multipliers for %d offered bels" % (len(shared), offered))
-    for name in shared:
-        ctx.constrainCellToRegion(name, "dsp_shared")
-    print("place_dsp: %d multipliers in %d offered bels" % (len(shared), offered))
+    used = [bel for name, bel in plan]
+    if len(set(used)) != len(used):
+        raise RuntimeError("place_dsp: a DSP bel is planned twice")
+    for name, bel in plan:
+        ctx.cells[name].setAttr("BEL", bel)
+        print("place_dsp: %s -> %s" % (name, bel))
+    print("place_dsp: %d multipliers placed" % len(plan))

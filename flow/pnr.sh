@@ -10,6 +10,9 @@ out=$3
 seed=$4
 mkdir -p "$out"
 
+# Outputs of an earlier run must never stand in for this one
+rm -f "$out/design.config" "$out/routed.json" "$out/report.json" "$out/exit_code" "$out/nextpnr.log"
+
 router=${PNR_ROUTER:-router2}
 router_options=""
 if [ "$router" = router2 ]; then
