@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh : builds and runs the top-level testbench cases
 # ============================================================================
-# tb/run.sh short | full | icarus | models | gate | build | CASE [CASE ...]
+# tb/run.sh short | full | phase | icarus | models | gate | build | CASE [CASE ...]
 # Run from the checkout. Builds go to build/sim/tb_top/.
 set -u
 cd "$(dirname "$0")/.."
@@ -149,18 +149,22 @@ short_set() {
    run_planted
 }
 
-full_set() {
-   short_set
-   COVERAGE_SET=full
-   run train       PASS +case=pattern +train +run_us=100
-   run long_full   PASS +case=long +run_us=5000 +timeout_us=8000
-   run capture_512 PASS +case=capture +run_us=512 +timeout_us=8000
+phase_set() {
    local phase
    for phase in 0 15 4054 4064 4074 4084 1017 2034 3051 5086 6103 7120 8123 8133; do
       run_phase "$phase"
    done
    run_phase 4064 4074
    run_phase 4074 4064
+}
+
+full_set() {
+   short_set
+   COVERAGE_SET=full
+   run train       PASS +case=pattern +train +run_us=100
+   run long_full   PASS +case=long +run_us=5000 +timeout_us=8000
+   run capture_512 PASS +case=capture +run_us=512 +timeout_us=8000
+   phase_set
 
    # Carrier path with the product's 64-slot frames, in a build of its own
    if build_verilator 6 verilator_frame64; then
@@ -272,6 +276,11 @@ case $target in
       COVERAGE_SET=short
       build_verilator || { echo "FAIL: Verilator build, see $BUILD/verilator_build.log"; echo "0 passed, 1 failed"; exit 1; }
       if [ "$target" = short ]; then short_set; else full_set; fi
+      ;;
+   phase)
+      COVERAGE_SET=full
+      build_verilator || { echo "FAIL: Verilator build, see $BUILD/verilator_build.log"; echo "0 passed, 1 failed"; exit 1; }
+      phase_set
       ;;
    icarus)
       icarus_set
