@@ -19,7 +19,7 @@ SEEDS      ?= 1 2 3 4
 CLOCKS     ?= flow/clocks.csv
 CROSSINGS  ?= flow/crossings.csv
 PNR_JOBS   ?= 4
-PNR_ROUTER ?= router2
+PNR_ROUTER ?= router1
 PNR_THREADS ?= 2
 OOC_PLACER ?= static
 
@@ -54,7 +54,7 @@ pack-check: synth
 	    --lpf $(LPF) --json $(NETLIST) --log $(BUILD)/pack/nextpnr.log --quiet
 
 pnr: synth
-	python3 flow/stage.py $(BUILD)/pnr --input $(NETLIST) --input $(LPF) --input flow/pnr.sh --input flow/place_dsp.py \
+	python3 flow/stage.py $(BUILD)/pnr --input $(NETLIST) --input $(LPF) --input flow/pnr.sh --input flow/floorplan.py \
 	    $(foreach seed,$(SEEDS),--output $(BUILD)/pnr/seed$(seed)/report.json) -- \
 	    sh -c 'printf "%s\n" $(SEEDS) | xargs -P $(PNR_JOBS) -I SEED \
 	    env PNR_ROUTER=$(PNR_ROUTER) PNR_THREADS=$(PNR_THREADS) flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr/seedSEED SEED'

@@ -20,7 +20,7 @@ if [ "$router" = router2 ]; then
 fi
 
 timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-    --placer static --seed "$seed" --pre-place flow/place_dsp.py \
+    --placer static --seed "$seed" --pre-place flow/floorplan.py \
     --router "$router" $router_options \
     --lpf "$lpf" --json "$netlist" \
     --textcfg "$out/design.config" --write "$out/routed.json" \

@@ -392,21 +392,21 @@ module rfe_adc_elastic #(
       else
          delay_valid <= {delay_valid[OUTPUT_DELAY-2:0], read_word[24]};
 
-   always @(posedge clk_dp)
-      if (!keep_next) begin
-         staged_valid <= 1'b0;
-         staged_i     <= 12'd0;
-         staged_q     <= 12'd0;
-      end else begin
-         staged_valid <= allow;
-         staged_i     <= allow ? delay_word[OUTPUT_DELAY-2][23:12] : 12'd0;
-         staged_q     <= allow ? delay_word[OUTPUT_DELAY-2][11:0]  : 12'd0;
-      end
+   // The staging register is voided through keep one cycle later, at the
+   // outputs, so the fill checks behind keep_next end in a single register.
+   // allow already carries keep, so staged_valid only matters when keep is
+   // set and the outputs equal those of a staging register cleared by
+   // keep_next.
+   always @(posedge clk_dp) begin
+      staged_valid <= allow;
+      staged_i     <= allow ? delay_word[OUTPUT_DELAY-2][23:12] : 12'd0;
+      staged_q     <= allow ? delay_word[OUTPUT_DELAY-2][11:0]  : 12'd0;
+   end
 
    always @(posedge clk_dp) begin
-      band_valid <= staged_valid;
-      band_i     <= staged_i;
-      band_q     <= staged_q;
+      band_valid <= keep & staged_valid;
+      band_i     <= keep ? staged_i : 12'd0;
+      band_q     <= keep ? staged_q : 12'd0;
    end
 
    function [3:0] gray_to_binary;

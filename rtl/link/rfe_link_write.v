@@ -93,12 +93,21 @@ module rfe_link_write #(
    wire off_phase = measure &
                     ((dp_count[2:0] != SLOT_PHASE) || (lag_known && lag_now != lag_full));
 
+   // The error count is a status, so the check is registered before it
+   reg off_phase_seen;
+
+   initial
+      off_phase_seen = 1'b0;
+
+   always @(posedge clk_dp)
+      off_phase_seen <= off_phase;
+
    always @(posedge clk_dp or posedge rst_lock)
       if (rst_lock) begin
          slot_errors <= 8'd0;
          overflows   <= 8'd0;
       end else begin
-         if (off_phase && slot_errors != 8'hFF)
+         if (off_phase_seen && slot_errors != 8'hFF)
             slot_errors <= slot_errors + 1'b1;
          if (slot_strobe && writing && fifo_full && overflows != 8'hFF)
             overflows <= overflows + 1'b1;

@@ -58,6 +58,16 @@ module rfe_capture_input #(
    always @(posedge clk_dp)
       full_q <= fifo_full;
 
+   // FIFO word
+   // The word is loaded in every cycle and written only with fifo_write, so
+   // its 66 bits depend on the state and the carrier choice alone.
+   always @(posedge clk_dp)
+      case (state)
+         ST_ARMED: fifo_data <= {KIND_FIRST, pair};
+         ST_RUN:   fifo_data <= {KIND_DATA, pair};
+         default:  fifo_data <= {KIND_END, 64'd0};
+      endcase
+
    // Slots are eight cycles apart, so the length compare is registered
    always @(posedge clk_dp)
       last_next <= (samples + 21'd1 == length);
@@ -72,7 +82,6 @@ module rfe_capture_input #(
          start_index <= 29'd0;
          overflow    <= 1'b0;
          fifo_write  <= 1'b0;
-         fifo_data   <= 66'd0;
          report_send <= 1'b0;
          report      <= 30'd0;
       end else begin
@@ -96,7 +105,6 @@ module rfe_capture_input #(
                   state <= ST_END;
                else if (slot_strobe && frame_start) begin
                   fifo_write  <= 1'b1;
-                  fifo_data   <= {KIND_FIRST, pair};
                   start_index <= slot_index;
                   samples     <= 21'd1;
                   state       <= (length == 21'd1) ? ST_END : ST_RUN;
@@ -111,7 +119,6 @@ module rfe_capture_input #(
                      state    <= ST_END;
                   end else begin
                      fifo_write <= 1'b1;
-                     fifo_data  <= {KIND_DATA, pair};
                      samples    <= samples + 21'd1;
                      if (last_next)
                         state <= ST_END;
@@ -122,7 +129,6 @@ module rfe_capture_input #(
             ST_END:
                if (!full_q && !fifo_write) begin
                   fifo_write <= 1'b1;
-                  fifo_data  <= {KIND_END, 64'd0};
                   state      <= ST_REPORT;
                end
 

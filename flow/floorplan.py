@@ -1,5 +1,5 @@
 # ============================================================================
-# place_dsp.py : DSP block plan for the multipliers
+# floorplan.py : multiplier blocks and memory clock enable placement
 # ============================================================================
 # nextpnr pre-place script.
 
@@ -45,7 +45,7 @@ def chain_rank(name):
     for rank, part in enumerate(CHAIN_ORDER):
         if part in name:
             return rank
-    raise RuntimeError("place_dsp: multiplier %s has no place in the chain order" % name)
+    raise RuntimeError("floorplan: multiplier %s has no place in the chain order" % name)
 
 
 # Multipliers by owner
@@ -70,13 +70,13 @@ for name, cell in ctx.cells:
 # Test designs without the datapath pass through untouched
 if any(chains.values()) or any(estimators.values()):
     if others:
-        raise RuntimeError("place_dsp: multipliers outside the plan: %s" % ", ".join(sorted(others)))
+        raise RuntimeError("floorplan: multipliers outside the plan: %s" % ", ".join(sorted(others)))
     for c, names in chains.items():
         if len(names) != 11:
-            raise RuntimeError("place_dsp: chain %d has %d multipliers, the plan has 11" % (c, len(names)))
+            raise RuntimeError("floorplan: chain %d has %d multipliers, the plan has 11" % (c, len(names)))
     for b, names in estimators.items():
         if len(names) != 4:
-            raise RuntimeError("place_dsp: estimator %d has %d multipliers, the plan has 4" % (b, len(names)))
+            raise RuntimeError("floorplan: estimator %d has %d multipliers, the plan has 4" % (b, len(names)))
 
     plan = []
     for c, (row, blocks) in sorted(CHAIN_BLOCKS.items()):
@@ -87,8 +87,40 @@ if any(chains.values()) or any(estimators.values()):
 
     used = [bel for name, bel in plan]
     if len(set(used)) != len(used):
-        raise RuntimeError("place_dsp: a DSP bel is planned twice")
+        raise RuntimeError("floorplan: a DSP bel is planned twice")
     for name, bel in plan:
         ctx.cells[name].setAttr("BEL", bel)
-        print("place_dsp: %s -> %s" % (name, bel))
-    print("place_dsp: %d multipliers placed" % len(plan))
+        print("floorplan: %s -> %s" % (name, bel))
+    print("floorplan: %d multipliers placed" % len(plan))
+
+# Memory clock enable
+# The enable reaches its falling-edge relaunch registers beside the CK pins
+# in half a clk_mem cycle, so its register and theirs are kept within a few
+# tiles of the CK output.
+CK_ENABLE_CELLS = ["capture.controller.io_ck_enable", "capture.pins.ck_enable_fall",
+                   "capture.pins.ck_disable_fall"]
+CK_REACH = 4
+
+# nextpnr's cell map iterates only in a plain for loop, not in a comprehension
+ck_io = None
+ck_cells = []
+for name, cell in ctx.cells:
+    if name == "hr_ck$tr_io":
+        ck_io = cell
+    elif cell.type == "TRELLIS_FF":
+        for prefix in CK_ENABLE_CELLS:
+            if name.startswith(prefix):
+                ck_cells.append(name)
+
+if ck_io is not None:
+    # The IO carries its site as a BEL attribute (X<x>/Y<y>/PIO<z>) until placement
+    site = str(ck_io.attrs["BEL"]).split("/")
+    location_x, location_y = int(site[0][1:]), int(site[1][1:])
+    if len(ck_cells) != len(CK_ENABLE_CELLS):
+        raise RuntimeError("floorplan: memory clock enable registers found: %s" % ", ".join(sorted(ck_cells)))
+    ctx.createRectangularRegion("ck_enable", max(location_x - CK_REACH, 1), max(location_y - CK_REACH, 1),
+                                location_x + CK_REACH, location_y + CK_REACH)
+    for name in ck_cells:
+        ctx.constrainCellToRegion(name, "ck_enable")
+    print("floorplan: %s kept within %d tiles of X%d/Y%d" % (", ".join(sorted(ck_cells)), CK_REACH,
+                                                          location_x, location_y))
