@@ -131,7 +131,7 @@ model-bad:
 # Simulation and continuous integration
 # ============================================================================
 
-.PHONY: ci sim-short sim-full sim-icarus sim-gate mutants
+.PHONY: ci sim-short sim-full sim-icarus sim-gate mutants sim-suppression sim-suppression-bad
 
 ci:
 	flow/ci.sh
@@ -150,6 +150,14 @@ sim-gate: synth
 
 mutants: synth
 	RFE_NETLIST=$(CURDIR)/$(NETLIST) python3 flow/mutate.py run
+
+# Image suppression of every carrier from 2 s of datapath RTL (about 70 min)
+sim-suppression:
+	tests/run_datapath_suppression.sh
+
+# The estimators disabled must make the suppression check fail
+sim-suppression-bad:
+	! tests/run_datapath_suppression.sh tests/cases/dp_suppression_no_est.json
 
 # ============================================================================
 # Line coverage (top-level and unit testbenches in Verilator, outside CI)

@@ -112,7 +112,8 @@ for name, cell in ctx.cells:
             if name.startswith(prefix):
                 ck_cells.append(name)
 
-if ck_io is not None:
+# Stand-in designs without the memory controller pass through untouched
+if ck_io is not None and ck_cells:
     # The IO carries its site as a BEL attribute (X<x>/Y<y>/PIO<z>) until placement
     site = str(ck_io.attrs["BEL"]).split("/")
     location_x, location_y = int(site[0][1:]), int(site[1][1:])

@@ -220,17 +220,12 @@ def main(argv=None):
             case = json.load(handle)
         frame = int(case.get("frame_samples", 64))
         total = int(args.seconds * FS_OUT)
-        toggle_from = int((args.seconds - args.toggle_seconds) * FS_OUT) // frame * frame
         target = int(case["cfg"]["agc_target"])
+        windows, toggle_from = chain_windows(args.seconds, args.toggle_seconds, frame)
         events = list(case["cfg"].get("events", []))
         for f in range(toggle_from // frame, total // frame + 2):
             events.append({"type": "agc_target", "frame": f, "value": target * 4 if f % 2 else target})
         case["cfg"]["events"] = events
-        span = 16384
-        windows = [(f"t{int(n / FS_OUT * 1000)}ms", n, span)
-                   for n in range(int(0.05 * FS_OUT), toggle_from - span, int(0.1 * FS_OUT))]
-        windows.append(("converged", toggle_from - 4 * span - 1024, 4 * span))
-        windows.append(("agc_steps", toggle_from + 2048, min(4 * span, total - toggle_from - 4096)))
         results, model = chain_run(case, args.seconds, windows,
                                    progress=lambda text: print(text, flush=True))
         figures = {"case": args.chain_case, "seconds": args.seconds, "windows": results,
@@ -285,6 +280,18 @@ def tied_limit(mismatch, pair_hz, half_width=4.5e6, points=61):
 
 
 # Long bit-exact run of the whole chain, measured on its outputs
+
+def chain_windows(seconds, toggle_seconds, frame):
+    """Measured windows (name, first output sample, count) and the first frame-aligned toggled sample."""
+    total = int(seconds * FS_OUT)
+    toggle_from = int((seconds - toggle_seconds) * FS_OUT) // frame * frame
+    span = 16384
+    windows = [(f"t{int(n / FS_OUT * 1000)}ms", n, span)
+               for n in range(int(0.05 * FS_OUT), toggle_from - span, int(0.1 * FS_OUT))]
+    windows.append(("converged", toggle_from - 4 * span - 1024, 4 * span))
+    windows.append(("agc_steps", toggle_from + 2048, min(4 * span, total - toggle_from - 4096)))
+    return windows, toggle_from
+
 
 class Window:
     def __init__(self, name, start, count):

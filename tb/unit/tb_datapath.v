@@ -53,10 +53,61 @@ module tb_datapath;
    reg [31:0] agc_target;
    reg [31:0] est_step;
 
+   // Streamed input and slot dump
+   integer    stream_handle = 0;
+   integer    dump_handle   = 0;
+   integer    toggle_frame  = -1;
+   reg [31:0] agc_base;
+   string     dump_file;
+   reg        stream_mode   = 1'b0;
+   reg        compare       = 1'b1;
+
+   reg [49:0] stream_word   = 50'd0;
+   reg [49:0] stream_value;
+   reg        stream_found;
+   integer    stream_count  = 0;
+   integer    stream_errors = 0;
+   integer    stream_code;
+   string     stream_line;
+
+   // Every line that is neither a comment nor blank must parse, so that no sample is skipped
+   task stream_read;
+      begin
+         stream_found = 1'b0;
+         stream_value = 50'd0;
+         while (!stream_found && !$feof(stream_handle)) begin
+            stream_code = $fgets(stream_line, stream_handle);
+            if (stream_code > 0 && stream_line.substr(0, 1) != "//" && stream_line.len() > 1) begin
+               if ($sscanf(stream_line, "%h %h %h %h %h", a_i, a_q, b_i, b_q, valid_bits) == 5) begin
+                  stream_value = {valid_bits[1:0], a_i, a_q, b_i, b_q};
+                  stream_found = 1'b1;
+                  stream_count = stream_count + 1;
+               end
+               else begin
+                  if (stream_errors < 10)
+                     $display("FAIL: unparsed band sample line: %0s", stream_line);
+                  stream_errors = stream_errors + 1;
+               end
+            end
+         end
+      end
+   endtask
+
    // Samples whose slot phase fell inside the datapath reset have no slot
    initial begin
       check_from = (RELEASE + 7) / 8;
-      if (!$value$plusargs("in=%s", in_file) || !$value$plusargs("slots=%s", slot_file) ||
+      stream_mode = $test$plusargs("stream");
+      if ($value$plusargs("dump=%s", dump_file)) begin
+         dump_handle = $fopen(dump_file, "w");
+         if (dump_handle == 0) begin
+            $display("FAIL: cannot open %0s", dump_file);
+            $finish;
+         end
+         compare = $value$plusargs("slots=%s", slot_file);
+      end
+      if ($value$plusargs("agc_toggle_frame=%d", toggle_frame))
+         $display("AGC target toggled from frame %0d", toggle_frame);
+      if (!$value$plusargs("in=%s", in_file) || (compare && !$value$plusargs("slots=%s", slot_file)) ||
           !$value$plusargs("samples=%d", samples) || !$value$plusargs("outputs=%d", outputs) ||
           !$value$plusargs("freq0=%h", nco_freq[0]) || !$value$plusargs("freq1=%h", nco_freq[1]) ||
           !$value$plusargs("freq2=%h", nco_freq[2]) || !$value$plusargs("freq3=%h", nco_freq[3]) ||
@@ -65,6 +116,7 @@ module tb_datapath;
          $display("FAIL: missing plusargs");
          $finish;
       end
+      agc_base = agc_target;
       if ($value$plusargs("check_from=%d", check_from))
          $display("checking slots from %0d", check_from);
 
@@ -75,7 +127,13 @@ module tb_datapath;
          $finish;
       end
       count = 0;
-      while (!$feof(handle) && count < samples) begin
+      if (stream_mode) begin
+         stream_handle = handle;
+         stream_read;
+         stream_word = stream_value;
+         count = samples;
+      end
+      while (!stream_mode && !$feof(handle) && count < samples) begin
          code = $fgets(line, handle);
          if (code > 0 && line.substr(0, 1) != "//" &&
              $sscanf(line, "%h %h %h %h %h", a_i, a_q, b_i, b_q, valid_bits) == 5) begin
@@ -83,7 +141,8 @@ module tb_datapath;
             count = count + 1;
          end
       end
-      $fclose(handle);
+      if (!stream_mode)
+         $fclose(handle);
       if (count != samples) begin
          $display("FAIL: %0d of %0d band samples read", count, samples);
          $finish;
@@ -111,28 +170,30 @@ module tb_datapath;
       end
 
       // Model slots
-      handle = $fopen(slot_file, "r");
-      if (handle == 0) begin
-         $display("FAIL: cannot open %0s", slot_file);
-         $finish;
-      end
-      count = 0;
-      while (!$feof(handle) && count < outputs) begin
-         code = $fgets(line, handle);
-         if (code > 0 && line.substr(0, 1) != "//" &&
-             $sscanf(line, "%h %h %h %h %h", slot_number, payload, band_field, ok_field, gain_field) == 5) begin
-            expect_data[count] = payload;
-            expect_band[count] = band_field[1:0];
-            expect_ok[count]   = ok_field;
-            expect_gain[count] = gain_field;
-            seen[count]        = 1'b0;
-            count = count + 1;
+      if (compare) begin
+         handle = $fopen(slot_file, "r");
+         if (handle == 0) begin
+            $display("FAIL: cannot open %0s", slot_file);
+            $finish;
          end
-      end
-      $fclose(handle);
-      if (count != outputs) begin
-         $display("FAIL: %0d of %0d slots read", count, outputs);
-         $finish;
+         count = 0;
+         while (!$feof(handle) && count < outputs) begin
+            code = $fgets(line, handle);
+            if (code > 0 && line.substr(0, 1) != "//" &&
+                $sscanf(line, "%h %h %h %h %h", slot_number, payload, band_field, ok_field, gain_field) == 5) begin
+               expect_data[count] = payload;
+               expect_band[count] = band_field[1:0];
+               expect_ok[count]   = ok_field;
+               expect_gain[count] = gain_field;
+               seen[count]        = 1'b0;
+               count = count + 1;
+            end
+         end
+         $fclose(handle);
+         if (count != outputs) begin
+            $display("FAIL: %0d of %0d slots read", count, outputs);
+            $finish;
+         end
       end
    end
 
@@ -157,7 +218,13 @@ module tb_datapath;
 
    // Band inputs, zero while not valid
    wire        running = dp_count < samples;
-   wire [49:0] word    = running ? band_word[dp_count] : 50'd0;
+   wire [49:0] word    = !running ? 50'd0 : stream_mode ? stream_word : band_word[dp_count];
+
+   always @(posedge clk_dp)
+      if (stream_mode && dp_count + 1 < samples) begin
+         stream_read;
+         stream_word <= stream_value;
+      end
    wire        a_valid = running & word[48];
    wire        b_valid = running & word[49];
 
@@ -224,6 +291,17 @@ module tb_datapath;
             endcase
          end
 
+   // AGC target toggle, written mid-frame for the next frame
+   integer next_frame;
+
+   always @(posedge clk_dp)
+      if (toggle_frame >= 0 && dp_count[2:0] == 3'd0 &&
+          dp_count[FRAME_LOG2 + 2:3] == (1 << (FRAME_LOG2 - 1))) begin
+         next_frame = (dp_count >> (FRAME_LOG2 + 3)) + 1;
+         if (next_frame >= toggle_frame)
+            agc_target <= next_frame[0] ? agc_base << 2 : agc_base;
+      end
+
    // NCO restart seen by the model as band sample t of the case
    always @(posedge clk_dp)
       if (|dut.nco_restart)
@@ -236,7 +314,7 @@ module tb_datapath;
    integer carrier;
 
    always @(posedge clk_dp)
-      if (!rst_dp && slot_strobe && slot_index < outputs && slot_index >= check_from) begin
+      if (compare && !rst_dp && slot_strobe && slot_index < outputs && slot_index >= check_from) begin
          seen[slot_index] = 1'b1;
          if (slot_payload == expect_data[slot_index] && slot_band_ok == expect_band[slot_index] &&
              slot_carrier_ok == expect_ok[slot_index] && slot_gain == expect_gain[slot_index])
@@ -261,20 +339,55 @@ module tb_datapath;
          end
       end
 
+   // Slot dump, in order and without gaps
+   integer dump_first = -1;
+   integer dump_next  = -1;
+   integer dump_count = 0;
+   integer dump_gaps  = 0;
+
+   always @(posedge clk_dp)
+      if (dump_handle != 0 && !rst_dp && slot_strobe && slot_index < outputs && slot_index >= check_from) begin
+         if (dump_next < 0) begin
+            dump_first = slot_index;
+            dump_next  = check_from;
+         end
+         if (slot_index != dump_next) begin
+            if (dump_gaps < 10)
+               $display("FAIL: slot %0d dumped where %0d was due", slot_index, dump_next);
+            dump_gaps = dump_gaps + 1;
+         end
+         $fwrite(dump_handle, "%08x %064x %x %02x %016x\n", slot_index, slot_payload, slot_band_ok,
+                 slot_carrier_ok, slot_gain);
+         dump_next  = slot_index + 1;
+         dump_count = dump_count + 1;
+      end
+
    integer missing;
    initial begin
       wait (dp_count > samples + 2048);
-      missing = 0;
-      for (index = check_from; index < outputs; index = index + 1)
-         if (!seen[index]) begin
-            if (missing < 10)
-               $display("MISSING slot %0d", index);
-            missing = missing + 1;
-         end
-      if (missing != 0)
-         $display("MISSING: %0d slots never seen", missing);
-      failed = failed + missing;
-      $display("%0d passed, %0d failed", passed, failed);
+      if (stream_mode && (stream_count != samples || stream_errors != 0))
+         $display("FAIL: %0d of %0d band samples streamed, %0d unparsed lines", stream_count, samples,
+                  stream_errors);
+      if (dump_handle != 0) begin
+         $fclose(dump_handle);
+         if (dump_next < outputs)
+            dump_gaps = dump_gaps + 1;
+         $display("%0d slots dumped, first %0d, last %0d, %0d gaps", dump_count, dump_first, dump_next - 1,
+                  dump_gaps);
+      end
+      if (compare) begin
+         missing = 0;
+         for (index = check_from; index < outputs; index = index + 1)
+            if (!seen[index]) begin
+               if (missing < 10)
+                  $display("MISSING slot %0d", index);
+               missing = missing + 1;
+            end
+         if (missing != 0)
+            $display("MISSING: %0d slots never seen", missing);
+         failed = failed + missing;
+         $display("%0d passed, %0d failed", passed, failed);
+      end
       $finish;
    end
 

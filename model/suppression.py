@@ -1,0 +1,397 @@
+#!/usr/bin/env python3
+# ============================================================================
+# suppression.py : image suppression of long datapath runs
+# ============================================================================
+
+import argparse
+import json
+import math
+import os
+import sys
+import time
+
+import numpy as np
+
+from model import rfe_model, stimulus
+from model.make_case import est_step_word, frequency_word, word_frequency
+from model.results import FS_OUT, Window, chain_windows, measure_window
+
+BLOCK = 1 << 16
+# The testbench dumps from slot 2, because the earlier slots fall inside the datapath reset.
+FIRST_SLOT = 2
+WARM = 256
+TARGET_DB = 60.0
+
+# Slot line: index, payload, band_ok, carrier_ok, gain codes of carriers 7 to 0
+LINE = 96
+PAYLOAD = slice(9, 73)
+GAIN = slice(79, 95)
+
+HEX = np.frombuffer(b"0123456789abcdef", dtype=np.uint8)
+HEX3 = np.array([list(f"{v:03x}".encode()) for v in range(1 << 12)], dtype=np.uint8)
+HEX4 = np.array([list(f"{v:04x}".encode()) for v in range(1 << 16)], dtype=np.uint8)
+DIGIT = np.full(256, 255, dtype=np.uint8)
+DIGIT[np.frombuffer(b"0123456789abcdef", dtype=np.uint8)] = np.arange(16, dtype=np.uint8)
+DIGIT[np.frombuffer(b"ABCDEF", dtype=np.uint8)] = np.arange(10, 16, dtype=np.uint8)
+
+
+class Setup:
+    """Configuration, stimulus and windows of a suppression case."""
+
+    def __init__(self, case):
+        self.case = case
+        self.seconds = float(case["seconds"])
+        self.toggle_seconds = float(case["toggle_seconds"])
+        self.converged_from = float(case["converged_from_s"])
+        self.frame = int(case.get("frame_samples", 64))
+        self.lead = int(case.get("lead", 0))
+        self.seed = int(case.get("seed", 1))
+        self.total = int(self.seconds * FS_OUT)
+        self.length = int(math.ceil(8 * self.total / BLOCK)) * BLOCK
+        self.outputs = self.length // 8 - 2
+        self.outputs -= self.outputs % rfe_model.Model.CHUNK
+        self.words = [frequency_word(f) for f in case["pairs_hz"]]
+        self.windows, self.toggle_from = chain_windows(self.seconds, self.toggle_seconds, self.frame)
+        self.restart = int(case.get("nco_restart_t", 0))
+
+        cfg_data = dict(case.get("cfg", {}))
+        cfg_data["frame_samples"] = self.frame
+        cfg_data["nco_freq"] = self.words
+        cfg_data["band_valid"] = [[[self.lead, None]], [[self.lead, None]]]
+        target = int(cfg_data["agc_target"])
+        events = list(cfg_data.get("events", []))
+        if self.restart:
+            events += [{"type": "nco_freq", "pair": p, "t": self.restart, "value": self.words[p]} for p in range(4)]
+        for f in range(self.toggle_from // self.frame, self.total // self.frame + 2):
+            events.append({"type": "agc_target", "frame": f, "value": target * 4 if f % 2 else target})
+        cfg_data["events"] = events
+        self.cfg = rfe_model.Config(cfg_data)
+
+        self.carriers = {}
+        for b in range(2):
+            for item in case["bands"][b].get("carriers", []):
+                self.carriers[int(item["carrier"])] = float(item["power"])
+
+    def bands(self):
+        """Fresh band generators, the same stream as the chain run of results.py."""
+        bands, owners = [], []
+        for b in range(2):
+            spec = dict(self.case["bands"][b])
+            items = []
+            for item in spec.get("carriers", []):
+                item = dict(item)
+                k = int(item["carrier"])
+                freq = word_frequency(self.words[k // 2])
+                item["freq"] = freq if k % 2 == 0 else -freq
+                items.append(item)
+            spec["carriers"] = items
+            bands.append(stimulus.band_from_json(spec, self.seed + 17 * b))
+            owners.append([int(item["carrier"]) for item in items])
+        return bands, owners
+
+    def blocks(self, keep_parts=False):
+        """Yields t0, [(i, q) of band A and B] and the clean carriers by index."""
+        bands, owners = self.bands()
+        for t0 in range(0, self.length, BLOCK):
+            samples, parts = [], {}
+            for b in range(2):
+                i, q, pieces = bands[b].block(BLOCK, keep_components=True)
+                if t0 < self.lead:
+                    keep = np.arange(BLOCK) + t0 >= self.lead
+                    i, q = np.where(keep, i, 0), np.where(keep, q, 0)
+                    pieces = [np.where(keep, p, 0) for p in pieces]
+                samples.append((i, q))
+                if keep_parts:
+                    parts.update(zip(owners[b], pieces))
+            yield t0, samples, parts
+
+    def measured(self):
+        """Carriers with an image source, by the power of their own signal against the mirror."""
+        labels = {}
+        for k in range(8):
+            if (k ^ 1) not in self.carriers:
+                continue
+            if k in self.carriers:
+                labels[k] = f"{self.carriers[k] - self.carriers[k ^ 1]:+.0f} dB against its mirror"
+            else:
+                labels[k] = f"empty, image of carrier {k ^ 1}"
+        return labels
+
+    def window_range(self, window):
+        _, start, count = window
+        return 8 * (start - WARM), 8 * (start + count + 8)
+
+
+def load_case(path):
+    with open(path) as handle:
+        return Setup(json.load(handle))
+
+
+# Slot files
+
+def slot_lines(n0, y, codes):
+    """Fixed-width slot lines of the testbench dump for outputs n0 onwards (flags unknown)."""
+    count = y.shape[2]
+    out = np.full((count, LINE), ord(" "), dtype=np.uint8)
+    index = np.arange(n0, n0 + count, dtype=np.int64)
+    for digit in range(8):
+        out[:, digit] = HEX[(index >> (4 * (7 - digit))) & 15]
+    for k in range(8):
+        out[:, 9 + 8 * k:13 + 8 * k] = HEX4[y[0, k] & 0xFFFF]
+        out[:, 13 + 8 * k:17 + 8 * k] = HEX4[y[1, k] & 0xFFFF]
+        code = codes[k].astype(np.int64) & 0xFF
+        column = 79 + 2 * (7 - k)
+        out[:, column] = HEX[code >> 4]
+        out[:, column + 1] = HEX[code & 15]
+    out[:, 74] = ord("x")
+    out[:, 76:78] = ord("x")
+    out[:, 95] = ord("\n")
+    return out.tobytes()
+
+
+def hex_values(digits):
+    values = DIGIT[digits]
+    if (values == 255).any():
+        raise ValueError("slot file holds a character that is not a hex digit")
+    result = np.zeros(digits.shape[0], dtype=np.int64)
+    for column in range(digits.shape[1]):
+        result = (result << 4) | values[:, column]
+    return result
+
+
+def read_rows(path, start, count):
+    """Raw lines of outputs start to start + count - 1, checked for layout and index."""
+    lines = os.path.getsize(path) // LINE
+    with open(path, "rb") as handle:
+        # lines are sorted by output, and a model file holds gaps between its ranges
+        lo, hi = 0, lines
+        while lo < hi:
+            middle = (lo + hi) // 2
+            handle.seek(middle * LINE)
+            if int(handle.read(8), 16) < start:
+                lo = middle + 1
+            else:
+                hi = middle
+        handle.seek(lo * LINE)
+        raw = handle.read(count * LINE)
+    if len(raw) != count * LINE:
+        raise ValueError(f"{path} does not hold outputs {start} to {start + count - 1}")
+    rows = np.frombuffer(raw, dtype=np.uint8).reshape(count, LINE)
+    if (rows[:, 95] != ord("\n")).any() or (rows[:, [8, 73, 75, 78]] != ord(" ")).any():
+        raise ValueError(f"{path}: malformed line near output {start}")
+    index = hex_values(rows[:, 0:8])
+    if not np.array_equal(index, np.arange(start, start + count)):
+        raise ValueError(f"{path}: outputs out of order near {start}")
+    return rows
+
+
+def read_window(path, start, count):
+    rows = read_rows(path, start, count)
+    y = np.zeros((2, 8, count), dtype=np.int64)
+    codes = np.zeros((8, count), dtype=np.int64)
+    for k in range(8):
+        for part in range(2):
+            column = 9 + 8 * k + 4 * part
+            word = hex_values(rows[:, column:column + 4])
+            y[part, k] = np.where(word >= 0x8000, word - 0x10000, word)
+        column = 79 + 2 * (7 - k)
+        codes[k] = hex_values(rows[:, column:column + 2])
+    return y, codes
+
+
+# Commands
+
+def write_stimulus(setup, out):
+    """Band samples in the testbench format, references of every window and the plusargs."""
+    os.makedirs(out, exist_ok=True)
+    path = os.path.join(out, "dp_in.hex")
+    ranges = {name: setup.window_range((name, start, count)) for name, start, count in setup.windows}
+    references = {name: {} for name in ranges}
+    started = time.time()
+    with open(path, "wb") as handle:
+        handle.write(b"// datapath input, band A I Q, band B I Q, valid bits (B A), made by model/suppression.py\n")
+        for t0, samples, parts in setup.blocks(keep_parts=True):
+            t = np.arange(t0, t0 + BLOCK)
+            valid = np.where(t >= setup.lead, 3, 0)
+            rows = np.empty((BLOCK, 18), dtype=np.uint8)
+            for column, values in enumerate((samples[0][0], samples[0][1], samples[1][0], samples[1][1])):
+                rows[:, 4 * column:4 * column + 3] = HEX3[values & 0xFFF]
+                rows[:, 4 * column + 3] = ord(" ")
+            rows[:, 16] = HEX[valid]
+            rows[:, 17] = ord("\n")
+            handle.write(rows.tobytes())
+
+            for name, (lo, hi) in ranges.items():
+                if t0 + BLOCK > lo and t0 < hi:
+                    for k, part in parts.items():
+                        references[name].setdefault(k, []).append((t0, part))
+            if (t0 // BLOCK) % 256 == 0:
+                print(f"stimulus {t0 / setup.length * 100:5.1f}% after {time.time() - started:6.1f} s", flush=True)
+
+    # window references assembled as measure_window does, so the measurement sees the chain run's arrays
+    arrays = {}
+    for name, (lo, hi) in ranges.items():
+        for k, pieces in references[name].items():
+            data = np.zeros(hi - lo, dtype=complex)
+            for t0, part in pieces:
+                a, b = max(t0, lo), min(t0 + len(part), hi)
+                if a < b:
+                    data[a - lo:b - lo] = part[a - t0:b - t0]
+            arrays[f"{name}/{k}"] = data
+    np.savez(os.path.join(out, "references.npz"), **arrays)
+
+    cfg = setup.cfg
+    plusargs = [
+        f"+in={os.path.abspath(path)}", "+stream",
+        f"+dump={os.path.abspath(os.path.join(out, 'slots_rtl.hex'))}",
+        f"+samples={setup.length}", f"+outputs={setup.outputs}",
+    ] + [f"+freq{p}={w:08x}" for p, w in enumerate(setup.words)] + [
+        f"+carrier_enable={cfg.carrier_enable:02x}",
+        f"+est_enable={cfg.est_enable:02x}",
+        f"+agc_target={cfg.agc_target:08x}",
+        f"+est_step={est_step_word(cfg.est_acq, cfg.est_track, cfg.est_acq_updates):08x}",
+        f"+agc_toggle_frame={setup.toggle_from // setup.frame}",
+    ]
+    with open(os.path.join(out, "plusargs"), "w") as handle:
+        handle.write(" ".join(plusargs) + "\n")
+    with open(os.path.join(out, "run.json"), "w") as handle:
+        json.dump({"samples": setup.length, "outputs": setup.outputs, "frame_samples": setup.frame},
+                  handle, indent=1)
+    print(f"{setup.length} band samples, {setup.outputs} outputs, {len(setup.windows)} windows "
+          f"in {time.time() - started:.0f} s")
+
+
+def run_model(setup, out, head_seconds):
+    """Bit-exact model over the case, writing the slots of every window and of the first head_seconds."""
+    os.makedirs(out, exist_ok=True)
+    ranges = [(start, start + count) for _, start, count in setup.windows]
+    head = int(head_seconds * FS_OUT)
+    if head:
+        ranges.append((FIRST_SLOT, head))
+    path = os.path.join(out, "slots_model.hex")
+    handle = open(path, "wb")
+    written = [-1]
+
+    def sink(n0, n1, y, codes, r):
+        keep = np.zeros(n1 - n0, dtype=bool)
+        for lo, hi in ranges:
+            keep[max(lo, n0) - n0:max(min(hi, n1), n0) - n0] = True
+        if not keep.any():
+            return
+        for lo, hi in split_runs(np.flatnonzero(keep)):
+            if n0 + lo <= written[0]:
+                raise RuntimeError("model outputs out of order")
+            handle.write(slot_lines(n0 + lo, y[:, :, lo:hi], codes[:, lo:hi]))
+            written[0] = n0 + hi - 1
+
+    model = rfe_model.Model(setup.cfg, setup.length, capacity=1 << 16, sink=sink)
+    started = time.time()
+    for t0, samples, _ in setup.blocks():
+        model.feed(samples)
+        if (t0 // BLOCK) % 256 == 0:
+            print(f"model {t0 / setup.length * 100:5.1f}% after {time.time() - started:7.1f} s", flush=True)
+    handle.close()
+    print(f"model slots in {path} after {time.time() - started:.0f} s")
+
+
+def split_runs(indices):
+    breaks = np.flatnonzero(np.diff(indices) != 1)
+    starts = np.concatenate([[0], breaks + 1])
+    ends = np.concatenate([breaks + 1, [len(indices)]])
+    return [(int(indices[a]), int(indices[b - 1]) + 1) for a, b in zip(starts, ends)]
+
+
+def measure(setup, out, slots, json_path=None):
+    """Suppression of every carrier in every window, and the verdict over the converged windows."""
+    references = np.load(os.path.join(out, "references.npz"))
+    labels = setup.measured()
+    figures = {}
+    for name, start, count in setup.windows:
+        window = Window(name, start, count)
+        window.y, window.codes = read_window(slots, start, count)
+        lo, _ = setup.window_range((name, start, count))
+        for k in setup.carriers:
+            window.parts[k] = [(lo, references[f"{name}/{k}"])]
+        figures[name] = measure_window(window, setup.words, WARM, setup.cfg)
+
+    print("window      " + " ".join(f"{k:>6}" for k in labels))
+    for name, _, _ in setup.windows:
+        print(f"{name:<11} " + " ".join(f"{figures[name][str(k)].get('suppression_db', float('nan')):6.1f}"
+                                        for k in labels))
+
+    converged = [name for name, start, _ in setup.windows if start >= setup.converged_from * FS_OUT]
+    if not converged:
+        print("FAIL: no window after convergence")
+        return 1
+    print(f"windows after convergence (from {setup.converged_from:.2f} s): {', '.join(converged)}")
+    misses = 0
+    for k, label in labels.items():
+        values = [figures[name][str(k)].get("suppression_db", float("nan")) for name in converged]
+        low = min(range(len(values)), key=lambda i: values[i] if np.isfinite(values[i]) else -1e9)
+        ok = all(np.isfinite(v) and v >= TARGET_DB for v in values)
+        misses += not ok
+        print(f"carrier {k} ({label}): " + " ".join(f"{v:.1f}" for v in values) +
+              f" dB, lowest {values[low]:.1f} dB in {converged[low]}, {'met' if ok else 'MISSED'}")
+    for k in sorted(set(setup.carriers) - set(labels)):
+        print(f"carrier {k}: no image source, not measured")
+    if json_path:
+        with open(json_path, "w") as handle:
+            json.dump({"slots": slots, "converged": converged, "windows": figures}, handle, indent=1)
+    if misses:
+        print(f"FAIL: {misses} of {len(labels)} carriers below {TARGET_DB:.0f} dB in a window after convergence")
+        return 1
+    print(f"PASS: {len(labels)} carriers at or above {TARGET_DB:.0f} dB in every window after convergence")
+    return 0
+
+
+def compare(model_slots, rtl_slots):
+    """Payload and gain codes of every output in the model file against the testbench dump."""
+    size = os.path.getsize(model_slots)
+    if size == 0 or size % LINE:
+        print(f"FAIL: {model_slots} is empty or malformed")
+        return 1
+    with open(model_slots, "rb") as handle:
+        model_rows = np.frombuffer(handle.read(), dtype=np.uint8).reshape(-1, LINE)
+    index = hex_values(model_rows[:, 0:8])
+    compared = failed = 0
+    for lo, hi in split_runs(index):
+        rows = model_rows[np.searchsorted(index, lo):np.searchsorted(index, lo) + hi - lo]
+        rtl = read_rows(rtl_slots, lo, hi - lo)
+        differ = ((rows[:, PAYLOAD] != rtl[:, PAYLOAD]).any(axis=1) |
+                  (rows[:, GAIN] != rtl[:, GAIN]).any(axis=1))
+        for n in np.flatnonzero(differ)[:max(0, 10 - failed)]:
+            print(f"MISMATCH output {lo + n}")
+        compared += hi - lo
+        failed += int(differ.sum())
+        print(f"outputs {lo} to {hi - 1}: {hi - lo - int(differ.sum())} equal")
+    print(f"{compared - failed} passed, {failed} failed")
+    return 1 if failed or not compared else 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Image suppression of a long datapath run")
+    parser.add_argument("what", choices=["stimulus", "model", "measure", "compare"])
+    parser.add_argument("case", help="case JSON in tests/cases/")
+    parser.add_argument("--out", required=True, help="output directory")
+    parser.add_argument("--slots", help="slot file to measure or compare")
+    parser.add_argument("--head-seconds", type=float, default=0.0,
+                        help="model: also write every slot of this opening time")
+    parser.add_argument("--json", help="measure: write the figures here")
+    args = parser.parse_args(argv)
+    setup = load_case(args.case)
+
+    if args.what == "stimulus":
+        write_stimulus(setup, args.out)
+        return 0
+    if args.what == "model":
+        run_model(setup, args.out, args.head_seconds)
+        return 0
+    if not args.slots:
+        parser.error("--slots is needed")
+    if args.what == "measure":
+        return measure(setup, args.out, args.slots, args.json)
+    return compare(os.path.join(args.out, "slots_model.hex"), args.slots)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

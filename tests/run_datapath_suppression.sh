@@ -1,0 +1,53 @@
+#!/bin/sh
+# ============================================================================
+# run_datapath_suppression.sh : image suppression of the datapath RTL
+# ============================================================================
+# The 2 s case takes about an hour of simulation and 4.4 GB of stimulus
+# under build/, so it is run outside CI.
+set -e
+cd "$(dirname "$0")/.."
+
+case_file=${1:-tests/cases/dp_suppression.json}
+out=build/dsp-model/$(basename "$case_file" .json)
+mkdir -p "$out"
+rm -f "$out/slots_rtl.hex" "$out/datapath.log"
+
+# Stimulus and window references
+python3 -m model.suppression stimulus "$case_file" --out "$out"
+frame_log2=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['frame_samples'].bit_length()-1)" "$out/run.json")
+samples=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['samples'])" "$out/run.json")
+outputs=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['outputs'])" "$out/run.json")
+
+# Testbench, streaming its input and dumping every slot
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -GFRAME_LOG2=$frame_log2 \
+    -GMAX_SAMPLES=16 -GMAX_OUTPUTS=16 \
+    -Irtl/dsp -Irtl/common --top-module tb_datapath \
+    -Mdir "$out/obj" -o tb_datapath \
+    tb/unit/tb_datapath.v rtl/dsp/*.v rtl/common/*.v \
+    > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: testbench build"; exit 1; }
+
+# Simulation, cut off below 25,000 band samples a second (about a third of the usual rate)
+limit=$((600 + samples / 25000))
+status=0
+/usr/bin/time -v -o "$out/time.log" timeout "$limit" "$out/obj/tb_datapath" $(cat "$out/plusargs") \
+    > "$out/datapath.log" 2>&1 || status=$?
+grep -E 'Elapsed|Maximum resident' "$out/time.log" || true
+if [ "$status" -ne 0 ]; then
+    tail -5 "$out/datapath.log"
+    echo "FAIL: simulation ended with status $status (limit $limit s)"
+    exit 1
+fi
+if grep -q 'FAIL' "$out/datapath.log"; then
+    grep 'FAIL' "$out/datapath.log" | head -10
+    exit 1
+fi
+expected="$((outputs - 2)) slots dumped, first 2, last $((outputs - 1)), 0 gaps"
+grep -qx "$expected" "$out/datapath.log" || {
+    grep 'slots dumped' "$out/datapath.log" || true
+    echo "FAIL: expected '$expected'"
+    exit 1
+}
+
+# Suppression of every carrier
+python3 -m model.suppression measure "$case_file" --out "$out" --slots "$out/slots_rtl.hex" \
+    --json "$out/suppression_rtl.json"

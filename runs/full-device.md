@@ -373,3 +373,53 @@ The routed crossing check of seed 1 gives `crossings: 1181 routed arcs in
 seed 1 packs (`ecppack --compress`, 1,322,995 bytes). The placement of seed
 1 is shown in `placement-seed1.png` (blue datapath, purple estimators, red
 ADC A, orange ADC B, green link, yellow capture, grey register bus).
+
+## Release run 12 (commit eedadc7) and two side runs
+
+The datapath reset became a tree of kept registers (six branches, one leaf
+a block), the CIC clear got one copy a stage and the slot hold enable one
+copy a chain. Synthesis gave 47,604 LUT4 and 57,865 flip-flops. `make -k
+release` ran with router2 as before. The same netlist was also routed with
+router1 on the placements of seeds 1 and 2 (`PNR_ROUTER=router1
+flow/pnr.sh`), and the next netlist (commit 3cbab34, AGC multiplier in the
+DSP block) was placed with the new DSP plan (each chain's eleven
+multipliers in three whole blocks of one row) and routed with router2 on
+seeds 1 and 2. Figures in MHz from `flow/check_timing.py`:
+
+| Clock | Target | R12 s1 | R12 s2 | R12 s3 | R12 s4 | router1 s1 | router1 s2 | plan s1 | plan s2 |
+|---|---|---|---|---|---|---|---|---|---|
+| adc_a_clk | 122.88 | 133.53 | 128.30 | 117.47 | 140.41 | 139.16 | 143.25 | 121.11 | 128.40 |
+| adc_b_clk | 122.88 | 133.48 | 143.41 | 104.50 | 111.01 | 144.99 | 168.15 | 114.92 | 112.52 |
+| clk_dp | 122.88 | 75.02 | 92.83 | 82.87 | 97.76 | 89.12 | 108.06 | 102.43 | 96.38 |
+| clk_est | 92.16 | 103.93 | 102.52 | 98.89 | 94.81 | 119.75 | 118.12 | 106.10 | 94.81 |
+| clk_link | 122.88 | 118.85 | 120.55 | 105.27 | 130.31 | 128.57 | 128.77 | 136.89 | 122.28 |
+| clk_mem | 100.00 | 91.73 | 80.92 | 86.57 | 83.11 | 92.34 | 83.88 | 117.04 | 120.57 |
+| clk_reg | 50.00 | 94.30 | 84.40 | 59.43 | 93.89 | 115.34 | 94.47 | 88.67 | 89.50 |
+| RWDS capture | 100.00 | 223.11 | 212.86 | 328.52 | 214.22 | 270.12 | 218.72 | 246.18 | 248.76 |
+
+Three things were learned. First, router1 converges again once the reset
+net is gone: it routed the two placements in 633 and 569 s, and on them it
+reached `clk_dp` 89.1 and 108.1 MHz where router2 reached 75.0 and 92.8
+MHz. The flow returns to router1. Second, the placements spread every
+chain over most of the device. On seed 1 the middle 80 % of chain 0's cells
+covered x 61 to 122 and y 7 to 75, with its NCO multipliers in row Y34 and
+its FIR, canceller and AGC multipliers in row Y58. Fixing each chain's
+multipliers to three blocks of one row (`flow/floorplan.py`) raised
+router2's `clk_dp` from 75.0 to 102.4 MHz on seed 1. Third, with the reset
+gone the worst paths are local logic that the spread placement stretched:
+
+```
+router1 s2  clk_dp  9.25 ns  adc_a.elastic.fall_fill -> 7 LUTs (fill checks, keep_next) -> staged_q
+R12 s4      clk_dp 11.30 ns  chain[4].agc.operand_a -> 3.45 route -> MULT18X18D 3.07 -> 4.39 route -> product_held
+R12 s2      clk_dp 10.77 ns  capture_input.carrier_a -> 6.47 route -> state logic -> fifo_data
+router1 s2  clk_mem 5.96 ns  controller.io_ck_enable -> 5.27 route -> pins.ck_disable_fall (half cycle)
+plan s1     adc_b   8.70 ns  IDDR output -> 3.48 route -> 12:1 lane select -> window_stable
+```
+
+The fixes were made in commits b86c084 and 6b21a82 and the next one: the AGC
+multiplier with its operand and product registers inside the MULT18X18D, the
+elastic output voided at the band registers so that the fill checks end in
+one register, the capture FIFO word loaded in every cycle, the slot error
+check registered, the memory clock enable registers held within four tiles
+of the CK pin, and in the ADC capture the lane under training and the slip
+arc registered before use.

@@ -517,3 +517,125 @@ Each bad case in `tests/cases/` was seen to fail by a comparison:
 word one LSB off in the model, carrier front and datapath) and
 `dp_short_bad_target` (AGC target changed in the model) and
 `pair_check_bad_track` (8696 differences in the pair study check).
+
+## Full-length RTL suppression run
+
+The datapath RTL of commit eedadc7 was run for 2.0 s of signal at the
+EST_STEP reset values (`make sim-suppression`), and the image suppression of every carrier was measured from its output
+slots. The case `tests/cases/dp_suppression.json` holds the carriers,
+powers, mismatch, seed and settings of `dp_long_acq5.json` (ACQ 5, TRACK 13,
+ACQ_UPDATES 32768), so its figures stand beside the 2.0 s chain run at ACQ 5
+above. It adds the NCO restart at band sample 512, where the datapath
+applies its first frequency words, as `dp_full.json` does. The testbench
+switches AGC_TARGET between T and 4T at every frame from 1.95 s, as the
+chain run does. The run is made by
+
+    tests/run_datapath_suppression.sh
+
+which writes the stimulus (245,760,000 band samples a band, 4.4 GB of text)
+and the references of every window with `model/suppression.py`, builds
+`tb_datapath` with Verilator and runs it with `+stream`, which reads the
+band samples as the simulation goes, and `+dump`, which writes every slot
+to a file. The windows and the fit are those of
+`python3 -m model.results chain`, applied to the payload and gain code of
+each slot.
+
+Windows count as after convergence from 1.65 s on, the first window in
+which the slowest carrier of the chain run (the 0 dB pair, 61.3 dB) reached
+60 dB. These are the windows at 1650, 1750 and 1850 ms and the two closing
+windows. The check fails unless carriers 0 to 5 and 7 are at or above
+60 dB in each of them. A missing or malformed slot, a crash and a
+simulation that runs past its limit (600 s plus 1 s for every 25,000 band
+samples, 10,430 s here) also fail it.
+Carrier 6 has no image source and is not measured. This rule was fixed
+before the run. The chain run had given 58.6 dB for the 0 dB pair at
+1750 ms and 59.5 to 59.7 dB for the fit-limited carrier 5, so a miss was
+expected.
+
+The suppression of each carrier in dB is given in the following table.
+
+| Window | 0 | 1 | 2 | 3 | 4 | 5 | 7 |
+|---|---|---|---|---|---|---|---|
+| 50 ms | 39.9 | 39.8 | 51.4 | 51.3 | 55.3 | 53.9 | 53.2 |
+| 150 ms | 50.2 | 50.2 | 52.8 | 53.0 | 66.6 | 59.3 | 60.5 |
+| 250 ms | 41.4 | 41.5 | 54.9 | 54.8 | 74.2 | 58.1 | 68.0 |
+| 350 ms | 42.9 | 42.9 | 59.0 | 59.3 | 77.2 | 58.7 | 69.7 |
+| 450 ms | 45.8 | 45.8 | 62.0 | 62.3 | 78.7 | 60.6 | 69.7 |
+| 550 ms | 48.7 | 48.7 | 66.0 | 65.4 | 79.0 | 57.5 | 69.6 |
+| 650 ms | 50.5 | 50.5 | 68.0 | 68.4 | 79.4 | 58.9 | 69.9 |
+| 750 ms | 52.2 | 52.2 | 69.0 | 69.8 | 80.2 | 59.7 | 69.7 |
+| 850 ms | 53.1 | 53.1 | 71.3 | 72.2 | 79.7 | 60.2 | 70.0 |
+| 950 ms | 54.1 | 54.1 | 71.8 | 71.7 | 79.7 | 62.1 | 69.8 |
+| 1050 ms | 54.8 | 54.8 | 71.8 | 72.5 | 80.0 | 62.4 | 69.8 |
+| 1150 ms | 55.9 | 55.9 | 70.8 | 72.4 | 80.0 | 57.3 | 70.1 |
+| 1250 ms | 55.5 | 55.5 | 73.5 | 73.0 | 79.7 | 57.8 | 70.0 |
+| 1350 ms | 57.3 | 57.3 | 74.4 | 75.2 | 80.4 | 58.2 | 70.0 |
+| 1450 ms | 58.0 | 58.0 | 73.8 | 74.9 | 80.6 | 58.0 | 69.9 |
+| 1550 ms | 59.4 | 59.4 | 74.3 | 75.6 | 80.1 | 59.4 | 70.0 |
+| 1650 ms | 61.3 | 61.2 | 75.0 | 76.6 | 80.0 | 61.8 | 70.1 |
+| 1750 ms | 58.6 | 58.6 | 72.6 | 74.6 | 80.4 | 61.6 | 69.9 |
+| 1850 ms | 60.8 | 60.8 | 77.2 | 76.2 | 80.1 | 58.7 | 70.1 |
+| 1.90 to 1.95 s, before the AGC steps | 62.2 | 62.2 | 76.1 | 77.0 | 80.5 | 70.6 | 70.0 |
+| 1.95 to 2.00 s, AGC steps every frame | 61.4 | 61.4 | 77.7 | 77.1 | 80.5 | 65.5 | 70.1 |
+
+The check fails, and its closing lines are:
+
+    carrier 0 (+0 dB against its mirror): 61.3 58.6 60.8 62.2 61.4 dB, lowest 58.6 dB in t1750ms, MISSED
+    carrier 1 (+0 dB against its mirror): 61.2 58.6 60.8 62.2 61.4 dB, lowest 58.6 dB in t1750ms, MISSED
+    carrier 5 (+40 dB against its mirror): 61.8 61.6 58.7 70.6 65.5 dB, lowest 58.7 dB in t1850ms, MISSED
+    FAIL: 3 of 7 carriers below 60 dB in a window after convergence
+
+The 0 dB pair falls to 58.6 dB at 1.75 s, as in the chain run, and ends
+at 62.2 dB. This is the slow convergence of an equal-power pair listed
+under Misses. Carrier 5 reads 58.7 dB at 1850 ms because its image source,
+carrier 4, is 40 dB below it, so its 16,384-sample fit is limited by the
+noise of the chain. The taps of that pair are shared, and carrier 4 reads
+80.1 dB in the same window, while the 65,536-sample closing windows give
+carrier 5 70.6 and 65.5 dB. The check still counts it as a miss, because
+the method cannot show 60 dB for carrier 5 in the timed windows. The
++-20 dB pair (72.6 dB or more), carrier 4 (80.0 dB or more) and the empty
+partner (69.9 dB or more) hold 60 dB in every window after convergence.
+
+The bit-exact model was run on the same case with
+
+    python3 -m model.suppression model tests/cases/dp_suppression.json --out build/dsp-model/dp_suppression_model --head-seconds 0.2
+    python3 -m model.suppression compare tests/cases/dp_suppression.json --out build/dsp-model/dp_suppression_model --slots build/dsp-model/dp_suppression/slots_rtl.hex
+
+which writes the model slots of the first 200 ms and of every window and
+compares them with the RTL dump. The payload and gain codes of all
+3,481,598 of those outputs are equal (`3481598 passed, 0 failed`), so the
+model gives the figures of the table above in every window. Against the
+earlier chain run at ACQ 5, which has no NCO restart, carriers 0, 1 and 7
+agree within 0.1 dB, carriers 2 to 4 within 0.9 dB and carrier 5 within
+2.2 dB. The restart turns the phase of every mixer by a constant, which
+leaves the expected suppression unchanged but moves the rounding and the
+measurement noise.
+
+The run times and peak memory are given in the following table.
+
+| Step | Wall time | Peak memory |
+|---|---|---|
+| stimulus and window references | 615 s | not recorded alone |
+| Verilator build | 46 s | not recorded alone |
+| simulation of 2.0 s | 3,518 s | 4.3 MB |
+| measurement of 21 windows | 22 s | 250 MB |
+| `tests/run_datapath_suppression.sh` in all | 70.0 min | 1.07 GB (largest step) |
+| bit-exact model of the same case | 53.5 min | 4.6 GB |
+
+The bad case `tests/cases/dp_suppression_no_est.json` runs 0.1 s of the
+same signal with EST_ENABLE = 0 and counts the 50 ms window and the two
+closing windows. Every carrier reads 28.2 dB, the figure of the receiver
+error without correction, and the check fails with
+`FAIL: 7 of 7 carriers below 60 dB in a window after convergence`
+(about 5 minutes in all).
+
+The testbench keeps its comparison mode unchanged when neither `+stream`
+nor `+dump` is given, and `tests/run_datapath_vs_model.sh` gives 4334
+passed, 0 failed on dp_short, front_gap, dp_changes and
+dp_changes_no_target with it, while dp_short_bad_target still fails.
+
+Only one noise realization was run, for 2.0 s, and not on the synthesized
+netlist. The band_ok and carrier_ok flags of the dumped slots were not
+compared with the model, only the payload and gain codes. No window
+longer than 16,384 samples was measured before 1.9 s, so carrier 5 has no
+figure above its fit limit in the timed windows.
