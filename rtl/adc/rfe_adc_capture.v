@@ -146,8 +146,16 @@ module rfe_adc_capture #(
    reg                   last_rise;
    reg                   last_fall;
 
-   wire lane_rise = rise_bit[train_lane];
-   wire lane_fall = fall_bit[train_lane];
+   // The lane under training is selected into a register first, because
+   // the twelve lanes sit along the bank edge. The settle wait is one cycle
+   // longer to match, so every window sees the same samples.
+   reg lane_rise;
+   reg lane_fall;
+
+   always @(posedge clk_adc) begin
+      lane_rise <= rise_bit[train_lane];
+      lane_fall <= fall_bit[train_lane];
+   end
 
    // Eye edge tracker
    reg       seen_stable;
@@ -236,6 +244,17 @@ module rfe_adc_capture #(
          slip[lane]             = rank[lane] - rank_min + {1'b0, arc_gap[0] ^ 1'b1 ^ rank_min[0]};
          slip_all[2*lane +: 2] = slip[lane];
       end
+   end
+
+   // The arc is registered before use. The phases are held from the cycle
+   // after their capture, so the registered arc is ready a cycle before the
+   // slip word takes it.
+   reg        arc_seen;
+   reg [23:0] slip_seen;
+
+   always @(posedge clk_adc) begin
+      arc_seen  <= arc_ok;
+      slip_seen <= slip_all;
    end
 
    // Lanes that still need a step
@@ -357,7 +376,7 @@ module rfe_adc_capture #(
 
             S_SETTLE: begin
                wait_count <= wait_count + 1'b1;
-               if (wait_count == SETTLE_CYCLES - 1) begin
+               if (wait_count == SETTLE_CYCLES) begin
                   wait_count    <= 4'd0;
                   window_count  <= {WINDOW_LOG2{1'b0}};
                   window_stable <= 1'b1;
@@ -474,9 +493,9 @@ module rfe_adc_capture #(
                      align_stable <= 1'b0;
                end
                if (wait_count == SETTLE_CYCLES + 2) begin
-                  if (!align_stable || !arc_ok)
+                  if (!align_stable || !arc_seen)
                      train_error <= 1'b1;
-                  slip_word <= (align_stable && arc_ok) ? slip_all : 24'd0;
+                  slip_word <= (align_stable && arc_seen) ? slip_seen : 24'd0;
                   train_lane <= 4'd0;
                   state      <= S_SEND_SLIP;
                end
