@@ -86,3 +86,25 @@ cross-clock figures apply to them (one clock each). The multipliers are
 used without their internal registers, which yosys does not infer, so about
 5.6 to 5.8 ns of the 6.12 ns period sits in each multiplier path. The AGC
 LUT plan is not met.
+
+## Rerun on commit eb35f0b
+
+The AGC's multiplier now sits in `rfe_mult18` with its operand and product
+registers inside the MULT18X18D, and the CIC clear reaches each integrator
+stage through its own kept register. Both units were placed again with
+`make ooc UNIT=<unit> MHZ=163.4` on commit eb35f0b. The figures are given
+in the following table (TRELLIS_COMB and TRELLIS_FF after packing).
+
+| Unit | `clk_dp` before | `clk_dp` now | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| `rfe_agc` | 180.18 MHz | 181.06 MHz | 1,077 | 551 | 0 | 1 |
+| `rfe_decimator` | 174.73 MHz | 181.32 MHz | 1,698 | 2,045 | 4 | 4 |
+
+```
+rfe_agc clk_dp: 181.06 MHz against 163.40 MHz, met
+rfe_decimator clk_dp: 181.32 MHz against 163.40 MHz, met
+```
+
+The AGC's TRELLIS_COMB count in this run includes the packer's route-through
+cells for the MULT18X18D inputs and is not comparable with the LUT column
+of the first table. Only the default seed was run.
