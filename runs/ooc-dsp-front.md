@@ -105,6 +105,6 @@ rfe_agc clk_dp: 181.06 MHz against 163.40 MHz, met
 rfe_decimator clk_dp: 181.32 MHz against 163.40 MHz, met
 ```
 
-The AGC's TRELLIS_COMB count in this run includes the packer's route-through
-cells for the MULT18X18D inputs and is not comparable with the LUT column
-of the first table. Only the default seed was run.
+The AGC's TRELLIS_COMB count rose from 744 to 1,077 and its TRELLIS_FF
+count from 488 to 551. Where the extra cells come from was not examined.
+Only the default seed was run.
