@@ -95,11 +95,12 @@ if any(chains.values()) or any(estimators.values()):
 
 # Memory clock enable
 # The enable reaches its falling-edge relaunch registers beside the CK pins
-# in half a clk_mem cycle, so its register and theirs are kept within a few
-# tiles of the CK output.
+# in half a clk_mem cycle, so its register and theirs are kept within ten
+# tiles of the CK output. Four tiles held the half cycle but left the enable's
+# own full-cycle input 5.3 ns of route from the controller.
 CK_ENABLE_CELLS = ["capture.controller.io_ck_enable", "capture.pins.ck_enable_fall",
                    "capture.pins.ck_disable_fall"]
-CK_REACH = 4
+CK_REACH = 10
 
 # nextpnr's cell map iterates only in a plain for loop, not in a comprehension
 ck_io = None
