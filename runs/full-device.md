@@ -423,3 +423,41 @@ one register, the capture FIFO word loaded in every cycle, the slot error
 check registered, the memory clock enable registers held within four tiles
 of the CK pin, and in the ADC capture the lane under training and the slip
 arc registered before use.
+
+## Release run 13 (commit 6b21a82)
+
+`make -k release` ran on commit 6b21a82 with router1, the DSP plan of
+`flow/floorplan.py`, the AGC multiplier in its DSP block, the elastic output
+voided at the band registers and the capture, link and memory clock fixes
+above. Synthesis gave 47,801 LUT4 and 57,411 flip-flops, and nextpnr packed
+51,740 TRELLIS_COMB. Seeds 3 and 4 meet setup and hold on every clock.
+Figures in MHz from `flow/check_timing.py` (setup slack in ns in brackets):
+
+| Clock | Target | Seed 3 | Seed 4 |
+|---|---|---|---|
+| adc_a_clk | 122.88 | 145.43 (1.262) | 145.37 (1.259) |
+| adc_b_clk | 122.88 | 130.40 (0.469) | 133.21 (0.631) |
+| clk_dp | 122.88 | 123.95 (0.070) | 128.63 (0.364) |
+| clk_est | 92.16 | 108.27 (1.614) | 122.88 (2.712) |
+| clk_link | 122.88 | 152.39 (1.572) | 158.00 (1.805) |
+| clk_mem | 100.00 | 106.08 (0.573) | 100.05 (0.005) |
+| clk_reg | 50.00 | 106.30 (10.593) | 111.31 (11.016) |
+| RWDS capture | 100.00 | 250.13 (6.002) | 285.39 (6.496) |
+
+Router1 routed seeds 3 and 4 in about ten minutes. Seeds 1 and 2 were still
+ripping up the last 200 to 300 arcs after more than 12 minutes of routing
+and are reported with the next run. The routed crossing check gives
+`crossings: 1193 routed arcs in 32 clock pairs, 0 faults` on both seeds, and
+the seed 3 bitstream packs (`ecppack --compress`, 1,322,552 bytes). The worst
+paths that remain are:
+
+```
+seed 3  clk_dp  8.07 ns  band_estimator[0].entries.full_flag -> wr_full -> 2.83 route -> push -> 2.64 route -> full_flag
+seed 4  clk_dp  7.77 ns  chain[1].agc.window -> rounding carry chain -> saturation -> operand select -> MULT18X18D input
+seed 4  clk_mem 9.99 ns  pins.sync_strobe_pointer -> strobe compare -> controller.writing -> 5.25 route -> io_ck_enable
+```
+
+The last one is the price of the four-tile region that holds the memory
+clock enable beside the CK pin: the half-cycle path into the relaunch
+registers is short, but the enable's own input now crosses from the
+controller. The region was widened to ten tiles for the next run.
