@@ -19,7 +19,9 @@ if [ "$router" = router2 ]; then
     router_options="--threads ${PNR_THREADS:-2} ${PNR_ROUTER_OPTIONS:-}"
 fi
 
-timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+# A seed whose router stalls is stopped after 90 minutes, three times a normal
+# run, and then has no report, so the timing check fails on it.
+timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --placer static --seed "$seed" --pre-place flow/floorplan.py \
     --router "$router" $router_options \
     --lpf "$lpf" --json "$netlist" \
