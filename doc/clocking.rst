@@ -51,18 +51,31 @@ feedback is taken from CLKOP, so the VCO runs at
 because CLKOS2 and CLKOS3 have no route to an edge clock, and it is CLKOP.
 The outputs are listed in the following table.
 
-=======  ========  ======  =======  ==============  ==================
-Output   Divider   CPHASE  FPHASE   Frequency       Net
-=======  ========  ======  =======  ==============  ==================
-CLKOP    3         2       0        245.76 MHz      ``clk_link_pll``
-CLKOS    6         5       0        122.88 MHz      ``clk_dp``
-CLKOS2   8         7       0        92.16 MHz       ``clk_est``
-CLKOS3   off
-=======  ========  ======  =======  ==============  ==================
+=======  ========  ======  =======  ==================  ==================
+Output   Divider   CPHASE  FPHASE   Frequency           Net
+=======  ========  ======  =======  ==================  ==================
+CLKOP    3         2       0        245.76 MHz          ``clk_link_pll``
+CLKOS    6         5       0        122.88 MHz          ``clk_dp``
+CLKOS2   8         7       0        92.16 MHz           ``clk_est``
+CLKOS3   6         6       4        122.88 MHz, 90°     ``clk_dp90``
+=======  ========  ======  =======  ==================  ==================
 
 CPHASE equal to the divider minus one places an output at zero phase, so the
 rising edges of CLKOP and CLKOS coincide every 8.14 ns and CLKOS2 shares one
-of them every 32.55 ns.
+of them every 32.55 ns. CLKOS3 is one CPHASE step and four FPHASE steps later
+than CLKOS. That is 1.5 VCO periods or 2.03 ns, a quarter of the ``clk_dp``
+period, and ``clk_dp90`` is used only by the start detector of the elastic
+buffers (section 5.2).
+
+The FPHASE step is taken as one eighth of a VCO period, which is how the
+Trellis PLL calculator (``ecppll``) splits a phase into CPHASE and FPHASE. It
+was not confirmed against the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and
+Usage Guide, so it is an assumption, and ``clk_mem90`` (section 2.3) rests on
+it too. The project's EHXPLLL model delays every output by
+CPHASE - DIV + 1 + FPHASE / 8 VCO periods, and ``tb/unit/tb_dp_quarter.v``
+checks on ``rfe_clocks`` that ``clk_dp90`` rises 2,034.5 ps (within 1.1 ps)
+after ``clk_dp`` and falls half a period later. It fails when CLKOS3 loses
+its FPHASE or when the model ignores it.
 
 2.3 Local PLL
 -------------
@@ -183,6 +196,12 @@ write pointer is sampled on both edges of ``clk_dp``, each through two flops,
 and the falling-edge copy is retimed to the rising edge. The two samplers
 give two fills, one per read edge, each measured against the read pointer.
 
+Two more samplers take the same pointer on both edges of ``clk_dp90``, each
+through two flops, and their falling-edge copy is retimed to the rising edge
+of ``clk_dp90``. They never place the pointer. They form the quarter
+detector of section 5.2, whose one-bit result is registered in ``clk_dp90``
+and relaunched into ``clk_dp``.
+
 5.2 Start rule
 --------------
 
@@ -192,16 +211,28 @@ is placed so that the fill seen by one sampler equals that sampler's target.
 The start record holds the target of each sampler and the sampler that sits
 nearest the write edge, and the sampler in use is always the other one.
 
-The first start after configuration takes the read edge from a phase
-detector. The difference between the two sampled pointers shows which half of
-the datapath cycle holds the write edge. The rising-edge sampler is used when
-the write edge lies in the half that ends at the rising edge, and the
-falling-edge sampler otherwise. The sampler in use gets the target fill 4,
-and the other sampler's fill is measured two cycles later and stored as its
-target. The record is then valid and only configuration clears it. Every later
-restart and clock recovery places the read pointer from the stored record,
-so at any phase the same pointer distance and the same latency result. The
-host can read the record and write it back after a reload.
+The first start after configuration takes the read edge from the quarter
+detector. The two ``clk_dp90`` samplers sample the pointer a quarter cycle
+after each ``clk_dp`` edge, so their samples differ by one exactly when the
+write edge lies within a quarter cycle of the rising edge of ``clk_dp``, and
+otherwise it lies within a quarter cycle of the falling edge. The sampler of
+the other edge is used, which is then at least a quarter cycle (2.03 ns) from
+the write edge, and the sampler of the near edge is marked NEAR in the record.
+The sampler in use gets the target fill 4, and the other sampler's fill is
+measured two cycles later and stored as its target. The record is then valid
+and only configuration clears it. Every later restart and clock recovery
+places the read pointer from the stored record, so at any phase the same
+pointer distance and the same latency result. The host can read the record
+and write it back after a reload.
+
+The quarter detector flips where the write edge passes an edge of
+``clk_dp90``. There both ``clk_dp`` samplers are a quarter cycle from the write
+edge, so either choice is safe, and a detector sample that resolves late only
+picks the other safe sampler. A record restored at a phase that has moved by
+less than a quarter cycle since it was made places the pointer from a sampler
+that still takes the same write, so the latency is unchanged. The quarter
+margin is reduced by the skew between the ``clk_dp`` and ``clk_dp90`` clock
+trees, which nextpnr does not report.
 
 5.3 Fill check and drift
 ------------------------
@@ -233,20 +264,29 @@ register. The unit testbench measures it from the ADC clock edge that starts
 a sample to the start of the ``clk_dp`` cycle that carries it, with slip 1 on
 every lane and before the lane delay. The results are given in the following
 table, where the phase is the time of the ADC rising edge after a falling
-edge of ``clk_dp``.
+edge of ``clk_dp``, so the rising edge of ``clk_dp`` is at 4,069 ps and the
+edges of ``clk_dp90`` at 2,034 and 6,103 ps.
 
 ===========  ==========================  =========================
 Phase (ps)   ``dp_count`` - sample       Latency
 ===========  ==========================  =========================
 0            15                          14.5 cycles, 118.0 ns
-4049         15                          14.0 cycles, 114.0 ns
+2000         15                          14.25 cycles, 116.0 ns
+2500         16                          15.19 cycles, 123.6 ns
+4049         16                          15.0 cycles, 122.1 ns
 4069         16                          15.0 cycles, 122.1 ns
-8118         16                          14.5 cycles, 118.1 ns
+8118         16                          14.5 cycles, 118.0 ns
 ===========  ==========================  =========================
 
-Within that range the latency depends only on the ADC clock phase. The step
-of one cycle falls at the phase where the first start changes its sampler,
-and the start record keeps every later start on the same side of it.
+Within that range the latency depends only on the ADC clock phase, and it
+runs from 14.25 cycles (116.0 ns) just before the falling edge of ``clk_dp90``
+to 15.25 cycles (124.1 ns) just after it. The step of one cycle falls where
+the first start changes from the rising-edge to the falling-edge sampler, a
+quarter cycle before the rising edge of ``clk_dp``, and the start record
+keeps every later start on the same side of it. The change back to the
+rising-edge sampler a quarter cycle after that edge causes no step, because
+the retimed falling-edge copy reaches the read side in the same cycle as the
+rising-edge copy would.
 
 In the unit testbench a gap of one cycle is declared 4 cycles before the
 first stale entry is read, because the target fill keeps 4 entries between
@@ -261,36 +301,51 @@ the following table. Each bound is the largest routed delay allowed from the
 launching register to the first capturing register, and for a bus also the
 largest skew between its bits.
 
-=========  =========  ============================  ===============================  ===================
-From       To         Signal                        Structure                        Bound
-=========  =========  ============================  ===============================  ===================
-pins       ADC        12 data lanes                 DELAYF and IDDRX1F on the ADC    trained eye
-                                                    clock pad
-ADC        datapath   samples (25 bits)             16-entry LUT RAM, read 4 or      16.3 ns
-                                                    more entries behind the write
-ADC        datapath   write pointer (4 bits)        Gray code, two flops on each     8.14 ns, skew
-                                                    edge of ``clk_dp``               8.14 ns
-ADC        datapath   activity toggle               two flops                        8.14 ns
-ADC        datapath   writing, training, error      two flops, levels                8.14 ns
-datapath   ADC        band hold and ``rst_dp``      ``rfe_reset_sync`` in the ADC    none (asynchronous
-                                                    domain                           assertion)
-register   ADC        lane store (108 bits),        two flops, data held, samples    8.14 ns
-                      change and train toggles      void for 8 cycles after a
-                                                    change
-ADC        register   training result (13 bits)     ``rfe_handshake``                8.14 ns, skew
-                                                                                     8.14 ns
-register   datapath   band reset bit                two flops, level                 8.14 ns
-register   datapath   start record write (16 bits)  ``rfe_handshake``                8.14 ns, skew
-                                                                                     8.14 ns
-datapath   register   status and start record       ``rfe_handshake``, sent          8.14 ns, skew
-                      (48 bits)                     continuously                     8.14 ns
-ADC        lane I/O   DELAYF LOADN and MOVE         registered, MOVE 2 cycles high   none (held 16 ns)
-                                                    and 2 low
-=========  =========  ============================  ===============================  ===================
+============  ============  ============================  ===============================  ===================
+From          To            Signal                        Structure                        Bound
+============  ============  ============================  ===============================  ===================
+pins          ADC           12 data lanes                 DELAYF and IDDRX1F on the ADC    trained eye
+                                                          clock pad
+ADC           datapath      samples (25 bits)             16-entry LUT RAM, read 4 or      16.3 ns
+                                                          more entries behind the write
+ADC           datapath      write pointer (4 bits)        Gray code, two flops on each     8.14 ns, skew
+                                                          edge of ``clk_dp``               8.14 ns
+ADC           datapath 90°  write pointer (4 bits)        Gray code, two flops on each     8.14 ns, skew
+                                                          edge of ``clk_dp90``             8.14 ns
+datapath 90°  datapath 90°  retimed pointer copy          falling to rising edge of        4.07 ns
+                            (4 bits)                      ``clk_dp90``, half a cycle
+datapath 90°  datapath      quarter detector result       register relaunched three        5.00 ns
+                            (1 bit)                       quarters of a cycle later
+ADC           datapath      activity toggle               two flops                        8.14 ns
+ADC           datapath      writing, training, error      two flops, levels                8.14 ns
+datapath      ADC           band hold and ``rst_dp``      ``rfe_reset_sync`` in the ADC    none (asynchronous
+                                                          domain                           assertion)
+register      ADC           lane store (108 bits),        two flops, data held, samples    8.14 ns
+                            change and train toggles      void for 8 cycles after a
+                                                          change
+ADC           register      training result (13 bits)     ``rfe_handshake``                8.14 ns, skew
+                                                                                           8.14 ns
+register      datapath      band reset bit                two flops, level                 8.14 ns
+register      datapath      start record write (16 bits)  ``rfe_handshake``                8.14 ns, skew
+                                                                                           8.14 ns
+datapath      register      status and start record       ``rfe_handshake``, sent          8.14 ns, skew
+                            (48 bits)                     continuously                     8.14 ns
+ADC           lane I/O      DELAYF LOADN and MOVE         registered, MOVE 2 cycles high   none (held 16 ns)
+                                                          and 2 low
+============  ============  ============================  ===============================  ===================
 
 Each ``rfe_handshake`` and ``rfe_async_fifo`` joins the resets of its two
 ends through ``rfe_crossing_reset``, which releases each end through its own
 three-flop synchronizer.
+
+The quarter detector result leaves a ``clk_dp90`` register a quarter cycle
+after a ``clk_dp`` rising edge and is taken by the next ``clk_dp`` rising edge,
+6.10 ns later. Its bound keeps 1.10 ns of that for flop setup and the skew
+between the two clock trees. The result is a level that changes only when the ADC phase
+crosses a ``clk_dp90`` edge, where either value is safe, so a late capture
+costs nothing but a cycle. nextpnr times ``clk_dp90`` alone like every other
+clock, so these bounds are checked on the routed design by the crossing
+check.
 
 ``rfe_async_fifo`` shows its head entry on ``rd_data`` while ``rd_empty`` is
 low, and both flags are 1 while either end is in reset. The empty and full

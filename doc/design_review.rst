@@ -77,12 +77,18 @@ The faults of the first review are given in the following table.
        sample between restarts.
      - serious
      - The start choice is made once, kept until a reload and readable and
-       writable by the host. The CLKDIVF phase is measured and the divider
-       restarted until it is right.
-     - ``tb/unit/run_adc_band.sh`` (32 phases, 13 restarts each, a reload
-       with the choice written back); ``tb/unit/run_tb_link.sh`` (divider
-       seeds and phases at the detector threshold); top-level phase cases
-       (``tb/run.sh full``).
+       writable by the host. The first start samples the write pointer on a
+       90 degree copy of clk_dp as well and uses the clk_dp edge at least a
+       quarter cycle from the write edge, so a record restored after a small
+       phase move places the pointer from the same write. The CLKDIVF phase
+       is measured and the divider restarted until it is right.
+     - ``tb/unit/run_adc_band.sh`` (36 phases, 13 restarts each, a reload
+       with the choice written back, four reloads with the ADC clock moved
+       10 ps across a ``clk_dp`` or ``clk_dp90`` edge, and a planted
+       half-cycle start rule that fails the move at 8,133 ps);
+       ``tb/unit/run_tb_link.sh`` (divider seeds and phases at the detector
+       threshold); top-level phase cases (``tb/run.sh phase``, 32 cases,
+       including the record made at 4,064 ps and restored at 4,074 ps).
    * - R7
      - After a reset of one end of a crossing the pointers disagree, and an
        untagged estimator entry lands on another carrier's taps.

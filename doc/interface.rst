@@ -114,7 +114,7 @@ Bit time                                     4.07 ns             from the 122.88
 Delay range of a lane                        128 taps, 3.2 ns    assumed tap of about 25 ps
 Skew between lanes of one band, trained      up to 8 ns          simulated, slips 1 to 3
 Eye needed at the IDDRX1F                    not budgeted        device figures not available
-ADC pin to ``band_i``                        114 to 122 ns       plus the lane delay, simulated
+ADC pin to ``band_i``                        116 to 124 ns       plus the lane delay, simulated
 Clock absence declared                       16 ``clk_dp``       cycles with no toggle seen
 Clock seen running before recovery starts    1,024 ``clk_dp``    cycles
 Lane reload after a restart or DELAY write   about 520 ADC       cycles, samples invalid

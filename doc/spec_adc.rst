@@ -88,13 +88,18 @@ training again.
 ================
 
 The buffer is 16 entries deep and is read with a target fill of 4 entries on
-the sampler in use. The fill of each sampler is reported in STATUS, and the
-target of the sampler in use and the start edges are given to the link frame
-on ``buffer_fill`` and ``buffer_edges``. The latency from the ADC pin to
-``band_i`` is 14 to 15 datapath cycles (114 to 122 ns) plus the lane
-delay, set by the ADC clock phase, and repeats to the sample across every
-reset, clock recovery and reload with the START record restored. Band sample t is the one on ``band_i`` in the ``clk_dp`` cycle where
-``dp_count`` equals t.
+the sampler in use. The first start uses the ``clk_dp`` edge that is at least
+a quarter cycle from the ADC clock edge, found by sampling the write pointer
+on both edges of ``clk_dp90``. The fill of each sampler is reported in
+STATUS, and the target of the sampler in use and the start edges are given to
+the link frame on ``buffer_fill`` and ``buffer_edges``. The latency from the
+ADC pin to ``band_i`` is 14.25 to 15.25 datapath cycles (116 to 124 ns) plus
+the lane delay, set by the ADC clock phase, and repeats to the sample across
+every reset, clock recovery and reload with the START record restored. A
+record written back after a reload also keeps the latency when the ADC clock
+phase has moved by less than a quarter cycle since the record was made. Band
+sample t is the one on ``band_i`` in the ``clk_dp`` cycle where ``dp_count``
+equals t.
 
 These figures hold for trained lanes. Untrained lanes run with the reset
 slip, and the top-level testbench then measures a band one cycle earlier
@@ -117,6 +122,7 @@ Port                  Width  Clock      Meaning
 ``adc_i_pad``         6      pad        I lanes
 ``adc_q_pad``         6      pad        Q lanes
 ``clk_dp``            1                 datapath clock
+``clk_dp90``          1                 datapath clock delayed by 90 degrees
 ``rst_dp``            1      datapath   datapath reset
 ``dp_count``          32     datapath   free-running sample counter
 ``clk_reg``           1                 register clock
@@ -218,4 +224,12 @@ band reset, a datapath reset, a register reset, gaps of 1, 4, 8 and 15 ADC
 cycles, a runt pulse, a 2.4 us clock stop, a 2.1 ns phase drift with a
 restart, and a reload with the START record written back. The run is
 repeated at ADC clock phases over the whole cycle, including points within
-20 ps of both sampling edges, with and without edge jitter.
+20 ps of both sampling edges and of both ``clk_dp90`` edges, with and without
+edge jitter. Four runs restart the band with the record of its first start
+after moving the ADC clock by 10 ps across a ``clk_dp`` or ``clk_dp90`` edge
+(8,133, 4,064, 2,029 and 6,098 ps), and the latency must not change. A
+planted fault that takes the first start from the half of the cycle holding
+the write edge fails the run at 8,133 ps with the latency one sample longer.
+``tb/unit/tb_dp_quarter.v`` checks the phase of ``clk_dp90`` from
+``rfe_clocks`` and the PLL model. ``tb/unit/run_adc_band.sh`` runs all of
+these and the planted faults.

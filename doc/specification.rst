@@ -421,7 +421,7 @@ the document that derives each.
 Buffer                   Depth           Fill                                            Source
 =======================  ==============  ==============================================  ========================================
 ADC elastic buffer       16 x 25 bits    target 4, a step of 2, or of both samplers,     Clock and Reset Plan, section 5
-                                         is a fault, latency 14 to 15 ``clk_dp`` cycles
+                                         is a fault, latency 14.25 to 15.25 ``clk_dp`` cycles
 Link slot FIFO           512 x 288 bits  at most 1 entry, read 5 ``clk_link`` cycles     Link Clocking and Datapath Crossing,
                                          plus u after the write, 8 cycles apart          section 5.2
 Capture FIFO             512 x 66 bits   peak 32 + 22 / 6.51 = 35.4, so 36, or 46        Capture Engine and HyperRAM Controller,
@@ -446,12 +446,12 @@ first bit of the first slot that carries it.
 ====================================================  ====================  ========================================
 Stage                                                 Time                  Source
 ====================================================  ====================  ========================================
-ADC pin to band sample, plus up to 3.2 ns lane delay  114 to 122 ns         Clock and Reset Plan, section 5.4
+ADC pin to band sample, plus up to 3.2 ns lane delay  116 to 124 ns         Clock and Reset Plan, section 5.4
 Band sample 8n to ``slot_strobe`` of n (104 cycles)   846 ns                Datapath, Image Canceller and Estimator,
                                                                             section 11
 Slot bus register copy at the top level (1 cycle)     8.14 ns               section 3.3
 Slot presented to the first bit at the link pins      73.0 to 77.1 ns       Baseband Link, section 4
-Sum of the stages                                     1,041 to 1,056 ns
+Sum of the stages                                     1,043 to 1,058 ns
 Measured, band A                                      1,096.6 ns            Top-Level Testbench and Simulation
                                                                             Models, section 6
 Measured, band B                                      1,093.6 ns            Top-Level Testbench and Simulation

@@ -47,12 +47,14 @@ module rfe_top #(
    // =========================================================================
 
    wire clk_dp, clk_est, clk_link_pll, dp_locked;
+   wire clk_dp90;
    wire clk_mem, clk_mem90, clk_reg, local_locked;
 
    rfe_clocks clocks (
       .ref_clk      (ref_clk),
       .osc_clk      (osc_clk),
       .clk_dp       (clk_dp),
+      .clk_dp90     (clk_dp90),
       .clk_est      (clk_est),
       .clk_link_pll (clk_link_pll),
       .dp_locked    (dp_locked),
@@ -174,6 +176,7 @@ module rfe_top #(
       .adc_i_pad       (adc_a_i),
       .adc_q_pad       (adc_a_q),
       .clk_dp          (clk_dp),
+      .clk_dp90        (clk_dp90),
       .rst_dp          (rst_dp_adc_a),
       .dp_count        (adc_a_count),
       .clk_reg         (clk_reg),
@@ -202,6 +205,7 @@ module rfe_top #(
       .adc_i_pad       (adc_b_i),
       .adc_q_pad       (adc_b_q),
       .clk_dp          (clk_dp),
+      .clk_dp90        (clk_dp90),
       .rst_dp          (rst_dp_adc_b),
       .dp_count        (adc_b_count),
       .clk_reg         (clk_reg),

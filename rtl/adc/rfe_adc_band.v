@@ -11,6 +11,7 @@ module rfe_adc_band #(
    input  wire [5:0]    adc_q_pad,
 
    input  wire          clk_dp,
+   input  wire          clk_dp90,
    input  wire          rst_dp,
    input  wire [31:0]   dp_count,
 
@@ -249,6 +250,7 @@ module rfe_adc_band #(
       .writing         (writing),
       .activity_toggle (activity_toggle),
       .clk_dp          (clk_dp),
+      .clk_dp90        (clk_dp90),
       .rst_dp          (rst_dp),
       .dp_count        (dp_count),
       .soft_reset      (soft_reset),

@@ -18,8 +18,9 @@ module rfe_adc_elastic #(
    input  wire        writing,
    input  wire        activity_toggle,
 
-   // Datapath clock
+   // Datapath clock and its 90 degree copy
    input  wire        clk_dp,
+   input  wire        clk_dp90,
    input  wire        rst_dp,
    input  wire [31:0] dp_count,
    input  wire        soft_reset,
@@ -90,9 +91,8 @@ module rfe_adc_elastic #(
       fall_gray <= fall_meta;
    end
 
-   reg       rise_advance;
-   reg       fall_advance;
-   reg [3:0] edge_offset;
+   reg rise_advance;
+   reg fall_advance;
 
    wire [3:0] rise_binary = gray_to_binary(rise_gray);
    wire [3:0] fall_binary = gray_to_binary(fall_gray_retimed);
@@ -103,8 +103,41 @@ module rfe_adc_elastic #(
       fall_pointer      <= fall_binary;
       rise_advance      <= (rise_binary == rise_pointer + 1'b1);
       fall_advance      <= (fall_binary == fall_pointer + 1'b1);
-      edge_offset       <= rise_binary - fall_binary;
    end
+
+   // Quarter detector
+   // Both edges of clk_dp90 sample the Gray pointer, a quarter cycle after
+   // each clk_dp edge. The falling-edge copy is retimed to the rising edge,
+   // and the two copies differ by one when the write edge lies within a
+   // quarter cycle of the clk_dp rising edge.
+   (* async_reg = "true" *) reg [3:0] quarter_rise_meta;
+   (* async_reg = "true" *) reg [3:0] quarter_rise_gray;
+   (* async_reg = "true" *) reg [3:0] quarter_fall_meta;
+   (* async_reg = "true" *) reg [3:0] quarter_fall_gray;
+   reg [3:0] quarter_fall_retimed;
+   reg       quarter_near_rise;
+
+   always @(posedge clk_dp90) begin
+      quarter_rise_meta <= write_gray;
+      quarter_rise_gray <= quarter_rise_meta;
+   end
+
+   always @(negedge clk_dp90) begin
+      quarter_fall_meta <= write_gray;
+      quarter_fall_gray <= quarter_fall_meta;
+   end
+
+   always @(posedge clk_dp90) begin
+      quarter_fall_retimed <= quarter_fall_gray;
+      quarter_near_rise    <= (gray_to_binary(quarter_rise_gray) - gray_to_binary(quarter_fall_retimed) == 4'd1);
+   end
+
+   // The result is relaunched into clk_dp three quarters of a cycle later.
+   // It is a level of the clock phase, so a cycle of delay costs nothing.
+   reg write_near_rise;
+
+   always @(posedge clk_dp)
+      write_near_rise <= quarter_near_rise;
 
    // Activity monitor
    wire activity_sync;
@@ -207,7 +240,7 @@ module rfe_adc_elastic #(
    assign state_code = state[2:0];
    assign running    = (state == S_RUN);
 
-   wire       use_edge    = record_valid ? !near_edge : (edge_offset == 4'd1) ? RISE : FALL;
+   wire       use_edge    = record_valid ? !near_edge : write_near_rise ? FALL : RISE;
    wire [3:0] use_pointer = (use_edge == RISE) ? rise_pointer : fall_pointer;
    wire       use_advance = (use_edge == RISE) ? rise_advance : fall_advance;
    wire       use_settled = (use_edge == RISE) ? (rise_error == 4'd0) : (fall_error == 4'd0);
@@ -257,8 +290,8 @@ module rfe_adc_elastic #(
             end
 
             // The read pointer is placed so that the sampler in use shows its
-            // target fill on the next cycle. The first start takes the edge
-            // from the half of the cycle that holds the write edge.
+            // target fill on the next cycle. The first start uses the sampler
+            // at least a quarter cycle from the write edge.
             S_PLACE: begin
                read_pointer <= use_pointer + 1'b1 - use_target;
                if (!record_valid) begin

@@ -8,6 +8,7 @@ module rfe_clocks (
    input  wire osc_clk,
 
    output wire clk_dp,
+   output wire clk_dp90,
    output wire clk_est,
    output wire clk_link_pll,
    output wire dp_locked,
@@ -21,11 +22,14 @@ module rfe_clocks (
    // Datapath PLL
    // VCO 737.28 MHz = 122.88 MHz x CLKFB_DIV 2 x CLKOP_DIV 3. CPHASE = DIV - 1
    // aligns every output with CLKOP. CLKOP carries the link edge clock
-   // because CLKOS2 and CLKOS3 have no route to an edge clock.
+   // because CLKOS2 and CLKOS3 have no route to an edge clock. CLKOS3 is
+   // delayed by 1.5 VCO periods (CPHASE one above aligned plus FPHASE 4/8),
+   // which is 2.03 ns or 90 degrees of clk_dp.
    (* FREQUENCY_PIN_CLKI   = "122.88" *)
    (* FREQUENCY_PIN_CLKOP  = "245.76" *)
    (* FREQUENCY_PIN_CLKOS  = "122.88" *)
    (* FREQUENCY_PIN_CLKOS2 = "92.16" *)
+   (* FREQUENCY_PIN_CLKOS3 = "122.88" *)
    (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
    EHXPLLL #(
       .PLLRST_ENA       ("DISABLED"),
@@ -50,7 +54,11 @@ module rfe_clocks (
       .CLKOS2_ENABLE    ("ENABLED"),
       .CLKOS2_DIV       (8),
       .CLKOS2_CPHASE    (7),
-      .CLKOS2_FPHASE    (0)
+      .CLKOS2_FPHASE    (0),
+      .CLKOS3_ENABLE    ("ENABLED"),
+      .CLKOS3_DIV       (6),
+      .CLKOS3_CPHASE    (6),
+      .CLKOS3_FPHASE    (4)
    ) datapath_pll (
       .CLKI         (ref_clk),
       .CLKFB        (clk_link_pll),
@@ -69,7 +77,7 @@ module rfe_clocks (
       .CLKOP        (clk_link_pll),
       .CLKOS        (clk_dp),
       .CLKOS2       (clk_est),
-      .CLKOS3       (),
+      .CLKOS3       (clk_dp90),
       .LOCK         (dp_locked),
       .INTLOCK      (),
       .REFCLK       (),

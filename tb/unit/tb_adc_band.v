@@ -6,12 +6,14 @@
 
 module tb_adc_band;
 
-   localparam integer PERIOD = 8138;
-   localparam integer HALF   = 4069;
+   localparam integer PERIOD  = 8138;
+   localparam integer HALF    = 4069;
+   localparam integer QUARTER = 2034;
 
    // Run options
    integer phase_ps;
    integer jitter_ps;
+   integer reload_shift_ps;
    integer seed;
    integer skip_training;
    reg [8:0] preset_delay [0:11];
@@ -22,6 +24,14 @@ module tb_adc_band;
 
    always #(HALF) clk_dp = ~clk_dp;
    always #10000 clk_reg = ~clk_reg;
+
+   // clk_dp90 lags clk_dp by a quarter period, as CLKOS3 of the datapath PLL
+   reg clk_dp90 = 1'b0;
+
+   initial begin
+      #(QUARTER);
+      forever #(HALF) clk_dp90 = ~clk_dp90;
+   end
 
    reg [31:0] dp_count = 32'd0;
    always @(posedge clk_dp)
@@ -80,6 +90,7 @@ module tb_adc_band;
       integer lane;
       if (!$value$plusargs("phase=%d", phase_ps))        phase_ps = 1000;
       if (!$value$plusargs("jitter=%d", jitter_ps))      jitter_ps = 0;
+      if (!$value$plusargs("reload_shift=%d", reload_shift_ps)) reload_shift_ps = 0;
       if (!$value$plusargs("seed=%d", seed))             seed = 1;
       if (!$value$plusargs("skew_max=%d", skew_max))     skew_max = 1400;
       for (lane = 0; lane < 12; lane = lane + 1)
@@ -136,6 +147,7 @@ module tb_adc_band;
       .adc_i_pad       (adc_i_pad),
       .adc_q_pad       (adc_q_pad),
       .clk_dp          (clk_dp),
+      .clk_dp90        (clk_dp90),
       .rst_dp          (rst_dp),
       .dp_count        (dp_count),
       .clk_reg         (clk_reg),
@@ -422,6 +434,25 @@ module tb_adc_band;
       repeat (2000) @(posedge clk_dp);
       $display("%t start record %h fill %0d edges %b", $time, sts_start, buffer_fill, buffer_edges);
 
+      // Reload at a moved phase
+      // The record of the first start is written back while the ADC clock
+      // moves by reload_shift ps, as after a reload of the device at a
+      // slightly different phase. The latency must not change.
+      if (reload_shift_ps != 0) begin
+         record_before = sts_start;
+         force dut.elastic.record_valid = 1'b0;
+         @(posedge clk_dp) release dut.elastic.record_valid;
+         @(posedge clk_reg) cfg_reset <= 1'b1;
+         write_start(record_before);
+         drift_ps = drift_ps + reload_shift_ps;
+         reg_cycles(20);
+         @(posedge clk_reg) cfg_reset <= 1'b0;
+         wait_running(40);
+         repeat (2000) @(posedge clk_dp);
+         $display("%t restart at %0d ps with the record %h of %0d ps: record %h, %0d errors", $time,
+                  phase_ps + drift_ps, record_before, phase_ps, sts_start, errors);
+      end
+
       if (collisions) begin
          run_collisions;
          $display("tb_adc_band requests that meet: %0d samples checked, %0d valid starts, %0d training starts, %0d errors",
@@ -550,8 +581,8 @@ module tb_adc_band;
       wait_running(40);
       repeat (2000) @(posedge clk_dp);
 
-      $display("tb_adc_band phase %0d jitter %0d: %0d samples checked, %0d valid starts, %0d errors, record %h",
-               phase_ps, jitter_ps, checked, valid_rises, errors, sts_start);
+      $display("tb_adc_band phase %0d jitter %0d shift %0d: %0d samples checked, %0d valid starts, %0d errors, record %h",
+               phase_ps, jitter_ps, reload_shift_ps, checked, valid_rises, errors, sts_start);
       if (errors == 0 && checked > 10000) $display("PASS"); else $display("FAIL");
       $finish;
    end
