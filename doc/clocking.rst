@@ -221,7 +221,8 @@ the write edge, and the sampler of the near edge is marked NEAR in the record.
 The sampler in use gets the target fill 4, and the other sampler's fill is
 measured two cycles later and stored as its target. The record is then valid
 and only configuration clears it. Every later restart and clock recovery
-places the read pointer from the stored record, so at any phase the same
+places the read pointer from the stored record, and measures the near
+sampler's target again in the same way, so at any phase the same
 pointer distance and the same latency result. The host can read the record
 and write it back after a reload.
 
@@ -246,7 +247,8 @@ after the near one has been quiet for 512 cycles, and it then becomes the
 near one. A real gap moves both samplers within two cycles, so the second
 step always finds the quiet count cleared and is declared a fault. After a
 start, one hand-over is allowed at once, because nothing is known of the
-write edge yet.
+write edge yet. That step clears the quiet count like any other, so a gap
+right after a start is still declared a fault on its second step.
 
 The record follows every accepted step, so a restart after drift places the
 pointer with the sampler that is away from the write edge and keeps the

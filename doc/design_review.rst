@@ -257,3 +257,93 @@ found are given in the following table.
      - ``make model`` (``model/murphi/tap_banks.m``) and ``tb_dp_est``, which
        releases the estimator reset on 24 consecutive clk_est edges, with the
        old feed kept as a planted fault.
+
+4 Review of the quarter-cycle start detector
+============================================
+
+The 90 degree copy of ``clk_dp`` and the quarter detector of the Clock and
+Reset Plan (sections 2.2 and 5) change the clock plan, so the plan was
+reviewed again by concrete cases, with only the requirements and the plan
+at hand. Times are in ps from the ``clk_dp`` rising edge. The cases and
+their state are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The write pointer may reach the ``clk_dp`` samplers 0.6 ns after the
+       ADC edge and the ``clk_dp90`` samplers 3.0 ns after it, both within
+       the 8.14 ns crossing bound. With the ADC edge at 7538 the write then
+       lands on the rising sampler while the detector reports the falling
+       edge near, so the sampler in use sits on the write edge. Skew between
+       pointer bits does the same.
+     - serious
+     - Not fixed. The quarter budget needs a bound on the spread of arrival
+       times at all 16 sampler flops of a band and on the skew of the two
+       clock trees. Neither is checked today. Listed in the known issues.
+     - No test. The routed crossing check bounds each arrival only.
+   * - Q2
+     - A one-sample gap right after a start steps the near sampler and then
+       the other, which could pass as the one hand-over allowed after a
+       start.
+     - serious as stated
+     - Not a fault of the design as built. The first step clears the quiet
+       count, so the second sampler's step is declared a fault (section 5.3).
+     - Gap cases of R8 in running bands. No gap within the first cycles
+       after a start is tested.
+   * - Q3
+     - The first start could read the detector before it has seen the
+       pointer move, and an idle pointer reads as "near falling".
+     - serious
+     - Not changed. The start waits for four clean advances of the sampler
+       in use, so the detector has seen the pointer move for several cycles
+       by then, but the count of cycles against the detector's pipeline was
+       not worked through.
+     - ``tb/run.sh phase`` and ``tb/unit/run_adc_band.sh`` start at every
+       phase and pass; no case aims at this.
+   * - Q4
+     - A record written back by the host after a reload would act only at
+       the next restart.
+     - serious as stated
+     - Not a fault of the design as built. A START write restarts a running
+       band from the written record (Interface, section 7).
+     - ``tb/unit/run_adc_band.sh`` with the planted fault
+       ``adc_band_start_no_restart``.
+   * - Q5
+     - Each band decides alone, so ADC phases of 6069 and 6169 give 116.0
+       and 124.0 ns, one sample apart, between the two bands.
+     - serious
+     - Not fixed. The two ADC clocks are independent, so any rule that maps
+       a phase to a read edge flips somewhere and two bands on either side
+       of the flip differ by one sample. Each band still repeats its own
+       latency to the sample. Listed in the known issues.
+     - No test.
+   * - Q6
+     - A record restored at a moved phase would keep a stale target for the
+       near sampler, and a later hand-over would add a cycle.
+     - minor
+     - Not a fault of the design as built. The near sampler's target is
+       measured again on every start, not only the first.
+     - ``tb/unit/run_adc_band.sh`` moved reloads (8133, 4064, 2029 and
+       6098 ps, each moved by 10 ps).
+   * - Q7
+     - "Moved by less than a quarter cycle" has no margin. A record made at
+       the flip and restored 2000 ps away leaves its sampler 34.5 ps from
+       the write edge.
+     - minor
+     - Not fixed. The allowed move is the quarter cycle less the budget of
+       Q1, which has no figure yet.
+     - Moved reloads of 10 ps only.
+
+The review also left open questions that were not shown to fail: the edge
+of CLKOP to which the PLL feedback locks after a reload, the FPHASE step
+(taken as an eighth of a VCO period and not confirmed for the device), the
+skew of the two clock trees, the reset of the samplers' own flops, drift
+that accumulates in one direction, and which of a record write and an
+accepted step wins in the same cycle.
