@@ -461,3 +461,29 @@ The last one is the price of the four-tile region that holds the memory
 clock enable beside the CK pin: the half-cycle path into the relaunch
 registers is short, but the enable's own input now crosses from the
 controller. The region was widened to ten tiles for the next run.
+
+## Release run 14 (commit 17dd126)
+
+Run 14 added the ADC capture change (lane under training and slip arc
+registered) and the ten-tile region for the memory clock enable to run 13.
+Figures in MHz from `flow/check_timing.py`:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| adc_a_clk | 122.88 | 171.59 | 150.88 | 162.76 | 176.96 |
+| adc_b_clk | 122.88 | 165.98 | 161.24 | 173.25 | 154.73 |
+| clk_dp | 122.88 | 119.80 | 123.41 | 128.62 | 122.12 |
+| clk_est | 92.16 | 115.77 | 101.42 | 101.65 | 105.90 |
+| clk_link | 122.88 | 163.56 | 166.89 | 173.46 | 166.14 |
+| clk_mem | 100.00 | 110.79 | 116.17 | 115.54 | 115.89 |
+
+Seeds 2 and 3 meet every clock and hold; seeds 1 and 4 miss `clk_dp` by
+0.21 and 0.05 ns. The registered lane select raised both ADC clocks by 20 to
+40 MHz, and the wider region lifted `clk_mem` on every seed. The lane
+select was nevertheless taken back: it lengthens every training step by a
+cycle, and with that timeline the top-level `carriers` case's datapath
+reset fell at another phase, where the gain words of the first frame after
+the reset read 0 against the model's initial code (8 of 3,036 slots of span
+2), the case of the known issue on slots after a datapath reset. Router1
+took 650 to 760 s on three seeds and 1,760 s on seed 2, whose last few
+hundred arcs were ripped up for more than 15 minutes.
