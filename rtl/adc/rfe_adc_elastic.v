@@ -412,12 +412,20 @@ module rfe_adc_elastic #(
    reg         staged_valid;
 
    // Valid rises only on an output sample boundary (dp_count[2:0] == 0)
-   wire last_valid = keep && delay_valid[OUTPUT_DELAY-2];
-   wire allow      = last_valid && delay_word[OUTPUT_DELAY-2][24] &&
-                     (staged_valid || dp_count[2:0] == 3'd6);
+   // allow is registered a cycle ahead from the stage before, so the staging
+   // register's 25 bits take it straight from a flop. It equals
+   // keep && delay_valid[1] && delay_word[1][24] && (staged_valid ||
+   // dp_count[2:0] == 6), term by term one cycle earlier.
+   reg allow;
 
-   always @(posedge clk_dp)
-      keep <= keep_next;
+   initial
+      allow = 1'b0;
+
+   always @(posedge clk_dp) begin
+      keep  <= keep_next;
+      allow <= keep_next && keep && delay_valid[OUTPUT_DELAY-3] && delay_word[OUTPUT_DELAY-3][24] &&
+               (allow || dp_count[2:0] == 3'd5);
+   end
 
    always @(posedge clk_dp)
       if (!keep)

@@ -67,6 +67,11 @@ module rfe_async_fifo #(
    assign wr_full  = wr_reset | full_flag;
 
    wire          push           = wr_en & ~wr_full;
+
+   // The flag and pointers take the push without its reset term, which the
+   // reset branch ahead of them already covers, so their logic stays apart
+   // from the write enable of every memory cell.
+   wire          push_running   = wr_en & ~full_flag;
    wire [PW-1:0] wr_binary_next = wr_binary + 1'b1;
    wire [PW-1:0] wr_gray_step   = wr_binary_next ^ (wr_binary_next >> 1);
 
@@ -78,14 +83,14 @@ module rfe_async_fifo #(
 
    always @(posedge wr_clk) begin
       rd_binary_seen <= gray_to_binary(rd_gray_sync);
-      full_flag      <= wr_reset ? full_on_reset : push ? full_on_push : full_on_hold;
+      full_flag      <= wr_reset ? full_on_reset : push_running ? full_on_push : full_on_hold;
    end
 
    always @(posedge wr_clk)
       if (wr_reset) begin
          wr_binary <= {PW{1'b0}};
          wr_gray   <= {PW{1'b0}};
-      end else if (push) begin
+      end else if (push_running) begin
          wr_binary <= wr_binary_next;
          wr_gray   <= wr_gray_step;
       end
@@ -107,6 +112,7 @@ module rfe_async_fifo #(
    assign rd_empty = rd_reset | empty_flag;
 
    wire          pop            = rd_en & ~rd_empty;
+   wire          pop_running    = rd_en & ~empty_flag;
    wire [PW-1:0] rd_binary_next = rd_binary + 1'b1;
    wire [PW-1:0] rd_gray_step   = rd_binary_next ^ (rd_binary_next >> 1);
    wire [DEPTH_LOG2-1:0] rd_address = pop ? rd_binary_next[DEPTH_LOG2-1:0]
@@ -119,14 +125,14 @@ module rfe_async_fifo #(
 
    always @(posedge rd_clk) begin
       wr_binary_seen <= gray_to_binary(wr_gray_sync);
-      empty_flag     <= rd_reset ? empty_on_reset : pop ? empty_on_pop : empty_on_hold;
+      empty_flag     <= rd_reset ? empty_on_reset : pop_running ? empty_on_pop : empty_on_hold;
    end
 
    always @(posedge rd_clk)
       if (rd_reset) begin
          rd_binary <= {PW{1'b0}};
          rd_gray   <= {PW{1'b0}};
-      end else if (pop) begin
+      end else if (pop_running) begin
          rd_binary <= rd_binary_next;
          rd_gray   <= rd_gray_step;
       end
