@@ -487,3 +487,39 @@ the reset read 0 against the model's initial code (8 of 3,036 slots of span
 2), the case of the known issue on slots after a datapath reset. Router1
 took 650 to 760 s on three seeds and 1,760 s on seed 2, whose last few
 hundred arcs were ripped up for more than 15 minutes.
+
+## Release runs 15 and 16 (commits 0ab11a2 and 556cb64)
+
+Run 15 started on commit 0ab11a2, which added the quarter-cycle start
+detector and its `clk_dp90` clock to the netlist of run 14. It was stopped
+during placement when the short top-level set failed on that commit (the
+registered lane select, see run 14), and no figures were taken. Run 16 ran
+on commit 556cb64, the detector with the lane select taken back. Synthesis
+gave the `clk_dp90` domain 48 flip-flops. Figures in MHz from
+`flow/check_timing.py`:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| adc_a_clk | 122.88 | 136.11 | 129.05 | 133.92 | 126.25 |
+| adc_b_clk | 122.88 | 141.26 | 141.58 | 133.64 | 127.40 |
+| clk_dp | 122.88 | 104.37 | 115.37 | 116.14 | 125.11 |
+| clk_dp90 | 122.88 | 210.66 | 225.73 | 135.10 | 230.52 |
+| clk_est | 92.16 | 114.32 | 116.82 | 111.88 | 109.17 |
+| clk_link | 122.88 | 160.33 | 177.56 | 155.93 | 171.00 |
+| clk_mem | 100.00 | 107.61 | 112.08 | 105.86 | 114.34 |
+| clk_reg | 50.00 | 110.58 | 106.32 | 106.12 | 111.36 |
+
+Only seed 4 meets every clock, so the release rule failed. The worst
+`clk_dp` paths were the estimator entry FIFO and the elastic buffer's allow:
+
+```
+seed 1  clk_dp  9.58 ns  entries.cross_reset.rst_cross_a -> wr_full -> 2.51 route -> push -> 2.73 route -> full_flag
+seed 3  clk_dp  8.61 ns  adc_a.elastic.delay_valid -> 2.89 route -> allow -> 2.50 route -> allow -> 2.18 route -> staged_q
+seed 3  clk_dp90 7.40 ns adc_b.elastic.quarter_rise_gray -> 4.66 route -> detector compare -> quarter_near_rise
+```
+
+The push of the FIFO also drives the write enable of each of its LUT RAM
+cells, so it is placed among them and its flag logic pays two long routes.
+The flag and pointer logic now takes the push without its reset term, and
+allow is a register formed a cycle ahead (commit 1667ccc). The `clk_dp90`
+path has a whole cycle and passed on every seed.
