@@ -494,8 +494,8 @@ Run 15 started on commit 0ab11a2, which added the quarter-cycle start
 detector and its `clk_dp90` clock to the netlist of run 14. It was stopped
 during placement when the short top-level set failed on that commit (the
 registered lane select, see run 14), and no figures were taken. Run 16 ran
-on commit 556cb64, the detector with the lane select taken back. Synthesis
-gave the `clk_dp90` domain 48 flip-flops. Figures in MHz from
+on commit 556cb64, the detector with the lane select taken back.
+Figures in MHz from
 `flow/check_timing.py`:
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
