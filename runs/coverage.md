@@ -219,3 +219,21 @@ given in the following table.
 
 The top-level testbench alone now meets the 90 % target, mostly through the
 `carriers` case, which runs the whole carrier chain with the estimators.
+
+## Rerun on commit 556cb64
+
+`make coverage` was run on commit 556cb64 (reset tree, DSP plan, quarter
+start detector) in 1,297 s. The totals are given in the following table.
+
+| Set | Covered lines | Share |
+|---|---|---|
+| top level, short set | 2,303 of 2,513 | 91.6 % |
+| top level, full set | 2,303 of 2,513 | 91.6 % |
+| merged with the unit testbenches | 2,305 of 2,513 | 91.7 % |
+
+```
+PASS: merged line coverage 91.7% (target 90%)
+```
+
+Commit 1667ccc changed the elastic buffer's allow and the FIFO flag logic
+after this run, and coverage was not measured again on it.
