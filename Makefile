@@ -2,8 +2,8 @@
 # Makefile : receive front end build flow
 # ============================================================================
 
-.PHONY: all lint synth pack-check pnr timing pins crossings crossings-netlist bitstream release ooc \
-        test-pins test-flow clean
+.PHONY: all lint synth pack-check pnr timing pins crossings detector crossings-netlist bitstream release ooc \
+        test-pins test-flow test-detector clean
 
 # ============================================================================
 # Settings
@@ -73,6 +73,10 @@ crossings: pnr
 	python3 flow/check_crossings.py --table $(CROSSINGS) --netlist $(NETLIST) --top $(TOP) \
 	    $(BUILD)/pnr/seed$(COMMITTED)/report.json
 
+# Write pointer arrival spread at the start detector's samplers, committed seed
+detector: pnr
+	python3 flow/check_detector.py $(BUILD)/pnr/seed$(COMMITTED)/report.json
+
 crossings-netlist: synth
 	mkdir -p $(BUILD)/crossings
 	python3 flow/check_crossings.py --netlist-only --table $(CROSSINGS) --netlist $(NETLIST) --top $(TOP) \
@@ -91,7 +95,7 @@ bitstream: pnr
 # Release
 # ============================================================================
 
-release: synth pins pnr timing crossings bitstream
+release: synth pins pnr timing crossings detector bitstream
 
 # ============================================================================
 # Out-of-context unit timing (make ooc UNIT=name MHZ=target)
@@ -111,6 +115,9 @@ test-pins:
 
 test-flow:
 	flow/test_flow.sh
+
+test-detector:
+	flow/test_check_detector.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/bitstream $(BUILD)/ooc

@@ -233,7 +233,10 @@ picks the other safe sampler. A record restored at a phase that has moved by
 less than a quarter cycle since it was made places the pointer from a sampler
 that still takes the same write, so the latency is unchanged. The quarter
 margin is reduced by the skew between the ``clk_dp`` and ``clk_dp90`` clock
-trees, which nextpnr does not report.
+trees, which nextpnr does not report, and by the spread of the pointer's
+arrival at the sixteen sampler flops of a band. The routed spread must stay
+within 1.0 ns (``flow/check_detector.py``), which leaves 1.03 ns for the
+tree skew, flop setup and hold, and jitter.
 
 5.3 Fill check and drift
 ------------------------

@@ -284,10 +284,14 @@ their state are given in the following table.
        edge near, so the sampler in use sits on the write edge. Skew between
        pointer bits does the same.
      - serious
-     - Not fixed. The quarter budget needs a bound on the spread of arrival
-       times at all 16 sampler flops of a band and on the skew of the two
-       clock trees. Neither is checked today. Listed in the known issues.
-     - No test. The routed crossing check bounds each arrival only.
+     - The routed arrival of the pointer at all 16 sampler flops of a band
+       must lie within 1.0 ns, which leaves 1.03 ns of the quarter cycle for
+       the skew of the two clock trees, flop setup and hold, and jitter. The
+       tree skew is not reported by nextpnr and stays unchecked. Listed in
+       the known issues.
+     - ``make detector`` (``flow/check_detector.py`` on the committed seed,
+       part of ``make release``), seen to fail by
+       ``flow/test_check_detector.sh``.
    * - Q2
      - A one-sample gap right after a start steps the near sampler and then
        the other, which could pass as the one hand-over allowed after a

@@ -30,6 +30,7 @@ build_group() {
    step pins        make pins
    step test-pins   make test-pins
    step test-flow   make test-flow
+   step test-detector make test-detector
    step mutants     env RFE_NETLIST="$PWD/build/synth/rfe_top.json" python3 flow/mutate.py run
 }
 
