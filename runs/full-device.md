@@ -523,3 +523,56 @@ cells, so it is placed among them and its flag logic pays two long routes.
 The flag and pointer logic now takes the push without its reset term, and
 allow is a register formed a cycle ahead (commit 1667ccc). The `clk_dp90`
 path has a whole cycle and passed on every seed.
+
+## Release run 17 (commit 1667ccc)
+
+`make -k release` ran on commit 1667ccc, whose RTL is that of the final
+commit. Synthesis gave 47,816 LUT4 and 57,495 flip-flops, and nextpnr packed
+51,755 TRELLIS_COMB, 57,495 TRELLIS_FF, 62 DP16KD and 96 MULT18X18D. The
+release check passed:
+
+```
+seed 1 (committed): met
+seed 2 (other): FAILS
+seed 3 (other): met
+seed 4 (other): met
+timing: pass (committed seed 1, also met on seed 3, 4)
+crossings: 1224 routed arcs in 38 clock pairs, 0 faults
+```
+
+Figures in MHz from `flow/check_timing.py` (setup slack in ns in brackets);
+hold is met on every seed:
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| adc_a_clk | 122.88 | 146.01 (1.289) | 146.63 (1.318) | 141.04 (1.048) | 151.01 (1.516) |
+| adc_b_clk | 122.88 | 142.92 (1.141) | 139.61 (0.975) | 148.68 (1.412) | 133.44 (0.644) |
+| clk_dp | 122.88 | 130.07 (0.450) | 122.73 (-0.010) | 124.78 (0.124) | 128.02 (0.327) |
+| clk_dp90 | 122.88 | 264.13 (4.352) | 227.74 (3.747) | 192.79 (2.951) | 208.42 (3.340) |
+| clk_est | 92.16 | 107.68 (1.563) | 102.03 (1.049) | 118.08 (2.381) | 110.12 (1.769) |
+| clk_link | 122.88 | 147.17 (1.339) | 161.55 (1.944) | 168.15 (2.187) | 165.51 (2.092) |
+| clk_mem | 100.00 | 109.78 (0.891) | 109.67 (0.882) | 113.10 (1.158) | 110.17 (0.923) |
+| clk_reg | 50.00 | 105.98 (10.564) | 99.09 (9.908) | 100.08 (10.008) | 103.18 (10.308) |
+| RWDS capture | 100.00 | 243.43 (5.892) | 317.26 (6.848) | 260.15 (6.156) | 250.00 (6.000) |
+
+Seed 2 misses `clk_dp` by 10 ps. Router1 took 1,253, 1,054, 758 and 601 s
+on seeds 1 to 4. The committed seed's worst `clk_dp` path is now the AGC's
+rounding and saturation in front of its multiplier (7.69 ns). The bitstream
+of seed 1 packs (`ecppack --compress`, 1,317,338 bytes), and its placement is
+`placement-seed1.png` (blue datapath, purple estimators, red ADC A, orange
+ADC B, green link, yellow capture, grey register bus).
+
+The start detector's arrival check (`flow/check_detector.py`, added to `make
+release` after this run and run here by hand with the same command) passes
+on the committed seed and fails on the three others:
+
+```
+seed 1  adc_a spread 0.70 ns, adc_b spread 0.83 ns against 1.00 ns: pass
+seed 2  adc_a 0.62 ns, adc_b 1.47 ns: FAIL
+seed 3  adc_a 1.26 ns, adc_b 1.35 ns: FAIL
+seed 4  adc_a 1.53 ns, adc_b 1.53 ns: FAIL
+```
+
+The falling-edge and `clk_dp90` samplers sat furthest from the pointer, so
+the next commit keeps each band's pointer register and samplers in a box
+beside its clock pin.
