@@ -44,13 +44,13 @@ Verilog 13, Python 3 with numpy. The Trellis database is read in place.
 
 ## Status
 
-Place-and-route figures come from release run 11 on commit 29af957 (`runs/full-device.md`), whose RTL is that of every later commit. The other figures come from the runs named in each line.
+Place-and-route figures come from release run 17 on commit 1667ccc (`runs/full-device.md`), whose RTL is that of the final commit. The other figures come from the runs named in each line.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Pin, bank and clock plan on the LFE5U-85F-8BG381 | met | `doc/pinout.rst`, `doc/clocking.rst`; `make pins` finds 0 faults, and ten bad LPFs each fail (`make test-pins`) |
 | Whole design packs on the final pins | met | `make pack-check` (CI) |
-| Every clock met, hold too, on the committed seed and one of three others | not met: on release run 11, seed 1 (committed) reaches clk_dp 95.5 MHz, adc_b_clk 121.2 MHz and clk_link 122.0 MHz against 122.88 MHz and meets the other clocks; seed 2 meets every clock but clk_dp (78.2 MHz); hold is met on every seed that finished | `runs/full-device.md` |
+| Every clock met, hold too, on the committed seed and one of three others | met: on release run 17 the committed seed 1 meets all nine clocks (clk_dp 130.07 MHz, slack 0.450 ns) and so do seeds 3 and 4 (clk_dp 124.78 and 128.02 MHz); seed 2 misses clk_dp by 0.010 ns; hold is met on every seed | `make release` (`timing: pass (committed seed 1, also met on seed 3, 4)`), `runs/full-device.md` |
 | Pattern from both ADC models to the link, word for word | met | top-level case `pattern` |
 | Capture of two carriers into HyperRAM and read-back over SPI at 12.5 MHz | met | top-level case `capture`; a full 921,600-sample capture in `tb/unit/run_mem_reg.sh` (Verilator, `-GLONG_CAPTURE=1`) |
 | Every single-domain reset in mid-traffic, access in the first cycle after it | met | top-level cases `resets`, `dp_resets` and `reg_reset`, unit testbenches |
@@ -62,17 +62,17 @@ Place-and-route figures come from release run 11 on commit 29af957 (`runs/full-d
 | NCO spurs below -85 dBc | met, worst -118.1 dBc in RTL | `tests/check_nco_spurs.py` |
 | Ripple within 0.1 dB to 4.68 MHz, CIC alias below -85 dBc | met, 0.0021 dB and -85.6 dB | `model/gen_coeffs.py --check`, Reference Model Results |
 | 90 % of RTL lines covered | met: the top-level short set alone covers 91.6 % of RTL lines and all testbenches 91.7 % (2,305 of 2,513, commit 556cb64) | `make coverage`, `runs/coverage.md` |
-| Four-state run with no unknown control output after reset | met on commit 58bab48 (1 passed, 0 failed) | `make sim-icarus` |
-| Smoke test on the synthesized netlist | met on the netlist of commit ce787b9 (pattern case, 1 passed, 0 failed) | `make sim-gate` |
+| Four-state run with no unknown control output after reset | met on commit 1667ccc (1 passed, 0 failed) | `make sim-icarus` |
+| Smoke test on the synthesized netlist | met on the netlist of commit 1667ccc (pattern case, 1 passed, 0 failed) | `make sim-gate` |
 | Protocol models of the tap store | met | `make model`: 2 passed; `make model-bad`: 7 passed |
 | Planted faults caught by CI | met | `tests/mutations.csv`: rows 3, 4 and 5 caught, rows 1 and 2 equivalent |
-| Bitstream packs | met for the committed seed 1 of run 11 (`ecppack --compress`, exit 0, 1,322,995 bytes) | `runs/full-device.md` |
+| Bitstream packs | met for the committed seed 1 of run 17 (`ecppack --compress`, 1,317,338 bytes) | `runs/full-device.md` |
 
 ## Known issues
 
 Each item is a missed target, a failing or missing test, or a weakness, with its reason.
 
-1. TIMING_ITEM
+1. Timing is met with little margin (release run 17): the committed seed has 0.450 ns of setup slack on clk_dp, seeds 3 and 4 have 0.124 and 0.327 ns, and seed 2 misses by 0.010 ns. The worst clk_dp paths are the AGC's rounding and saturation in front of its multiplier, the estimator entry FIFO flags and the ADC elastic buffer's output staging, each with 2 to 3 ns of route. The result rests on the per-chain DSP plan of `flow/floorplan.py`; the placer alone spread every chain over most of the device.
 2. Router1 of nextpnr 0.11.1 became congested on this design in runs 8 and 9, while a single register drove the datapath reset's 6,251 loads. Since the reset tree (run 12) it converges on every seed again, in 9 to 13 minutes on most seeds, but on some seeds it spends 20 to 29 minutes in all, most of it ripping up the last few hundred arcs (seeds 1 and 2 of run 13, seed 2 of run 14). A stalled seed is stopped after 90 minutes and then fails the timing check. Router2, used for runs 7 to 12, reached 14 to 15 MHz less on `clk_dp` than router1 on the same two placements (run 12).
 3. The image suppression of an equal-power pair settles slowly. The 2 s RTL run at the EST_STEP reset values (`make sim-suppression`, RTL of commit eedadc7, bit-exact with the model on all 3,481,598 compared outputs) reads 58.6 dB for the 0 dB pair at 1.75 s and 62.2 dB at the end, and carrier 5 reads 58.7 dB at 1.85 s because its image source is 40 dB weaker and the 16,384-sample fit is noise-limited (70.6 dB on the closing 65,536-sample window). The check therefore fails: 3 of 7 carriers fall below 60 dB in one window after 1.65 s. Only one noise realization and one length were run, and the band_ok and carrier_ok flags of that run were not compared with the model.
 4. One tap set per mirror pair cannot cancel an image that differs between the two mirror frequencies, such as that of I/Q timing skew: 60 dB needs skew below about 10 ps for pairs near +-35 MHz and 25 ps near +-12.5 MHz.
@@ -82,9 +82,9 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 8. The CLKDIVF phase check tells only which half-cycle the link clock is in. Its margin assumes the PLL outputs in phase and 0 to 2 ns of bridge and divider delay, which nextpnr does not report, and nextpnr does not time the ODDRX2F edge-clock to fabric-clock transfer. The ECLKSYNCB STOP reached its cell 7.22 ns after its edge on a routed run, beyond the 7 ns release delay simulated, and the gearing reset now asserts one clk_dp edge after STOP on a loss of lock.
 9. The DELAYF step is taken as 25 ps with no tracking of process, voltage or temperature. The lane store reaches the ADC domain through two-flop synchronizers and relies on an 8-cycle quiet window after each change. A delay write during training has no defined outcome, and a training request while a band is lost, in reset or training is dropped.
 10. The HyperRAM controller never writes the memory's configuration registers and relies on fixed latency 6 and a 150 us power-up wait; every part figure is assumed until a part is chosen. The RWDS capture skew and the DELAYG clock route were not checked on the routed design.
-11. CROSSING_ITEM
+11. The routed crossing check passes on the committed seed (1,224 routed arcs in 38 clock pairs, 0 faults, run 17), but the 12 arcs of the gearing reset into the ODDRX2F and CLKDIVF resets have no routed figure, because nextpnr reports no delay into those resets, so their 8.14 ns bound is not checked on the routed design (1.14 to 1.58 ns in the link test top).
 12. Hold is read from nextpnr's log, which lists hold only when it is violated; a routed log with no violation counts as met.
-13. UTIL_ITEM
+13. The design uses 47,816 LUT4 equivalents in synthesis and 51,755 TRELLIS_COMB cells after packing (of the 51,800 LUTs planned), 57,495 flip-flops (69 %), 62 DP16KD and 96 MULT18X18D (run 17). Against the per-unit plan the ADC band used 316 LUTs more, the AGC 244 and the estimator with its feed 115 when they were last measured alone; the timing copies added about 1,900 LUTs and 2,300 flip-flops to the datapath, which were not split by unit.
 14. Some collisions stay untested (section 8 of `doc/interface.rst`): a bundle replaced while it waits for its frame start and a write in the cycle a bundle is scheduled, a DELAY write while a band is lost, requests to one band while the other trains, a local PLL loss at the top level, STATUS bit 6 after 15 failed divider restarts, and a register-domain reset during a capture at the top level. The top-level register-domain reset is forced on its synchronizer, because no RESET bit drives it.
 15. After a datapath reset the datapath presents no slot for 106 to 201 cycles, so full slots can resume one frame later than the first frame start after the reset. The `carriers` comparison assumes every slot after the reset is presented. With the ADC training one cycle longer per step (run 14's lane select) the case's reset fell at another phase, and the gain words of the first frame after the reset read 0 against the model's initial code (8 of 3,036 slots), so the comparison passes only at the phase it runs at.
 16. The `carriers` case takes the configuration frame starts, the estimator restart sample and the band_valid edges from the design hierarchy, so a configuration applied at a wrong frame would not be caught; it checks one stimulus and one configuration, runs with 64-slot frames only outside CI, and does not compare the auxiliary words of slots 8 and 9, the first 64 outputs, an estimator reset alone, a clock stop of 16 cycles or more, a link reset, a test-path switch or image suppression. It does not run on the gate-level netlist or in Icarus.
