@@ -71,3 +71,20 @@ Info: Max frequency for clock                  '$glbnet$clk_dp': 176.87 MHz (PAS
 This test top drives the register inputs of both bands from one pin and
 reduces their outputs to one pin, so it is not the product top. Hold times and
 the routed crossing delays of the full design were not checked here.
+
+## Rerun on commit 54b12b8
+
+The elastic buffer gained the quarter-cycle start detector with its
+`clk_dp90` samplers, its output is voided at the band registers and its
+allow is registered a cycle ahead, and the capture's slip arc is registered.
+The two units were placed alone with `make ooc UNIT=<unit> MHZ=163.4` on the
+default seed, every clock at 163.4 MHz:
+
+```
+rfe_adc_elastic clk_dp: 199.36 MHz against 163.40 MHz, met
+rfe_adc_elastic clk_dp90: 373.97 MHz against 163.40 MHz, met
+rfe_adc_capture clk_adc: 207.77 MHz against 163.40 MHz, met
+```
+
+The whole `rfe_adc_band` with its DELAYF and IDDRX1F cells needs the pins of
+a test top and was not placed alone again.

@@ -315,3 +315,17 @@ run, and the run was stopped, so there is no full-device figure for either
 path. The routed crossing check was therefore not run on the new structure,
 and the claim that the copies land beside the pins rests on the two
 placements of the link test top.
+
+## Rerun on commit 54b12b8
+
+The framer's index compare is now registered a cycle ahead and the write
+side's slot-error check is registered. Both units were placed again alone
+with `make ooc UNIT=<unit> MHZ=163.4` on the default seed:
+
+```
+rfe_link_framer clk_link: 248.94 MHz against 163.40 MHz, met
+rfe_link_write clk_dp: 248.82 MHz against 163.40 MHz, met
+```
+
+The whole `rfe_link`, whose gearing cells need the pins of the test top,
+was not placed alone again.
