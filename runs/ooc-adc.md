@@ -72,7 +72,7 @@ This test top drives the register inputs of both bands from one pin and
 reduces their outputs to one pin, so it is not the product top. Hold times and
 the routed crossing delays of the full design were not checked here.
 
-## Rerun on commit 54b12b8
+## Rerun on commit 084fc7b (RTL of 1667ccc)
 
 The elastic buffer gained the quarter-cycle start detector with its
 `clk_dp90` samplers, its output is voided at the band registers and its

@@ -316,7 +316,7 @@ path. The routed crossing check was therefore not run on the new structure,
 and the claim that the copies land beside the pins rests on the two
 placements of the link test top.
 
-## Rerun on commit 54b12b8
+## Rerun on commit 084fc7b (RTL of 1667ccc)
 
 The framer's index compare is now registered a cycle ahead and the write
 side's slot-error check is registered. Both units were placed again alone
