@@ -126,38 +126,3 @@ if ck_io is not None and ck_cells:
         ctx.constrainCellToRegion(name, "ck_enable")
     print("floorplan: %s kept within %d tiles of X%d/Y%d" % (", ".join(sorted(ck_cells)), CK_REACH,
                                                           location_x, location_y))
-
-# Start detector samplers
-# The write pointer of each band must reach its sixteen sampler flops (four
-# Gray bits on both edges of clk_dp and of clk_dp90) within one arrival
-# window, so the pointer register and the samplers are kept in a small box
-# beside the band's clock pin.
-SAMPLER_NAMES = ["rise_meta", "fall_meta", "quarter_rise_meta", "quarter_fall_meta"]
-SAMPLER_BOX   = (6, 4)
-
-for band in ["adc_a", "adc_b"]:
-    clock_io = None
-    cells = []
-    for name, cell in ctx.cells:
-        if name == band + "_clk$tr_io":
-            clock_io = cell
-        elif cell.type == "TRELLIS_FF":
-            if name.startswith(band + ".capture.write_gray_TRELLIS_FF_Q"):
-                cells.append(name)
-            for sampler in SAMPLER_NAMES:
-                if name.startswith("%s.elastic.%s_TRELLIS_FF_Q" % (band, sampler)):
-                    cells.append(name)
-    # Stand-in designs without the elastic buffers pass through untouched
-    if clock_io is None or not cells:
-        continue
-    if len(cells) != 20:
-        raise RuntimeError("floorplan: %s has %d pointer and sampler registers, the plan has 20" % (band, len(cells)))
-    site = str(clock_io.attrs["BEL"]).split("/")
-    pin_x, pin_y = int(site[0][1:]), int(site[1][1:])
-    width, reach = SAMPLER_BOX
-    x0 = max(pin_x, 2) if pin_x < 60 else pin_x - width
-    ctx.createRectangularRegion(band + "_samplers", x0, max(pin_y - reach, 1), x0 + width, pin_y + reach)
-    for name in cells:
-        ctx.constrainCellToRegion(name, band + "_samplers")
-    print("floorplan: %s pointer and samplers kept in X%d..%d, Y%d..%d" % (band, x0, x0 + width,
-                                                                       max(pin_y - reach, 1), pin_y + reach))
