@@ -77,7 +77,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 3. The image suppression of an equal-power pair settles slowly. The 2 s RTL run at the EST_STEP reset values (`make sim-suppression`, RTL of commit eedadc7, bit-exact with the model on all 3,481,598 compared outputs) reads 58.6 dB for the 0 dB pair at 1.75 s and 62.2 dB at the end, and carrier 5 reads 58.7 dB at 1.85 s because its image source is 40 dB weaker and the 16,384-sample fit is noise-limited (70.6 dB on the closing 65,536-sample window). The check therefore fails: 3 of 7 carriers fall below 60 dB in one window after 1.65 s. Only one noise realization and one length were run, and the band_ok and carrier_ok flags of that run were not compared with the model.
 4. One tap set per mirror pair cannot cancel an image that differs between the two mirror frequencies, such as that of I/Q timing skew: 60 dB needs skew below about 10 ps for pairs near +-35 MHz and 25 ps near +-12.5 MHz.
 5. The carrier valid flag stays set on the 21 samples that mix the old and new frequency after an NCO change, and while the taps are zero after a datapath or estimator reset.
-6. The quarter-cycle start detector (review cases Q1 to Q7 in `doc/design_review.rst`) rests on two budgets. The spread of the write pointer's routed arrival at the 16 sampler flops of a band is checked against 1.0 ns on the committed seed (`make detector`), but the skew between the `clk_dp` and `clk_dp90` clock trees, which must fit in the remaining 1.03 ns with setup, hold and jitter, is not reported by nextpnr and is not checked. The FPHASE step of the PLL is taken as an eighth of a VCO period, which was not confirmed for the device. That the first start reads the detector only after it has seen the pointer move was not worked through cycle by cycle. Simulation has no metastability, so at the detector's flip only one resolution is ever seen.
+6. The quarter-cycle start detector (review cases Q1 to Q7 in `doc/design_review.rst`) rests on two budgets. The spread of the write pointer's routed arrival at the 16 sampler flops of a band is checked against 1.0 ns on the committed seed (`make detector`); it passes on seed 1 of run 17 (0.70 and 0.83 ns) but failed on seeds 2 to 4 (up to 1.53 ns), and a placement box for the samplers stalled the static placer (run 18), so the pass rests on the committed placement. The skew between the `clk_dp` and `clk_dp90` clock trees, which must fit in the remaining 1.03 ns with setup, hold and jitter, is not reported by nextpnr and is not checked. The FPHASE step of the PLL is taken as an eighth of a VCO period, which was not confirmed for the device. That the first start reads the detector only after it has seen the pointer move was not worked through cycle by cycle. Simulation has no metastability, so at the detector's flip only one resolution is ever seen.
 7. The two bands decide their start edges alone, because their ADC clocks are independent. Two bands whose clock phases lie on either side of the detector's flip get latencies one sample (8.14 ns) apart, so "equal for all carriers" holds within a band and across resets and reloads but not between the bands in that case. No test covers it.
 8. The CLKDIVF phase check tells only which half-cycle the link clock is in. Its margin assumes the PLL outputs in phase and 0 to 2 ns of bridge and divider delay, which nextpnr does not report, and nextpnr does not time the ODDRX2F edge-clock to fabric-clock transfer. The ECLKSYNCB STOP reached its cell 7.22 ns after its edge on a routed run, beyond the 7 ns release delay simulated, and the gearing reset now asserts one clk_dp edge after STOP on a loss of lock.
 9. The DELAYF step is taken as 25 ps with no tracking of process, voltage or temperature. The lane store reaches the ADC domain through two-flop synchronizers and relies on an 8-cycle quiet window after each change. A delay write during training has no defined outcome, and a training request while a band is lost, in reset or training is dropped.

@@ -573,6 +573,16 @@ seed 3  adc_a 1.26 ns, adc_b 1.35 ns: FAIL
 seed 4  adc_a 1.53 ns, adc_b 1.53 ns: FAIL
 ```
 
-The falling-edge and `clk_dp90` samplers sat furthest from the pointer, so
-the next commit keeps each band's pointer register and samplers in a box
-beside its clock pin.
+The falling-edge and `clk_dp90` samplers sat furthest from the pointer.
+
+## Run 18 (commit 54b12b8), stopped
+
+Commit 54b12b8 kept each band's pointer register and its sixteen samplers in
+a box of 7 by 9 tiles beside the band's clock pin (`flow/floorplan.py`). The
+static placer's global placement ignores region constraints and only its
+legalisation applies them, and on all four seeds it stayed in
+`Strict legalising 59517 cells...` for more than 14 minutes, a step that
+run 17 passed on every seed. The run was stopped and the box taken
+back, so the final flow is that of run 17. On the committed seed the
+arrival spread passes (0.70 and 0.83 ns), and on the other three seeds of
+run 17 it does not.
