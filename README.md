@@ -56,8 +56,8 @@ Place-and-route figures come from release run 17 on commit 1667ccc (`runs/full-d
 | Every single-domain reset in mid-traffic, access in the first cycle after it | met | top-level cases `resets`, `dp_resets` and `reg_reset`, unit testbenches |
 | Requests that meet at ports and registers | specified for every case in `doc/interface.rst` section 7; tested except the cases listed in its section 8 | top-level cases `config_meet` and `status_bits`, capture and ADC unit testbenches |
 | Lost ADC clock: other band undisturbed, flags, recovery without the host | met | top-level cases `stop` and `carriers` |
-| Latency under 3 us, equal for all carriers, repeating across resets and reloads | met within each band; two bands on either side of the start detector's flip differ by one sample (known issue 7) | 1,096.6 ns (band A) and 1,093.6 ns (band B), all four carriers of a band in the same slot, in case `latency`; `tb/run.sh phase`: 32 of 32 on commit 556cb64, every single-domain reset and a reload at each of 14 phases, and reloads moved 10 ps across the detector's flip |
-| Bit-exact match with the reference model | met | top-level case `carriers` (ADC models to link pins, host configuration over SPI, ADC drift, a datapath reset and a clock gap): 6,556 of 6,556 slots on commit 58bab48; `tests/run_datapath_vs_model.sh`: 4334 of 4334 slots on four cases |
+| Latency under 3 us, equal for all carriers, repeating across resets and reloads | met within each band; two bands on either side of the start detector's flip differ by one sample (known issue 7) | 1,096.6 ns (band A) and 1,093.6 ns (band B), all four carriers of a band in the same slot, in case `latency`; `make sim-full` on commit 1667ccc (66 of 66, with the 32 phase cases), every single-domain reset and a reload at each of 14 phases, and reloads moved 10 ps across the detector's flip |
+| Bit-exact match with the reference model | met | top-level case `carriers` (ADC models to link pins, host configuration over SPI, ADC drift, a datapath reset and a clock gap): 6,557 of 6,557 slots on the RTL of commit 1667ccc; `tests/run_datapath_vs_model.sh`: 4334 of 4334 slots on four cases |
 | 60 dB image suppression against 0.5 dB and 3 degrees | not met in every window: at the end of 2 s of RTL at the EST_STEP reset values (ACQ 5, TRACK 13) the 0 dB pair reads 62.2 dB, +-20 dB 76.1 and 77.0 dB, 40 dB 80.5 and 70.6 dB, empty partner 70.0 dB, but the 0 dB pair dips to 58.6 dB at 1.75 s and carrier 5 to 58.7 dB at 1.85 s (known issue 3) | `make sim-suppression` on the RTL of commit eedadc7, bit-exact with the model; Reference Model Results (`runs/model-results.md`) |
 | NCO spurs below -85 dBc | met, worst -118.1 dBc in RTL | `tests/check_nco_spurs.py` |
 | Ripple within 0.1 dB to 4.68 MHz, CIC alias below -85 dBc | met, 0.0021 dB and -85.6 dB | `model/gen_coeffs.py --check`, Reference Model Results |
