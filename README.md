@@ -51,6 +51,7 @@ Place-and-route figures come from release run 17 on commit 1667ccc (`runs/full-d
 | Pin, bank and clock plan on the LFE5U-85F-8BG381 | met | `doc/pinout.rst`, `doc/clocking.rst`; `make pins` finds 0 faults, and ten bad LPFs each fail (`make test-pins`) |
 | Whole design packs on the final pins | met | `make pack-check` (CI) |
 | Every clock met, hold too, on the committed seed and one of three others | met: on release run 17 the committed seed 1 meets all nine clocks (clk_dp 130.07 MHz, slack 0.450 ns) and so do seeds 3 and 4 (clk_dp 124.78 and 128.02 MHz); seed 2 misses clk_dp by 0.010 ns; hold is met on every seed | `make release` (`timing: pass (committed seed 1, also met on seed 3, 4)`), `runs/full-device.md` |
+| Write pointer arrival at the start detector's samplers within 1.0 ns (review case Q1) | met on the committed seed 1 of run 17 (0.70 and 0.83 ns); not met on its seeds 2 to 4 (up to 1.53 ns, known issue 6) | `make detector`, `runs/full-device.md` |
 | Pattern from both ADC models to the link, word for word | met | top-level case `pattern` |
 | Capture of two carriers into HyperRAM and read-back over SPI at 12.5 MHz | met | top-level case `capture`; a full 921,600-sample capture in `tb/unit/run_mem_reg.sh` (Verilator, `-GLONG_CAPTURE=1`) |
 | Every single-domain reset in mid-traffic, access in the first cycle after it | met | top-level cases `resets`, `dp_resets` and `reg_reset`, unit testbenches |
