@@ -351,3 +351,70 @@ of CLKOP to which the PLL feedback locks after a reload, the FPHASE step
 skew of the two clock trees, the reset of the samplers' own flops, drift
 that accumulates in one direction, and which of a record write and an
 accepted step wins in the same cycle.
+
+5 Review of the estimator tracking gears
+========================================
+
+The tracking gears of EST_STEP.GEAR (Datapath, Image Canceller and
+Estimator, section 5.1) change the estimator's step schedule, so the rule
+was reviewed by concrete cases with only the requirements and the written
+rule at hand. Slots are slots of one pair, at 7.68 million a second with
+four requesting carriers. The cases and their state are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - As first written, a gear of 2^24 slots or more never ended, so the
+       ladder stopped at ACQ + 16 - GEAR. ACQ 5, GEAR 6 and TRACK 16 stay
+       at shift 15 from slot 18,841,600 on, and the host cannot see it.
+     - serious
+     - The end of a gear is tested against ``2^min(GEAR + 9 + j, 23)``,
+       so every TRACK up to 31 is reached. The reset schedule (gears of
+       2^15 to 2^22 slots) is unchanged.
+     - Not simulated. The case needs about 2^24 slots of one pair, which no
+       testbench reaches.
+   * - G2
+     - As first written, GEAR 0 left j at 0. A host that tracks at GEAR 0
+       and then writes GEAR 6 restarts the ladder at shift ACQ + 1 on
+       converged taps, 128 times the step of TRACK 13, and needs 1.09 s
+       to return.
+     - serious
+     - A tracking slot with GEAR 0 sets j to 31, which marks the ladder as
+       finished, so a later GEAR above 0 keeps the shift at TRACK.
+     - ``dp_gear`` case of ``tests/run_model_tests.sh`` (bit-exact
+       datapath against the model).
+   * - G3
+     - The new reset value was chosen from float runs of one pair, and no
+       bit-exact chain or RTL run supported it.
+     - serious
+     - The 2 s model and RTL runs at the new reset value.
+     - ``make sim-suppression`` and Reference Model Results.
+   * - G4
+     - Tracking a mismatch that changes after convergence is twice as slow
+       at TRACK 14 as at 13 (about 1 s against 0.5 s from a 0.1 dB gain
+       step back to 60 dB), and only a clear of the tap state restarts the
+       ladder.
+     - minor
+     - Not changed. The requirements set no tracking time, and a band
+       whose clock stops keeps its taps. Listed in the known issues.
+     - Not simulated.
+   * - G5
+     - The longest paths of the rule (gears of 2^21 slots and more, n
+       saturating, the capped exponent) lie beyond the reach of the short
+       cases.
+     - minor
+     - Not changed. Listed in the known issues.
+     - The 2 s runs pass through gears 0 to 8 of the reset schedule.
+
+The review found no fault in the stated gear lengths and times, in writes of
+GEAR, TRACK, ACQ or ACQ_UPDATES in the middle of a gear, in ACQ above TRACK,
+in the saturation of c, n and j, in the widths of the shift sum, in the
+entry and FIFO widths or in the estimator's cycle budget.

@@ -45,7 +45,7 @@ Port                        Width  Domain   Meaning
 ``cfg_carrier_enable``      8      clk_reg  carrier enables (AGC enable and ``slot_carrier_ok``)
 ``cfg_agc_target``          32     clk_reg  AGC target T
 ``cfg_est_enable``          8      clk_reg  estimator request enable, bit k for carrier k
-``cfg_est_step``            32     clk_reg  ACQ in [4:0], TRACK in [12:8], ACQ_UPDATES in [31:16]
+``cfg_est_step``            32     clk_reg  ACQ in [4:0], GEAR in [7:5], TRACK in [12:8], ACQ_UPDATES in [31:16]
 ``cfg_test_path``           1      clk_reg  slots carry band samples (section 8)
 ``sts_est_late``            2      clk_reg  sticky, a bank was not ready in time (bit 0 band A)
 ``sts_est_overflow``        2      clk_reg  sticky, an estimator entry found its FIFO full
@@ -142,6 +142,7 @@ Bits     Name     Meaning
 153:149  acq      EST_STEP.ACQ in effect at sample m
 158:154  track    EST_STEP.TRACK in effect at sample m
 174:159  limit    EST_STEP.ACQ_UPDATES in effect at sample m
+177:175  gear     EST_STEP.GEAR in effect at sample m
 =======  =======  ==============================================================
 
 4.2 Requests and grants
@@ -182,9 +183,35 @@ cancellers. The next entry is taken from the buffer in the cycle of the last
 operation.
 
 The shift s is ACQ for the first 64 x ACQ_UPDATES slots of the pair after
-its state was cleared, and TRACK after that. The pair's slot count is 22 bits
-wide, saturates and is cleared together with the state, and its upper 16 bits
-are compared with ACQ_UPDATES.
+its state was cleared. The pair's slot count c is 22 bits wide, saturates and
+is cleared together with the state, and its upper 16 bits are compared with
+ACQ_UPDATES. After the acquisition the shift climbs through tracking gears
+j = 0, 1, 2 and so on, one step per gear, from ACQ + 1 up to TRACK, and gear
+j lasts 2^(GEAR + 9 + j) slots of the pair. GEAR = 0 goes from ACQ to TRACK
+in one step. Each pair keeps its gear j (5 bits) and the slots n spent in it
+(24 bits, saturating), both cleared with the state. For every applied slot,
+with the settings of the slot's sample m, the estimator computes the
+following.
+
+=================================  ============================================
+Condition                          Shift of the slot
+=================================  ============================================
+``c[21:6] < ACQ_UPDATES``          ACQ
+otherwise, ``GEAR = 0``            TRACK
+otherwise                          ``min(ACQ + 1 + j, TRACK)``
+=================================  ============================================
+
+After a tracking slot with GEAR above 0, n becomes ``n1 = min(n + 1, 2^24 - 1)``.
+If ``ACQ + 1 + j < TRACK`` and ``n1 >= 2^min(GEAR + 9 + j, 23)``, j advances
+by one and n is cleared, so no gear lasts longer than 2^23 slots and every
+TRACK up to 31 is reached. A tracking slot with GEAR = 0 sets j to 31, which
+marks the ladder as finished, so that a later write of a GEAR above 0 keeps
+the shift at TRACK instead of restarting the ladder on converged taps. A slot
+during the acquisition leaves j and n unchanged.
+With the reset values (ACQ 5, GEAR 6, TRACK 14, ACQ_UPDATES 32768) the shift
+is 5 for 2^21 slots and then 6 to 13 for 2^15 to 2^22 slots each, and TRACK
+is reached after 10,452,992 slots of the pair, which is 1.36 s with the four
+carriers of the band requesting.
 
 At 92.16 MHz there are 6 cycles per output sample and 192 per bank period of
 32 samples. The worst case, a slot in every sample, needs 32 x 5 + 10 = 170,
@@ -463,4 +490,9 @@ Testbench                        Result
 ``tb_datapath`` (model)          every slot (4,334) of ``dp_short``, ``front_gap``,
                                  ``dp_changes`` and ``dp_changes_no_target`` equal to the
                                  bit-exact model
+``tb_datapath``, gears           every slot (19,950) of ``dp_gear`` equal to the model, with
+                                 every pair through the acquisition and tracking gears 0 to
+                                 3, a TRACK cap, GEAR, ACQ and ACQ_UPDATES written mid-gear
+                                 and GEAR 0 then 1, which must keep the shift at TRACK
+``tb_datapath``, gears, mutant   ``dp_gear_bad`` (the model told GEAR 2) fails by comparison
 ===============================  =============================================================

@@ -81,6 +81,7 @@ Key                    Default     Meaning
 ``agc_init``           48          gain code after a datapath reset
 ``est_acq``            6           EST_STEP.ACQ
 ``est_track``          10          EST_STEP.TRACK
+``est_gear``           0           EST_STEP.GEAR
 ``est_acq_updates``    4096        EST_STEP.ACQ_UPDATES, units of 64 slots
 ``est_round``          true        false truncates the tap update, for comparison
 ``band_valid``         all         per band, list of [start, end) band sample ranges
@@ -95,12 +96,12 @@ f and the gain decision at its end.
 
 An event is an object with a ``type`` and a ``value``: ``nco_freq`` (with ``pair`` and ``t``, a frame start, where both NCOs of the
 pair restart), ``carrier_enable`` and ``agc_target`` (with ``frame``),
-``est_enable``, ``est_acq``, ``est_track`` and ``est_acq_updates`` (with
+``est_enable``, ``est_acq``, ``est_gear``, ``est_track`` and ``est_acq_updates`` (with
 ``n``), and ``est_reset`` (with ``n``, clearing the state before the slot of
 sample n and restarting the round robin at carrier 0).
 
-The testbenches pass EST_STEP as one word, with ACQ in bits 4:0, TRACK in
-bits 12:8 and ACQ_UPDATES in bits 31:16.
+The testbenches pass EST_STEP as one word, with ACQ in bits 4:0, GEAR in
+bits 7:5, TRACK in bits 12:8 and ACQ_UPDATES in bits 31:16.
 
 4 File formats
 ==============

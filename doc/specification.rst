@@ -316,9 +316,13 @@ which limits suppression to about 50 dB at the time constants that the 60 dB
 noise floor needs.
 
 The shift s is EST_STEP.ACQ for the first 64 x EST_STEP.ACQ_UPDATES slots
-of the pair after its state was cleared and EST_STEP.TRACK after that. The
-unit of 64 slots lets the 16-bit field reach the 10^6 acquisition slots that
-clear the slow tap mode. Slots are
+of the pair after its state was cleared. The unit of 64 slots lets the
+16-bit field reach the 10^6 acquisition slots that clear the slow tap mode.
+The shift then rises by one per tracking gear up to EST_STEP.TRACK, and
+gear j lasts 2^(EST_STEP.GEAR + 9 + j) slots of the pair, so the tap noise
+left by each step is cleared before the next, smaller step takes over.
+EST_STEP.GEAR = 0 goes straight to TRACK. The exact rule is given in
+Datapath, Image Canceller and Estimator, section 5.1. Slots are
 applied in sample order. The taps used by the canceller are
 ``W_p[L] = S_p[L] >>> 14`` (18-bit).
 
@@ -431,7 +435,7 @@ Read-back prefetch FIFO  32 words        refilled 16 words at a time in 0.57 us,
                                          a word leaves SPI every 2.56 us                 section 4.5
 RWDS strobe buffer       16 words        cleared outside the latency and data steps      Capture Engine and HyperRAM Controller,
                                                                                          section 4.2
-Estimator entry FIFO     16 x 175 bits   one entry a sample, taken within                Datapath, Image Canceller and Estimator,
+Estimator entry FIFO     16 x 178 bits   one entry a sample, taken within                Datapath, Image Canceller and Estimator,
                                          6.7 ``clk_dp`` cycles of its write              section 6
 =======================  ==============  ==============================================  ========================================
 

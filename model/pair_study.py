@@ -77,6 +77,24 @@ def pair_front(case, pair, outputs):
 
 # Back end of one pair
 
+def slot_shifts(settings, counts):
+    """Shift of each pair slot from its count since the last clear, for fixed settings."""
+    acq, gear, track = settings.est_acq, settings.est_gear, settings.est_track
+    tracking = counts - rfe_model.ACQ_UPDATE_UNIT * settings.est_acq_updates
+    if gear == 0:
+        return np.where(tracking < 0, acq, track)
+
+    # Gear j lasts 2^min(GEAR + 9 + j, 23) slots
+    shifts = np.full(len(counts), acq + 1, dtype=np.int64)
+    start = 0
+    index = 0
+    while acq + 1 + index < track:
+        start += 1 << min(gear + 9 + index, 23)
+        index += 1
+        shifts += tracking >= start
+    return np.where(tracking < 0, acq, np.minimum(shifts, track))
+
+
 class PairBackEnd:
     """Canceller, AGC, estimator input and tap slots of one pair, as in rfe_model.
 
@@ -161,9 +179,7 @@ class PairBackEnd:
             stop = min(limit, (n // rfe_model.BANK_PERIOD + 1) * rfe_model.BANK_PERIOD)
             sides = self.grants(pair, n, stop)
             granted = np.flatnonzero(sides >= 0) + n
-            counts = self.slot_count + np.arange(len(granted))
-            shifts = np.where(counts < rfe_model.ACQ_UPDATE_UNIT * settings.est_acq_updates,
-                              settings.est_acq, settings.est_track)
+            shifts = slot_shifts(settings, self.slot_count + np.arange(len(granted)))
             for side in (0, 1):
                 mask = sides[granted - n] == side
                 samples = granted[mask]
@@ -341,7 +357,8 @@ def check(case, pair, band_samples):
 
 def study_run(args, case):
     overrides = {}
-    for key, value in (("est_acq", args.acq), ("est_track", args.track), ("est_acq_updates", args.updates)):
+    for key, value in (("est_acq", args.acq), ("est_gear", args.gear), ("est_track", args.track),
+                       ("est_acq_updates", args.updates)):
         if value is not None:
             overrides[key] = value
     settings = pair_settings(case, args.pair, overrides)
@@ -363,7 +380,8 @@ def study_run(args, case):
     study = PairBackEnd(np.ascontiguousarray(d), settings, length, options).run(args.pair)
 
     figures = {"case": args.case, "pair": args.pair, "seconds": args.seconds, "exact": args.exact,
-               "acq": settings.est_acq, "track": settings.est_track, "updates": settings.est_acq_updates,
+               "acq": settings.est_acq, "gear": settings.est_gear, "track": settings.est_track,
+               "updates": settings.est_acq_updates,
                "taps": [(n / FS_OUT * 1e3, *tap_suppression(bank)) for n, bank in study.record],
                "windows": []}
     odd_empty = not any(int(c["carrier"]) == 2 * args.pair + 1
@@ -412,6 +430,7 @@ def main(argv=None):
     parser.add_argument("--band-samples", type=int, default=1 << 20, help="length of a check")
     parser.add_argument("--seconds", type=float, default=0.45)
     parser.add_argument("--acq", type=int)
+    parser.add_argument("--gear", type=int, help="EST_STEP.GEAR, 0 for none")
     parser.add_argument("--track", type=int)
     parser.add_argument("--updates", type=int, help="EST_STEP.ACQ_UPDATES, units of 64 slots")
     parser.add_argument("--exact", nargs="*", default=[], choices=sorted(EXACT),

@@ -17,6 +17,11 @@ LAGS = (-2, -1, 0, 1, 2)
 BANK_PERIOD = 32
 # EST_STEP.ACQ_UPDATES counts acquisition slots in units of this many
 ACQ_UPDATE_UNIT = 64
+# Saturation of the slot count, gear index and gear slot count of a pair
+SLOT_COUNT_MAX = (1 << 22) - 1
+GEAR_INDEX_MAX = 31
+GEAR_COUNT_MAX = (1 << 24) - 1
+GEAR_LENGTH_LOG2_MAX = 23
 BANK_DELAY = 16
 BAND_OK_SPAN = 511
 BAND_OK_LEAD = 23
@@ -71,6 +76,7 @@ class Config:
         self.agc_target = int(data.get("agc_target", 1 << 24))
         self.agc_init = int(data.get("agc_init", 48))
         self.est_acq = int(data.get("est_acq", 6))
+        self.est_gear = int(data.get("est_gear", 0))
         self.est_track = int(data.get("est_track", 10))
         self.est_acq_updates = int(data.get("est_acq_updates", 4096))
         # the tap update is rounded, and false gives the truncated update for comparison
@@ -233,6 +239,7 @@ class Model:
         self.target_frame = cfg.per_frame("agc_target", cfg.agc_target, frames)
         self.est_enable = cfg.per_sample("est_enable", cfg.est_enable, outputs + 1)
         self.steps = {"acq": cfg.per_sample("est_acq", cfg.est_acq, outputs + 1),
+                      "gear": cfg.per_sample("est_gear", cfg.est_gear, outputs + 1),
                       "track": cfg.per_sample("est_track", cfg.est_track, outputs + 1),
                       "updates": cfg.per_sample("est_acq_updates", cfg.est_acq_updates, outputs + 1)}
         self.est_reset = np.zeros(outputs + 1, dtype=bool)
@@ -259,6 +266,8 @@ class Model:
         self.state_re = [[0] * 5 for _ in range(PAIRS)]
         self.state_im = [[0] * 5 for _ in range(PAIRS)]
         self.slot_count = [0] * PAIRS
+        self.gear_index = [0] * PAIRS
+        self.gear_count = [0] * PAIRS
         self.banks = {}
         self.zero_bank = (np.zeros((PAIRS, 5), dtype=np.int64), np.zeros((PAIRS, 5), dtype=np.int64))
         self.slot_pointer = 0
@@ -350,6 +359,35 @@ class Model:
         taps_im = np.array([[s >> 14 for s in row] for row in self.state_im], dtype=np.int64)
         self.banks[n] = (taps_re, taps_im)
 
+    def slot_shift(self, pair, n):
+        """Shift of the pair's slot at sample n, then the slot and gear counts moved on."""
+        acq = int(self.steps["acq"][n])
+        gear = int(self.steps["gear"][n])
+        track = int(self.steps["track"][n])
+        acquiring = self.slot_count[pair] < ACQ_UPDATE_UNIT * int(self.steps["updates"][n])
+        index = self.gear_index[pair]
+        if acquiring:
+            shift = acq
+        elif gear == 0:
+            shift = track
+        else:
+            shift = min(acq + 1 + index, track)
+        self.slot_count[pair] = min(self.slot_count[pair] + 1, SLOT_COUNT_MAX)
+
+        # Tracking gears
+        # GEAR 0 marks the ladder as finished, so that a later GEAR above 0
+        # keeps the shift at TRACK instead of restarting the ladder.
+        if not acquiring and gear == 0:
+            self.gear_index[pair] = GEAR_INDEX_MAX
+        elif not acquiring:
+            count = min(self.gear_count[pair] + 1, GEAR_COUNT_MAX)
+            if acq + 1 + index < track and count >= 1 << min(gear + 9 + index, GEAR_LENGTH_LOG2_MAX):
+                self.gear_index[pair] = min(index + 1, GEAR_INDEX_MAX)
+                self.gear_count[pair] = 0
+            else:
+                self.gear_count[pair] = count
+        return shift
+
     def apply_slots(self, limit):
         v_i, v_q = self.v[0], self.v[1]
         while self.slot_pointer < limit:
@@ -358,6 +396,8 @@ class Model:
                 self.state_re = [[0] * 5 for _ in range(PAIRS)]
                 self.state_im = [[0] * 5 for _ in range(PAIRS)]
                 self.slot_count = [0] * PAIRS
+                self.gear_index = [0] * PAIRS
+                self.gear_count = [0] * PAIRS
             if n % BANK_PERIOD == 0:
                 self.publish(n)
             for band in range(2):
@@ -366,11 +406,7 @@ class Model:
                     continue
                 partner = k ^ 1
                 pair = k // 2
-                if self.slot_count[pair] < ACQ_UPDATE_UNIT * int(self.steps["updates"][n]):
-                    shift = int(self.steps["acq"][n])
-                else:
-                    shift = int(self.steps["track"][n])
-                self.slot_count[pair] += 1
+                shift = self.slot_shift(pair, n)
                 bias = (1 << (shift - 1)) if self.cfg.est_round and shift > 0 else 0
                 local = n - self.base
                 a, b = int(v_i[k, local]), int(v_q[k, local])

@@ -103,6 +103,8 @@ def run_scalar(bands, valids, freqs, frame, agc_init, target, est, enable=0xFF, 
     ok = [[band_ok(b, n) for n in range(outputs + 3)] for b in range(2)]
     state = [[[0, 0] for _ in range(5)] for _ in range(4)]
     count = [0] * 4
+    gear_index = [0] * 4
+    gear_count = [0] * 4
     banks = {}
     rr = [0, 0]
     code = [agc_init] * 8
@@ -112,7 +114,7 @@ def run_scalar(bands, valids, freqs, frame, agc_init, target, est, enable=0xFF, 
     y = [[None] * outputs for _ in range(8)]
     v = [[None] * outputs for _ in range(8)]
     codes = [[0] * outputs for _ in range(8)]
-    acq, track, updates = est
+    acq, gear, track, updates = est
 
     def slot(n):
         if n % 32 == 0:
@@ -135,9 +137,22 @@ def run_scalar(bands, valids, freqs, frame, agc_init, target, est, enable=0xFF, 
             k = 4 * band + granted
             p = k // 2
             # ACQ_UPDATES in units of 64 slots
-            shift = acq if count[p] < 64 * updates else track
+            acquiring = (count[p] >> 6) < updates
+            if acquiring:
+                shift = acq
+            elif gear:
+                shift = min(acq + 1 + gear_index[p], track)
+            else:
+                shift = track
             bias = (1 << (shift - 1)) if shift > 0 else 0
-            count[p] += 1
+            count[p] = min(count[p] + 1, (1 << 22) - 1)
+            if not gear and not acquiring:
+                gear_index[p] = 31
+            elif not acquiring:
+                gear_count[p] = min(gear_count[p] + 1, (1 << 24) - 1)
+                if acq + 1 + gear_index[p] < track and gear_count[p] >= 2 ** min(gear + 9 + gear_index[p], 23):
+                    gear_index[p] = min(gear_index[p] + 1, 31)
+                    gear_count[p] = 0
             a, b = v[k][n]
             for lag in range(-2, 3):
                 c, dd = v[k ^ 1][n - lag]

@@ -19,6 +19,7 @@ tests/run_agc_vs_model.sh tests/cases/dp_short.json || status=1
 tests/run_datapath_vs_model.sh tests/cases/dp_short.json || status=1
 tests/run_datapath_vs_model.sh tests/cases/dp_changes_no_target.json || status=1
 tests/run_datapath_vs_model.sh tests/cases/dp_changes.json || status=1
+tests/run_datapath_vs_model.sh tests/cases/dp_gear.json || status=1
 
 # Bad inputs, each of which must be caught by a comparison and not by a crash
 expect_fail() {
@@ -40,6 +41,7 @@ expect_fail python3 -m model.pair_study check --case tests/cases/pair_check_bad_
 expect_fail tests/run_carrier_front_vs_model.sh tests/cases/dp_short_bad_nco.json
 expect_fail tests/run_agc_vs_model.sh tests/cases/dp_short_bad_target.json
 expect_fail tests/run_datapath_vs_model.sh tests/cases/dp_short_bad_nco.json
+expect_fail tests/run_datapath_vs_model.sh tests/cases/dp_gear_bad.json
 
 if [ $status -eq 0 ]; then
     echo "model tests: all passed"

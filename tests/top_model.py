@@ -27,7 +27,7 @@ FIR_REACH = 120         # band samples from the oldest FIR input of output n to 
 
 # Register reset values, which a datapath reset applies until the configuration returns
 DEFAULTS = {"freq": [0, 0, 0, 0], "carrier_enable": 0, "agc_target": 0x00800000, "est_enable": 0,
-            "est_step": 5 | 13 << 8 | 32768 << 16, "test_path": 0}
+            "est_step": 5 | 6 << 5 | 14 << 8 | 32768 << 16, "test_path": 0}
 
 
 class CheckError(Exception):
@@ -59,7 +59,7 @@ def write_stimulus(case_path, out):
         path = os.path.abspath(os.path.join(out, f"band_{label}.hex"))
         stimulus.write_band_file(path, samples[band][0], samples[band][1], f"case {name}, band {label.upper()}")
         files.append(path)
-    est_step = make_case.est_step_word(cfg.est_acq, cfg.est_track, cfg.est_acq_updates)
+    est_step = make_case.est_step_word(cfg.est_acq, cfg.est_gear, cfg.est_track, cfg.est_acq_updates)
     arguments = ["+case=carriers", f"+band_a={files[0]}", f"+band_b={files[1]}",
                  f"+model_log={os.path.abspath(os.path.join(out, 'top.log'))}",
                  f"+segment_us={int(case.get('segment_us', 120))}"]
@@ -177,17 +177,17 @@ def valid_mask(transitions, start, length):
 # Model runs
 # ----------------------------------------------------------------------------
 def split_step(word):
-    return word & 0x1F, (word >> 8) & 0x1F, (word >> 16) & 0xFFFF
+    return word & 0x1F, (word >> 5) & 0x7, (word >> 8) & 0x1F, (word >> 16) & 0xFFFF
 
 
 def model_config(frame, origin, initial, applies, restart_all, est_reset, masks):
     n0 = origin // 8
-    acq, track, updates = split_step(initial["est_step"])
+    acq, gear, track, updates = split_step(initial["est_step"])
     if any(initial["freq"]) and not restart_all:
         raise CheckError("an NCO word in force before the span is not zero, its phase is unknown")
     data = {"frame_samples": frame, "nco_freq": list(initial["freq"]),
             "carrier_enable": initial["carrier_enable"], "agc_target": initial["agc_target"],
-            "est_enable": initial["est_enable"], "est_acq": acq, "est_track": track,
+            "est_enable": initial["est_enable"], "est_acq": acq, "est_gear": gear, "est_track": track,
             "est_acq_updates": updates, "band_valid": [rfe_model.mask_to_ranges(m) for m in masks]}
     events = []
     words = list(initial["freq"])
@@ -206,9 +206,9 @@ def model_config(frame, origin, initial, applies, restart_all, est_reset, masks)
         events.append({"type": "carrier_enable", "frame": n // frame, "value": fields["carrier_enable"]})
         events.append({"type": "agc_target", "frame": n // frame, "value": fields["agc_target"]})
         events.append({"type": "est_enable", "n": n, "value": fields["est_enable"]})
-        acq, track, updates = split_step(fields["est_step"])
-        events += [{"type": "est_acq", "n": n, "value": acq}, {"type": "est_track", "n": n, "value": track},
-                   {"type": "est_acq_updates", "n": n, "value": updates}]
+        acq, gear, track, updates = split_step(fields["est_step"])
+        events += [{"type": "est_acq", "n": n, "value": acq}, {"type": "est_gear", "n": n, "value": gear},
+                   {"type": "est_track", "n": n, "value": track}, {"type": "est_acq_updates", "n": n, "value": updates}]
     if est_reset is not None and est_reset > n0:
         events.append({"type": "est_reset", "n": est_reset - n0})
     data["events"] = events

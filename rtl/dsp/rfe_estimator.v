@@ -10,7 +10,7 @@ module rfe_estimator (
    input  wire        clk_est,
    input  wire        rst_est,
 
-   input  wire [174:0] entry_data,
+   input  wire [177:0] entry_data,
    input  wire        entry_empty,
    output wire        entry_pop,
 
@@ -34,7 +34,7 @@ module rfe_estimator (
    // instead of one, which the budget of six cycles per sample allows. The
    // pop needs no reset term, because the FIFO reads as empty from the edge
    // that asserts the estimator reset until three cycles after its release.
-   reg  [174:0] buffer;
+   reg  [177:0] buffer;
    reg          buffer_valid;
    wire         take;
 
@@ -58,6 +58,7 @@ module rfe_estimator (
    wire [4:0]   entry_acq_shift    = buffer[153:149];
    wire [4:0]   entry_track_shift  = buffer[158:154];
    wire [15:0]  entry_acq_updates  = buffer[174:159];
+   wire [2:0]   entry_gear         = buffer[177:175];
 
    // State clear after reset
    reg  [4:0] clear_count;
@@ -144,6 +145,66 @@ module rfe_estimator (
       end else if (taken && apply_slot && update_count[slot_pair] != 22'h3FFFFF)
          update_count[slot_pair] <= update_count[slot_pair] + 22'd1;
 
+   // Tracking gears per pair
+   // After the acquisition, gear j shifts by ACQ + 1 + j, at most TRACK, and
+   // lasts 2^min(GEAR + 9 + j, 23) slots of the pair. GEAR 0 goes straight
+   // from ACQ to TRACK and marks the ladder as finished with j = 31, so that
+   // a later GEAR above 0 does not restart it on converged taps.
+   reg  [4:0]  gear_index [0:1];
+   reg  [23:0] gear_count [0:1];
+
+   wire [4:0]  pair_gear     = gear_index[slot_pair];
+   wire [6:0]  gear_shift    = {2'd0, entry_acq_shift} + {2'd0, pair_gear} + 7'd1;
+   wire        gear_rising   = gear_shift < {2'd0, entry_track_shift};
+   wire [4:0]  track_shift   = (entry_gear != 3'd0 && gear_rising) ? gear_shift[4:0] : entry_track_shift;
+   wire [24:0] count_sum     = {1'b0, gear_count[slot_pair]} + 25'd1;
+
+   // Gear decision, registered in the take cycle and applied in the cycle
+   // after it together with the slot count. The end-of-gear test reads the
+   // registered count and bit number, so neither carry chain lies in front
+   // of the mask.
+   reg         gear_counting;
+   reg         gear_finishing;
+   reg         gear_can_rise;
+   reg         gear_pair;
+   reg  [5:0]  gear_end_bit;
+   reg  [23:0] gear_count_next;
+
+   wire [5:0]  end_bit_sum   = {3'd0, entry_gear} + {1'b0, pair_gear} + 6'd9;
+
+   always @(posedge clk_est) begin
+      gear_counting   <= apply_slot & ~acquiring & (entry_gear != 3'd0);
+      gear_finishing  <= apply_slot & ~acquiring & (entry_gear == 3'd0);
+      gear_can_rise   <= gear_rising;
+      gear_pair       <= slot_pair;
+      gear_end_bit    <= (end_bit_sum > 6'd23) ? 6'd23 : end_bit_sum;
+      gear_count_next <= count_sum[23:0] | {24{count_sum[24]}};
+   end
+
+   // The gear is full when any count bit at or above the end bit is set.
+   // The end bit is at least 10 whenever the gear counts, because GEAR is
+   // then at least 1, so the lower count bits are left out of the test.
+   wire [23:0] end_mask  = {24{1'b1}} << gear_end_bit;
+   wire        gear_full = |(gear_count_next[23:10] & end_mask[23:10]);
+
+   // A step needs ACQ + 1 + j < TRACK <= 31, so a step never takes the
+   // index past 30 and it needs no saturation.
+   always @(posedge clk_est)
+      if (rst_est) begin
+         gear_index[0] <= 5'd0;
+         gear_index[1] <= 5'd0;
+         gear_count[0] <= 24'd0;
+         gear_count[1] <= 24'd0;
+      end else if (taken && gear_finishing)
+         gear_index[gear_pair] <= 5'd31;
+      else if (taken && gear_counting) begin
+         if (gear_can_rise && gear_full) begin
+            gear_index[gear_pair] <= gear_index[gear_pair] + 5'd1;
+            gear_count[gear_pair] <= 24'd0;
+         end else
+            gear_count[gear_pair] <= gear_count_next;
+      end
+
    // Op sequencing
    reg        publish_bank;
    reg [7:0]  publish_pending;
@@ -159,7 +220,7 @@ module rfe_estimator (
          slot_active  <= apply_slot;
          slot_step    <= 3'd0;
          slot_carrier <= entry_grant;
-         slot_shift   <= acquiring ? entry_acq_shift : entry_track_shift;
+         slot_shift   <= acquiring ? entry_acq_shift : track_shift;
          copy_active  <= publish;
          copy_pair    <= 1'b0;
          copy_lag     <= 3'd0;

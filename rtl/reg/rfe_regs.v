@@ -155,7 +155,9 @@ module rfe_regs #(
    localparam [20:0] CAP_LENGTH_MAX    = 21'd1048576;
    localparam [20:0] CAP_LENGTH_RESET  = 21'd921600;
 
-   assign cfg_est_step = {cfg_est_acq_updates, 3'b000, cfg_est_step_track, 3'b000, cfg_est_step_acq};
+   reg [2:0] cfg_est_step_gear;
+
+   assign cfg_est_step = {cfg_est_acq_updates, 3'b000, cfg_est_step_track, cfg_est_step_gear, cfg_est_step_acq};
 
    wire write_strobe = bus_write;
    wire [3:0] lane = bus_addr[3:0];
@@ -229,7 +231,8 @@ module rfe_regs #(
          cfg_agc_target          <= 32'h0080_0000;
          cfg_est_enable          <= 8'h00;
          cfg_est_step_acq        <= 5'd5;
-         cfg_est_step_track      <= 5'd13;
+         cfg_est_step_gear       <= 3'd6;
+         cfg_est_step_track      <= 5'd14;
          cfg_est_acq_updates     <= 16'd32768;
          cfg_adc_a_start         <= 32'd0;
          cfg_adc_a_start_write   <= 1'b0;
@@ -292,6 +295,7 @@ module rfe_regs #(
                A_EST_ENABLE:     cfg_est_enable     <= bus_wdata[7:0];
                A_EST_STEP: begin
                   cfg_est_step_acq    <= bus_wdata[4:0];
+                  cfg_est_step_gear   <= bus_wdata[7:5];
                   cfg_est_step_track  <= bus_wdata[12:8];
                   cfg_est_acq_updates <= bus_wdata[31:16];
                end

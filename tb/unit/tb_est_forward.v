@@ -10,7 +10,7 @@ module tb_est_forward;
    always #5.425 clk = ~clk;
 
    reg          rst_est   = 1'b1;
-   reg  [174:0] entry_data;
+   reg  [177:0] entry_data;
    reg          entry_empty = 1'b1;
    wire         entry_pop;
 
@@ -78,7 +78,7 @@ module tb_est_forward;
    endfunction
 
    task reference_entry;
-      input [174:0] e;
+      input [177:0] e;
       integer k, km, l, lag, pair, row, c, shift;
       reg signed [63:0] a_re, a_im, b_re, b_im, u_re, u_im;
       reg apply, acquiring;
@@ -146,7 +146,7 @@ module tb_est_forward;
 
    // Stimulus
    integer seed, mode, cycle, tag, c, i;
-   reg [174:0] next_entry;
+   reg [177:0] next_entry;
    reg         active_bank;
 
    task make_entry;
@@ -154,7 +154,7 @@ module tb_est_forward;
       begin
          if (($random(seed) & 255) == 0)
             tag = tag + 1 + ($random(seed) & 3);
-         next_entry = 175'd0;
+         next_entry = 178'd0;
          next_entry[15:0] = tag[15:0];
          for (k = 0; k < 4; k = k + 1)
             case ($random(seed) & 3)
