@@ -2,7 +2,7 @@
 # Makefile : receive front end build flow
 # ============================================================================
 
-.PHONY: all lint synth pack-check pnr timing pins crossings detector crossings-netlist bitstream release ooc \
+.PHONY: all lint synth pack-check pnr timing pins crossings detector crossings-netlist bitstream release ooc ooc-datapath \
         test-pins test-flow test-detector clean
 
 # ============================================================================
@@ -105,6 +105,18 @@ ooc:
 	@test -n "$(UNIT)" -a -n "$(MHZ)" || { echo "usage: make ooc UNIT=module MHZ=frequency"; exit 1; }
 	python3 flow/stage.py $(BUILD)/ooc/$(UNIT) --input-list $(RTL_LIST) --input-tree rtl --input flow/ooc.sh \
 	    --output $(BUILD)/ooc/$(UNIT)/report.json -- env OOC_PLACER=$(OOC_PLACER) flow/ooc.sh $(UNIT) $(MHZ) $(RTL_LIST) $(BUILD)/ooc/$(UNIT)
+
+# ============================================================================
+# Whole datapath out of context (make ooc-datapath SEED=n)
+# ============================================================================
+
+SEED ?= 1
+OOC_DATAPATH := $(BUILD)/ooc/rfe_datapath-seed$(SEED)
+
+ooc-datapath:
+	python3 flow/stage.py $(OOC_DATAPATH) --input-list $(RTL_LIST) --input-tree rtl --input flow/ooc_datapath.sh \
+	    --input flow/floorplan.py --output $(OOC_DATAPATH)/report.json -- \
+	    flow/ooc_datapath.sh $(SEED) $(RTL_LIST) $(OOC_DATAPATH)
 
 # ============================================================================
 # Flow tests

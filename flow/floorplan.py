@@ -2,6 +2,7 @@
 # floorplan.py : multiplier blocks and memory clock enable placement
 # ============================================================================
 # nextpnr pre-place script.
+import os
 
 # DSP blocks of the LFE5U-85F
 # Every row (Y10, Y34, Y58) holds 13 blocks, each with four MULT18X18D bels
@@ -32,6 +33,9 @@ ESTIMATOR_BLOCKS = {0: (10, 58), 1: (34, 58)}
 
 CHAIN_ORDER = ["front.nco_mixer.", "front.decimator.", "canceller.", "agc."]
 
+# Hierarchy above the datapath, empty when rfe_datapath is the top
+PREFIX = os.environ.get("FLOORPLAN_PREFIX", "datapath.")
+
 
 def bel_name(x, y, z):
     return "X%d/Y%d/MULT18_%d" % (x, y, z)
@@ -57,11 +61,11 @@ for name, cell in ctx.cells:
         continue
     placed = False
     for c in CHAIN_BLOCKS:
-        if name.startswith("datapath.chain[%d]." % c):
+        if name.startswith("%schain[%d]." % (PREFIX, c)):
             chains[c].append(name)
             placed = True
     for b in ESTIMATOR_BLOCKS:
-        if name.startswith("datapath.band_estimator[%d].estimator." % b):
+        if name.startswith("%sband_estimator[%d].estimator." % (PREFIX, b)):
             estimators[b].append(name)
             placed = True
     if not placed:

@@ -423,3 +423,143 @@ device was not run, and hold, the routed crossing delays and the
 `clk_reg` domain were not examined. The AGC with its multiplier registers
 in the cell passed `tests/run_agc_vs_model.sh` with `-DSYNTHESIS` and the
 MULT18X18D cell model before it was taken out.
+
+## Whole datapath with the DSP plan
+
+### Flow
+
+`make ooc-datapath SEED=n` places and routes `rfe_datapath` alone and writes
+into `build/ooc/rfe_datapath-seedn/`. Synthesis uses the options of the full
+device (`synth_ecp5 -nowidelut`). A pre-pack script constrains `clk_dp` to
+163.4 MHz, `clk_est` to 122.9 MHz and `clk_reg` to 66.7 MHz, and the
+multiplier plan of `flow/floorplan.py` is applied with its cell prefix
+`FLOORPLAN_PREFIX` set empty, since the plan's default prefix `datapath.`
+belongs to `rfe_top`. The target fails when a clock is missing from the
+report, constrained below its target or missed, when the plan was not
+applied, and when nextpnr runs past 90 minutes. The place and route step is:
+
+```
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed N \
+    --pre-pack clocks.py --pre-place flow/floorplan.py --json rfe_datapath.json \
+    --report report.json --detailed-timing-report
+```
+
+Seeds 1, 2 and 3 were run side by side on commit f2fc8cd with the flow
+changes of this section, so the RTL is that of the commit. On every seed
+the log confirms the three constraints, and the plan reports its 96
+multipliers:
+
+```
+Info: constraining clock net 'clk_dp' to 163.40 MHz
+Info: constraining clock net 'clk_est' to 122.90 MHz
+Info: constraining clock net 'clk_reg' to 66.70 MHz
+floorplan: 96 multipliers placed
+```
+
+### Results
+
+The achieved frequencies are given in the following table. To separate the
+plan from the RTL changes since the last whole-datapath run, the same
+netlist was also placed without `--pre-place` ("no plan"). The first rows
+repeat steps 1 to 4 of the previous section, an older netlist without the
+plan.
+
+| Netlist | Placement | Seed | clk_dp MHz | clk_est MHz | clk_reg MHz |
+|---|---|---|---|---|---|
+| target | | | 163.4 | 122.9 | 66.7 |
+| steps 1 to 4 above | no plan | 1 | 113.70 | 137.34 | 94.60 |
+| steps 1 to 4 above | no plan | 2 | 114.67 | 136.09 | 82.90 |
+| steps 1 to 4 above | no plan | 3 | 87.02 | 132.96 | 93.88 |
+| f2fc8cd | no plan | 1 | 129.48 | 127.91 | 71.48 |
+| f2fc8cd | no plan | 2 | 108.86 | 121.55 | 74.10 |
+| f2fc8cd | no plan | 3 | 96.99 | 126.66 | 75.59 |
+| f2fc8cd | DSP plan | 1 | 124.58 | 122.94 | 86.58 |
+| f2fc8cd | DSP plan | 2 | 122.50 | 109.72 | 81.25 |
+| f2fc8cd | DSP plan | 3 | 121.95 | 116.32 | 83.85 |
+
+```
+rfe_datapath seed 1 clk_dp: 124.58 MHz against 163.43 MHz, MISSED
+rfe_datapath seed 1 clk_est: 122.94 MHz against 122.91 MHz, met
+rfe_datapath seed 1 clk_reg: 86.58 MHz against 66.70 MHz, met
+```
+
+`clk_dp` misses on every seed, with and without the plan. `clk_est` meets
+on seed 1 of the plan by 0.03 MHz and misses on seeds 2 and 3. `clk_reg`
+meets everywhere. With the plan, placement took 426 to 712 s and routing
+469 to 1,630 s a seed. The netlist is the same for all seeds and uses the
+resources in the following table (nextpnr's counts after packing).
+
+| Resource | Used | Device |
+|---|---|---|
+| TRELLIS_COMB | 44,876 | 83,640 |
+| TRELLIS_FF | 51,412 | 83,640 |
+| TRELLIS_RAMW | 160 | 10,455 |
+| DP16KD | 52 | 208 |
+| MULT18X18D | 96 | 156 |
+
+### Worst paths
+
+The critical path of each missed clock is listed below with its logic and
+route shares.
+
+```
+clk_dp  s1  test_mode (111,61) -> slot_gain reset LUT (63,33) 3.39 ns -> slot_gain[15] LSR (27,75) 3.78 ns   8.03 ns  0.86 logic  7.16 route
+clk_dp  s2  test_mode (111,67) -> slot_gain reset LUT (66,38) 3.59 ns -> slot_gain[14] LSR (24,74) 3.71 ns   8.16 ns  0.86 logic  7.30 route
+clk_dp  s3  chain[4].agc.power (24,35) 1.52 ns -> carry compare, 5 LUTs -> step_down_1 (29,30)              8.20 ns  2.02 logic  6.18 route
+clk_est s2  band_estimator[0].estimator.update.s2_shift (70,54) -> rounding (66,13) 2.88 ns -> s3_u_re     9.12 ns  3.03 logic  6.09 route
+clk_est s3  band_estimator[0].estimator.update.s2_shift (66,36) -> rounding (63,13) 2.09 ns -> s3_u_re     8.60 ns  2.66 logic  5.94 route
+```
+
+The endpoints that arrive after the period (before setup) fall into the
+groups of the following table, over the three seeds of the plan.
+
+| Endpoints | Clock | Count per seed | Worst arrival, ns |
+|---|---|---|---|
+| AGC multiplier operand inputs (`agc.multiplier`) | clk_dp | 200 to 212 | 7.75 |
+| AGC decision and window (`power`, `step_down_1`, `window_fits`, `window`) | clk_dp | 70 to 107 | 8.20 |
+| slot outputs (`slot_gain`, `slot_payload`) | clk_dp | 47 to 81 | 7.88 |
+| feed scaling and grant (`feed.scaled`, `round_robin`) | clk_dp | 14 to 31 | 7.39 |
+| estimator rounded sum (`s3_u_re`, `s3_u_im`) | clk_est | 0 to 56 | 9.11 |
+
+### Cause
+
+With the plan, `clk_dp` lies between 121.95 and 124.58 MHz on all three
+seeds. That is the level of the full device with the same plan (122.73 to
+130.07 MHz on the four seeds of release run 17, constrained to 122.88 MHz).
+Without the plan the same netlist spreads from 96.99 to 129.48 MHz, and on
+seed 3 the multiplier of chain 0's AGC was placed 66 columns from its window
+logic (4.60 ns route). The plan keeps every AGC multiplier beside its chain
+and removes that spread, but not the limit, which is now the AGC itself.
+Its operand select (`operand_b_next`, from `chosen` or `y_now`) reaches the
+MULT18X18D input registers in the same cycle, and its level decision runs a
+carry compare and five LUTs in one cycle. The AGC alone meets 163.4 MHz,
+but in the whole datapath its worst path carries 6.18 ns of route (seed 3).
+
+The slot outputs are the only group tied to running out of context.
+`slot_payload` and `slot_gain` drive no load here and are left between the
+chains, while in `rfe_top` the link framer draws them to the right edge.
+They arrive at most 0.22 ns after the worst AGC endpoint (seed 2), and on
+seed 3 before it. Placing them better cannot close `clk_dp`, which misses by
+1.9 to 2.1 ns, and no fix or further run was made.
+
+The plan costs `clk_est`. It fixes the multipliers of estimator 0 to the
+block at X58/Y10, and on every seed the worst `clk_est` path is the rounded
+sum of that estimator. The five-bit `s2_shift` register is placed 22 to 41
+rows from the rounding decode and the two 33-bit sums beside the
+multipliers. Without the plan, `clk_est` meets on seeds 1 and 3 (127.91
+and 126.66 MHz) and reaches 121.55 MHz on seed 2. The plan itself was left
+as it is.
+
+### Not checked
+
+Hold was not examined beyond the log, where nextpnr lists no hold
+violation. Out of context the clocks are ideal and the ports have no cells,
+so paths from the input ports (band samples, `dp_count`, `cfg_*`) and from
+the slot registers to the output ports are not timed, and neither are the
+crossings between the three clocks. The runs without the plan were made by
+hand with the command above less `--pre-place`, on the netlist of seed 1.
+No fourth seed was run, and the full device was not rerun. The verdict of
+`make ooc-datapath` was seen to fail on a report without `clk_reg`, on a
+`clk_est` constraint of 12 MHz, on a run whose plan line was removed, on a
+missing report and on a 60 s time-out, but these inputs are not kept as a
+test.
