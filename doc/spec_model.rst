@@ -192,30 +192,44 @@ stopband for that reason. The adjacent-carrier rejection is specified as
 The estimator loop is set by its time constant in slots,
 tau = 2^(31 + s) / (P0 + P1), where P0 and P1 are the powers of v of the two
 carriers of a pair. The noise floor of every tap is about 0.6 / tau at a
-0 dB pair ratio, so 60 dB with margin needs tau near 2^21 slots in
+0 dB pair ratio, so 60 dB with margin needs tau near 2^22 slots in
 tracking. The acquisition must run for about 10^6 slots at tau near 2^12
 to clear the slow mode of the five-lag tap set, which holds part of the
 initial error when the carriers fill 9 MHz of the 15.36 MHz output rate.
-The settings that were run in the float model, and their equivalents
-in the chain, are given in the following table.
+
+The eigenvalues of the lag correlation of such a carrier are about 1, 0.98,
+0.74, 0.20 and 0.011 of the largest. Every mode holds about the same tap
+noise at a given step, and a mode clears it at a rate in proportion to its
+eigenvalue. A single step from the acquisition shift to the tracking shift
+leaves the noise of the acquisition in the 0.20 mode, which then clears
+over about a second at the tracking step. The tracking gears lower the
+shift one step at a time, each gear twice as long as the one before, so
+every mode settles near the floor of each step before the next.
+
+The settings in the chain and their float-model equivalents are given in
+the following table.
 
 =================  ====================  ============================  ====================================
 Setting            Float model           Chain, AGC_TARGET 0x00800000  Reason
 =================  ====================  ============================  ====================================
 v power per pair   2^25                  about 2^23                    AGC_TARGET over the mantissa squared
-EST_STEP.ACQ       6                     5                             tau about 2^13 slots
-EST_STEP.TRACK     15                    13                            tau about 2^21 slots, floor 64 dB
+EST_STEP.ACQ       7                     5                             tau about 2^13 slots
 ACQ_UPDATES        2^21 slots            32768 (2^21 slots)            clears the slow mode
+EST_STEP.GEAR      first gear 2^15       6 (2^15 slots)                about two tau of the first gear
+EST_STEP.TRACK     16                    14                            tau about 2^22 slots, floor 67 dB
 =================  ====================  ============================  ====================================
 
 A truncated update, ``S + (u >>> s)``, biases every tap by about 0.5 tau
 LSBs of the state and caps the suppression near 50 dB at tau = 2^21, which
 is why the update is rounded. EST_STEP.ACQ_UPDATES counts units of 64
 slots, so 2^21 slots is a field value of 32768. With 65535 acquisition slots
-the suppression of an equal-power pair stalls near 51 dB. The
-convergence time at the quarter share is 0.1 s with an empty partner, 0.5 s
-at a pair ratio of plus or minus 20 dB and about 4 s at 0 dB in the float
-model. The chain column was run for 2 s in the bit-exact model
-(Reference Model Results). ACQ 4 leaves an equal-power pair at 59.0 dB
-after 2 s, because its gradient noise is cleared slowly at TRACK 13, so ACQ 5
-is the reset value.
+the suppression of an equal-power pair stalls near 51 dB.
+
+With the reset values and all four carriers of a band requesting, the 2 s
+bit-exact chain holds 60 dB in every 16,384-sample window from 0.15 s on
+with an empty partner, from 0.35 s at a pair ratio of plus or minus 20 dB
+and from 1.35 s at 0 dB (Reference Model Results, one noise realization,
+windows every 100 ms). These are the convergence times at the quarter
+share. Tracking a mismatch that changes after convergence takes about
+tau = 2^22 slots (0.55 s) at TRACK 14, and only a clear of the tap state
+restarts the acquisition and the gears.

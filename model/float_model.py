@@ -84,7 +84,8 @@ def quarter_share_grants(count, pattern=(0, 1, None, None)):
 
 
 def run_pair(d0, d1, grants, acq=8, track=13, acq_updates=65535, exponent=0, tied=True,
-             bank_period=32, bank_delay=16, record_every=1024, initial=None, gear=False, floor_bias=False):
+             bank_period=32, bank_delay=16, record_every=1024, initial=None, gear=False, floor_bias=False,
+             gear_slots=0):
     """Float canceller and decorrelating estimator of one pair, with the bank timing of the chain.
 
     Taps are in units of 1 (the integer taps divided by 2^17). The step of a
@@ -128,7 +129,12 @@ def run_pair(d0, d1, grants, acq=8, track=13, acq_updates=65535, exponent=0, tie
             if not len(samples):
                 continue
             products = (r[k, samples][:, None] * r[1 - k, samples[:, None] - LAGS[None, :]]) * scale_v ** 2
-            if gear:
+            if gear_slots:
+                # EST_STEP.GEAR: tracking gear j lasts gear_slots x 2^j slots
+                counts = updates + np.arange(len(samples))
+                level = np.floor(np.log2(np.maximum(counts - acq_updates, 0) // gear_slots + 1)).astype(int)
+                step = 2.0 ** -(31 + np.where(counts < acq_updates, acq, np.minimum(acq + 1 + level, track)))
+            elif gear:
                 # the shift grows by one each time the slot count doubles past acq_updates
                 counts = updates + np.arange(len(samples))
                 level = np.floor(np.log2(np.maximum(counts, acq_updates) / acq_updates)).astype(int)

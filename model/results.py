@@ -85,7 +85,7 @@ def tone_response(freqs, power_dbfs=-3.0, outputs=16384, seed=3):
 
 def estimator_case(count, power0, power1, acq, track, updates, tied=True, pattern=(0, 1, None, None),
                    exponent=2, seed=7, nu_filters=None, record_every=1 << 18, warm=False, gear=False,
-                   floor_bias=False):
+                   floor_bias=False, gear_slots=0):
     mu, nu = float_model.mismatch_coefficients()
     d0, d1, a, b = float_model.baseband_pair(count, power0, power1, mu, nu, scale=8192 * np.sqrt(2) * 0.7,
                                              seed=seed, nu_filters=nu_filters)
@@ -97,7 +97,8 @@ def estimator_case(count, power0, power1, acq, track, updates, tied=True, patter
         initial[:, 2] = nu / np.conj(mu)
     r, history = float_model.run_pair(d0, d1, grants, acq=acq, track=track, acq_updates=updates,
                                       exponent=exponent, tied=tied, record_every=record_every,
-                                      initial=initial, gear=gear, floor_bias=floor_bias)
+                                      initial=initial, gear=gear, floor_bias=floor_bias,
+                                      gear_slots=gear_slots)
     tail = slice(count - min(count // 4, 1 << 18), count - 64)
     measured = []
     if power0 is not None and power1 is not None:
@@ -132,6 +133,8 @@ def main(argv=None):
     parser.add_argument("--warm", action="store_true", help="start from the true taps")
     parser.add_argument("--floor-bias", action="store_true",
                         help="add the half-LSB bias of rounding the update down")
+    parser.add_argument("--gear-slots", type=float, default=0,
+                        help="first tracking gear of EST_STEP.GEAR in slots, each further gear twice as long")
     parser.add_argument("--gear", action="store_true",
                         help="raise the shift by one each time the slot count doubles past --updates")
     parser.add_argument("--json", help="write the figures here")
@@ -187,10 +190,12 @@ def main(argv=None):
             print(json.dumps(figures, indent=1))
         else:
             result = estimator_case(count, powers[0], powers[1], args.acq, args.track, int(args.updates),
-                                    warm=args.warm, gear=args.gear, floor_bias=args.floor_bias)
+                                    warm=args.warm, gear=args.gear, floor_bias=args.floor_bias,
+                                    gear_slots=int(args.gear_slots))
             curve = result["curve"]
             figures = {
-                "case": args.case, "warm": args.warm, "gear": args.gear, "floor_bias": args.floor_bias,
+                "case": args.case, "warm": args.warm, "gear": args.gear, "gear_slots": int(args.gear_slots),
+                "floor_bias": args.floor_bias,
                 "acq": args.acq, "track": args.track, "updates": int(args.updates),
                 "final_db": curve[-1][1], "measured_db": result["measured"],
                 "mean_last_quarter_db": [float(np.mean([c[1][k] for c in curve[-len(curve) // 4:]])) for k in range(2)],
