@@ -237,3 +237,30 @@ PASS: merged line coverage 91.7% (target 90%)
 
 Commit 1667ccc changed the elastic buffer's allow and the FIFO flag logic
 after this run, and coverage was not measured again on it.
+
+## Rerun on commit dbc60a4
+
+`make coverage` was run on commit dbc60a4 (estimator tracking gears) in
+1,324 s. It stopped with
+
+```
+ERROR: coverage file build/coverage/data/tb_datapath/dp_gear.dat belongs to no set
+```
+
+because the new datapath case `dp_gear` was missing from the unit set of
+`flow/coverage.py`. With the case added, `python3 flow/coverage.py --no-run`
+merged the same data. The totals are given in the following table.
+
+| Set | Covered lines | Share |
+|---|---|---|
+| top level, short set | 2,324 of 2,539 | 91.5 % |
+| top level, full set | 2,324 of 2,539 | 91.5 % |
+| merged with the unit testbenches | 2,331 of 2,539 | 91.8 % |
+
+```
+PASS: merged line coverage 91.8% (target 90%)
+```
+
+The estimator is covered at 93.5 % by the top level and 97.1 % merged,
+because only `dp_gear` runs a GEAR above 0. The flow change after dbc60a4
+touches no RTL.
