@@ -130,3 +130,38 @@ if ck_io is not None and ck_cells:
         ctx.constrainCellToRegion(name, "ck_enable")
     print("floorplan: %s kept within %d tiles of X%d/Y%d" % (", ".join(sorted(ck_cells)), CK_REACH,
                                                           location_x, location_y))
+
+# Start detector samplers
+# The write pointer must reach the sixteen samplers of a band within 1.0 ns
+# (design review case Q1). A region box stalled the static placer's
+# legalisation, so the samplers are fixed instead, one group of four to a
+# tile in four neighbouring tiles, and the pointer flops, whose only loads
+# they are, follow them. With the pointer flops fixed as well, nextpnr 0.11
+# aborted in its annealing (assertion slot == nullptr) on every seed.
+SAMPLER_TILES = {"adc_a": (60, 76), "adc_b": (60, 88)}
+SAMPLER_GROUPS = ["rise_meta", "fall_meta", "quarter_rise_meta", "quarter_fall_meta"]
+SAMPLER_SLICES = ["A", "B", "C", "D"]
+
+sampler_cells = {band: {group: [] for group in SAMPLER_GROUPS} for band in SAMPLER_TILES}
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    for band in SAMPLER_TILES:
+        for group in SAMPLER_GROUPS:
+            if name.startswith("%s.elastic.%s_TRELLIS_FF_Q" % (band, group)):
+                sampler_cells[band][group].append(name)
+
+# Stand-in designs without the elastic buffers pass through untouched
+for band, (tile_x, tile_y) in sorted(SAMPLER_TILES.items()):
+    groups = sampler_cells[band]
+    if not any(groups.values()):
+        continue
+    for index, group in enumerate(SAMPLER_GROUPS):
+        names = sorted(groups[group])
+        if len(names) != len(SAMPLER_SLICES):
+            raise RuntimeError("floorplan: %s.elastic.%s has %d flops, the plan has %d" % (
+                band, group, len(names), len(SAMPLER_SLICES)))
+        for name, slice_name in zip(names, SAMPLER_SLICES):
+            bel = "X%d/Y%d/SLICE%s.FF0" % (tile_x + index, tile_y, slice_name)
+            ctx.cells[name].setAttr("BEL", bel)
+            print("floorplan: %s -> %s" % (name, bel))
