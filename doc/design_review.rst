@@ -287,8 +287,9 @@ their state are given in the following table.
      - The routed arrival of the pointer at all 16 sampler flops of a band
        must lie within 1.0 ns, which leaves 1.03 ns of the quarter cycle for
        the skew of the two clock trees, flop setup and hold, and jitter. The
-       tree skew is not reported by nextpnr and stays unchecked. Listed in
-       the known issues.
+       samplers of each band are fixed to four neighbouring tiles by the
+       floorplan. The tree skew is not reported by nextpnr and stays
+       unchecked. Listed in the known issues.
      - ``make detector`` (``flow/check_detector.py`` on the committed seed,
        part of ``make release``), seen to fail by
        ``flow/test_check_detector.sh``.

@@ -586,3 +586,137 @@ run 17 passed on every seed. The run was stopped and the box taken
 back, so the final flow is that of run 17. On the committed seed the
 arrival spread passes (0.70 and 0.83 ns), and on the other three seeds of
 run 17 it does not.
+
+## Release run 19 (commit dbc60a4)
+
+`make -k release` ran on commit dbc60a4, which adds the estimator's tracking
+gears (a 178-bit entry FIFO, a gear index and count per pair). Synthesis gave
+48,126 LUT4 and 57,748 flip-flops, and nextpnr packed 52,105 TRELLIS_COMB,
+62 DP16KD and 96 MULT18X18D. The committed seed missed:
+
+```
+seed 1 (committed): FAILS
+    clk_dp setup fails (119.86 MHz against 122.88 MHz)
+seed 2 (other): FAILS
+    clk_dp setup fails (116.46 MHz against 122.88 MHz)
+seed 3 (other): met
+seed 4 (other): met
+timing: FAIL
+crossings: 1228 routed arcs in 38 clock pairs, 0 faults
+```
+
+Figures in MHz from `flow/check_timing.py` (setup slack in ns in brackets);
+hold is met on every seed:
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| adc_a_clk | 122.88 | 143.23 (1.156) | 149.59 (1.453) | 136.50 (0.812) | 158.93 (1.846) |
+| adc_b_clk | 122.88 | 137.76 (0.879) | 138.48 (0.917) | 133.94 (0.672) | 135.39 (0.752) |
+| clk_dp | 122.88 | 119.86 (-0.205) | 116.46 (-0.449) | 128.42 (0.351) | 130.51 (0.476) |
+| clk_dp90 | 122.88 | 188.89 (2.844) | 167.17 (2.156) | 159.95 (1.886) | 194.36 (2.993) |
+| clk_est | 92.16 | 122.70 (2.700) | 97.68 (0.612) | 124.86 (2.841) | 119.45 (2.478) |
+| clk_link | 122.88 | 154.34 (1.655) | 156.20 (1.732) | 155.04 (1.684) | 169.92 (2.249) |
+| clk_mem | 100.00 | 117.88 (1.517) | 113.92 (1.222) | 110.61 (0.959) | 114.93 (1.299) |
+| clk_reg | 50.00 | 100.40 (10.040) | 99.16 (9.915) | 106.91 (10.646) | 98.50 (9.848) |
+| RWDS capture | 100.00 | 299.40 (6.660) | 321.75 (6.892) | 241.90 (5.866) | 169.09 (4.086) |
+
+Router1 took 1,385, 789, 765 and 952 s on seeds 1 to 4. The gears changed
+only the estimator, but the placement of every seed moved. The worst
+`clk_dp` path of seed 1 runs 8.34 ns from the ADC A elastic buffer's target
+fill through the near-sampler, running and record logic into the drift
+counter's clock enable (eight LUT levels, 6.52 ns of route), and that of
+seed 2 from the capture command crossing's reset into the capture input
+state. The start detector's arrival check failed on every seed:
+
+```
+seed 1  adc_a spread 1.15 ns, adc_b spread 1.41 ns against 1.00 ns: FAIL
+seed 2  adc_a 1.51 ns, adc_b 2.30 ns: FAIL
+seed 3  adc_a 2.44 ns, adc_b 1.68 ns: FAIL
+seed 4  adc_a 1.30 ns, adc_b 1.92 ns: FAIL
+```
+
+On seed 1 the sixteen samplers of band A were spread over 30 columns and
+23 rows (X50 to X80, Y66 to Y89). The fix that followed fixes the pointer
+flops and the samplers of each band to five neighbouring tiles
+(`flow/floorplan.py`), with BEL attributes as the DSP plan uses, because
+the region box of run 18 stalled the legaliser.
+
+## Run 20 (commit ced0c62 with the pointer and samplers fixed), aborted
+
+The first version of the fix also fixed each band's four pointer flops to
+the middle one of five tiles. nextpnr 0.11.1 aborted on every seed at the
+start of its annealing:
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+seed 1: nextpnr exited 134 without a report
+```
+
+The pointer flops were freed again, so only the sixteen samplers of a band
+are fixed, and they are the only loads of the pointer.
+
+## Release run 21 (inputs of commit 3a649bd)
+
+`make -k release` ran with the RTL of dbc60a4 and the sampler tiles of
+commit 3a649bd (X60 to X63, band A in row 76, band B in row 88, one group
+of four samplers to a tile). Synthesis is that of run 19. The arrival check
+passes on the committed seed with a third of its window:
+
+```
+adc_a: write pointer reaches its 16 samplers between 0.85 and 1.17 ns, spread 0.32 ns against 1.00 ns, met
+adc_b: write pointer reaches its 16 samplers between 0.88 and 1.15 ns, spread 0.27 ns against 1.00 ns, met
+detector: pass
+```
+
+The release check failed, because seed 4 was still in router1's rip-up
+after 4,000 s (93 arcs left) and was stopped by the 90-minute limit without
+a report:
+
+```
+seed 1 (committed): met
+seed 2 (other): met
+seed 3 (other): FAILS
+    clk_dp setup fails (98.47 MHz against 122.88 MHz)
+seed 4 (other): FAILS
+    not reported ([Errno 2] No such file or directory: 'build/pnr/seed4/report.json')
+timing: FAIL
+```
+
+The failed `pnr` stage stopped `make -k` before the later checks, so the
+crossing check, the arrival check and `ecppack` were run by hand with the
+commands of the Makefile. Figures in MHz (setup slack in ns in brackets);
+hold is met on seeds 1 to 3:
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| adc_a_clk | 122.88 | 146.82 (1.327) | 127.89 (0.319) | 137.38 (0.859) | stopped |
+| adc_b_clk | 122.88 | 152.35 (1.574) | 153.49 (1.623) | 134.52 (0.704) | stopped |
+| clk_dp | 122.88 | 128.95 (0.383) | 128.49 (0.355) | 98.47 (-2.017) | stopped |
+| clk_dp90 | 122.88 | 270.20 (4.437) | 252.14 (4.172) | 284.17 (4.619) | stopped |
+| clk_est | 92.16 | 111.21 (1.858) | 117.25 (2.321) | 107.70 (1.565) | stopped |
+| clk_link | 122.88 | 171.26 (2.295) | 162.31 (1.973) | 176.71 (2.475) | stopped |
+| clk_mem | 100.00 | 105.11 (0.486) | 103.36 (0.325) | 102.83 (0.275) | stopped |
+| clk_reg | 50.00 | 99.82 (9.982) | 102.45 (10.239) | 96.48 (9.635) | stopped |
+| RWDS capture | 100.00 | 254.32 (6.068) | 217.30 (5.398) | 183.49 (4.550) | stopped |
+
+```
+crossings: 1227 routed arcs in 38 clock pairs, 0 faults
+seed 2  adc_a spread 0.28 ns, adc_b spread 0.32 ns against 1.00 ns: pass
+seed 3  adc_a spread 0.32 ns, adc_b spread 0.37 ns against 1.00 ns: pass
+```
+
+The bitstream of seed 1 packs (`ecppack --compress`, 1,322,525 bytes), and
+`placement-seed1.png` now shows its placement. Router1 took 1,044, 3,852 and
+698 s on seeds 1 to 3, so seed 2 also spent most of its time in the last few
+hundred arcs. Whether the fixed sampler tiles add to these stalls was not
+established, because runs 13 and 14 stalled without them. Seed 3 misses by
+2.0 ns on the capture command crossing's reset, which reaches the capture
+input state through three LUTs with about 3 ns of route each (10.16 ns), the
+path that also limited seed 2 of run 19.
+
+## Run 22 (inputs of commit 3a649bd, seeds 5 to 8)
+
+To see how often the flow closes with the sampler tiles, `make -k pnr
+timing SEEDS='5 6 7 8'` ran beside run 21. It is not a release run, and its
+check reads seed 5 as the committed one.

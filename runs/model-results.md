@@ -434,16 +434,17 @@ with `--exact` naming one rounding at a time for the single rows. A run of
 ## Misses
 
 The following targets are listed with their best figure and cause, for the
-EST_STEP reset values (ACQ 5, TRACK 13) unless stated.
+EST_STEP reset values (ACQ 5, GEAR 6, TRACK 14, section Tracking gears) in
+the 2 s RTL run, which is bit-exact with the model.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| 60 dB at a 0 dB pair ratio, quarter share | met at the end of 2 s at ACQ 5 (62.2 dB), with one window at 58.6 dB at 1.75 s; 59.0 dB at ACQ 4 | gradient noise of an equal-power pair left by the acquisition step, which TRACK 13 removes slowly |
-| 60 dB at +-20 dB | met (76.2 and 77.0 dB at 1.9 s at ACQ 5) | none |
-| 60 dB at +-40 dB | met (80.4 dB on carrier 4, carrier 5 fit-limited at 68.9 dB, at ACQ 5) | none |
-| 60 dB with an empty partner | met (69.7 to 70.1 dB from 450 ms on at ACQ 5, 89.5 to 91.5 dB at ACQ 4) | the earlier 59.7 dB was the slowest tap mode left by ACQ 6 |
-| 60 dB through AGC steps (R2) | met wherever 60 dB is reached (within 0.5 dB) | none, the taps do not depend on a gain |
-| output level with the mirror 40 dB stronger (R3) | 0.05 dB from target | met |
+| 60 dB at a 0 dB pair ratio, quarter share | met: 63.3 dB or more after 1.65 s and above 60 dB from 1.35 s on; at ACQ 5 and TRACK 13 one window read 58.6 dB at 1.75 s | the single step from ACQ to TRACK left the gradient noise of the acquisition, which the gears now clear |
+| 60 dB at +-20 dB | met (75.4 dB or more after 1.65 s) | none |
+| 60 dB at +-40 dB | carrier 4 met (81.5 dB or more); carrier 5 reads 58.6 dB in one 16,384-sample window and 70.9 dB on the 65,536-sample closing window | the fit of carrier 5 is limited by the noise of the chain, because its image source is 40 dB weaker |
+| 60 dB with an empty partner | met (70.8 dB or more after 1.65 s) | the earlier 59.7 dB was the slowest tap mode left by ACQ 6 |
+| 60 dB through AGC steps (R2) | met (65.4 dB or more on carriers 0 to 4 and 7 with AGC steps every frame) | none, the taps do not depend on a gain |
+| output level with the mirror 40 dB stronger (R3) | 0.03 dB from target (carrier 4, 69.27 dB) | met |
 
 The pair study of the 0 dB pair (carriers 0 and 1) over 2.0 s gives the
 figures from the taps in the following table. Its ACQ 4 row equals the
@@ -463,13 +464,14 @@ confirmed for every carrier. The commands of these runs are of the form
 
 ## Not run
 
-No bit-exact chain run longer than 2 s was made, and no other EST_STEP
-setting was run in the chain. The float runs use one noise realization per
-setting, and two realizations of the same setting differed by 8 dB at 3 to
-4 s. The pair study covers one pair at a time, and its figures for the
-pairs with two signals come from the taps, not from the output. ACQ 5 was
-run in the chain once, on one noise realization, and the full-length RTL
-case was not rerun at ACQ 5.
+No bit-exact chain run longer than 2 s was made. The chain was run at
+ACQ 4 with TRACK 13, at ACQ 5 with TRACK 13 and at ACQ 5, GEAR 6 and
+TRACK 14 only, each on one noise realization, and the last two also in
+RTL. The float runs use one noise realization per setting, and two
+realizations of the same setting differed by 8 dB at 3 to 4 s. The pair
+study covers one pair at a time, and its figures for the pairs with two
+signals come from the taps, not from the output. No GEAR other than 6 and
+no TRACK other than 14 was run with the gears in the chain.
 
 ## RTL against the model
 
@@ -639,3 +641,105 @@ netlist. The band_ok and carrier_ok flags of the dumped slots were not
 compared with the model, only the payload and gain codes. No window
 longer than 16,384 samples was measured before 1.9 s, so carrier 5 has no
 figure above its fit limit in the timed windows.
+
+## Tracking gears
+
+The runs at ACQ 5 and TRACK 13 leave an equal-power pair below 60 dB until
+late in the 2 s case, because the step falls 256-fold in one jump and the
+tap noise of the acquisition then clears at the tracking rate. The 0.20
+mode of the five-lag set needs about 1.4 s for that at TRACK 13. EST_STEP.GEAR
+now lowers the step one shift at a time after the acquisition, each gear
+twice as long as the one before (Datapath, Image Canceller and Estimator,
+section 5.1). With ACQ 5, GEAR 6 and TRACK 14 the shift is 5 for 2^21 slots,
+then 6 to 13 for 2^15 to 2^22 slots each, and 14 from 1.36 s on.
+
+The float pair of the section on estimator settings was run for 30 million
+samples (1.95 s) with both schedules, in float-model shifts (chain shift
+plus 2). The results are given in the following table.
+
+| Pair ratio | Schedule | Last quarter mean, min | Above 60 dB from |
+|---|---|---|---|
+| 0 dB | ACQ 7 for 2^21 slots, then 15 | 60.2, 58.7 dB | not held |
+| 0 dB | ACQ 7 for 2^21 slots, gears of 2^15 slots and up, TRACK 16 | 62.2, 60.6 dB | 1.21 s |
+| -20 dB | ACQ 7 for 2^21 slots, then 15 | 68.7, 68.4 dB | 0.41 s |
+| -20 dB | gears, TRACK 16 | 69.6, 69.4 dB | 0.29 s |
+| empty partner | gears, TRACK 16 | 71.3, 71.3 dB | 0.15 s |
+
+The commands are of the form
+
+    python3 -m model.results estimator --case 0 --samples 30e6 --acq 7 --track 16 --updates 2097152 --gear-slots 32768
+
+with `--gear-slots 0 --track 15` for the single step.
+
+The 2 s case `dp_suppression.json` was then run at the new reset values on
+the RTL of commit dbc60a4, with the steps of `make sim-suppression` run by
+hand on the stimulus that `model.suppression stimulus` wrote for the case
+(simulation 62.9 min), and on the bit-exact model (67 min):
+
+    python3 -m model.suppression model tests/cases/dp_suppression.json --out OUT --head-seconds 0.2
+    python3 -m model.suppression compare tests/cases/dp_suppression.json --out OUT --slots slots_rtl.hex
+    python3 -m model.suppression measure tests/cases/dp_suppression.json --out OUT --slots slots_rtl.hex
+
+All 3,481,598 compared outputs are equal (`3481598 passed, 0 failed`), and
+the model's own slots give the same figures to the last digit. The
+suppression of each carrier in dB is given in the following table.
+
+| Window | 0 | 1 | 2 | 3 | 4 | 5 | 7 |
+|---|---|---|---|---|---|---|---|
+| 50 ms | 39.9 | 39.8 | 51.4 | 51.3 | 55.3 | 53.9 | 53.2 |
+| 150 ms | 50.2 | 50.2 | 52.8 | 53.0 | 66.6 | 59.3 | 60.5 |
+| 250 ms | 41.4 | 41.5 | 54.9 | 54.8 | 74.2 | 58.1 | 68.0 |
+| 350 ms | 56.9 | 56.9 | 66.2 | 66.7 | 80.1 | 59.0 | 70.4 |
+| 450 ms | 57.6 | 57.5 | 73.5 | 74.9 | 80.9 | 60.6 | 70.5 |
+| 550 ms | 58.8 | 58.8 | 73.1 | 74.8 | 80.0 | 57.3 | 70.5 |
+| 650 ms | 56.5 | 56.5 | 73.3 | 76.0 | 80.5 | 59.2 | 70.8 |
+| 750 ms | 62.9 | 63.0 | 76.3 | 80.3 | 81.5 | 59.8 | 70.6 |
+| 850 ms | 61.4 | 61.3 | 73.9 | 74.6 | 81.1 | 60.0 | 71.0 |
+| 950 ms | 63.6 | 63.6 | 76.2 | 76.3 | 80.9 | 62.1 | 70.7 |
+| 1050 ms | 63.8 | 63.7 | 75.9 | 77.0 | 81.5 | 62.4 | 70.9 |
+| 1150 ms | 62.5 | 62.4 | 74.3 | 77.3 | 81.6 | 57.2 | 71.0 |
+| 1250 ms | 59.1 | 59.0 | 77.7 | 77.8 | 81.3 | 57.8 | 71.0 |
+| 1350 ms | 61.4 | 61.4 | 79.0 | 81.8 | 81.8 | 58.3 | 71.0 |
+| 1450 ms | 61.9 | 62.0 | 77.3 | 79.9 | 82.1 | 58.1 | 70.9 |
+| 1550 ms | 62.9 | 62.9 | 78.2 | 81.1 | 81.8 | 59.6 | 70.9 |
+| 1650 ms | 65.2 | 65.1 | 77.3 | 81.8 | 81.5 | 61.8 | 71.0 |
+| 1750 ms | 63.3 | 63.3 | 75.4 | 78.6 | 81.8 | 61.6 | 70.8 |
+| 1850 ms | 64.7 | 64.8 | 78.4 | 79.7 | 81.5 | 58.6 | 71.0 |
+| 1.90 to 1.95 s, before the AGC steps | 65.5 | 65.5 | 79.3 | 82.0 | 81.9 | 70.9 | 70.9 |
+| 1.95 to 2.00 s, AGC steps every frame | 65.4 | 65.4 | 82.7 | 81.8 | 81.9 | 65.4 | 71.0 |
+
+The lowest figure of each carrier after 1.65 s, with the rule of the
+full-length RTL run below, is given in the following table beside that of
+the earlier RTL run at ACQ 5 and TRACK 13.
+
+| Carrier | Own power against its mirror | ACQ 5, TRACK 13 | ACQ 5, GEAR 6, TRACK 14 |
+|---|---|---|---|
+| 0 | 0 dB | 58.6 | 63.3 |
+| 1 | 0 dB | 58.6 | 63.3 |
+| 2 | +20 dB | 72.6 | 75.4 |
+| 3 | -20 dB | 74.6 | 78.6 |
+| 4 | -40 dB | 80.0 | 81.5 |
+| 5 | +40 dB, fit-limited | 58.7 | 58.6 |
+| 7 | no signal, image of carrier 6 only | 69.9 | 70.8 |
+
+The check still fails, on carrier 5 alone:
+
+    carrier 0 (+0 dB against its mirror): 65.2 63.3 64.7 65.5 65.4 dB, lowest 63.3 dB in t1750ms, met
+    carrier 5 (+40 dB against its mirror): 61.8 61.6 58.6 70.9 65.4 dB, lowest 58.6 dB in t1850ms, MISSED
+    FAIL: 1 of 7 carriers below 60 dB in a window after convergence
+
+The 0 dB pair holds 60 dB in every window from 1.35 s on and ends at
+65.5 dB, 3.3 dB above the single step. The +-20 dB pair holds it from
+0.35 s and the empty partner from 0.15 s. Carrier 5 reads as before within
+0.3 dB. Its image source, carrier 4, is 40 dB below it, so its
+16,384-sample fit is limited by the noise of the chain. From 350 ms on its
+timed windows range over 57.2 to 62.4 dB, while carrier 4, which shares
+its taps, reads 80.0 dB or more, and the 65,536-sample closing window
+gives carrier 5 70.9 dB. The pair ratio of
++40 dB is not among the ratios of the 60 dB target (0, +20 and -20 dB and an
+empty partner), and it stays in the check as a listed miss. The output
+power of every driven carrier in the closing window before the AGC steps
+is 69.26 to 69.28 dB against the target of 69.24 dB, carrier 4, whose
+mirror is 40 dB stronger, included. The AGC steps of the last 50 ms move
+no figure of carriers 0 to 4 or 7 by more than 3.4 dB, and none below
+65.4 dB. One noise realization was run.

@@ -563,3 +563,24 @@ No fourth seed was run, and the full device was not rerun. The verdict of
 `clk_est` constraint of 12 MHz, on a run whose plan line was removed, on a
 missing report and on a 60 s time-out, but these inputs are not kept as a
 test.
+
+## Estimator with tracking gears
+
+The tracking gears of EST_STEP.GEAR add to each pair of the estimator a gear
+index and a 24-bit gear count, with the end-of-gear decision registered in
+the take cycle and applied one cycle later. On commit 3a649bd (RTL of
+dbc60a4) `make ooc UNIT=rfe_estimator MHZ=122.9` gives:
+
+```
+rfe_estimator clk_est: 150.58 MHz against 122.90 MHz, met
+```
+
+| Estimator | clk_est MHz, default seed | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|
+| before the gears (commit f2fc8cd) | 149.93 | 1,926 | 1,793 |
+| with the gears (RTL of dbc60a4) | 150.58 | 2,143 | 1,888 |
+
+The gears cost 217 COMB and 95 flip-flops, and the entry FIFO of the
+datapath grows from 175 to 178 bits. The earlier figures of this record
+(133.53 MHz, 1,853 COMB) are from an older estimator. Only the default seed
+was run on the final RTL.
