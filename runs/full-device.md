@@ -720,3 +720,28 @@ path that also limited seed 2 of run 19.
 To see how often the flow closes with the sampler tiles, `make -k pnr
 timing SEEDS='5 6 7 8'` ran beside run 21. It is not a release run, and its
 check reads seed 5 as the committed one.
+
+| Clock | Target | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
+|---|---|---|---|---|---|
+| adc_a_clk | 122.88 | 141.02 (1.047) | 149.28 (1.439) | 152.35 (1.574) | routing |
+| adc_b_clk | 122.88 | 148.72 (1.414) | 127.16 (0.274) | 139.47 (0.968) | routing |
+| clk_dp | 122.88 | 130.36 (0.467) | 115.34 (-0.532) | 126.79 (0.251) | routing |
+| clk_dp90 | 122.88 | 281.93 (4.591) | 275.71 (4.511) | 295.16 (4.750) | routing |
+| clk_est | 92.16 | 117.29 (2.324) | 111.88 (1.912) | 109.63 (1.728) | routing |
+| clk_link | 122.88 | 160.36 (1.898) | 128.42 (0.347) | 156.69 (1.752) | routing |
+| clk_mem | 100.00 | 101.90 (0.186) | 109.36 (0.856) | 98.22 (-0.181) | routing |
+| clk_reg | 50.00 | 98.20 (9.817) | 94.99 (9.473) | 107.19 (10.671) | routing |
+| RWDS capture | 100.00 | 268.10 (6.270) | 234.41 (5.734) | 254.32 (6.068) | routing |
+
+Seed 5 meets every clock, seed 6 misses `clk_dp` and seed 7 misses
+`clk_mem` by 0.181 ns. The arrival check passes on seeds 5 to 7 (0.31 to
+0.32 ns on seed 7). Router1 took 685, 608 and 2,178 s on seeds 5 to 7.
+Seed 8 was still in router1's rip-up when this record was written, more
+than 45 minutes into routing with 164 arcs left at 1,636 s, and has no
+figures.
+
+Over runs 21 and 22, router1 took 10 to 17 minutes on seeds 1, 3, 5 and 6
+and 36 to 64 minutes on seeds 2 and 7; seed 4 was stopped after more
+than 66 minutes of routing and seed 8 had passed 45. In run 19, without the sampler tiles, it took
+13 to 23 minutes on every seed. Whether the tiles cause the longer
+rip-ups was not established.
