@@ -84,7 +84,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 8. The CLKDIVF phase check tells only which half-cycle the link clock is in. Its margin assumes the PLL outputs in phase and 0 to 2 ns of bridge and divider delay, which nextpnr does not report, and nextpnr does not time the ODDRX2F edge-clock to fabric-clock transfer. The ECLKSYNCB STOP reached its cell 7.22 ns after its edge on a routed run, beyond the 7 ns release delay simulated, and the gearing reset now asserts one clk_dp edge after STOP on a loss of lock.
 9. The DELAYF step is taken as 25 ps with no tracking of process, voltage or temperature. The lane store reaches the ADC domain through two-flop synchronizers and relies on an 8-cycle quiet window after each change. A delay write during training has no defined outcome, and a training request while a band is lost, in reset or training is dropped.
 10. The HyperRAM controller never writes the memory's configuration registers and relies on fixed latency 6 and a 150 us power-up wait; every part figure is assumed until a part is chosen. The RWDS capture skew and the DELAYG clock route were not checked on the routed design.
-11. The routed crossing check passes on the committed seed (1,224 routed arcs in 38 clock pairs, 0 faults, run 17), but the 12 arcs of the gearing reset into the ODDRX2F and CLKDIVF resets have no routed figure, because nextpnr reports no delay into those resets, so their 8.14 ns bound is not checked on the routed design (1.14 to 1.58 ns in the link test top).
+11. The routed crossing check passes on the committed seed (1,227 routed arcs in 38 clock pairs, 0 faults, run 21, run by hand), but the 12 arcs of the gearing reset into the ODDRX2F and CLKDIVF resets have no routed figure, because nextpnr reports no delay into those resets, so their 8.14 ns bound is not checked on the routed design (1.14 to 1.58 ns in the link test top).
 12. Hold is read from nextpnr's log, which lists hold only when it is violated; a routed log with no violation counts as met.
 13. The design uses 48,126 LUT4 equivalents in synthesis and 52,105 TRELLIS_COMB cells after packing, 305 more than the 51,800 LUTs planned, 57,748 flip-flops (69 %), 62 DP16KD and 96 MULT18X18D (run 19). The tracking gears added 310 LUT4 and 253 flip-flops to run 17's figures. Against the per-unit plan the ADC band used 316 LUTs more, the AGC 244 and the estimator with its feed 115 when they were last measured alone; the timing copies added about 1,900 LUTs and 2,300 flip-flops to the datapath, which were not split by unit.
 14. Some collisions stay untested (section 8 of `doc/interface.rst`): a bundle replaced while it waits for its frame start and a write in the cycle a bundle is scheduled, a DELAY write while a band is lost, requests to one band while the other trains, a local PLL loss at the top level, STATUS bit 6 after 15 failed divider restarts, and a register-domain reset during a capture at the top level. The top-level register-domain reset is forced on its synchronizer, because no RESET bit drives it.
