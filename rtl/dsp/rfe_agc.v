@@ -281,17 +281,21 @@ module rfe_agc #(
          power <= power + {{(POWER_WIDTH-31){1'b0}}, product[30:0]};
 
    // Thresholds on the frame mean
+   // Every compare is a carry-out test (>= or <) against a stored bound. The
+   // strict and inclusive tests store their limit plus one, because Yosys
+   // builds > and <= from the carry chain and a 33-bit equality tree, which
+   // put eight LUT levels between the frame power and the step flags.
    reg [31:0] target_hold;
    reg [32:0] limit_down_2;
-   reg [32:0] limit_down_1;
-   reg [31:0] limit_up_2;
+   reg [33:0] above_down_1;
+   reg [32:0] below_up_2;
    reg [31:0] limit_up_1;
 
    always @(posedge clk_dp) begin
       target_hold  <= target;
       limit_down_2 <= {target_hold, 1'b0};
-      limit_down_1 <= {1'b0, target_hold} + {4'd0, target_hold[31:3]};
-      limit_up_2   <= {1'b0, target_hold[31:1]};
+      above_down_1 <= {2'b0, target_hold} + {5'd0, target_hold[31:3]} + 34'd1;
+      below_up_2   <= {2'b0, target_hold[31:1]} + 33'd1;
       limit_up_1   <= target_hold - {3'd0, target_hold[31:3]};
    end
 
@@ -331,8 +335,8 @@ module rfe_agc #(
          previous_code <= code;
          pending       <= 1'b1;
          step_down_2   <= adjust && {1'b0, mean_power} >= limit_down_2;
-         step_down_1   <= adjust && {1'b0, mean_power} > limit_down_1;
-         step_up_2     <= adjust && mean_power <= limit_up_2;
+         step_down_1   <= adjust && {2'b0, mean_power} >= above_down_1;
+         step_up_2     <= adjust && {1'b0, mean_power} < below_up_2;
          step_up_1     <= adjust && mean_power < limit_up_1;
       end else if (stage[1]) begin
          code          <= code_next;
