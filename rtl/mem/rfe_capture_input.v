@@ -59,6 +59,18 @@ module rfe_capture_input #(
    always @(posedge clk_dp)
       full_q <= fifo_full;
 
+   // The report crossing's busy flag is registered too, because its source
+   // logic sits with the crossing. Its rise lags the send by two cycles, and
+   // a capture needs at least four to return to ST_REPORT, so no report is
+   // sent while the crossing is busy.
+   reg report_busy_q;
+
+   always @(posedge clk_dp)
+      if (rst_dp)
+         report_busy_q <= 1'b1;
+      else
+         report_busy_q <= report_busy;
+
    // FIFO word
    // The word is loaded in every cycle and written only with fifo_write, so
    // its 66 bits depend on the state and the carrier choice alone.
@@ -136,7 +148,7 @@ module rfe_capture_input #(
                end
 
             ST_REPORT:
-               if (!report_busy) begin
+               if (!report_busy_q) begin
                   report_send <= 1'b1;
                   report      <= {overflow, start_index};
                   state       <= ST_IDLE;
