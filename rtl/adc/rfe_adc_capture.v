@@ -157,6 +157,16 @@ module rfe_adc_capture #(
       lane_fall <= fall_bit[train_lane];
    end
 
+   // All twelve lanes are copied into registers for the alignment check, which
+   // compares 24 bits and would otherwise start at the bank edge.
+   reg [11:0] rise_copy;
+   reg [11:0] fall_copy;
+
+   always @(posedge clk_adc) begin
+      rise_copy <= rise_bit;
+      fall_copy <= fall_bit;
+   end
+
    // Eye edge tracker
    reg       seen_stable;
    reg       reference_class;
@@ -479,20 +489,21 @@ module rfe_adc_capture #(
                end
             end
 
-            // Phase of every lane at its trained tap
+            // Phase of every lane at its trained tap, from the lane copies,
+            // so each step takes the bits of the cycle before
             S_ALIGN: begin
                wait_count <= wait_count + 1'b1;
-               if (wait_count == SETTLE_CYCLES) begin
-                  align_rise   <= rise_bit;
-                  align_fall   <= fall_bit;
+               if (wait_count == SETTLE_CYCLES + 1) begin
+                  align_rise   <= rise_copy;
+                  align_fall   <= fall_copy;
                   align_stable <= 1'b1;
                end
-               if (wait_count == SETTLE_CYCLES + 1) begin
-                  if ((rise_bit ^ align_rise) != 12'hFFF ||
-                      (fall_bit ^ align_fall) != 12'hFFF)
+               if (wait_count == SETTLE_CYCLES + 2) begin
+                  if ((rise_copy ^ align_rise) != 12'hFFF ||
+                      (fall_copy ^ align_fall) != 12'hFFF)
                      align_stable <= 1'b0;
                end
-               if (wait_count == SETTLE_CYCLES + 2) begin
+               if (wait_count == SETTLE_CYCLES + 3) begin
                   if (!align_stable || !arc_seen)
                      train_error <= 1'b1;
                   slip_word <= (align_stable && arc_seen) ? slip_seen : 24'd0;
