@@ -196,22 +196,41 @@ module hyperram_io #(
       .q   (strobe_wr_gray_sync)
    );
 
-   // Read pointer, binary and Gray
-   // The Gray copy is a register, so the word-valid flag is two LUTs deep.
+   // Read pointer, binary and Gray, with the Gray code of the next address
    reg  [4:0] strobe_rd_binary;
    reg  [4:0] strobe_rd_gray;
+   reg  [4:0] strobe_rd_gray_step;
    wire [4:0] strobe_rd_binary_next = strobe_rd_binary + 5'd1;
+   wire [4:0] strobe_rd_binary_step = strobe_rd_binary + 5'd2;
 
    always @(posedge clk_mem)
       if (rst_mem || strobe_clear) begin
-         strobe_rd_binary <= 5'd0;
-         strobe_rd_gray   <= 5'd0;
+         strobe_rd_binary    <= 5'd0;
+         strobe_rd_gray      <= 5'd0;
+         strobe_rd_gray_step <= 5'd1;
       end else if (strobe_pop && strobe_valid) begin
-         strobe_rd_binary <= strobe_rd_binary_next;
-         strobe_rd_gray   <= strobe_rd_binary_next ^ (strobe_rd_binary_next >> 1);
+         strobe_rd_binary    <= strobe_rd_binary_next;
+         strobe_rd_gray      <= strobe_rd_gray_step;
+         strobe_rd_gray_step <= strobe_rd_binary_step ^ (strobe_rd_binary_step >> 1);
       end
 
-   assign strobe_valid = ~strobe_clear & (strobe_rd_gray != strobe_wr_gray_sync);
+   // Word-valid flag
+   // The flag is a register, because the controller's read logic behind it
+   // lies far from the pins. It compares the read pointer of the next cycle
+   // with the synchronized write pointer of this one, so a word is seen one
+   // cycle after it has crossed. The write pointer never moves back while
+   // strobe_clear is low, so the flag is never set for an empty memory.
+   reg strobe_ready;
+
+   always @(posedge clk_mem)
+      if (rst_mem || strobe_clear)
+         strobe_ready <= 1'b0;
+      else if (strobe_pop && strobe_valid)
+         strobe_ready <= strobe_rd_gray_step != strobe_wr_gray_sync;
+      else
+         strobe_ready <= strobe_rd_gray != strobe_wr_gray_sync;
+
+   assign strobe_valid = ~strobe_clear & strobe_ready;
    assign strobe_word  = strobe_memory[strobe_rd_binary[3:0]];
 
 endmodule
