@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.py : multiplier blocks and memory clock enable placement
+# floorplan.py : multiplier blocks, samplers and clock enable placement
 # ============================================================================
 # nextpnr pre-place script.
 import os
@@ -85,6 +85,34 @@ for band, (tile_x, tile_y) in sorted(SAMPLER_TILES.items()):
             bel = "X%d/Y%d/SLICE%s.FF0" % (tile_x + index, tile_y, slice_name)
             ctx.cells[name].setAttr("BEL", bel)
             print("floorplan: %s -> %s" % (name, bel))
+
+# Link divider phase detector
+# The link toggle must reach both detector samplers well inside the phase
+# window that the routed crossing check derives (1.57 ns after its clk_link
+# edge on the release clock tree). Left free, the falling-edge sampler was
+# once placed 85 rows from its held copy. The two samplers are fixed in
+# neighbouring tiles beside the link logic, and the toggle flop and the held
+# copies, their only neighbours, follow them.
+DETECTOR_SAMPLERS = ["link.divider_control.sample_rise", "link.divider_control.sample_fall"]
+DETECTOR_TILE = (110, 76)
+
+detector_cells = {}
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    for prefix in DETECTOR_SAMPLERS:
+        if name.startswith(prefix + "_TRELLIS_FF_Q"):
+            detector_cells.setdefault(prefix, []).append(name)
+
+# Stand-in designs without the link pass through untouched
+if detector_cells:
+    for index, prefix in enumerate(DETECTOR_SAMPLERS):
+        names = detector_cells.get(prefix, [])
+        if len(names) != 1:
+            raise RuntimeError("floorplan: %s has %d flops, the plan has 1" % (prefix, len(names)))
+        bel = "X%d/Y%d/SLICEA.FF0" % (DETECTOR_TILE[0] + index, DETECTOR_TILE[1])
+        ctx.cells[names[0]].setAttr("BEL", bel)
+        print("floorplan: %s -> %s" % (names[0], bel))
 
 # HyperRAM read capture beside its pins
 io_placement.constrain(ctx)
