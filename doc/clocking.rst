@@ -424,11 +424,13 @@ ADC           lane I/O      DELAYF LOADN and MOVE         registered, MOVE 2 cyc
 
 Each ``rfe_handshake`` and ``rfe_async_fifo`` joins the resets of its two
 ends and releases each end through its own three-flop synchronizer, the FIFO
-through ``rfe_crossing_reset``. The source side of a handshake keeps a second
-copy of its last flop for ``src_busy`` alone, set through its asynchronous
-input by the flop before it. The copy equals the source reset in every cycle
-and is placed beside the logic that reads ``src_busy``, so no reset register
-shared with the clears of the held bus reaches that logic.
+through ``rfe_crossing_reset``. The ``src_busy`` output of a handshake is a
+register of its own, so the logic that reads it starts at one flop placed
+beside it. The register is set through its asynchronous input by the stage
+before the source reset, so it is high in every cycle of that reset. It rises
+with the request toggle and falls one source cycle after the synchronized
+acknowledge matches the request, a cycle later than the toggles alone would
+allow.
 
 The quarter detector result leaves a ``clk_dp90`` register a quarter cycle
 after a ``clk_dp`` rising edge and is taken by the next ``clk_dp`` rising edge,

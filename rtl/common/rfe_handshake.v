@@ -27,7 +27,7 @@ module rfe_handshake #(
    /* verilator lint_on SYNCASYNCNET */
    wire dst_reset;
    reg  src_reset;
-   reg  busy_reset;
+   reg  busy;
 
    rfe_reset_sync #(.STAGES(2)) sync_src (
       .clk     (src_clk),
@@ -42,8 +42,8 @@ module rfe_handshake #(
    );
 
    initial begin
-      src_reset  = 1'b1;
-      busy_reset = 1'b1;
+      src_reset = 1'b1;
+      busy      = 1'b1;
    end
 
    always @(posedge src_clk or posedge rst_either)
@@ -51,17 +51,6 @@ module rfe_handshake #(
          src_reset <= 1'b1;
       else
          src_reset <= src_reset_early;
-
-   // Source reset copy for src_busy
-   // busy_reset is set asynchronously by the stage before src_reset and
-   // clears one edge after it, so it equals src_reset in every cycle. Its
-   // different form keeps synthesis from merging it into src_reset, and its
-   // only load, the busy term, is placed beside the user's logic.
-   always @(posedge src_clk or posedge src_reset_early)
-      if (src_reset_early)
-         busy_reset <= 1'b1;
-      else
-         busy_reset <= 1'b0;
 
    // Source side
    reg             request;
@@ -75,13 +64,27 @@ module rfe_handshake #(
       .q   (acknowledge_sync)
    );
 
-   assign src_busy = busy_reset | (request ^ acknowledge_sync);
+   wire send_taken   = src_send & ~busy;
+   wire request_next = ~src_reset & (request ^ send_taken);
+
+   // Busy flag
+   // src_busy is a register, because its users sit with the source logic and
+   // often far from the crossing. It rises with the request toggle and falls
+   // one cycle after the synchronized acknowledge matches. The stage before
+   // src_reset sets it, so it is high in every cycle of src_reset.
+   always @(posedge src_clk or posedge src_reset_early)
+      if (src_reset_early)
+         busy <= 1'b1;
+      else
+         busy <= request_next ^ acknowledge_sync;
+
+   assign src_busy = busy;
 
    always @(posedge src_clk)
       if (src_reset) begin
          request <= 1'b0;
          held    <= {WIDTH{1'b0}};
-      end else if (src_send && !src_busy) begin
+      end else if (send_taken) begin
          request <= ~request;
          held    <= src_data;
       end

@@ -104,8 +104,10 @@ module tb_common;
       .dst_valid (dst_valid)
    );
 
+   reg send_enable = 1'b1;
+
    always @(posedge rd_clk) begin
-      src_send <= ($random & 1);
+      src_send <= send_enable & ($random & 1);
       src_data <= src_data + 1;
    end
 
@@ -124,17 +126,18 @@ module tb_common;
          end
       end
 
-   // The reset copy behind src_busy must equal the source reset at all
-   // times, also when the other end asserts it between source edges.
+   // src_busy may fall a cycle late, but never be low in a cycle of the
+   // source reset or of an open transfer, also when the other end asserts the
+   // reset between source edges.
    integer reset_checks = 0;
 
    always @(posedge rd_clk or negedge rd_clk or posedge wr_clk) begin
       #1;
       reset_checks = reset_checks + 1;
-      if (handshake.busy_reset !== handshake.src_reset) begin
+      if (!src_busy && (handshake.src_reset || (handshake.request ^ handshake.acknowledge_sync))) begin
          errors = errors + 1;
-         $display("%t handshake reset copy error: busy reset %b, source reset %b", $time, handshake.busy_reset,
-                  handshake.src_reset);
+         $display("%t handshake busy error: busy %b, source reset %b, request %b, acknowledge %b", $time,
+                  src_busy, handshake.src_reset, handshake.request, handshake.acknowledge_sync);
       end
    end
 
@@ -153,6 +156,16 @@ module tb_common;
       @(posedge rd_clk) rd_rst <= 1'b1;
       @(posedge rd_clk) rd_rst <= 1'b0;
       #2000000;
+
+      // write side reset with the source idle, so that only the reset can
+      // raise src_busy
+      send_enable = 1'b0;
+      #200000;
+      @(posedge wr_clk) wr_rst <= 1'b1;
+      @(posedge wr_clk) wr_rst <= 1'b0;
+      #200000;
+      send_enable = 1'b1;
+      #1000000;
 
       if (pops < 200 || transfers < 50) begin
          errors = errors + 1;

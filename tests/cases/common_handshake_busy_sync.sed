@@ -1,4 +1,4 @@
 # Planted fault for tb/unit/tb_common.v (apply to rtl/common/rfe_handshake.v):
-# the reset copy behind src_busy is set only on a source edge, so it lags a
+# the busy flag is set only on a source edge, so it lags a
 # reset that the destination asserts between source edges.
 s/always @(posedge src_clk or posedge src_reset_early)/always @(posedge src_clk)/
