@@ -178,13 +178,16 @@ CS_N falls.
 Reads are captured with RWDS. RWDS is delayed by a DELAYG (100 taps, about
 2.5 ns, a quarter of a CK period) and clocks the DQ byte in on each edge, and
 every falling edge writes a 16-bit word into a 16-entry buffer whose
-Gray-coded pointer crosses into ``clk_mem``. The buffer is held cleared
+Gray-coded pointer crosses into ``clk_mem``. The word-valid flag is a
+register that compares the next read pointer with the synchronized write
+pointer, so a word is counted one ``clk_mem`` cycle after its pointer has
+crossed. The buffer is held cleared
 except from the middle of the latency to the end of the data, because the
 memory also drives RWDS during the command. The controller counts the words
 that arrive, so extra latency that a part adds on a row crossing costs time
 but never shifts the data. CK stops one cycle after the last word has been
 counted, because the CK enable register is placed by the CK pin and takes
-only the state. The words of the CK cycles still under way (five in the
+only the state. The words of the CK cycles still under way (six in the
 testbench) are dropped with the strobe buffer. A read that
 has not delivered its words 128 cycles into the data step is completed with
 zero words and sets CAP_STATUS.READ_ERROR, and even then CS_N is low for less

@@ -154,6 +154,17 @@ module hyperram_model #(
    integer     data_edge;
    integer     burst_words;
 
+   // Row-crossing pauses in reads
+   // A part may stop RWDS for a clock inside a read. The testbench sets
+   // read_pause_words to pause after every so many words (0 for none).
+   integer     read_pause_words;
+   integer     pause_edges;
+
+   initial begin
+      read_pause_words = 0;
+      pause_edges      = 0;
+   end
+
    always @(negedge hr_cs_n) begin
       if (hr_reset_n !== 1'b1)
          report_error("access while RESET_N is low");
@@ -168,6 +179,7 @@ module hyperram_model #(
       edge_count  = 0;
       command     = 48'd0;
       burst_words = 0;
+      pause_edges = 0;
       data_edge   = 4 + (config_0[3] ? 4 : 2) * latency_clocks(config_0[7:4]);
 
       // RWDS high during command and address asks for 2 x latency. With
@@ -271,7 +283,10 @@ module hyperram_model #(
                rwds_out    <= #(CLOCK_TO_DATA_PS) 1'b0;
             end
          end else if (edge_count >= data_edge) begin
-            if (is_read) begin
+            if (is_read && pause_edges > 0) begin
+               rwds_out    <= #(CLOCK_TO_DATA_PS) 1'b0;
+               pause_edges  = pause_edges - 1;
+            end else if (is_read) begin
                if (is_register)
                   read_byte = (edge_count % 2 == 0) ? register_value(word_address) >> 8
                                                      : register_value(word_address);
@@ -285,6 +300,8 @@ module hyperram_model #(
                if (edge_count % 2 == 1) begin
                   burst_words = burst_words + 1;
                   words_read  = words_read + 1;
+                  if (read_pause_words > 0 && burst_words % read_pause_words == 0)
+                     pause_edges = 2;
                end
             end else if (is_register && edge_count >= 8) begin
                if (edge_count == 8)

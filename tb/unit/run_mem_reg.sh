@@ -17,13 +17,13 @@ for model in sim/hyperram_model.v sim/spi_host_model.v; do
     fi
 done
 
-sources="tb/unit/tb_capture.v sim/hyperram_model.v sim/spi_host_model.v rtl/io/hyperram_io.v rtl/common/*.v"
+sources="tb/unit/tb_capture.v sim/hyperram_model.v sim/spi_host_model.v rtl/common/*.v"
 
 # run NAME RTL_TREE [IVERILOG_ARGS...]: one build and run into $out/NAME.log, in the background
 run() {
     local name=$1 tree=$2
     shift 2
-    (iverilog -g2012 "$@" -o "$out/$name.vvp" $sources "$tree"/rtl/mem/*.v "$tree"/rtl/reg/*.v -y sim/ecp5 -Y .v &&
+    (iverilog -g2012 "$@" -o "$out/$name.vvp" $sources "$tree"/rtl/io/hyperram_io.v "$tree"/rtl/mem/*.v "$tree"/rtl/reg/*.v -y sim/ecp5 -Y .v &&
         timeout 900 vvp -n "$out/$name.vvp") > "$out/$name.log" 2>&1 &
     while [ "$(jobs -r | wc -l)" -ge "${MEM_REG_JOBS:-3}" ]; do sleep 1; done
 }
@@ -39,7 +39,7 @@ for case_file in tests/cases/mem_reg_*.sed; do
     tree="$out/$name"
     rm -rf "$tree"
     mkdir -p "$tree/rtl"
-    cp -r rtl/mem rtl/reg "$tree/rtl/"
+    cp -r rtl/io rtl/mem rtl/reg "$tree/rtl/"
     sed -f "$case_file" "$target" > "$tree/$target"
     if cmp -s "$target" "$tree/$target"; then
         echo "run_mem_reg: $name does not change $target" > "$out/$name.log"

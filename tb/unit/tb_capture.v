@@ -114,6 +114,7 @@ module tb_capture #(
    wire        cfg_cap_start_regs;
    reg         tb_cap_start = 1'b0;
    wire        cfg_cap_stop;
+   reg         tb_cap_stop = 1'b0;
    wire        cfg_cap_read;
    wire [20:0] cfg_cap_length;
    wire [20:0] cfg_cap_read_addr;
@@ -261,7 +262,7 @@ module tb_capture #(
       .cfg_cap_carrier_b       (cfg_cap_carrier_b),
       .cfg_cap_length          (cfg_cap_length),
       .cfg_cap_start           (cfg_cap_start_regs | tb_cap_start),
-      .cfg_cap_stop            (cfg_cap_stop),
+      .cfg_cap_stop            (cfg_cap_stop | tb_cap_stop),
       .cfg_cap_read            (cfg_cap_read),
       .cfg_cap_read_addr       (cfg_cap_read_addr),
       .cfg_cap_read_addr_write (cfg_cap_read_addr_write),
@@ -543,6 +544,91 @@ module tb_capture #(
    end
 `endif
 
+   // Report crossing
+   // rfe_handshake ignores a send while it is busy, so such a report would be
+   // lost with no error. Cycles in which the crossing's own reset holds busy
+   // are left out, because a reset refuses the transfer by design.
+   integer report_collisions = 0;
+   integer reports_received  = 0;
+   integer captures_started  = 0;
+
+`ifndef GATE_LEVEL
+   always @(posedge clk_dp)
+      if (capture.report_send && capture.report_busy && !capture.report_crossing.src_reset) begin
+         if (report_collisions < 5)
+            $display("%t FAIL report sent while the report crossing is busy", $time);
+         report_collisions = report_collisions + 1;
+      end
+
+   always @(posedge clk_reg) begin
+      if (capture.report_valid)
+         reports_received = reports_received + 1;
+      if (capture.command_send && capture.command[1:0] == 2'b01)
+         captures_started = captures_started + 1;
+   end
+`endif
+
+   // Strobe buffer
+   // Every word that the memory model sends in a read is queued here. Each
+   // word taken by the controller must be the oldest one still queued, and
+   // the flag must be low while the read pointer equals the synchronized
+   // write pointer. Words still queued when CS_N next falls were under way
+   // when CK stopped, and are dropped.
+   localparam integer MODEL_WORDS = 1 << (LONG_CAPTURE ? 22 : 18);
+
+   reg [15:0] sent_words [0:255];
+   integer    words_sent          = 0;
+   integer    words_taken         = 0;
+   integer    words_left_max      = 0;
+   integer    strobe_empty_errors = 0;
+   integer    strobe_order_errors = 0;
+   integer    strobe_checks       = 0;
+
+`ifndef GATE_LEVEL
+   always @(memory.words_read)
+      if (memory.is_read) begin
+         if (memory.is_register)
+            sent_words[words_sent % 256] = memory.register_value(memory.word_address);
+         else
+            sent_words[words_sent % 256] =
+               memory.memory[memory.burst_address(memory.word_address, memory.burst_words - 1) % MODEL_WORDS];
+         words_sent = words_sent + 1;
+      end
+
+   always @(posedge hr_cs_n)
+      if (!capture.controller.read_timed_out && words_sent - words_taken > words_left_max)
+         words_left_max = words_sent - words_taken;
+
+   always @(negedge hr_cs_n)
+      words_taken = words_sent;
+
+   always @(posedge clk_mem)
+      if (!rst_mem) begin
+         if (capture.pins.strobe_valid &&
+             capture.pins.strobe_rd_gray == capture.pins.strobe_wr_gray_sync) begin
+            if (strobe_empty_errors < 5)
+               $display("%t FAIL strobe_valid with the strobe buffer empty", $time);
+            strobe_empty_errors = strobe_empty_errors + 1;
+         end
+         if (capture.pins.strobe_pop && capture.pins.strobe_valid) begin
+            strobe_checks = strobe_checks + 1;
+            if (words_taken >= words_sent) begin
+               if (strobe_order_errors < 5)
+                  $display("%t FAIL strobe word %h taken with none sent", $time, capture.pins.strobe_word);
+               strobe_order_errors = strobe_order_errors + 1;
+            end else begin
+               if (capture.pins.strobe_word !== sent_words[words_taken % 256]) begin
+                  if (strobe_order_errors < 5)
+                     $display("%t FAIL strobe word %h, memory sent %h", $time, capture.pins.strobe_word,
+                              sent_words[words_taken % 256]);
+                  strobe_order_errors = strobe_order_errors + 1;
+               end
+               words_taken = words_taken + 1;
+            end
+         end
+      end
+`endif
+
    // Bus writes seen
    integer bus_writes = 0;
 
@@ -555,6 +641,12 @@ module tb_capture #(
    reg   [28:0]  start_index;
    integer       word_index;
    integer       offset;
+   integer       capture_index;
+   integer       starts_before;
+   integer       reports_before;
+   integer       quick_stops;
+   integer       waited;
+   reg   [28:0]  previous_index;
 
    initial begin
       #(200000);
@@ -1117,6 +1209,115 @@ module tb_capture #(
 
       $display("%t capture commands that meet done", $time);
 
+      // ======================================================================
+      // Captures back to back
+      // ======================================================================
+      // Each START is given in the first register cycle after BUSY falls,
+      // and every third one is followed by a STOP in the next cycle. A report
+      // lost in the crossing would leave BUSY set.
+      write_register(14'h051, 32'd1);
+      write_register(14'h050, 32'h0000_0115);
+      wait_capture_end(2000);
+      read_register(14'h053, value);
+      previous_index = value[28:0];
+      starts_before  = captures_started;
+      reports_before = reports_received;
+      quick_stops    = 0;
+
+      @(negedge clk_reg);
+      for (capture_index = 0; capture_index < 24; capture_index = capture_index + 1) begin
+         tb_cap_start = 1'b1;
+         @(negedge clk_reg) tb_cap_start = 1'b0;
+         if (capture_index % 3 == 1) begin
+            tb_cap_stop = 1'b1;
+            @(negedge clk_reg) tb_cap_stop = 1'b0;
+         end
+         checks = checks + 1;
+         if (!sts_cap_busy) begin
+            errors = errors + 1;
+            $display("%t FAIL back-to-back START %0d not taken", $time, capture_index);
+         end
+         waited = 0;
+         while (sts_cap_busy && waited < 1000) begin
+            @(negedge clk_reg);
+            waited = waited + 1;
+         end
+         checks = checks + 1;
+         if (sts_cap_busy || !sts_cap_done || sts_cap_aborted || sts_cap_overflow) begin
+            errors = errors + 1;
+            $display("%t FAIL back-to-back capture %0d: busy %b done %b aborted %b overflow %b", $time,
+                     capture_index, sts_cap_busy, sts_cap_done, sts_cap_aborted, sts_cap_overflow);
+         end
+         checks = checks + 1;
+         if (sts_cap_count > 1 || (capture_index % 3 != 1 && sts_cap_count != 1)) begin
+            errors = errors + 1;
+            $display("%t FAIL back-to-back capture %0d: CAP_COUNT %0d", $time, capture_index, sts_cap_count);
+         end
+
+         // A capture stopped before its frame boundary has no start index
+         if (sts_cap_count == 0)
+            quick_stops = quick_stops + 1;
+         else begin
+            checks = checks + 1;
+            if (sts_cap_start_index[3:0] != 4'd0 || sts_cap_start_index <= previous_index) begin
+               errors = errors + 1;
+               $display("%t FAIL back-to-back capture %0d: CAP_START_INDEX %0d after %0d", $time,
+                        capture_index, sts_cap_start_index, previous_index);
+            end
+            previous_index = sts_cap_start_index;
+         end
+      end
+      check_value("back-to-back captures started", captures_started - starts_before, 32'd24);
+      check_value("back-to-back reports received", reports_received - reports_before, 32'd24);
+      check_memory(previous_index, 3'd5, 3'd1, 1);
+
+      // START and STOP written in consecutive transactions
+      write_register(14'h051, 32'd3000);
+      starts_before  = captures_started;
+      reports_before = reports_received;
+      for (capture_index = 0; capture_index < 3; capture_index = capture_index + 1) begin
+         write_register(14'h050, 32'h0000_0127);
+         write_register(14'h050, 32'h0000_0227);
+         wait_capture_end(2000);
+         read_register(14'h052, value);
+         check_value("START then STOP", value & 32'h1F, 32'h02);
+         read_register(14'h056, value);
+         checks = checks + 1;
+         if (value >= 3000) begin
+            errors = errors + 1;
+            $display("%t FAIL START then STOP: CAP_COUNT %0d", $time, value);
+         end
+         read_register(14'h053, start_index);
+         check_memory(start_index, 3'd7, 3'd2, value);
+      end
+      check_value("START then STOP reports received", reports_received - reports_before,
+                  captures_started - starts_before);
+      write_register(14'h052, 32'h04);
+
+      $display("%t captures back to back done, %0d of 24 stopped before their sample", $time, quick_stops);
+
+      // Read-back with RWDS pauses
+      // The model stops RWDS for a clock after every one or three words, so
+      // the strobe buffer runs empty inside each read.
+      write_register(14'h051, 32'd600);
+      write_register(14'h050, 32'h0000_0127);
+      wait_capture_end(2000);
+      read_register(14'h053, start_index);
+      for (offset = 1; offset <= 3; offset = offset + 2) begin
+         memory.read_pause_words = offset;
+         write_register(14'h054, 32'd100 * offset);
+         write_register(14'h050, 32'h0000_0427);
+         spi_read(14'h055, 64);
+         for (word_index = 0; word_index < 64; word_index = word_index + 1)
+            check_value("CAP_DATA with RWDS pauses", read_words[word_index],
+                        expected_word(start_index, 3'd7, 3'd2, 100 * offset + word_index));
+      end
+      memory.read_pause_words = 0;
+      read_register(14'h052, value);
+      check_value("RWDS pauses: no underrun or read error", value & 32'h120, 32'h0);
+
+      $display("%t read-back with RWDS pauses done", $time);
+
       // Full-length capture at the default CAP_LENGTH
       if (LONG_CAPTURE != 0) begin
          max_capture_level = 0;
@@ -1155,6 +1356,21 @@ module tb_capture #(
          errors = errors + 1;
          $display("FAIL final_word differed from the word count on %0d cycles", final_word_errors);
       end
+`ifndef GATE_LEVEL
+      $display("%t strobe words checked %0d of %0d sent, at most %0d dropped at the end of a read", $time,
+               strobe_checks, words_sent, words_left_max);
+      checks = checks + 1;
+      if (report_collisions != 0) begin
+         errors = errors + 1;
+         $display("FAIL %0d reports sent while the report crossing was busy", report_collisions);
+      end
+      checks = checks + 1;
+      if (strobe_empty_errors != 0 || strobe_order_errors != 0) begin
+         errors = errors + 1;
+         $display("FAIL strobe buffer: %0d cycles valid while empty, %0d words out of order",
+                  strobe_empty_errors, strobe_order_errors);
+      end
+`endif
       checks = checks + 1;
       if (memory.errors != 0) begin
          errors = errors + 1;
