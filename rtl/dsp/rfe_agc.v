@@ -181,12 +181,22 @@ module rfe_agc #(
 
    wire signed [15:0] y_now;
 
+   // Power product select, registered so that y reaches the A operand
+   // through one LUT
+   reg square_next;
+
+   always @(posedge clk_dp)
+      if (rst_dp)
+         square_next <= 1'b0;
+      else
+         square_next <= stage[3] | stage[4];
+
    always @(*) begin
       operand_a_next = sample_i;
       operand_b_next = gain_operand;
       if (stage[1])
          operand_b_next = $signed({1'b0, chosen[16:0]});
-      else if (stage[4] || stage[5]) begin
+      else if (square_next) begin
          operand_a_next = {{2{y_now[15]}}, y_now};
          operand_b_next = {{2{y_now[15]}}, y_now};
       end
@@ -242,8 +252,12 @@ module rfe_agc #(
 
    wire [16:0] window_rounded = {window[16], window[16:1]} + {16'd0, window[0]};
 
-   assign y_now = !window_fits                   ? (window_negative ? -16'sd32768 : 16'sd32767) :
-                  window_rounded[16:15] == 2'b01 ? 16'sd32767 :
+   // Only the largest window rounds past 32767. Its test reads the window
+   // itself, so it runs beside the adder rather than after it.
+   wire window_top = !window[16] && (&window[15:0]);
+
+   assign y_now = !window_fits ? (window_negative ? -16'sd32768 : 16'sd32767) :
+                  window_top   ? 16'sd32767 :
                   window_rounded[15:0];
 
    reg signed [15:0] y_i;
