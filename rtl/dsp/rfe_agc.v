@@ -149,21 +149,18 @@ module rfe_agc #(
                        code + 8'd1 == previous_code;
    end
 
+   // The choice is kept one-hot (pick) beside the step flags, so the
+   // candidate reaches the multiplier's B operand through an AND-OR rather
+   // than a chain of priority selects
+   reg [4:0] pick;
+   integer   choice;
+
    always @(*) begin
-      chosen         = candidate[0];
-      chosen_settled = 1'b1;
-      if (pending) begin
-         if (step_down_2) begin
-            chosen         = candidate[1];
-            chosen_settled = near_low;
-         end else if (step_down_1)
-            chosen = candidate[2];
-         else if (step_up_2) begin
-            chosen         = candidate[3];
-            chosen_settled = near_high;
-         end else if (step_up_1)
-            chosen = candidate[4];
-      end
+      chosen = 26'd0;
+      for (choice = 0; choice < 5; choice = choice + 1)
+         if (pick[choice])
+            chosen = chosen | candidate[choice];
+      chosen_settled = (pick[1] ? near_low : 1'b1) & (pick[3] ? near_high : 1'b1);
    end
 
    // Shared multiplier, two gain products and two power products
@@ -340,21 +337,33 @@ module rfe_agc #(
    wire [31:0] mean_power = power[POWER_WIDTH-1:FRAME_LOG2];
    wire        adjust     = frame_seen && !frame_hold;
 
+   wire next_down_2 = adjust && {1'b0, mean_power} >= limit_down_2;
+   wire next_down_1 = adjust && {2'b0, mean_power} >= above_down_1;
+   wire next_up_2   = adjust && {1'b0, mean_power} < below_up_2;
+   wire next_up_1   = adjust && mean_power < limit_up_1;
+
    always @(posedge clk_dp)
       if (rst_dp) begin
          code          <= INITIAL_CODE;
          previous_code <= INITIAL_CODE;
          pending       <= 1'b0;
+         pick          <= 5'b00001;
       end else if (decide) begin
          previous_code <= code;
          pending       <= 1'b1;
-         step_down_2   <= adjust && {1'b0, mean_power} >= limit_down_2;
-         step_down_1   <= adjust && {2'b0, mean_power} >= above_down_1;
-         step_up_2     <= adjust && {1'b0, mean_power} < below_up_2;
-         step_up_1     <= adjust && mean_power < limit_up_1;
+         step_down_2   <= next_down_2;
+         step_down_1   <= next_down_1;
+         step_up_2     <= next_up_2;
+         step_up_1     <= next_up_1;
+         pick[1]       <= next_down_2;
+         pick[2]       <= !next_down_2 && next_down_1;
+         pick[3]       <= !next_down_2 && !next_down_1 && next_up_2;
+         pick[4]       <= !next_down_2 && !next_down_1 && !next_up_2 && next_up_1;
+         pick[0]       <= !next_down_2 && !next_down_1 && !next_up_2 && !next_up_1;
       end else if (stage[1]) begin
          code          <= code_next;
          pending       <= 1'b0;
+         pick          <= 5'b00001;
       end
 
 endmodule
