@@ -10,7 +10,7 @@ Floorplan
 1 Design
 ========
 
-Most of ``rfe_top`` is placed freely by the static placer of nextpnr. Five
+Most of ``rfe_top`` is placed freely by the HeAP placer of nextpnr. Six
 groups of cells are not, and ``flow/floorplan.py``, which nextpnr runs before
 placement (``--pre-place``), fixes or bounds them:
 
@@ -22,7 +22,17 @@ placement (``--pre-place``), fixes or bounds them:
 * the 32 start detector samplers of the two elastic buffers, four neighbouring
   tiles to each band,
 * the 56 cells of the HyperRAM read capture, kept in the rows below the DQ and
-  RWDS pins.
+  RWDS pins,
+* the two samplers of the link divider's phase detector, in two neighbouring
+  tiles beside the link logic.
+
+HeAP is used rather than the static placer, because its legaliser places
+flops by their clock, reset and enable. With 70 % of the flops in use, the
+static placer's strict legaliser left about 430 flops more than 20 tiles
+from every cell they share a small net with, and such flops set the worst
+``clk_dp`` path of three of the four seeds of run 28. On the same netlist
+HeAP left about 90, and ``clk_dp`` rose from 121.6 and 118.6 MHz to 127.2 and
+123.2 MHz on seeds 1 and 3 (run 29).
 
 The DSP blocks of the plan are listed in ``flow/dsp_plan.py``, which
 ``flow/floorplan.py`` and the tie script ``flow/dsp_ties.py`` (section 3.4,
@@ -221,7 +231,21 @@ to 0.37 ns on seeds 2, 3, 5 and 6. The script stops with an error when a group
 does not have exactly four flops. The tiles may move with the placement, and
 this section must then follow the script.
 
-5.3 HyperRAM read capture
+5.3 Link divider phase detector
+-------------------------------
+
+The link divider's phase detector samples the ``clk_link`` toggle on both
+edges of ``clk_dp`` (Link Clocking and Datapath Crossing, section 3.1). The
+toggle must reach both samplers early enough to leave the detector inside
+its phase window, which the routed crossing check derives (0.60 ns of margin
+on run 28). On release run 27 the falling-edge sampler lay 85 rows from its
+held copy, inside the read capture region, and the margin was -2.39 ns. The
+script fixes ``sample_rise`` to FF0 of slice A of tile X110/Y76 and
+``sample_fall`` to the same flop of X111/Y76, beside the link logic. The
+toggle flop and the held copies, their only neighbours, follow them. The
+script stops with an error when either sampler is not exactly one flop.
+
+5.4 HyperRAM read capture
 -------------------------
 
 The DQ inputs are taken on both edges of the delayed RWDS by ``first_byte``

@@ -1042,3 +1042,80 @@ The same divider control registers limit `clk_dp` on seed 2. The other checks:
 The run took 85 minutes and ended `release: FAIL, 13 passed, 4 failed`.
 
 The placement picture `placement-seed1.png` now shows seed 1 of this run.
+
+## Run 28 (commit 924c311, static placer, seeds 1 to 4)
+
+The failing paths of release run 27 were each fixed at their cause: the AGC
+step decision compares by carry out only (Yosys had built `>` and `<=` from
+the carry chain and a 33-bit equality tree, eight LUT levels), the capture
+input registers the report crossing's busy flag, the ADC alignment check
+reads registered lane copies, the HyperRAM strobe word-valid flag is a
+register, and the link detector's two samplers are fixed beside the link
+logic. Synthesis gave 48,600 LUT4 and 58,779 flip-flops. Out of context at
+163.4 MHz the AGC reached 174.2 MHz, the ADC capture 219.4 MHz and the
+capture input 181.7 MHz.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 122.88 | 121.57 (-0.088, 0.327) | 124.05 (0.077, 0.327) | 118.55 (-0.297, 0.408) | 123.92 (0.068, 0.408) |
+| clk_est | 92.17 | 122.25 (2.670) | 104.80 (1.308) | 115.74 (2.210) | 123.55 (2.756) |
+| clk_mem | 100.00 | 118.88 (1.588) | 126.60 (2.101) | 136.89 (2.695) | 139.74 (2.844) |
+| clk_adc_a | 122.90 | 170.50 (2.272) | 152.88 (1.596) | 171.61 (2.310) | 179.95 (2.580) |
+
+Figures in MHz with setup slack and, for clk_dp, hold slack in ns
+(`flow/check_timing.py`); hold is met on every clock of every seed, and the
+other clocks have at least 1.3 ns of setup slack. `clk_mem` and `clk_adc_a`
+now have 1.6 ns or more on every seed (0.64 and -0.36 ns before). The link
+detector margin went from -2.39 to +0.60 ns (toggle 0.88 to 0.97 ns) and the
+routed crossing, detector and I/O timing checks pass on seed 1. `clk_dp`
+still misses on seeds 1 and 3:
+
+```
+seed 1: capture report crossing busy copy (X61/Y33) -> src_busy LUT (X107/Y80) -> held CE   8.23 ns
+seed 2: estimator entry FIFO full flag -> push -> LUT RAM write enable (45 cells)          8.06 ns
+seed 3: ready_near -> 29-bit subtract -> 23-bit AND -> ready_bank                          8.44 ns
+seed 4: AGC window -> rounding adder -> saturation -> operand selects -> DSP A             8.07 ns
+```
+
+The busy copy of seed 1 is a flop with a constant D and an asynchronous set.
+It sat 46 columns and 47 rows from its only load. A count over the routed seed 1 found 434 flops more than 20 tiles and
+143 more than 40 tiles from every cell they share a net of at most eight
+loads with, against 38 LUTs more than 20 tiles away. The static placer had
+stopped its global placement with 9.7 % LUT and 5.2 % flop overlap, and its
+strict legalisation raised the wire length from 400,000 to 526,000, and
+the annealing after it, 27 iterations at zero temperature, did not bring
+those flops back.
+
+## Run 29 (same netlist, HeAP placer, seeds 1 and 3)
+
+Seeds 1 and 3 of the run 28 netlist were placed with `--placer heap`, whose
+legaliser is aware of flop clock, reset and enable sets, and routed with
+router1 as before.
+
+| Seed | Placer | clk_dp MHz | clk_mem | clk_adc_a | clk_est | Flops > 20 tiles | > 40 tiles |
+|---|---|---|---|---|---|---|---|
+| 1 | static (run 28) | 121.57 | 118.88 | 170.50 | 122.25 | 434 | 143 |
+| 1 | HeAP | 127.15 | 155.96 | 189.32 | 122.46 | 91 | 8 |
+| 3 | static (run 28) | 118.55 | 136.89 | 171.61 | 115.74 | not counted | not counted |
+| 3 | HeAP | 123.21 | 128.11 | 126.20 | 114.08 | 92 | 7 |
+
+HeAP took 608 to 636 s, its annealing 691 to 758 s and router1 961 to
+1,270 s, against 554 s of placement (seed 1) and 690 to 760 s of router1 for
+the static placer; both were run beside seven other jobs. The detector (0.33 and
+0.34 ns spread) and I/O timing checks pass on HeAP seed 1. Its worst `clk_dp`
+path runs from the AGC step flags through five priority selects into the
+multiplier's B operand (7.86 ns), and that of seed 3 from the AGC window
+through the rounding adder and four LUTs into the A operand. Both were
+rewritten (one-hot step choice, saturation test beside the adder, registered
+product select), each proved equal to the module before with Yosys
+`equiv_induct`.
+
+## Run 30 (same netlist, static placer with a flop refinement), failed
+
+A pre-route script moved each flop more than four tiles from its neighbours
+to the nearest free site that nextpnr's `isBelLocationValid` accepted. It
+moved 1,999 to 2,084 of 4,425 to 4,827 such flops on the four seeds and
+brought the largest gap from 102 to 107 tiles down to 21 to 30, but router1 then
+stopped on every seed (`Failed to find a route for arc 32 of net
+regs.read_pending_LUT4_C_Z`), so a site that the validity check accepts is
+not always routable. The script was dropped and HeAP taken instead.
