@@ -1119,3 +1119,56 @@ brought the largest gap from 102 to 107 tiles down to 21 to 30, but router1 then
 stopped on every seed (`Failed to find a route for arc 32 of net
 regs.read_pending_LUT4_C_Z`), so a site that the validity check accepts is
 not always routable. The script was dropped and HeAP taken instead.
+
+## Run 31 (RTL of commit 6917981, HeAP, seeds 1 to 4, with the static placer beside it)
+
+The netlist adds the registered handshake busy flag and the two AGC
+rewrites (48,538 LUT4, 58,835 flip-flops). Each seed was placed with HeAP
+(`make pnr`, commit 7926049) and, beside it, with the static placer, eight
+nextpnr jobs on the machine at once. `make timing crossings detector
+io-timing` ran on the HeAP seeds.
+
+| Seed | HeAP clk_dp MHz (setup, hold ns) | Static clk_dp MHz | HeAP router1 s | Static router1 s |
+|---|---|---|---|---|
+| 1 | 131.11 (0.511, 0.408) | 116.60 | 1,015 | 692 |
+| 2 | 135.54 (0.760, 0.408) | 107.20 | 1,248 | 687 |
+| 3 | 126.57 (0.237, 0.408) | 114.56 | 2,207 | 700 |
+| 4 | 116.23 (-0.466, 0.327) | 125.17 | 1,605 | 748 |
+
+```
+seed 1 (committed): met
+seed 2 (other): met
+seed 3 (other): met
+seed 4 (other): FAILS
+    clk_dp setup fails (116.23 MHz against 122.88 MHz)
+timing: pass (committed seed 1, also met on seed 2, 3)
+```
+
+On the HeAP seeds every other clock has 1.2 ns of setup slack or more
+(clk_adc_a 144.30 MHz on seed 3 the least) and hold is met everywhere. The
+crossing check passes on seed 1 (1,320 routed arcs, 0 faults, link detector
+0.599 ns from its nearer threshold), as do the detector check (spread 0.28
+and 0.26 ns) and the I/O timing check. Flops more than 20 tiles from their
+neighbours numbered 194 and 103 on HeAP seeds 1 and 2 and 522 on static seed
+1, so the static placer scatters flops on this netlist too; its worst paths
+start at such flops (the estimator feed's `started` flop 3.5 to 3.8 ns from
+its logic on seeds 1 and 3, the link divider's `phase_ok` flop, whose D is a
+constant, 93 columns from its enable logic on seed 2).
+
+The cost is in routing. HeAP's placements took router1 17 to 37 minutes
+against 11 to 12 for the static ones, and seed 3 spent most of its 37
+minutes on the last 30,000 arcs (98 s for one batch of 1,000), the late
+rip-up that the DSP ties had cured for the static placer. Each HeAP seed
+took 60 to 70 minutes in all with eight jobs on the machine, inside the
+90-minute stop but without much room. A HeAP run with the density limit
+lowered from 0.9 to 0.8, started to test whether the congestion comes from
+the denser placement, was stopped during placement to free the machine for
+the release run, so that cause is not established.
+
+Seed 4 misses on the AGC of chain 5: the window, the three-level test for the
+largest window, the output saturation, a 2.57 ns route to the multiplier
+block and two LUTs of the B operand select (8.60 ns). Its fix (the largest
+window taken from the rounding adder's carry, and the B operand's other
+choices kept behind a kept wire so that y reaches the block through one LUT)
+was not made, because any change to the netlist moves every placement and
+the release run had to use a netlist whose seeds had been seen.
