@@ -17,6 +17,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/adc/rfe_adc_capture.v" -match "*left_poi
 lint_off -rule UNUSEDSIGNAL -file "*rtl/adc/rfe_adc_elastic.v" -match "*dp_count*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/adc/rfe_adc_elastic.v" -match "*record_value*"
 
+// AGC: the rounded window's top bit is unused, because the test for the
+// largest window reads the window itself
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dsp/rfe_agc.v" -match "*window_rounded*"
+
 // power-up values of registers that take no reset
 lint_off -rule PROCASSINIT -file "*rtl/io/hyperram_io.v" -match "*_fall*"
 lint_off -rule PROCASSINIT -file "*rtl/link/rfe_link_framer.v" -match "*rst_local*"

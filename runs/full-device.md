@@ -1172,3 +1172,57 @@ window taken from the rounding adder's carry, and the B operand's other
 choices kept behind a kept wire so that y reaches the block through one LUT)
 was not made, because any change to the netlist moves every placement and
 the release run had to use a netlist whose seeds had been seen.
+
+## Release run 32 (commit 7926049), release 1.0
+
+`make release` ran on a clean clone of commit 7926049 with `build/` empty
+and an empty HOME, in 83 minutes, on the netlist of run 31. Synthesis gave
+48,538 LUT4 and 58,835 flip-flops, and every seed reproduced its run 31
+figures exactly. The run ended `release: FAIL, 16 passed, 1 failed`, the one
+failure being the suppression check on carrier 5 (58.6 dB at 1.85 s, as on
+every run since commit dbc60a4).
+
+```
+seed 1 (committed): met
+seed 2 (other): met
+seed 3 (other): met
+seed 4 (other): FAILS
+    clk_dp setup fails (116.23 MHz against 122.88 MHz)
+timing: pass (committed seed 1, also met on seed 2, 3)
+```
+
+Figures in MHz, with setup slack and then hold slack in ns.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 122.88 | 131.11 (0.511, 0.408) | 135.54 (0.760, 0.408) | 126.57 (0.237, 0.408) | 116.23 (-0.466, 0.327) |
+| clk_est | 92.17 | 123.87 (2.777, 0.408) | 129.74 (3.142, 0.408) | 129.63 (3.136, 0.408) | 120.90 (2.579, 0.408) |
+| clk_mem | 100.00 | 135.74 (2.633, 0.408) | 138.62 (2.786, 0.408) | 132.19 (2.435, 0.408) | 139.26 (2.819, 0.408) |
+| clk_link | 122.94 | 150.44 (1.487, 0.408) | 163.35 (2.012, 0.408) | 147.86 (1.371, 0.408) | 157.80 (1.797, 0.408) |
+| RWDS capture | 100.00 | 325.52 (6.928, 0.448) | 338.07 (7.042, 0.496) | 319.28 (6.868, 0.681) | 378.64 (7.359, 0.683) |
+| clk_adc_a | 122.90 | 182.92 (2.670, 0.408) | 189.57 (2.862, 0.408) | 144.30 (1.207, 0.408) | 161.47 (1.944, 0.408) |
+| clk_adc_b | 122.90 | 175.75 (2.447, 0.408) | 186.29 (2.769, 0.408) | 188.39 (2.829, 0.408) | 177.24 (2.495, 0.408) |
+| clk_dp90 | 122.90 | 300.03 (4.804, 0.408) | 279.02 (4.553, 0.408) | 279.41 (4.558, 0.408) | 301.20 (4.817, 0.408) |
+| clk_reg | 50.00 | 122.22 (11.818, 0.408) | 118.72 (11.577, 0.408) | 117.79 (11.510, 0.408) | 118.34 (11.550, 0.408) |
+
+Router1 took 1,014, 1,165, 1,873 and 1,535 s, and the place and route stage
+64 minutes for the four seeds side by side with the simulation lanes running.
+Against release run 27 the change is:
+
+| Check | Release run 27 (c9006a0) | Release run 32 (7926049) |
+|---|---|---|
+| timing | FAIL, clk_dp 98.45 to 111.11 MHz, clk_adc_a 117.65 MHz | pass, clk_dp 131.11, 135.54, 126.57 (seed 4 116.23) MHz |
+| crossings | FAIL, link detector -2.39 ns | pass, link detector 0.599 ns |
+| clk_mem worst slack | 0.638 ns | 2.435 ns |
+| coverage | FAIL (sets) | pass, 92.7 % (2,518 of 2,717 lines) |
+| detector | 0.29 and 0.33 ns | 0.28 and 0.26 ns |
+| io-timing | strobe 1.797 to 2.651 ns | strobe 1.751 to 2.478 ns |
+| bitstream | 1,361,532 bytes | 1,354,852 bytes |
+| sim-full, sim-gate, sim-icarus | 95, 1, 1 passed | 95, 1, 1 passed |
+
+The other checks: pins 58 port bits placed with 0 faults, model 2 passed,
+model-bad 7 passed, coverage-bad and sim-suppression-bad fail as they must.
+Seed 4's failing path is given in run 31. Not run: the fifth FIR lane, and
+any seed beyond the four.
+
+The placement picture `placement-seed1.png` now shows seed 1 of this run.
