@@ -46,7 +46,7 @@ Verilog 13, Python 3 with numpy. The Trellis database is read in place.
 
 ## Status
 
-Figures come from release run 32, made by `make release` on a clean clone of commit 7926049 (Release 1.0 below, `runs/full-device.md`), unless a line names another run. The commits after it change the README and the run records only.
+Figures come from release run 32, made by `make release` on a clean clone of commit 7926049 (Release 1.0 below, `runs/full-device.md`), unless a line names another run. The commits after it change the README, the run records and one lint waiver (`flow/lint.vlt`) only.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -103,7 +103,7 @@ The per-seed setup and hold slack of every clock is in `runs/full-device.md` (re
 
 Each item is a missed target, a failing or missing test, or a weakness, with its reason.
 
-1. The release timing check passes, but with little room. On release run 32 (commit 7926049) the committed seed 1 and seeds 2 and 3 meet every clock with hold, clk_dp with 0.511, 0.760 and 0.237 ns of setup slack, and seed 4 misses clk_dp at 116.23 MHz. Its worst path runs from the AGC window of chain 5 through the test for the largest window (three LUT levels), the output saturation, a 2.57 ns route to the multiplier block and two LUTs of the B operand select (8.60 ns); the fix (the largest window taken from the rounding adder, the other B operand choices kept behind a kept wire) was not made, because any netlist change moves every placement and the release had to use a netlist whose seeds had been seen. No margin for the fifth FIR lane is shown: the lane adds a multiplier and a block RAM to each chain's decimator, and how much of the 0.24 to 0.76 ns it takes was not measured. The result rests on the HeAP placer and on the per-chain DSP plan of `flow/floorplan.py`. On the same netlist the static placer gave 107.20 to 125.17 MHz (run 31), because its legaliser left about 500 flops more than 20 tiles from their logic. Flops whose D input is a constant (an asynchronous set copy, `phase_ok`, `frame_seen`) are among the furthest placed by either placer.
+1. The release timing check passes, but with little room. On release run 32 (commit 7926049) the committed seed 1 and seeds 2 and 3 meet every clock with hold, clk_dp with 0.511, 0.760 and 0.237 ns of setup slack, and seed 4 misses clk_dp at 116.23 MHz. Its worst path runs from the AGC window of chain 5 through the test for the largest window (three LUT levels), the output saturation, a 2.57 ns route to the multiplier block and two LUTs of the B operand select (8.60 ns); the fix (the largest window taken from the rounding adder, the other B operand choices kept behind a kept wire) was not made, because any netlist change moves every placement and the release had to use a netlist whose seeds had been seen. No margin for the fifth FIR lane is shown: the lane adds a multiplier and a block RAM to each chain's decimator, and how much of the 0.24 to 0.76 ns it takes was not measured. The result rests on the HeAP placer and on the per-chain DSP plan of `flow/floorplan.py`. On the same netlist the static placer gave 107.20 to 125.17 MHz (run 31), because its legaliser left about 500 flops more than 20 tiles from their logic. Flops whose D input is a constant, such as `phase_ok` of the link divider and the AGCs' `frame_seen`, are among the furthest placed by either placer; the handshake's reset copy of that kind, which limited release run 27 and run 28, was replaced by a register with a logic input.
 2. Router1 of nextpnr 0.11.1 takes 17 to 31 minutes on the HeAP placements of release run 32 (1,014 to 1,873 s) against 11 to 13 minutes on the static placer's, and seed 3 spends most of its time on the last 30,000 arcs, the late rip-up of runs 13 to 22. Every seed finished inside the 90-minute stop (64 minutes for all four, with the simulation lanes beside them), but with less room than before. A HeAP run with its density limit lowered from 0.9 to 0.8 was stopped during placement to free the machine for the release run, so whether the denser placement causes the congestion is not established. For the static placer the cause was the packer's single ground and supply LUT for all 2,376 tied multiplier pins; `flow/dsp_ties.py` gives each DSP block its own ties, after which router1 took 665 to 778 s on eight seeds (runs 24 and 27). Router2, used for runs 7 to 12, reached 14 to 15 MHz less on `clk_dp` than router1 on the same two placements (run 12).
 3. `make sim-suppression` fails on carrier 5 alone. Its own signal is 40 dB above its mirror, carrier 4, so the image it must see is 40 dB weaker than in the other carriers, and its 16,384-sample fit is limited by the noise of the chain. Over four stimulus seeds (21 on commit dbc60a4, 22 to 24 on the same datapath RTL, Reference Model Results, section Suppression on four stimulus seeds) its lowest window after convergence reads 58.6, 58.7, 59.2 and 58.0 dB, while carrier 4 on the same taps reads 81.5 dB or more. A pair ratio of +40 dB is not among the ratios of the 60 dB target, and the check keeps it. The carriers at the target's ratios meet 60 dB on every seed, but the 0 dB pair of seed 22 reads 60.0 dB, so it has no margin. The seeded runs were not compared with the model and their band and carrier flags were not checked.  On release runs 27 and 32 (commits c9006a0 and 7926049, seed 21) the lowest window of every carrier equals that of commit dbc60a4, carrier 5 58.6 dB at 1.85 s.
 4. One tap set per mirror pair cannot cancel an image that differs between the two mirror frequencies, such as that of I/Q timing skew: 60 dB needs skew below about 10 ps for pairs near +-35 MHz and 25 ps near +-12.5 MHz.

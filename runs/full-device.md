@@ -1159,7 +1159,7 @@ The cost is in routing. HeAP's placements took router1 17 to 37 minutes
 against 11 to 12 for the static ones, and seed 3 spent most of its 37
 minutes on the last 30,000 arcs (98 s for one batch of 1,000), the late
 rip-up that the DSP ties had cured for the static placer. Each HeAP seed
-took 60 to 70 minutes in all with eight jobs on the machine, inside the
+took 51 to 70 minutes in all with eight jobs on the machine, inside the
 90-minute stop but without much room. A HeAP run with the density limit
 lowered from 0.9 to 0.8, started to test whether the congestion comes from
 the denser placement, was stopped during placement to free the machine for
