@@ -97,7 +97,7 @@ Figures come from release run 32, made by `make release` on a clean clone of com
 | sim-suppression-bad | pass | 7 of 7 carriers below 60 dB |
 | model, model-bad | pass | 2 passed; 7 passed |
 
-The per-seed setup and hold slack of every clock is in `runs/full-device.md` (release run 32), with runs 28 to 31, which fixed the failing paths of release run 27 at their causes and moved the flow from the static placer to HeAP. Release run 27 (commit c9006a0) ended with 13 checks passed and 4 failed; its record stays in the same file. CI (`.ci/run`, empty HOME) on a clean clone of commit 802931d, whose code is that of commit 7926049, passed 20 of 21 checks in 25 minutes beside the end of the release run. The lint check failed on the unused top bit of the AGC's rounded window, left by the rewrite of its saturation test; the bit is waived in `flow/lint.vlt`, which only the lint check reads, so the release netlist is unchanged.
+The per-seed setup and hold slack of every clock is in `runs/full-device.md` (release run 32), with runs 28 to 31, which fixed the failing paths of release run 27 at their causes and moved the flow from the static placer to HeAP. Release run 27 (commit c9006a0) ended with 13 checks passed and 4 failed; its record stays in the same file. CI (`.ci/run`, empty HOME) on a clean clone of commit 802931d, whose code is that of commit 7926049, passed 20 of 21 checks in 25 minutes beside the end of the release run. The lint check failed on the unused top bit of the AGC's rounded window, left by the rewrite of its saturation test; the bit is waived in `flow/lint.vlt`, which only the lint check reads, so the release netlist is unchanged. CI on a clean clone of commit 9a6afa8, which adds the waiver, passed 21 of 21 checks in 23 minutes.
 
 ## Known issues
 
@@ -126,7 +126,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 21. The crossing check takes a kept module of one clock whose outputs come straight from flip-flops as a register, so logic in front of those flip-flops (only the sample counter's adder today) is not seen by the structure rules.
 22. The ADC capture's training lane is registered before the eye tracker, with the settle wait one cycle longer (commit 5e7a8fa), and the lane alignment check reads registered copies of the twelve lanes and takes one more cycle (commit c3400fb). clk_adc_a went from 117.65 to 122.88 MHz on release run 27 to 144.30 to 182.92 MHz on release run 32. The alignment change was run through the ADC band unit tests and the top-level sets; no case checks the alignment step's length on its own.
 23. The estimator's tracking gears (review cases G1 to G5 in `doc/design_review.rst`) are compared with the model in the short case `dp_gear` (gears 0 to 3 of small settings) and in the 2 s suppression case (gears 0 to 8 of the reset values). The cap of a gear at 2^23 slots (G1), the saturation of a pair's gear count and an estimator reset in mid-run are compared with the model in the unit case `dp_gear_limits`, which reaches the first two by loading the gear state through a simulation hook of the estimator; no run counts 2^23 slots of one gear. At TRACK 14 a mismatch that changes after convergence is followed with a time constant of about 0.55 s, twice that of TRACK 13, and only a clear of the tap state restarts the acquisition and the gears. The reset value of EST_STEP rests on one noise realization of the 2 s case.
-24. `tests/run_model_tests.sh` took 23.5 minutes in sequence on the shared build machine, because each of its 16 datapath comparisons compiles its own testbench for about a minute and simulates for under a second. It now runs its 28 checks four at a time (`MODEL_JOBS`); CI took 22 minutes on a clean clone of commit c9006a0 beside release run 27 and 25 minutes on commit 802931d beside the end of release run 32, against the 20 minutes it aims at.
+24. `tests/run_model_tests.sh` took 23.5 minutes in sequence on the shared build machine, because each of its 16 datapath comparisons compiles its own testbench for about a minute and simulates for under a second. It now runs its 28 checks four at a time (`MODEL_JOBS`); CI took 22 minutes on a clean clone of commit c9006a0 beside release run 27 25 minutes on commit 802931d beside the end of release run 32 and 23 minutes on commit 9a6afa8 alone, against the 20 minutes it aims at.
 
 25. Some checks and planted faults are weaker than they look. Two planted faults of the elastic buffer (`tests/cases/adc_elastic_*.sed`) are run by no script and were applied by hand. The elastic buffer's LUT-level counts, the flop distances of runs 28 to 31 and the LUT levels of the AGC rewrites were taken by scripts that are not kept. The link was timed alone on its default seed only. The SPI I/O check measures fixed 0.15 ns routes once the pin registers are in the I/O cells, so it only catches a register that falls back to fabric. The burst-start compare of the HyperRAM controller was checked for all 32,768 level and offset pairs by a script that is not kept. Several top-level plants act on the expectations rather than on the design (the schedule count, the lane tap, `band_b_valid`, `local_locked`, `tb_top_delay_unloaded`).
 26. `flow/ooc_capture.sh` stops in packing on the final tree (an IOLOGIC register on `pins.pad_release` that needs a pin-constrained PIO), so the capture engine's out-of-context figures cannot be repeated; it fails loudly. The capture read that times out held CS_N low for 1,780 ns against the documented limit of under 1.8 us; it was not measured again after the strobe word-valid flag became a register. The read capture region of `flow/io_placement.py` (rows Y2 to Y8, X66 to X90) first stalled the placer's legalisation when it was three rows high, and a placement that fills the region could stall it again.
