@@ -176,24 +176,24 @@ module rfe_agc #(
    reg [7:0]         code_used;
    reg               settled_used;
 
-   wire signed [15:0] y_now;
+   (* keep *) wire signed [15:0] y_now;
 
-   // Power product select, registered so that y reaches the A operand
-   // through one LUT
-   reg square_next;
+   // Power product select, registered so that y reaches both operands
+   // through one LUT. A gain product in the same cycle keeps priority.
+   reg square_select;
 
    always @(posedge clk_dp)
       if (rst_dp)
-         square_next <= 1'b0;
+         square_select <= 1'b0;
       else
-         square_next <= stage[3] | stage[4];
+         square_select <= (stage[3] | stage[4]) && !in_strobe;
+
+   (* keep *) wire signed [17:0] operand_b_gain = stage[1] ? $signed({1'b0, chosen[16:0]}) : gain_operand;
 
    always @(*) begin
       operand_a_next = sample_i;
-      operand_b_next = gain_operand;
-      if (stage[1])
-         operand_b_next = $signed({1'b0, chosen[16:0]});
-      else if (square_next) begin
+      operand_b_next = operand_b_gain;
+      if (square_select) begin
          operand_a_next = {{2{y_now[15]}}, y_now};
          operand_b_next = {{2{y_now[15]}}, y_now};
       end
