@@ -17,40 +17,6 @@ for name, bel in plan:
 if plan:
     print("floorplan: %d multipliers placed" % len(plan))
 
-# AGC beside its multiplier
-# The AGC's window, saturation and operand logic closes a loop through its
-# multiplier in one clk_dp cycle. Left free, the AGC's cells were placed
-# between the multiplier and the output logic, up to 46 tiles from the
-# block, and that loop set the worst clk_dp path of every seed. Each AGC is
-# kept in a box that reaches 12 columns left and 4 right of its multiplier
-# and 6 rows either side of the DSP row.
-AGC_LEFT, AGC_RIGHT, AGC_ROWS = 12, 4, 6
-
-agc_boxes = {}
-for name, bel in plan:
-    if ".agc." in name:
-        site = bel.split("/")
-        chain = name.split(".agc.")[0]
-        agc_boxes[chain] = (int(site[0][1:]), int(site[1][1:]))
-
-agc_cells = {chain: [] for chain in agc_boxes}
-for name, cell in ctx.cells:
-    if cell.type == "MULT18X18D":
-        continue
-    for chain in agc_boxes:
-        if name.startswith(chain + ".agc."):
-            agc_cells[chain].append(name)
-
-for chain, (dsp_x, dsp_y) in sorted(agc_boxes.items()):
-    if len(agc_cells[chain]) < 100:
-        raise RuntimeError("floorplan: %s.agc has %d cells" % (chain, len(agc_cells[chain])))
-    region = "agc_" + chain.replace(".", "_").replace("[", "").replace("]", "")
-    ctx.createRectangularRegion(region, dsp_x - AGC_LEFT, dsp_y - AGC_ROWS, dsp_x + AGC_RIGHT, dsp_y + AGC_ROWS)
-    for name in agc_cells[chain]:
-        ctx.constrainCellToRegion(name, region)
-    print("floorplan: %d cells of %s.agc kept in X%d-%d/Y%d-%d" % (
-        len(agc_cells[chain]), chain, dsp_x - AGC_LEFT, dsp_x + AGC_RIGHT, dsp_y - AGC_ROWS, dsp_y + AGC_ROWS))
-
 # Memory clock enable
 # The enable reaches its falling-edge relaunch registers beside the CK pins
 # in half a clk_mem cycle, so its register and theirs are kept within ten
