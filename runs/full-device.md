@@ -1226,3 +1226,58 @@ Seed 4's failing path is given in run 31. Not run: the fifth FIR lane, and
 any seed beyond the four.
 
 The placement picture `placement-seed1.png` now shows seed 1 of this run.
+
+## Run 33 (AGC boxes, seeds 1 to 4), failed in placement
+
+On every seed of release run 32 the worst `clk_dp` path was the AGC's loop
+through its multiplier: the product register, the window shift, the window
+register, the saturation of y and the operand select back into the same
+MULT18X18D. The AGC's cells were placed between the multiplier and the
+output logic, 46 tiles from the block on chain 5 of seed 1 (median at X71/Y62
+against the block at X53/Y34), so the loop carried 6 to 7 ns of route. The
+RTL was changed so that y reaches both operands through one LUT (commit
+aacff15), and `flow/floorplan.py` was given a box for each AGC, 12 columns
+left and 4 right of its multiplier and 6 rows either side of its DSP row
+(commit 6dad097).
+
+HeAP stopped in its first analytical iteration on all four seeds:
+
+```
+ERROR: Unable to find legal placement for cell 'datapath.chain[5].agc.sample_q_TRELLIS_FF_Q_8'
+of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+The same stop came on the 40-tap variant, where nextpnr allowed 36,623,767
+attempts a cell, so a larger limit does not help. The boxes were dropped
+(commit 0268130) and the cause was not pursued further.
+
+## Run 34 (commit aacff15 RTL, HeAP, seeds 1 to 4)
+
+The netlist of commit aacff15 (48,516 LUT4, 58,851 flip-flops) was placed and
+routed without the boxes (`make pnr`, the flow of commit 0268130), four seeds
+side by side with six other nextpnr jobs on the machine, and `make timing
+crossings detector io-timing` ran on the result.
+
+```
+seed 1 (committed): met
+seed 2 (other): met
+seed 3 (other): met
+seed 4 (other): met
+timing: pass (committed seed 1, also met on seed 2, 3, 4)
+```
+
+| Seed | clk_dp MHz (setup, hold ns) | Release run 32 | Router1 s | Worst clk_dp path |
+|---|---|---|---|---|
+| 1 | 131.15 (0.513, 0.408) | 131.11 | 1,280 | chain 5 AGC window to A operand, 7.62 ns |
+| 2 | 130.87 (0.497, 0.408) | 135.54 | 1,519 | chain 3 AGC product to window fit flag, 7.64 ns |
+| 3 | 125.05 (0.141, 0.408) | 126.57 | 929 | chain 3 FIR slot to coefficient register reset, 8.00 ns |
+| 4 | 131.20 (0.516, 0.327) | 116.23 | 1,248 | chain 5 AGC step choice to B operand, 7.62 ns |
+
+Every other clock keeps 0.74 ns of setup slack or more (clk_link on seed 2)
+and hold is met on every clock of every seed. The crossing check passes on
+seed 1 (1,319 routed arcs, 0 faults, link detector 0.237 ns from its nearer
+threshold), as do the detector check (spread 0.35 and 0.31 ns) and the I/O
+timing check (strobe 1.778 to 2.701 ns in its 1.05 to 4.20 ns window). Seed 4
+now meets, and the worst paths still lie mostly in route (6.3 to 6.6 ns of
+7.6 to 8.0 ns). Router1 took 15 to 25 minutes, still above the 11 to 13
+minutes of the static placements.
