@@ -10,9 +10,10 @@ Floorplan
 1 Design
 ========
 
-Most of ``rfe_top`` is placed freely by the HeAP placer of nextpnr. Six
-groups of cells are not, and ``flow/floorplan.py``, which nextpnr runs before
-placement (``--pre-place``), fixes or bounds them:
+Most of ``rfe_top`` is placed freely by the HeAP placer of nextpnr. Seven
+groups of cells are not. ``flow/floorplan.py``, which nextpnr runs before
+placement (``--pre-place``), fixes or bounds the first six, and
+``flow/reset_drivers.py`` moves the seventh before routing:
 
 * the 88 multipliers of the eight carrier chains, three whole DSP blocks of one
   row to each chain,
@@ -24,7 +25,9 @@ placement (``--pre-place``), fixes or bounds them:
 * the 56 cells of the HyperRAM read capture, kept in the rows below the DQ and
   RWDS pins,
 * the two samplers of the link divider's phase detector, in two neighbouring
-  tiles beside the link logic.
+  tiles beside the link logic,
+* the driver of every reset net with 500 or more loads, moved beside them
+  after placement.
 
 HeAP is used rather than the static placer, because its legaliser places
 flops by their clock, reset and enable. With 70 % of the flops in use, the
@@ -283,6 +286,36 @@ cell's solver position until a carry chain or LUT RAM fits without
 overlapping another chain, and it sets no limit on those tries. Three of
 four seeds were still in ``Strict legalising`` after about eight minutes with
 that region and were stopped (run 24).
+
+5.5 Wide reset drivers
+----------------------
+
+HeAP weights a connection by one over the fanout of its net, so the driver
+of a reset with a thousand loads can be left anywhere inside their bounding
+box. On seeds 2 to 4 of release run 32 the driver of ``rst_reg`` (1,186 LSR
+loads) sat 62 to 74 tiles from the median of its loads, and router1 routed
+that net's arcs 21,190 times on seed 3, where they crossed the datapath
+columns. After placement, ``flow/reset_drivers.py`` (run by nextpnr with
+``--pre-route``) therefore moves the driver of every net with 500 or more LSR
+loads to the free flip-flop site nearest the median of its loads. Only the
+arc into the driver's D input is then long. A driver within 8 tiles of the
+median is left where it is, and one with no legal site that gains more than
+8 tiles is kept and reported. On seed 3's placement of release run 32
+router1 took 736 s with the driver moved against more than 2,051 s as placed
+(Full-device place and route of rfe_top, run 35). ``PNR_RESET_DRIVERS=0``
+leaves the script out, and ``make test-placement`` shows its two errors on
+stand-ins.
+
+5.6 AGC
+-------
+
+Each AGC closes a loop of one ``clk_dp`` cycle through its multiplier: the
+product register, the window shift, the window register, the saturation of y
+and the operand select. The AGC's other cells pull it towards the output
+logic, and on release run 32 the loop carried 6 to 7 ns of route. A box for
+each AGC beside its multiplier stopped HeAP's legaliser on every seed (run
+33), so the AGC is placed freely, and the loop was shortened in the RTL
+instead (y reaches both operands through one LUT).
 
 6 A fifth FIR lane
 ==================
