@@ -1281,3 +1281,55 @@ timing check (strobe 1.778 to 2.701 ns in its 1.05 to 4.20 ns window). Seed 4
 now meets, and the worst paths still lie mostly in route (6.3 to 6.6 ns of
 7.6 to 8.0 ns). Router1 took 15 to 25 minutes, still above the 11 to 13
 minutes of the static placements.
+
+## Run 35 (run 34's placements, reset driver moved before routing)
+
+Router1 still took 15 to 25 minutes on run 34. Congestion is not the cause:
+the HeAP and static placements of release run 32 use about the same wire
+(360,000 to 364,000 segments) and have about 2,000 full tiles each. Seed 3
+of release run 32 was routed again on its own placement with router1's
+debug output, and 60 % of the 315 million wires that it searched went to one
+net, `rst_reg`, the register-domain reset (1,186 LSR loads in the SPI
+interface, the register file and the crossings). Its arcs were routed
+21,190 times, 18 times their number, and ripped wires were V02, V06, H02 and
+LSR wires in X72 to X79, Y32 to Y63, where it crosses the datapath columns.
+HeAP had left its driver 16, 74, 67 and 62 tiles from the median of its
+loads on seeds 1 to 4 (static placer 19 to 24). Routed alone on seed 3's
+placement:
+
+| Seed 3 of release run 32, routed alone | Router1 |
+|---|---|
+| as placed | more than 2,051 s (stopped with 9,513 arcs left) |
+| `rst_reg` disconnected | 730 s |
+| driver moved beside its loads | 736 s |
+
+`flow/reset_drivers.py` now moves the driver of every net with 500 or more
+LSR loads to the free flip-flop site nearest their median before routing
+(commit b0b5cb5). Routed with it on the placements of run 34 (netlist of
+commit aacff15, the same final wire length on every seed):
+
+| Seed | Driver | Router1, run 34 | Router1, run 35 | clk_dp MHz (setup ns) | Worst hold ns |
+|---|---|---|---|---|---|
+| 1 | kept, no legal site within the 24 tiles then searched | 1,280 s | 1,157 s | 131.15 (0.513) | 0.408 |
+| 2 | X27/Y26 to X70/Y39 | 1,519 s | 797 s | 130.58 (0.480) | 0.408 |
+| 3 | X20/Y31 to X75/Y35 | 929 s | 774 s | 126.07 (0.206) | 0.327 |
+| 4 | X37/Y28 to X60/Y38 | 1,248 s | 700 s | 127.32 (0.284) | 0.408 |
+
+Every clock met with hold on all four seeds (`timing: pass (committed seed
+1, also met on seed 2, 3, 4)`), and the crossing check found 0 faults on
+seed 2. The committed script searches any site that gains more than 8
+tiles. On seed 1 of run 34 it moved the driver from X31/Y27 to X54/Y35,
+30 tiles from the median, and routed alone that took 870 s.
+
+Not run or not shown: seed 1 through full place and route with the
+committed script (the release run below does it), the detector and I/O
+timing checks, and crossings on seeds other than 2. Runs routed alone lose
+the PLL clock constraints and compare only with each other. Seed 4's clk_dp
+fell from 131.20 to 127.32 MHz on the same placement, and router variation
+was not separated from the move. The move lengthens the last hop of the
+register-domain reset synchronizer (45 to 55 tiles), which clk_reg times
+with 11 ns of slack or more but which no check bounds. Late rip-up of 175 to
+238 s remains on register nets (`cfg_nco_freq`, `bus_wdata`), because HeAP
+still places the register domain in the datapath core. `rst_mem` (385 loads)
+and the ground-net driver are not moved. A density limit of 0.8 was not
+tried, because the data did not point at density.
