@@ -25,6 +25,10 @@ CHAIN_BLOCKS = {
     7: (58, [31, 40, 49]),
 }
 
+# A chain has eleven multipliers. A build with a fifth FIR lane sets
+# DSP_CHAIN_MULTIPLIERS=12, which fills the last bel of the third block.
+CHAIN_MULTIPLIERS = 11
+
 # Estimator blocks
 # nextpnr lets multipliers of two clocks share a DSP block and then times the
 # block on one clock only, so each estimator takes one whole block of its own.
@@ -42,6 +46,16 @@ def bel_name(x, y, z):
 
 def block_bels(row, blocks):
     return [bel_name(x + dx, row, z) for x in blocks for dx, z in BLOCK_OFFSETS]
+
+
+def chain_multipliers():
+    """Multipliers that every chain must have in this build."""
+    text = os.environ.get("DSP_CHAIN_MULTIPLIERS", str(CHAIN_MULTIPLIERS))
+    bels = len(BLOCK_OFFSETS) * min(len(blocks) for _, blocks in CHAIN_BLOCKS.values())
+    if not text.isdigit() or not CHAIN_MULTIPLIERS <= int(text) <= bels:
+        raise RuntimeError("dsp_plan: DSP_CHAIN_MULTIPLIERS is %r, the plan takes %d to %d" % (
+            text, CHAIN_MULTIPLIERS, bels))
+    return int(text)
 
 
 def chain_rank(name):
@@ -76,9 +90,10 @@ def multiplier_plan(ctx):
         return []
     if others:
         raise RuntimeError("dsp_plan: multipliers outside the plan: %s" % ", ".join(sorted(others)))
+    expected = chain_multipliers()
     for c, names in chains.items():
-        if len(names) != 11:
-            raise RuntimeError("dsp_plan: chain %d has %d multipliers, the plan has 11" % (c, len(names)))
+        if len(names) != expected:
+            raise RuntimeError("dsp_plan: chain %d has %d multipliers, the plan has %d" % (c, len(names), expected))
     for b, names in estimators.items():
         if len(names) != 4:
             raise RuntimeError("dsp_plan: estimator %d has %d multipliers, the plan has 4" % (b, len(names)))

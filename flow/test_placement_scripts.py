@@ -100,8 +100,9 @@ class Context:
         self.regions[region][1].append(cell_name)
 
 
-def datapath(constant_type="GND"):
-    """The 96 multipliers of rfe_top, each with two pins on each constant."""
+def datapath(constant_type="GND", fir_lanes=4):
+    """The multipliers of rfe_top (96 with four FIR lanes), each with two pins
+    on each constant."""
     ctx = Context()
     for value, kind in ((0, constant_type), (1, "VCC")):
         ctx.createCell("constant%d" % value, kind)
@@ -109,7 +110,7 @@ def datapath(constant_type="GND"):
         ctx.connect("constant%d_net" % value, "constant%d" % value, "Y", output=True)
     names = []
     for chain in range(8):
-        for part, count in (("front.nco_mixer", 3), ("front.decimator", 4), ("canceller", 3), ("agc", 1)):
+        for part, count in (("front.nco_mixer", 3), ("front.decimator", fir_lanes), ("canceller", 3), ("agc", 1)):
             names += ["datapath.chain[%d].%s.multiplier_%d" % (chain, part, index) for index in range(count)]
     for band in range(2):
         names += ["datapath.band_estimator[%d].estimator.multiplier_%d" % (band, index) for index in range(4)]
@@ -269,6 +270,28 @@ def ties_without_constants():
     run_ties(datapath(constant_type="$const"))
 
 
+def plan_with_count(count, fir_lanes):
+    """Multiplier plan of a stand-in with the chain count taken from the
+    environment as nextpnr would see it."""
+    saved = os.environ.pop("DSP_CHAIN_MULTIPLIERS", None)
+    if count is not None:
+        os.environ["DSP_CHAIN_MULTIPLIERS"] = count
+    try:
+        return dsp_plan.multiplier_plan(datapath(fir_lanes=fir_lanes))
+    finally:
+        os.environ.pop("DSP_CHAIN_MULTIPLIERS", None)
+        if saved is not None:
+            os.environ["DSP_CHAIN_MULTIPLIERS"] = saved
+
+
+def fifth_lane_good():
+    plan = dict(plan_with_count("12", fir_lanes=5))
+    bels = list(plan.values())
+    return (len(plan) == 104 and len(set(bels)) == 104
+            and plan["datapath.chain[0].agc.multiplier_0"] == "X27/Y10/MULT18_5"
+            and plan["datapath.chain[7].front.decimator.multiplier_4"] == "X45/Y58/MULT18_5")
+
+
 def region_good():
     ctx = capture()
     io_placement.constrain(ctx)
@@ -278,6 +301,13 @@ def region_good():
 
 expect("ties, 96 multipliers", ties_good)
 expect("ties, constants not found", ties_without_constants, r"no multiplier pin on the GND constant")
+expect("plan, fifth FIR lane, 12 a chain", fifth_lane_good)
+expect("plan, fifth FIR lane against the count of 11", lambda: plan_with_count(None, fir_lanes=5),
+       r"chain 0 has 12 multipliers, the plan has 11")
+expect("plan, four FIR lanes against the count of 12", lambda: plan_with_count("12", fir_lanes=4),
+       r"chain 0 has 11 multipliers, the plan has 12")
+expect("plan, count beyond the chain's blocks", lambda: plan_with_count("13", fir_lanes=5),
+       r"DSP_CHAIN_MULTIPLIERS is '13', the plan takes 11 to 12")
 expect("capture region, nine pads", region_good)
 expect("capture region, extra pointer flop", lambda: io_placement.constrain(capture(pointer_flops=10)),
        r"10 read capture cells match .*strobe_wr_")

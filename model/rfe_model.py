@@ -166,9 +166,10 @@ MASK28 = (1 << 28) - 1
 class FrontEnd:
     def __init__(self, unique, carriers=CARRIERS):
         self.taps = np.concatenate([unique, unique[::-1]])
+        self.kept = len(self.taps) - 2
         self.integrators = np.zeros((6, 2, carriers), dtype=np.int64)
         self.combs = np.zeros((6, 2, carriers), dtype=np.int64)
-        self.history = np.zeros((2, carriers, 30), dtype=np.int64)
+        self.history = np.zeros((2, carriers, self.kept), dtype=np.int64)
 
     def cic(self, samples):
         # samples: (2, carriers, length) mixer outputs
@@ -185,12 +186,12 @@ class FrontEnd:
 
     def fir(self, c):
         ext = np.concatenate([self.history, c], axis=2)
-        self.history = ext[:, :, -30:]
+        self.history = ext[:, :, -self.kept:]
         count = c.shape[2]
         out = np.empty((2, c.shape[1], count // 2), dtype=np.int64)
         for part in range(2):
             for k in range(c.shape[1]):
-                acc = np.convolve(ext[part, k], self.taps)[31:31 + count:2]
+                acc = np.convolve(ext[part, k], self.taps)[self.kept + 1:self.kept + 1 + count:2]
                 out[part, k] = sat((acc + 65536) >> 17, 18)
         return out
 
