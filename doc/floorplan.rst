@@ -350,7 +350,36 @@ against the seven that it needs, and no two chains of a column group have the
 same row below them. The link FIFO, the capture engine and the estimators hold
 14 further block RAMs, and on seed 1 of run 21 only two of them (link FIFO
 X93/Y46 and estimator 0 X91/Y22) sat in the row below a chain's blocks. The fifth lane therefore
-needs no new region or fixed site. It was not placed or routed.
+needs no new region or fixed site.
+
+6.1 Trial build
+---------------
+
+The design with the fifth lane is built apart from the release by
+``make fifth-lane``, which honours ``SEEDS`` and ``PNR_JOBS`` and writes only
+under ``build/fifth-lane``, so the committed RTL and coefficient files are
+left as they are. The target copies the RTL tree there and writes the 40-tap
+coefficients of ``model/gen_coeffs.py --taps 40`` into the copy. A copy is
+needed because Yosys finds ``fir_coeffs.vh`` beside the including file before
+it searches any ``-I`` folder. The copy is then synthesized with
+``flow/synth.sh``, every seed is placed and routed with ``flow/pnr.sh``, and
+the seeds are judged by ``flow/check_timing.py`` after their SDF is written,
+as ``make synth``, ``make pnr`` and ``make timing`` do for the release. Each
+of the coefficient, synthesis and place-and-route steps runs through
+``flow/stage.py`` and is repeated only when the content of its inputs or its
+command changes. ``make fifth-lane-synth`` stops after synthesis.
+
+Place and route runs with ``DSP_CHAIN_MULTIPLIERS=12``, which sets the count
+that ``flow/dsp_plan.py`` checks for every chain. Without it the count is 11.
+In both builds the script stops with an error when a chain's count differs,
+and it refuses a count outside 11 to 12, the bels of a chain's three blocks.
+``make test-placement`` shows these errors on stand-ins with four and with
+five FIR lanes.
+
+``make fifth-lane-sim`` compares the eight carrier fronts of the copy with the
+model on the ``dp_short`` case, with the model given the same 40-tap
+coefficients. The comparison is repeated with the fifth lane cut off, and it
+must then fail. The rest of the datapath is not simulated with 40 taps.
 
 7 Placement picture
 ===================
