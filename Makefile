@@ -134,8 +134,10 @@ fifth-lane-synth: fifth-lane-rtl
 	    flow/synth.sh $(FIFTH_LANE_LIST) $(TOP) $(FIFTH_LANE)/synth $(LPF)
 
 # Each chain has twelve multipliers, which fill its three DSP blocks
+# A seed that fails must not hide the others, so the timing check always runs
+# and fails on a seed without a report.
 fifth-lane: fifth-lane-synth
-	python3 flow/stage.py $(FIFTH_LANE)/pnr --input $(FIFTH_LANE_NETLIST) --input $(LPF) --input flow/pnr.sh \
+	-python3 flow/stage.py $(FIFTH_LANE)/pnr --input $(FIFTH_LANE_NETLIST) --input $(LPF) --input flow/pnr.sh \
 	    --input flow/floorplan.py --input flow/dsp_plan.py --input flow/dsp_ties.py --input flow/io_placement.py \
 	    --input flow/reset_drivers.py $(foreach seed,$(SEEDS),--output $(FIFTH_LANE)/pnr/seed$(seed)/report.json) -- \
 	    sh -c 'printf "%s\n" $(SEEDS) | xargs -P $(PNR_JOBS) -I SEED \

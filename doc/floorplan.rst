@@ -381,10 +381,20 @@ model on the ``dp_short`` case, with the model given the same 40-tap
 coefficients. The comparison is repeated with the fifth lane cut off, and it
 must then fail. The rest of the datapath is not simulated with 40 taps.
 
+The fifth lane adds 1,157 LUT4, 1,480 flip-flops, 8 DP16KD and 8 MULT18X18D
+(49,673 LUT4 and 60,331 flip-flops in all). On run 37, made on the RTL of
+release run 36, seeds 1, 3 and 4 met every clock with hold, ``clk_dp`` at
+129.05, 123.98 and 124.60 MHz (0.389, 0.072 and 0.112 ns of setup slack).
+Seed 2 stopped in placement, because HeAP found no legal site for a flop of
+the read capture region (section 5.4). The margin left by the release build
+is therefore enough for the fifth lane on most seeds but not by much, and the
+worst paths of the 40-tap build are those of the release build (the AGC loop
+of chain 5 and the datapath's ``ready_bank`` register), not the filter.
+
 7 Placement picture
 ===================
 
-``runs/placement-seed1.png`` shows the placement of seed 1 of release run 21.
+``runs/placement-seed1.png`` shows the placement of seed 1 of release run 36.
 Every placed cell is a dot at its tile, drawn at 6 pixels a tile with Y0 at the
 top, and a tile takes the colour of the last cell drawn in it. The legend
 below the picture names the colours, which are given in the following table

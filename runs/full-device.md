@@ -1333,3 +1333,89 @@ with 11 ns of slack or more but which no check bounds. Late rip-up of 175 to
 still places the register domain in the datapath core. `rst_mem` (385 loads)
 and the ground-net driver are not moved. A density limit of 0.8 was not
 tried, because the data did not point at density.
+
+## Release run 36 (commit fe88db2), release 1.0
+
+`make release` ran on a clean clone of commit fe88db2 with `build/` empty and
+an empty HOME. The netlist is that of run 34 (48,516 LUT4, 58,851
+flip-flops), and every seed reproduced run 34's placement, so the routing is
+that of run 35 with the committed reset driver script. The place and route
+stage took 45 minutes for the four seeds side by side, with the simulation
+lanes and four seeds of run 37 beside them.
+
+```
+reset_drivers: rst_reg driver adc_a.result_crossing.dst_rst_TRELLIS_FF_Q moved from
+X31/Y27/SLICED.FF0 to X54/Y35/SLICEA.FF0, 1186 loads, median X72/Y47      (seed 1)
+seed 1 (committed): met
+seed 2 (other): met
+seed 3 (other): met
+seed 4 (other): met
+timing: pass (committed seed 1, also met on seed 2, 3, 4)
+```
+
+Figures in MHz, with setup slack and then hold slack in ns.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 122.88 | 133.42 (0.643, 0.408) | 130.58 (0.480, 0.408) | 126.07 (0.206, 0.327) | 127.32 (0.284, 0.408) |
+| clk_est | 92.17 | 131.49 (3.245, 0.408) | 130.68 (3.198, 0.408) | 126.49 (2.944, 0.408) | 117.10 (2.310, 0.408) |
+| clk_mem | 100.00 | 153.02 (3.465, 0.408) | 140.31 (2.873, 0.408) | 146.69 (3.183, 0.408) | 136.52 (2.675, 0.408) |
+| clk_link | 122.94 | 146.03 (1.286, 0.408) | 146.09 (1.289, 0.409) | 154.39 (1.657, 0.408) | 148.08 (1.381, 0.408) |
+| RWDS capture | 100.00 | 362.58 (7.242, 0.541) | 336.25 (7.026, 0.511) | 352.86 (7.166, 0.673) | 324.89 (6.922, 0.664) |
+| clk_adc_a | 122.90 | 161.42 (1.942, 0.408) | 186.57 (2.777, 0.408) | 180.57 (2.599, 0.408) | 184.37 (2.713, 0.408) |
+| clk_adc_b | 122.90 | 184.57 (2.719, 0.408) | 173.79 (2.383, 0.408) | 172.09 (2.326, 0.408) | 180.70 (2.603, 0.408) |
+| clk_dp90 | 122.90 | 301.11 (4.816, 0.408) | 288.18 (4.667, 0.408) | 277.09 (4.528, 0.408) | 297.35 (4.774, 0.408) |
+| clk_reg | 50.00 | 111.71 (11.048, 0.408) | 118.26 (11.544, 0.408) | 125.77 (12.049, 0.408) | 121.83 (11.792, 0.408) |
+
+Router1 took 835, 743, 711 and 790 s. Against release run 32 the change is:
+
+| Check | Release run 32 (7926049) | Release run 36 (fe88db2) |
+|---|---|---|
+| timing | pass, seed 4 misses clk_dp (116.23 MHz) | pass on all four seeds, clk_dp 126.07 to 133.42 MHz |
+| clk_dp setup slack, four seeds | -0.466 to 0.760 ns | 0.206 to 0.643 ns |
+| router1 | 1,014 to 1,873 s | 711 to 835 s |
+| place and route stage | 64 minutes | 45 minutes |
+| crossings | 1,320 arcs, 0 faults, link detector 0.599 ns | 1,319 arcs, 0 faults, link detector 0.237 ns |
+| gearing reset arcs | 0.717 to 1.150 ns | 0.717 to 1.295 ns, against 8.14 ns |
+| detector | 0.28 and 0.26 ns | 0.35 and 0.30 ns |
+| io-timing | strobe 1.751 to 2.478 ns | strobe 1.485 to 2.701 ns, in 1.05 to 4.20 ns |
+| coverage | 92.7 % (2,518 of 2,717) | 92.7 % (2,517 of 2,716) |
+| bitstream | 1,354,852 bytes | 1,353,798 bytes |
+
+The other checks: pins 58 port bits placed with 0 faults, sim-full 95
+passed, sim-gate and sim-icarus 1 passed each, model 2 passed, model-bad 7
+passed, and coverage-bad and sim-suppression-bad fail as they must. The link
+divider detector keeps 0.237 ns to its nearer threshold, against 0.599 ns on
+release run 32, under the assumptions of the clock plan. Seed 1 of this run
+is the first full run of the committed reset driver script on that seed.
+
+## Run 37 (fifth FIR lane, RTL of commit fe88db2, seeds 1 to 4)
+
+`make fifth-lane SEEDS="1 2 3 4"` built the design with a 40-tap channel
+filter, five product lanes a chain, beside release run 36 (49,673 LUT4,
+60,331 flip-flops, 70 DP16KD, 104 MULT18X18D). Seed 2 stopped in placement:
+
+```
+ERROR: Unable to find legal placement for cell 'capture.pins.first_byte_TRELLIS_FF_Q_7'
+of type 'TRELLIS_FF' after 36623768 attempts
+```
+
+The stage's failure stopped the target before its timing check, so the SDF
+and `flow/check_timing.py` steps of the target were run by hand on the three
+routed seeds. The target now runs the check after a failed seed.
+
+| Seed | clk_dp MHz (setup, hold ns) | Router1 s | Worst clk_dp path |
+|---|---|---|---|
+| 1 | 129.05 (0.389, 0.408) | 692 | chain 5 AGC step choice to B operand, 7.75 ns |
+| 2 | no placement | | |
+| 3 | 123.98 (0.072, 0.408) | 808 | chain 5 AGC window to B operand, 8.07 ns |
+| 4 | 124.60 (0.112, 0.408) | 998 | datapath `ready_hold` to `ready_bank`, 8.03 ns |
+
+Every other clock of seeds 1, 3 and 4 keeps 1.88 ns of setup slack or more
+(clk_link) and hold is met everywhere. `check_timing.py` ends `timing: FAIL`,
+because seed 2 has no report. The fifth lane therefore fits on three of four
+seeds with 0.07 to 0.39 ns to spare, and none of its worst paths lies in the
+filter. Without the reset driver script (hand runs on the netlist of the
+same RTL) seeds 1, 3, 4 and 5 reached 131.23, 126.68, 127.10 and 124.44 MHz,
+and seed 2 stopped in the same way, so the read capture region, which lies
+above chain 2's DSP blocks, is the limit of the 40-tap build on that seed.
