@@ -53,7 +53,7 @@ Figures come from release run 36, made by `make release` on a clean clone of com
 |---|---|---|
 | Pin, bank and clock plan on the LFE5U-85F-8BG381 | met | `doc/pinout.rst`, `doc/clocking.rst`; `make pins` finds 0 faults, and ten bad LPFs each fail (`make test-pins`) |
 | Whole design packs on the final pins | met | `make pack-check` (CI) |
-| Every clock met, hold too, on the committed seed and one of three others, all four reported | met on all four seeds: clk_dp 133.42, 130.58, 126.07 and 127.32 MHz against 122.88 MHz (0.643, 0.480, 0.206 and 0.284 ns of setup slack), hold met on every clock of every seed, all ten global clocks routed; router1 711 to 835 s. With a fifth FIR lane a chain (run 37) seeds 1, 3 and 4 also meet every clock, with 0.389, 0.072 and 0.112 ns on clk_dp, and seed 2 stops in placement (known issues 1 and 31) | `make release` (`timing: pass (committed seed 1, also met on seed 2, 3, 4)`), `runs/full-device.md` release run 36 and run 37 |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported | met on all four seeds: clk_dp 133.42, 130.58, 126.07 and 127.32 MHz against 122.88 MHz (0.643, 0.480, 0.206 and 0.284 ns of setup slack), hold met on every clock of every seed, all ten global clocks routed; router1 711 to 835 s. With a fifth FIR lane a chain (run 37) seeds 1, 3 and 4 also meet every clock, with 0.389, 0.072 and 0.112 ns on clk_dp, and seed 2 stops in placement (known issues 1, 26 and 31) | `make release` (`timing: pass (committed seed 1, also met on seed 2, 3, 4)`), `runs/full-device.md` release run 36 and run 37 |
 | Write pointer arrival at the start detector's samplers within 1.0 ns (review case Q1) | met on the committed seed (0.35 and 0.30 ns) | `make detector` |
 | Routed crossings within their bounds | met on the committed seed: 1,319 routed arcs in 38 clock pairs with 0 faults, link divider detector 0.237 ns from its nearer threshold, with the device figures marked assumed (known issue 8) | `make crossings` (`routed delays: pass, 0 faults`) |
 | External interface timing on the routed design | met on the committed seed: SPI routes 0.150 ns against 8.500 ns, HyperRAM strobe 1.485 to 2.701 ns into its 1.05 to 4.20 ns window, DQ enables 0.813 ns against 1.450 ns, with the device figures marked assumed in `doc/interface.rst` section 4 | `make io-timing` |
@@ -113,7 +113,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 7. The two bands decide their start edges alone, because their ADC clocks are independent. Two bands whose clock phases lie on either side of the start detector's step get latencies one sample (8.14 ns) apart, so "equal for all carriers" holds within a band and across resets and reloads but not between the bands in that case. The short case `band_latency` shows it at 6,098 and 6,108 ps (band B 8.128 ns and one band sample later than band A), and the step lies between 6,103 and 6,104 ps.
 8. The CLKDIVF phase check tells only which half-cycle the link clock is in. Its margin assumes the PLL outputs in phase and 0 to 2 ns of bridge and divider delay, which nextpnr does not report, and nextpnr does not time the ODDRX2F edge-clock to fabric-clock transfer. The ECLKSYNCB STOP reached its cell 7.22 ns after its edge on a routed run, beyond the 7 ns release delay simulated, and the gearing reset asserts one clk_dp edge after STOP on a loss of lock. With the detector's two samplers fixed beside the link logic (`flow/floorplan.py`) the detector lies 0.237 ns from its nearer threshold on release run 36 (0.599 ns on release run 32) under those assumptions; on release run 27, with the samplers free, it was -2.39 ns.
 9. The DELAYF step is taken as 25 ps with no tracking of process, voltage or temperature. The lane store reaches the ADC domain through two-flop synchronizers and relies on an 8-cycle quiet window after each change. A delay write during training has no defined outcome, and a training request while a band is lost, in reset or training is dropped.
-10. Every HyperRAM part figure is assumed until a part is chosen. After its 150 us power-up wait the controller writes CR0 (fixed latency 6, drive code 0) and checks the row and column widths in ID0, but neither the CR0 value nor the expected ID was taken from a data sheet. With the CK enable one LUT after the controller state and the strobe word-valid flag registered, `clk_mem` has 2.675 to 3.465 ns of setup slack on the four seeds of release run 36 (0.638 ns on seed 4 of release run 27). The registered flag counts each read word one `clk_mem` cycle after its pointer has crossed, so CS_N stays low one cycle longer on a read and six words are dropped at its end instead of five. The read capture is met on the committed seed of release run 32 and on all four seeds of run 24 (`make io-timing`, by hand on seeds 2 to 4 of run 24): with the capture cells in rows Y2 to Y8 below the pins the strobe reaches them 1.55 to 2.69 ns after its byte against a window of 1.05 to 4.20 ns, but only with the DELAYG taken as 2.5 ns and the strobe's global insertion delay as 0 ns, neither of which nextpnr reports; 1.51 ns of insertion delay would use the window up. The DQ output enables leave a TSREG in each pad's I/O cell and reach the pads 0.81 ns after their `clk_mem` edge against 1.45 ns, a limit that keeps an assumed 0.30 ns for the buffer's enable time (`doc/interface.rst` section 4.3).
+10. Every HyperRAM part figure is assumed until a part is chosen. After its 150 us power-up wait the controller writes CR0 (fixed latency 6, drive code 0) and checks the row and column widths in ID0, but neither the CR0 value nor the expected ID was taken from a data sheet. With the CK enable one LUT after the controller state and the strobe word-valid flag registered, `clk_mem` has 2.675 to 3.465 ns of setup slack on the four seeds of release run 36 (0.638 ns on seed 4 of release run 27). The registered flag counts each read word one `clk_mem` cycle after its pointer has crossed, so CS_N stays low one cycle longer on a read and six words are dropped at its end instead of five. The read capture is met on the committed seed of release runs 32 and 36 and on all four seeds of run 24 (`make io-timing`, by hand on seeds 2 to 4 of run 24): with the capture cells in rows Y2 to Y8 below the pins the strobe reaches them 1.55 to 2.69 ns after its byte against a window of 1.05 to 4.20 ns, but only with the DELAYG taken as 2.5 ns and the strobe's global insertion delay as 0 ns, neither of which nextpnr reports; 1.51 ns of insertion delay would use the window up. The DQ output enables leave a TSREG in each pad's I/O cell and reach the pads 0.81 ns after their `clk_mem` edge against 1.45 ns, a limit that keeps an assumed 0.30 ns for the buffer's enable time (`doc/interface.rst` section 4.3).
 11. The routed crossing check (`make crossings`) reads the routed netlist of the committed seed. On release run 36 it finds 1,319 routed arcs in 38 clock pairs with 0 faults and the 13 gearing reset arcs into the ODDRX2F and CLKDIVF resets at 0.717 to 1.295 ns against 8.14 ns, and the link figures of item 8 pass. The clock-tree skew at the start detector's samplers is taken as an assumed 0.40 ns, because nextpnr gives every global route the same flat delay.
 12. Hold is computed by `flow/check_timing.py` from each routed seed's SDF (written from its routed.json) and the earliest arrivals of its report, in nextpnr's delay model, which gives global clock routes no delay and so no skew, at one corner. Only launch and capture on the same clock and edge are computed; a hold violation that nextpnr logs between two related clocks still fails the check, because the log and the computed figure must agree.
 13. The design uses 48,126 LUT4 equivalents in synthesis and 52,105 TRELLIS_COMB cells after packing, 305 more than the 51,800 LUTs planned, 57,748 flip-flops (69 %), 62 DP16KD and 96 MULT18X18D (run 19). The tracking gears added 310 LUT4 and 253 flip-flops to run 17's figures. Against the per-unit plan the ADC band used 316 LUTs more, the AGC 244 and the estimator with its feed 115 when they were last measured alone; the timing copies added about 1,900 LUTs and 2,300 flip-flops to the datapath, which were not split by unit. The restart slots, the carrier flag windows and the estimator state raised synthesis from 48,149 to 48,636 LUT4 and from 57,748 to 58,330 flip-flops, and packing from 52,128 to 52,703 TRELLIS_COMB cells, 903 more than planned (both trees synthesized with the same flow). Release run 27 synthesized 48,762 LUT4 (58.3 %) and 58,515 flip-flops (70.0 %), release run 32 48,538 LUT4 (58.0 %) and 58,835 flip-flops (70.3 %), and release run 36 48,516 LUT4 (58.0 %) and 58,851 flip-flops (70.4 %). The 40-tap build of run 37 adds 1,157 LUT4, 1,480 flip-flops, 8 DP16KD and 8 MULT18X18D.
@@ -125,7 +125,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 19. The Murphi models are scaled down (bank period 4 samples, 2 words per bank, 2 pairs of 3 taps); what they leave out is in `doc/spec_tap_protocol.rst`.
 20. `rfe_datapath` as a whole does not close out of context at the one-third margin. With the DSP plan (`make ooc-datapath`, seeds 1 to 3 on commit f2fc8cd, whose datapath differs from the final one only in the estimator gears) clk_dp reaches 121.95 to 124.58 MHz against 163.4 MHz and clk_est 109.72 to 122.94 MHz against 122.9 MHz (met on seed 1 only). The late clk_dp endpoints are mostly the AGC's multiplier operands and level decision (6.18 ns of route on the worst path of seed 3), although the AGC alone reaches 181.1 MHz, and the slot outputs, which have no load out of context and lie within 0.22 ns of them. On clk_est the plan fixes estimator 0's multipliers at X58/Y10, away from its shift register. Without the plan clk_dp spread from 96.99 to 129.48 MHz. Every unit of the requirements' table meets its target alone (runs/ooc-*.md), and the full device meets 122.88 MHz. The verdict of `make ooc-datapath` was seen to fail on five hand-made bad reports, which are not kept as a test.
 21. The crossing check takes a kept module of one clock whose outputs come straight from flip-flops as a register, so logic in front of those flip-flops (only the sample counter's adder today) is not seen by the structure rules.
-22. The ADC capture's training lane is registered before the eye tracker, with the settle wait one cycle longer (commit 5e7a8fa), and the lane alignment check reads registered copies of the twelve lanes and takes one more cycle (commit c3400fb). clk_adc_a went from 117.65 to 122.88 MHz on release run 27 to 144.30 to 182.92 MHz on release run 32. The alignment change was run through the ADC band unit tests and the top-level sets; no case checks the alignment step's length on its own.
+22. The ADC capture's training lane is registered before the eye tracker, with the settle wait one cycle longer (commit 5e7a8fa), and the lane alignment check reads registered copies of the twelve lanes and takes one more cycle (commit c3400fb). clk_adc_a went from 117.65 to 122.88 MHz on release run 27 to 144.30 to 182.92 MHz on release run 32 and 161.42 to 186.57 MHz on release run 36. The alignment change was run through the ADC band unit tests and the top-level sets; no case checks the alignment step's length on its own.
 23. The estimator's tracking gears (review cases G1 to G5 in `doc/design_review.rst`) are compared with the model in the short case `dp_gear` (gears 0 to 3 of small settings) and in the 2 s suppression case (gears 0 to 8 of the reset values). The cap of a gear at 2^23 slots (G1), the saturation of a pair's gear count and an estimator reset in mid-run are compared with the model in the unit case `dp_gear_limits`, which reaches the first two by loading the gear state through a simulation hook of the estimator; no run counts 2^23 slots of one gear. At TRACK 14 a mismatch that changes after convergence is followed with a time constant of about 0.55 s, twice that of TRACK 13, and only a clear of the tap state restarts the acquisition and the gears. The reset value of EST_STEP rests on one noise realization of the 2 s case.
 24. `tests/run_model_tests.sh` took 23.5 minutes in sequence on the shared build machine, because each of its 16 datapath comparisons compiles its own testbench for about a minute and simulates for under a second. It now runs its 28 checks four at a time (`MODEL_JOBS`); CI took 22 minutes on a clean clone of commit c9006a0 beside release run 27, 25 minutes on commit 802931d beside the end of release run 32, 23 minutes on commit 9a6afa8 alone and 19 minutes on commit fe88db2 beside the end of release run 36, against the 20 minutes it aims at.
 
