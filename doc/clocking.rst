@@ -179,6 +179,13 @@ control of every chain). Every ``clk_dp`` consumer is exactly two registers
 after the synchronizer, so the whole domain still enters and leaves reset in
 one cycle, two cycles after the synchronizer output.
 
+The register reset has no such tree. Its synchronizer output drives 1,186
+LSR loads as one net, and the placer can leave that flop far from them, so
+``flow/reset_drivers.py`` moves it to the free site nearest the median of its
+loads after placement. The last hop of its synchronizer then runs about 45
+to 55 tiles. That hop is timed on ``clk_reg`` (11 ns of slack or more on release
+run 36), but no check bounds its length.
+
 3.2 Effect of a single-domain reset
 -----------------------------------
 
