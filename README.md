@@ -98,7 +98,7 @@ Figures come from release run 36, made by `make release` on a clean clone of com
 | sim-suppression-bad | pass | 7 of 7 carriers below 60 dB |
 | model, model-bad | pass | 2 passed; 7 passed |
 
-The per-seed setup and hold slack of every clock is in `runs/full-device.md` (release run 36), with runs 33 to 35, which shortened the AGC's loop through its multiplier and found and moved the reset driver that slowed router1, and run 37, the 40-tap build. Release runs 27 and 32 (commits c9006a0 and 7926049) ended with 13 and 16 checks passed; their records stay in the same file. CI (`.ci/run`, empty HOME) on a clean clone of commit fe88db2 passed 21 of 21 checks in 19 minutes beside the end of the release run and of run 37.
+The per-seed setup and hold slack of every clock is in `runs/full-device.md` (release run 36), with runs 33 to 35, which shortened the AGC's loop through its multiplier and found and moved the reset driver that slowed router1, and run 37, the 40-tap build. Release runs 27 and 32 (commits c9006a0 and 7926049) ended with 13 and 16 checks passed; their records stay in the same file. CI (`.ci/run`, empty HOME) on a clean clone of commit fe88db2 passed 21 of 21 checks in 19 minutes beside the end of the release run and of run 37, and on a clean clone of commit 46f6e8a, which adds the fifth-lane target's failure handling and the documents, 21 of 21 in 18 minutes alone.
 
 ## Known issues
 
