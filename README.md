@@ -129,7 +129,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 23. The estimator's tracking gears (review cases G1 to G5 in `doc/design_review.rst`) are compared with the model in the short case `dp_gear` (gears 0 to 3 of small settings) and in the 2 s suppression case (gears 0 to 8 of the reset values). The cap of a gear at 2^23 slots (G1), the saturation of a pair's gear count and an estimator reset in mid-run are compared with the model in the unit case `dp_gear_limits`, which reaches the first two by loading the gear state through a simulation hook of the estimator; no run counts 2^23 slots of one gear. At TRACK 14 a mismatch that changes after convergence is followed with a time constant of about 0.55 s, twice that of TRACK 13, and only a clear of the tap state restarts the acquisition and the gears. The reset value of EST_STEP rests on one noise realization of the 2 s case.
 24. `tests/run_model_tests.sh` took 23.5 minutes in sequence on the shared build machine, because each of its 16 datapath comparisons compiles its own testbench for about a minute and simulates for under a second. It now runs its 28 checks four at a time (`MODEL_JOBS`); CI took 22 minutes on a clean clone of commit c9006a0 beside release run 27, 25 minutes on commit 802931d beside the end of release run 32, 23 minutes on commit 9a6afa8 alone and 19 minutes on commit fe88db2 beside the end of release run 36, against the 20 minutes it aims at.
 
-25. Some checks and planted faults are weaker than they look. Two planted faults of the elastic buffer (`tests/cases/adc_elastic_*.sed`) are run by no script and were applied by hand. The elastic buffer's LUT-level counts, the flop distances of runs 28 to 31 and the LUT levels of the AGC rewrites were taken by scripts that are not kept. The link was timed alone on its default seed only. The SPI I/O check measures fixed 0.15 ns routes once the pin registers are in the I/O cells, so it only catches a register that falls back to fabric. The burst-start compare of the HyperRAM controller was checked for all 32,768 level and offset pairs by a script that is not kept. Several top-level plants act on the expectations rather than on the design (the schedule count, the lane tap, `band_b_valid`, `local_locked`, `tb_top_delay_unloaded`).
+25. Some checks and planted faults are weaker than they look. Two planted faults of the elastic buffer (`tests/cases/adc_elastic_*.sed`) are run by no script and were applied by hand. The elastic buffer's LUT-level counts, the flop distances of runs 28 to 31 and the LUT levels of the AGC rewrites were taken by scripts that are not kept. The link was timed alone on its default seed only. The SPI I/O check measures fixed 0.15 ns routes once the pin registers are in the I/O cells, so it only catches a register that falls back to fabric. The burst-start compare of the HyperRAM controller was checked for all 32,768 level and offset pairs by a script that is not kept. Several top-level plants act on the expectations rather than on the design (the schedule count, the lane tap, `band_b_valid`, `local_locked`, `tb_top_delay_unloaded`). The placement script tests (`make test-placement`) build their stand-in netlists in code rather than reading them from `tests/cases/`.
 26. `flow/ooc_capture.sh` stops in packing on the final tree (an IOLOGIC register on `pins.pad_release` that needs a pin-constrained PIO), so the capture engine's out-of-context figures cannot be repeated; it fails loudly. The capture read that times out held CS_N low for 1,780 ns against the documented limit of under 1.8 us; it was not measured again after the strobe word-valid flag became a register. The read capture region of `flow/io_placement.py` (rows Y2 to Y8, X66 to X90) first stalled the placer's legalisation when it was three rows high, and a placement that fills the region can stop it: on seed 2 of the 40-tap build (run 37, and a hand run before it) HeAP found no legal site for a flop of the region (`capture.pins.first_byte`) and stopped. The region lies above chain 2's DSP blocks. nextpnr printed a limit of 10,000 legalisation attempts a cell for the release netlist and 36,623,767 for the 40-tap one, so a stopped seed can take minutes or most of an hour.
 27. The HyperRAM read capture window rests on the DELAYG taken as 2.5 ns and the strobe's global insertion delay as 0 ns, neither of which nextpnr reports; about 1.5 ns of insertion delay would use the window up. IRQ_N leaves a fabric register with 4.881 ns of route on release run 36 (5.009 ns on release run 32 and 7.23 ns on release run 27).
 28. The `src_busy` output of every handshake is now a register that falls one source cycle after the synchronized acknowledge, so each transfer takes one more source cycle; `tb/unit/tb_common.v` checks that it is high in every cycle of the source reset and of an open transfer. The capture input reads the report crossing's busy flag through one more register. No report collision can be reached today, because the next START is taken only after the register side has seen the report; the capture testbench fails a run on a report sent while the crossing is busy, and a planted fault that resends a report two cycles later is caught only through that lag. A report lost to a reset that asserts as it is sent (now a two-cycle window) is not checked, a STOP that arrives after the only sample of a length-one capture was not exercised, and the new capture checks read the hierarchy, so they do not run on the gate-level netlist.
