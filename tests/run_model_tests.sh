@@ -46,6 +46,21 @@ expect_fail() {
     fi
 }
 
+# expect_limit NAME LIMIT COMMAND...: a bad coefficient file must fail that limit
+expect_limit() {
+    local name=$1
+    local limit=$2
+    shift 2
+    local log=$jobs_dir/$name.log
+    if "$@" > "$log" 2>&1; then
+        echo "FAIL: not caught: $*" > "$jobs_dir/$name.verdict"
+    elif grep -q "^FAIL: $limit" "$log"; then
+        echo "caught as expected ($limit): $*" > "$jobs_dir/$name.verdict"
+    else
+        { echo "FAIL: no $limit failure: $*"; tail -5 "$log"; } > "$jobs_dir/$name.verdict"
+    fi
+}
+
 # background NAME STEP...: one sequence of steps as a job
 background() {
     throttle
@@ -70,7 +85,11 @@ for case in dp_changes_no_target dp_changes dp_gear dp_resets dp_gear_limits; do
 done
 
 # Bad inputs
-background expect_fail coeffs_bad python3 model/gen_coeffs.py --check --model-dir tests/cases/fir_bad
+for pair in adjacent:adjacent-carrier trial:adjacent-carrier stopband:stopband ripple:ripple; do
+    case=${pair%%:*}
+    background expect_limit "coeffs_bad_$case" "${pair#*:}" \
+        python3 model/gen_coeffs.py --check --coefficients tests/cases/fir_bad_$case.json
+done
 background expect_fail selfcheck_bad python3 tests/run_model_selfcheck.py tests/cases/selfcheck_bad_target.json
 background expect_fail pair_check_bad python3 -m model.pair_study check --case tests/cases/pair_check_bad_track.json
 bad_nco_sequence() {
@@ -94,7 +113,7 @@ wait
 verdicts=$(ls "$jobs_dir"/*.verdict 2>/dev/null | wc -l)
 cat "$jobs_dir"/*.verdict 2>/dev/null
 status=0
-[ "$verdicts" -eq 28 ] || { echo "FAIL: $verdicts verdicts written, 28 expected"; status=1; }
+[ "$verdicts" -eq 31 ] || { echo "FAIL: $verdicts verdicts written, 31 expected"; status=1; }
 grep -q '^FAIL' "$jobs_dir"/*.verdict && status=1
 if [ $status -eq 0 ]; then
     echo "model tests: all passed"
