@@ -29,17 +29,28 @@ is an ``rfe_hold``, so that synthesis keeps one copy per chain.
 
 The CIC runs six pipelined 28-bit integrators on every band sample and six
 combs on every fourth sample. The integrator clear is a register of its own
-chain. The channel FIR has ``FIR_UNIQUE / 4`` lanes.
-Each lane holds its own copy of the 64-word delay line in a DP16KD, reads two
-words per coefficient pair, forms the symmetric pre-add and multiplies the I
-sum and then the Q sum by the same coefficient on one MULT18X18D. Operand
-and coefficient are registered a cycle ahead in fabric and again in the
-cell's input registers, and the product register is that of the cell. A lane
-therefore takes four coefficient pairs in the 8 cycles of an output sample.
-The lane products of a cycle are summed by a three-level adder tree and
-accumulated in two registers that alternate between I and Q. The 32-tap
-filter uses 4 lanes. A 40-tap coefficient file (``FIR_UNIQUE`` = 20) gives 5
-lanes with the same latency and no RTL change.
+chain.
+
+The channel FIR has 40 taps in five lanes. Each lane holds its own copy of
+the 64-word delay line in a DP16KD, reads two words per coefficient pair,
+forms the symmetric pre-add and multiplies the I sum and then the Q sum by
+the same coefficient on one MULT18X18D. Operand and coefficient are
+registered a cycle ahead in fabric and again in the cell's input registers,
+and the product register is that of the cell. A lane therefore takes four
+coefficient pairs, eight taps, in the 8 cycles of an output sample, and any
+symmetric filter longer than 32 taps needs a fifth lane. Lane m takes
+h[4m] to h[4m+3].
+
+Lanes 1 to 4 load their coefficients from a ROM of eight 36-bit words in one
+further DP16KD. The ROM delivers two coefficients a cycle, and every lane
+loads one coefficient in two cycles, so four lanes use the ROM's full rate.
+Lanes 1 and 2 therefore run one cycle ahead of lanes 0, 3 and 4, and the ROM
+reads the word of each group in the cycle before the group loads it. Lane 0
+takes the four smallest coefficients (9 bits) from logic. Each lane forms
+its read address as the newest index plus an offset that a table gives for
+each of the 8 slots. The sum of lanes 1 and 2 is added to lane 0 one adder
+level later, so all five products meet in the same cycle, and the
+accumulator alternates between I and Q in two registers.
 
 The AGC uses one MULT18X18D in four of the eight cycles of a sample: the I and
 Q gain products and the two power products.
@@ -67,7 +78,9 @@ Port               Width  Meaning
 The phase of a sample is ``phi[t] = phi[t-1] + nco_freq``, with the
 ``nco_freq`` presented together with sample t. Parameter ``SINE_TABLE`` names
 the table file and defaults to ``rtl/dsp/sine_table.hex``, relative to the
-checkout. The coefficients come from ``rtl/dsp/fir_coeffs.vh``.
+checkout. The coefficients come from ``rtl/dsp/fir_coeffs.vh``, and the
+ROM contents are built from them at elaboration. ``rfe_channel_fir``
+requires ``FIR_TAPS`` = 40.
 
 The ports of ``rfe_agc`` are listed in the following table. Parameter
 ``FRAME_LOG2`` is 6 in the product and 4 in short-frame builds, and the frame
@@ -126,8 +139,9 @@ mantissa, shift and window index, so the choice is a plain select.
 ``rst_dp`` clears the phase, the CIC integrators and combs, the FIR sequencer
 and every strobe. The CIC integrators stay cleared for 24 cycles after the
 reset ends, until the mixer pipeline ahead of them has filled. The FIR delay
-lines are not cleared, so about the first 20 output samples after a reset
-are built partly from earlier data, and ``band_ok`` covers them.
+lines and the coefficient ROM are not cleared, so about the first 24 output
+samples after a reset are built partly from earlier data, and ``band_ok``
+covers them.
 
 After reset the AGC code and the previous code are both 48 (mantissa 32768,
 e = 3, unity gain), so ``settled`` is 1. A frame whose first sample was not
@@ -153,15 +167,17 @@ rearrangements are used and do not change any result:
 ===========
 
 The units closed alone at 163.4 MHz, as recorded in the run record of the
-out-of-context timing of the carrier front and AGC. The resources of one
-carrier are compared with the plan in the following table, LUTs counted as
-LUT4 plus two per CCU2C.
+out-of-context timing of the carrier front and AGC, with the 32-tap filter
+of release 1.0. The resources of one carrier are compared with the plan in
+the following table, LUTs counted as LUT4 plus two per CCU2C. The
+decimation chain figures are those of the 40-tap filter in synthesis alone
+(below), and the others are from the out-of-context runs.
 
 ===================  ========  ========  =====  ====  =====  =====
 Unit                 LUT plan  LUT used  RAM    plan  MULT   plan
 ===================  ========  ========  =====  ====  =====  =====
 NCO and mixer        850       844       1      1     3      3
-Decimation chain     2,600     1,487     4      8     4      5
+Decimation chain     2,600     1,588     6      8     5      5
 AGC                  450       694       0      0     1      1
 ===================  ========  ========  =====  ====  =====  =====
 
@@ -170,6 +186,32 @@ frame decision, so the four 33-bit comparisons run in parallel, and the
 variable shift and saturation of the output need a 12-position shifter
 ahead of the rounding. The carrier as a whole stays inside the 3,900 LUTs
 planned for these three units.
+
+The longer filter may add at most a tenth to the LUTs and flip-flops of the
+decimation chain, counted on the unit as built with each filter. The counts
+of ``rfe_decimator`` synthesized alone (``synth_ecp5 -nowidelut``, Yosys
+0.69) are given in the following table.
+
+=======================  =======  =======  =======
+Cells                    32 taps  40 taps  Growth
+=======================  =======  =======  =======
+LUT4                     353      404      +14.4 %
+CCU2C                    566      592      +4.6 %
+LUT4 plus two per CCU2C  1,485    1,588    +6.9 %
+Flip-flops               2,045    2,237    +9.4 %
+DP16KD                   4        6        +2
+MULT18X18D               4        5        +1
+=======================  =======  =======  =======
+
+LUTs counted as above and flip-flops stay within a tenth, and LUT4 alone
+does not. The multipliers grow by a quarter and the block RAMs by a half,
+which the requirements' decimation row bounds at 5 multipliers and 8 block
+RAMs a chain. Most of the growth is the fifth lane's delay line copy,
+pre-add, operand and coefficient registers and the extra adder of the tree.
+The release RTL with the same 40-tap coefficients, selected from logic in
+all five lanes, gives 415 LUT4, 610 CCU2C (1,635, +10.1 %) and 2,233
+flip-flops with 5 DP16KD, which is just over the tenth, so the ROM is
+needed for the budget.
 
 7 Verification
 ==============
@@ -182,8 +224,11 @@ cases: ``tests/cases/dp_short.json``, ``tests/cases/front_gap.json`` (a
 t = 16000 in mid-traffic and every NCO restarts at the frame start t = 16384,
 and the outputs from n = 2072 on are compared again. The testbenches check
 every d, y, gain code, gain exponent and settled flag, the latency of every
-output and that all carriers stay in step. The mutants ``tests/cases/front_chain_mutant.sed`` and
-``tests/cases/front_agc_mutant.sed`` must fail it.
+output and that all carriers stay in step. The mutants
+``tests/cases/front_chain_mutant.sed``, ``tests/cases/front_agc_mutant.sed``,
+``tests/cases/fir_lane_cut.sed`` (lane 0 left out of the adder tree) and
+``tests/cases/fir_rom_order.sed`` (the two ROM groups read each other's
+words) must fail it.
 
 ``tests/check_nco_spurs.py``, which the same script runs, records 2^20 mixer
 outputs of a full-scale constant input for eight frequency words, checks them

@@ -362,14 +362,15 @@ flags are formed as follows:
 - ``slot_gain`` byte c is the AGC gain code applied to sample n.
 - ``slot_state`` byte c is the estimator state of carrier c (section 7.2).
 
-Output d[n] of the channel FIR reads CIC outputs 2n-30 to 2n+1, and CIC
-output j reads band samples 4j-15 to 4j+3, so d[n] reads band samples 8n-135
-to 8n+7. An NCO restart of pair p at band sample 8F therefore mixes the two
-frequencies in d[n] for F to F+16, and in residual n, which also reads the
-mirror's d[n-2] to d[n+2], for F-2 to F+18. The carrier flags of both carriers
-of the pair are cleared for exactly these 21 outputs. Each chain counts its
-AGC output strobes from the restart pulse, which falls between the strobes
-of samples F-12 and F-11, and clears the flag on strobes 10 to 30. This
+Output d[n] of the 40-tap channel FIR reads CIC outputs 2n-38 to 2n+1, and
+CIC output j reads band samples 4j-15 to 4j+3, so d[n] reads band samples
+8n-167 to 8n+7. An NCO restart of pair p at band sample 8F therefore mixes
+the two frequencies in d[n] when 8n-167 < 8F <= 8n+7, that is for F to
+F+20, and in residual n, which also reads the mirror's d[n-2] to d[n+2], for
+F-2 to F+22. The carrier flags of both carriers of the pair are cleared for
+exactly these 25 outputs. Each chain counts its AGC output strobes from the
+restart pulse, which falls between the strobes of samples F-12 and F-11, so
+strobe k carries sample F-12+k, and clears the flag on strobes 10 to 34. This
 covers a written frequency word, a datapath reset (every pair restarts at
 the first frame start F after it) and the first configuration.
 
@@ -503,12 +504,16 @@ slot assembly presents slot n at ``dp_count == 8n + 104`` for every n with
 ``8n + 104 >= T + 2``, so the slot index runs on without a gap from the
 first slot after the reset, whatever the phase of T in the frame.
 
-Residual n reads band samples from 8n-151 on (section 7.1, with the mirror's
-d[n-2]). The CIC integrators are held at zero up to band sample T+24, while
-the channel FIR keeps its history from before the reset. Residual n is
+Residual n reads band samples from 8n-183 on (section 7.1, with the mirror's
+d[n-2]). The CIC integrators are held at zero for 24 cycles after the
+reset, until the mixer pipeline ahead of them has filled, so the first band
+sample that they take is T+8. The channel FIR keeps its history from before
+the reset. Residual n is
 therefore equal to that of a chain started from zero at the reset once
-8n-151 > T, that is from n = (T + 159) div 8. Every slot below that index is
-a restart slot, as given in the following table.
+8n-183 > T, that is 8n >= T+184, or n >= (T + 191) div 8. With the 32-tap
+filter of release 1.0 the bound was 8n-151 > T and the slots began at
+(T + 159) div 8. Every slot below that index is a restart slot, as given in
+the following table.
 
 =====================  =========================================
 Field                  Restart slot
@@ -520,14 +525,14 @@ Field                  Restart slot
 ``slot_state``         zero (mode 0)
 =====================  =========================================
 
-The restarted chain delivers its first output below (T + 159) div 8 at
+The restarted chain delivers its first output below (T + 191) div 8 at
 every phase of the test in section 12, so the restart slots cover the time
-in which it has none. From n = (T + 159) div 8 on, the slots carry the
+in which it has none. From n = (T + 191) div 8 on, the slots carry the
 carrier outputs, with ``band_ok`` clear for n below (T + 496) div 8, because
 ``band_valid`` is counted from band sample T+1.
 
 The link therefore carries, after a datapath reset, empty slots up to its
-first accepted frame start, restart slots up to n = (T + 159) div 8, and
+first accepted frame start, restart slots up to n = (T + 191) div 8, and
 then carrier outputs (Baseband Link, section 5).
 
 10 Configuration
@@ -631,7 +636,7 @@ Testbench                        Result
                                  points of a 16-slot frame), bands running throughout,
                                  4,320 slots equal to the model in payload, flags, gain and
                                  state, each reset followed by slots without a gap
-``tb_datapath``, resets, bad     ``dp_resets_bad`` (restart slots end at (T + 151) div 8 in
+``tb_datapath``, resets, bad     ``dp_resets_bad`` (restart slots end at (T + 183) div 8 in
                                  the model) fails, one slot per reset (8)
 ``tb_datapath``, gear limits     ``dp_gear_limits``: 4,334 slots equal to the model, with the
                                  hook loading pair 0 at gear 8 and 40 slots before the
@@ -650,7 +655,7 @@ Testbench                        Result
                                  ``est_hook_any_tag.sed`` (hook loads at every entry) on
                                  2,272 slots and the hook count, and ``dp_state_swap.sed``
                                  (pairs 0 and 2 swapped in EST_STATE) on 4 register values
-``tb_datapath``, flag mutants    ``tests/cases/dp_spoil_short.sed`` (NCO window ends at F+17)
+``tb_datapath``, flag mutants    ``tests/cases/dp_spoil_short.sed`` (NCO window ends at F+21)
                                  fails on ``dp_changes`` (1 slot), ``dp_restart_flag.sed``
                                  (flag kept on the zero taps of a restart) on ``dp_resets``
                                  (88 slots)

@@ -56,12 +56,14 @@ or one band file per band is given:
    python3 -m model.rfe_model --band-a a.hex --band-b b.hex --cfg cfg.json --out out/
 
 The filter coefficients and the sine table are regenerated with
-``python3 model/gen_coeffs.py``. With ``--check`` it designs nothing and
-checks the committed coefficients against the limits (0.1 dB ripple, 110 dB
-adjacent-carrier rejection, 85 dB CIC alias) and the generated Verilog
-include and sine table against the coefficients. The check does not
-redesign, because the least-squares design may round differently on another
-numpy build.
+``python3 model/gen_coeffs.py``, which writes ``model/fir_coeffs.json``,
+``rtl/dsp/fir_coeffs.vh`` and ``rtl/dsp/sine_table.hex``. With ``--check``
+it designs nothing and checks the committed coefficients against the limits
+of the channel FIR (receive front end datasheet, section 5.4) and the
+generated Verilog include and sine table against the coefficients. With
+``--check --coefficients FILE`` it checks the limits of that file alone. The
+check does not redesign, because the least-squares design may round
+differently on another numpy build.
 
 3 Configuration
 ===============
@@ -116,7 +118,7 @@ testbench checks.
 The state byte of carrier c at output n describes the bank that cancelled
 it, as in the datapath specification (section 7.2). The carrier flag is
 cleared while that bank is the zero taps of a restart, and on outputs F-2 to
-F+18 of both carriers of a pair whose NCOs restart at band sample 8F.
+F+22 of both carriers of a pair whose NCOs restart at band sample 8F.
 
 The testbenches pass EST_STEP as one word, with ACQ in bits 4:0, GEAR in
 bits 7:5, TRACK in bits 12:8 and ACQ_UPDATES in bits 31:16.
@@ -178,9 +180,9 @@ The datapath testbench releases ``rst_dp`` at ``dp_count`` 16, so the slots
 of samples 0 and 1 are not produced and are not checked. The first
 configuration reaches the datapath at the frame start ``t = 8 FRAME_SAMPLES``,
 where every NCO restarts, and the short cases say so with ``nco_restart_t``.
-Every bad case in ``tests/cases/`` (``*_bad_*``, ``*_bad``, ``fir_bad``)
-must make its check fail by a comparison, which ``tests/run_model_tests.sh``
-verifies.
+Every bad case in ``tests/cases/`` (``*_bad_*``, ``*_bad``) must make its
+check fail by a comparison, which ``tests/run_model_tests.sh`` verifies. Each
+bad coefficient file must fail the limit named in section 6.
 
 5.1 Cases with resets
 ---------------------
@@ -196,12 +198,12 @@ the release, R a multiple of 32 within 64 samples of it, K below R) and then
 uses it.
 
 A datapath reset released with its leaves last asserted at ``dp_count ==
-T`` starts a new model run on the bank boundary below T+24. Its band input
-is zero before band sample T+24, where the CIC integrators start, and
+T`` starts a new model run on the bank boundary below T+8. Its band input
+is zero before band sample T+8, the first that the CIC integrators take, and
 ``band_valid`` counts for ``band_ok`` from sample T+1. Every stage holds zero
 settings up to F, where the testbench configuration returns with a restart
 of every NCO, and the run has an ``est_reset`` at R without ``keep``. Slots
-below n = (T+159) div 8 must be restart slots, and the slots from
+below n = (T+191) div 8 must be restart slots, and the slots from
 ``dp_count == T+2`` on must follow each other without a gap. The script
 also counts every ``FAIL`` line of the testbench, such as a wrong first
 restart sample or a gear hook that loaded at a wrong entry.
@@ -209,26 +211,56 @@ restart sample or a gear hook that loaded at a wrong entry.
 6 Channel filter
 ================
 
-The channel FIR is designed by ``model/gen_coeffs.py`` as a minimax filter of
-the combined CIC and FIR response, found by iteratively reweighted least
-squares, followed by rounding to 18 bits with the sum held at 2^17 and a
-search of single-LSB moves that lowers the worst stopband level. The figures
-of the committed filter and of the 40-tap filter of the later change are
-given in the following table.
+The channel FIR is designed by ``model/gen_coeffs.py`` against the combined
+CIC and FIR response in three bands: the passband to 4.68 MHz, the adjacent
+band from 7.68 MHz and the stopband from 10.68 MHz. Iteratively reweighted
+least squares gives a minimax design, with each band's error weighted by
+the inverse of the level wanted there. The taps are rounded to 18 bits with
+their sum held at 2^17, and a search of pairwise single-LSB moves then
+lowers the worse of the two stopband levels, each scaled by its wanted
+level, while the ripple stays within 0.09 dB. The script tries six pairs of
+wanted levels (74 to 78 dB from 7.68 MHz, 116 to 124 dB from 10.68 MHz) and
+keeps the set with the best adjacent-carrier rejection that holds every
+limit, with 112 dB from 10.68 MHz. The figures of the committed 40-tap set
+and of the 32-tap set of release 1.0, as printed by ``python3
+model/gen_coeffs.py --check`` and by ``--check --coefficients
+tests/cases/fir_bad_adjacent.json``, are given in the following table.
 
-==========================================  =========  =========
-Figure                                      32 taps    40 taps
-==========================================  =========  =========
-Ripple of CIC and FIR to 4.68 MHz (p-p)     0.002 dB   0.0003 dB
-FIR stopband, 10.68 to 15.36 MHz            102.1 dB   98.8 dB
-Adjacent-carrier rejection, CIC and FIR     116.2 dB   115.2 dB
-CIC alias at 4.68 MHz after the FIR         85.7 dB    85.7 dB
-==========================================  =========  =========
+===============================================  =========  =========
+Figure                                           32 taps    40 taps
+===============================================  =========  =========
+Ripple of CIC and FIR to 4.68 MHz (p-p)          0.002 dB   0.064 dB
+Adjacent-carrier rejection, 7.68 to 15.36 MHz    11.6 dB    80.2 dB
+Stopband rejection from 10.68 MHz, CIC and FIR   116.2 dB   114.7 dB
+FIR alone, 10.68 to 15.36 MHz                    102.1 dB   98.8 dB
+CIC alias at 4.68 MHz after the FIR              85.7 dB    85.7 dB
+10 MHz neighbour, all of it                      7.5 dB     11.9 dB
+10 MHz neighbour, onto the wanted band           124.7 dB   122.8 dB
+===============================================  =========  =========
 
-The ripple limit of 0.1 dB is far from binding, and both lengths reach the
-floor that 18-bit coefficients set. The 40-tap filter gains nothing on this
-stopband for that reason. The adjacent-carrier rejection is specified as
-110 dB, which leaves 6 dB for the coefficient rounding of a later redesign.
+The neighbour figures compare a flat carrier over 5 to 15 MHz, a 10 MHz
+carrier at 10 MHz spacing, with a wanted carrier of the same density over
+-4.5 to 4.5 MHz, both through the CIC and FIR at the FIR input rate. All of
+the neighbour reaches the output 11.9 dB below the wanted carrier, most of
+it from its near edge below 7.68 MHz, which stays in the output band at any
+practical filter length. Only its part above 10.86 MHz folds onto the
+wanted carrier's band, 122.8 dB below it.
+
+The bad coefficient files of ``tests/run_model_tests.sh`` and the limit that
+each must fail are given in the following table.
+
+===========================  ==============================================  =====================
+File in ``tests/cases/``     Content                                         Limit
+===========================  ==============================================  =====================
+``fir_bad_adjacent.json``    32-tap set of release 1.0 (also fails length)   adjacent-carrier
+``fir_bad_trial.json``       40-tap set of the trial build, designed for     adjacent-carrier
+                             the stopband from 10.68 MHz alone (8.0 dB)
+``fir_bad_stopband.json``    committed set with h[0] raised and h[1]         stopband
+                             lowered by one (100.2 dB)
+``fir_bad_ripple.json``      committed set with h[19] raised and h[18]       ripple
+                             lowered by 500 (0.1002 dB, also fails both
+                             rejection limits)
+===========================  ==============================================  =====================
 
 7 Estimator settings
 ====================

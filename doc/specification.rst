@@ -64,7 +64,7 @@ second cycle with ``rst_dp`` low. The slots presented up to three cycles after t
 link's copy of the reset falls are sent empty, and full slots resume with
 slot 0 of the next frame. The datapath presents every slot n with
 ``8n + 104 >= T + 2``, so this frame start is fixed by T alone. Slots below
-n = (T + 159) div 8 are restart slots, whose payload and flags are zero, whose
+n = (T + 191) div 8 are restart slots, whose payload and flags are zero, whose
 gain words read the initial code 48 and whose state bytes are zero, because
 earlier outputs still carry channel filter history from before the reset.
 From that slot on the slots carry carrier outputs, with the band flags clear
@@ -267,14 +267,42 @@ output after band sample ``t = 4j + 3``, so it covers band samples 4j to 4j+3
 5.4 Channel FIR
 ---------------
 
-The channel FIR has 32 symmetric 18-bit coefficients ``h[i] = h[31-i]`` from
-``model/gen_coeffs.py``. Decimator output n is
+The channel FIR has 40 symmetric 18-bit coefficients ``h[i] = h[39-i]`` from
+``model/gen_coeffs.py``, with ``sum of h[i] = 2^17``. Decimator output n is
 
-``acc = sum over i = 0..15 of h[i] * (c[2n+1-i] + c[2n+1-31+i])``
+``acc = sum over i = 0..19 of h[i] * (c[2n+1-i] + c[2n-38+i])``
 
 ``d[n] = sat18((acc + 65536) >>> 17)``
 
-for I and Q alike. Output n covers band samples up to ``t = 8n + 7``.
+for I and Q alike. Output n covers band samples up to ``t = 8n + 7``. Its
+linear-phase centre is CIC output 2n - 18.5, which is centred on band
+sample 8n - 80, because CIC output j is centred on band sample 4j - 6.
+
+The FIR decimates 30.72 to 15.36 Msps, so every frequency of its input from
+7.68 MHz up folds into the output band. The adjacent-carrier rejection is
+the attenuation of the combined CIC and FIR response, relative to DC, at
+every frequency from 7.68 to 15.36 MHz, frequencies being those of the FIR
+input. The stopband rejection is the same attenuation at every band-rate
+frequency that folds onto 0 to 4.68 MHz of the output (15.36k - 4.68 to
+15.36k + 4.68 MHz for odd k), and the CIC alias is the attenuation at
+30.72 - 4.68 MHz and its fold. The limits of the quantized coefficients are
+given in the following table, and ``model/gen_coeffs.py --check`` applies
+them.
+
+=============================================  ===============
+Figure                                         Limit
+=============================================  ===============
+Ripple of CIC and FIR to 4.68 MHz (p-p)        0.1 dB at most
+Adjacent-carrier rejection, 7.68 to 15.36 MHz  70 dB at least
+Stopband rejection from 10.68 MHz              110 dB at least
+CIC alias at 4.68 MHz                          85 dB at least
+=============================================  ===============
+
+The 32-tap filter of release 1.0 was designed for the stopband from
+10.68 MHz alone and reaches 11.6 dB of adjacent-carrier rejection. A
+neighbouring carrier therefore reached the output band 4.68 to 7.68 MHz
+almost whole. The figures of the 40-tap filter are given in Reference Model
+of the Carrier Chains, section 6.
 
 5.5 Image canceller
 -------------------
@@ -374,7 +402,7 @@ at most one step. A steady carrier's 64-sample power estimate varies by about
 12 %, which is the width of the AGC's dead band, so single steps are normal
 and only the two-step corrections of a level change clear the flag.
 
-The flag is also cleared on the 21 outputs F-2 to F+18 of both carriers of a
+The flag is also cleared on the 25 outputs F-2 to F+22 of both carriers of a
 pair whose NCOs restart at band sample 8F, which mix the old and the new
 frequency, and while the band's cancellers use the zero taps that follow a
 datapath or estimator reset (Datapath, Image Canceller and Estimator,
@@ -501,6 +529,33 @@ Measured, band B                                      1,093.6 ns            Top-
                                                                             Models, section 6
 Limit                                                 3 us, margin 1.90 us
 ====================================================  ====================  ========================================
+
+The first response is set by the newest tap of the channel FIR, which the
+40-tap filter leaves where the 32-tap filter had it, so the stage figures
+above hold for both. The measured figures are those of the 32-tap filter of
+release 1.0.
+
+Baseband timing advance depends on the group delay of the linear-phase
+chain, which the step response does not show. Output n is centred on band
+sample 8n - 2 ``FIR_TAPS`` (section 5.4) and its slot is presented at
+``dp_count == 8n + 104``, so the centre reaches the slot bus
+104 + 2 ``FIR_TAPS`` cycles after it left the elastic buffer. The canceller
+and AGC add no delay to the wanted carrier. The group delay from ADC pin to
+link pin is built up in the following table from the stages above.
+
+====================================================  ====================  ====================
+Stage                                                 40 taps               32 taps
+====================================================  ====================  ====================
+ADC pin to band sample, plus up to 3.2 ns lane delay  116 to 124 ns         116 to 124 ns
+Centre band sample to ``slot_strobe``                 184 cycles, 1,497 ns  168 cycles, 1,367 ns
+Slot bus register copy at the top level (1 cycle)     8.14 ns               8.14 ns
+Slot presented to the first bit at the link pins      73.0 to 77.1 ns       73.0 to 77.1 ns
+Group delay                                           1,695 to 1,707 ns     1,564 to 1,576 ns
+Limit                                                 3 us, margin 1.29 us  3 us, margin 1.42 us
+====================================================  ====================  ====================
+
+The group delay is the same for every carrier of a band, and the eight
+more taps add 16 band samples (130.2 ns) to it.
 
 The four carriers of a band are presented in the same slot, so their
 latency is equal, and it is fixed by ``dp_count`` and the band's start
