@@ -69,7 +69,7 @@ echo "design"
 run_units rtl/dsp $out/design || status=1
 
 # Mutants must fail
-for mutant in front_chain_mutant front_agc_mutant; do
+for mutant in front_chain_mutant front_agc_mutant fir_lane_cut fir_rom_order; do
     mutant_dir=$out/$mutant/rtl
     rm -rf "$mutant_dir"
     mkdir -p "$mutant_dir"
