@@ -25,11 +25,11 @@ GEAR_LENGTH_LOG2_MAX = 23
 BANK_DELAY = 16
 BAND_OK_SPAN = 511
 BAND_OK_LEAD = 23
-# Outputs F-2 to F+18 of a pair whose NCOs restart at band sample 8F mix the
-# two frequencies: d[n] reads band samples 8n-135 to 8n+7, and the canceller
+# Outputs F-2 to F+22 of a pair whose NCOs restart at band sample 8F mix the
+# two frequencies: d[n] reads band samples 8n-167 to 8n+7, and the canceller
 # reads the mirror two outputs either side.
 SPOIL_BEFORE = 2
-SPOIL_AFTER = 18
+SPOIL_AFTER = 22
 # State byte of a carrier: mode in bits 7:6, gear in bits 4:0
 MODE_RESTART = 0
 MODE_ACQUIRING = 1

@@ -61,16 +61,17 @@ class Carrier:
                 self.c_history[part].append((value + 1024) >> 11)
         if t % 8 == 7:
             out = []
+            span = 2 * len(self.taps) - 1
             for part in range(2):
                 history = self.c_history[part]
                 j = len(history) - 1
                 acc = 0
-                for i in range(16):
+                for i, tap in enumerate(self.taps):
                     first = history[j - i] if j - i >= 0 else 0
-                    second = history[j - 31 + i] if j - 31 + i >= 0 else 0
-                    acc += self.taps[i] * (first + second)
+                    second = history[j - span + i] if j - span + i >= 0 else 0
+                    acc += tap * (first + second)
                 out.append(sat((acc + 65536) >> 17, 18))
-                del history[:-40]
+                del history[:-(span + 1)]
         return out
 
 

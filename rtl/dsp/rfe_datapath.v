@@ -55,16 +55,16 @@ module rfe_datapath #(
    // Gain code of the AGCs after a reset, also sent in restart slots
    localparam [7:0] INITIAL_CODE = 8'd48;
 
-   // Residual n reads band samples from 8n-151 on, so after a reset whose
-   // leaf ends at dp_count == T it is clean from n = (T + 159) div 8. Earlier
+   // Residual n reads band samples from 8n-183 on, so after a reset whose
+   // leaf ends at dp_count == T it is clean from n = (T + 191) div 8. Earlier
    // outputs still carry filter history from before the reset and are
    // replaced by restart slots.
-   localparam [31:0] CLEAN_LEAD = 32'd159;
+   localparam [31:0] CLEAN_LEAD = 32'd191;
 
    // NCO restart window in AGC output strobes after the restart: outputs
-   // F-2 to F+18 mix the old and the new frequency (strobes 10 to 30).
+   // F-2 to F+22 mix the old and the new frequency (strobes 10 to 34).
    localparam [5:0] SPOIL_FIRST = 6'd10;
-   localparam [5:0] SPOIL_LAST  = 6'd30;
+   localparam [5:0] SPOIL_LAST  = 6'd34;
 
    // ========================================================================
    // Reset leaves

@@ -113,10 +113,10 @@ module tb_front_agc;
             want_ok      = slot_word[6 * out_index[k] + 3];
             slot_band_ok = slot_word[6 * out_index[k] + 2];
 
-            // The datapath clears the carrier flag on outputs F-2 to F+18 of an
+            // The datapath clears the carrier flag on outputs F-2 to F+22 of an
             // NCO restart at output F, after the AGC, so the settled flag is
             // not compared there.
-            spoiled = out_index[k] >= restart_n - 2 && out_index[k] <= restart_n + 18;
+            spoiled = out_index[k] >= restart_n - 2 && out_index[k] <= restart_n + 22;
             compared = compared + 1;
             if (cycle - strobe_cycle != LATENCY || out_index[k] !== out_index[0]) begin
                errors = errors + 1;
