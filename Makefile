@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: all lint synth pack-check pnr timing pins crossings detector crossings-netlist bitstream release ooc ooc-datapath \
-        io-timing fifth-lane-rtl fifth-lane-synth fifth-lane-sim fifth-lane test-pins test-flow test-detector test-io-timing test-placement test-timing test-release test-routed-delays clean
+        io-timing test-pins test-flow test-detector test-io-timing test-placement test-timing test-release test-routed-delays clean
 
 # ============================================================================
 # Settings
@@ -102,52 +102,6 @@ crossings-netlist: synth
 	mkdir -p $(BUILD)/crossings
 	python3 flow/check_crossings.py --netlist-only --table $(CROSSINGS) --netlist $(NETLIST) --top $(TOP) \
 	    --arcs $(BUILD)/crossings/arcs.csv
-
-# ============================================================================
-# Channel filter with a fifth lane (40 taps), built apart from the release
-# ============================================================================
-
-# Yosys looks for an include beside the including file before any -I folder,
-# so the 40-tap coefficients go into a copy of the RTL tree.
-FIFTH_LANE         := $(BUILD)/fifth-lane
-FIFTH_LANE_RTL     := $(FIFTH_LANE)/rtl
-FIFTH_LANE_LIST    := $(FIFTH_LANE)/rtl_files.f
-FIFTH_LANE_NETLIST := $(FIFTH_LANE)/synth/$(TOP).json
-
-fifth-lane-rtl:
-	python3 flow/stage.py $(FIFTH_LANE)/coeffs --input model/gen_coeffs.py --output $(FIFTH_LANE)/coeffs/fir_coeffs.vh -- \
-	    python3 model/gen_coeffs.py --taps 40 --compare --rtl-dir $(FIFTH_LANE)/coeffs --model-dir $(FIFTH_LANE)/coeffs
-	rm -rf $(FIFTH_LANE_RTL)
-	cp -R rtl $(FIFTH_LANE_RTL)
-	cp $(FIFTH_LANE)/coeffs/fir_coeffs.vh $(FIFTH_LANE_RTL)/dsp/fir_coeffs.vh
-	cmp $(FIFTH_LANE)/coeffs/sine_table.hex $(FIFTH_LANE_RTL)/dsp/sine_table.hex
-	grep -q "FIR_TAPS   = 40;" $(FIFTH_LANE_RTL)/dsp/fir_coeffs.vh
-	sed -e 's:^rtl/:$(FIFTH_LANE_RTL)/:' -e 's:^+incdir+rtl/:+incdir+$(FIFTH_LANE_RTL)/:' $(RTL_LIST) > $(FIFTH_LANE_LIST)
-
-# Carrier fronts against the model with the same coefficients
-fifth-lane-sim: fifth-lane-rtl
-	tests/run_fifth_lane_fir.sh $(FIFTH_LANE)
-
-fifth-lane-synth: fifth-lane-rtl
-	python3 flow/stage.py $(FIFTH_LANE)/synth --input-list $(FIFTH_LANE_LIST) --input-tree $(FIFTH_LANE_RTL) \
-	    --input flow/synth.sh --input flow/utilisation.py --input $(LPF) --output $(FIFTH_LANE_NETLIST) -- \
-	    flow/synth.sh $(FIFTH_LANE_LIST) $(TOP) $(FIFTH_LANE)/synth $(LPF)
-
-# Each chain has twelve multipliers, which fill its three DSP blocks
-# A seed that fails must not hide the others, so the timing check always runs
-# and fails on a seed without a report.
-fifth-lane: fifth-lane-synth
-	-python3 flow/stage.py $(FIFTH_LANE)/pnr --input $(FIFTH_LANE_NETLIST) --input $(LPF) --input flow/pnr.sh \
-	    --input flow/floorplan.py --input flow/dsp_plan.py --input flow/dsp_ties.py --input flow/io_placement.py \
-	    --input flow/reset_drivers.py $(foreach seed,$(SEEDS),--output $(FIFTH_LANE)/pnr/seed$(seed)/report.json) -- \
-	    sh -c 'printf "%s\n" $(SEEDS) | xargs -P $(PNR_JOBS) -I SEED \
-	    env DSP_CHAIN_MULTIPLIERS=12 PNR_ROUTER=$(PNR_ROUTER) PNR_THREADS=$(PNR_THREADS) \
-	    flow/pnr.sh $(FIFTH_LANE_NETLIST) $(LPF) $(FIFTH_LANE)/pnr/seedSEED SEED'
-	-printf "%s\n" $(SEEDS) | xargs -P $(PNR_JOBS) -I SEED sh -c 'rm -f $(FIFTH_LANE)/pnr/seedSEED/routed.sdf; \
-	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --no-pack --no-place --no-route \
-	    --json $(FIFTH_LANE)/pnr/seedSEED/routed.json --sdf $(FIFTH_LANE)/pnr/seedSEED/routed.sdf \
-	    --log $(FIFTH_LANE)/pnr/seedSEED/sdf.log --quiet'
-	python3 flow/check_timing.py --folder $(FIFTH_LANE)/pnr --clocks $(CLOCKS) $(SEEDS)
 
 # ============================================================================
 # Bitstream

@@ -25,9 +25,9 @@ CHAIN_BLOCKS = {
     7: (58, [31, 40, 49]),
 }
 
-# A chain has eleven multipliers. A build with a fifth FIR lane sets
-# DSP_CHAIN_MULTIPLIERS=12, which fills the last bel of the third block.
-CHAIN_MULTIPLIERS = 11
+# A chain has twelve multipliers, which fill its three blocks. A netlist
+# with another count is planned with DSP_CHAIN_MULTIPLIERS set to it.
+CHAIN_MULTIPLIERS = 12
 
 # Estimator blocks
 # nextpnr lets multipliers of two clocks share a DSP block and then times the
@@ -52,9 +52,8 @@ def chain_multipliers():
     """Multipliers that every chain must have in this build."""
     text = os.environ.get("DSP_CHAIN_MULTIPLIERS", str(CHAIN_MULTIPLIERS))
     bels = len(BLOCK_OFFSETS) * min(len(blocks) for _, blocks in CHAIN_BLOCKS.values())
-    if not text.isdigit() or not CHAIN_MULTIPLIERS <= int(text) <= bels:
-        raise RuntimeError("dsp_plan: DSP_CHAIN_MULTIPLIERS is %r, the plan takes %d to %d" % (
-            text, CHAIN_MULTIPLIERS, bels))
+    if not text.isdigit() or not 1 <= int(text) <= bels:
+        raise RuntimeError("dsp_plan: DSP_CHAIN_MULTIPLIERS is %r, the plan takes 1 to %d" % (text, bels))
     return int(text)
 
 

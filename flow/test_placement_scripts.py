@@ -100,8 +100,8 @@ class Context:
         self.regions[region][1].append(cell_name)
 
 
-def datapath(constant_type="GND", fir_lanes=4):
-    """The multipliers of rfe_top (96 with four FIR lanes), each with two pins
+def datapath(constant_type="GND", fir_lanes=5):
+    """The multipliers of rfe_top (104 with five FIR lanes), each with two pins
     on each constant."""
     ctx = Context()
     for value, kind in ((0, constant_type), (1, "VCC")):
@@ -284,8 +284,8 @@ def plan_with_count(count, fir_lanes):
             os.environ["DSP_CHAIN_MULTIPLIERS"] = saved
 
 
-def fifth_lane_good():
-    plan = dict(plan_with_count("12", fir_lanes=5))
+def five_lanes_good():
+    plan = dict(plan_with_count(None, fir_lanes=5))
     bels = list(plan.values())
     return (len(plan) == 104 and len(set(bels)) == 104
             and plan["datapath.chain[0].agc.multiplier_0"] == "X27/Y10/MULT18_5"
@@ -299,15 +299,16 @@ def region_good():
     return (x0, y0, x1, y1) == (66, 2, 90, 8) and len(cells) == 26
 
 
-expect("ties, 96 multipliers", ties_good)
+expect("ties, 104 multipliers", ties_good)
 expect("ties, constants not found", ties_without_constants, r"no multiplier pin on the GND constant")
-expect("plan, fifth FIR lane, 12 a chain", fifth_lane_good)
-expect("plan, fifth FIR lane against the count of 11", lambda: plan_with_count(None, fir_lanes=5),
+expect("plan, five FIR lanes, 12 a chain", five_lanes_good)
+expect("plan, five FIR lanes against an override of 11", lambda: plan_with_count("11", fir_lanes=5),
        r"chain 0 has 12 multipliers, the plan has 11")
-expect("plan, four FIR lanes against the count of 12", lambda: plan_with_count("12", fir_lanes=4),
+expect("plan, four FIR lanes against the count of 12", lambda: plan_with_count(None, fir_lanes=4),
        r"chain 0 has 11 multipliers, the plan has 12")
+expect("plan, four FIR lanes with an override of 11", lambda: len(plan_with_count("11", fir_lanes=4)) == 96)
 expect("plan, count beyond the chain's blocks", lambda: plan_with_count("13", fir_lanes=5),
-       r"DSP_CHAIN_MULTIPLIERS is '13', the plan takes 11 to 12")
+       r"DSP_CHAIN_MULTIPLIERS is '13', the plan takes 1 to 12")
 expect("capture region, nine pads", region_good)
 expect("capture region, extra pointer flop", lambda: io_placement.constrain(capture(pointer_flops=10)),
        r"10 read capture cells match .*strobe_wr_")
