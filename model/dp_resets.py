@@ -16,7 +16,7 @@ from model import make_case, rfe_model
 # Restart figures of the datapath
 # ----------------------------------------------------------------------------
 SLOT_LAG = 104        # slot n is presented at dp_count == 8n + 104
-CIC_START = 24        # first band sample integrated after a release at T is T + CIC_START
+CIC_START = 8         # first band sample integrated after a release at T is T + CIC_START
 VALID_START = 1       # band_valid counts for band_ok from band sample T + VALID_START
 CLEAN_LEAD = 191      # restart slots for n < (T + CLEAN_LEAD) div 8
 INITIAL_CODE = 48
