@@ -42,11 +42,14 @@ symmetric filter longer than 32 taps needs a fifth lane. Lane m takes
 h[4m] to h[4m+3].
 
 Lanes 1 to 4 load their coefficients from a ROM of eight 36-bit words in one
-further DP16KD. The ROM delivers two coefficients a cycle, and every lane
-loads one coefficient in two cycles, so four lanes use the ROM's full rate.
-Lanes 1 and 2 therefore run one cycle ahead of lanes 0, 3 and 4, and the ROM
-reads the word of each group in the cycle before the group loads it. Lane 0
-takes the four smallest coefficients (9 bits) from logic. Each lane forms
+further DP16KD. A DP16KD reads at most 36 bits a cycle, either on the read
+port of its 36-bit mode or on two 18-bit ports, so the ROM delivers two
+coefficients a cycle. Every lane loads one coefficient in two cycles, so
+four lanes use the ROM's full rate and a fifth would need 2.5 coefficients
+a cycle. Lanes 1 and 2 therefore run one cycle ahead of lanes 0, 3 and 4,
+and the ROM reads the word of each group in the cycle before the group
+loads it. Lane 0 takes the four smallest coefficients (all below 512 in the
+committed set) from logic. Each lane forms
 its read address as the newest index plus an offset that a table gives for
 each of the 8 slots. The sum of lanes 1 and 2 is added to lane 0 one adder
 level later, so all five products meet in the same cycle, and the
@@ -204,7 +207,10 @@ MULT18X18D               4        5        +1
 =======================  =======  =======  =======
 
 LUTs counted as above and flip-flops stay within a tenth, and LUT4 alone
-does not. The multipliers grow by a quarter and the block RAMs by a half,
+does not. In the whole design (``make synth``) the totals go from 48,516
+LUTs counted as above, 58,851 flip-flops, 62 DP16KD and 96 MULT18X18D with
+the 32-tap filter to 49,396, 60,387, 78 and 104 with the 40-tap filter, which
+is 110 LUTs and 192 flip-flops a chain. The multipliers grow by a quarter and the block RAMs by a half,
 which the requirements' decimation row bounds at 5 multipliers and 8 block
 RAMs a chain. Most of the growth is the fifth lane's delay line copy,
 pre-add, operand and coefficient registers and the extra adder of the tree.
