@@ -10,7 +10,7 @@ BLOCK_X       = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
 BLOCK_OFFSETS = [(0, 0), (1, 1), (4, 4), (5, 5)]
 
 # Chain plan
-# The eleven multipliers of a chain (NCO and mixer, channel FIR, canceller,
+# The twelve multipliers of a chain (NCO and mixer, channel FIR, canceller,
 # AGC, in that order) take three whole blocks of one row, so that a chain's
 # logic gathers around its own multipliers instead of spreading over every
 # row. Pairs of mirror chains sit side by side, band A above band B.
