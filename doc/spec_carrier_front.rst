@@ -234,7 +234,9 @@ output and that all carriers stay in step. The mutants
 ``tests/cases/front_chain_mutant.sed``, ``tests/cases/front_agc_mutant.sed``,
 ``tests/cases/fir_lane_cut.sed`` (lane 0 left out of the adder tree) and
 ``tests/cases/fir_rom_order.sed`` (the two ROM groups read each other's
-words) must fail it.
+words) must fail it. ``tests/run_model_tests.sh``, which CI runs, also
+applies ``fir_rom_order.sed`` to the datapath on ``dp_short``, where it fails
+4,206 of 4,334 slots.
 
 ``tests/check_nco_spurs.py``, which the same script runs, records 2^20 mixer
 outputs of a full-scale constant input for eight frequency words, checks them
