@@ -549,3 +549,86 @@ leaves. The cases and their state are given in the following table.
 The review found no fault in the count of 21 spoiled outputs, in the
 restart sample and frame start bounds that ``model/dp_resets.py`` checks,
 or in the width of the publish handshake (20 bits).
+
+7 Review of the longer channel filter
+=====================================
+
+The channel FIR was lengthened from 32 to 40 taps for adjacent-carrier
+rejection (Receive Front End for the LFE5U-85F, section 5.4). It has a fifth
+product lane and a coefficient ROM in one further block RAM (Carrier Front
+End and AGC, section 1). The plan of the change was reviewed before design
+work, which gave L1 to L4. The design as built was then worked through by
+cases in the RTL, the model and the coefficient check, which gave the later
+rows. T is ``dp_count`` in the last cycle of the datapath's reset leaves, as
+in section 6. A run named in the last column was made on the 40-tap design
+unless the row says otherwise. The cases are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The AGC's frame gain loop closes in exactly the 8 cycles of a
+       sample, and the 40-tap trial's worst ``clk_dp`` paths ran through
+       it. The last sample of a frame is strobed at t, its power is
+       complete at t+7 and the new code loads at t+8. With a register
+       between y and the multiplier operand the power is complete at t+8
+       and the flags at t+9, so the first sample of the next frame is
+       scaled by the old code while its gain word carries the new one.
+       That is one mismatch with the model in every 64 samples.
+     - serious
+     - The loop is shortened inside the 8 cycles without moving the code
+       change, for example by comparing the last power product against
+       thresholds less the partial sum prepared a cycle ahead.
+     - The AGC and datapath comparisons with the model across frame
+       boundaries (``tests/run_front_units.sh``,
+       ``tests/run_model_tests.sh``) on the retimed AGC. The retimed AGC
+       is not in this design yet, so they have not been run on it.
+   * - L2
+     - Counted per unit as built, the fifth lane takes a chain from 4 to 5
+       multipliers and from 4 to 5 block RAMs, a quarter more, while the
+       plan bounded these by its decimation row and the LUTs by the unit
+       as built. The LUT margin was 5 LUT4 on about 1,500, and the trial
+       build used coefficients designed for the old stopband, which reach
+       -8.0 dB at 7.68 MHz. A set that meets the 70 dB limit has more
+       non-constant bits, and selecting them from logic costs about 155
+       to 165 LUT4 a chain, 10.3 to 11.0 %.
+     - serious
+     - LUTs and flip-flops are bounded at a tenth of the unit as built,
+       counted the same way on both sides with the final coefficients.
+       Multipliers and block RAMs are bounded by the plan's decimation row
+       (5 and 8 a chain), and the datasheet gives the arithmetic by which
+       every symmetric filter over 32 taps needs a fifth lane. The
+       coefficient source is designed for the budget.
+     - A per-unit count of the 32-tap release and the 40-tap product in
+       one table (``make budget``), which does not exist in this design
+       yet. ``model/gen_coeffs.py --check`` passes on the committed set
+       (80.2 dB from 7.68 MHz, 114.7 dB from 10.68 MHz, 0.064 dB ripple).
+   * - L3
+     - The HyperRAM read capture region (rows Y2 to Y8, X66 to X90) holds
+       no DSP site, so keeping chain 2's lane sites free changes nothing
+       there. A region binds only its members, so chain 2's logic, whose
+       DSP blocks sit at Y10, fills its slices, and on seed 2 of the trial
+       HeAP found no legal site for a capture flip-flop.
+     - minor
+     - Chain 2's DSP plan moves to the free blocks at Y58 in the same
+       columns, away from the region.
+     - Four seeds of the 40-tap product placed, routed and reported in
+       the release run, none stopping in placement. Not run yet, and
+       ``flow/dsp_plan.py`` in this design still places chain 2 at Y10.
+   * - L4
+     - The latency case measures the first slot that carries a step
+       (1,096.6 ns), while baseband timing advance depends on the group
+       delay of the linear-phase chain, about 1.57 us pin to pin with 32
+       taps and 1.70 us with 40. The plan's 1.23 us was neither.
+     - minor
+     - The datasheet states the group delay beside the first-response
+       figure, and the testbench measures both.
+     - The latency case with both figures on the 40-tap product, under
+       3 us, equal for every carrier and repeating across resets. In this
+       design the case measures the first response alone.
