@@ -632,3 +632,103 @@ unless the row says otherwise. The cases are given in the following table.
      - The latency case with both figures on the 40-tap product, under
        3 us, equal for every carrier and repeating across resets. In this
        design the case measures the first response alone.
+   * - L5
+     - A band frequency from 23.04 to 26.04 MHz reaches the FIR at -7.68
+       to -4.68 MHz, in its transition band, and lands at 4.68 to
+       7.68 MHz of the output, the band that the adjacent-carrier limit
+       protects. Only the CIC attenuates it, by 77.97 dB at 24.91 MHz with
+       the committed coefficients, 2.2 dB less than the 80.2 dB stated
+       from 7.68 MHz. The neighbour at +35 MHz of a carrier at +15 MHz (the
+       pair plan of the model cases) has part of its band there.
+       ``model/gen_coeffs.py --check`` evaluates the adjacent band only at
+       FIR input frequencies 7.68 to 15.36 MHz and the CIC alias only from
+       26.04 MHz, so no limit applies to these frequencies.
+     - minor
+     - The adjacent-carrier rejection is evaluated at every band frequency
+       whose image lands at 4.68 to 7.68 MHz of the output, and the
+       datasheet states the least figure.
+     - Not covered. Worked with the response functions of
+       ``model/gen_coeffs.py`` on 4,000,001 band frequencies over
+       -61.44 to 61.44 MHz. The 32-tap set of release 1.0 reaches
+       65.65 dB there.
+   * - L6
+     - With CLEAN_LEAD lowered to 135 in ``rfe_datapath.v`` and in the
+       model together, ``dp_resets`` still matches 4,320 of 4,320 slots
+       at all eight reset phases, also with every carrier at -6 dBFS. At
+       131 it fails on 3 slots and at 127 on 7. On these 12-cycle resets
+       the first output free of history from before the reset is
+       therefore (T + 135) div 8, and 7 restart slots replace clean
+       outputs. The stale delay line entries are only those that the CIC
+       wrote before the reset. A CIC output made after it starts from
+       cleared integrators and combs and equals the restarted chain's,
+       whatever band samples its window names, and the mirror's d[n-2]
+       meets the zero restart taps. The bound 8n-183 > T counts both.
+       ``dp_resets_bad`` moves the boundary in the model alone and fails
+       on the restart slot that the RTL presents, so it shows that the
+       two agree, not that the window is needed. The release value 159
+       passes in the same way, so a window not derived again for 40 taps
+       would have passed CI.
+     - minor
+     - CLEAN_LEAD is derived from the last CIC output written before the
+       reset, for the shortest reset, or 191 is stated as a bound with
+       its margin. A case with a one-cycle reset and the boundary one
+       output below the derived figure, in the RTL and the model
+       together, must then fail by payload.
+     - Not covered. Hand runs of ``tests/run_datapath_vs_model.sh`` on
+       ``dp_resets`` with CLEAN_LEAD from 103 to 183 in both.
+   * - L7
+     - The datasheet (Receive Front End for the LFE5U-85F, section 7.4)
+       derives the 40-tap first response from the position of the newest
+       tap, which is unchanged. Whether an output is the first nonzero
+       one also depends on the leading coefficients, which changed from
+       5, 42 and 64 to 16, 106 and 269. In the scalar chain model
+       (``model/scalar_model.py``), with a step of 1000 on I and Q at
+       band samples 1000 to 1007 and eight NCO frequencies, the first
+       nonzero d moves in 17 of the 64 cases. At 15 MHz with the step at
+       a multiple of 8 it comes one output (65.1 ns) earlier with 40 taps,
+       and at 35 MHz with the step 6 samples later it comes two outputs
+       earlier. With 40 taps and the step at a multiple of 8, carriers at
+       15 and 35 MHz first respond in different outputs.
+     - minor
+     - The first-response figure is given as the latency case's
+       measurement on the 40-tap product for its stated step, and is not
+       carried over from the tap position. Timing advance uses the group
+       delay (L4).
+     - ``tb/run.sh latency``, 1,096.630 ns for band A and 1,093.630 ns
+       for band B, all carriers in link slot 721, the release figures.
+       No case sweeps the step phase or the NCO frequencies.
+   * - L8
+     - The resource table of the datasheet (Receive Front End for the
+       LFE5U-85F, section 7.6) still gives the decimation chain 1,487
+       LUTs, 4 block RAMs and 4 multipliers. ``make synth`` of this design
+       gives 78 DP16KD and 104 MULT18X18D, 16 and 8 more than the
+       release's 62 and 96, which is 6 block RAMs and 5 multipliers a
+       chain.
+     - minor
+     - The row gives the 40-tap product's own count, with the fifth-lane
+       arithmetic beside it.
+     - ``make budget`` (L2), which does not exist in this design yet.
+       ``make synth`` gives the totals.
+
+The review found no fault in the coefficient ROM's read schedule, in which
+word {0, k} is read while stage d holds slot 2k and is loaded by lanes 1 and
+2 with the I sum of pair k, and word {1, k} is read at slot 2k+1 and loaded
+by lanes 3 and 4 a cycle later, each held for the Q product. It found none
+in the alignment of lanes 0, 3 and 4 one cycle behind in the adder tree,
+nor in the ROM contents, whose eight words are in the INITVAL of every
+chain's DP16KD after ``make synth``, with the write port disabled and no
+reset, so a datapath reset leaves them as they are. The accumulator is
+wide enough, because the absolute coefficients sum to 252,168 (1.92 times
+2^17) and the largest sum of full-scale inputs stays below 2^34 against
+41 bits. The output stays within 126,084 in magnitude, where the
+saturation never acts. The 64-word delay line holds the 40-tap span and
+the two samples written while it is read. The review also found no fault
+in the NCO restart window (outputs F-2 to F+22, strobes 10 to 34), in the
+group delay figures (184 and 168 cycles, 1,695 to 1,707 ns and 1,564 to
+1,576 ns), in the DP16KD count of 6 a chain against the plan's 8, or in
+the grid of the rejection check. That grid has 8,000 points from 7.68 to
+15.36 MHz, both ends included, and gives the same 80.2 dB as a grid of
+2,000,001 points to within 0.000001 dB. ``tests/run_front_units.sh`` and
+``tests/run_model_tests.sh`` passed on this design, and ``make pack-check``
+packed it. Place and route, the timing check and ``make sim-full`` were not
+run in this review.
