@@ -556,10 +556,9 @@ or in the width of the publish handshake (20 bits).
 The channel FIR was lengthened from 32 to 40 taps for adjacent-carrier
 rejection (Receive Front End for the LFE5U-85F, section 5.4). It has a fifth
 product lane and a coefficient ROM in one further block RAM (Carrier Front
-End and AGC, section 1). The plan of the change was reviewed before design
-work, which gave L1 to L4. The design as built was then worked through by
-cases in the RTL, the model and the coefficient check, which gave the later
-rows. T is ``dp_count`` in the last cycle of the datapath's reset leaves, as
+End and AGC, section 1). Cases L1 to L4 were found in the plan of the
+change before design work. The later rows come from cases worked through the
+design as built, in the RTL, the model and the coefficient check. T is ``dp_count`` in the last cycle of the datapath's reset leaves, as
 in section 6. A run named in the last column was made on the 40-tap design
 unless the row says otherwise. The cases are given in the following table.
 
@@ -709,6 +708,40 @@ unless the row says otherwise. The cases are given in the following table.
        arithmetic beside it.
      - ``make budget`` (L2), which does not exist in this design yet.
        ``make synth`` gives the totals.
+   * - L9
+     - The ``config_replace`` case of the 64-slot build expects the flags
+       of carriers 6 and 7 to be clear on outputs F-2 to F+18 of the NCO
+       restart of pair 3 and set again from F+19, the window of the 32-tap
+       filter. The RTL clears them up to F+22, so on this design the case
+       stops with "carriers 6 and 7 not flagged after the NCO restart
+       window of pair 3", and ``make sim-full`` fails with it. The
+       testbench datasheet (Top-Level Testbench and Simulation Models)
+       gives the same old window.
+     - minor
+     - The case takes the window from the model (F-2 to F+22, set again
+       from F+23), and the testbench datasheet follows.
+     - ``config_replace`` in ``make sim-full``, which fails on this
+       design. A copy of the testbench with the two checks at F+22 and
+       F+23 passes, and its planted fault (``+plant_spoil_longer=1``)
+       fails.
+   * - L10
+     - ``tests/top_model.py`` still expects restart slots below
+       (T + 159) div 8 (RESTART_REACH), the 32-tap window, while the RTL
+       presents them up to (T + 191) div 8. The ``carriers`` case passes
+       all the same. Its comparison also passes 7,351 of 7,351 slots with
+       the boundary at (T + 0), (T + 215) or (T + 255) div 8, because
+       band_valid stays low from each datapath reset until after the
+       window, so restart slots and the first carrier outputs are both
+       zero there.
+     - minor
+     - ``tests/top_model.py`` takes CLEAN_LEAD from the model, and a
+       top-level case releases a datapath reset with both bands running,
+       where a boundary one output off must fail.
+     - Not covered at the top level. ``dp_resets`` covers the window in
+       the datapath testbench, within the limits of L6. The comparison of
+       one ``carriers`` run was repeated by hand with the boundary at
+       (T + k) div 8 for k of 0, 159, 191, 215, 255, 511 and 1023, and
+       only 511 and 1023 fail.
 
 The review found no fault in the coefficient ROM's read schedule, in which
 word {0, k} is read while stage d holds slot 2k and is loaded by lanes 1 and
