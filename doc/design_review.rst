@@ -557,9 +557,10 @@ The channel FIR was lengthened from 32 to 40 taps for adjacent-carrier
 rejection (Receive Front End for the LFE5U-85F, section 5.4). It has a fifth
 product lane and a coefficient ROM in one further block RAM (Carrier Front
 End and AGC, section 1). Cases L1 to L4 were found in the plan of the
-change before design work. The later rows come from cases worked through the
-design as built, in the RTL, the model and the coefficient check. T is ``dp_count`` in the last cycle of the datapath's reset leaves, as
-in section 6. A run named in the last column was made on the 40-tap design
+change before design work. The later rows come from cases worked through
+the design as built, in the RTL, the model and the coefficient check. T is
+``dp_count`` in the last cycle of the datapath's reset leaves, as in
+section 6. A run named in the last column was made on the 40-tap design
 unless the row says otherwise. The cases are given in the following table.
 
 .. list-table::
@@ -594,9 +595,9 @@ unless the row says otherwise. The cases are given in the following table.
        plan bounded these by its decimation row and the LUTs by the unit
        as built. The LUT margin was 5 LUT4 on about 1,500, and the trial
        build used coefficients designed for the old stopband, which reach
-       -8.0 dB at 7.68 MHz. A set that meets the 70 dB limit has more
-       non-constant bits, and selecting them from logic costs about 155
-       to 165 LUT4 a chain, 10.3 to 11.0 %.
+       -8.0 dB at 7.68 MHz. A set that meets the specification's 70 dB
+       limit has more non-constant bits, and selecting them from logic
+       costs about 155 to 165 LUT4 a chain, 10.3 to 11.0 %.
      - serious
      - LUTs and flip-flops are bounded at a tenth of the unit as built,
        counted the same way on both sides with the final coefficients.
