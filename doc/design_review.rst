@@ -654,8 +654,9 @@ unless the row says otherwise. The cases are given in the following table.
    * - L6
      - With CLEAN_LEAD lowered to 135 in ``rfe_datapath.v`` and in the
        model together, ``dp_resets`` still matches 4,320 of 4,320 slots
-       at all eight reset phases, also with every carrier at -6 dBFS. At
-       131 it fails on 3 slots and at 127 on 7. On these 12-cycle resets
+       at all eight reset phases, also with every carrier at -6 dBFS.
+       With the carriers at -6 dBFS it fails on 3 slots at 131 and on 7
+       at 127. On these 12-cycle resets
        the first output free of history from before the reset is
        therefore (T + 135) div 8, and 7 restart slots replace clean
        outputs. The stale delay line entries are only those that the CIC
@@ -722,7 +723,7 @@ unless the row says otherwise. The cases are given in the following table.
      - The case takes the window from the model (F-2 to F+22, set again
        from F+23), and the testbench datasheet follows.
      - ``config_replace`` in ``make sim-full``, which fails on this
-       design. A copy of the testbench with the two checks at F+22 and
+       design (``tb/run.sh full``, 94 passed, 1 failed). A copy of the testbench with the two checks at F+22 and
        F+23 passes, and its planted fault (``+plant_spoil_longer=1``)
        fails.
    * - L10
@@ -744,10 +745,11 @@ unless the row says otherwise. The cases are given in the following table.
        (T + k) div 8 for k of 0, 159, 191, 215, 255, 511 and 1023, and
        only 511 and 1023 fail.
 
-The review found no fault in the coefficient ROM's read schedule, in which
-word {0, k} is read while stage d holds slot 2k and is loaded by lanes 1 and
-2 with the I sum of pair k, and word {1, k} is read at slot 2k+1 and loaded
-by lanes 3 and 4 a cycle later, each held for the Q product. It found none
+The review found no fault in the coefficient ROM's read schedule. Word
+{0, k} is read while stage d holds slot 2k and word {1, k} while it holds
+slot 2k+1. Lanes 1 and 2 load word {0, k} with the I sum of pair k a cycle
+after its read, lanes 3 and 4 load word {1, k} in the same way, and each
+lane holds its coefficient for the Q product. It found none
 in the alignment of lanes 0, 3 and 4 one cycle behind in the adder tree,
 nor in the ROM contents, whose eight words are in the INITVAL of every
 chain's DP16KD after ``make synth``, with the write port disabled and no
@@ -762,7 +764,10 @@ group delay figures (184 and 168 cycles, 1,695 to 1,707 ns and 1,564 to
 1,576 ns), in the DP16KD count of 6 a chain against the plan's 8, or in
 the grid of the rejection check. That grid has 8,000 points from 7.68 to
 15.36 MHz, both ends included, and gives the same 80.2 dB as a grid of
-2,000,001 points to within 0.000001 dB. ``tests/run_front_units.sh`` and
-``tests/run_model_tests.sh`` passed on this design, and ``make pack-check``
-packed it. Place and route, the timing check and ``make sim-full`` were not
-run in this review.
+2,000,001 points to within 0.000001 dB.
+
+On this design ``tests/run_front_units.sh`` and ``tests/run_model_tests.sh``
+passed, ``make synth`` and ``make pack-check`` ran, and ``tb/run.sh full``
+failed only ``config_replace`` (L9). Place and route, the timing and
+crossing checks, ``make sim-suppression``, ``make sim-icarus`` and
+``make sim-gate`` were not run in this review.
