@@ -739,7 +739,7 @@ unless the row says otherwise. The cases are given in the following table.
      - ``tests/top_model.py`` takes CLEAN_LEAD from the model, and a
        top-level case releases a datapath reset with both bands running,
        where a boundary one output off must fail.
-     - Not covered at the top level. ``dp_resets`` covers the window in
+     - Not covered at the top level. ``dp_resets`` checks the window in
        the datapath testbench, within the limits of L6. The comparison of
        one ``carriers`` run was repeated by hand with the boundary at
        (T + k) div 8 for k of 0, 159, 191, 215, 255, 511 and 1023, and
