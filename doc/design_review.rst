@@ -767,7 +767,7 @@ the grid of the rejection check. That grid has 8,000 points from 7.68 to
 2,000,001 points to within 0.000001 dB.
 
 On this design ``tests/run_front_units.sh`` and ``tests/run_model_tests.sh``
-passed, ``make synth`` and ``make pack-check`` ran, and ``tb/run.sh full``
-failed only ``config_replace`` (L9). Place and route, the timing and
-crossing checks, ``make sim-suppression``, ``make sim-icarus`` and
-``make sim-gate`` were not run in this review.
+passed, ``make synth`` and ``make pack-check`` ran, ``tb/run.sh icarus`` and
+``tb/run.sh gate`` passed (1 of 1 each), and ``tb/run.sh full`` failed only
+``config_replace`` (L9). Place and route, the timing and crossing checks and
+``make sim-suppression`` were not run in this review.
