@@ -416,6 +416,7 @@ module rfe_top #(
    wire        sts_cap_aborted, sts_cap_underrun, sts_cap_stream, sts_cap_mem_ready;
    wire        sts_cap_read_error, sts_cap_ended, sts_cap_mem_fault;
    wire [31:0] sts_cap_mem_id;
+   wire [31:0] sts_cap_mem_cal;
    wire [28:0] sts_cap_start_index;
    wire [20:0] sts_cap_count, sts_cap_read_addr;
 
@@ -457,6 +458,7 @@ module rfe_top #(
       .sts_cap_read_error      (sts_cap_read_error),
       .sts_cap_mem_fault       (sts_cap_mem_fault),
       .sts_cap_mem_id          (sts_cap_mem_id),
+      .sts_cap_mem_cal         (sts_cap_mem_cal),
       .sts_cap_ended           (sts_cap_ended),
       .sts_cap_start_index     (sts_cap_start_index),
       .sts_cap_count           (sts_cap_count),
@@ -610,6 +612,7 @@ module rfe_top #(
       .sts_cap_read_error      (sts_cap_read_error),
       .sts_cap_mem_fault       (sts_cap_mem_fault),
       .sts_cap_mem_id          (sts_cap_mem_id),
+      .sts_cap_mem_cal         (sts_cap_mem_cal),
       .sts_cap_ended           (sts_cap_ended),
       .sts_cap_start_index     (sts_cap_start_index),
       .sts_cap_count           (sts_cap_count),

@@ -3,9 +3,7 @@
 // ============================================================================
 `default_nettype none
 
-module hyperram_io #(
-   parameter RWDS_DELAY = 100
-) (
+module hyperram_io (
    input  wire        clk_mem,
    input  wire        clk_mem90,
    input  wire        rst_mem,
@@ -24,6 +22,8 @@ module hyperram_io #(
    output wire [15:0] strobe_word,
    output wire        strobe_valid,
    input  wire        strobe_pop,
+   input  wire        delay_loadn,
+   input  wire        delay_move,
 
    // Pins
    inout  wire [7:0]  hr_dq,
@@ -141,8 +141,8 @@ module hyperram_io #(
    );
 
    // Read strobe capture
-   // RWDS is edge-aligned with DQ on reads, so it is delayed by about a
-   // quarter period and clocks DQ in on both edges. A word is written on each
+   // RWDS is edge-aligned with DQ on reads, so it is delayed into the middle
+   // of each byte and clocks DQ in on both edges. A word is written on each
    // falling edge and its Gray pointer crosses into clk_mem. The controller
    // holds strobe_clear except during the data part of a read, because the
    // memory also drives RWDS during the command and latency cycles.
@@ -152,12 +152,19 @@ module hyperram_io #(
    wire rwds_delay_out;
    wire rwds_delayed;
 
-   DELAYG #(
+   // The tap is set by the controller's calibration. It steps only upwards
+   // from a load, so DIRECTION is tied low, and it moves only while the strobe
+   // buffer is held clear.
+   DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
-      .DEL_VALUE (RWDS_DELAY)
+      .DEL_VALUE (0)
    ) rwds_delay (
-      .A (rwds_in),
-      .Z (rwds_delay_out)
+      .A         (rwds_in),
+      .LOADN     (delay_loadn),
+      .MOVE      (delay_move),
+      .DIRECTION (1'b0),
+      .Z         (rwds_delay_out),
+      .CFLAG     ()
    );
 
    // Global buffer of its own, for the reason given in rfe_clocks

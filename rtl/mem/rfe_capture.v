@@ -8,8 +8,7 @@ module rfe_capture #(
    parameter CAPTURE_FIFO_LOG2 = 9,
    parameter READ_FIFO_LOG2    = 5,
    parameter POWERUP_CYCLES    = 15000,
-   parameter LATENCY_CYCLES    = 12,
-   parameter RWDS_DELAY        = 100
+   parameter LATENCY_CYCLES    = 12
 ) (
    // Datapath slots
    input  wire         clk_dp,
@@ -51,6 +50,7 @@ module rfe_capture #(
    output wire         sts_cap_read_error,
    output wire         sts_cap_mem_fault,
    output wire [31:0]  sts_cap_mem_id,
+   output wire [31:0]  sts_cap_mem_cal,
    output wire         sts_cap_ended,
    output wire [28:0]  sts_cap_start_index,
    output wire [20:0]  sts_cap_count,
@@ -278,17 +278,19 @@ module rfe_capture #(
    );
 
    // Memory status to register
-   // The ID is written before ready or fault rises and held until the next
-   // set-up, so it is synchronized with them as a held bus.
+   // The ID and the calibration result are written before ready or fault
+   // rises and held until the next set-up, so they are synchronized with
+   // them as a held bus.
    wire        mem_ready;
    wire        read_error;
    wire        mem_fault;
    wire [31:0] mem_id;
+   wire [31:0] mem_cal;
 
-   rfe_sync #(.WIDTH(35), .STAGES(2)) sync_mem_status (
+   rfe_sync #(.WIDTH(67), .STAGES(2)) sync_mem_status (
       .clk (clk_reg),
-      .d   ({mem_ready, read_error, mem_fault, mem_id}),
-      .q   ({sts_cap_mem_ready, sts_cap_read_error, sts_cap_mem_fault, sts_cap_mem_id})
+      .d   ({mem_ready, read_error, mem_fault, mem_id, mem_cal}),
+      .q   ({sts_cap_mem_ready, sts_cap_read_error, sts_cap_mem_fault, sts_cap_mem_id, sts_cap_mem_cal})
    );
 
    // Controller
@@ -307,6 +309,8 @@ module rfe_capture #(
    wire [15:0] strobe_word;
    wire        strobe_valid;
    wire        strobe_pop;
+   wire        delay_loadn;
+   wire        delay_move;
 
    rfe_hyperram_ctrl #(
       .POWERUP_CYCLES    (POWERUP_CYCLES),
@@ -319,6 +323,7 @@ module rfe_capture #(
       .ready              (mem_ready),
       .fault              (mem_fault),
       .memory_id          (mem_id),
+      .calibration        (mem_cal),
       .write_path_reset   (write_reset_mem),
       .capture_data       (capture_data),
       .capture_empty      (capture_empty),
@@ -344,10 +349,12 @@ module rfe_capture #(
       .io_strobe_clear    (io_strobe_clear),
       .strobe_word        (strobe_word),
       .strobe_valid       (strobe_valid),
-      .strobe_pop         (strobe_pop)
+      .strobe_pop         (strobe_pop),
+      .io_delay_loadn     (delay_loadn),
+      .io_delay_move      (delay_move)
    );
 
-   hyperram_io #(.RWDS_DELAY(RWDS_DELAY)) pins (
+   hyperram_io pins (
       .clk_mem      (clk_mem),
       .clk_mem90    (clk_mem90),
       .rst_mem      (rst_mem),
@@ -364,6 +371,8 @@ module rfe_capture #(
       .strobe_word  (strobe_word),
       .strobe_valid (strobe_valid),
       .strobe_pop   (strobe_pop),
+      .delay_loadn  (delay_loadn),
+      .delay_move   (delay_move),
       .hr_dq        (hr_dq),
       .hr_rwds      (hr_rwds),
       .hr_cs_n      (hr_cs_n),

@@ -23,6 +23,7 @@ module rfe_hyperram_ctrl #(
    output reg                        ready,
    output reg                        fault,
    output reg  [31:0]                memory_id,
+   output wire [31:0]                calibration,
 
    // Capture FIFO, show-ahead
    input  wire                       write_path_reset,
@@ -54,7 +55,9 @@ module rfe_hyperram_ctrl #(
    output reg                        io_strobe_clear,
    input  wire [15:0]                strobe_word,
    input  wire                       strobe_valid,
-   output wire                       strobe_pop
+   output wire                       strobe_pop,
+   output reg                        io_delay_loadn,
+   output reg                        io_delay_move
 );
 
    localparam WRITE_BURST = 1 << WRITE_BURST_LOG2;
@@ -63,18 +66,20 @@ module rfe_hyperram_ctrl #(
 
    localparam [READ_BURST_LOG2+1:0] TWO_WORDS = 2;
 
-   localparam [3:0] ST_POWERUP  = 4'd0,
-                    ST_IDLE     = 4'd1,
-                    ST_SELECT   = 4'd2,
-                    ST_COMMAND  = 4'd3,
-                    ST_LATENCY  = 4'd4,
-                    ST_WRITE    = 4'd5,
-                    ST_READ     = 4'd6,
-                    ST_HOLD     = 4'd7,
-                    ST_RECOVER  = 4'd8,
-                    ST_REGISTER = 4'd9,
-                    ST_FAULT    = 4'd10,
-                    ST_TAIL     = 4'd11;
+   localparam [3:0] ST_POWERUP   = 4'd0,
+                    ST_IDLE      = 4'd1,
+                    ST_SELECT    = 4'd2,
+                    ST_COMMAND   = 4'd3,
+                    ST_LATENCY   = 4'd4,
+                    ST_WRITE     = 4'd5,
+                    ST_READ      = 4'd6,
+                    ST_HOLD      = 4'd7,
+                    ST_RECOVER   = 4'd8,
+                    ST_REGISTER  = 4'd9,
+                    ST_FAULT     = 4'd10,
+                    ST_TAIL      = 4'd11,
+                    ST_CAL_WRITE = 4'd12,
+                    ST_TAP       = 4'd13;
 
    // Configuration register 0
    localparam [3:0] LATENCY_CODE = (LATENCY_CYCLES == 6)  ? 4'b1110 :
@@ -95,6 +100,38 @@ module rfe_hyperram_ctrl #(
    localparam [3:0]  COLUMN_FIELD = COLUMN_BITS - 1;
    localparam [8:0]  ID_GEOMETRY  = {ROW_FIELD, COLUMN_FIELD};
 
+   // Calibration burst, the last 32-byte block of the part
+   localparam [31:0] CAL_WORD     = (32'd1 << (ROW_BITS + COLUMN_BITS)) - 32'd16;
+   localparam [47:0] CA_CAL_WRITE = {3'b001, CAL_WORD[31:3], 13'd0, CAL_WORD[2:0]};
+   localparam [47:0] CA_CAL_READ  = {3'b101, CAL_WORD[31:3], 13'd0, CAL_WORD[2:0]};
+   localparam [READ_BURST_LOG2+1:0] CAL_WORDS = 16;
+
+   // Walking ones, their complements, 0x00/0xFF and mixed words. Upper and
+   // lower bytes differ in every word and no byte repeats its neighbour in
+   // the first half, so a stuck or swapped DQ bit, a swapped byte order and
+   // a shift by one byte each change at least one word.
+   function [15:0] cal_pattern;
+      input [3:0] index;
+      case (index)
+         4'd0:    cal_pattern = 16'h0102;
+         4'd1:    cal_pattern = 16'h0408;
+         4'd2:    cal_pattern = 16'h1020;
+         4'd3:    cal_pattern = 16'h4080;
+         4'd4:    cal_pattern = 16'hFEFD;
+         4'd5:    cal_pattern = 16'hFBF7;
+         4'd6:    cal_pattern = 16'hEFDF;
+         4'd7:    cal_pattern = 16'hBF7F;
+         4'd8:    cal_pattern = 16'h00FF;
+         4'd9:    cal_pattern = 16'hFF00;
+         4'd10:   cal_pattern = 16'h00FF;
+         4'd11:   cal_pattern = 16'hFF00;
+         4'd12:   cal_pattern = 16'h55AA;
+         4'd13:   cal_pattern = 16'hAA55;
+         4'd14:   cal_pattern = 16'h33CC;
+         default: cal_pattern = 16'hCC33;
+      endcase
+   endfunction
+
    localparam [1:0] KIND_FIRST = 2'b11,
                     KIND_END   = 2'b10;
 
@@ -110,6 +147,32 @@ module rfe_hyperram_ctrl #(
 
    initial
       memory_id = 32'd0;
+
+   // Strobe delay calibration
+   reg         calibrating;
+   reg         sweeping;
+   reg  [6:0]  tap;
+   reg         tap_load;
+   reg  [6:0]  tap_moves;
+   reg         run_open;
+   reg  [6:0]  run_first;
+   reg         cal_found;
+   reg  [6:0]  cal_first;
+   reg  [6:0]  cal_last;
+   reg  [6:0]  cal_tap;
+   reg         cal_fault;
+   reg         cal_check;
+   reg  [15:0] cal_word;
+   reg  [15:0] cal_expected;
+   reg         cal_error;
+
+   wire [6:0]  run_start  = run_open ? run_first : tap;
+   /* verilator lint_off UNUSEDSIGNAL */
+   wire [7:0]  tap_sum    = {1'b0, cal_first} + {1'b0, cal_last};
+   /* verilator lint_on UNUSEDSIGNAL */
+   wire        run_longer = ~cal_found | ((tap - run_start) > (cal_last - cal_first));
+
+   assign calibration = {cal_fault, 8'd0, cal_tap, 1'b0, cal_last, 1'b0, cal_first};
 
    // Registered view of the capture FIFO
    // The FIFO flags come through the pointer synchronizer, the Gray decode
@@ -275,9 +338,30 @@ module rfe_hyperram_ctrl #(
          readback_push   <= 1'b0;
          readback_data   <= 36'd0;
          read_error      <= 1'b0;
+         calibrating     <= 1'b0;
+         sweeping        <= 1'b0;
+         tap             <= 7'd0;
+         tap_load        <= 1'b0;
+         tap_moves       <= 7'd0;
+         run_open        <= 1'b0;
+         run_first       <= 7'd0;
+         cal_found       <= 1'b0;
+         cal_first       <= 7'd0;
+         cal_last        <= 7'd0;
+         cal_tap         <= 7'd0;
+         cal_fault       <= 1'b0;
+         cal_check       <= 1'b0;
+         cal_word        <= 16'd0;
+         cal_expected    <= 16'd0;
+         cal_error       <= 1'b0;
       end else begin
          done_send     <= 1'b0;
          readback_push <= 1'b0;
+         cal_check     <= 1'b0;
+
+         // Calibration words are compared a cycle after they arrive
+         if (cal_check && cal_word != cal_expected)
+            cal_error <= 1'b1;
 
          // Read commands wait for the idle state
          if (read_command_valid) begin
@@ -367,7 +451,7 @@ module rfe_hyperram_ctrl #(
             ST_LATENCY: begin
                count <= count + 16'd1;
                if (count == LATENCY_CYCLES - 2) begin
-                  state <= writing ? ST_WRITE : ST_READ;
+                  state <= !writing ? ST_READ : calibrating ? ST_CAL_WRITE : ST_WRITE;
                   count <= 16'd0;
                end
             end
@@ -388,6 +472,13 @@ module rfe_hyperram_ctrl #(
                end
             end
 
+            // Calibration burst, one word a cycle
+            ST_CAL_WRITE: begin
+               count <= count + 16'd1;
+               if (count == 16'd15)
+                  state <= ST_HOLD;
+            end
+
             // Read data, counted by strobe words
             ST_READ: begin
                read_cycles <= read_cycles + 8'd1;
@@ -400,7 +491,11 @@ module rfe_hyperram_ctrl #(
                else if (word_in) begin
                   words_received <= words_received + 1'b1;
                   final_word     <= (words_received + TWO_WORDS == words_wanted);
-                  if (configuring) begin
+                  if (calibrating) begin
+                     cal_check    <= 1'b1;
+                     cal_word     <= read_timed_out ? 16'd0 : strobe_word;
+                     cal_expected <= cal_pattern(words_received[3:0]);
+                  end else if (configuring) begin
                      if (setup_step[1])
                         memory_id[31:16] <= read_timed_out ? 16'd0 : strobe_word;
                      else begin
@@ -434,12 +529,37 @@ module rfe_hyperram_ctrl #(
                   if (!configuring) begin
                      state  <= ST_IDLE;
                      settle <= 2'd3;
+                  end else if (calibrating) begin
+                     // Result of this tap, then one step or the final setting
+                     state     <= ST_TAP;
+                     count     <= 16'd0;
+                     writing   <= 1'b0;
+                     tap_load  <= 1'b0;
+                     tap_moves <= 7'd0;
+                     if (!writing) begin
+                        if (!cal_error) begin
+                           run_open  <= 1'b1;
+                           run_first <= run_start;
+                           if (run_longer) begin
+                              cal_found <= 1'b1;
+                              cal_first <= run_start;
+                              cal_last  <= tap;
+                           end
+                        end else
+                           run_open <= 1'b0;
+                        sweeping  <= (tap != 7'd127);
+                        tap_load  <= (tap == 7'd127);
+                        tap_moves <= {6'd0, tap != 7'd127};
+                     end
                   end else if (setup_step == 2'd2) begin
-                     configuring <= 1'b0;
-                     ready       <= id_match;
-                     fault       <= ~id_match;
-                     state       <= id_match ? ST_IDLE : ST_FAULT;
-                     settle      <= 2'd0;
+                     configuring     <= id_match;
+                     calibrating     <= id_match;
+                     sweeping        <= id_match;
+                     fault           <= ~id_match;
+                     state           <= id_match ? ST_SELECT : ST_FAULT;
+                     writing         <= 1'b1;
+                     command_address <= CA_CAL_WRITE;
+                     settle          <= 2'd0;
                   end else begin
                      state           <= ST_SELECT;
                      setup_step      <= setup_step + 2'd1;
@@ -453,7 +573,48 @@ module rfe_hyperram_ctrl #(
                end
             end
 
-            // A part that gives a wrong ID is left alone until a memory reset
+            // Tap load and moves
+            // LOADN is low for four cycles, and each MOVE is high for two and
+            // low for two, rising a cycle after LOADN. The tap is counted
+            // here, because CFLAG marks only the ends of the range.
+            ST_TAP: begin
+               count <= count + 16'd1;
+               if (tap_load) begin
+                  cal_tap   <= tap_sum[7:1];
+                  cal_fault <= ~cal_found;
+                  if (count == 16'd3) begin
+                     tap_load  <= 1'b0;
+                     tap_moves <= tap_sum[7:1];
+                     tap       <= 7'd0;
+                     count     <= 16'd0;
+                  end
+               end else if (tap_moves != 7'd0) begin
+                  if (count == 16'd3) begin
+                     tap_moves <= tap_moves - 7'd1;
+                     tap       <= tap + 7'd1;
+                     count     <= 16'd0;
+                  end
+               end else if (sweeping) begin
+                  state           <= ST_SELECT;
+                  command_address <= CA_CAL_READ;
+                  words_wanted    <= CAL_WORDS;
+                  words_received  <= {(READ_BURST_LOG2+2){1'b0}};
+                  read_cycles     <= 8'd0;
+                  read_timed_out  <= 1'b0;
+                  final_word      <= 1'b0;
+                  cal_error       <= 1'b0;
+               end else begin
+                  configuring <= 1'b0;
+                  calibrating <= 1'b0;
+                  ready       <= ~cal_fault;
+                  fault       <= cal_fault;
+                  state       <= cal_fault ? ST_FAULT : ST_IDLE;
+                  settle      <= 2'd0;
+               end
+            end
+
+            // A part that gives a wrong ID or has no passing tap is left
+            // alone until a memory reset
             ST_FAULT: ;
 
             default:
@@ -467,7 +628,7 @@ module rfe_hyperram_ctrl #(
    // instead of on it, and the memory's extra word is dropped with the strobe
    // buffer, as are the words already under way.
    wire ck_run = (state == ST_COMMAND || state == ST_LATENCY || state == ST_WRITE ||
-                  state == ST_READ || state == ST_REGISTER);
+                  state == ST_READ || state == ST_REGISTER || state == ST_CAL_WRITE);
 
    reg [7:0] rise_next;
    reg [7:0] fall_next;
@@ -490,6 +651,8 @@ module rfe_hyperram_ctrl #(
             2'd2:    {rise_next, fall_next} = write_word[31:16];
             default: {rise_next, fall_next} = write_word[15:0];
          endcase
+      else if (state == ST_CAL_WRITE)
+         {rise_next, fall_next} = cal_pattern(count[3:0]);
    end
 
    always @(posedge clk_mem)
@@ -502,18 +665,23 @@ module rfe_hyperram_ctrl #(
          io_dq_fall      <= 8'd0;
          io_rwds_oe      <= 1'b0;
          io_strobe_clear <= 1'b1;
+         io_delay_loadn  <= 1'b0;
+         io_delay_move   <= 1'b0;
       end else begin
          io_reset_n      <= ~(state == ST_POWERUP && count < RESET_LOW_CYCLES);
          io_cs_n         <= ~(state == ST_SELECT || state == ST_COMMAND || state == ST_LATENCY ||
                               state == ST_WRITE || state == ST_READ || state == ST_TAIL ||
-                              state == ST_HOLD || state == ST_REGISTER);
+                              state == ST_HOLD || state == ST_REGISTER || state == ST_CAL_WRITE);
          io_ck_enable    <= ck_run;
-         io_dq_oe        <= (state == ST_COMMAND || state == ST_WRITE || state == ST_REGISTER);
-         io_rwds_oe      <= (state == ST_WRITE);
+         io_dq_oe        <= (state == ST_COMMAND || state == ST_WRITE || state == ST_REGISTER ||
+                             state == ST_CAL_WRITE);
+         io_rwds_oe      <= (state == ST_WRITE || state == ST_CAL_WRITE);
          io_dq_rise      <= rise_next;
          io_dq_fall      <= fall_next;
          io_strobe_clear <= ~((state == ST_LATENCY && !writing && count >= LATENCY_CYCLES / 2) ||
                               state == ST_READ);
+         io_delay_loadn  <= ~(state == ST_POWERUP || (state == ST_TAP && tap_load));
+         io_delay_move   <= (state == ST_TAP && !tap_load && tap_moves != 7'd0 && (count[0] ^ count[1]));
       end
 
 endmodule

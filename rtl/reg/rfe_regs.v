@@ -113,6 +113,7 @@ module rfe_regs #(
    input  wire         sts_cap_read_error,
    input  wire         sts_cap_mem_fault,
    input  wire [31:0]  sts_cap_mem_id,
+   input  wire [31:0]  sts_cap_mem_cal,
    input  wire         sts_cap_ended,
    input  wire [28:0]  sts_cap_start_index,
    input  wire [20:0]  sts_cap_count,
@@ -154,7 +155,8 @@ module rfe_regs #(
                      A_CAP_READ_ADDR   = 14'h054,
                      A_CAP_DATA        = 14'h055,
                      A_CAP_COUNT       = 14'h056,
-                     A_MEM_ID          = 14'h057;
+                     A_MEM_ID          = 14'h057,
+                     A_MEM_CAL         = 14'h058;
 
    localparam [31:0] ID_VALUE          = 32'h5246_4531;
    localparam [20:0] CAP_LENGTH_MAX    = 21'd1048576;
@@ -358,10 +360,10 @@ module rfe_regs #(
    // and the data is an AND-OR of every register, which maps to far fewer
    // LUTs than a case on the full address. Data is returned two cycles after
    // bus_read.
-   localparam READABLE = 37;
+   localparam READABLE = 38;
 
    localparam [14*READABLE-1:0] READ_ADDRESSES = {
-      A_MEM_ID, A_CAP_COUNT, A_CAP_READ_ADDR, A_CAP_START_INDEX, A_CAP_STATUS, A_CAP_LENGTH,
+      A_MEM_CAL, A_MEM_ID, A_CAP_COUNT, A_CAP_READ_ADDR, A_CAP_START_INDEX, A_CAP_STATUS, A_CAP_LENGTH,
       A_CAP_CONTROL, A_LINK_COUNTS, A_LINK_CONTROL, A_LINK_STATUS, A_EST_DROPPED,
       A_EST_TAG_ERRORS, A_ADC_B_STATUS, A_ADC_A_STATUS,
       A_ADC_B_START, A_ADC_A_START, A_EST_STEP, A_EST_ENABLE, A_AGC_TARGET,
@@ -370,6 +372,7 @@ module rfe_regs #(
       A_EST_STATE, {5{14'h3FFF}}};
 
    wire [32*READABLE-1:0] read_values = {
+      sts_cap_mem_cal,
       sts_cap_mem_id,
       {11'd0, sts_cap_count},
       {11'd0, sts_cap_read_addr},
@@ -427,9 +430,9 @@ module rfe_regs #(
    // Groups by source block
    wire [31:0] capture_value, link_value, estimator_value, adc_a_value, adc_b_value, local_value;
 
-   rfe_read_group #(.COUNT(5)) capture_group (
-      .select      (read_select[36:32]),
-      .values      (read_values[32*32 +: 160]),
+   rfe_read_group #(.COUNT(6)) capture_group (
+      .select      (read_select[37:32]),
+      .values      (read_values[32*32 +: 192]),
       .lane_select (1'b0),
       .lane        (4'd0),
       .lane_values (9'd0),

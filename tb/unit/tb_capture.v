@@ -129,6 +129,7 @@ module tb_capture #(
    wire        sts_cap_underrun, sts_cap_stream, sts_cap_mem_ready, sts_cap_read_error, sts_cap_ended;
    wire        sts_cap_mem_fault;
    wire [31:0] sts_cap_mem_id;
+   wire [31:0] sts_cap_mem_cal;
    wire [28:0] sts_cap_start_index;
    wire [20:0] sts_cap_count;
    wire [20:0] sts_cap_read_addr;
@@ -226,6 +227,7 @@ module tb_capture #(
       .sts_cap_read_error      (sts_cap_read_error),
       .sts_cap_mem_fault       (sts_cap_mem_fault),
       .sts_cap_mem_id          (sts_cap_mem_id),
+      .sts_cap_mem_cal         (sts_cap_mem_cal),
       .sts_cap_ended           (sts_cap_ended),
       .sts_cap_start_index     (sts_cap_start_index),
       .sts_cap_count           (sts_cap_count),
@@ -283,6 +285,7 @@ module tb_capture #(
       .sts_cap_read_error      (sts_cap_read_error),
       .sts_cap_mem_fault       (sts_cap_mem_fault),
       .sts_cap_mem_id          (sts_cap_mem_id),
+      .sts_cap_mem_cal         (sts_cap_mem_cal),
       .sts_cap_ended           (sts_cap_ended),
       .sts_cap_start_index     (sts_cap_start_index),
       .sts_cap_count           (sts_cap_count),
@@ -298,7 +301,7 @@ module tb_capture #(
    pulldown (hr_rwds);
 
    hyperram_model #(
-      .ADDRESS_BITS   (LONG_CAPTURE ? 22 : 18),
+      .ADDRESS_BITS   (22),
       .LATENCY_CLOCKS (MEMORY_LATENCY),
       .ID_0           (16'h0C81),
       .ID_1           (16'h0001)
@@ -483,6 +486,37 @@ module tb_capture #(
       end
    endtask
 
+   // MEM_CAL after a good set-up
+   // DQ and RWDS leave the memory model together and the model tap is 25 ps
+   // unless +delay_step_ps says otherwise, so every tap from 1 up passes and
+   // tap 0 depends on event order. The DELAYF must hold the tap reported.
+   task check_calibration;
+      input [8 * 16 - 1:0] when;
+      reg   [31:0]         result;
+      begin
+         read_register(14'h058, result);
+         check_value({"cal last, ", when}, result & 32'h8000_7F00, 32'h0000_7F00);
+         check_value({"cal first, ", when}, {31'd0, result[6:0] <= 7'd1}, 32'd1);
+         check_value({"cal chosen, ", when}, {25'd0, result[22:16]},
+                     {24'd0, ({1'b0, result[6:0]} + 8'd127) >> 1});
+`ifndef GATE_LEVEL
+         check_value({"DELAYF tap, ", when}, capture.pins.rwds_delay.tap, {25'd0, result[22:16]});
+`endif
+      end
+   endtask
+
+`ifndef GATE_LEVEL
+   realtime calibration_start = 0.0;
+
+   always @(posedge capture.controller.calibrating)
+      calibration_start = $realtime;
+
+   always @(negedge capture.controller.calibrating)
+      if (calibration_start > 0.0)
+         $display("%t calibration took %0.2f us, MEM_CAL %h", $time, ($realtime - calibration_start) / 1.0e6,
+                  capture.controller.calibration);
+`endif
+
    // Waits for MEM_READY or MEM_FAULT after a memory reset
    task wait_memory_setup;
       reg [31:0] status;
@@ -574,7 +608,7 @@ module tb_capture #(
    // the flag must be low while the read pointer equals the synchronized
    // write pointer. Words still queued when CS_N next falls were under way
    // when CK stopped, and are dropped.
-   localparam integer MODEL_WORDS = 1 << (LONG_CAPTURE ? 22 : 18);
+   localparam integer MODEL_WORDS = 1 << 22;
 
    reg [15:0] sent_words [0:255];
    integer    words_sent          = 0;
@@ -583,6 +617,7 @@ module tb_capture #(
    integer    strobe_empty_errors = 0;
    integer    strobe_order_errors = 0;
    integer    strobe_checks       = 0;
+   reg        dq_stuck            = 1'b0;
 
 `ifndef GATE_LEVEL
    always @(memory.words_read)
@@ -617,7 +652,7 @@ module tb_capture #(
                   $display("%t FAIL strobe word %h taken with none sent", $time, capture.pins.strobe_word);
                strobe_order_errors = strobe_order_errors + 1;
             end else begin
-               if (capture.pins.strobe_word !== sent_words[words_taken % 256]) begin
+               if (capture.pins.strobe_word !== sent_words[words_taken % 256] && !dq_stuck) begin
                   if (strobe_order_errors < 5)
                      $display("%t FAIL strobe word %h, memory sent %h", $time, capture.pins.strobe_word,
                               sent_words[words_taken % 256]);
@@ -781,6 +816,7 @@ module tb_capture #(
       check_value("CR0 after power-up", {16'd0, memory.config_0}, 32'h0000_8F1F);
       read_register(14'h057, value);
       check_value("MEM_ID", value, 32'h0001_0C81);
+      check_calibration("power-up");
 
       // Capture of carriers 2 and 5
       write_register(14'h051, 32'd3000);
@@ -1044,6 +1080,8 @@ module tb_capture #(
       check_value("wrong ID: fault, not ready", value & 32'h280, 32'h200);
       read_register(14'h057, value);
       check_value("MEM_ID of the wrong part", value, 32'h0001_0B81);
+      read_register(14'h058, value);
+      check_value("MEM_CAL of the wrong part", value, 32'h0);
       write_register(14'h050, 32'h0000_0143);
       read_register(14'h052, value);
       check_value("START refused on a fault", value & 32'h285, 32'h204);
@@ -1065,6 +1103,29 @@ module tb_capture #(
       check_value("no answer: fault, no read error", value & 32'h380, 32'h200);
       read_register(14'h057, value);
       check_value("MEM_ID with no answer", value, 32'h0);
+      read_register(14'h058, value);
+      check_value("MEM_CAL with no answer", value, 32'h0);
+
+      // DQ1 stuck low at the capture cells: the ID still matches, but no tap
+      // passes the calibration burst
+      dq_stuck = 1'b1;
+      force capture.pins.dq_in[1] = 1'b0;
+      write_register(14'h005, 32'h20);
+      write_register(14'h005, 32'h00);
+      wait_memory_setup;
+      release capture.pins.dq_in[1];
+      dq_stuck = 1'b0;
+      read_register(14'h052, value);
+      check_value("no passing tap: fault, not ready", value & 32'h380, 32'h200);
+      read_register(14'h057, value);
+      check_value("MEM_ID with a stuck bit", value, 32'h0001_0C81);
+      read_register(14'h058, value);
+      check_value("MEM_CAL with no passing tap", value, 32'h8000_0000);
+      check_value("tap after a failed calibration", capture.pins.rwds_delay.tap, 32'd0);
+      write_register(14'h050, 32'h0000_0143);
+      read_register(14'h052, value);
+      check_value("START refused with no passing tap", value & 32'h285, 32'h204);
+      write_register(14'h052, 32'h04);
 
       write_register(14'h005, 32'h20);
       write_register(14'h005, 32'h00);
@@ -1073,6 +1134,7 @@ module tb_capture #(
       check_value("right part again: ready", value & 32'h280, 32'h080);
       read_register(14'h057, value);
       check_value("MEM_ID again", value, 32'h0001_0C81);
+      check_calibration("after faults");
 
       $display("%t memory set-up faults done", $time);
 
