@@ -96,7 +96,8 @@ io-timing: pnr
 	    --json $(BUILD)/pnr/seed$(COMMITTED)/routed.json --lpf $(LPF) --no-pack --no-place --no-route \
 	    --run flow/io_timing.py --log $(BUILD)/io/nextpnr.log --quiet
 	python3 flow/io_timing.py $(BUILD)/io/routes.json --report $(BUILD)/pnr/seed$(COMMITTED)/report.json \
-	    --spi-loop-ns 8.50 --rwds-delay-ns 2.5 --capture-window-ns 1.05 4.2 --enable-arrival-ns 1.45
+	    --spi-loop-ns 8.50 --capture-window-ns 1.05 4.2 --strobe-insertion-ns 0 4 --tap-ps 16.7 33.3 \
+	    --enable-arrival-ns 1.45
 
 crossings-netlist: synth
 	mkdir -p $(BUILD)/crossings

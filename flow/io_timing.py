@@ -8,6 +8,7 @@
 # each external interface that its timing budget uses.
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -148,10 +149,10 @@ def figures(rows):
 
     # HyperRAM read capture, DQ pads and the delayed strobe at the capture cells
     strobe = select(rows, "RWDS to its delay", net=r"^hr_rwds\$TRELLIS_IO_IN$")
-    add("HyperRAM", "RWDS pad to DELAYG route", f"{max(row['delay'] for row in strobe):.3f} ns",
+    add("HyperRAM", "RWDS pad to DELAYF route", f"{max(row['delay'] for row in strobe):.3f} ns",
         max(row["delay"] for row in strobe))
     buffer_in = select(rows, "delayed RWDS to its clock buffer", net=r"^capture\.pins\.rwds_delay_out$")
-    add("HyperRAM", "DELAYG to clock buffer route", f"{max(row['delay'] for row in buffer_in):.3f} ns",
+    add("HyperRAM", "DELAYF to clock buffer route", f"{max(row['delay'] for row in buffer_in):.3f} ns",
         max(row["delay"] for row in buffer_in))
     capture_clock = select(rows, "delayed RWDS at the capture cells", net=r"rwds_delayed",
                            driver_type=r"^DCCA$", sink=r"^capture\.pins\.(first_byte|strobe_memory)",
@@ -187,13 +188,23 @@ def figures(rows):
     return result
 
 
-def capture_offsets(rows, delay_ns):
-    """Delayed strobe arrival less DQ arrival at the capture cells, both from their pads."""
+def strobe_routes(rows):
+    """Routed strobe delay from its pad to the capture cells at tap 0, and the DQ route spread."""
     strobe = max(row["delay"] for row in select(rows, "RWDS pad", net=r"^hr_rwds\$TRELLIS_IO_IN$")) + \
         max(row["delay"] for row in select(rows, "delayed RWDS", net=r"^capture\.pins\.rwds_delay_out$")) + \
         max(row["delay"] for row in select(rows, "strobe clock", net=r"rwds_delayed", driver_type=r"^DCCA$"))
     dq = [row["delay"] for row in select(rows, "DQ pads", net=r"^hr_dq\[\d\]\$TRELLIS_IO_IN$")]
-    return strobe + delay_ns - max(dq), strobe + delay_ns - min(dq)
+    return strobe, min(dq), max(dq)
+
+
+def passing_taps(strobe, dq_low, dq_high, insertion, tap_ns, taps, window):
+    """First and last tap that put the strobe inside the window for every DQ route, or None."""
+    earliest, latest = window
+    lowest_delay = earliest - strobe - insertion + dq_high
+    highest_delay = latest - strobe - insertion + dq_low
+    first = max(0, math.ceil(lowest_delay / tap_ns - 1e-9))
+    last = min(taps - 1, math.floor(highest_delay / tap_ns + 1e-9))
+    return (first, last) if first <= last else None
 
 
 def enable_arrivals(rows, report):
@@ -220,9 +231,13 @@ def main():
     parser.add_argument("routes", help="file written by this script inside nextpnr")
     parser.add_argument("--spi-loop-ns", type=float, required=True,
                         help="largest sum of the routed SCLK input and MISO output routes")
-    parser.add_argument("--rwds-delay-ns", type=float, required=True, help="delay of the RWDS DELAYG")
     parser.add_argument("--capture-window-ns", type=float, nargs=2, required=True, metavar=("EARLIEST", "LATEST"),
                         help="allowed strobe arrival at the capture cells after the start of its byte")
+    parser.add_argument("--strobe-insertion-ns", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
+                        help="strobe delay that nextpnr does not report (DELAYF at tap 0, DCCA, global network)")
+    parser.add_argument("--tap-ps", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
+                        help="range of the DELAYF tap size")
+    parser.add_argument("--taps", type=int, default=128, help="DELAYF taps swept by the calibration")
     parser.add_argument("--enable-arrival-ns", type=float, required=True,
                         help="latest HyperRAM output enable arrival at a pad buffer after its clk_mem edge")
     parser.add_argument("--report", help="nextpnr --report JSON with --detailed-timing-report, for the arrival "
@@ -244,7 +259,7 @@ def main():
 
     try:
         table = figures(rows)
-        early, late = capture_offsets(rows, args.rwds_delay_ns)
+        strobe, dq_low, dq_high = strobe_routes(rows)
     except Missing as error:
         print(f"io_timing: FAIL, {error}")
         return 1
@@ -292,11 +307,32 @@ def main():
     print(f"SPI read: SCLK and MISO routes {loop:.3f} ns against {args.spi_loop_ns:.3f} ns, {verdict}")
     faults += loop > args.spi_loop_ns
 
-    lowest, highest = args.capture_window_ns
-    inside = lowest <= early and late <= highest
-    print(f"HyperRAM read: strobe reaches the capture cells {early:.3f} to {late:.3f} ns after its byte, "
-          f"window {lowest:.3f} to {highest:.3f} ns, {'met' if inside else 'FAIL'}")
-    faults += not inside
+    # Read capture, passing taps at the ends of the insertion and tap ranges,
+    # and at every 0.05 ns of insertion between them
+    low_insertion, high_insertion = args.strobe_insertion_ns
+    steps = max(1, round((high_insertion - low_insertion) / 0.05))
+    insertions = [low_insertion + (high_insertion - low_insertion) * index / steps for index in range(steps + 1)]
+    tap_sizes = sorted(set(args.tap_ps))
+    print(f"HyperRAM read: strobe routes {strobe:.3f} ns at tap 0, DQ routes {dq_low:.3f} to {dq_high:.3f} ns, "
+          f"window {args.capture_window_ns[0]:.3f} to {args.capture_window_ns[1]:.3f} ns")
+    missing = []
+    for tap_ps in tap_sizes:
+        for insertion in insertions:
+            taps = passing_taps(strobe, dq_low, dq_high, insertion, tap_ps / 1000.0, args.taps, args.capture_window_ns)
+            corner = insertion in (low_insertion, high_insertion)
+            if taps is None:
+                missing.append((tap_ps, insertion))
+            if corner:
+                text = f"taps {taps[0]} to {taps[1]}, centre {(taps[0] + taps[1]) // 2}" if taps else "no passing tap"
+                print(f"HyperRAM read: {tap_ps:.1f} ps taps, insertion {insertion:.2f} ns, {text}")
+    if missing:
+        tap_ps, insertion = missing[0]
+        print(f"HyperRAM read: no passing tap at {len(missing)} points, first at {tap_ps:.1f} ps taps and "
+              f"{insertion:.2f} ns of insertion, FAIL")
+    else:
+        print(f"HyperRAM read: passing taps at every insertion from {low_insertion:.2f} to {high_insertion:.2f} ns "
+              f"with {tap_sizes[0]:.1f} to {tap_sizes[-1]:.1f} ps taps, met")
+    faults += bool(missing)
 
     latest = max(enables.values())
     verdict = "met" if latest <= args.enable_arrival_ns else "FAIL"

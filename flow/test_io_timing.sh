@@ -64,6 +64,7 @@ PYTHON
 routes good 2.0 2.5 1.0
 routes spi_long 6.0 5.0 1.0
 routes capture_late 2.0 2.5 3.0
+routes capture_early 2.0 2.5 0.5
 routes drop_dq 2.0 2.5 1.0
 routes enable_fabric 2.0 2.5 1.0
 routes enable_late 2.0 2.5 1.0
@@ -73,7 +74,8 @@ printf '{"rows": [' > "$OUT/truncated.json"
 passed=0
 failed=0
 
-LIMITS="--spi-loop-ns 8.50 --rwds-delay-ns 2.5 --capture-window-ns 1.05 4.2 --enable-arrival-ns 1.45"
+LIMITS="--spi-loop-ns 8.50 --capture-window-ns 1.05 4.2 --strobe-insertion-ns 0 4 --tap-ps 16.7 33.3
+        --enable-arrival-ns 1.45"
 
 # Report of a fabric enable, arriving 6.0 ns after clk_mem at every pad
 python3 - "$OUT/fabric_report.json" <<'PYTHON'
@@ -104,7 +106,9 @@ expect() {
 
 expect good pass "io_timing: pass"
 expect spi_long fail "SPI read: .* FAIL"
-expect capture_late fail "HyperRAM read: .* FAIL"
+expect good pass "HyperRAM read: passing taps at every insertion"
+expect capture_late fail "HyperRAM read: no passing tap .* 0.00 ns of insertion, FAIL"
+expect capture_early fail "HyperRAM read: 16.7 ps taps, insertion 4.00 ns, no passing tap"
 expect drop_dq fail "DQ pads to the capture cells: no routed sink"
 expect enable_fabric fail "no report arrival"
 expect enable_fabric fail "HyperRAM write: .* FAIL" --report "$OUT/fabric_report.json"
