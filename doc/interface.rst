@@ -229,10 +229,11 @@ fixed latency, given in the capture engine datasheet (section 4.2). Write
 bursts carry 256 bytes and read bursts at most 64. ``hr_reset_n`` is pulsed
 low for 320 ns after every memory-domain reset. After 150 us the controller
 writes CR0, reads ID0 and ID1 into MEM_ID and checks the geometry in ID0
-(section 4.6 of the same datasheet), and CAP_STATUS.MEM_READY rises about
-0.64 us later. A part that gives a wrong ID or none sets
-CAP_STATUS.MEM_FAULT instead, and START and READ are refused until a memory
-reset.
+(section 4.6 of the same datasheet). It then calibrates the read strobe
+delay (section 4.7 of the same datasheet), and CAP_STATUS.MEM_READY rises
+about 65 us after the power-up wait. A part that gives a wrong ID or none, or
+that passes the calibration at no tap, sets CAP_STATUS.MEM_FAULT instead, and
+START and READ are refused until a memory reset.
 
 No part has been chosen. The figures that the controller assumes, and the
 margins that follow from them, are given in the following table.
@@ -252,10 +253,15 @@ DQ to CK set-up and hold at the memory       2.0 ns each             computed, 2
                                                                      against tIS and tIH
 RWDS to DQ skew (tDSS, tDSH)                 0.8 ns                  assumed
 Read capture window after the strobe edge    1.05 to 4.20 ns         0.8 + 0.25 hold to 5 - 0.8
-RWDS delay                                   100 taps, about 2.5 ns  assumed tap size
+RWDS delay (DELAYF) tap size                 25 ps                   assumed, 16.7 to 33.3 ps covered
+RWDS delay range                             taps 0 to 127           set by the calibration
 DQ pad to capture cell route                 0.86 to 1.83 ns         routed
-RWDS pad to capture cell clock route         1.05 ns                 routed, global part 0 ns modelled
-Strobe at the capture cells after its byte   1.72 to 2.69 ns         met, see below
+RWDS pad to DELAYF, DELAYF to DCCA           0.05 and 1.00 ns        routed with the DELAYG (run 24)
+Strobe insertion (DELAYF at tap 0, DCCA,     0 to 4 ns covered       assumed, not reported by nextpnr
+global network)
+Passing taps, 0 ns of insertion              110 to 127 (16.7 ps),   computed below
+                                             55 to 120 (33.3 ps)
+Passing taps, 4 ns of insertion              0                       computed below, 0.01 ns to spare
 TSREG clock to output                        0.763 ns                cell timing
 DQ output enable at the pads                 0.81 ns                 TSREG plus 0.05 ns routed, after
                                                                      the ``clk_mem`` edge
@@ -273,16 +279,42 @@ only by the spread of the output buffers and the board. The phase of
 
 The read capture cells (``first_byte``, the strobe memory and its write
 pointer) are kept in rows Y2 to Y8 below the DQ and RWDS pins (Floorplan,
-section 5.3). DQ reaches them through 0.86 to 1.83 ns of fabric route, the
-longest to the LUT RAM. The strobe reaches them through 0.05 ns of route to
-the DELAYG, 1.00 ns from the DELAYG to its DCCA and the global clock network,
-which nextpnr models as 0 ns. With the assumed 2.5 ns of DELAYG the strobe
-edge therefore arrives 3.55 - 1.83 = 1.72 to 3.55 - 0.86 = 2.69 ns after the
-start of its byte, inside the window of 1.05 to 4.20 ns. The global insertion
-delay of the strobe is not reported, and it moves the arrival later by its
-own amount, so the window leaves 4.20 - 2.69 = 1.51 ns for it. The DELAYG
-value must be set again when that delay is known. The capture is not timed by
-nextpnr, because the data path starts at a pin.
+section 5.3) and are clocked by RWDS through a DELAYF, its DCCA and the
+global clock network. DQ reaches them through 0.86 to 1.83 ns of fabric
+route, the longest to the LUT RAM. The strobe reaches them through 0.05 ns of
+route to the DELAYF, 1.00 ns from the DELAYF to the DCCA, the insertion delay
+I of the DELAYF at tap 0, the DCCA and the global network, and n taps of size
+s. nextpnr reports none of I, and the capture is not timed by nextpnr,
+because the data path starts at a pin.
+
+A strobe edge reaches the cells 0.05 + 1.00 + I + ns - d after the start of
+its byte, where d is the DQ route. It must come no earlier than 1.05 ns for
+the longest DQ route and no later than 4.20 ns for the shortest, so the tap
+delay ns must lie between 1.05 - 1.05 + 1.83 - I = 1.83 - I and
+4.20 - 1.05 + 0.86 - I = 4.01 - I ns, a span of 2.18 ns that is much wider
+than one tap. At I = 0 the delay must
+reach 1.83 ns. The 127 taps give 2.12 ns at 16.7 ps, where taps 110 to 127
+pass, and 4.23 ns at 33.3 ps, where taps 55 to 120 pass. At I = 4 ns the
+upper bound is 0.01 ns, so only tap 0 passes at any tap size. Between these
+ends the passing range moves one tap lower for every tap size of insertion,
+so a passing range exists for every insertion from 0 to 4.01 ns and every tap
+size from 14.4 ps (1.83 ns over 127 taps) up. The calibration finds the range
+on the board and sets the DELAYF to its centre, so neither I nor s has to be
+known. The taps above were computed with the passing-tap function of
+``flow/io_timing.py`` from the seed 1 routes of run 24 (section 4.6), which
+were read with the DELAYG in place of the DELAYF. ``make io-timing`` prints
+the ranges for the routed figures of a seed.
+
+Neither the tap size nor the delay of the DELAYF at tap 0 is given in the
+sections of the ECP5 and ECP5-5G High-Speed I/O Interface technical note that
+were available (section 5.13), and the DELAYF figures of the ECP5 and ECP5-5G
+Family Data Sheet (External Switching Characteristics) were not at hand. The
+tap of 25 ps is that of the simulation model, and every figure of the strobe
+delay is assumed. Insertion above 4.01 ns, or a board that adds more RWDS
+delay than DQ delay, leaves no passing tap, which the calibration reports as
+CAL_FAULT and MEM_FAULT. A passing range found close to tap 0 or tap 127 on a
+board leaves little room for drift with voltage and temperature, which the
+DELAYF does not track.
 
 Every DQ and RWDS pad has its own copy of the output enable in the TSREG of
 its I/O cell, clocked by ``clk_mem`` with the ODDRX1F data, so the drivers
@@ -387,13 +419,17 @@ IRQ_N leaves a fabric register, and on the committed seed it reaches its pin
 ``flow/io_timing.py`` loads a routed netlist into nextpnr, writes the routed
 delay of every net that touches an I/O cell, and prints the figures that the
 budgets above use. ``make io-timing`` runs it on the committed seed and fails
-when the SPI routes exceed 8.50 ns together, when the strobe leaves the read
-capture window with the DELAYG taken as 2.5 ns, or when an output enable
+when the SPI routes exceed 8.50 ns together, when no DELAYF tap puts the
+strobe inside the read capture window for every strobe insertion from 0 to
+4 ns (at every 0.05 ns) with taps of 16.7 or 33.3 ps, or when an output enable
 reaches its pad later than 1.45 ns after its ``clk_mem`` edge. It fails too
 when a routed netlist, a net or a report section is missing, and
 ``make test-io-timing`` shows each of these failures on made-up routes. The
 figures of the four seeds of run 24, made with the commands of that target
-(run by hand on seeds 2 to 4), are given in the following table, in ns.
+(run by hand on seeds 2 to 4) while the strobe still passed a DELAYG, are
+given in the following table, in ns. The strobe row takes the DELAYG as
+2.5 ns and no insertion. The design with the DELAYF has not been placed and
+routed, so its routed figures and passing taps have not been read.
 
 ==========================================  ==============  ==============  ==============  ==============
 Figure                                      Seed 1          Seed 2          Seed 3          Seed 4
@@ -413,13 +449,13 @@ SCLK and MISO routes, against 8.50          0.150, met      0.150, met      0.15
 ==========================================  ==============  ==============  ==============  ==============
 
 nextpnr gives every route of the global and edge clock networks a delay of
-0 ns, and the routes carry no delay of the CLKDIVF or the DELAYG themselves.
+0 ns, and the routes carry no delay of the CLKDIVF or the DELAYF themselves.
 The skew of the clock tree across the IDDRX1F of a band or the ODDRX2F of the
 link, and the clock insertion of the strobe, therefore cannot be read from a
 routed design, and the budgets take them from the published figures or mark
 them as assumed. The routes into and out of the I/O registers are the fixed
 0.05 and 0.10 ns of nextpnr's model. The widest spread of DQ routes (1.11 ns,
-seed 4) leaves the earliest strobe 0.50 ns inside the window.
+seed 4) narrows the span of passing tap delays to 3.15 - 1.11 = 2.04 ns.
 
 5 Register map
 ==============
@@ -464,6 +500,7 @@ Address        Registers              Access  Takes effect
                                               the bus read, 0 with UNDERRUN when none
 0x056          CAP_COUNT              RO      samples written by the last capture, 0 after
                                               an abort
+0x057, 0x058   MEM_ID, MEM_CAL        RO      valid while MEM_READY or MEM_FAULT is 1
 =============  =====================  ======  ===============================================
 
 Reads of unlisted addresses return 0 and writes to them are ignored. A read
@@ -526,9 +563,9 @@ Estimator   Tap state cleared. The cancellers keep the last bank up to residual 
 Link        Data and frame lanes are 0 and the clock lane runs. Framing resumes      top level, link unit
             with slot 0 of the first frame after release, at the same latency and
             with frame numbers that follow ``dp_count``.
-Memory      ``hr_reset_n`` pulsed low for 320 ns, MEM_READY 0 for 150 us. A running  top level, capture
-            capture is aborted, a read stream stops and the memory contents are      unit
-            undefined.
+Memory      ``hr_reset_n`` pulsed low for 320 ns, MEM_READY 0 for 150 us and the     top level, capture
+            set-up and calibration after it (about 65 us). A running capture is      unit
+            aborted, a read stream stops and the memory contents are undefined.
 Register    Every register returns to its reset value and IRQ_N falls with           top level
             CONFIG_LOST. The reset values reach the other domains and are applied    (reg_reset), unit
             at their next frame start, so every carrier is disabled. A running SPI   testbenches (capture,
@@ -724,7 +761,7 @@ Reset that ended  First access                                                  
 ================  ===================================================================  ======================
 Register          a transaction already running is ignored to CS_N high, the next      capture unit, top
                   one is served, and its first read returns reset values               level (reg_reset)
-Memory            START and READ refused until MEM_READY, 150 us later                 capture unit
+Memory            START and READ refused until MEM_READY, about 215 us later           capture unit
 Datapath          START taken, and the first link slot accepted is the one at a frame  capture unit, link
                   boundary presented with ``rst_dp`` low for that cycle and the three  unit, top level
                   before it                                                            (dp_resets)

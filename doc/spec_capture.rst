@@ -67,6 +67,7 @@ Port                         Width  Clock      Meaning
 ``sts_cap_read_error``       1      register   CAP_STATUS.READ_ERROR
 ``sts_cap_mem_fault``        1      register   CAP_STATUS.MEM_FAULT
 ``sts_cap_mem_id``           32     register   MEM_ID
+``sts_cap_mem_cal``          32     register   MEM_CAL
 ``sts_cap_ended``            1      register   one cycle when a capture ends or is aborted
 ``sts_cap_start_index``      29     register   CAP_START_INDEX
 ``sts_cap_count``            21     register   CAP_COUNT
@@ -80,8 +81,8 @@ Port                         Width  Clock      Meaning
 
 The parameters are ``FRAME_LOG2`` (6, or 4 in short-frame builds),
 ``CAPTURE_FIFO_LOG2`` (9), ``READ_FIFO_LOG2`` (5), ``POWERUP_CYCLES`` (15,000),
-``LATENCY_CYCLES`` (12, the latency count in CK cycles) and ``RWDS_DELAY``
-(100 taps). The controller adds ``DRIVE_CODE`` (0), ``ROW_BITS`` (13) and
+and ``LATENCY_CYCLES`` (12, the latency count in CK cycles). The controller
+adds ``DRIVE_CODE`` (0), ``ROW_BITS`` (13) and
 ``COLUMN_BITS`` (9), which set the CR0 drive strength and the ID that the
 part must give (section 4.6).
 
@@ -94,7 +95,10 @@ sampled then. The capture begins with the first slot whose index is a
 multiple of ``FRAME_SAMPLES``, so it always starts at a frame boundary, and
 CAP_START_INDEX reports that slot's index. It then records CAP_LENGTH
 consecutive slots. The default of 921,600 samples is 60 ms (7,372,800 bytes),
-and the largest is 1,048,576 samples, the whole 8 MiB of the part.
+and the largest is 1,048,576 samples, the whole 8 MiB of the part. A capture
+of more than 1,048,572 samples writes over the calibration block (section
+4.7), which does no harm, because the block is written again before every
+calibration.
 
 Output sample s of the capture (s counted from 0) occupies the 16-bit memory
 words 4s to 4s+3, which hold carrier A I, carrier A Q, carrier B I and
@@ -175,8 +179,9 @@ the middle of it. CK is low and CK_N high whenever the enable is low, in
 particular when CS_N falls. The first CK rising edge comes 12.5 ns after
 CS_N falls.
 
-Reads are captured with RWDS. RWDS is delayed by a DELAYG (100 taps, about
-2.5 ns, a quarter of a CK period) and clocks the DQ byte in on each edge, and
+Reads are captured with RWDS. RWDS is delayed by a DELAYF, whose tap is set
+by the calibration at power-up (section 4.7), and clocks the DQ byte in on
+each edge, and
 every falling edge writes a 16-bit word into a 16-entry buffer whose
 Gray-coded pointer crosses into ``clk_mem``. The word-valid flag is a
 register that compares the next read pointer with the synchronized write
@@ -260,8 +265,9 @@ A capture of 7,372,800 bytes is 1,843,200 words, which take 4.72 s of SCLK at
 -------------------
 
 After the reset pulse and the power-up wait, the controller writes CR0, reads
-ID0 and ID1 into MEM_ID and checks the geometry in ID0. Only then does
-MEM_READY rise. Register accesses follow the HyperBus conventions. CA bit 46
+ID0 and ID1 into MEM_ID and checks the geometry in ID0. A part with the right
+geometry is then calibrated (section 4.7), and only then does MEM_READY
+rise. Register accesses follow the HyperBus conventions. CA bit 46
 is 1, the register is named by the word address, and a register write carries
 its one data word straight after the three command clocks, with no latency
 and with RWDS not driven by the controller. Register reads have the
@@ -304,7 +310,8 @@ addressing and the burst alignment rest, and ignores the maker in bits 3:0
 and the whole of ID1. Both words are kept in MEM_ID for the host.
 
 A part whose geometry differs, or which gives no read strobe, sets
-CAP_STATUS.MEM_FAULT and leaves MEM_READY at 0. A read that gets no word
+CAP_STATUS.MEM_FAULT and leaves MEM_READY at 0 without a calibration, and
+MEM_CAL then reads 0. A read that gets no word
 ends through the read timeout of section 4.2 and yields a word of 0, so MEM_ID
 then reads 0 in that half, and CAP_STATUS.READ_ERROR is not set by a set-up
 read. While MEM_FAULT is 1 the controller issues no further transaction, and
@@ -314,6 +321,83 @@ set-up. MEM_ID and MEM_FAULT reach the register domain through the same
 two-flop synchronizer as MEM_READY, and MEM_ID is valid while MEM_READY or
 MEM_FAULT is 1, because it is written before either rises and held until the
 next set-up.
+
+4.7 Strobe delay calibration
+----------------------------
+
+The delay that puts the RWDS edges into the middle of the DQ bytes at the
+capture cells depends on the insertion delay of the strobe's global clock
+network and on the DELAYF tap size, neither of which is known before a board
+is measured (External Interfaces, section 4.3). The controller therefore
+measures the passing taps after every set-up and sets the DELAYF to the
+centre of them. The DELAYF is loaded to tap 0 by LOADN throughout the reset
+and the power-up wait. The calibration runs as follows:
+
+1. A 16-word burst is written to word address 0x3F_FFF0, the last 32-byte
+   block of the part, which the default capture of 7,372,800 bytes never
+   reaches.
+2. For each tap from 0 to 127, the burst is read back with the read timing of
+   section 4.2 and every word is compared with the one written. A tap passes
+   when all 16 words match. The DELAYF is then moved up by one tap with a
+   MOVE pulse (high two cycles, low two), while the strobe buffer is held
+   clear.
+3. The longest run of consecutive passing taps is kept, the first one found
+   when two are equally long. Its first and last taps and their centre,
+   (first + last) / 2 rounded down, go into MEM_CAL.
+4. The DELAYF is loaded to tap 0 again (LOADN low four cycles) and moved up by
+   exactly the centre tap, counting the MOVE pulses, because CFLAG marks only
+   the ends of the range. MEM_READY then rises.
+
+If no tap passes, CAL_FAULT and CAP_STATUS.MEM_FAULT are set, the DELAYF is
+left at tap 0, and the controller issues no further transaction until a
+memory reset, as for a wrong ID. The calibration reads never set
+CAP_STATUS.READ_ERROR, and a read that times out compares as zero words,
+which never match. The burst is given in the following table. Each word
+leaves upper byte first, so the byte stream of words 0 to 7 walks a one and
+a zero across the DQ bits, words 8 to 11 alternate 0x00 and 0xFF in pairs,
+and the upper and lower bytes differ in every word. A stuck or swapped DQ
+bit, a swapped byte order and a shift of the stream by one byte each change
+at least one word.
+
+=====  ====================================
+Words  Values
+=====  ====================================
+0-3    0x0102, 0x0408, 0x1020, 0x4080
+4-7    0xFEFD, 0xFBF7, 0xEFDF, 0xBF7F
+8-11   0x00FF, 0xFF00, 0x00FF, 0xFF00
+12-15  0x55AA, 0xAA55, 0x33CC, 0xCC33
+=====  ====================================
+
+The time taken is derived in the following table in ``clk_mem`` cycles. A
+read ends when its sixteenth word is counted, which takes 22 cycles of the
+data step in the testbench, whose memory model answers 3 ns after each CK
+edge. A slower part lengthens every read.
+
+================================  ==============================================
+Step                              Cycles
+================================  ==============================================
+Burst write                       1 + 3 + 11 + 16 + 1 + 4 = 36
+Read of one tap                   1 + 3 + 11 + 22 + 1 + 1 + 4 = 43
+Move to the next tap              4, and 1 to start the read
+Final load and moves to tap n     4 + 4n + 1
+Whole calibration, r cycles of    36 + 1 + 128 x (21 + r) + 127 x 5 + 4 + 4n + 1
+data a read                       = 3,365 + 128r + 4n, 6,433 for r = 22, n = 63
+================================  ==============================================
+
+The capture testbench measures 64.33 us from the end of the ID read to
+MEM_READY (tap 63 chosen), and the calibration takes at most 66.9 us with the
+same read timing (tap 127 chosen). A strobe that stops during the sweep makes
+each read run into the read timeout (r of about 145), which bounds the
+calibration at about 21,900 cycles (0.22 ms). This bound is computed and was
+not simulated.
+
+MEM_CAL holds the result, as given in the register bus datasheet (section
+4.8). It is cleared by a memory-domain reset, written before MEM_READY or
+MEM_FAULT rises, and crosses to the register domain in the synchronizer of
+MEM_ID. The passing run on a board shows how much of the capture window is
+left. A run close to tap 0 or tap 127 means that the strobe insertion is near
+the end of the range that the calibration covers, and the DELAYF does not
+track voltage and temperature after the calibration.
 
 5 Clock crossings
 =================
@@ -333,7 +417,8 @@ From               To                 Signal                       Structure    
 ``clk_reg``        ``clk_mem``        read stream command          handshake    10.0
 ``clk_mem``        ``clk_reg``        read-back FIFO pointers      Gray FIFO    10.0
 ``clk_mem``        ``clk_reg``        MEM_READY, READ_ERROR,       sync         10.0
-                                      MEM_FAULT, MEM_ID
+                                      MEM_FAULT, MEM_ID, MEM_CAL
+``clk_mem``        RWDS DELAYF        LOADN and MOVE               registered   none
 RWDS (delayed)     ``clk_mem``        strobe buffer pointer        Gray FIFO    10.0
 ``clk_mem`` fall   ``clk_mem90``      CK enable                    synchronous  6.0
 =================  =================  ===========================  ===========  ========
@@ -351,9 +436,12 @@ falling-edge register is timed by nextpnr within ``clk_mem``.
 
 The strobe buffer is written by the delayed RWDS, which nextpnr sees as a
 clock of its own. Its capture of DQ depends on the skew between the routed
-RWDS clock and the DQ inputs, which nextpnr does not report, and is checked
-on the routed design against the window of 5 ns - 2 x 0.8 ns = 3.4 ns around
-the 2.5 ns delay.
+RWDS clock and the DQ inputs, which nextpnr does not report. The calibration
+measures it on the board, and ``make io-timing`` checks on the routed design
+that a passing tap exists over the insertion and tap-size ranges of External
+Interfaces (section 4.3). LOADN and MOVE change the DELAYF only between
+reads, while the strobe buffer is held clear, so a glitch on the delayed
+strobe as the tap changes writes nothing that is read.
 
 6 Resets
 ========
@@ -370,7 +458,8 @@ host sees is given in the following table.
 Reset               Outcome
 ==================  ===============================================================
 Memory domain       HR_RESET_N is pulsed low for 320 ns and MEM_READY stays 0 for
-                    150 us after the reset ends and for the set-up after it. A
+                    150 us after the reset ends and for the set-up and
+                    calibration after it (about 65 us). A
                     memory fault is cleared. A running capture is aborted
                     (BUSY 0, ABORTED 1, DONE 0, capture-ended interrupt), the
                     read stream stops (STREAM 0), and the memory contents are
