@@ -14,7 +14,7 @@ pins_source=${OOC_PINS_SOURCE:-rtl/io/hyperram_io.v}
 # stand-ins, its tristates dropped and its outputs folded into CK_N so nothing
 # is removed
 sed -e 's/^\(\s*\)ODDRX1F /\1ooc_oddr /' \
-    -e 's/^\(\s*\)DELAYG #(/\1ooc_delay #(/' \
+    -e 's/^\(\s*\)DELAYF #(/\1ooc_delay #(/' \
     -e 's/^\(\s*\)DCCA /\1ooc_clock_buffer /' \
     -e '/assign hr_dq\[bit_index\] =/d' \
     -e '/assign hr_rwds =/d' \

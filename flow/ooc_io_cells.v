@@ -24,15 +24,22 @@ module ooc_oddr (
 
 endmodule
 
+// The tap controls have no fabric stand-in, so the controller's LOADN and
+// MOVE registers are pruned out of context
 module ooc_delay #(
    parameter DEL_MODE  = "USER_DEFINED",
    parameter DEL_VALUE = 0
 ) (
    input  wire A,
-   output wire Z
+   input  wire LOADN,
+   input  wire MOVE,
+   input  wire DIRECTION,
+   output wire Z,
+   output wire CFLAG
 );
 
-   assign Z = A;
+   assign Z     = A;
+   assign CFLAG = 1'b0;
 
 endmodule
 
