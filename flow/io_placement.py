@@ -4,7 +4,7 @@
 import re
 
 # Capture cells clocked by the delayed RWDS
-# DQ must reach these before the strobe, which comes through the DELAYG and
+# DQ must reach these before the strobe, which comes through the DELAYF and
 # the global network, so they are kept in the rows below the DQ and RWDS pads
 # whatever the placer does with the capture engine. The static placer's
 # legaliser retries a carry chain or LUT RAM in its region until it finds a
