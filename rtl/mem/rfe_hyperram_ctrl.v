@@ -170,9 +170,17 @@ module rfe_hyperram_ctrl #(
    /* verilator lint_off UNUSEDSIGNAL */
    wire [7:0]  tap_sum    = {1'b0, cal_first} + {1'b0, cal_last};
    /* verilator lint_on UNUSEDSIGNAL */
-   wire        run_longer = ~cal_found | ((tap - run_start) > (cal_last - cal_first));
+   reg         run_longer;
 
    assign calibration = {cal_fault, 8'd0, cal_tap, 1'b0, cal_last, 1'b0, cal_first};
+
+   // Longer-run test, a cycle old
+   // Its inputs change only when a tap result is taken and in the tap moves,
+   // and hold through the recovery cycles before the next result, so the
+   // registered test is exact where it is used. Unregistered, the subtract
+   // and compare set the clk_mem critical path.
+   always @(posedge clk_mem)
+      run_longer <= ~cal_found | ((tap - run_start) > (cal_last - cal_first));
 
    // Registered view of the capture FIFO
    // The FIFO flags come through the pointer synchronizer, the Gray decode
