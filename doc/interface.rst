@@ -256,7 +256,7 @@ Read capture window after the strobe edge    1.05 to 4.20 ns         0.8 + 0.25 
 RWDS delay (DELAYF) tap size                 25 ps                   assumed, 16.7 to 33.3 ps covered
 RWDS delay range                             taps 0 to 127           set by the calibration
 DQ pad to capture cell route                 0.86 to 1.83 ns         routed
-RWDS pad to DELAYF, DELAYF to DCCA           0.05 and 1.00 ns        routed with the DELAYG (run 24)
+RWDS pad to DELAYF, DELAYF to DCCA           0.05 and 1.00 ns        routed, DELAYG and DELAYF alike
 Strobe insertion (DELAYF at tap 0, DCCA,     0 to 4 ns covered       assumed, not reported by nextpnr
 global network)
 Passing taps, 0 ns of insertion              110 to 127 (16.7 ps),   computed below
@@ -428,8 +428,7 @@ when a routed netlist, a net or a report section is missing, and
 figures of the four seeds of run 24, made with the commands of that target
 (run by hand on seeds 2 to 4) while the strobe still passed a DELAYG, are
 given in the following table, in ns. The strobe row takes the DELAYG as
-2.5 ns and no insertion. The design with the DELAYF has not been placed and
-routed, so its routed figures and passing taps have not been read.
+2.5 ns and no insertion.
 
 ==========================================  ==============  ==============  ==============  ==============
 Figure                                      Seed 1          Seed 2          Seed 3          Seed 4
@@ -456,6 +455,32 @@ routed design, and the budgets take them from the published figures or mark
 them as assumed. The routes into and out of the I/O registers are the fixed
 0.05 and 0.10 ns of nextpnr's model. The widest spread of DQ routes (1.11 ns,
 seed 4) narrows the span of passing tap delays to 3.15 - 1.11 = 2.04 ns.
+
+The design with the DELAYF was placed and routed by hand on seed 1 alone,
+twice, with ``make io-timing SEEDS=1 PNR_JOBS=1`` and then
+``make timing SEEDS=1``, which fails by rule on one seed but prints that
+seed's figures. The second netlist differs from the first only by a
+registered compare in the calibration. The results are given in the
+following table. The placement of the capture cells, and with it the DQ
+spread, changes from one netlist to the next, so the check can fail on a
+seed although the arithmetic of section 4.3 holds for the run 24 routes.
+
+===========================================  ===========================  ===========================
+Figure                                       First netlist                Second netlist
+===========================================  ===========================  ===========================
+RWDS pad to DELAYF, DELAYF to DCCA           0.050, 1.003 ns              0.050, 1.003 ns
+DQ pad to capture cell route                 0.782 to 2.064 ns            1.091 to 1.755 ns
+Passing taps at 0 ns, 16.7 and 33.3 ps       124 to 127, 62 to 117        105 to 127, 53 to 127
+Passing taps at 4 ns, 16.7 and 33.3 ps       none, none                   0 to 14, 0 to 7
+Highest insertion with a passing tap         3.93 ns, FAIL                above 4 ns, met
+``clk_mem`` setup slack                      2.120 ns                     2.765 ns
+Every clock, setup and hold                  met                          ``clk_dp`` fails by 0.058 ns
+===========================================  ===========================  ===========================
+
+The ``clk_dp`` path that fails on the second netlist runs from the
+datapath's ready hold register to the reset of the ADC B result crossing and
+has no part in the capture engine. Seeds 2 to 4 were not run on either
+netlist.
 
 5 Register map
 ==============
