@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: all lint synth pack-check pnr timing pins crossings detector crossings-netlist bitstream release ooc ooc-datapath \
-        io-timing test-pins test-flow test-detector test-io-timing test-placement test-timing test-release test-routed-delays clean
+        io-timing test-pins test-flow test-detector test-io-timing test-placement test-timing test-release test-routed-delays check-burst-start clean
 
 # ============================================================================
 # Settings
@@ -174,6 +174,10 @@ test-timing:
 
 test-release:
 	flow/test_release.sh
+
+# Burst-start compare of the HyperRAM controller, SAT proof and its mutants
+check-burst-start:
+	tests/check_burst_start.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/bitstream $(BUILD)/ooc

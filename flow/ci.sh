@@ -37,6 +37,7 @@ build_group() {
    step test-release make test-release
    step test-routed-delays make test-routed-delays
    step test-ooc-capture flow/test_ooc_capture.sh
+   step burst-start make check-burst-start
    step mutants     env RFE_NETLIST="$PWD/build/synth/rfe_top.json" python3 flow/mutate.py run
 }
 
