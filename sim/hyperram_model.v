@@ -127,6 +127,78 @@ module hyperram_model #(
    assign hr_rwds = rwds_enable ? rwds_out : 1'bz;
 
    // ========================================================================
+   // Read timing at the FPGA's capture cells
+   // ========================================================================
+   // Off unless a testbench sets it. The FPGA's own delays, which the pins of
+   // the design do not carry, are added here to read data: the RWDS clock
+   // route and insertion delay on every RWDS edge, and the route of each DQ
+   // bit. DQ then reads a random bit from dq_lead_ps before to dq_settle_ps
+   // after the start of each byte. Each bit gets two delayed assignments a
+   // byte, which Icarus keeps apart and Verilator may merge, so the knobs are
+   // for Icarus testbenches.
+   reg      read_timing;
+   realtime rwds_read_delay;
+   realtime dq_read_delay [0:7];
+   realtime dq_lead_ps;
+   realtime dq_settle_ps;
+   integer  unstable_seed;
+
+   integer delay_bit;
+   initial begin
+      read_timing     = 1'b0;
+      rwds_read_delay = 0.0;
+      dq_lead_ps      = 0.0;
+      dq_settle_ps    = 0.0;
+      unstable_seed   = 1;
+      for (delay_bit = 0; delay_bit < 8; delay_bit = delay_bit + 1)
+         dq_read_delay[delay_bit] = 0.0;
+   end
+
+   task set_strobe_delay;
+      input real delay_ps;
+      begin
+         rwds_read_delay = delay_ps;
+         read_timing     = 1'b1;
+      end
+   endtask
+
+   task set_dq_delay;
+      input integer bit_index;
+      input real    delay_ps;
+      begin
+         dq_read_delay[bit_index] = delay_ps;
+         read_timing              = 1'b1;
+      end
+   endtask
+
+   task set_dq_window;
+      input real lead_ps;
+      input real settle_ps;
+      begin
+         dq_lead_ps   = lead_ps;
+         dq_settle_ps = settle_ps;
+         read_timing  = 1'b1;
+      end
+   endtask
+
+   // One read byte onto DQ, bit by bit, from the CK edge that sends it
+   task send_read_byte;
+      input [7:0] value;
+      integer     bit_index;
+      reg   [7:0] noise;
+      begin
+         noise = $random(unstable_seed) & 8'hFF;
+         for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
+            if (dq_lead_ps + dq_settle_ps > 0.0) begin
+               dq_out[bit_index] <= #(CLOCK_TO_DATA_PS + dq_read_delay[bit_index] - dq_lead_ps) noise[bit_index];
+               dq_out[bit_index] <= #(CLOCK_TO_DATA_PS + dq_read_delay[bit_index] + dq_settle_ps) value[bit_index];
+            end else
+               dq_out[bit_index] <= #(CLOCK_TO_DATA_PS + dq_read_delay[bit_index]) value[bit_index];
+         end
+      end
+   endtask
+
+   // ========================================================================
    // Chip select timing
    // ========================================================================
    realtime cs_fall;
@@ -225,12 +297,23 @@ module hyperram_model #(
       receiving         = 1'b0;
    end
 
-   always @(hr_dq or hr_rwds)
-      if (receiving) begin
+   // Only the controller's own drive is checked. The memory drives RWDS from
+   // CS_N low to the end of a read's command, and that edge must not count.
+   always @(hr_dq)
+      if (receiving && !dq_enable)
+         input_changed;
+
+   always @(hr_rwds)
+      if (receiving && !rwds_enable)
+         input_changed;
+
+   task input_changed;
+      begin
          last_input_change = $realtime;
          if ($realtime - last_ck_edge < HOLD_MIN_PS)
             report_error("DQ or RWDS hold time");
       end
+   endtask
 
    // ========================================================================
    // Command, latency and data
@@ -284,7 +367,10 @@ module hyperram_model #(
             end
          end else if (edge_count >= data_edge) begin
             if (is_read && pause_edges > 0) begin
-               rwds_out    <= #(CLOCK_TO_DATA_PS) 1'b0;
+               if (read_timing)
+                  rwds_out <= #(CLOCK_TO_DATA_PS + rwds_read_delay) 1'b0;
+               else
+                  rwds_out <= #(CLOCK_TO_DATA_PS) 1'b0;
                pause_edges  = pause_edges - 1;
             end else if (is_read) begin
                if (is_register)
@@ -294,9 +380,14 @@ module hyperram_model #(
                   read_byte = memory[burst_address(word_address, burst_words) % WORDS][15:8];
                else
                   read_byte = memory[burst_address(word_address, burst_words) % WORDS][7:0];
-               dq_out    <= #(CLOCK_TO_DATA_PS) read_byte;
+               if (read_timing) begin
+                  send_read_byte(read_byte);
+                  rwds_out <= #(CLOCK_TO_DATA_PS + rwds_read_delay) (edge_count % 2 == 0);
+               end else begin
+                  dq_out   <= #(CLOCK_TO_DATA_PS) read_byte;
+                  rwds_out <= #(CLOCK_TO_DATA_PS) (edge_count % 2 == 0);
+               end
                dq_enable <= #(CLOCK_TO_DATA_PS) 1'b1;
-               rwds_out  <= #(CLOCK_TO_DATA_PS) (edge_count % 2 == 0);
                if (edge_count % 2 == 1) begin
                   burst_words = burst_words + 1;
                   words_read  = words_read + 1;
