@@ -347,6 +347,16 @@ module tb_mem_cal;
       .spi_miso (spi_miso)
    );
 
+   // Read-past data
+   // A calibration read with the strobe a byte late takes its last byte from
+   // the word after the block, which wraps to word 0. That byte is set to
+   // match, so that only the calibration pattern can reject a late strobe.
+   localparam [31:0] CAL_WORD = (32'd1 << 22) - 32'd16;
+
+   always @(posedge hr_cs_n)
+      if (memory.is_read === 1'b0 && memory.is_register === 1'b0 && memory.word_address == CAL_WORD)
+         memory.memory[0][15:8] = memory.memory[CAL_WORD + 15][7:0];
+
    // ========================================================================
    // Checks
    // ========================================================================
