@@ -52,6 +52,7 @@ top_group() {
 unit_group() {
    step common      bash tb/unit/run_tb_common.sh
    step mem-reg     bash tb/unit/run_mem_reg.sh
+   step mem-cal     bash tb/unit/run_mem_cal.sh short
    step dsp-est     bash tests/run_dsp_est_units.sh
    step model       bash tests/run_model_tests.sh
 }
