@@ -514,7 +514,7 @@ module tb_mem_cal;
          check_value("MEM_CAL CAL_FAULT and unused bits", value & 32'hFF80_8080, 32'h0);
          check_range("MEM_CAL first passing tap", first, first_low, first_high);
          check_range("MEM_CAL last passing tap", last, last_low, last_high);
-         check_range("MEM_CAL tap chosen at the centre", chosen, (first + last) / 2, (first + last + 1) / 2);
+         check_value("MEM_CAL tap chosen, centre rounded down", chosen, (first + last) / 2);
          check_value("DELAYF tap equals the tap chosen", capture.pins.rwds_delay.tap, chosen);
       end
    endtask
