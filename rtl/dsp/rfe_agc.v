@@ -27,6 +27,7 @@ module rfe_agc #(
 
    localparam POWER_WIDTH = 32 + FRAME_LOG2;
    localparam MAX_CODE    = 8'd191;
+   localparam [7:0] START_CODE = INITIAL_CODE;
 
    // Gain mantissa, round(32768 * 2^(m/16))
    function [16:0] mantissa;
@@ -52,28 +53,26 @@ module rfe_agc #(
    endfunction
 
    // Stage flags, bit s is set s cycles after in_strobe
-   reg [8:1] stage;
+   reg [7:1] stage;
 
    always @(posedge clk_dp)
       if (rst_dp)
-         stage <= 8'd0;
+         stage <= 7'd0;
       else
-         stage <= {stage[7:1], in_strobe};
+         stage <= {stage[6:1], in_strobe};
 
-   // Input capture, Q moves up behind I
-   reg signed [17:0] sample_i;
+   // Input capture
+   // I goes straight to the multiplier on the strobe, Q a cycle later.
    reg signed [17:0] sample_q;
    reg [28:0]        sample_index;
    reg               sample_last;
 
    always @(posedge clk_dp)
       if (in_strobe) begin
-         sample_i     <= in_i;
          sample_q     <= in_q;
          sample_index <= in_index;
          sample_last  <= &in_index[FRAME_LOG2-1:0];
-      end else if (stage[1])
-         sample_i     <= sample_q;
+      end
 
    // Frame bookkeeping
    reg frame_seen;
@@ -91,226 +90,15 @@ module rfe_agc #(
             frame_hold <= frame_hold || !in_band_ok || !enable;
       end
 
-   // Gain code taken by the next sample
+   // Gain code and its clamped neighbours
    reg [7:0] code;
    reg [7:0] previous_code;
    reg       pending;
-   reg       step_down_2;
-   reg       step_down_1;
-   reg       step_up_2;
-   reg       step_up_1;
    reg [7:0] code_down_2;
    reg [7:0] code_down_1;
    reg [7:0] code_up_2;
    reg [7:0] code_up_1;
-   reg [7:0] code_next;
 
-   always @(*)
-      if (!pending)
-         code_next = code;
-      else if (step_down_2)
-         code_next = code_down_2;
-      else if (step_down_1)
-         code_next = code_down_1;
-      else if (step_up_2)
-         code_next = code_up_2;
-      else if (step_up_1)
-         code_next = code_up_1;
-      else
-         code_next = code;
-
-   // Candidate settings
-   // Every candidate code carries its window index, shift and mantissa. They
-   // settle two cycles after a code change, well before the next stage 1,
-   // which then only selects among them. A step of one code is always
-   // settled, and a step of two only where the clamp makes it one.
-   function [25:0] setting;
-      input [7:0] candidate_code;
-      setting = {4'd11 - candidate_code[7:4], 5'd17 - {1'b0, candidate_code[7:4]},
-                 mantissa(candidate_code[3:0])};
-   endfunction
-
-   reg [25:0] candidate [0:4];
-   reg [25:0] chosen;
-   reg        near_low;
-   reg        near_high;
-   reg        near_previous;
-   reg        chosen_settled;
-
-   always @(posedge clk_dp) begin
-      candidate[0]  <= setting(code);
-      candidate[1]  <= setting(code_down_2);
-      candidate[2]  <= setting(code_down_1);
-      candidate[3]  <= setting(code_up_2);
-      candidate[4]  <= setting(code_up_1);
-      near_low      <= code[7:1] == 7'd0;
-      near_high     <= code[7:1] == MAX_CODE[7:1];
-      near_previous <= code == previous_code || code == previous_code + 8'd1 ||
-                       code + 8'd1 == previous_code;
-   end
-
-   // The choice is kept one-hot (pick) beside the step flags, so the
-   // candidate reaches the multiplier's B operand through an AND-OR rather
-   // than a chain of priority selects
-   reg [4:0] pick;
-   integer   choice;
-
-   always @(*) begin
-      chosen = 26'd0;
-      for (choice = 0; choice < 5; choice = choice + 1)
-         if (pick[choice])
-            chosen = chosen | candidate[choice];
-      chosen_settled = (pick[1] ? near_low : 1'b1) & (pick[3] ? near_high : 1'b1);
-   end
-
-   // Shared multiplier, two gain products and two power products
-   // The operands and the product are registered inside the MULT18X18D. Its
-   // operand registers load every cycle, so the gain of the Q product is
-   // kept in a fabric copy rather than held in the operand register.
-   reg signed [17:0] operand_a_next;
-   reg signed [17:0] operand_b_next;
-   reg signed [17:0] gain_operand;
-   wire signed [35:0] product;
-   reg [4:0]         shift_amount;
-   reg [3:0]         fit_index;
-   reg [7:0]         code_used;
-   reg               settled_used;
-
-   (* keep *) wire signed [15:0] y_now;
-
-   // Power product select, registered so that y reaches both operands
-   // through one LUT. A gain product in the same cycle keeps priority.
-   reg square_select;
-
-   always @(posedge clk_dp)
-      if (rst_dp)
-         square_select <= 1'b0;
-      else
-         square_select <= (stage[3] | stage[4]) && !in_strobe;
-
-   (* keep *) wire signed [17:0] operand_b_gain = stage[1] ? $signed({1'b0, chosen[16:0]}) : gain_operand;
-
-   always @(*) begin
-      operand_a_next = sample_i;
-      operand_b_next = operand_b_gain;
-      if (square_select) begin
-         operand_a_next = {{2{y_now[15]}}, y_now};
-         operand_b_next = {{2{y_now[15]}}, y_now};
-      end
-   end
-
-   always @(posedge clk_dp)
-      if (stage[1]) begin
-         // While a decision is pending, previous_code equals code
-         gain_operand <= $signed({1'b0, chosen[16:0]});
-         code_used    <= code_next;
-         settled_used <= pending ? chosen_settled : near_previous;
-         shift_amount <= chosen[21:17];
-         fit_index    <= chosen[25:22];
-      end
-
-   rfe_mult18 multiplier (
-      .clk (clk_dp),
-      .a   (operand_a_next),
-      .b   (operand_b_next),
-      .p   (product)
-   );
-
-   // Output scaling, y = sat16(((product >>> s) + 1) >>> 1) with s = 17 - e
-   /* verilator lint_off UNUSEDSIGNAL */
-   wire signed [35:0] product_shifted = product >>> shift_amount;
-   /* verilator lint_on UNUSEDSIGNAL */
-
-   // The window fits when every product bit above it equals the sign
-   reg [35:22] same_sign;
-   reg [11:0]  fits_at;
-   integer     b;
-   integer     k;
-
-   always @(*) begin
-      for (b = 22; b < 36; b = b + 1)
-         same_sign[b] = product[b] == product[35];
-      for (b = 0; b < 12; b = b + 1) begin
-         fits_at[b] = 1'b1;
-         for (k = 22 + b; k < 36; k = k + 1)
-            fits_at[b] = fits_at[b] & same_sign[k];
-      end
-   end
-
-   reg signed [16:0] window;
-   reg               window_fits;
-   reg               window_negative;
-
-   always @(posedge clk_dp) begin
-      window          <= product_shifted[16:0];
-      window_fits     <= fits_at[fit_index];
-      window_negative <= product[35];
-   end
-
-   wire [16:0] window_rounded = {window[16], window[16:1]} + {16'd0, window[0]};
-
-   // Only the largest window rounds past 32767. Its test reads the window
-   // itself, so it runs beside the adder rather than after it.
-   wire window_top = !window[16] && (&window[15:0]);
-
-   assign y_now = !window_fits ? (window_negative ? -16'sd32768 : 16'sd32767) :
-                  window_top   ? 16'sd32767 :
-                  window_rounded[15:0];
-
-   reg signed [15:0] y_i;
-
-   always @(posedge clk_dp)
-      if (stage[4])
-         y_i <= y_now;
-
-   // Output
-   always @(posedge clk_dp) begin
-      if (rst_dp)
-         out_strobe <= 1'b0;
-      else
-         out_strobe <= stage[5];
-
-      if (stage[5]) begin
-         out_i     <= y_i;
-         out_q     <= y_now;
-         out_index <= sample_index;
-         gain_code <= code_used;
-         gain_exp  <= code_used[7:4];
-         settled   <= settled_used;
-      end
-   end
-
-   // Frame power, cleared after the last sample of each frame
-   reg [POWER_WIDTH-1:0] power;
-
-   wire decide = stage[8] && sample_last;
-
-   always @(posedge clk_dp)
-      if (rst_dp || decide)
-         power <= {POWER_WIDTH{1'b0}};
-      else if (stage[6] || stage[7])
-         power <= power + {{(POWER_WIDTH-31){1'b0}}, product[30:0]};
-
-   // Thresholds on the frame mean
-   // Every compare is a carry-out test (>= or <) against a stored bound. The
-   // strict and inclusive tests store their limit plus one, because Yosys
-   // builds > and <= from the carry chain and a 33-bit equality tree, which
-   // put eight LUT levels between the frame power and the step flags.
-   reg [31:0] target_hold;
-   reg [32:0] limit_down_2;
-   reg [33:0] above_down_1;
-   reg [32:0] below_up_2;
-   reg [31:0] limit_up_1;
-
-   always @(posedge clk_dp) begin
-      target_hold  <= target;
-      limit_down_2 <= {target_hold, 1'b0};
-      above_down_1 <= {2'b0, target_hold} + {5'd0, target_hold[31:3]} + 34'd1;
-      below_up_2   <= {2'b0, target_hold[31:1]} + 33'd1;
-      limit_up_1   <= target_hold - {3'd0, target_hold[31:3]};
-   end
-
-   // Code candidates, clamped to 0 and 191
    always @(posedge clk_dp) begin
       if (code[7:1] == 7'd0)
          code_down_2 <= 8'd0;
@@ -333,14 +121,257 @@ module rfe_agc #(
          code_up_1 <= code + 8'd1;
    end
 
+   // Candidate settings
+   // Every candidate carries its output shift as a one-hot select, the
+   // window's fit mask as a thermometer and its mantissa, so that the shift
+   // and the fit test are AND-OR trees. Candidates settle two cycles after a
+   // code change, well before the next strobe, which only selects among them.
+   localparam SETTING_WIDTH = 12 + 11 + 17;
+
+   function [SETTING_WIDTH-1:0] setting;
+      input [7:0] candidate_code;
+      reg   [11:0] shift_hot;
+      integer      position;
+      begin
+         for (position = 0; position < 12; position = position + 1)
+            shift_hot[position] = {28'd0, candidate_code[7:4]} == 11 - position;
+         for (position = 0; position < 11; position = position + 1)
+            setting[17 + position] = |(shift_hot >> (position + 1));
+         setting[39:28] = shift_hot;
+         setting[16:0]  = mantissa(candidate_code[3:0]);
+      end
+   endfunction
+
+   reg [SETTING_WIDTH-1:0] candidate [0:4];
+   reg                     near_low;
+   reg                     near_high;
+   reg                     near_previous;
+
+   always @(posedge clk_dp) begin
+      candidate[0]  <= setting(code);
+      candidate[1]  <= setting(code_down_2);
+      candidate[2]  <= setting(code_down_1);
+      candidate[3]  <= setting(code_up_2);
+      candidate[4]  <= setting(code_up_1);
+      near_low      <= code[7:1] == 7'd0;
+      near_high     <= code[7:1] == MAX_CODE[7:1];
+      near_previous <= code == previous_code || code == previous_code + 8'd1 ||
+                       code + 8'd1 == previous_code;
+   end
+
+   // One-hot step choice
+   reg [4:0]  pick;
+   reg [22:0] chosen_window;
+   reg [16:0] stepped;
+   reg [7:0]  code_next;
+   reg        chosen_settled;
+   integer    choice;
+
+   always @(*) begin
+      chosen_window = 23'd0;
+      stepped       = 17'd0;
+      for (choice = 0; choice < 5; choice = choice + 1)
+         if (pick[choice])
+            chosen_window = chosen_window | candidate[choice][39:17];
+      for (choice = 1; choice < 5; choice = choice + 1)
+         if (pick[choice])
+            stepped = stepped | candidate[choice][16:0];
+      code_next = ({8{pick[0]}} & code) | ({8{pick[1]}} & code_down_2) | ({8{pick[2]}} & code_down_1) |
+                  ({8{pick[3]}} & code_up_2) | ({8{pick[4]}} & code_up_1);
+      chosen_settled = (pick[1] ? near_low : 1'b1) & (pick[3] ? near_high : 1'b1);
+   end
+
+   // Shared multiplier, two gain products and two power products
+   // The operands and the product are registered inside the MULT18X18D. Its
+   // operand registers load every cycle, so the mantissa in use is kept in
+   // a fabric copy (gain_mantissa) rather than held in the operand register.
+   // The I product loads on the strobe itself, which brings the power
+   // products, and so the frame decision, a cycle ahead of the next strobe.
+   wire signed [17:0] operand_a_next;
+   wire signed [17:0] operand_b_next;
+   reg [16:0]         gain_mantissa;
+   wire signed [35:0] product;
+   reg [11:0]         shift_select;
+   reg [10:0]         fit_mask;
+   reg [7:0]          code_used;
+   reg                settled_used;
+
+   (* keep *) wire signed [15:0] y_now;
+
+   // Power product select, registered, and clear for the Q gain product
+   reg square_select;
+
+   always @(posedge clk_dp)
+      if (rst_dp)
+         square_select <= 1'b0;
+      else
+         square_select <= (stage[2] | stage[3]) && !in_strobe;
+
+   // Mantissa for the gain products
+   // A step decided at the end of the last frame loads its candidate on the
+   // strobe, otherwise the mantissa in use is kept. The step candidates meet
+   // in one LUT level, so the choice reaches the B operand in three.
+   wire                 load_step = in_strobe && !pick[0];
+   (* keep *) wire [16:0] gain_next = load_step ? stepped : gain_mantissa;
+
+   always @(posedge clk_dp)
+      if (rst_dp)
+         gain_mantissa <= mantissa(START_CODE[3:0]);
+      else if (in_strobe)
+         gain_mantissa <= gain_next;
+
+   // y reaches both operands through one LUT. Each select is a module of
+   // its own, because the mapper otherwise builds the sign bits of one
+   // operand from those of the other behind a second LUT.
+   (* keep *) wire signed [17:0] sample_next = in_strobe ? in_i : sample_q;
+
+   rfe_agc_select square_a (
+      .select    (square_select),
+      .when_set  ({{2{y_now[15]}}, y_now}),
+      .otherwise (sample_next),
+      .value     (operand_a_next)
+   );
+
+   rfe_agc_select square_b (
+      .select    (square_select),
+      .when_set  ({{2{y_now[15]}}, y_now}),
+      .otherwise ({1'b0, gain_next}),
+      .value     (operand_b_next)
+   );
+
+   always @(posedge clk_dp)
+      if (stage[1]) begin
+         // While a decision is pending, previous_code equals code
+         code_used    <= code_next;
+         settled_used <= pending ? chosen_settled : near_previous;
+         shift_select <= chosen_window[22:11];
+         fit_mask     <= chosen_window[10:0];
+      end
+
+   rfe_mult18 multiplier (
+      .clk (clk_dp),
+      .a   (operand_a_next),
+      .b   (operand_b_next),
+      .p   (product)
+   );
+
+   // Output scaling, y = sat16(((product >>> s) + 1) >>> 1) with s = 17 - e
+   // The window is product[s+16:s], and it fits when every product bit above
+   // it equals the sign.
+   reg [16:0] window_next;
+   reg [12:0] fit_test;
+   integer    b;
+   integer    k;
+
+   // The fit test is kept as a tree of three LUT levels, which the mapper
+   // otherwise builds as a chain
+   (* keep *) wire [12:0] fit_term  = fit_test;
+   (* keep *) wire [3:0]  fit_group = {&fit_term[12:9], &fit_term[8:6], &fit_term[5:3], &fit_term[2:0]};
+   wire                   fits_next = &fit_group;
+
+   always @(*) begin
+      window_next = 17'd0;
+      for (b = 0; b < 12; b = b + 1)
+         for (k = 0; k < 17; k = k + 1)
+            window_next[k] = window_next[k] | (shift_select[b] & product[6 + b + k]);
+
+      for (k = 0; k < 13; k = k + 1)
+         fit_test[k] = product[22 + k] == product[35];
+      fit_test[10:0] = fit_test[10:0] | fit_mask;
+   end
+
+   reg signed [16:0] window;
+   reg               window_fits;
+   reg               window_negative;
+
+   always @(posedge clk_dp) begin
+      window          <= window_next;
+      window_fits     <= fits_next;
+      window_negative <= product[35];
+   end
+
+   wire [16:0] window_rounded = {window[16], window[16:1]} + {16'd0, window[0]};
+
+   // Only the largest positive window rounds past 32767, which shows as bit
+   // 15 of the rounded value. A fitting window has its sign in bit 16, so the
+   // test needs no more inputs than the saturation itself.
+   wire window_over = !window_negative && window_rounded[15];
+
+   assign y_now = !window_fits ? (window_negative ? -16'sd32768 : 16'sd32767) :
+                  window_over  ? 16'sd32767 :
+                  window_rounded[15:0];
+
+   reg signed [15:0] y_i;
+   reg signed [15:0] y_q;
+
+   always @(posedge clk_dp) begin
+      if (stage[3])
+         y_i <= y_now;
+      if (stage[4])
+         y_q <= y_now;
+   end
+
+   // Output
+   always @(posedge clk_dp) begin
+      if (rst_dp)
+         out_strobe <= 1'b0;
+      else
+         out_strobe <= stage[5];
+
+      if (stage[5]) begin
+         out_i     <= y_i;
+         out_q     <= y_q;
+         out_index <= sample_index;
+         gain_code <= code_used;
+         gain_exp  <= code_used[7:4];
+         settled   <= settled_used;
+      end
+   end
+
+   // Frame power, cleared after the last sample of each frame
+   reg [POWER_WIDTH-1:0] power;
+
+   wire decide = stage[7] && sample_last;
+
+   always @(posedge clk_dp)
+      if (rst_dp || decide)
+         power <= {POWER_WIDTH{1'b0}};
+      else if (stage[5] || stage[6])
+         power <= power + {{(POWER_WIDTH-31){1'b0}}, product[30:0]};
+
+   // Thresholds on the frame mean
+   // Every compare is a carry-out test (>= or <) against a stored bound. The
+   // strict and inclusive tests store their limit plus one, because Yosys
+   // builds > and <= from the carry chain and a 33-bit equality tree, which
+   // put eight LUT levels between the frame power and the step flags. The
+   // bounds are loaded from target without a holding register, so that a
+   // target still counts from the same cycle now that the decision is a
+   // cycle earlier.
+   reg [32:0] limit_down_2;
+   reg [33:0] above_down_1;
+   reg [32:0] below_up_2;
+   reg [31:0] limit_up_1;
+
+   always @(posedge clk_dp) begin
+      limit_down_2 <= {target, 1'b0};
+      above_down_1 <= {2'b0, target} + {5'd0, target[31:3]} + 34'd1;
+      below_up_2   <= {2'b0, target[31:1]} + 33'd1;
+      limit_up_1   <= target - {3'd0, target[31:3]};
+   end
+
    // Decision on the last sample of a frame, applied to the next sample
+   // For a nonzero target the bounds are ordered (2T >= T + T/8 + 1 >
+   // T - T/8 >= T/2 + 1), so a step by two implies the step by one in the
+   // same direction and excludes the other direction, and every pick is one
+   // LUT after the compares. A zero target always steps down by two, which
+   // the down_2 terms of pick[3] and pick[0] cover.
    wire [31:0] mean_power = power[POWER_WIDTH-1:FRAME_LOG2];
    wire        adjust     = frame_seen && !frame_hold;
 
-   wire next_down_2 = adjust && {1'b0, mean_power} >= limit_down_2;
-   wire next_down_1 = adjust && {2'b0, mean_power} >= above_down_1;
-   wire next_up_2   = adjust && {1'b0, mean_power} < below_up_2;
-   wire next_up_1   = adjust && mean_power < limit_up_1;
+   wire down_2 = {1'b0, mean_power} >= limit_down_2;
+   wire down_1 = {2'b0, mean_power} >= above_down_1;
+   wire up_2   = {1'b0, mean_power} < below_up_2;
+   wire up_1   = mean_power < limit_up_1;
 
    always @(posedge clk_dp)
       if (rst_dp) begin
@@ -351,15 +382,11 @@ module rfe_agc #(
       end else if (decide) begin
          previous_code <= code;
          pending       <= 1'b1;
-         step_down_2   <= next_down_2;
-         step_down_1   <= next_down_1;
-         step_up_2     <= next_up_2;
-         step_up_1     <= next_up_1;
-         pick[1]       <= next_down_2;
-         pick[2]       <= !next_down_2 && next_down_1;
-         pick[3]       <= !next_down_2 && !next_down_1 && next_up_2;
-         pick[4]       <= !next_down_2 && !next_down_1 && !next_up_2 && next_up_1;
-         pick[0]       <= !next_down_2 && !next_down_1 && !next_up_2 && !next_up_1;
+         pick[1]       <= adjust && down_2;
+         pick[2]       <= adjust && !down_2 && down_1;
+         pick[3]       <= adjust && !down_2 && up_2;
+         pick[4]       <= adjust && !up_2 && up_1;
+         pick[0]       <= !adjust || (!down_2 && !down_1 && !up_1);
       end else if (stage[1]) begin
          code          <= code_next;
          pending       <= 1'b0;
@@ -367,5 +394,22 @@ module rfe_agc #(
       end
 
 endmodule
+
+// ============================================================================
+// Operand select kept apart from the AGC's own logic
+// ============================================================================
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module rfe_agc_select (
+   input  wire        select,
+   input  wire [17:0] when_set,
+   input  wire [17:0] otherwise,
+   output wire [17:0] value
+);
+
+   assign value = select ? when_set : otherwise;
+
+endmodule
+/* verilator lint_on DECLFILENAME */
 
 `default_nettype wire
