@@ -727,20 +727,33 @@ module rfe_datapath #(
    // N+16 is ready, and the previous state covers the outputs in between.
    reg  [12:0] ready_bank [0:1];
    wire [63:0] ready_state;
-   integer     bank_band;
 
-   // Only the sign and the upper bits of the distance are used
-   /* verilator lint_off UNUSEDSIGNAL */
-   wire [28:0] since_swap [0:1];
-   /* verilator lint_on UNUSEDSIGNAL */
+   // Each band compares its own copy of the index, taken with the index
+   // plus 64 from the same AGC output as ready_hold, against
+   // bank_state_from. The test from - 64 <= index < from (modulo 2^29) is
+   // then two carry-out compares and one LUT, where a 29-bit difference,
+   // a 23-bit AND and the select had followed one shared register.
+   wire [29:0] ready_ahead = {1'b0, y_index[0]} + 30'd64;
 
-   assign since_swap[0] = ready_near[28:0] - bank_state_from[0];
-   assign since_swap[1] = ready_near[28:0] - bank_state_from[1];
+   generate
+      for (c = 0; c < 2; c = c + 1) begin : bank_window
+         wire [28:0] index;
+         wire [29:0] index_ahead;
 
-   always @(posedge clk_dp)
-      for (bank_band = 0; bank_band < 2; bank_band = bank_band + 1)
-         ready_bank[bank_band] <= (since_swap[bank_band][28] && (&since_swap[bank_band][27:6]))
-                                  ? bank_state_before[bank_band] : bank_state[bank_band];
+         rfe_hold #(.WIDTH(59)) index_hold (
+            .clk (clk_dp),
+            .d   ({ready_ahead, y_index[0]}),
+            .q   ({index_ahead, index})
+         );
+
+         wire below_from = index < bank_state_from[c];
+         wire from_ahead = bank_state_from[c] <= index_ahead[28:0];
+         wire in_window  = index_ahead[29] ? (below_from | from_ahead) : (below_from & from_ahead);
+
+         always @(posedge clk_dp)
+            ready_bank[c] <= in_window ? bank_state_before[c] : bank_state[c];
+      end
+   endgenerate
 
    // State byte: mode in [7:6] (0 zero taps of a restart, 1 acquiring,
    // 2 tracking) and gear in [4:0]
