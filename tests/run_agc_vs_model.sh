@@ -27,5 +27,5 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $coverage_build -GFR
     > "$out/build_agc.log" 2>&1 || { tail -30 "$out/build_agc.log"; exit 1; }
 
 "$out/obj_agc/tb_agc" $(cat "$out/plusargs") $EXTRA_PLUSARGS $coverage_run > "$out/agc.log"
-grep -E 'MISMATCH|MISSING|FAIL|passed' "$out/agc.log" | head -12
+grep -E 'MISMATCH|MISSING|FAIL|passed|frame steps' "$out/agc.log" | head -12
 grep -Eq '^[0-9]+ passed, 0 failed$' "$out/agc.log"

@@ -158,6 +158,8 @@ module tb_agc;
    integer failed = 0;
    integer shown  = 0;
    integer seen   = 0;
+   integer steps  = 0;
+   integer steps_passed = 0;
    reg [31:0] expect_y;
    reg [7:0]  expect_code;
    reg [7:0]  previous_code;
@@ -173,10 +175,15 @@ module tb_agc;
                              gain_bits[out_index[k] - (1 << FRAME_LOG2)][8 * k +: 8];
             expect_settled = expect_code == previous_code || expect_code == previous_code + 8'd1 ||
                              expect_code + 8'd1 == previous_code;
+            // First sample of a frame after a code step, where a late code shows
+            if (expect_code != previous_code && out_index[k] % (1 << FRAME_LOG2) == 0)
+               steps = steps + 1;
             if ({out_i[k], out_q[k]} == expect_y && gain_code[k] == expect_code &&
-                gain_exp[k] == expect_code[7:4] && settled[k] == expect_settled)
+                gain_exp[k] == expect_code[7:4] && settled[k] == expect_settled) begin
                passed = passed + 1;
-            else begin
+               if (expect_code != previous_code && out_index[k] % (1 << FRAME_LOG2) == 0)
+                  steps_passed = steps_passed + 1;
+            end else begin
                failed = failed + 1;
                if (shown < 10) begin
                   shown = shown + 1;
@@ -194,6 +201,11 @@ module tb_agc;
       if (seen != 8 * outputs) begin
          $display("MISSING: %0d of %0d outputs seen", seen, 8 * outputs);
          failed = failed + 8 * outputs - seen;
+      end
+      $display("frame steps: %0d of %0d first samples after a code step equal", steps_passed, steps);
+      if (steps == 0) begin
+         $display("FAIL: no code step at a frame start was compared");
+         failed = failed + 1;
       end
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
