@@ -731,8 +731,8 @@ module rfe_datapath #(
    // Each band compares its own copy of the index, taken with the index
    // plus 64 from the same AGC output as ready_hold, against
    // bank_state_from. The test from - 64 <= index < from (modulo 2^29) is
-   // then two carry-out compares and one LUT, where a 29-bit difference,
-   // a 23-bit AND and the select had followed one shared register.
+   // then two borrows and one LUT, where a 29-bit difference, a 23-bit AND
+   // and the select had followed one shared register.
    wire [29:0] ready_ahead = {1'b0, y_index[0]} + 30'd64;
 
    generate
@@ -746,9 +746,12 @@ module rfe_datapath #(
             .q   ({index_ahead, index})
          );
 
-         wire below_from = index < bank_state_from[c];
-         wire from_ahead = bank_state_from[c] <= index_ahead[28:0];
-         wire in_window  = index_ahead[29] ? (below_from | from_ahead) : (below_from & from_ahead);
+         // Only the borrows are used, one carry chain each
+         /* verilator lint_off UNUSEDSIGNAL */
+         wire [29:0] to_from    = {1'b0, index} - {1'b0, bank_state_from[c]};
+         wire [29:0] ahead_from = {1'b0, index_ahead[28:0]} - {1'b0, bank_state_from[c]};
+         /* verilator lint_on UNUSEDSIGNAL */
+         wire        in_window  = index_ahead[29] ? (to_from[29] | !ahead_from[29]) : (to_from[29] & !ahead_from[29]);
 
          always @(posedge clk_dp)
             ready_bank[c] <= in_window ? bank_state_before[c] : bank_state[c];
