@@ -56,7 +56,9 @@ level later, so all five products meet in the same cycle, and the
 accumulator alternates between I and Q in two registers.
 
 The AGC uses one MULT18X18D in four of the eight cycles of a sample: the I and
-Q gain products and the two power products.
+Q gain products and the two power products. The I operand is taken from the
+input port on the strobe itself and the Q operand a cycle later, and y reaches
+both operands through one LUT of the power product select.
 
 2 Ports
 =======
@@ -123,18 +125,35 @@ band sample 8n+7 in, ``d_strobe`` of n            51
 
 ``d_strobe`` of output n is therefore on the cycle with
 ``dp_count == 8n + 58``, and ``d_index`` is derived from ``dp_count``. The
-AGC registers ``target`` twice before the frame decision, so a new target
-counts for every frame that ends at least 3 cycles after it is presented.
+AGC registers the four bounds derived from ``target`` once before the frame
+decision, so a new target counts for a frame when it is presented no later
+than 6 cycles after the strobe of the frame's last sample.
 
 The gain loop of the AGC closes in exactly 8 cycles, which is the spacing of
-the last sample of a frame and the first sample of the next. The power of the
-last sample is complete 7 cycles after its strobe, the four threshold flags
-are registered in the next cycle, and the code is chosen from them while the
-mantissa of the following sample is loaded. The thresholds are compared with
-``p = P >> FRAME_LOG2`` in the form ``p >= 2T``, ``p > T + (T >> 3)``,
-``p <= T >> 1`` and ``p < T - (T >> 3)``. The clamped candidates ``g - 2``,
-``g - 1``, ``g + 1`` and ``g + 2`` are prepared in advance, each with its
-mantissa, shift and window index, so the choice is a plain select.
+the last sample of a frame and the first sample of the next. The cycles of
+one sample, counted from its strobe, are given in the following table.
+
+=====  =====================================================================
+Cycle  Action
+=====  =====================================================================
+0      I and mantissa into the multiplier (a decided step takes its candidate)
+1      Q and mantissa into the multiplier
+2, 3   I and Q products shifted into the 17-bit window with the fit flag
+3, 4   y of I and of Q into both operands of the power product
+5, 6   the two power products added to the frame power
+7      last sample of a frame: four threshold flags compared with the frame
+       power and registered as a one-hot step choice, frame power cleared
+8      next strobe: the chosen candidate's mantissa into the multiplier
+=====  =====================================================================
+
+The thresholds are compared with ``p = P >> FRAME_LOG2`` in the form
+``p >= 2T``, ``p > T + (T >> 3)``, ``p <= T >> 1`` and ``p < T - (T >> 3)``.
+For a nonzero T the bounds are ordered, so every entry of the one-hot choice
+is one LUT after its compares, and a zero T always steps down by two. The
+clamped candidates ``g - 2``, ``g - 1``, ``g + 1`` and ``g + 2`` are prepared
+in advance, each with its mantissa, its shift as a one-hot select and its fit
+mask, so the choice is a plain select and the shift and fit test are AND-OR
+trees.
 
 4 Reset and start-up
 ====================
@@ -164,7 +183,8 @@ rearrangements are used and do not change any result:
 - ``y = sat16((r * mant + 2^(17-e)) >>> (18-e))`` is formed as
   ``sat16((w + 1) >>> 1)`` with ``w = (r * mant) >>> (17-e)``, where only 17
   bits of w are kept and a saturation flag is taken from the product bits
-  above them.
+  above them. A w that fits has its sign in bit 16, so the one rounding
+  overflow (w = 65535) is taken from bit 15 of the rounded value and the sign.
 
 6 Resources
 ===========
@@ -219,6 +239,19 @@ all five lanes, gives 415 LUT4, 610 CCU2C (1,635, +10.1 %) and 2,233
 flip-flops with 5 DP16KD, which is just over the tenth, so the ROM is
 needed for the budget.
 
+The AGC with its shortened gain loop was placed alone again with
+``make ooc UNIT=rfe_agc MHZ=163.84`` (static placer, default seed), and
+nextpnr was run on the same netlist with ``--seed 2``. The release AGC
+(commit aacff15) went through the same two runs. The results are given in
+the following table, with LUTs counted as above.
+
+======================  =======  ====  ================  ==========
+AGC                     LUTs     FF    default seed      seed 2
+======================  =======  ====  ================  ==========
+Release (aacff15)       1,060    592   186.36 MHz        190.08 MHz
+Shortened gain loop     928      621   203.71 MHz        199.84 MHz
+======================  =======  ====  ================  ==========
+
 7 Verification
 ==============
 
@@ -245,3 +278,45 @@ multiples of 2^12, which put the tone on an FFT bin, and two use every phase
 bit and are measured through a Blackman-Harris window. The worst spur is
 -114.4 dBc. With the phase correction removed
 (``tests/cases/nco_no_correction.sed``) it is -72.2 dBc and the check fails.
+
+``tests/run_agc_vs_model.sh`` runs eight ``rfe_agc`` against the model on
+``tests/cases/dp_short.json`` and also counts the first samples of a frame
+whose gain code differs from the frame before, where a code applied one
+sample late would show. It fails if there are none.
+
+``make prove-agc`` (``tests/prove_agc.sh``, outside CI) checks the AGC
+against its earlier versions, which ``tests/cases/agc/make_references.sh``
+writes from the history of ``rtl/dsp/rfe_agc.v``, and checks the depth of
+its loop. The checks are listed in the following table. Every check has a
+planted fault, applied to a copy by a ``sed`` script, that must make it fail,
+and a check that stops without a verdict fails the target. The MULT18X18D is
+represented by the behavioural registers of ``rfe_mult18``, except in the
+bounded check, where a stand-in that registers its two operands side by side
+replaces it, because the solvers did not finish with two multipliers whose
+operands arrive a cycle apart.
+
+======================================  ==========================================  ===============================
+Check                                   Method                                      Planted fault
+======================================  ==========================================  ===============================
+Each rewrite up to commit aacff15       ``equiv_make``, ``equiv_simple -seq 4``,    ``agc/bound_mutant.sed``
+against the version before it           ``equiv_induct -seq 4``
+Retimed loop against commit aacff15     SymbiYosys ``abc bmc3`` of both AGCs side   ``agc/retimed_mutant.sed``
+                                        by side over ``BOUND`` cycles (24 by
+                                        default) from a 3-cycle reset, frames of
+                                        2 samples, strobes at least 8 cycles
+                                        apart, outputs compared at every strobe
+Bank window of the slot assembly        combinational miter, ``sat``                ``ready_window_mutant.sed``
+Loop depth of ``rtl/dsp/rfe_agc.v``     ``tests/agc_levels.py`` after               the release AGC (5 levels)
+                                        ``synth_ecp5 -nowidelut``, at most 3 LUT
+                                        levels into the multiplier operands,
+                                        window, fit flag, step choice, code,
+                                        code used, power and mantissa
+======================================  ==========================================  ===============================
+
+The retimed loop moves registers, so ``equiv_induct`` leaves it unproven, and
+its bounded check is not a proof. 24 cycles cover the reset, the capture,
+products, scaling and outputs of the first samples and the frame
+bookkeeping, but not a frame decision and the sample after it, where the
+solvers did not finish a step within minutes. The gain steps at frame
+boundaries are covered by the model comparisons above and by the datapath
+comparisons.

@@ -16,6 +16,11 @@ import json
 import re
 import sys
 
+
+def error(message):
+    print(f"ERROR: {message}")
+    sys.exit(2)
+
 LUT_INPUTS = ("A", "B", "C", "D")
 CARRY_SIDES = {
     "S0": ("A0", "B0", "C0", "D0"),
@@ -28,7 +33,7 @@ def load(path, top):
     with open(path) as handle:
         modules = json.load(handle)["modules"]
     if top not in modules:
-        sys.exit(f"FAIL: module {top} not in {path}")
+        error(f"module {top} not in {path}")
     return modules[top]
 
 
@@ -59,7 +64,7 @@ def analyse(module):
     for name, cell in module["cells"].items():
         kind = cell["type"]
         if kind not in known:
-            sys.exit(f"FAIL: cell {name} of type {kind} is not handled")
+            error(f"cell {name} of type {kind} is not handled")
         pins = cell["connections"]
         if kind == "LUT4":
             drivers[pins["Z"][0]] = ("lut", [pins[p][0] for p in LUT_INPUTS if p in pins], [])
@@ -101,14 +106,14 @@ def depth_of(drivers, start):
         for source in inputs:
             found = depth(source)
             if found is None:
-                sys.exit(f"FAIL: combinational loop through net {bit}")
+                error(f"combinational loop through net {bit}")
             if (found[0] + 1, found[1]) > best[:2]:
                 best = (found[0] + 1, found[1], found[2])
                 parent[bit] = source
         for source in carry:
             found = depth(source)
             if found is None:
-                sys.exit(f"FAIL: combinational loop through net {bit}")
+                error(f"combinational loop through net {bit}")
             if (found[0], found[1] + 1) > best[:2]:
                 best = (found[0], found[1] + 1, found[2])
                 parent[bit] = source
@@ -145,7 +150,7 @@ def main():
     names = bit_names(module)
     drivers, start, endpoints = analyse(module)
     if not endpoints:
-        sys.exit("FAIL: no endpoints found")
+        error("no endpoints found")
     depth = depth_of(drivers, start)
     origins = {bit: register_of(cell) if cell != "input" else names.get(bit, "input")
                for bit, cell in start.items()}
@@ -182,8 +187,7 @@ def main():
     for pattern in args.group:
         matched = [group for group in groups if re.search(pattern, group)]
         if not matched:
-            print(f"FAIL: no endpoint matches {pattern}")
-            status = 1
+            error(f"no endpoint matches {pattern}")
         for group in matched:
             if groups[group][0] > args.limit:
                 print(f"FAIL: {group} has {groups[group][0]} LUT levels, limit {args.limit}")
