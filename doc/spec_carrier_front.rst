@@ -243,7 +243,8 @@ The AGC with its shortened gain loop was placed alone again with
 ``make ooc UNIT=rfe_agc MHZ=163.84`` (static placer, default seed), and
 nextpnr was run on the same netlist with ``--seed 2``. The release AGC
 (commit aacff15) went through the same two runs. The results are given in
-the following table, with LUTs counted as above.
+the following table, with LUTs counted as above. The 694 LUTs of the AGC in
+the resource table were measured on an earlier version of the unit.
 
 ======================  =======  ====  ================  ==========
 AGC                     LUTs     FF    default seed      seed 2
