@@ -46,7 +46,7 @@ wait
 
 # Requests that meet, on the trained lanes, and the mutants that must fail them
 vvp -n $out/tb_adc_band.vvp +skip_training=1 +phase=3000 +collisions=1 > $out/sweep/collisions.log &
-for case in tests/cases/adc_band_*.sed; do
+for case in tests/cases/adc_band_*.sed tests/cases/adc_elastic_*.sed; do
     name=$(basename $case .sed)
     target=$(sed -n 's/^# target: //p' $case)
     args=$(sed -n 's/^# args: //p' $case)
@@ -54,6 +54,10 @@ for case in tests/cases/adc_band_*.sed; do
     rm -rf $tree
     mkdir -p $tree/rtl
     cp -r rtl/adc $tree/rtl/
+    if [ -z "$target" ] || [ ! -f "$target" ]; then
+        echo "FAIL: $name names no target file" > $out/mutants/$name.log
+        continue
+    fi
     sed -f $case $target > $tree/$target
     if cmp -s $target $tree/$target; then
         echo "$name does not change $target" > $out/mutants/$name.log
@@ -87,10 +91,13 @@ wait
 
 grep -h "^tb_adc_band\|^tb_dp_quarter" $out/sweep/*.log
 failed=$(grep -L "^PASS" $out/sweep/*.log | wc -l)
-for case in tests/cases/adc_band_*.sed tests/cases/adc_clocks_*.sed; do
+for case in tests/cases/adc_band_*.sed tests/cases/adc_elastic_*.sed tests/cases/adc_clocks_*.sed; do
     name=$(basename $case .sed)
-    if grep -q "^FAIL" $out/mutants/$name.log; then
-        echo "$name caught: $(grep -m1 -E 'not detected|training started|starts, training|offset [0-9]+, reference|clk_dp90|fill class|counter drift|quiet flag' $out/mutants/$name.log | sed 's/^ *[0-9]* //')"
+    if grep -q "names no target" $out/mutants/$name.log; then
+        echo "$name not run, it names no target file"
+        failed=$((failed + 1))
+    elif grep -q "^FAIL" $out/mutants/$name.log; then
+        echo "$name caught: $(grep -m1 -E 'not detected|training started|starts, training|offset [0-9]+, reference|clk_dp90|fill class|counter drift|quiet flag|did not come up|declared a loss|gap of|runt|clock loss' $out/mutants/$name.log | sed 's/^ *[0-9]* //')"
     else
         echo "$name not caught, see $out/mutants/$name.log"
         failed=$((failed + 1))
