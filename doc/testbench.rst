@@ -161,10 +161,67 @@ except during a link reset.
 3.2 Latency in the carrier path
 -------------------------------
 
-The latency case sets every NCO word to 0, enables the eight carriers and
-applies a step to both ADCs at the same sample. The latency of a carrier is
+The latency case measures two figures for every carrier with every NCO word
+at 0 and the image taps at zero: the group delay of the linear-phase chain,
+which baseband timing advance depends on, and the first response to a step.
+
+With NCO words of 0 and zero image taps the chain from the ADC pins to the
+link pins is linear-phase. The CIC (order 6, decimation 4) has a symmetric
+response of 19 band samples and the channel FIR a symmetric response of
+FIR_TAPS taps at 30.72 Msps, so the response of output n to band sample t is
+symmetric about 8n - t = 2 FIR_TAPS, since the window of output n ends at band
+sample 8n + 7 (Datapath, Image Canceller and Estimator, section 11). Output n
+is presented at ``dp_count`` 8n + 104. The group delay is therefore
+104 + 2 FIR_TAPS ``clk_dp`` cycles from band sample to slot, plus the capture
+(ADC pin to band sample) and the link (slot to its first bit at the pins).
+FIR_TAPS is read from ``rtl/dsp/fir_coeffs.vh``. The expected figures are
+given in the following table.
+
+==========================  =======================  =======================
+Part                        32 taps                  40 taps
+==========================  =======================  =======================
+band sample to slot         64 samples, 168 cycles   80 samples, 184 cycles
+capture                     13.25 to 15.25 cycles    13.25 to 15.25 cycles
+slot to first link bit      73 to 90 ns              73 to 90 ns
+ADC pin to link pin         1,548.0 to 1,581.3 ns    1,678.2 to 1,711.5 ns
+==========================  =======================  =======================
+
+The capture takes 14.25 to 15.25 cycles on trained lanes (Clock and Reset
+Plan, section 5.4). The case runs untrained lanes, which lead their clock by
+a quarter period and are taken a cycle earlier, so the lower end is one
+cycle lower.
+
+The group delay is measured with an impulse train. Both ADC models play a
+train of 4,096 samples that holds one impulse (I = 0x600, Q = 0xD00) at
+every phase of the 8-sample output period, 513 samples apart, and every
+carrier is disabled first, so that every AGC holds its code. The response of
+a carrier to exactly one of the eight impulses must be symmetric about one
+output, word for word in I and Q, because rounding in the chain acts alike
+on both halves. That impulse is the centre sample of that output. The group
+delay of the carrier is the time from the ADC pin edge of the impulse to the
+first bit of the slot of that output, and it must lie in the window of the
+table. From the hierarchy the case also takes the band sample that carries
+the impulse and requires 8n - t = 2 FIR_TAPS exactly, with n from the frame
+and slot numbers of the slot, the capture part within its window and the
+link part within 73 to 90 ns.
+
+For the first response the carriers are enabled again and the input is held
+at zero for 90 us, so that every AGC reaches its highest code (191), and a
+step of 1000 on I and Q is applied to each ADC on a sample that is the centre
+of an output as the impulses found it. The first response of a carrier is
 the time from the ADC pin edge of the step sample to the first bit of the
-first slot in which the carrier's payload is not zero.
+first slot in which its payload is not zero. The first response moves by up
+to 7 samples with the place of the step in the output period and by the
+AGC's gain, because small outputs round to zero, so both are fixed.
+
+The two figures are measured four times: after bring-up, after a datapath
+reset (RESET.DP), after both START records are written back, which restarts
+both bands as after a reload, and after the ADC B clock has stopped for 3 us
+and band B has recovered alone. Both START writes and the clock stop must be
+counted in LOSS_COUNT and the records must read back unchanged. In every
+round both figures must be under 3 us, equal for the four carriers of a band
+(same impulse and same slot), apart by less than one sample between the
+bands, and within 100 ps of the first round.
 
 3.3 Carrier path against the reference model
 --------------------------------------------

@@ -821,45 +821,393 @@ module tb_top;
       end
    endtask
 
-   // Step into every carrier, first response on the link
-   task run_latency;
+   // ========================================================================
+   // Latency of the carrier path
+   // ========================================================================
+`include "fir_coeffs.vh"
+
+   // The chain is linear-phase with NCO words of 0 and zero image taps. Its
+   // response to band sample t is centred on output n with 8n - t = 2 FIR_TAPS
+   // (the CIC and the channel FIR, whose window ends at 8n + 7), and output n
+   // is presented at dp_count 8n + 104. The pin figure adds the capture (ADC
+   // pin to band sample) and presentation to first link bit (73 to 90 ns).
+   // The capture takes 14.25 to 15.25 cycles on trained lanes. Untrained
+   // lanes lead their clock by a quarter period and arrive a cycle earlier.
+   localparam real    PIN_TO_BAND_MIN = 13.25 * REF_PERIOD;
+   localparam real    PIN_TO_BAND_MAX = 15.25 * REF_PERIOD;
+   localparam real    SLOT_TO_PIN_MIN = 73000.0;
+   localparam real    SLOT_TO_PIN_MAX = 90000.0;
+   localparam real    RESPONSE_MAX_PS = 3.0e6;
+
+   // A planted fault expects the group delay of +group_taps_offset more taps
+   integer  group_taps_offset = 0;
+   integer  group_samples;
+   integer  group_cycles;
+   real     group_min_ps;
+   real     group_max_ps;
+   realtime pin_to_band;
+   realtime slot_to_pin;
+   localparam real    REPEAT_PS       = 100.0;
+
+   // Impulse train, one impulse at every phase of 8 in 4,096 samples
+   localparam integer IMPULSE_PERIOD  = 4096;
+   localparam integer IMPULSE_SPACING = 512;
+   localparam [11:0]  IMPULSE_I       = 12'h600;
+   localparam [11:0]  IMPULSE_Q       = 12'hD00;
+
+   integer  round;
+   integer  impulse_first;
+   integer  impulse_sample [0:15];
+   realtime impulse_time [0:15];
+   integer  positions_from;
+   integer  response_first;
+   integer  response_last;
+   integer  symmetric;
+   integer  symmetric_count;
+   integer  centre_position [0:7];
+   integer  centre_impulse [0:7];
+   integer  offset_index;
+   realtime group_delay [0:7];
+   realtime group_round0 [0:7];
+   realtime first_round0 [0:7];
+   reg [31:0] payload_low;
+   reg [31:0] payload_high;
+   reg [7:0]  loss_before [0:1];
+   integer    step_sample [0:1];
+   reg [31:0] record_before;
+
+   function [31:0] carrier_payload;
+      input integer slot_position_value;
+      input integer carrier_number;
+      carrier_payload = link_rx.slot_word[slot_position_value % 8192][319 - 32 * carrier_number -: 32];
+   endfunction
+
+`ifndef GATE_LEVEL
+   // Band samples that carry an impulse, by dp_count and time
+   reg      impulse_watch = 1'b0;
+   integer  impulse_seen [0:1];
+   integer  impulse_count [0:31];
+   realtime impulse_seen_time [0:31];
+   integer  group_band_sample;
+   integer  group_output;
+
+   initial begin
+      impulse_seen[0] = 0;
+      impulse_seen[1] = 0;
+   end
+
+   always @(negedge dut.clk_dp)
+      if (impulse_watch) begin
+         if (dut.band_a_valid && dut.band_a_i == IMPULSE_I) begin
+            impulse_count[impulse_seen[0] % 16]     = dut.dp_count;
+            impulse_seen_time[impulse_seen[0] % 16] = $realtime;
+            impulse_seen[0] = impulse_seen[0] + 1;
+         end
+         if (dut.band_b_valid && dut.band_b_i == IMPULSE_I) begin
+            impulse_count[16 + impulse_seen[1] % 16]     = dut.dp_count;
+            impulse_seen_time[16 + impulse_seen[1] % 16] = $realtime;
+            impulse_seen[1] = impulse_seen[1] + 1;
+         end
+      end
+
+   function realtime impulse_time_seen;
+      input integer  band_number;
+      input realtime pin;
+      integer        entry;
       begin
-         bring_up(trained);
-         reg_write(REG_CARRIER_ENABLE, 32'hFF);
-         #(20.0e6);
-         link_rx.clear_errors;
+         impulse_time_seen = -1.0;
+         for (entry = 0; entry < 16; entry = entry + 1)
+            if (entry < impulse_seen[band_number] &&
+                impulse_seen_time[16 * band_number + entry] > pin + 100000.0 &&
+                impulse_seen_time[16 * band_number + entry] < pin + 140000.0)
+               impulse_time_seen = impulse_seen_time[16 * band_number + entry];
+      end
+   endfunction
+
+   // Band sample of an impulse: the one that entered the datapath 100 to
+   // 140 ns after its ADC pin edge
+   function integer impulse_band_sample;
+      input integer  band_number;
+      input realtime pin;
+      integer        entry;
+      begin
+         impulse_band_sample = -1;
+         for (entry = 0; entry < 16; entry = entry + 1)
+            if (entry < impulse_seen[band_number] &&
+                impulse_seen_time[16 * band_number + entry] > pin + 100000.0 &&
+                impulse_seen_time[16 * band_number + entry] < pin + 140000.0)
+               impulse_band_sample = impulse_count[16 * band_number + entry];
+      end
+   endfunction
+`endif
+
+   // First response: a step into every carrier, first slot whose payload is
+   // not zero. The figure moves by up to 7 samples with the step's place in
+   // the 8-sample output period, so the step starts on a sample that is the
+   // centre of an output, as the group delay measurement found it.
+   task measure_first_response;
+      integer band_number;
+      begin
+         positions_from = link_rx.slot_count;
          value = adc_a.sample_index + 1000;
-         adc_a.use_step(value, {12'd1000, 12'd1000});
-         adc_b.use_step(value, {12'd1000, 12'd1000});
+         for (band_number = 0; band_number < 2; band_number = band_number + 1)
+            step_sample[band_number] = value + ((impulse_sample[centre_impulse[4 * band_number]] - value) % 8 + 8) % 8;
+         adc_a.use_step(step_sample[0], {12'd1000, 12'd1000});
+         adc_b.use_step(step_sample[1], {12'd1000, 12'd1000});
          #(1100.0 * REF_PERIOD);
-         step_time[0] = adc_a.pin_time[value % 4096];
-         step_time[1] = adc_b.pin_time[value % 4096];
+         step_time[0] = adc_a.pin_time[step_sample[0] % 4096];
+         step_time[1] = adc_b.pin_time[step_sample[1] % 4096];
          #(4.0e6);
          for (carrier = 0; carrier < 8; carrier = carrier + 1)
             first_slot[carrier] = -1;
-         for (slot = 0; slot < link_rx.slot_count; slot = slot + 1) begin
-            word = link_rx.slot_word[slot % 8192];
+         for (slot = positions_from; slot < link_rx.slot_count; slot = slot + 1)
             for (carrier = 0; carrier < 8; carrier = carrier + 1)
                if (first_slot[carrier] < 0 && link_rx.slot_time[slot % 8192] > step_time[carrier / 4]
-                   && word[319 - 32 * carrier -: 32] != 32'd0)
+                   && carrier_payload(slot, carrier) != 32'd0)
                   first_slot[carrier] = slot;
-         end
          for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
             if (first_slot[carrier] < 0) begin
                fail("no response to the step");
             end else begin
                carrier_latency[carrier] = link_rx.slot_time[first_slot[carrier] % 8192] - step_time[carrier / 4];
-               $display("carrier %0d: first response in link slot %0d, %0.3f ns after the ADC pins", carrier,
-                        first_slot[carrier], carrier_latency[carrier] / 1000.0);
-               if (carrier_latency[carrier] > 3.0e6)
-                  fail("latency above 3 us");
+               $display("round %0d carrier %0d: first response in link slot %0d, %0.3f ns after the ADC pins",
+                        round, carrier, first_slot[carrier], carrier_latency[carrier] / 1000.0);
+               if (carrier_latency[carrier] > RESPONSE_MAX_PS)
+                  fail("first response later than 3 us");
                if (first_slot[carrier] != first_slot[carrier / 4 * 4])
-                  fail("carriers of one band differ in latency");
+                  fail("carriers of one band differ in first response");
             end
          end
-         if (carrier_latency[0] - carrier_latency[4] > 8138.0 || carrier_latency[4] - carrier_latency[0] > 8138.0)
-            fail("bands differ in latency by more than one sample");
-         link_errors_since(0);
+         if (carrier_latency[0] - carrier_latency[4] > REF_PERIOD || carrier_latency[4] - carrier_latency[0] > REF_PERIOD)
+            fail("bands differ in first response by more than one sample");
+      end
+   endtask
+
+   // Group delay: the impulse of the train whose response is symmetric about
+   // one output names the centre sample, and the pin figure is the time from
+   // its ADC pin edge to the first link bit of that output's slot.
+   task measure_group_delay;
+      integer band_number;
+      integer impulse;
+      integer step_index;
+      begin
+         adc_a.use_step(32'h3FFFFFFF, 24'd0);
+         adc_b.use_step(32'h3FFFFFFF, 24'd0);
+         for (index = 0; index < IMPULSE_PERIOD; index = index + 1) begin
+            adc_a.file_words[2 * index]     = 13'd0;
+            adc_a.file_words[2 * index + 1] = 13'd0;
+         end
+         for (impulse = 0; impulse < 8; impulse = impulse + 1) begin
+            adc_a.file_words[2 * (IMPULSE_SPACING * impulse + impulse)]     = {1'b0, IMPULSE_I};
+            adc_a.file_words[2 * (IMPULSE_SPACING * impulse + impulse) + 1] = {1'b0, IMPULSE_Q};
+         end
+         for (index = 0; index < 2 * IMPULSE_PERIOD; index = index + 1)
+            adc_b.file_words[index] = adc_a.file_words[index];
+`ifndef GATE_LEVEL
+         impulse_seen[0] = 0;
+         impulse_seen[1] = 0;
+         impulse_watch   = 1'b1;
+`endif
+         positions_from     = link_rx.slot_count;
+         adc_a.file_samples = IMPULSE_PERIOD;
+         adc_b.file_samples = IMPULSE_PERIOD;
+         adc_a.source       = 2;
+         adc_b.source       = 2;
+
+         // One impulse of each phase, 300 samples or more after the switch
+         impulse_first = adc_a.sample_index + 300;
+         step_index    = impulse_first;
+         for (impulse = 0; impulse < 8; impulse = impulse + 1) begin
+            value = IMPULSE_SPACING * impulse + impulse;
+            impulse_sample[impulse] = impulse_first + ((value - impulse_first) % IMPULSE_PERIOD + IMPULSE_PERIOD) % IMPULSE_PERIOD;
+            if (impulse_sample[impulse] > step_index)
+               step_index = impulse_sample[impulse];
+         end
+         while (adc_a.sample_index <= step_index || adc_b.sample_index <= step_index)
+            #(REF_PERIOD);
+         for (impulse = 0; impulse < 8; impulse = impulse + 1) begin
+            impulse_time[impulse]     = adc_a.pin_time[impulse_sample[impulse] % 4096];
+            impulse_time[8 + impulse] = adc_b.pin_time[impulse_sample[impulse] % 4096];
+            if (impulse_time[impulse] < 0.0 || impulse_time[8 + impulse] < 0.0)
+               fail("impulse sample not sent");
+         end
+         #(5.0e6);
+`ifndef GATE_LEVEL
+         impulse_watch = 1'b0;
+`endif
+
+         // Response of each carrier to each impulse, within 0.3 to 4.0 us of its pin edge
+         for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
+            band_number     = carrier / 4;
+            symmetric_count = 0;
+            centre_impulse[carrier]  = -1;
+            centre_position[carrier] = -1;
+            for (impulse = 0; impulse < 8; impulse = impulse + 1) begin
+               response_first = -1;
+               response_last  = -1;
+               for (slot = positions_from; slot < link_rx.slot_count; slot = slot + 1)
+                  if (link_rx.slot_time[slot % 8192] > impulse_time[8 * band_number + impulse] + 300000.0 &&
+                      link_rx.slot_time[slot % 8192] < impulse_time[8 * band_number + impulse] + 4.0e6 &&
+                      carrier_payload(slot, carrier) != 32'd0) begin
+                     if (response_first < 0)
+                        response_first = slot;
+                     response_last = slot;
+                  end
+               if (response_first < 0) begin
+                  fail("no response to an impulse");
+               end else begin
+                  symmetric = ((response_first + response_last) % 2 == 0);
+                  for (slot = 0; slot <= (response_last - response_first) / 2; slot = slot + 1) begin
+                     payload_low  = carrier_payload(response_first + slot, carrier);
+                     payload_high = carrier_payload(response_last - slot, carrier);
+                     if (payload_low != payload_high)
+                        symmetric = 0;
+                  end
+                  if (symmetric) begin
+                     symmetric_count          = symmetric_count + 1;
+                     centre_impulse[carrier]  = impulse;
+                     centre_position[carrier] = (response_first + response_last) / 2;
+                  end
+                  if (verbose)
+                     $display("carrier %0d impulse %0d: response in link slots %0d to %0d%0s", carrier, impulse,
+                              response_first, response_last, symmetric ? ", symmetric" : "");
+               end
+            end
+            if (symmetric_count != 1) begin
+               fail("impulse responses symmetric about one output at other than one phase");
+            end else begin
+               group_delay[carrier] = link_rx.slot_time[centre_position[carrier] % 8192]
+                                      - impulse_time[8 * band_number + centre_impulse[carrier]];
+               $display("round %0d carrier %0d: group delay %0.3f ns (ADC sample %0d, link slot %0d), expected %0.3f to %0.3f ns",
+                        round, carrier, group_delay[carrier] / 1000.0, impulse_sample[centre_impulse[carrier]],
+                        centre_position[carrier], group_min_ps / 1000.0, group_max_ps / 1000.0);
+               if (group_delay[carrier] < group_min_ps || group_delay[carrier] > group_max_ps)
+                  fail("group delay outside the window of the filter length");
+               if (group_delay[carrier] > RESPONSE_MAX_PS)
+                  fail("group delay above 3 us");
+               if (centre_impulse[carrier] != centre_impulse[band_number * 4] ||
+                   centre_position[carrier] != centre_position[band_number * 4])
+                  fail("carriers of one band differ in group delay");
+`ifndef GATE_LEVEL
+               // In samples: the centre band sample against the slot number of its output
+               group_band_sample = impulse_band_sample(band_number,
+                                                       impulse_time[8 * band_number + centre_impulse[carrier]]);
+               word = link_rx.slot_word[centre_position[carrier] % 8192];
+               group_output = word[47:40] * FRAME_SAMPLES + word[63:56];
+               offset_index = ((8 * group_output - group_band_sample) % (8 * INDEX_MOD) + 8 * INDEX_MOD) % (8 * INDEX_MOD);
+               // and the two pin parts apart, each in its own window
+               pin_to_band = impulse_time_seen(band_number, impulse_time[8 * band_number + centre_impulse[carrier]])
+                             - 0.5 * REF_PERIOD - impulse_time[8 * band_number + centre_impulse[carrier]];
+               slot_to_pin = group_delay[carrier] - pin_to_band - group_cycles * REF_PERIOD;
+               if (carrier % 4 == 0)
+                  $display("round %0d band %0d: band sample %0d is the centre of output %0d (modulo %0d), %0d samples; ADC pin to band sample %0.3f ns, %0d cycles, slot to link pin %0.3f ns",
+                           round, band_number, group_band_sample, group_output, INDEX_MOD, offset_index,
+                           pin_to_band / 1000.0, group_cycles, slot_to_pin / 1000.0);
+               if (group_band_sample < 0)
+                  fail("band sample of the centre impulse not seen");
+               else if (offset_index != group_samples)
+                  fail("group delay in band samples differs from 2 FIR_TAPS");
+               if (pin_to_band < PIN_TO_BAND_MIN || pin_to_band > PIN_TO_BAND_MAX)
+                  fail("ADC pin to band sample outside 13.25 to 15.25 cycles");
+               if (slot_to_pin < SLOT_TO_PIN_MIN || slot_to_pin > SLOT_TO_PIN_MAX)
+                  fail("slot presentation to link pin outside 73 to 90 ns");
+`endif
+            end
+         end
+         if (group_delay[0] - group_delay[4] > REF_PERIOD || group_delay[4] - group_delay[0] > REF_PERIOD)
+            fail("bands differ in group delay by more than one sample");
+         adc_a.use_step(32'h3FFFFFFF, 24'd0);
+         adc_b.use_step(32'h3FFFFFFF, 24'd0);
+      end
+   endtask
+
+   // Both figures in one round. CARRIER_ENABLE 0 holds every AGC code, so
+   // the impulses see one gain. The AGC then reaches its highest code on a
+   // quiet input, so every step starts from the same gain.
+   task latency_round;
+      begin
+         link_errors_before = link_rx.errors;
+         reg_write(REG_CARRIER_ENABLE, 32'h00);
+         #(4.0e6);
+         measure_group_delay;
+         reg_write(REG_CARRIER_ENABLE, 32'hFF);
+         #(90.0e6);
+         measure_first_response;
+         link_errors_since(link_errors_before);
+         for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
+            if (round == 0) begin
+               first_round0[carrier] = carrier_latency[carrier];
+               group_round0[carrier] = group_delay[carrier];
+            end else begin
+               if (carrier_latency[carrier] > first_round0[carrier] + REPEAT_PS ||
+                   carrier_latency[carrier] < first_round0[carrier] - REPEAT_PS)
+                  fail("first response differs from the first round");
+               if (group_delay[carrier] > group_round0[carrier] + REPEAT_PS ||
+                   group_delay[carrier] < group_round0[carrier] - REPEAT_PS)
+                  fail("group delay differs from the first round");
+            end
+         end
+         round = round + 1;
+      end
+   endtask
+
+   // Step and impulses into every carrier, again after a datapath reset, the
+   // START records written back (a reload's restart) and a stop of the ADC B clock
+   task run_latency;
+      begin
+         if (!$value$plusargs("group_taps_offset=%d", group_taps_offset))
+            group_taps_offset = 0;
+         group_samples = 2 * (FIR_TAPS + group_taps_offset);
+         group_cycles  = 104 + group_samples;
+         group_min_ps  = group_cycles * REF_PERIOD + PIN_TO_BAND_MIN + SLOT_TO_PIN_MIN;
+         group_max_ps  = group_cycles * REF_PERIOD + PIN_TO_BAND_MAX + SLOT_TO_PIN_MAX;
+         $display("FIR_TAPS %0d: group delay %0d band samples, %0d clk_dp cycles to the slot, %0.3f to %0.3f ns pin to pin",
+                  FIR_TAPS + group_taps_offset, group_samples, group_cycles, group_min_ps / 1000.0, group_max_ps / 1000.0);
+         bring_up(trained);
+         read_start_records;
+         round = 0;
+         latency_round;
+
+         $display("datapath reset at %0t ps", $time);
+         reset_domain(2);
+         latency_round;
+
+         // Each restart is counted in LOSS_COUNT, so a write that restarted
+         // nothing fails
+         $display("START records written back at %0t ps", $time);
+         reg_read(REG_ADC_A_STATUS, status_word);
+         loss_before[0] = status_word[31:24];
+         reg_read(REG_ADC_B_STATUS, status_word);
+         loss_before[1] = status_word[31:24];
+         reg_write(REG_ADC_A_START, start_record[0]);
+         reg_write(REG_ADC_B_START, start_record[1]);
+         #(1.0e6);
+         wait_register(REG_STATUS, 32'h30, 32'h30, 200.0, "bands did not restart with their records");
+         reg_read(REG_ADC_A_STATUS, status_word);
+         if (status_word[31:24] == loss_before[0])
+            fail("band A did not restart on its START record");
+         reg_read(REG_ADC_B_STATUS, status_word);
+         if (status_word[31:24] == loss_before[1])
+            fail("band B did not restart on its START record");
+         loss_before[1] = status_word[31:24];
+         latency_round;
+
+         $display("ADC B clock stopped at %0t ps", $time);
+         adc_b.stop_clock;
+         #(3.0e6);
+         adc_b.start_clock;
+         #(1.0e6);
+         wait_register(REG_STATUS, 32'h30, 32'h30, 200.0, "band B did not recover after its clock stop");
+         reg_read(REG_ADC_B_STATUS, status_word);
+         if (status_word[31:24] == loss_before[1])
+            fail("band B clock stop not counted as a loss");
+         latency_round;
+
+         record_before = start_record[0];
+         read_value    = start_record[1];
+         read_start_records;
+         if (record_before != start_record[0] || read_value != start_record[1])
+            fail("START record changed");
       end
    endtask
 
