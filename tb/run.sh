@@ -136,11 +136,14 @@ run_model_case() {
    fi
 }
 
-# Planted RTL fault: the configuration applied one frame late, which the
-# carriers case must catch by a comparison
+# run_planted_rtl SED CASE NAME: a carriers case run on a copy of the RTL
+# changed by SED must fail by a span comparison while its testbench checks pass
 run_planted_rtl() {
-   local sed_file=tests/cases/dp_config_frame_late.sed
-   local name=top_carriers_config_late
+   local sed_file=$1
+   local case_file=$2
+   local name=$3
+   local case_name
+   case_name=$(basename "$case_file" .json)
    local copy="$BUILD/$name"
    local target
    target=$(sed -n 's/^# target: //p' "$sed_file")
@@ -158,10 +161,10 @@ run_planted_rtl() {
       echo "FAIL: $name build, see $BUILD/verilator_${name}_build.log"
       return
    fi
-   RUN_NAME=$name VSIM="$BUILD/verilator_$name/vsim" tests/run_top_vs_model.sh tests/cases/top_carriers.json \
+   RUN_NAME=$name VSIM="$BUILD/verilator_$name/vsim" tests/run_top_vs_model.sh "$case_file" \
       > "$BUILD/$name.log" 2>&1
-   if grep -q '^PASS: top_carriers testbench checks' "$BUILD/$name.log" &&
-         grep -q '^FAIL: top_carriers, span' "$BUILD/$name.log"; then
+   if grep -q "^PASS: $case_name testbench checks" "$BUILD/$name.log" &&
+         grep -q "^FAIL: $case_name, span" "$BUILD/$name.log"; then
       passed=$((passed + 1))
       echo "PASS: $name (caught, $(grep '^slots compared' $TOP_MODEL_DIR/$name/compare.log))"
    else
@@ -189,6 +192,9 @@ short_set() {
    # The two ADC phases on either side of the start detector's step
    run band_latency PASS +case=band_latency +phase_a=6098 +phase_b=6108 +expect_sample_step=1
    run_model_case tests/cases/top_carriers.json
+
+   # Datapath resets released at another phase of the frame and slot
+   run_model_case tests/cases/top_carriers_dp_phase.json
    run_planted
 }
 
@@ -215,7 +221,8 @@ full_set() {
    done
    phase_set
    run_model_case tests/cases/top_carriers_events.json
-   run_planted_rtl
+   run_planted_rtl tests/cases/dp_config_frame_late.sed tests/cases/top_carriers.json top_carriers_config_late
+   run_planted_rtl tests/cases/dp_clean_early.sed tests/cases/top_carriers_dp_phase.json top_carriers_dp_phase_clean_early
 
    # Carrier path and a replaced bundle with the product's 64-slot frames,
    # in a build of their own
@@ -325,7 +332,7 @@ gate_set() {
    sed 's/always @(\*) if (T === 1.bz) T_pd = 1.b0; else T_pd = T;/always @(*) T_pd = T;/' $Y/common_sim.vh > "$BUILD/common_sim.vh"
    cmp -s $Y/common_sim.vh "$BUILD/common_sim.vh" && { failed=$((failed + 1)); echo "FAIL: $name (pad model not changed)"; return; }
    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DNO_INCLUDES -DGATE_LEVEL \
-      --top-module tb_top -GFRAME_LOG2=6 -I$Y "$BUILD/common_sim.vh" $Y/ccu2c_sim.vh $Y/cells_ff.vh $Y/cells_io.vh -y sim/ecp5 \
+      --top-module tb_top -GFRAME_LOG2=6 -Irtl/dsp -I$Y "$BUILD/common_sim.vh" $Y/ccu2c_sim.vh $Y/cells_ff.vh $Y/cells_io.vh -y sim/ecp5 \
       -v /usr/local/share/yosys/simcells.v "$BUILD/rfe_top_net.v" $MODELS tb/tb_top.v \
       --Mdir "$BUILD/gate" -o vsim -j 1 -CFLAGS -O0 > "$BUILD/gate_build.log" 2>&1
    timeout 3000 "$BUILD/gate/vsim" +case=pattern +timeout_us=400 > "$BUILD/$name.log" 2>&1

@@ -1463,15 +1463,18 @@ module tb_top;
    endtask
 
    // Reset pulse of one RESET bit. The assertion is placed at cycle 60 of 256,
-   // away from the bank swaps (8N + 195), and the release at cycle 150 of 512,
-   // away from the restart samples (S mod 32 = 30) and the frame starts.
+   // away from the bank swaps (8N + 195), and the release at cycle 150 of 512
+   // (+dp_release), away from the restart samples (S mod 32 = 30) and the
+   // frame starts.
+   integer release_cycle = 150;
+
    task reset_pulse;
       input [31:0] bits;
       input real   hold_us;
       begin
          placed_write(REG_RESET, bits, 256, 60);
          #(hold_us * 1.0e6);
-         placed_write(REG_RESET, 32'd0, 512, 150);
+         placed_write(REG_RESET, 32'd0, 512, release_cycle);
          wait_register(REG_STATUS, 32'h3F0000, 32'h0, 50.0, "domain did not leave reset");
       end
    endtask
@@ -1525,6 +1528,8 @@ module tb_top;
          end
          if (!$value$plusargs("segment_us=%d", segment_us))
             segment_us = 120;
+         if (!$value$plusargs("dp_release=%d", release_cycle))
+            release_cycle = 150;
          if (!$value$plusargs("events=%s", events))
             events = "short";
          if (events != "short" && events != "full") begin

@@ -12,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
-from model import make_case, rfe_model, stimulus  # noqa: E402
+from model import dp_resets, make_case, rfe_model, stimulus  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Fixed figures of the design
@@ -21,9 +21,14 @@ SLOT_LAG = 104          # slot n is presented on dp_count == 8n + 104
 FILE_SAMPLES = 65536    # depth of the ADC model's sample file
 BANK_SAMPLES = 256      # band samples in one tap bank period of 32 outputs
 EMPTY_CYCLES = 3        # cycles after a datapath reset whose slots are sent empty
-RESTART_REACH = 159     # slots below (T + 159) div 8 after a datapath reset are restart slots
+RESTART_REACH = dp_resets.CLEAN_LEAD   # slots below (T + CLEAN_LEAD) div 8 after a datapath reset are restart slots
 RESTART_CODE = 48       # gain code of a restart slot, the AGC's initial code
 AGC_OUTPUT = 99         # AGC output of sample n leaves on dp_count 8n + 99
+
+# The link takes the slot 8 word one cycle after the slot is presented, and
+# a band leaves running one cycle before its band_valid falls, so RUNNING
+# may read 0 in a slot 8 presented up to 2 cycles before that fall.
+RUNNING_LEAD = 2
 
 # Windows in clk_dp cycles after the cycle that holds the 32nd SCLK rising
 # edge of a write. The slave acts 40 to 60 ns after the edge and the register
@@ -101,7 +106,8 @@ def write_stimulus(case_path, out):
     est_step = make_case.est_step_word(cfg.est_acq, cfg.est_gear, cfg.est_track, cfg.est_acq_updates)
     arguments = ["+case=carriers", f"+band_a={files[0]}", f"+band_b={files[1]}",
                  f"+model_log={os.path.abspath(os.path.join(out, 'top.log'))}",
-                 f"+segment_us={int(case.get('segment_us', 120))}", f"+events={case.get('events', 'short')}"]
+                 f"+segment_us={int(case.get('segment_us', 120))}", f"+events={case.get('events', 'short')}",
+                 f"+dp_release={int(case.get('dp_release', 150))}"]
     arguments += [f"+freq{p}={w:08x}" for p, w in enumerate(cfg.freq)]
     arguments += [f"+carrier_enable={cfg.carrier_enable:02x}", f"+est_enable={cfg.est_enable:02x}",
                   f"+agc_target={cfg.agc_target:08x}", f"+est_step={est_step:08x}"]
@@ -401,7 +407,8 @@ def model_config(frame, origin, applies, est_resets, est_alone, masks):
 def apply_overrides(data, overrides):
     for key in overrides:
         if key not in ("nco_word_offset", "band_offset", "config_frames_late", "write_delay_cycles",
-                       "swap_bands_in_aux", "link_resume_frames_early", "restart_reach"):
+                       "swap_bands_in_aux", "link_resume_frames_early", "restart_reach",
+                       "restart_reach_offset"):
             raise CheckError(f"unsupported model override {key}")
     offset = overrides.get("nco_word_offset")
     if offset:
@@ -512,7 +519,9 @@ class AuxWords:
                     faults.append(f"band {band} start record not VALID in slot 8")
                 continue
             words = [self.band_word(r) for r in (self.records[band][0], self.records[band][-1])]
-            choices = [i for i in range(self.matched[band], 2) if words[i] == (fill, edges)]
+            stopping = not self.valid_at(band, 8 * n + SLOT_LAG + RUNNING_LEAD)
+            choices = [i for i in range(self.matched[band], 2)
+                       if words[i] == (fill, edges) or (stopping and words[i] == (fill, edges | 0b0100))]
             if not choices:
                 faults.append(f"band {band} fill {fill} edges {edges:04b} in slot 8, START records give "
                               + " or ".join(f"fill {w[0]} edges {w[1]:04b}" for w in words[self.matched[band]:]))
@@ -775,9 +784,10 @@ def compare(case_path, run_dir):
         result = run_span(label, log, adc, origin, length, span_applies, est_resets, est_alone, overrides)
 
         # T is the last cycle with the reset leaves asserted, one before the
-        # first cycle with rst_dp low, and slots up to residual (T + 159) div 8
-        # carry no output of the restarted chain
-        restart_before = (off - 1 + int(overrides.get("restart_reach", RESTART_REACH))) // 8
+        # first cycle with rst_dp low, and slots up to residual
+        # (T + CLEAN_LEAD) div 8 carry no output of the restarted chain
+        reach = int(overrides.get("restart_reach", RESTART_REACH)) + int(overrides.get("restart_reach_offset", 0))
+        restart_before = (off - 1 + reach) // 8
         counts = compare_span(label, slots, resume, stop, result, n0, frame, report, aux_words, restart_before,
                               gaps)
         spans.append((label, counts))
