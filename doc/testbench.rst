@@ -320,17 +320,33 @@ in the cycle in which the slot is presented and no estimator error. Slot 8
 must carry, for each valid band, the start edges {VALID, RUNNING, FIRST, NEAR}
 and the target fill of the sampler in use from the band's START record, read
 over SPI before and after the run. A band may move from its first record to
-its last once (a sampler hand-over after drift or a restart). Slots 10 and up
-must be zero. Slots below (T + 159) div 8, where T is the last cycle with
-the datapath's reset leaves asserted (one before the logged fall of
+its last once (a sampler hand-over after drift or a restart). The link takes
+the slot 8 word one cycle after the slot is presented, and a band leaves
+running one cycle before its ``band_valid`` falls, so in a slot 8 presented
+2 cycles or less before that fall RUNNING may also read 0. Slots 10 and up
+must be zero. Slots below (T + CLEAN_LEAD) div 8, where T is the last cycle
+with the datapath's reset leaves asserted (one before the logged fall of
 ``rst_dp``), must be restart slots, with zero payload and flags and the gain
 word 0x3000 in slots 0 to 7 (Datapath, Image Canceller and Estimator, section
-9.4). At the top level both bands stop in every datapath reset and run again
-some 1,500 samples later, so the model's own outputs around that boundary
-are also zero with the initial code, and a boundary off by a slot or two
-cannot be seen here. The datapath unit case ``dp_resets``
+9.4). CLEAN_LEAD (159 with 32 taps) is taken from ``model/dp_resets.py``.
+
+At the top level both bands stop in every datapath reset and run again some
+1,500 samples after it, and the image taps are zero from the estimator
+restart R up to R + 47. The outputs around the restart-slot boundary are
+therefore zero with the initial code and state 0 in the model and in the
+design, whatever the phase of T, and a boundary moved by a few outputs in
+either direction cannot be seen here. The datapath unit case ``dp_resets``
 (``tests/run_datapath_vs_model.sh``) resets with the bands running and
 checks it.
+
+The case ``tests/cases/top_carriers_dp_phase.json`` is the same case with
+every datapath reset released at cycle 363 of 512 (``+dp_release``) instead
+of 150. Both bands run when each reset is asserted. The write placement
+gives T mod 128 = 120, the first band sample of slot 15 of a 16-slot frame
+and 8 samples before a frame start, where the carriers case has
+T mod 128 = 36 (band sample 4 of slot 4). Residual (T + 159) div 8 then
+reads band samples from T + 1 on, so the boundary lies at its tightest, and
+18 restart slots follow each reset instead of 24.
 
 The clock edge of ADC A drifts 2.1 ns earlier at 21 ps/us after the host
 configuration. That takes its pin latency beyond the 122.1 ns end of the
@@ -359,13 +375,18 @@ late, ``top_carriers_bad_write_time.json`` stamps every host write 40 cycles
 late, which moves the reset windows, ``top_carriers_bad_aux.json`` expects
 the slot 8 and slot 9 fields of each band from the other band, and
 ``top_carriers_events_bad_link_resume.json`` expects framing to resume one
-frame before it can, and ``top_carriers_bad_restart.json`` expects restart
-slots for 256 slots more. Each must fail by a comparison, with fewer slots matched
-than the good run or a verdict failed that the good run passes, so a fault of
-the good run never counts for a bad input. In the full set
-``tests/cases/dp_config_frame_late.sed`` schedules every bundle one frame late
-in a copy of ``rfe_dp_config.v``, and the carriers case run on that build
-must fail by a span comparison while its testbench checks pass.
+frame before it can, ``top_carriers_bad_restart.json`` expects restart
+slots for 256 slots more, and ``top_carriers_dp_phase_bad_restart.json``
+expects the restart slots of the released-late case to end 47 outputs late,
+on the first output whose state is no longer 0. Each must fail by a
+comparison, with fewer slots matched than the good run or a verdict failed
+that the good run passes, so a fault of the good run never counts for a bad
+input. In the full set ``tests/cases/dp_config_frame_late.sed`` schedules
+every bundle one frame late in a copy of ``rfe_dp_config.v``, and
+``tests/cases/dp_clean_early.sed`` ends the restart slots one output early in
+a copy of ``rfe_datapath.v``. The carriers case, and the released-late case
+respectively, run on that build must fail by a span comparison while the
+testbench checks pass. The second one is not caught (see section 6).
 
 3.4 Slot numbering and datapath resets
 --------------------------------------
@@ -521,7 +542,10 @@ stop              ADC B clock stopped for 3 us and restarted with no host action
                   band A undisturbed
 spi               40 transactions at SCLK phases 0.5 ns apart with MISO taken 20 ns    short
                   early, and a four-register burst
-latency           step response of every carrier, under 3 us and equal for all         short
+latency           group delay (impulse train) and first response (step) of every      short
+                  carrier, under 3 us and equal for all, again after a datapath
+                  reset, START records written back and an ADC B clock stop
+                  (section 3.2)
 long              ADC A 30 ps before and ADC B 30 ps after the datapath edge, 20 ps    short
                   peak jitter, 200 us (5 ms in the full set), no loss
 phase             one ADC phase, every single-domain reset, then a new run (reload)    short
@@ -531,7 +555,8 @@ carriers          eight carriers from both ADC models to the link against the   
                   reference model, with a start-up datapath reset, host
                   configuration, a 2.1 ns drift of ADC A, a datapath reset and a
                   4-cycle gap of ADC B, expectations from the host writes (section
-                  3.3), and in the full set the same with an estimator reset, a link
+                  3.3), the same with the datapath resets released at cycle 363 of
+                  512, and in the full set the same with an estimator reset, a link
                   reset and a 24-cycle stop of ADC B, and with 64-slot frames
 dp_resets         four datapath resets across a frame, empty slots, LINK_COUNTS and    short
                   slot numbers against ``dp_count`` (section 3.4)
@@ -584,6 +609,8 @@ Args file                                 Fault
 ``tb_top_counter_skew.args``              the link's copy of ``dp_count`` one count ahead
 ``tb_top_band_latency_same_side.args``    both ADC phases before the step (4,054 and 4,064 ps) with
                                           a step of one sample expected
+``tb_top_group_taps.args``                the group delay of a channel filter with 8 taps more than
+                                          FIR_TAPS expected
 ``tb_top_delay_unloaded.args``            the lost-band DELAY check expecting a tap one higher than
                                           written
 ``tb_top_start_target.args``              band A's record written back with the target of its sampler
@@ -610,7 +637,7 @@ Command                  Runs
 ``tb/run.sh short``      Verilator build and the short set with the planted faults
 ``tb/run.sh full``       short set, phase sweep, training, long run, long capture,
                          latency across the detector step, train_collisions,
-                         carriers with events, the planted RTL fault, and
+                         carriers with events, the two planted RTL faults, and
                          carriers and config_replace with 64-slot frames
 ``tb/run.sh icarus``     Icarus four-state case
 ``tb/run.sh models``     unit tests of the ECP5 and board models
@@ -639,8 +666,10 @@ Plusargs of ``tb_top``: ``+case``, ``+run_us``, ``+timeout_us``, ``+seed``,
 ``+expect_*`` for the reload run, ``+verbose``, and for the carriers case
 ``+band_a``, ``+band_b``, ``+model_log``, ``+segment_us``, ``+freq0`` to
 ``+freq3``, ``+carrier_enable``, ``+agc_target``, ``+est_enable`` and
-``+est_step`` and ``+events`` (short or full), ``+expect_sample_step`` for
-band_latency, and for the planted faults ``+plant_test_slot_lag``,
+``+est_step``, ``+events`` (short or full) and ``+dp_release`` (cycle of
+512 of every reset release, 150 by default), ``+expect_sample_step`` for
+band_latency, and for the planted faults ``+group_taps_offset``,
+``+plant_test_slot_lag``,
 ``+plant_no_hold``, ``+plant_regs_unreset``, ``+plant_link_ok_stuck``,
 ``+plant_counter_skew``, ``+plant_delay_offset``, ``+plant_start_target``,
 ``+plant_record_swap``, ``+plant_start_order``, ``+plant_train_one`` and
@@ -649,11 +678,77 @@ band_latency, and for the planted faults ``+plant_test_slot_lag``,
 6 Results
 =========
 
-The results of ``tb/run.sh full`` on the RTL of commit 34cf0f3 with this
-testbench are given in the following table (Verilator 5.046, 95 passed and
-0 failed, 27 min 6 s with its three builds). Every figure below was the same
-in the run before it on the RTL of commit 4df4422, which gave 93 passed and
-1 failed (config_replace, see below).
+6.1 Group delay and datapath resets at another phase
+----------------------------------------------------
+
+On the RTL of commit 0aef7a0 (32 taps) ``tb/run.sh short`` gave 48 passed
+and 0 failed (4 min 39 s with its build) and ``tb/run.sh full`` 103 passed
+and 1 failed (15 min 40 s), the failure being the RTL mutant
+``dp_clean_early.sed``, which is not caught (see below). The latency case,
+the carriers cases, band_latency and their planted faults were also run on
+that tree with the 40-tap channel filter and its restart figures
+(CLEAN_LEAD 191) applied, where every one of them passed or was caught as
+on 32 taps. The figures are given in the following table (Verilator 5.046).
+
+========================  ====================================  ====================================
+Figure                    32 taps                               40 taps
+========================  ====================================  ====================================
+group delay, pins         1,560.496 ns (band A), 1,557.496 ns   1,690.704 ns (band A), 1,687.704 ns
+                          (band B)                              (band B)
+group delay, datapath     64 samples, 168 cycles                80 samples, 184 cycles
+capture, link             111.932 ns (band A), 81.380 ns        111.932 ns (band A), 81.380 ns
+first response            1,104.768 ns (band A), 1,101.768 ns   1,039.664 ns (band A), 1,036.664 ns
+                          (band B)                              (band B)
+latency at 6,098 and      group delay 1,556.398 ns and          group delay 1,686.606 ns and
+6,108 ps (full set)       1,564.526 ns, first response          1,694.734 ns, first response
+                          1,100.670 ns and 1,108.798 ns         1,035.566 ns and 1,043.694 ns
+released-late carriers    7,346 of 7,346 slots, 36 restart      7,346 of 7,346 slots, 44 restart
+                          slots                                 slots
+carriers                  7,351 of 7,351 slots, 48 restart      7,351 of 7,351 slots, 56 restart
+                          slots                                 slots
+========================  ====================================  ====================================
+
+Every figure of the latency case was the same to the picosecond in all four
+rounds, for the four carriers of a band, so it repeats after the datapath
+reset, the START records written back and the ADC B clock stop. Every
+impulse train had exactly one phase with a symmetric response. The planted
+fault ``tb_top_group_taps.args`` fails on both trees, and
+``top_carriers_dp_phase_bad_restart.json`` is caught with 7,344 (32 taps)
+and 7,336 (40 taps) of 7,346 slots matched.
+
+The first response is not a property of the chain alone. Before the step
+was placed, a step 1,000 samples after an arbitrary sample gave 1,064.078 ns
+in the first two rounds, 1,104.768 ns after the START records were written
+back and 1,072.216 ns after the clock stop, because the step fell at another
+place in the output period. The figure of the earlier runs (1,096.6 ns) came
+from such a step with the AGC at a lower code. With the 40-tap filter it is
+65 ns earlier at the same settings, because its outer coefficients are
+smaller, while the group delay is 16 samples (130.2 ns) later. With trained
+lanes (``+train``) the 32-tap group delay was 1,568.634 ns, with 120.070 ns
+of capture.
+
+The released-late case found a fault of the comparison, not of the design.
+The ADC B clock gap came 2 cycles after a slot 8 was presented, and that slot
+carried band B with RUNNING 0 while ``band_valid`` was still 1. The rule of
+section 3.3 for RUNNING near a fall was then added to ``tests/top_model.py``.
+
+Moving the restart-slot boundary is not seen at the top level. The RTL
+mutant ``dp_clean_early.sed`` (restart slots one output early) passes the
+released-late case with 7,346 of 7,346 slots, and so did copies with the
+boundary 2, 3 and 4 outputs early, so the full set reports it as not caught.
+In the expectations the boundary moved by 1 output either way was not seen
+either, and it is first seen 47 outputs late, where the estimator state of
+the model leaves 0.
+
+6.2 Earlier full run
+--------------------
+
+The results of ``tb/run.sh full`` on the RTL of commit 34cf0f3 with the
+testbench before the group delay measurement are given in the following
+table (Verilator 5.046, 95 passed and 0 failed, 27 min 6 s with its three
+builds). Every figure below was the same in the run before it on the RTL of
+commit 4df4422, which gave 93 passed and 1 failed (config_replace, see
+below).
 
 =======================  =======  ==========================================================
 Case                     Result   Figures

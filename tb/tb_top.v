@@ -847,6 +847,8 @@ module tb_top;
    real     group_max_ps;
    realtime pin_to_band;
    realtime slot_to_pin;
+
+   // Figures of later rounds must equal the first to this tolerance
    localparam real    REPEAT_PS       = 100.0;
 
    // Impulse train, one impulse at every phase of 8 in 4,096 samples
@@ -888,6 +890,7 @@ module tb_top;
    integer  impulse_seen [0:1];
    integer  impulse_count [0:31];
    realtime impulse_seen_time [0:31];
+   integer  group_entry;
    integer  group_band_sample;
    integer  group_output;
 
@@ -910,33 +913,19 @@ module tb_top;
          end
       end
 
-   function realtime impulse_time_seen;
+   // Entry of the band sample that carries an impulse, the one that entered
+   // the datapath 100 to 140 ns after its ADC pin edge, or -1
+   function integer impulse_entry;
       input integer  band_number;
       input realtime pin;
       integer        entry;
       begin
-         impulse_time_seen = -1.0;
+         impulse_entry = -1;
          for (entry = 0; entry < 16; entry = entry + 1)
             if (entry < impulse_seen[band_number] &&
                 impulse_seen_time[16 * band_number + entry] > pin + 100000.0 &&
                 impulse_seen_time[16 * band_number + entry] < pin + 140000.0)
-               impulse_time_seen = impulse_seen_time[16 * band_number + entry];
-      end
-   endfunction
-
-   // Band sample of an impulse: the one that entered the datapath 100 to
-   // 140 ns after its ADC pin edge
-   function integer impulse_band_sample;
-      input integer  band_number;
-      input realtime pin;
-      integer        entry;
-      begin
-         impulse_band_sample = -1;
-         for (entry = 0; entry < 16; entry = entry + 1)
-            if (entry < impulse_seen[band_number] &&
-                impulse_seen_time[16 * band_number + entry] > pin + 100000.0 &&
-                impulse_seen_time[16 * band_number + entry] < pin + 140000.0)
-               impulse_band_sample = impulse_count[16 * band_number + entry];
+               impulse_entry = 16 * band_number + entry;
       end
    endfunction
 `endif
@@ -951,7 +940,10 @@ module tb_top;
          positions_from = link_rx.slot_count;
          value = adc_a.sample_index + 1000;
          for (band_number = 0; band_number < 2; band_number = band_number + 1)
-            step_sample[band_number] = value + ((impulse_sample[centre_impulse[4 * band_number]] - value) % 8 + 8) % 8;
+            if (centre_impulse[4 * band_number] < 0)
+               step_sample[band_number] = value;
+            else
+               step_sample[band_number] = value + ((impulse_sample[centre_impulse[4 * band_number]] - value) % 8 + 8) % 8;
          adc_a.use_step(step_sample[0], {12'd1000, 12'd1000});
          adc_b.use_step(step_sample[1], {12'd1000, 12'd1000});
          #(1100.0 * REF_PERIOD);
@@ -1089,15 +1081,16 @@ module tb_top;
                    centre_position[carrier] != centre_position[band_number * 4])
                   fail("carriers of one band differ in group delay");
 `ifndef GATE_LEVEL
-               // In samples: the centre band sample against the slot number of its output
-               group_band_sample = impulse_band_sample(band_number,
-                                                       impulse_time[8 * band_number + centre_impulse[carrier]]);
+               // In samples: the centre band sample against the slot number of
+               // its output, and the two pin parts apart, each in its window.
+               // The band sample is taken at the falling clk_dp edge.
+               group_entry = impulse_entry(band_number, impulse_time[8 * band_number + centre_impulse[carrier]]);
+               group_band_sample = (group_entry < 0) ? -1 : impulse_count[group_entry];
                word = link_rx.slot_word[centre_position[carrier] % 8192];
                group_output = word[47:40] * FRAME_SAMPLES + word[63:56];
                offset_index = ((8 * group_output - group_band_sample) % (8 * INDEX_MOD) + 8 * INDEX_MOD) % (8 * INDEX_MOD);
-               // and the two pin parts apart, each in its own window
-               pin_to_band = impulse_time_seen(band_number, impulse_time[8 * band_number + centre_impulse[carrier]])
-                             - 0.5 * REF_PERIOD - impulse_time[8 * band_number + centre_impulse[carrier]];
+               pin_to_band = (group_entry < 0) ? 0.0 : impulse_seen_time[group_entry] - 0.5 * REF_PERIOD
+                             - impulse_time[8 * band_number + centre_impulse[carrier]];
                slot_to_pin = group_delay[carrier] - pin_to_band - group_cycles * REF_PERIOD;
                if (carrier % 4 == 0)
                   $display("round %0d band %0d: band sample %0d is the centre of output %0d (modulo %0d), %0d samples; ADC pin to band sample %0.3f ns, %0d cycles, slot to link pin %0.3f ns",
