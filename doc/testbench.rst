@@ -344,9 +344,10 @@ every datapath reset released at cycle 363 of 512 (``+dp_release``) instead
 of 150. Both bands run when each reset is asserted. The write placement
 gives T mod 128 = 120, the first band sample of slot 15 of a 16-slot frame
 and 8 samples before a frame start, where the carriers case has
-T mod 128 = 36 (band sample 4 of slot 4). Residual (T + 159) div 8 then
-reads band samples from T + 1 on, so the boundary lies at its tightest, and
-18 restart slots follow each reset instead of 24.
+T mod 128 = 36 (band sample 4 of slot 4). Residual (T + CLEAN_LEAD) div 8
+then reads band samples from T + 1 on, so the boundary lies at its
+tightest, and 18 restart slots follow each reset instead of 24 (22 and 28
+with 40 taps).
 
 The clock edge of ADC A drifts 2.1 ns earlier at 21 ps/us after the host
 configuration. That takes its pin latency beyond the 122.1 ns end of the
@@ -684,11 +685,13 @@ band_latency, and for the planted faults ``+group_taps_offset``,
 On the RTL of commit 0aef7a0 (32 taps) ``tb/run.sh short`` gave 48 passed
 and 0 failed (4 min 39 s with its build) and ``tb/run.sh full`` 103 passed
 and 1 failed (15 min 40 s), the failure being the RTL mutant
-``dp_clean_early.sed``, which is not caught (see below). The latency case,
-the carriers cases, band_latency and their planted faults were also run on
-that tree with the 40-tap channel filter and its restart figures
-(CLEAN_LEAD 191) applied, where every one of them passed or was caught as
-on 32 taps. The figures are given in the following table (Verilator 5.046).
+``dp_clean_early.sed``, which is not caught (see below). The latency case
+(also at 6,098 and 6,108 ps), band_latency, the carriers and released-late
+carriers cases with their bad inputs and ``tb_top_group_taps.args`` were
+also run on that tree with the 40-tap channel filter and its restart figures
+(CLEAN_LEAD 191) applied, where every one of them passed or was caught as on
+32 taps. The rest of the full set was not run on 40 taps. The figures are
+given in the following table (Verilator 5.046).
 
 ========================  ====================================  ====================================
 Figure                    32 taps                               40 taps
@@ -722,10 +725,12 @@ in the first two rounds, 1,104.768 ns after the START records were written
 back and 1,072.216 ns after the clock stop, because the step fell at another
 place in the output period. The figure of the earlier runs (1,096.6 ns) came
 from such a step with the AGC at a lower code. With the 40-tap filter it is
-65 ns earlier at the same settings, because its outer coefficients are
-smaller, while the group delay is 16 samples (130.2 ns) later. With trained
-lanes (``+train``) the 32-tap group delay was 1,568.634 ns, with 120.070 ns
-of capture.
+65.1 ns earlier, while the group delay is 16 samples (130.2 ns) later. The
+40-tap coefficients that ``make fifth-lane-rtl`` writes on commit 0aef7a0
+gave the same group delay and a first response of 1,234.976 ns, so the
+first response also depends on the outer coefficients. With trained lanes
+(``+train``) the 32-tap group delay was 1,568.634 ns, with 120.070 ns of
+capture.
 
 The released-late case found a fault of the comparison, not of the design.
 The ADC B clock gap came 2 cycles after a slot 8 was presented, and that slot
