@@ -328,7 +328,8 @@ must be zero. Slots below (T + CLEAN_LEAD) div 8, where T is the last cycle
 with the datapath's reset leaves asserted (one before the logged fall of
 ``rst_dp``), must be restart slots, with zero payload and flags and the gain
 word 0x3000 in slots 0 to 7 (Datapath, Image Canceller and Estimator, section
-9.4). CLEAN_LEAD (159 with 32 taps) is taken from ``model/dp_resets.py``.
+9.4). CLEAN_LEAD (191 with 40 taps, 159 with 32) is taken from
+``model/dp_resets.py``.
 
 At the top level both bands stop in every datapath reset and run again some
 1,500 samples after it, and the image taps are zero from the estimator

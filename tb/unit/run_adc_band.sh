@@ -97,7 +97,9 @@ for case in tests/cases/adc_band_*.sed tests/cases/adc_elastic_*.sed tests/cases
         echo "$name not run, it names no target file"
         failed=$((failed + 1))
     elif grep -q "^FAIL" $out/mutants/$name.log; then
-        echo "$name caught: $(grep -m1 -E 'not detected|training started|starts, training|offset [0-9]+, reference|clk_dp90|fill class|counter drift|quiet flag|did not come up|declared a loss|gap of|runt|clock loss' $out/mutants/$name.log | sed 's/^ *[0-9]* //')"
+        reason=$(grep -m1 -E 'not detected|training started|starts, training|offset [0-9]+, reference|clk_dp90|fill class|counter drift|quiet flag' $out/mutants/$name.log)
+        [ -n "$reason" ] || reason=$(grep -m1 -E 'did not come up|declared a loss' $out/mutants/$name.log)
+        echo "$name caught: $(echo "$reason" | sed 's/^ *[0-9]* //')"
     else
         echo "$name not caught, see $out/mutants/$name.log"
         failed=$((failed + 1))
