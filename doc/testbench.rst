@@ -504,7 +504,10 @@ section 3.3), the second and third words arrive while the first bundle is
 held, and the third replaces the second. Exactly two schedules must be
 taken, and the carrier flags at the link pins must switch at the first frame
 start F2 after F + 34. The third bundle also restarts the NCO of pair 3, so
-the flags must read 0x3F from F2 to F2 + 18 and 0xFF from F2 + 19.
+the flags must read 0x3F from F2 to F2 + S and 0xFF from F2 + S + 1, where
+S = 2 + (4 FIR_TAPS + 6) div 8 is the last output of the NCO restart window
+(22 with 40 taps, 18 with 32, Datapath, Image Canceller and Estimator,
+section 7.1).
 
 3.8 Latency between the bands
 -----------------------------

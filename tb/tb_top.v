@@ -839,6 +839,11 @@ module tb_top;
    localparam real    SLOT_TO_PIN_MAX = 90000.0;
    localparam real    RESPONSE_MAX_PS = 3.0e6;
 
+   // An NCO restart at band sample 8F mixes both words in d[n] for F to
+   // F + (4 FIR_TAPS + 6) div 8, and in the residual, which also reads the
+   // mirror's d[n+2], up to 2 outputs more
+   localparam integer SPOIL_AFTER     = 2 + (4 * FIR_TAPS + 6) / 8;
+
    // A planted fault expects the group delay of +group_taps_offset more taps
    integer  group_taps_offset = 0;
    integer  group_samples;
@@ -2391,17 +2396,18 @@ module tb_top;
             $display("carrier flags %h from sample %0d", word[55:48], slot_sample[flag_position % 8192]);
 
             // The same bundle restarts the NCO of pair 3, which clears the
-            // flags of carriers 6 and 7 on outputs F - 2 to F + 18. Planted
-            // fault: the window expected one output longer.
+            // flags of carriers 6 and 7 on outputs F - 2 to F + SPOIL_AFTER.
+            // Planted fault: the window expected one output longer.
             if (!$value$plusargs("plant_spoil_longer=%d", value))
                value = 0;
             if (word[55:48] != 8'h3F || slot_sample[flag_position % 8192] != frame_expected[1])
                fail("replacing bundle not applied at the first frame start after F + 34");
-            word = link_rx.slot_word[(flag_position + 18 + value) % 8192];
-            if (word[55:48] != 8'h3F || slot_sample[(flag_position + 18 + value) % 8192] != frame_expected[1] + 18 + value)
+            word = link_rx.slot_word[(flag_position + SPOIL_AFTER + value) % 8192];
+            if (word[55:48] != 8'h3F ||
+                slot_sample[(flag_position + SPOIL_AFTER + value) % 8192] != frame_expected[1] + SPOIL_AFTER + value)
                fail("carriers 6 and 7 flagged inside the NCO restart window of pair 3");
-            word = link_rx.slot_word[(flag_position + 19) % 8192];
-            if (word[55:48] != 8'hFF || slot_sample[(flag_position + 19) % 8192] != frame_expected[1] + 19)
+            word = link_rx.slot_word[(flag_position + SPOIL_AFTER + 1) % 8192];
+            if (word[55:48] != 8'hFF || slot_sample[(flag_position + SPOIL_AFTER + 1) % 8192] != frame_expected[1] + SPOIL_AFTER + 1)
                fail("carriers 6 and 7 not flagged after the NCO restart window of pair 3");
          end
          if (numbering_errors != 0)
