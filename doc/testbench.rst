@@ -689,13 +689,13 @@ band_latency, and for the planted faults ``+group_taps_offset``,
 On the RTL of commit 0aef7a0 (32 taps) ``tb/run.sh short`` gave 48 passed
 and 0 failed (4 min 39 s with its build) and ``tb/run.sh full`` 103 passed
 and 1 failed (15 min 40 s), the failure being the RTL mutant
-``dp_clean_early.sed``, which is not caught (see below). The latency case
-(also at 6,098 and 6,108 ps), band_latency, the carriers and released-late
-carriers cases with their bad inputs and ``tb_top_group_taps.args`` were
-also run on that tree with the 40-tap channel filter and its restart figures
-(CLEAN_LEAD 191) applied, where every one of them passed or was caught as on
-32 taps. The rest of the full set was not run on 40 taps. The figures are
-given in the following table (Verilator 5.046).
+``dp_clean_early.sed``, which is not caught (see below). On the 40-tap RTL
+of commit 8967446 the short set gave 48 passed and 0 failed (4 min 36 s)
+and the full set first 102 passed and 2 failed, because config_replace
+still expected the 32-tap NCO restart window (F + 18). With the window taken
+from FIR_TAPS the full set gave 103 passed and 1 failed (16 min 5 s), the
+same mutant again. The figures are given in the following table
+(Verilator 5.046).
 
 ========================  ====================================  ====================================
 Figure                    32 taps                               40 taps
