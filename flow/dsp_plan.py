@@ -14,10 +14,14 @@ BLOCK_OFFSETS = [(0, 0), (1, 1), (4, 4), (5, 5)]
 # AGC, in that order) take three whole blocks of one row, so that a chain's
 # logic gathers around its own multipliers instead of spreading over every
 # row. Pairs of mirror chains sit side by side, band A above band B.
+# Chain 2 takes the free blocks of row Y58 rather than those of Y10, because
+# its logic otherwise fills the slices of the read capture region (rows Y2 to
+# Y8, X66 to X90), which binds only its own cells, and HeAP then found no
+# legal site for a capture flop.
 CHAIN_BLOCKS = {
     0: (10, [4, 13, 22]),
     1: (10, [31, 40, 49]),
-    2: (10, [69, 78, 87]),
+    2: (58, [69, 78, 87]),
     3: (34, [69, 78, 87]),
     4: (34, [4, 13, 22]),
     5: (34, [31, 40, 49]),
