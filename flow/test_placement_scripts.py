@@ -299,6 +299,31 @@ def region_good():
     return (x0, y0, x1, y1) == (66, 2, 90, 8) and len(cells) == 26
 
 
+def clear_of_capture(table):
+    """Every planned DSP block of a table lies outside the columns of the read
+    capture region in the DSP row nearest to it."""
+    ctx = capture()
+    io_placement.constrain(ctx)
+    (left, top, right, bottom), cells = ctx.regions["read_capture"]
+    saved = dsp_plan.CHAIN_BLOCKS
+    dsp_plan.CHAIN_BLOCKS = table
+    try:
+        plan = plan_with_count("12", fir_lanes=5)
+    finally:
+        dsp_plan.CHAIN_BLOCKS = saved
+    nearest = min(row for row, blocks in table.values() if row > bottom)
+    for name, bel in plan:
+        row, x = dsp_plan.block_of(bel)
+        # A block spans eight columns, the ALU54B at x+7 included
+        if row == nearest and x <= right and x + 7 >= left:
+            raise RuntimeError("%s at X%d/Y%d lies below the read capture region X%d to X%d" % (
+                name, x, row, left, right))
+    return True
+
+
+release_table = dict(dsp_plan.CHAIN_BLOCKS)
+release_table[2] = (10, [69, 78, 87])
+
 expect("ties, 104 multipliers", ties_good)
 expect("ties, constants not found", ties_without_constants, r"no multiplier pin on the GND constant")
 expect("plan, five FIR lanes, 12 a chain", five_lanes_good)
@@ -309,6 +334,9 @@ expect("plan, four FIR lanes against the count of 12", lambda: plan_with_count(N
 expect("plan, four FIR lanes with an override of 11", lambda: len(plan_with_count("11", fir_lanes=4)) == 96)
 expect("plan, count beyond the chain's blocks", lambda: plan_with_count("13", fir_lanes=5),
        r"DSP_CHAIN_MULTIPLIERS is '13', the plan takes 1 to 12")
+expect("plan, chain 2 clear of the read capture region", lambda: clear_of_capture(dsp_plan.CHAIN_BLOCKS))
+expect("plan, chain 2 in row Y10 below the read capture region", lambda: clear_of_capture(release_table),
+       r"chain\[2\]\.front\.nco_mixer\.multiplier_0 at X69/Y10 lies below the read capture region")
 expect("capture region, nine pads", region_good)
 expect("capture region, extra pointer flop", lambda: io_placement.constrain(capture(pointer_flops=10)),
        r"10 read capture cells match .*strobe_wr_")
