@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: all lint synth pack-check pnr timing pins crossings detector crossings-netlist bitstream release ooc ooc-datapath \
-        io-timing test-pins test-flow test-detector test-io-timing test-placement test-timing test-release test-routed-delays check-burst-start clean
+        io-timing budget test-budget test-pins test-flow test-detector test-io-timing test-placement test-timing test-release test-routed-delays check-burst-start clean
 
 # ============================================================================
 # Settings
@@ -105,6 +105,17 @@ crossings-netlist: synth
 	    --arcs $(BUILD)/crossings/arcs.csv
 
 # ============================================================================
+# Decimator budget
+# ============================================================================
+
+# The 32-tap side is a committed reference, because the release tree that it
+# was counted on no longer builds from this checkout.
+BUDGET_REFERENCE := flow/decimator_budget_32tap.csv
+
+budget: synth
+	python3 flow/unit_budget.py check $(BUDGET_REFERENCE) $(NETLIST)
+
+# ============================================================================
 # Bitstream
 # ============================================================================
 
@@ -165,6 +176,9 @@ test-io-timing:
 
 test-placement:
 	python3 flow/test_placement_scripts.py
+
+test-budget:
+	flow/test_unit_budget.sh
 
 test-routed-delays:
 	flow/test_routed_delays.sh
