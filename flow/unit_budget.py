@@ -31,8 +31,10 @@ WEIGHTS = {
 
 # A register from these sources must be named inside a decimator, and a
 # register named inside one must come from them or from the technology map.
-UNIT_SOURCES = re.compile(r"^rtl/dsp/(rfe_cic|rfe_channel_fir|rfe_decimator)\.v:")
-SHARED_SOURCES = re.compile(r"^rtl/dsp/(rfe_mult18|rfe_hold)\.v:")
+# The 40-tap build reads a copy of the tree, so the path may have a prefix.
+UNIT_SOURCES = re.compile(r"(^|/)rtl/dsp/(rfe_cic|rfe_channel_fir|rfe_decimator)\.v:")
+SHARED_SOURCES = re.compile(r"(^|/)rtl/dsp/(rfe_mult18|rfe_hold)\.v:")
+RTL_SOURCE = re.compile(r"(^|/)rtl/")
 
 
 class BudgetError(Exception):
@@ -76,7 +78,7 @@ def count_netlist(path):
         if kind == "TRELLIS_FF":
             source = cell.get("attributes", {}).get("src", "")
             own = UNIT_SOURCES.search(source)
-            foreign = source.startswith("rtl/") and not own and not SHARED_SOURCES.search(source)
+            foreign = RTL_SOURCE.search(source) and not own and not SHARED_SOURCES.search(source)
             if (chain is None and own) or (chain is not None and foreign):
                 misplaced.append(name)
 
