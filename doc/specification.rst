@@ -422,6 +422,8 @@ Interface of the Receive Front End               Ports, pin timing budgets, regi
 Pin and Bank Plan                                Bank use, pin of every port, I/O standards and the pin plan check.
 Floorplan                                        DSP plan of the chains and estimators, fixed sampler tiles, the
                                                  HyperRAM clock enable region and the placement picture.
+Decimation Chain Budget                          Product lanes of the channel FIR and the resources of each chain's
+                                                 decimator against the budget of the longer filter.
 Clock and Reset Plan                             PLL settings, domain resets, ADC clock recovery, the elastic
                                                  buffer and the ADC crossings.
 Link Clocking and Datapath Crossing              Link edge clock, divider phase check, timebase and the crossing

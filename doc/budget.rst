@@ -1,0 +1,133 @@
+..
+   ===========================================================================
+   budget.rst : resource budget of the decimation chains
+   ===========================================================================
+
+##########################
+Decimation Chain Budget
+##########################
+
+1 Design
+========
+
+The decimation chain of a carrier is ``rfe_decimator``, the CIC and the
+channel FIR, and in ``rfe_top`` it is the instance
+``datapath.chain[c].front.decimator`` of chain c (0 to 7). The NCO and mixer,
+the canceller and the AGC of the chain are not part of it. The longer channel
+filter may add at most a tenth to the LUTs and flip-flops of this unit as it
+is built in the 32-tap release. Its multipliers and block RAMs are bounded by
+the specification's decimation row, 40 multipliers and 64 block RAMs for
+eight chains, which is 5 multipliers and 8 block RAMs a chain.
+
+2 Product lanes
+===============
+
+The channel FIR is symmetric, so each output sample needs one product per
+coefficient pair for I and one for Q. A chain delivers one output sample in
+every 8 ``clk_dp`` cycles, and a lane (one MULT18X18D and its DP16KD copy of
+the delay line) forms one product a cycle. Four lanes therefore give exactly
+the 32 products of a 32-tap filter, and any symmetric filter over 32 taps
+needs a fifth lane, because 33 taps already give 17 products for each of I
+and Q. The lane count is derived for both lengths in the following table.
+
+==========================================  =======  =======
+Figure                                      32 taps  40 taps
+==========================================  =======  =======
+Products for I and Q (pairs and centre)     16 + 16  20 + 20
+Products of one lane in 8 cycles            8        8
+Lanes, each one MULT18X18D and one DP16KD   4        5
+==========================================  =======  =======
+
+The unit's own multipliers and block RAMs thus grow by a quarter, from 4 to
+5 of each, which is within the row's 5 multipliers and 8 block RAMs a chain.
+A coefficient ROM in block RAM adds to the block RAM count and must stay
+within the 8.
+
+3 Count
+=======
+
+The unit is counted in the synthesized netlist of the whole design
+(``flow/synth.sh``, Yosys ``synth_ecp5 -nowidelut``), on both sides with the
+same flow. A cell belongs to chain c when its hierarchical name begins with
+``datapath.chain[c].front.decimator.``, and the cells of kept submodules
+(``rfe_hold``) are included. The resources are counted as given in the
+following table, which is how the datasheet's resource table and
+``flow/utilisation.py`` count LUT4.
+
+==========  ==================================================
+Column      Cells
+==========  ==================================================
+LUT4        LUT4, plus 2 per CCU2C and 6 per TRELLIS_DPR16X4
+FF          TRELLIS_FF
+DP16KD      DP16KD and PDPW16KD
+MULT        MULT18X18D
+==========  ==================================================
+
+Note that ``synth_ecp5`` flattens the design and names every mapped cell
+after a net that it drives or reads, so a LUT at the boundary of the unit can
+be counted on either side of it. Two checks bound this. The cell counts of
+the walk must equal the design totals of Yosys ``stat``, and every register
+whose source line lies in ``rfe_cic.v``, ``rfe_channel_fir.v`` or
+``rfe_decimator.v`` must be named inside a decimator, while every register
+named inside one must come from those files, ``rfe_hold.v``,
+``rfe_mult18.v`` or the technology map. LUTs carry no source line of their
+own, so they have no such check. For the 40-tap decimator synthesized alone
+(``make ooc``) Yosys gives 418 LUT4 and 610 CCU2C, which is 1,638 LUT4, and
+2,230 flip-flops, against 1,577 to 1,581 LUT4 and the same 2,230 flip-flops
+counted in the whole design.
+
+The 32-tap figures are read from ``flow/decimator_budget_32tap.csv``, which
+``make budget-reference`` writes from the release netlist of ``make synth``.
+It refuses a netlist whose decimators do not have exactly 4 multipliers.
+
+4 Results
+=========
+
+``make budget`` synthesizes the 40-tap build of ``make fifth-lane-synth``,
+counts it and compares it with the reference. The target fails when the
+LUT4 or flip-flop count of any chain grows by more than a tenth of its
+32-tap figure, or when a chain has more than 5 multipliers or 8 block RAMs.
+The figures of the 40-tap build with the coefficients of
+``model/gen_coeffs.py --taps 40``, whose stopband starts at 10.68 MHz, are
+given in the following table.
+
+=====  ===========  =====  =======  =========  =====  ======  =============  =====  ===========  =====
+Chain  LUT4 before  after  growth   FF before  after  growth  DP16KD before  after  MULT before  after
+=====  ===========  =====  =======  =========  =====  ======  =============  =====  ===========  =====
+0      1,431        1,579  +10.3 %  2,045      2,230  +9.0 %  4              5      4            5
+1      1,431        1,580  +10.4 %  2,045      2,230  +9.0 %  4              5      4            5
+2      1,434        1,579  +10.1 %  2,045      2,230  +9.0 %  4              5      4            5
+3      1,431        1,580  +10.4 %  2,045      2,230  +9.0 %  4              5      4            5
+4      1,431        1,581  +10.5 %  2,045      2,230  +9.0 %  4              5      4            5
+5      1,436        1,579  +10.0 %  2,045      2,230  +9.0 %  4              5      4            5
+6      1,430        1,577  +10.3 %  2,045      2,230  +9.0 %  4              5      4            5
+7      1,430        1,579  +10.4 %  2,045      2,230  +9.0 %  4              5      4            5
+=====  ===========  =====  =======  =========  =====  ======  =============  =====  ===========  =====
+
+A tenth allows 143 LUT4 a chain. The build adds 145 to 150 LUT4 on seven
+chains and 143 on chain 5, so it misses the LUT4 limit on seven of eight
+chains and ``make budget`` fails. It adds 185 flip-flops a chain, against 204
+allowed, and its block RAMs and multipliers are within their limits. The
+coefficients of this build were designed for the stopband from 10.68 MHz, so
+the figures of the 40-tap product depend on its own coefficients and
+coefficient source and must be counted again on it.
+
+5 Checks
+========
+
+The budget targets are given in the following table.
+
+==========================  ==============================================================
+Target                      Action
+==========================  ==============================================================
+``make budget``             count the 40-tap build and compare it with the reference
+``make budget-reference``   write the reference again from the release netlist
+``make test-budget``        run the check on counts exactly at every limit, one over each
+                            limit, an unparsed reference line, stand-in netlists without
+                            their statistics, with other statistics or with a filter
+                            register outside a decimator, a missing netlist and a
+                            reference taken from a netlist without four lanes
+==========================  ==============================================================
+
+``make test-budget`` passes only when every good case passes and every bad
+case fails with its own message.
