@@ -108,9 +108,17 @@ A tenth allows 143 LUT4 a chain. The build adds 145 to 150 LUT4 on seven
 chains and 143 on chain 5, so it misses the LUT4 limit on seven of eight
 chains and ``make budget`` fails. It adds 185 flip-flops a chain, against 204
 allowed, and its block RAMs and multipliers are within their limits. The
-coefficients of this build were designed for the stopband from 10.68 MHz, so
-the figures of the 40-tap product depend on its own coefficients and
-coefficient source and must be counted again on it.
+coefficients of this build were designed for the stopband from 10.68 MHz.
+
+The same count was made on the RTL of commit 7559762, which holds the 40-tap
+coefficients designed for the adjacent-carrier rejection and still selects
+them from logic, synthesized with ``make synth`` from a scratch checkout
+(49,683 LUT4 and 60,355 flip-flops in the whole design). Its decimators use
+1,580 to 1,583 LUT4 and 2,233 flip-flops, 146 to 152 LUT4 (+10.2 to +10.6 %)
+and 188 flip-flops (+9.2 %) above the reference, with 5 DP16KD and 5
+MULT18X18D each, so the check fails on all eight chains. A coefficient
+source that takes the selection out of logic is needed to meet the tenth,
+and the figures must be counted again on it.
 
 5 Checks
 ========
