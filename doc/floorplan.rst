@@ -93,7 +93,7 @@ Chain  Band  Pair   Row     Blocks at X     Bels used
 =====  ====  =====  ======  ==============  =========
 0      A     0      Y10     4, 13, 22       11 of 12
 1      A     0      Y10     31, 40, 49      11 of 12
-2      A     1      Y10     69, 78, 87      11 of 12
+2      A     1      Y58     69, 78, 87      11 of 12
 3      A     1      Y34     69, 78, 87      11 of 12
 4      B     2      Y34     4, 13, 22       11 of 12
 5      B     2      Y34     31, 40, 49      11 of 12
@@ -103,7 +103,15 @@ Chain  Band  Pair   Row     Blocks at X     Bels used
 
 The two carriers of a mirror pair sit side by side in one row, or above one
 another in the same columns for pair 1, because their cancellers exchange
-samples. The script assigns bels in a fixed order. It collects the MULT18X18D
+samples. Chain 2 took the blocks at X69, X78 and X87 of row Y10 until run 38.
+Those lie directly below the HyperRAM read capture region (section 5.4), and
+a region binds only its own members, so chain 2's logic filled the region's
+slices and HeAP found no legal site for a capture flop on seed 2 of the
+40-tap build (run 37). The same columns of row Y58 were free of every other
+chain and of both estimators, so chain 2 was moved there. ``make
+test-placement`` checks that no planned block of the DSP row nearest the
+region lies in its columns, and it fails on the table with chain 2 at Y10.
+The script assigns bels in a fixed order. It collects the MULT18X18D
 cells whose names begin with ``datapath.chain[c].``, sorts them by their place
 in the chain (``front.nco_mixer``, ``front.decimator``, ``canceller``,
 ``agc``) and then by name, and gives them the bels of the chain's blocks in
@@ -130,14 +138,16 @@ The use of each DSP row by the plan is given in the following table.
 ====  ===============  ================  ===========  =============================
 Row   Chains           Estimator         Blocks used  Free blocks at X
 ====  ===============  ================  ===========  =============================
-Y10   0, 1, 2          0 (X58)           10 of 13     96, 105, 114
+Y10   0, 1             0 (X58)           7 of 13      69, 78, 87, 96, 105, 114
 Y34   3, 4, 5          1 (X58)           10 of 13     96, 105, 114
-Y58   6, 7             none              6 of 13      58, 69, 78, 87, 96, 105, 114
+Y58   2, 6, 7          none              9 of 13      58, 96, 105, 114
 ====  ===============  ================  ===========  =============================
 
-The plan uses 26 of 39 blocks and 96 of 156 multipliers. The rows were
-checked on seed 1 of release run 21, whose routed netlist has each chain's 11
-multipliers in its own blocks and each estimator's 4 in its block.
+The plan uses 26 of 39 blocks and 96 of 156 multipliers. The rows of the
+earlier plan were checked on seed 1 of release run 21, whose routed netlist
+has each chain's 11 multipliers in its own blocks and each estimator's 4 in
+its block. The blocks at X69, X78 and X87 of row Y10 are left free, because
+they lie below the read capture region.
 
 3.4 Constant ties
 -----------------
@@ -260,7 +270,10 @@ at the end of ``flow/floorplan.py``, finds the sites of the nine DQ and RWDS
 buffers in the LPF, checks that they are all on the top edge, and keeps the
 capture cells in a region of rows Y2 to Y8 from four columns left of the
 leftmost pin to four right of the rightmost. For the pins of the current LPF
-the region spans X66 to X90. Row Y1 holds no logic.
+the region spans X67 to X89 (``io_placement`` line of run 38). Row Y1 holds
+no logic. A region binds only its own members, so other logic can take its
+slices. No DSP plan block lies in its columns in row Y10, the DSP row next to
+it (section 3.1).
 
 The region holds the cells given in the following table, 56 in all.
 
@@ -348,8 +361,9 @@ The device then uses 70 of 208 block RAMs. Every chain has a block RAM row 12
 rows below its DSP row (Y22, Y46 or Y70), with 12 sites in its own columns
 against the seven that it needs, and no two chains of a column group have the
 same row below them. The link FIFO, the capture engine and the estimators hold
-14 further block RAMs, and on seed 1 of run 21 only two of them (link FIFO
-X93/Y46 and estimator 0 X91/Y22) sat in the row below a chain's blocks. The fifth lane therefore
+14 further block RAMs, and on seed 1 of run 21, with chain 2 still in row
+Y10, only two of them (link FIFO X93/Y46 and estimator 0 X91/Y22) sat in the
+row below a chain's blocks. The fifth lane therefore
 needs no new region or fixed site.
 
 6.1 Trial build
@@ -382,14 +396,27 @@ coefficients. The comparison is repeated with the fifth lane cut off, and it
 must then fail. The rest of the datapath is not simulated with 40 taps.
 
 The fifth lane adds 1,157 LUT4, 1,480 flip-flops, 8 DP16KD and 8 MULT18X18D
-(49,673 LUT4 and 60,331 flip-flops in all). On run 37, made on the RTL of
-release run 36, seeds 1, 3 and 4 met every clock with hold, ``clk_dp`` at
-129.05, 123.98 and 124.60 MHz (0.389, 0.072 and 0.112 ns of setup slack).
-Seed 2 stopped in placement, because HeAP found no legal site for a flop of
-the read capture region (section 5.4). The margin left by the release build
-is therefore enough for the fifth lane on most seeds but not by much, and the
-worst paths of the 40-tap build are those of the release build (the AGC loop
-of chain 5 and the datapath's ``ready_bank`` register), not the filter.
+(49,673 LUT4 and 60,331 flip-flops in all). Its resources per chain are given
+in the Decimation Chain Budget. The results of the four seeds are given in
+the following table, in MHz with setup slack in ns.
+
+======  =================================  =================================
+Seed    Run 37, chain 2 in row Y10         Run 38, chain 2 in row Y58
+======  =================================  =================================
+1       129.05 (0.389)                     135.52 (0.759)
+2       stopped in placement               131.98 (0.561)
+3       123.98 (0.072)                     126.55 (0.236)
+4       124.60 (0.112)                     122.79 (-0.006)
+======  =================================  =================================
+
+On run 37 HeAP found no legal site for a flop of the read capture region on
+seed 2 (section 5.4), and on run 38 every seed was placed and routed. Every
+other clock met with hold on both runs. The committed seed and two others
+meet ``clk_dp`` on run 38, so the target's timing check passes, but seed 4
+misses by 6 ps. The worst ``clk_dp`` paths are those of the release build
+(the datapath's bank-ready and restart logic and the AGC loop), not the
+filter. The region still holds 1,705 to 1,719 cells of other logic on every
+seed of run 38, so a placement that fills it can still stop HeAP.
 
 7 Placement picture
 ===================

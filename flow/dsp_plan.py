@@ -16,7 +16,7 @@ BLOCK_OFFSETS = [(0, 0), (1, 1), (4, 4), (5, 5)]
 # row. Pairs of mirror chains sit side by side, band A above band B.
 # Chain 2 takes the free blocks of row Y58 rather than those of Y10, because
 # its logic otherwise fills the slices of the read capture region (rows Y2 to
-# Y8, X66 to X90), which binds only its own cells, and HeAP then found no
+# Y8, X67 to X89), which binds only its own cells, and HeAP then found no
 # legal site for a capture flop.
 CHAIN_BLOCKS = {
     0: (10, [4, 13, 22]),
