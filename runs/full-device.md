@@ -1419,3 +1419,108 @@ filter. Without the reset driver script (hand runs on the netlist of the
 same RTL) seeds 1, 3, 4 and 5 reached 131.23, 126.68, 127.10 and 124.44 MHz,
 and seed 2 stopped in the same way, so the read capture region, which lies
 above chain 2's DSP blocks, is the limit of the 40-tap build on that seed.
+
+## Run 38 (fifth FIR lane, chain 2's DSP blocks in row Y58, seeds 1 to 4)
+
+Run 37 stopped on seed 2 because HeAP found no legal site for a read
+capture flop. The read capture region (rows Y2 to Y8, X67 to X89) binds only
+its own cells, and chain 2's DSP blocks at X69, X78 and X87 of row Y10 lay
+directly below it, so chain 2's logic filled the region's slices. The plan
+now gives chain 2 the same columns of row Y58, which no other chain and
+neither estimator uses (`flow/dsp_plan.py`, Floorplan section 3.1).
+`make fifth-lane SEEDS="1 2 3 4" PNR_JOBS=4` then ran on the same RTL and the
+same netlist as run 37 (49,673 LUT4, 60,331 flip-flops, 70 DP16KD, 104
+MULT18X18D), with the OOC runs below and one synthesis beside it. Every seed
+was placed and routed, and the place and route stage took 17 minutes by the
+file times.
+
+```
+floorplan: datapath.chain[2].front.decimator.fir.lane[4].used.multiplier.multiplier -> X83/Y58/MULT18_5
+io_placement: 56 read capture cells kept in X67 to X89, Y2 to Y8
+ERROR: Max frequency for clock            '$glbnet$clk_dp': 122.79 MHz (FAIL at 122.88 MHz)   (seed 4)
+seed 4: nextpnr exited 1
+seed 1 (committed): met
+seed 2 (other): met
+seed 3 (other): met
+seed 4 (other): FAILS
+    clk_dp setup fails (122.79 MHz against 122.88 MHz)
+timing: pass (committed seed 1, also met on seed 2, 3)
+```
+
+Figures in MHz, with setup slack and then hold slack in ns, from
+`flow/check_timing.py` of the target.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 122.88 | 135.52 (0.759, 0.327) | 131.98 (0.561, 0.408) | 126.55 (0.236, 0.327) | 122.79 (-0.006, 0.327) |
+| clk_est | 92.17 | 133.96 (3.385, 0.408) | 124.46 (2.815, 0.408) | 136.13 (3.504, 0.408) | 134.37 (3.408, 0.408) |
+| clk_mem | 100.00 | 137.91 (2.749, 0.408) | 136.05 (2.650, 0.408) | 142.11 (2.963, 0.408) | 138.75 (2.793, 0.408) |
+| clk_link | 122.94 | 157.63 (1.790, 0.408) | 159.57 (1.867, 0.408) | 158.93 (1.842, 0.408) | 155.79 (1.715, 0.408) |
+| RWDS capture | 100.00 | 359.71 (7.220, 0.488) | 372.58 (7.316, 0.490) | 373.97 (7.326, 0.682) | 359.97 (7.222, 0.541) |
+| clk_adc_a | 122.90 | 179.50 (2.566, 0.408) | 186.50 (2.775, 0.408) | 176.06 (2.457, 0.408) | 196.16 (3.039, 0.408) |
+| clk_adc_b | 122.90 | 187.44 (2.802, 0.408) | 189.36 (2.856, 0.408) | 175.72 (2.446, 0.408) | 195.16 (3.013, 0.408) |
+| clk_dp90 | 122.90 | 308.26 (4.893, 0.408) | 297.62 (4.777, 0.408) | 296.91 (4.769, 0.408) | 274.35 (4.492, 0.408) |
+| clk_reg | 50.00 | 113.73 (11.207, 0.408) | 111.51 (11.032, 0.408) | 104.50 (10.431, 0.408) | 114.92 (11.298, 0.408) |
+
+The worst `clk_dp` path of each seed, from the critical path report of its
+log, is given below. None lies in the filter.
+
+| Seed | Router1 s | HeAP s | Worst clk_dp path (start to end) | Delay, of it route |
+|---|---|---|---|---|
+| 1 | 339 | 208 | `datapath.ready_hold.q` to `datapath.state_byte[4].restart` | 7.38 ns, 4.78 ns |
+| 2 | 316 | 217 | `datapath.band_estimator[0].feed.bank_state_from` to `datapath.ready_bank[0]` | 7.58 ns, 5.04 ns |
+| 3 | 339 | 189 | `datapath.chain[2].agc.window` to `datapath.chain[2].agc.multiplier` (A17) | 7.90 ns, 6.39 ns |
+| 4 | 327 | 224 | `datapath.band_estimator[1].feed.bank_state_from` to `datapath.state_byte[4].restart` | 8.14 ns, 5.66 ns |
+
+Against run 37 the change is:
+
+| Figure | Run 37 (chain 2 at Y10) | Run 38 (chain 2 at Y58) |
+|---|---|---|
+| seeds placed | 1, 3, 4 (seed 2 stopped in legalisation) | all four |
+| clk_dp, seeds 1 to 4 | 129.05, none, 123.98, 124.60 MHz | 135.52, 131.98, 126.55, 122.79 MHz |
+| clk_dp setup slack | 0.389, none, 0.072, 0.112 ns | 0.759, 0.561, 0.236, -0.006 ns |
+| other clocks, least setup slack | 1.88 ns (clk_link) | 1.715 ns (clk_link, seed 4) |
+| worst hold slack | met everywhere | 0.327 ns (clk_dp) |
+| router1 | 692, none, 808, 998 s | 339, 316, 339, 327 s |
+| `check_timing.py` | FAIL (seed 2 has no report) | pass, seed 4 misses clk_dp by 6 ps |
+
+Seed 4 misses `clk_dp` by 6 ps on a path from estimator 1's feed to the
+datapath's `state_byte[4].restart`, and seed 3's worst path is chain 2's
+own AGC loop, whose multiplier now sits at X92/Y58, with 6.39 ns of its
+7.90 ns in route. The 40-tap build therefore meets every clock on three of
+four seeds, the committed seed among them, and its `clk_dp` margin stays
+thin. Run 37 ran beside release run 36 and this run beside one synthesis and
+the OOC runs, so the router1 times of the two runs were not taken under the
+same load and are not compared further.
+
+The move does not keep other logic out of the region. In the routed netlist
+of every seed, 1,774 to 1,805 logic and register cells lie in X67 to X89, Y2
+to Y8, of which 68 to 86 belong to the capture and the rest mostly to chain 1
+(580 to 1,180) and to the datapath's common logic (470 to 1,068), counted
+from the `NEXTPNR_BEL` attributes by a script that is not kept. The seed 2
+stop was not reproduced, but a placement that fills the region can still
+stop HeAP.
+
+The crossing, detector and I/O timing checks were not run on this build,
+and the run was not repeated with chain 2 at Y10 on the same load to
+separate the move from placement noise.
+
+### The five-lane decimator alone
+
+`make ooc UNIT=rfe_decimator MHZ=163.4 RTL_LIST=build/fifth-lane/rtl_files.f`
+placed and routed the decimator with the 40-tap coefficients of the build
+above (static placer, nextpnr's default seed), and nextpnr was run again by
+hand on the same netlist with `--seed 2`. The carrier front
+(`rfe_carrier_front`) was run in the same two ways. Yosys gave the decimator 418 LUT4,
+610 CCU2C, 2,230 flip-flops, 5 DP16KD and 5 MULT18X18D.
+
+| Unit | Seed | clk_dp against 163.40 MHz | Worst path |
+|---|---|---|---|
+| `rfe_decimator` | default | 183.05 MHz, met | lane 2 delay-line DP16KD (DOB15) to its `word` register, 5.46 ns |
+| `rfe_decimator` | 2 | 181.46 MHz, met | lane 3 delay-line DP16KD (DOB3) to its `word` register, 5.51 ns |
+| `rfe_carrier_front` | default | 181.88 MHz, met | lane 2 delay-line DP16KD (DOB14) to its `word` register, 5.50 ns |
+| `rfe_carrier_front` | 2 | 179.95 MHz, met | lane 2 delay-line DP16KD (DOB9) to its `word` register, 5.56 ns |
+
+Every worst path is a delay-line block RAM's unregistered output (4.26 ns
+clock to output) through one LUT into the lane's word register. The two
+seeds of each unit ran one after the other, not side by side.
