@@ -38,10 +38,9 @@ Products of one lane in 8 cycles            8        8
 Lanes, each one MULT18X18D and one DP16KD   4        5
 ==========================================  =======  =======
 
-The unit's own multipliers and block RAMs thus grow by a quarter, from 4 to
-5 of each, which is within the row's 5 multipliers and 8 block RAMs a chain.
-A coefficient ROM in block RAM adds to the block RAM count and must stay
-within the 8.
+The unit's own multipliers and delay-line block RAMs thus grow by a quarter,
+from 4 to 5 of each, which is within the row's 5 multipliers and 8 block
+RAMs a chain. A coefficient ROM in block RAM adds one block RAM more.
 
 3 Count
 =======
@@ -71,8 +70,8 @@ whose source line lies in ``rfe_cic.v``, ``rfe_channel_fir.v`` or
 ``rfe_decimator.v`` must be named inside a decimator, while every register
 named inside one must come from those files, ``rfe_hold.v``,
 ``rfe_mult18.v`` or the technology map. LUTs carry no source line of their
-own, so they have no such check. For the 40-tap decimator synthesized alone
-(``make ooc``) Yosys gives 418 LUT4 and 610 CCU2C, which is 1,638 LUT4, and
+own, so they have no such check. For the decimator of the ``make
+fifth-lane`` build synthesized alone (``make ooc``) Yosys gives 418 LUT4 and 610 CCU2C, which is 1,638 LUT4, and
 2,230 flip-flops, against 1,577 to 1,581 LUT4 and the same 2,230 flip-flops
 counted in the whole design.
 
@@ -87,38 +86,41 @@ It refuses a netlist whose decimators do not have exactly 4 multipliers.
 counts it and compares it with the reference. The target fails when the
 LUT4 or flip-flop count of any chain grows by more than a tenth of its
 32-tap figure, or when a chain has more than 5 multipliers or 8 block RAMs.
-The figures of the 40-tap build with the coefficients of
-``model/gen_coeffs.py --taps 40``, whose stopband starts at 10.68 MHz, are
-given in the following table.
+A tenth allows 143 LUT4 and 204 flip-flops a chain.
 
-=====  ===========  =====  =======  =========  =====  ======  =============  =====  ===========  =====
-Chain  LUT4 before  after  growth   FF before  after  growth  DP16KD before  after  MULT before  after
-=====  ===========  =====  =======  =========  =====  ======  =============  =====  ===========  =====
-0      1,431        1,579  +10.3 %  2,045      2,230  +9.0 %  4              5      4            5
-1      1,431        1,580  +10.4 %  2,045      2,230  +9.0 %  4              5      4            5
-2      1,434        1,579  +10.1 %  2,045      2,230  +9.0 %  4              5      4            5
-3      1,431        1,580  +10.4 %  2,045      2,230  +9.0 %  4              5      4            5
-4      1,431        1,581  +10.5 %  2,045      2,230  +9.0 %  4              5      4            5
-5      1,436        1,579  +10.0 %  2,045      2,230  +9.0 %  4              5      4            5
-6      1,430        1,577  +10.3 %  2,045      2,230  +9.0 %  4              5      4            5
-7      1,430        1,579  +10.4 %  2,045      2,230  +9.0 %  4              5      4            5
-=====  ===========  =====  =======  =========  =====  ======  =============  =====  ===========  =====
+The channel FIR with five lanes and a coefficient ROM in block RAM (RTL of
+commit efa399c, 49,396 LUT4 and 60,387 flip-flops in the whole design) was
+synthesized with ``make synth`` from a scratch checkout and compared with the
+reference by ``flow/unit_budget.py check``. The results are given in the
+following table. The check passes.
 
-A tenth allows 143 LUT4 a chain. The build adds 145 to 150 LUT4 on seven
-chains and 143 on chain 5, so it misses the LUT4 limit on seven of eight
-chains and ``make budget`` fails. It adds 185 flip-flops a chain, against 204
-allowed, and its block RAMs and multipliers are within their limits. The
-coefficients of this build were designed for the stopband from 10.68 MHz.
+=====  ===========  =====  ======  =========  =====  ======  =============  =====  ===========  =====
+Chain  LUT4 before  after  growth  FF before  after  growth  DP16KD before  after  MULT before  after
+=====  ===========  =====  ======  =========  =====  ======  =============  =====  ===========  =====
+0      1,431        1,533  +7.1 %  2,045      2,237  +9.4 %  4              6      4            5
+1      1,431        1,532  +7.1 %  2,045      2,237  +9.4 %  4              6      4            5
+2      1,434        1,533  +6.9 %  2,045      2,237  +9.4 %  4              6      4            5
+3      1,431        1,534  +7.2 %  2,045      2,237  +9.4 %  4              6      4            5
+4      1,431        1,532  +7.1 %  2,045      2,237  +9.4 %  4              6      4            5
+5      1,436        1,535  +6.9 %  2,045      2,237  +9.4 %  4              6      4            5
+6      1,430        1,533  +7.2 %  2,045      2,237  +9.4 %  4              6      4            5
+7      1,430        1,533  +7.2 %  2,045      2,237  +9.4 %  4              6      4            5
+=====  ===========  =====  ======  =========  =====  ======  =============  =====  ===========  =====
 
-The same count was made on the RTL of commit 7559762, which holds the 40-tap
-coefficients designed for the adjacent-carrier rejection and still selects
-them from logic, synthesized with ``make synth`` from a scratch checkout
-(49,683 LUT4 and 60,355 flip-flops in the whole design). Its decimators use
-1,580 to 1,583 LUT4 and 2,233 flip-flops, 146 to 152 LUT4 (+10.2 to +10.6 %)
-and 188 flip-flops (+9.2 %) above the reference, with 5 DP16KD and 5
-MULT18X18D each, so the check fails on all eight chains. A coefficient
-source that takes the selection out of logic is needed to meet the tenth,
-and the figures must be counted again on it.
+Each chain grows by 99 to 103 LUT4, against 143 allowed, and by 192
+flip-flops, against 204 allowed, so the flip-flops have 12 to spare a chain.
+The fifth lane takes the multipliers from 4 to 5 and the block RAMs from 4 to
+6, five delay-line copies and the coefficient ROM, within the 5 and 8 of the
+row.
+
+Two builds that select the coefficients from logic fail the check. The
+40-tap build of ``make fifth-lane-synth``, with the coefficients of
+``model/gen_coeffs.py --taps 40`` of release 1.0 (stopband from 10.68 MHz
+only), adds 143 to 150 LUT4 (+10.0 to +10.5 %) and 185 flip-flops a chain and
+misses the LUT4 limit on seven of eight chains. The RTL of commit 7559762,
+which holds the coefficients designed for the adjacent-carrier rejection
+before the ROM, adds 146 to 152 LUT4 (+10.2 to +10.6 %) and 188 flip-flops
+and misses on all eight. Both use 5 DP16KD and 5 MULT18X18D a chain.
 
 5 Checks
 ========
