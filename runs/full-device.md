@@ -1524,3 +1524,21 @@ hand on the same netlist with `--seed 2`. The carrier front
 Every worst path is a delay-line block RAM's unregistered output (4.26 ns
 clock to output) through one LUT into the lane's word register. The two
 seeds of each unit ran one after the other, not side by side.
+
+The five-lane filter with its coefficient ROM in block RAM (RTL of commit
+efa399c) was timed the same way from a scratch checkout, with `make ooc` on
+the default seed and nextpnr by hand with `--seed 2`, the two seeds of each
+unit side by side. Yosys gave its decimator 404 LUT4, 592 CCU2C, 2,237
+flip-flops, 6 DP16KD and 5 MULT18X18D.
+
+| Unit | Seed | clk_dp against 163.40 MHz | Worst path |
+|---|---|---|---|
+| `rfe_decimator` | default | 181.72 MHz, met | coefficient ROM (DOB3) to lane 2's `coef` register, 5.50 ns |
+| `rfe_decimator` | 2 | 177.62 MHz, met | coefficient ROM (DOA2) to lane 3's `coef` register, 5.63 ns |
+| `rfe_carrier_front` | default | 172.50 MHz, met | lane 0 delay-line DP16KD (DOB7) to its `word` register, 5.80 ns |
+| `rfe_carrier_front` | 2 | 180.25 MHz, met | lane 0 delay-line DP16KD (DOB5) to its `word` register, 5.55 ns |
+
+The ROM's output goes straight to the lane's coefficient registers, so the
+ROM read now sets the decimator's worst path, with 4.10 to 4.26 ns of it in
+the block RAM's clock to output. The full device was not placed and routed
+with this RTL.
