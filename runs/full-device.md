@@ -1527,8 +1527,8 @@ seeds of each unit ran one after the other, not side by side.
 
 The five-lane filter with its coefficient ROM in block RAM (RTL of commit
 efa399c) was timed the same way from a scratch checkout, with `make ooc` on
-the default seed and nextpnr by hand with `--seed 2`, the two seeds of each
-unit side by side. Yosys gave its decimator 404 LUT4, 592 CCU2C, 2,237
+the default seed and nextpnr by hand with `--seed 2`, again one seed after
+the other. Yosys gave its decimator 404 LUT4, 592 CCU2C, 2,237
 flip-flops, 6 DP16KD and 5 MULT18X18D.
 
 | Unit | Seed | clk_dp against 163.40 MHz | Worst path |
