@@ -70,29 +70,29 @@ whose source line lies in ``rfe_cic.v``, ``rfe_channel_fir.v`` or
 ``rfe_decimator.v`` must be named inside a decimator, while every register
 named inside one must come from those files, ``rfe_hold.v``,
 ``rfe_mult18.v`` or the technology map. LUTs carry no source line of their
-own, so they have no such check. For the decimator of the ``make
-fifth-lane`` build synthesized alone (``make ooc``) Yosys gives 418 LUT4 and 610 CCU2C, which is 1,638 LUT4, and
-2,230 flip-flops, against 1,577 to 1,581 LUT4 and the same 2,230 flip-flops
+own, so they have no such check. The 40-tap decimator synthesized alone
+(``make ooc``) has 404 LUT4 and 592 CCU2C, which is 1,588 LUT4, and 2,237
+flip-flops, against 1,532 to 1,535 LUT4 and the same 2,237 flip-flops
 counted in the whole design.
 
-The 32-tap figures are read from ``flow/decimator_budget_32tap.csv``, which
-``make budget-reference`` writes from the release netlist of ``make synth``.
-It refuses a netlist whose decimators do not have exactly 4 multipliers.
+The 32-tap figures are read from ``flow/decimator_budget_32tap.csv``. It was
+written by ``flow/unit_budget.py reference`` from the netlist of ``make
+synth`` on commit 0aef7a0, the RTL of release 1.0, and its header says so.
+The script refuses a netlist whose decimators do not have exactly 4
+multipliers, so the reference cannot be taken from a 40-tap tree.
 
 4 Results
 =========
 
-``make budget`` synthesizes the 40-tap build of ``make fifth-lane-synth``,
-counts it and compares it with the reference. The target fails when the
-LUT4 or flip-flop count of any chain grows by more than a tenth of its
-32-tap figure, or when a chain has more than 5 multipliers or 8 block RAMs.
-A tenth allows 143 LUT4 and 204 flip-flops a chain.
+``make budget`` synthesizes the design, counts it and compares it with the
+reference. The target fails when the LUT4 or flip-flop count of any chain
+grows by more than a tenth of its 32-tap figure, or when a chain has more
+than 5 multipliers or 8 block RAMs. A tenth allows 143 LUT4 and 204
+flip-flops a chain.
 
-The channel FIR with five lanes and a coefficient ROM in block RAM (RTL of
-commit efa399c, 49,396 LUT4 and 60,387 flip-flops in the whole design) was
-synthesized with ``make synth`` from a scratch checkout and compared with the
-reference by ``flow/unit_budget.py check``. The results are given in the
-following table. The check passes.
+The results of ``make budget`` on the channel FIR with five lanes and a
+coefficient ROM in block RAM (49,396 LUT4 and 60,387 flip-flops in the whole
+design) are given in the following table. The check passes.
 
 =====  ===========  =====  ======  =========  =====  ======  =============  =====  ===========  =====
 Chain  LUT4 before  after  growth  FF before  after  growth  DP16KD before  after  MULT before  after
@@ -113,14 +113,14 @@ The fifth lane takes the multipliers from 4 to 5 and the block RAMs from 4 to
 6, five delay-line copies and the coefficient ROM, within the 5 and 8 of the
 row.
 
-Two builds that select the coefficients from logic fail the check. The
-40-tap build of ``make fifth-lane-synth``, with the coefficients of
-``model/gen_coeffs.py --taps 40`` of release 1.0 (stopband from 10.68 MHz
-only), adds 143 to 150 LUT4 (+10.0 to +10.5 %) and 185 flip-flops a chain and
-misses the LUT4 limit on seven of eight chains. The RTL of commit 7559762,
-which holds the coefficients designed for the adjacent-carrier rejection
-before the ROM, adds 146 to 152 LUT4 (+10.2 to +10.6 %) and 188 flip-flops
-and misses on all eight. Both use 5 DP16KD and 5 MULT18X18D a chain.
+Two earlier 40-tap builds, which selected the coefficients from logic, fail
+the check. The trial build of release 1.0 (``make fifth-lane``, since
+removed), with coefficients designed for the stopband from 10.68 MHz only,
+added 143 to 150 LUT4 (+10.0 to +10.5 %) and 185 flip-flops a chain and
+missed the LUT4 limit on seven of eight chains. The RTL of commit 7559762,
+with the coefficients designed for the adjacent-carrier rejection but before
+the ROM, added 146 to 152 LUT4 (+10.2 to +10.6 %) and 188 flip-flops and
+missed on all eight. Both used 5 DP16KD and 5 MULT18X18D a chain.
 
 5 Checks
 ========
@@ -130,8 +130,7 @@ The budget targets are given in the following table.
 ==========================  ==============================================================
 Target                      Action
 ==========================  ==============================================================
-``make budget``             count the 40-tap build and compare it with the reference
-``make budget-reference``   write the reference again from the release netlist
+``make budget``             count the synthesized design and compare it with the reference
 ``make test-budget``        run the check on counts exactly at every limit, one over each
                             limit, an unparsed reference line, stand-in netlists without
                             their statistics, with other statistics or with a filter

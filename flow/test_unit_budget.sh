@@ -73,7 +73,7 @@ expect "filter register outside a decimator" 1 $reference $scratch/stray/rfe_top
 expect "missing netlist" 1 $reference $scratch/absent.json "No such file"
 
 # A reference is written only from four product lanes a chain
-output=$(python3 flow/unit_budget.py reference $scratch/good/rfe_top.json $scratch/reference.csv)
+output=$(python3 flow/unit_budget.py reference $scratch/good/rfe_top.json $scratch/reference.csv --origin stand-in)
 status=$?
 if [ "$status" -eq 1 ] && [ ! -e $scratch/reference.csv ] &&
         grep -q "decimators with \[0\] multipliers, a 32-tap reference has 4" <<< "$output"; then
