@@ -1428,8 +1428,9 @@ its own cells, and chain 2's DSP blocks at X69, X78 and X87 of row Y10 lay
 directly below it, so chain 2's logic filled the region's slices. The plan
 now gives chain 2 the same columns of row Y58, which no other chain and
 neither estimator uses (`flow/dsp_plan.py`, Floorplan section 3.1).
-`make fifth-lane SEEDS="1 2 3 4" PNR_JOBS=4` then ran on the same RTL and the
-same netlist as run 37 (49,673 LUT4, 60,331 flip-flops, 70 DP16KD, 104
+`make fifth-lane SEEDS="1 2 3 4" PNR_JOBS=4` (a target removed since, when the
+five lanes became the product) then ran on the same RTL and the same netlist
+as run 37 (49,673 LUT4, 60,331 flip-flops, 70 DP16KD, 104
 MULT18X18D), with the OOC runs below and one synthesis beside it. Every seed
 was placed and routed, and the place and route stage took 17 minutes by the
 file times.
@@ -1525,8 +1526,8 @@ Every worst path is a delay-line block RAM's unregistered output (4.26 ns
 clock to output) through one LUT into the lane's word register. The two
 seeds of each unit ran one after the other, not side by side.
 
-The five-lane filter with its coefficient ROM in block RAM (RTL of commit
-efa399c) was timed the same way from a scratch checkout, with `make ooc` on
+The five-lane filter with its coefficient ROM in block RAM was timed the same
+way from a scratch checkout whose RTL equals that of commit 8967446, with `make ooc` on
 the default seed and nextpnr by hand with `--seed 2`, again one seed after
 the other. Yosys gave its decimator 404 LUT4, 592 CCU2C, 2,237
 flip-flops, 6 DP16KD and 5 MULT18X18D.
