@@ -1543,3 +1543,71 @@ The ROM's output goes straight to the lane's coefficient registers, so the
 ROM read now sets the decimator's worst path, with 4.10 to 4.26 ns of it in
 the block RAM's clock to output. The full device was not placed and routed
 with this RTL.
+
+## Run 39 (five-lane product with the coefficient ROM, chain 2 at Y58, seeds 1 to 4)
+
+After the five-lane filter with its coefficient ROM became the product,
+`make timing SEEDS="1 2 3 4" PNR_JOBS=4` ran on the RTL of commit 8967446
+with the DSP plan of run 38 (49,396 LUT4, 60,387 flip-flops, 78 DP16KD, 104
+MULT18X18D), alone on the machine apart from `make budget`. Every seed was
+placed and routed, in 21 minutes from the netlist to the last report.
+
+```
+floorplan: datapath.chain[2].front.decimator.fir.lane[0].multiplier.multiplier -> X74/Y58/MULT18_5
+seed 2: nextpnr exited 1
+seed 4: nextpnr exited 1
+seed 1 (committed): met
+seed 2 (other): FAILS
+    clk_dp setup fails (122.20 MHz against 122.88 MHz)
+seed 3 (other): met
+seed 4 (other): FAILS
+    clk_dp setup fails (120.50 MHz against 122.88 MHz)
+timing: pass (committed seed 1, also met on seed 3)
+```
+
+Figures in MHz, with setup slack and then hold slack in ns, from
+`flow/check_timing.py`.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 122.88 | 124.72 (0.120, 0.327) | 122.20 (-0.045, 0.408) | 133.37 (0.640, 0.408) | 120.50 (-0.161, 0.408) |
+| clk_est | 92.17 | 137.21 (3.562, 0.408) | 140.08 (3.711, 0.408) | 132.64 (3.311, 0.408) | 138.20 (3.614, 0.408) |
+| clk_mem | 100.00 | 120.45 (1.698, 0.408) | 135.24 (2.606, 0.408) | 131.87 (2.417, 0.408) | 145.48 (3.126, 0.408) |
+| clk_link | 122.94 | 144.63 (1.220, 0.408) | 154.73 (1.671, 0.408) | 139.74 (0.978, 0.409) | 150.65 (1.496, 0.408) |
+| RWDS capture | 100.00 | 379.22 (7.363, 0.511) | 367.11 (7.276, 0.541) | 354.23 (7.177, 0.655) | 356.89 (7.198, 0.452) |
+| clk_adc_a | 122.90 | 189.32 (2.855, 0.408) | 179.15 (2.555, 0.408) | 193.20 (2.961, 0.408) | 179.28 (2.559, 0.408) |
+| clk_adc_b | 122.90 | 170.74 (2.280, 0.408) | 174.67 (2.412, 0.408) | 187.30 (2.798, 0.408) | 180.28 (2.590, 0.408) |
+| clk_dp90 | 122.90 | 312.50 (4.937, 0.408) | 300.48 (4.809, 0.408) | 281.14 (4.580, 0.408) | 317.86 (4.991, 0.408) |
+| clk_reg | 50.00 | 106.10 (10.575, 0.408) | 111.86 (11.060, 0.408) | 111.01 (10.992, 0.408) | 109.69 (10.883, 0.408) |
+
+| Seed | Router1 s | HeAP s | Worst clk_dp path (start to end) | Delay, of it route |
+|---|---|---|---|---|
+| 1 | 362 | 238 | `datapath.band_estimator[1].feed.bank_state_from` to `datapath.ready_bank[1]` | 8.02 ns, 5.46 ns |
+| 2 | 393 | 325 | `datapath.chain[4].agc.multiplier` (P22) to `datapath.chain[4].agc.window_fits` | 8.18 ns, 6.16 ns |
+| 3 | 363 | 233 | `datapath.chain[6].agc.window` to `datapath.chain[6].agc.multiplier` (A15) | 7.50 ns, 5.98 ns |
+| 4 | 363 | 355 | `datapath.band_estimator[1].feed.bank_state_from` to `datapath.ready_bank[1]` | 8.30 ns, 5.82 ns |
+
+Against run 38, the trial build on the same plan, the change is:
+
+| Figure | Run 38 (trial build, logic coefficients) | Run 39 (product, coefficient ROM) |
+|---|---|---|
+| seeds placed | all four | all four |
+| clk_dp, seeds 1 to 4 | 135.52, 131.98, 126.55, 122.79 MHz | 124.72, 122.20, 133.37, 120.50 MHz |
+| seeds meeting every clock | 1, 2, 3 | 1, 3 |
+| least setup slack of the other clocks | 1.715 ns (clk_link) | 0.978 ns (clk_link, seed 3) |
+| router1 | 316 to 339 s | 362 to 393 s |
+
+The 40-tap product places on all four seeds with chain 2 at Y58, so the
+read capture region no longer stops HeAP on these seeds, but `clk_dp` is
+met on two of four. The worst paths are the same two loops as before, band
+B's bank-ready logic from estimator 1's feed and the AGC loop through its
+multiplier, with 5.5 to 6.2 ns of route, and none lies in the filter. The
+committed seed keeps 0.120 ns. The target's timing check passes because it
+asks for the committed seed and one other.
+
+As on run 38, 1,762 to 1,843 cells lie in the read capture region on every
+seed, 67 to 102 of them the capture's own and most of the rest chain 1 and
+the datapath's common logic (counted from `NEXTPNR_BEL` by a script that is
+not kept). The product was not placed with chain 2 at Y10, so this run does
+not show that the move is what lets seed 2 place. The crossing, detector,
+I/O timing and bitstream checks were not run on this build.
