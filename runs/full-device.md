@@ -1549,7 +1549,7 @@ with this RTL.
 After the five-lane filter with its coefficient ROM became the product,
 `make timing SEEDS="1 2 3 4" PNR_JOBS=4` ran on the RTL of commit 8967446
 with the DSP plan of run 38 (49,396 LUT4, 60,387 flip-flops, 78 DP16KD, 104
-MULT18X18D), alone on the machine apart from `make budget`. Every seed was
+MULT18X18D), beside a synthesis of the release tree and `make budget`. Every seed was
 placed and routed, in 21 minutes from the netlist to the last report.
 
 ```
@@ -1599,9 +1599,9 @@ Against run 38, the trial build on the same plan, the change is:
 
 The 40-tap product places on all four seeds with chain 2 at Y58, so the
 read capture region no longer stops HeAP on these seeds, but `clk_dp` is
-met on two of four. The worst paths are the same two loops as before, band
-B's bank-ready logic from estimator 1's feed and the AGC loop through its
-multiplier, with 5.5 to 6.2 ns of route, and none lies in the filter. The
+met on two of four. The worst paths are the same two as before, the
+datapath's `ready_bank[1]` from estimator 1's feed and the AGC loop through
+its multiplier, with 5.5 to 6.2 ns of route, and none lies in the filter. The
 committed seed keeps 0.120 ns. The target's timing check passes because it
 asks for the committed seed and one other.
 
