@@ -78,7 +78,7 @@ row.
 3.1 Chains
 ----------
 
-Each carrier chain has eleven multipliers: three in the NCO and mixer, four in
+Each carrier chain has twelve multipliers: three in the NCO and mixer, five in
 the channel FIR, three in the canceller and one in the AGC. The plan gives each
 chain three whole DSP blocks of one row, so that its logic gathers around its
 own multipliers. Left to the placer, the chains spread over most of the device
@@ -91,14 +91,14 @@ chain are given in the following table.
 =====  ====  =====  ======  ==============  =========
 Chain  Band  Pair   Row     Blocks at X     Bels used
 =====  ====  =====  ======  ==============  =========
-0      A     0      Y10     4, 13, 22       11 of 12
-1      A     0      Y10     31, 40, 49      11 of 12
-2      A     1      Y58     69, 78, 87      11 of 12
-3      A     1      Y34     69, 78, 87      11 of 12
-4      B     2      Y34     4, 13, 22       11 of 12
-5      B     2      Y34     31, 40, 49      11 of 12
-6      B     3      Y58     4, 13, 22       11 of 12
-7      B     3      Y58     31, 40, 49      11 of 12
+0      A     0      Y10     4, 13, 22       12 of 12
+1      A     0      Y10     31, 40, 49      12 of 12
+2      A     1      Y58     69, 78, 87      12 of 12
+3      A     1      Y34     69, 78, 87      12 of 12
+4      B     2      Y34     4, 13, 22       12 of 12
+5      B     2      Y34     31, 40, 49      12 of 12
+6      B     3      Y58     4, 13, 22       12 of 12
+7      B     3      Y58     31, 40, 49      12 of 12
 =====  ====  =====  ======  ==============  =========
 
 The two carriers of a mirror pair sit side by side in one row, or above one
@@ -115,12 +115,13 @@ The script assigns bels in a fixed order. It collects the MULT18X18D
 cells whose names begin with ``datapath.chain[c].``, sorts them by their place
 in the chain (``front.nco_mixer``, ``front.decimator``, ``canceller``,
 ``agc``) and then by name, and gives them the bels of the chain's blocks in
-order of X, each block in the order MULT18_0, 1, 4, 5. The last bel of the
-third block stays empty. The bels are fixed through the ``BEL`` attribute.
+order of X, each block in the order MULT18_0, 1, 4, 5, so the chain fills its
+three blocks. The bels are fixed through the ``BEL`` attribute.
 
 The script stops with an error when a multiplier belongs to no chain or
-estimator, when a chain does not have exactly 11 multipliers or an estimator
-exactly 4, and when a bel is planned twice.
+estimator, when a chain does not have exactly 12 multipliers or an estimator
+exactly 4, and when a bel is planned twice. ``DSP_CHAIN_MULTIPLIERS`` sets
+another count from 1 to 12 for a build with fewer lanes.
 
 3.2 Estimators
 --------------
@@ -143,8 +144,8 @@ Y34   3, 4, 5          1 (X58)           10 of 13     96, 105, 114
 Y58   2, 6, 7          none              9 of 13      58, 96, 105, 114
 ====  ===============  ================  ===========  =============================
 
-The plan uses 26 of 39 blocks and 96 of 156 multipliers. The rows of the
-earlier plan were checked on seed 1 of release run 21, whose routed netlist
+The plan uses 26 of 39 blocks and 104 of 156 multipliers. The rows of the
+earlier plan, with 11 multipliers a chain, were checked on seed 1 of release run 21, whose routed netlist
 has each chain's 11 multipliers in its own blocks and each estimator's 4 in
 its block. The blocks at X69, X78 and X87 of row Y10 are left free, because
 they lie below the read capture region.
@@ -330,93 +331,65 @@ each AGC beside its multiplier stopped HeAP's legaliser on every seed (run
 33), so the AGC is placed freely, and the loop was shortened in the RTL
 instead (y reaches both operands through one LUT).
 
-6 A fifth FIR lane
-==================
+6 Five FIR lanes
+================
 
-A longer channel filter adds one multiplier and one block RAM to each chain,
-8 MULT18X18D and 8 DP16KD in all. The plan takes them as follows.
+The 40-tap channel filter has five lanes, one multiplier and one delay-line
+block RAM each, and a coefficient ROM in one more block RAM (Carrier Front
+End and AGC). Against the four lanes of release 1.0 each chain has one
+multiplier and two block RAMs more, 8 MULT18X18D and 16 DP16KD in all.
 
-Each chain then has twelve multipliers, which exactly fill its three blocks.
-The new multiplier belongs to ``front.decimator`` and sorts among the FIR's, so
-the canceller and AGC multipliers move one bel further along and the last
-bel of the third block is used. No block changes hands, the estimator blocks
-stay as they are, and the 13 free blocks stay free. The only change to the
-script is the count that it checks, from 11 to 12 multipliers a chain. The
-device then has 104 of 156 multipliers in use, and the chains have no spare
-bel in their own blocks.
+Each chain has twelve multipliers, which exactly fill its three blocks. The
+fifth multiplier belongs to ``front.decimator`` and sorts among the FIR's, so
+the canceller and AGC multipliers sit one bel further along than with four
+lanes. The estimator blocks are unchanged, and 13 blocks stay free. The
+device has 104 of 156 multipliers in use, and the chains have no spare bel
+in their own blocks.
 
-The block RAMs stay unplaced. Each chain then needs seven, and the demand in
-the columns of each group of chains against the sites there is given in the
+The block RAMs stay unplaced. Each chain needs eight, and the demand in the
+columns of each group of chains against the sites there is given in the
 following table.
 
 ==============  ==============  ======================  =====================
 Columns         Chains          Block RAMs needed       Sites in the columns
 ==============  ==============  ======================  =====================
-X4 to X28       0, 4, 6         21                      48 (12 in each row)
-X31 to X55      1, 5, 7         21                      48
-X69 to X93      2, 3            14                      48
+X4 to X28       0, 4, 6         24                      48 (12 in each row)
+X31 to X55      1, 5, 7         24                      48
+X69 to X93      2, 3            16                      48
 ==============  ==============  ======================  =====================
 
-The device then uses 70 of 208 block RAMs. Every chain has a block RAM row 12
+The device uses 78 of 208 block RAMs. Every chain has a block RAM row 12
 rows below its DSP row (Y22, Y46 or Y70), with 12 sites in its own columns
-against the seven that it needs, and no two chains of a column group have the
-same row below them. The link FIFO, the capture engine and the estimators hold
-14 further block RAMs, and on seed 1 of run 21, with chain 2 still in row
-Y10, only two of them (link FIFO X93/Y46 and estimator 0 X91/Y22) sat in the
-row below a chain's blocks. The fifth lane therefore
-needs no new region or fixed site.
+against the eight that it needs, and no two chains of a column group have the
+same row below them. The link FIFO, the capture engine and the estimators
+hold 14 further block RAMs, and on seed 1 of run 21, with chain 2 still in
+row Y10, only two of them (link FIFO X93/Y46 and estimator 0 X91/Y22) sat in
+the row below a chain's blocks. The fifth lane therefore needs no new region
+or fixed site.
 
-6.1 Trial build
----------------
+The results of the 40-tap builds on four seeds are given in the following
+table, in MHz with ``clk_dp`` setup slack in ns. Runs 37 and 38 placed the
+trial build of release 1.0, whose coefficients were selected from logic, and
+run 39 the product with the coefficient ROM.
 
-The design with the fifth lane is built apart from the release by
-``make fifth-lane``, which honours ``SEEDS`` and ``PNR_JOBS`` and writes only
-under ``build/fifth-lane``, so the committed RTL and coefficient files are
-left as they are. The target copies the RTL tree there and writes the 40-tap
-coefficients of ``model/gen_coeffs.py --taps 40`` into the copy. A copy is
-needed because Yosys finds ``fir_coeffs.vh`` beside the including file before
-it searches any ``-I`` folder. The copy is then synthesized with
-``flow/synth.sh``, every seed is placed and routed with ``flow/pnr.sh``, and
-the seeds are judged by ``flow/check_timing.py`` after their SDF is written,
-as ``make synth``, ``make pnr`` and ``make timing`` do for the release. Each
-of the coefficient, synthesis and place-and-route steps runs through
-``flow/stage.py`` and is repeated only when the content of its inputs or its
-command changes. ``make fifth-lane-synth`` stops after synthesis.
-
-Place and route runs with ``DSP_CHAIN_MULTIPLIERS=12``, which sets the count
-that ``flow/dsp_plan.py`` checks for every chain. Without it the count is 11.
-In both builds the script stops with an error when a chain's count differs,
-and it refuses a count outside 11 to 12, the bels of a chain's three blocks.
-``make test-placement`` shows these errors on stand-ins with four and with
-five FIR lanes.
-
-``make fifth-lane-sim`` compares the eight carrier fronts of the copy with the
-model on the ``dp_short`` case, with the model given the same 40-tap
-coefficients. The comparison is repeated with the fifth lane cut off, and it
-must then fail. The rest of the datapath is not simulated with 40 taps.
-
-The fifth lane adds 1,157 LUT4, 1,480 flip-flops, 8 DP16KD and 8 MULT18X18D
-(49,673 LUT4 and 60,331 flip-flops in all). Its resources per chain are given
-in the Decimation Chain Budget. The results of the four seeds are given in
-the following table, in MHz with setup slack in ns.
-
-======  =================================  =================================
-Seed    Run 37, chain 2 in row Y10         Run 38, chain 2 in row Y58
-======  =================================  =================================
-1       129.05 (0.389)                     135.52 (0.759)
-2       stopped in placement               131.98 (0.561)
-3       123.98 (0.072)                     126.55 (0.236)
-4       124.60 (0.112)                     122.79 (-0.006)
-======  =================================  =================================
+======  ==========================  ==========================  ==========================
+Seed    Run 37, trial, chain 2 Y10  Run 38, trial, chain 2 Y58  Run 39, product, chain 2 Y58
+======  ==========================  ==========================  ==========================
+1       129.05 (0.389)              135.52 (0.759)              124.72 (0.120)
+2       stopped in placement        131.98 (0.561)              122.20 (-0.045)
+3       123.98 (0.072)              126.55 (0.236)              133.37 (0.640)
+4       124.60 (0.112)              122.79 (-0.006)             120.50 (-0.161)
+======  ==========================  ==========================  ==========================
 
 On run 37 HeAP found no legal site for a flop of the read capture region on
-seed 2 (section 5.4), and on run 38 every seed was placed and routed. Every
-other clock met with hold on both runs. The committed seed and two others
-meet ``clk_dp`` on run 38, so the target's timing check passes, but seed 4
-misses by 6 ps. The worst ``clk_dp`` paths are those of the release build
-(the datapath's bank-ready and restart logic and the AGC loop), not the
-filter. The region still holds 1,705 to 1,719 cells of other logic on every
-seed of run 38, so a placement that fills it can still stop HeAP.
+seed 2 (section 5.4). With chain 2 in row Y58 every seed of runs 38 and 39
+was placed and routed. Every other clock met with hold on every routed seed.
+The committed seed and one other meet ``clk_dp`` on run 39, so the timing
+check passes, but seeds 2 and 4 miss by 45 and 161 ps. The worst ``clk_dp``
+paths are those of the release build (the datapath's bank-ready logic and
+the AGC loop), not the filter. The region still holds 1,686 to 1,741 cells
+of other logic on every seed of runs 38 and 39, so a placement that fills it
+can still stop HeAP.
 
 7 Placement picture
 ===================
