@@ -383,7 +383,9 @@ Seed    Run 37, trial, chain 2 Y10  Run 38, trial, chain 2 Y58  Run 39, product,
 
 On run 37 HeAP found no legal site for a flop of the read capture region on
 seed 2 (section 5.4). With chain 2 in row Y58 every seed of runs 38 and 39
-was placed and routed. Every other clock met with hold on every routed seed.
+was placed and routed. A hand run of the product with chain 2 back in row
+Y10 also placed every seed, with ``clk_dp`` met on seeds 1, 2 and 4, so the
+move is not shown to be needed for the product (run 39). Every other clock met with hold on every routed seed.
 The committed seed and one other meet ``clk_dp`` on run 39, so the timing
 check passes, but seeds 2 and 4 miss by 45 and 161 ps. The worst ``clk_dp``
 paths are those of the release build (the datapath's bank-ready logic and

@@ -1608,6 +1608,28 @@ asks for the committed seed and one other.
 As on run 38, 1,762 to 1,843 cells lie in the read capture region on every
 seed, 67 to 102 of them the capture's own and most of the rest chain 1 and
 the datapath's common logic (counted from `NEXTPNR_BEL` by a script that is
-not kept). The product was not placed with chain 2 at Y10, so this run does
-not show that the move is what lets seed 2 place. The crossing, detector,
-I/O timing and bitstream checks were not run on this build.
+not kept). The crossing, detector, I/O timing and bitstream checks were not
+run on this build.
+
+The same netlist was then placed and routed by hand with chain 2 back at
+Y10 (`flow/pnr.sh` on seeds 1 to 4 side by side, from a scratch checkout
+with that one line of `flow/dsp_plan.py` changed and not committed), and its
+SDF was written and `flow/check_timing.py` run as `make timing` does. Every
+seed placed there too.
+
+| Seed | clk_dp, chain 2 at Y10 (hand run) | clk_dp, chain 2 at Y58 (run 39) |
+|---|---|---|
+| 1 | 123.17 MHz (0.019 ns), HeAP 320 s, router1 368 s | 124.72 MHz (0.120 ns), HeAP 238 s, router1 362 s |
+| 2 | 129.07 MHz (0.390 ns), HeAP 288 s, router1 447 s | 122.20 MHz (-0.045 ns), HeAP 325 s, router1 393 s |
+| 3 | 122.50 MHz (-0.025 ns), HeAP 426 s, router1 401 s | 133.37 MHz (0.640 ns), HeAP 233 s, router1 363 s |
+| 4 | 135.78 MHz (0.773 ns), HeAP 291 s, router1 419 s | 120.50 MHz (-0.161 ns), HeAP 355 s, router1 363 s |
+
+The hand run ends `timing: pass (committed seed 1, also met on seed 2, 4)`,
+with hold met everywhere (0.327 ns at least) and every other clock 1.566 ns
+of setup slack or more. With chain 2 at Y10 it holds 170 to 275 cells in the
+read capture region, and the region's total (1,667 to 1,765 cells) is about
+that of run 39. On the product netlist the move therefore neither decides
+whether HeAP places nor improves `clk_dp`, which spreads over the same range
+with either plan. It removes chain 2 from the region, which was the cause of
+the stop on the trial build, and HeAP is faster with it on three of four
+seeds.
