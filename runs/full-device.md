@@ -1631,5 +1631,4 @@ read capture region, and the region's total (1,667 to 1,765 cells) is about
 that of run 39. On the product netlist the move therefore neither decides
 whether HeAP places nor improves `clk_dp`, which spreads over the same range
 with either plan. It removes chain 2 from the region, which was the cause of
-the stop on the trial build, and HeAP is faster with it on three of four
-seeds.
+the stop on the trial build.
