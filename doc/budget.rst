@@ -91,8 +91,9 @@ than 5 multipliers or 8 block RAMs. A tenth allows 143 LUT4 and 204
 flip-flops a chain.
 
 The results of ``make budget`` on the channel FIR with five lanes and a
-coefficient ROM in block RAM (49,396 LUT4 and 60,387 flip-flops in the whole
-design) are given in the following table. The check passes.
+coefficient ROM in block RAM (RTL of commit 8967446, 49,396 LUT4 and 60,387
+flip-flops in the whole design) are given in the following table. The check
+passes.
 
 =====  ===========  =====  ======  =========  =====  ======  =============  =====  ===========  =====
 Chain  LUT4 before  after  growth  FF before  after  growth  DP16KD before  after  MULT before  after
@@ -112,6 +113,11 @@ flip-flops, against 204 allowed, so the flip-flops have 12 to spare a chain.
 The fifth lane takes the multipliers from 4 to 5 and the block RAMs from 4 to
 6, five delay-line copies and the coefficient ROM, within the 5 and 8 of the
 row.
+
+On the RTL of commit c03785c, which changes only the HyperRAM side, the
+check passes with 1,532 to 1,537 LUT4 and the same flip-flops, block RAMs and
+multipliers a chain. Chains 0, 3 and 6 moved by 2 to 4 LUT4 with no change to
+their RTL, which is the size of the boundary uncertainty of section 3.
 
 Two earlier 40-tap builds, which selected the coefficients from logic, fail
 the check. The trial build of release 1.0 (``make fifth-lane``, since
