@@ -116,7 +116,7 @@ row.
 
 On the RTL of commit c03785c, which changes only the HyperRAM side, the
 check passes with 1,532 to 1,537 LUT4 and the same flip-flops, block RAMs and
-multipliers a chain. Chains 0, 3 and 6 moved by 2 to 4 LUT4 with no change to
+multipliers a chain. Chains 0, 1, 3 and 6 moved by 1 to 4 LUT4 with no change to
 their RTL, which is the size of the boundary uncertainty of section 3.
 
 Two earlier 40-tap builds, which selected the coefficients from logic, fail
