@@ -7,6 +7,7 @@
 rtl/common/rfe_async_fifo.v
 rtl/common/rfe_crossing_reset.v
 rtl/common/rfe_domain_reset.v
+rtl/common/rfe_reset_leaf.v
 rtl/common/rfe_handshake.v
 rtl/common/rfe_reset_sync.v
 rtl/common/rfe_sync.v

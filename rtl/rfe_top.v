@@ -70,15 +70,31 @@ module rfe_top #(
 
    wire cfg_reset_adc_a, cfg_reset_adc_b, cfg_reset_dp;
    wire cfg_reset_est, cfg_reset_link, cfg_reset_mem;
-   wire rst_reg, rst_dp_root, rst_est, rst_mem, rst_link;
+   wire rst_reg_root, rst_dp_root, rst_est, rst_mem, rst_link;
    wire rst_dp_count;
 
    rfe_domain_reset reg_reset (
       .clk        (clk_reg),
       .source_ok  (local_locked),
       .soft_reset (1'b0),
-      .rst        (rst_reg)
+      .rst        (rst_reg_root)
    );
+
+   // Register reset tree. The synchronizer drives one leaf for each unit on
+   // clk_reg, because as one net its 1,186 loads left the driver far from
+   // them and slowed the router. Leaves assert with the synchronizer and
+   // release one cycle after it, so every register-domain unit still leaves
+   // reset on the same edge. rst_reg is the register file's leaf.
+   wire rst_reg, rst_reg_spi, rst_reg_capture, rst_reg_link;
+   wire rst_reg_datapath, rst_reg_adc_a, rst_reg_adc_b;
+
+   rfe_reset_leaf reg_reset_regs     (.clk (clk_reg), .rst_in (rst_reg_root), .rst_out (rst_reg));
+   rfe_reset_leaf reg_reset_spi      (.clk (clk_reg), .rst_in (rst_reg_root), .rst_out (rst_reg_spi));
+   rfe_reset_leaf reg_reset_capture  (.clk (clk_reg), .rst_in (rst_reg_root), .rst_out (rst_reg_capture));
+   rfe_reset_leaf reg_reset_link     (.clk (clk_reg), .rst_in (rst_reg_root), .rst_out (rst_reg_link));
+   rfe_reset_leaf reg_reset_datapath (.clk (clk_reg), .rst_in (rst_reg_root), .rst_out (rst_reg_datapath));
+   rfe_reset_leaf reg_reset_adc_a    (.clk (clk_reg), .rst_in (rst_reg_root), .rst_out (rst_reg_adc_a));
+   rfe_reset_leaf reg_reset_adc_b    (.clk (clk_reg), .rst_in (rst_reg_root), .rst_out (rst_reg_adc_b));
 
    rfe_domain_reset dp_reset (
       .clk        (clk_dp),
@@ -196,7 +212,7 @@ module rfe_top #(
       .rst_dp          (rst_dp_adc_a),
       .dp_count        (adc_a_count),
       .clk_reg         (clk_reg),
-      .rst_reg         (rst_reg),
+      .rst_reg         (rst_reg_adc_a),
       .cfg_reset       (cfg_reset_adc_a),
       .cfg_train       (cfg_train_a),
       .cfg_start       (cfg_adc_a_start),
@@ -225,7 +241,7 @@ module rfe_top #(
       .rst_dp          (rst_dp_adc_b),
       .dp_count        (adc_b_count),
       .clk_reg         (clk_reg),
-      .rst_reg         (rst_reg),
+      .rst_reg         (rst_reg_adc_b),
       .cfg_reset       (cfg_reset_adc_b),
       .cfg_train       (cfg_train_b),
       .cfg_start       (cfg_adc_b_start),
@@ -280,7 +296,7 @@ module rfe_top #(
       .clk_est            (clk_est),
       .rst_est            (rst_est),
       .clk_reg            (clk_reg),
-      .rst_reg            (rst_reg),
+      .rst_reg            (rst_reg_datapath),
       .cfg_nco_freq0      (cfg_nco_freq0),
       .cfg_nco_freq1      (cfg_nco_freq1),
       .cfg_nco_freq2      (cfg_nco_freq2),
@@ -382,7 +398,7 @@ module rfe_top #(
       .clk_link_pll          (clk_link_pll),
       .dp_locked             (dp_locked),
       .clk_reg               (clk_reg),
-      .rst_reg               (rst_reg),
+      .rst_reg               (rst_reg_link),
       .cfg_link_phase        (cfg_link_phase),
       .link_soft_reset       (cfg_reset_link),
       .sts_link_locked       (sts_link_locked),
@@ -432,7 +448,7 @@ module rfe_top #(
       .clk_mem90               (clk_mem90),
       .rst_mem                 (rst_mem),
       .clk_reg                 (clk_reg),
-      .rst_reg                 (rst_reg),
+      .rst_reg                 (rst_reg_capture),
       .cfg_cap_carrier_a       (cfg_cap_carrier_a),
       .cfg_cap_carrier_b       (cfg_cap_carrier_b),
       .cfg_cap_length          (cfg_cap_length),
@@ -481,7 +497,7 @@ module rfe_top #(
 
    rfe_spi_slave spi (
       .clk_reg     (clk_reg),
-      .rst_reg     (rst_reg),
+      .rst_reg     (rst_reg_spi),
       .spi_sclk    (spi_sclk),
       .spi_cs_n    (spi_cs_n),
       .spi_mosi    (spi_mosi),
