@@ -20,6 +20,9 @@ module rfe_regs #(
    output reg  [31:0]  bus_rdata,
    output reg          bus_rvalid,
 
+   // Packed into the output register of its pad, because from a fabric
+   // flop beside the register file it took 4.9 ns of route.
+   (* syn_useioff *)
    output reg          irq_n,
 
    // STATUS
