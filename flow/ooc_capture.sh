@@ -10,27 +10,29 @@ mkdir -p "$out"
 
 pins_source=${OOC_PINS_SOURCE:-rtl/io/hyperram_io.v}
 
-# The pins module with its I/O cells and clock buffer replaced by fabric
-# stand-ins, its tristates dropped and its outputs folded into CK_N so nothing
-# is removed
+# The pins module with its I/O cells, pad buffers and clock buffer replaced
+# by fabric stand-ins, and its I/O register attributes dropped, because
+# nextpnr packs such a register only beside a pin-constrained PIO. The pad
+# outputs and tristate levels are folded into CK_N so that nothing is removed.
 sed -e 's/^\(\s*\)ODDRX1F /\1ooc_oddr /' \
     -e 's/^\(\s*\)DELAYF #(/\1ooc_delay #(/' \
     -e 's/^\(\s*\)DCCA /\1ooc_clock_buffer /' \
-    -e '/assign hr_dq\[bit_index\] =/d' \
-    -e '/assign hr_rwds =/d' \
+    -e 's/^\(\s*\)BBPD /\1ooc_pad /' \
+    -e 's/(\* *syn_useioff *\*) *//' \
     -e 's/\.Q    (hr_ck_n)/.Q    (ck_n_q)/' \
-    -e 's/^\(   reg ck_enable_fall\b.*\)$/\1\n   wire ck_n_q;\n   assign hr_ck_n = ck_n_q ^ (^dq_out) ^ rwds_out ^ dq_drive ^ rwds_drive;/' \
+    -e 's/^\(   reg ck_enable_fall\b.*\)$/\1\n   wire ck_n_q;\n   assign hr_ck_n = ck_n_q ^ (^dq_out) ^ rwds_out ^ (^pad_release);/' \
     "$pins_source" > "$out/ooc_hyperram_io.v"
 
 # Every edit must have taken, or the DQ path is pruned and the run is wrong
-for pattern in 'ooc_oddr dq_ddr' 'ooc_delay #(' 'ooc_clock_buffer rwds_buffer' '(ck_n_q)' 'assign hr_ck_n = ck_n_q'; do
+for pattern in 'ooc_oddr dq_ddr' 'ooc_delay #(' 'ooc_clock_buffer rwds_buffer' 'ooc_pad dq_pad' 'ooc_pad rwds_pad' \
+               '(ck_n_q)' 'assign hr_ck_n = ck_n_q'; do
     if ! grep -qF "$pattern" "$out/ooc_hyperram_io.v"; then
         echo "ooc_capture: stand-in edit '$pattern' did not apply to $pins_source"
         exit 1
     fi
 done
-if grep -qE 'assign hr_(dq\[bit_index\]|rwds) =' "$out/ooc_hyperram_io.v"; then
-    echo "ooc_capture: tristate of $pins_source left in place"
+if grep -qE 'syn_useioff|^\s*(BBPD|ODDRX1F|DELAYG|DCCA) ' "$out/ooc_hyperram_io.v"; then
+    echo "ooc_capture: I/O cell or I/O register attribute of $pins_source left in place"
     exit 1
 fi
 
@@ -49,6 +51,13 @@ yosys -q -l "$out/yosys.log" -p "
     synth_ecp5 -top rfe_capture -json $out/rfe_capture.json
     tee -q -o $out/stat.txt stat" || exit 1
 
+# A fold that names a signal the pins module no longer has is read as an
+# undriven implicit wire, and the DQ path behind it is then pruned silently.
+if grep -E "implicitly declared|used but has no driver" "$out/yosys.log"; then
+    echo "ooc_capture: the stand-in edits left undeclared or undriven nets, see $out/yosys.log"
+    exit 1
+fi
+
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --placer static --out-of-context --seed "$seed" \
     --pre-pack "$out/clocks.py" \
@@ -56,6 +65,11 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --report "$out/report.json" --detailed-timing-report \
     --log "$out/nextpnr.log" --quiet
 status=$?
+
+if [ ! -f "$out/report.json" ]; then
+    echo "ooc_capture: nextpnr exited $status without a report, see $out/nextpnr.log"
+    exit 1
+fi
 
 python3 - "$out/report.json" <<'PYTHON' || exit 1
 import json, sys

@@ -55,4 +55,16 @@ module ooc_clock_buffer (
 
 endmodule
 
+// The pad is read back only, so the port stays an input out of context
+module ooc_pad (
+   input  wire I,
+   input  wire T,
+   output wire O,
+   inout  wire B
+);
+
+   assign O = B;
+
+endmodule
+
 `default_nettype wire

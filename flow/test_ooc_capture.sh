@@ -1,25 +1,37 @@
 #!/usr/bin/env bash
 # ============================================================================
-# test_ooc_capture.sh : planted fault for the capture script's edits
+# test_ooc_capture.sh : planted faults for the capture script's edits
 # ============================================================================
 set -uo pipefail
 
 out=build/mem/test_ooc_capture
 mkdir -p "$out"
+failed=0
 
-# Planted source
-sed -f tests/cases/ooc_capture_fold_missed.sed rtl/io/hyperram_io.v > "$out/hyperram_io.v"
-if cmp -s rtl/io/hyperram_io.v "$out/hyperram_io.v"; then
-    echo "test_ooc_capture: ooc_capture_fold_missed does not change rtl/io/hyperram_io.v"
-    exit 1
-fi
+# plant NAME MESSAGE: the script must stop before place and route with MESSAGE
+plant() {
+    local name=$1 message=$2
+    sed -f "tests/cases/$name.sed" rtl/io/hyperram_io.v > "$out/$name.v"
+    if cmp -s rtl/io/hyperram_io.v "$out/$name.v"; then
+        echo "test_ooc_capture: $name does not change rtl/io/hyperram_io.v"
+        failed=1
+        return
+    fi
+    rm -rf "$out/$name"
+    OOC_PINS_SOURCE="$out/$name.v" timeout 120 flow/ooc_capture.sh 1 "$out/$name" > "$out/$name.log" 2>&1
+    local status=$?
+    if [ "$status" -ne 0 ] && grep -q "$message" "$out/$name.log" && [ ! -f "$out/$name/nextpnr.log" ]; then
+        echo "test_ooc_capture: $name caught ($(grep -m1 "$message" "$out/$name.log"))"
+    else
+        echo "test_ooc_capture: $name not caught (exit $status), see $out/$name.log"
+        failed=1
+    fi
+}
 
-# The script must stop before synthesis
-OOC_PINS_SOURCE="$out/hyperram_io.v" timeout 60 flow/ooc_capture.sh 1 "$out/run" > "$out/run.log" 2>&1
-status=$?
-if [ "$status" -ne 0 ] && grep -q "did not apply" "$out/run.log" && [ ! -f "$out/run/yosys.log" ]; then
-    echo "test_ooc_capture: ooc_capture_fold_missed caught ($(grep -m1 'did not apply' "$out/run.log"))"
-    exit 0
-fi
-echo "test_ooc_capture: ooc_capture_fold_missed not caught (exit $status), see $out/run.log"
-exit 1
+# CK register in another form, so an edit misses
+plant ooc_capture_fold_missed "did not apply"
+
+# Tristate registers renamed, so the fold names an undeclared signal
+plant ooc_capture_fold_stale "undeclared or undriven"
+
+exit $failed
