@@ -10,6 +10,37 @@ MAKE_COMMAND=${RELEASE_MAKE:-make}
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
+# ============================================================================
+# Tools
+# ============================================================================
+
+# rumur is the only tool that the lanes install themselves. A clean machine
+# may have no package lists yet, so apt-get is updated once if the install
+# fails.
+RUMUR=${RELEASE_RUMUR:-rumur}
+APT_GET=${RELEASE_APT_GET:-apt-get}
+if ! command -v "$RUMUR" >/dev/null 2>&1; then
+   echo "release: $RUMUR not found, apt-get install -y rumur"
+   "$APT_GET" install -y rumur || { "$APT_GET" update && "$APT_GET" install -y rumur; }
+   if ! command -v "$RUMUR" >/dev/null 2>&1; then
+      echo "release: FAIL, $RUMUR not found and apt-get could not install it"
+      exit 1
+   fi
+fi
+
+python3 -c 'import numpy' 2>/dev/null || python3 -m pip install --quiet numpy
+
+missing=""
+for tool in make yosys nextpnr-ecp5 ecppack verilator verilator_coverage iverilog vvp cc timeout xargs "$RUMUR"; do
+   command -v "$tool" >/dev/null 2>&1 || missing="$missing $tool"
+done
+python3 -c 'import numpy' 2>/dev/null || missing="$missing numpy"
+test -f /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json || missing="$missing trellis-database"
+if [ -n "$missing" ]; then
+   echo "release: FAIL, missing:$missing"
+   exit 1
+fi
+
 CHECKS="synth pins pnr timing crossings detector io-timing bitstream sim-gate sim-full sim-icarus
         coverage coverage-bad sim-suppression sim-suppression-bad model model-bad"
 

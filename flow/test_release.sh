@@ -106,6 +106,19 @@ suppression_start=$(sed -n 's/^start sim-suppression //p' "$OUT/clean.calls")
 verdict "lanes run side by side" python3 -c "import sys; sys.exit(not float(sys.argv[1]) < float(sys.argv[2]))" \
    "$suppression_start" "$synth_end"
 
+# rumur missing and apt-get unable to install it: no check may start
+cat > "$OUT/apt-get" <<'STUB'
+#!/usr/bin/env bash
+echo "apt-get $*" >> "$STUB_CALLS"
+exit 100
+STUB
+chmod +x "$OUT/apt-get"
+RELEASE_RUMUR=rfe_no_such_rumur RELEASE_APT_GET="$PWD/$OUT/apt-get" release no_rumur "" "" ""
+verdict "missing rumur fails the release" test $? -ne 0
+verdict "missing rumur is installed with apt-get" grep -q "^apt-get install -y rumur" "$OUT/no_rumur.calls"
+verdict "missing rumur is reported" grep -q "release: FAIL, rfe_no_such_rumur not found" "$OUT/no_rumur.out"
+verdict "no check runs without rumur" fails grep -q "^start " "$OUT/no_rumur.calls"
+
 python3 flow/release_check.py run --out "$OUT/direct" absent 'x' -- "$OUT/no_such_command"
 verdict "command that cannot start fails" fails python3 flow/release_check.py summary --out "$OUT/direct" absent
 verdict "command that cannot start is listed FAIL" summary_has direct absent "FAIL .*exit 127"
