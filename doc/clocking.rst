@@ -179,12 +179,35 @@ control of every chain). Every ``clk_dp`` consumer is exactly two registers
 after the synchronizer, so the whole domain still enters and leaves reset in
 one cycle, two cycles after the synchronizer output.
 
-The register reset has no such tree. Its synchronizer output drives 1,186
-LSR loads as one net, and the placer can leave that flop far from them, so
-``flow/reset_drivers.py`` moves it to the free site nearest the median of its
-loads after placement. The last hop of its synchronizer then runs about 45
-to 55 tiles. That hop is timed on ``clk_reg`` (11 ns of slack or more on release
-run 36), but no check bounds its length.
+The register reset reaches its 1,186 loads through a tree of its own. The
+synchronizer drives one kept leaf register (``rfe_reset_leaf``) for each unit
+of the register domain, and each leaf is placed with the unit that it serves.
+A leaf is set asynchronously by the synchronizer and cleared on the next
+``clk_reg`` edge after it. The register reset is therefore asserted at every
+consumer as soon as the local PLL loses lock, as before, and released four
+``clk_reg`` cycles (80 ns) after the PLL locks again, one cycle later than
+the synchronizer alone. All seven leaves are cleared on the same edge, so
+every unit of the register domain leaves reset in the same cycle, and the
+memory reset (three ``clk_mem`` cycles, 30 ns) is still released first. The
+hop from the synchronizer to each leaf is timed on ``clk_reg`` as a setup
+check into the leaf's LSR. The leaves and their loads in synthesis are given
+in the following table.
+
+=======================  ==============================================  =====
+Leaf                     Unit                                            Loads
+=======================  ==============================================  =====
+``reg_reset_regs``       register file (the net ``rst_reg``)             372
+``reg_reset_capture``    capture engine                                  245
+``reg_reset_spi``        SPI slave                                       192
+``reg_reset_adc_a``      ADC band A                                      114
+``reg_reset_adc_b``      ADC band B                                      114
+``reg_reset_datapath``   datapath status and configuration crossings     95
+``reg_reset_link``       link counter crossings                          54
+=======================  ==============================================  =====
+
+The memory reset keeps its single synchronizer flop. All but one of its 385
+loads lie in the capture engine beside the HyperRAM pins, so a tree at the
+top level could give it only one leaf.
 
 3.2 Effect of a single-domain reset
 -----------------------------------
