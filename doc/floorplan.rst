@@ -10,10 +10,9 @@ Floorplan
 1 Design
 ========
 
-Most of ``rfe_top`` is placed freely by the HeAP placer of nextpnr. Seven
+Most of ``rfe_top`` is placed freely by the HeAP placer of nextpnr. Six
 groups of cells are not. ``flow/floorplan.py``, which nextpnr runs before
-placement (``--pre-place``), fixes or bounds the first six, and
-``flow/reset_drivers.py`` moves the seventh before routing:
+placement (``--pre-place``), fixes or bounds them:
 
 * the 88 multipliers of the eight carrier chains, three whole DSP blocks of one
   row to each chain,
@@ -25,9 +24,7 @@ placement (``--pre-place``), fixes or bounds the first six, and
 * the 56 cells of the HyperRAM read capture, kept in the rows below the DQ and
   RWDS pins,
 * the two samplers of the link divider's phase detector, in two neighbouring
-  tiles beside the link logic,
-* the driver of every reset net with 500 or more loads, moved beside them
-  after placement.
+  tiles beside the link logic.
 
 HeAP is used rather than the static placer, because its legaliser places
 flops by their clock, reset and enable. With 70 % of the flops in use, the
@@ -306,19 +303,20 @@ that region and were stopped (run 24).
 
 HeAP weights a connection by one over the fanout of its net, so the driver
 of a reset with a thousand loads can be left anywhere inside their bounding
-box. On seeds 2 to 4 of release run 32 the driver of ``rst_reg`` (1,186 LSR
-loads) sat 62 to 74 tiles from the median of its loads, and router1 routed
-that net's arcs 21,190 times on seed 3, where they crossed the datapath
-columns. After placement, ``flow/reset_drivers.py`` (run by nextpnr with
-``--pre-route``) therefore moves the driver of every net with 500 or more LSR
-loads to the free flip-flop site nearest the median of its loads. Only the
-arc into the driver's D input is then long. A driver within 8 tiles of the
-median is left where it is, and one with no legal site that gains more than
-8 tiles is kept and reported. On seed 3's placement of release run 32
-router1 took 736 s with the driver moved against more than 2,051 s as placed
-(Full-device place and route of rfe_top, run 35). ``PNR_RESET_DRIVERS=0``
-leaves the script out, and ``make test-placement`` shows its two errors on
-stand-ins.
+box. On seeds 2 to 4 of release run 32 the single driver of ``rst_reg``
+(1,186 LSR loads) sat 62 to 74 tiles from the median of its loads, and
+router1 routed that net's arcs 21,190 times on seed 3, where they crossed
+the datapath columns (Full-device place and route of rfe_top, run 35).
+Release run 36 therefore moved the driver of every reset net with 500 or
+more LSR loads beside them before routing.
+
+The register reset now reaches its loads through a tree of kept leaf
+registers, one for each unit, as the datapath reset does (Clock and Reset
+Plan, section 3.1). In synthesis the widest leaf of the register reset then
+drives 367 LSR loads (the register file), and the widest net of the release
+and 40-tap netlists is a datapath leaf with 369 (the front end of a chain).
+The driver move therefore finds no net to act on, and it was removed from
+the flow.
 
 5.6 AGC
 -------

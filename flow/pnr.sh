@@ -19,14 +19,6 @@ if [ "$router" = router2 ]; then
     router_options="--threads ${PNR_THREADS:-2} ${PNR_ROUTER_OPTIONS:-}"
 fi
 
-# Router1 rips up a reset tree again and again where it crosses the datapath
-# columns from a distant driver, and HeAP leaves the driver of rst_reg there
-# on most seeds, so such drivers are moved beside their loads before routing.
-pre_route=""
-if [ "${PNR_RESET_DRIVERS:-1}" = 1 ]; then
-    pre_route="--pre-route flow/reset_drivers.py"
-fi
-
 # A seed whose router stalls is stopped after 90 minutes, three times a normal
 # run, and then has no report, so the timing check fails on it.
 # HeAP's legaliser packs flops by clock, reset and enable. The static
@@ -34,7 +26,7 @@ fi
 # their logic, which set the worst clk_dp paths.
 timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --placer "${PNR_PLACER:-heap}" --seed "$seed" --pre-pack flow/dsp_ties.py --pre-place flow/floorplan.py \
-    $pre_route --router "$router" $router_options \
+    --router "$router" $router_options \
     --lpf "$lpf" --json "$netlist" \
     --textcfg "$out/design.config" --write "$out/routed.json" \
     --report "$out/report.json" --detailed-timing-report \

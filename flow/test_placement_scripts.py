@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# test_placement_scripts.py : DSP ties, capture region and reset drivers on stand-ins
+# test_placement_scripts.py : DSP ties and capture region on stand-ins
 # ============================================================================
 import os
 import re
@@ -9,7 +9,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dsp_plan
 import io_placement
-import reset_drivers
 
 FLOW = os.path.dirname(os.path.abspath(__file__))
 
@@ -142,85 +141,6 @@ def capture(pointer_flops=9, pad_row=0):
     return ctx
 
 
-class Location:
-    def __init__(self, x, y):
-        self.x = x
-        self.y = y
-
-
-class PlacedContext(Context):
-    """Two flip-flop sites in every tile of a 40 by 40 grid."""
-
-    def __init__(self, invalid_tiles=()):
-        super().__init__()
-        self.bound = {}
-        self.invalid_tiles = set(invalid_tiles)
-        self.sites = ["X%d/Y%d/SLICEA.FF%d" % (x, y, z) for x in range(1, 41) for y in range(1, 41) for z in range(2)]
-
-    def getBels(self):
-        return self.sites
-
-    def getBelType(self, bel):
-        return "TRELLIS_FF"
-
-    def getBelLocation(self, bel):
-        x, y = bel.split("/")[:2]
-        return Location(int(x[1:]), int(y[1:]))
-
-    def checkBelAvail(self, bel):
-        return bel not in self.bound
-
-    def bindBel(self, bel, cell, strength):
-        self.bound[bel] = cell
-        cell.bel = bel
-
-    def unbindBel(self, bel):
-        self.bound.pop(bel).bel = None
-
-    def isBelLocationValid(self, bel, explain):
-        location = self.getBelLocation(bel)
-        return (location.x, location.y) not in self.invalid_tiles
-
-    def place(self, name, kind, x, y, z=0):
-        cell = self.createCell(name, kind)
-        cell.bel = None
-        self.bindBel("X%d/Y%d/SLICEA.FF%d" % (x, y, z), cell, None)
-        return cell
-
-
-def reset_net(loads=600, driver=(2, 2), centre=(30, 30), invalid_tiles=()):
-    """A flip-flop driving the LSR of loads flops that fill a block around centre."""
-    ctx = PlacedContext(invalid_tiles)
-    ctx.place("sync_q", "TRELLIS_FF", *driver)
-    ctx.createNet("rst_wide")
-    ctx.connect("rst_wide", "sync_q", "Q", output=True)
-    for index in range(loads):
-        x = centre[0] - 10 + index % 20
-        y = centre[1] - 8 + index // 20 % 15
-        name = "load_%d" % index
-        ctx.place(name, "TRELLIS_FF", x, y, index // 300)
-        ctx.connect("rst_wide", name, "LSR")
-    return ctx
-
-
-def drivers_moved(ctx):
-    """Moves the wide reset drivers, returning (moves, driver bel)."""
-    moves = reset_drivers.move_drivers(ctx, None)
-    return moves, ctx.cell_map["sync_q"].bel
-
-
-def drivers_full():
-    """Every site within reach of the load median is taken or illegal."""
-    reach = [(x, y) for x in range(1, 41) for y in range(1, 41) if abs(x - 29) + abs(y - 29) <= 45]
-    return drivers_moved(reset_net(invalid_tiles=reach)) == (0, "X2/Y2/SLICEA.FF0")
-
-
-def drivers_unplaced():
-    ctx = reset_net()
-    ctx.unbindBel("X2/Y2/SLICEA.FF0")
-    reset_drivers.move_drivers(ctx, None)
-
-
 def run_ties(ctx):
     with open(os.path.join(FLOW, "dsp_ties.py")) as handle:
         code = compile(handle.read(), "dsp_ties.py", "exec")
@@ -342,12 +262,6 @@ expect("capture region, extra pointer flop", lambda: io_placement.constrain(capt
        r"10 read capture cells match .*strobe_wr_")
 expect("capture region, pads off the top edge", lambda: io_placement.constrain(capture(pad_row=5)),
        r"not all on the top edge")
-expect("reset drivers, far driver moved beside its loads",
-       lambda: drivers_moved(reset_net(invalid_tiles=[(29, 21)])) == (1, "X29/Y37/SLICEA.FF0"))
-expect("reset drivers, near driver kept", lambda: drivers_moved(reset_net(driver=(29, 21))) == (0, "X29/Y21/SLICEA.FF0"))
-expect("reset drivers, 499 reset loads untouched", lambda: drivers_moved(reset_net(loads=499)) == (0, "X2/Y2/SLICEA.FF0"))
-expect("reset drivers, no legal site in reach", drivers_full)
-expect("reset drivers, driver not placed", drivers_unplaced, r"driver sync_q of rst_wide is not placed")
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)
