@@ -181,8 +181,7 @@ one cycle, two cycles after the synchronizer output.
 
 The register reset reaches its 1,186 loads through a tree of its own. The
 synchronizer drives one kept leaf register (``rfe_reset_leaf``) for each unit
-of the register domain, and each leaf is placed with the unit that it serves.
-A leaf is set asynchronously by the synchronizer and cleared on the next
+of the register domain. A leaf is set asynchronously by the synchronizer and cleared on the next
 ``clk_reg`` edge after it. The register reset is therefore asserted at every
 consumer as soon as the local PLL loses lock, as before, and released four
 ``clk_reg`` cycles (80 ns) after the PLL locks again, one cycle later than
@@ -204,6 +203,12 @@ Leaf                     Unit                                            Loads
 ``reg_reset_datapath``   datapath status and configuration crossings     95
 ``reg_reset_link``       link counter crossings                          54
 =======================  ==============================================  =====
+
+Nothing fixes where a leaf is placed. Because the leaves share the
+synchronizer's net, HeAP tends to keep them together inside the bounding box
+of their loads, so a leaf can lie tens of tiles from some of its loads. Every
+such route is a ``clk_reg`` path, and no net of the tree is wider than the
+register file's.
 
 The memory reset keeps its single synchronizer flop. All but one of its 385
 loads lie in the capture engine beside the HyperRAM pins, so a tree at the
