@@ -16,8 +16,11 @@ includes=$(sed -n 's:^[[:space:]]*+incdir+\([^[:space:]/]*[^[:space:]]*\).*:-I\1
 # OOC_PARAMS sets top-level parameters, for example "-set WIDTH 288".
 params=${OOC_PARAMS:+chparam $OOC_PARAMS $unit;}
 
+# An I/O register is packed only beside a pin-constrained PIO, which a unit
+# alone has none of, so syn_useioff is dropped and such registers stay in fabric.
 yosys -q -l "$out/yosys.log" -p "
     read_verilog $includes $files;
+    attrmap -remove syn_useioff;
     $params
     synth_ecp5 -top $unit -json $out/$unit.json;
     tee -q -o $out/stat.txt stat" || exit 1
