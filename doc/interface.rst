@@ -228,9 +228,9 @@ DQ byte. Every capture and read-back transaction is a linear burst with
 fixed latency, given in the capture engine datasheet (section 4.2). Write
 bursts carry 256 bytes and read bursts at most 64. ``hr_reset_n`` is pulsed
 low for 320 ns after every memory-domain reset. After 150 us the controller
-writes CR0, reads ID0 and ID1 into MEM_ID and checks the geometry in ID0
-(section 4.6 of the same datasheet). It then calibrates the read strobe
-delay (section 4.7 of the same datasheet), and CAP_STATUS.MEM_READY rises
+writes CR0 and calibrates the read strobe delay (section 4.7 of the same
+datasheet). At the chosen tap it reads ID0 and ID1 into MEM_ID and checks the
+geometry in ID0 (section 4.6 of the same datasheet), and CAP_STATUS.MEM_READY rises
 about 65 us after the power-up wait. A part that gives a wrong ID or none, or
 that passes the calibration at no tap, sets CAP_STATUS.MEM_FAULT instead, and
 START and READ are refused until a memory reset.

@@ -309,9 +309,10 @@ width less one in bits 7:4. The controller compares these two fields with
 addressing and the burst alignment rest, and ignores the maker in bits 3:0
 and the whole of ID1. Both words are kept in MEM_ID for the host.
 
-A part whose geometry differs, or which gives no read strobe, sets
-CAP_STATUS.MEM_FAULT and leaves MEM_READY at 0 without a calibration, and
-MEM_CAL then reads 0. A read that gets no word
+A part whose geometry differs sets CAP_STATUS.MEM_FAULT and leaves
+MEM_READY at 0. The ID is read after the strobe delay calibration of section
+4.7, because the ID words are captured through the same delay, and a part
+that gives no read strobe fails that calibration first. A read that gets no word
 ends through the read timeout of section 4.2 and yields a word of 0, so MEM_ID
 then reads 0 in that half, and CAP_STATUS.READ_ERROR is not set by a set-up
 read. While MEM_FAULT is 1 the controller issues no further transaction, and
@@ -346,11 +347,12 @@ and the power-up wait. The calibration runs as follows:
    (first + last) / 2 rounded down, go into MEM_CAL.
 4. The DELAYF is loaded to tap 0 again (LOADN low four cycles) and moved up by
    exactly the centre tap, counting the MOVE pulses, because CFLAG marks only
-   the ends of the range. MEM_READY then rises.
+   the ends of the range. ID0 and ID1 are then read at that tap (section 4.6),
+   and MEM_READY rises if the geometry matches.
 
 If no tap passes, CAL_FAULT and CAP_STATUS.MEM_FAULT are set, the DELAYF is
-left at tap 0, and the controller issues no further transaction until a
-memory reset, as for a wrong ID. The calibration reads never set
+left at tap 0, the ID is not read (MEM_ID reads 0, cleared when the calibration starts), and the controller issues
+no further transaction until a memory reset, as for a wrong ID. The calibration reads never set
 CAP_STATUS.READ_ERROR, and a read that times out compares as zero words,
 which never match. The burst is given in the following table. Each word
 leaves upper byte first, so the byte stream of words 0 to 7 walks a one and

@@ -344,8 +344,9 @@ A write to CAP_READ_ADDR sets the address and stops the read stream, and the
 next READ starts at it. CAP_READ_ADDR reads the address of the word that the
 next CAP_DATA read returns, so a READ without a new address resumes where the
 host stopped. MEM_ID is valid while MEM_READY or MEM_FAULT is 1, and a half
-that the part did not answer reads 0. MEM_CAL is valid at the same times and
-reads 0 after a wrong ID or a missing strobe, because no calibration was run.
+that the part did not answer reads 0. MEM_CAL is valid at the same times. It
+holds the calibration result after a wrong ID too, because the ID is read
+after the calibration.
 Its other bits read 0. The calibration is described in the capture engine
 datasheet (section 4.7). The capture is described, with the
 outcome of every command that meets another or a reset, in the capture

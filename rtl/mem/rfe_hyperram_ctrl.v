@@ -446,7 +446,7 @@ module rfe_hyperram_ctrl #(
             ST_COMMAND: begin
                count <= count + 16'd1;
                if (count == 16'd2) begin
-                  state <= (configuring && setup_step == 2'd0) ? ST_REGISTER : ST_LATENCY;
+                  state <= (configuring && !calibrating && setup_step == 2'd0) ? ST_REGISTER : ST_LATENCY;
                   count <= 16'd0;
                end
             end
@@ -559,14 +559,21 @@ module rfe_hyperram_ctrl #(
                         tap_load  <= (tap == 7'd127);
                         tap_moves <= {6'd0, tap != 7'd127};
                      end
-                  end else if (setup_step == 2'd2) begin
-                     configuring     <= id_match;
-                     calibrating     <= id_match;
-                     sweeping        <= id_match;
-                     fault           <= ~id_match;
-                     state           <= id_match ? ST_SELECT : ST_FAULT;
+                  end else if (setup_step == 2'd0) begin
+                     // Calibration comes before the ID reads, because their
+                     // strobe is captured through the same delay
+                     calibrating     <= 1'b1;
+                     sweeping        <= 1'b1;
+                     memory_id       <= 32'd0;
+                     state           <= ST_SELECT;
                      writing         <= 1'b1;
                      command_address <= CA_CAL_WRITE;
+                     settle          <= 2'd0;
+                  end else if (setup_step == 2'd2) begin
+                     configuring     <= 1'b0;
+                     ready           <= id_match;
+                     fault           <= ~id_match;
+                     state           <= id_match ? ST_IDLE : ST_FAULT;
                      settle          <= 2'd0;
                   end else begin
                      state           <= ST_SELECT;
@@ -612,12 +619,18 @@ module rfe_hyperram_ctrl #(
                   final_word      <= 1'b0;
                   cal_error       <= 1'b0;
                end else begin
-                  configuring <= 1'b0;
-                  calibrating <= 1'b0;
-                  ready       <= ~cal_fault;
-                  fault       <= cal_fault;
-                  state       <= cal_fault ? ST_FAULT : ST_IDLE;
-                  settle      <= 2'd0;
+                  calibrating     <= 1'b0;
+                  configuring     <= ~cal_fault;
+                  fault           <= cal_fault;
+                  state           <= cal_fault ? ST_FAULT : ST_SELECT;
+                  setup_step      <= 2'd1;
+                  writing         <= 1'b0;
+                  command_address <= CA_ID_0_READ;
+                  words_wanted    <= {{(READ_BURST_LOG2+1){1'b0}}, 1'b1};
+                  words_received  <= {(READ_BURST_LOG2+2){1'b0}};
+                  read_cycles     <= 8'd0;
+                  read_timed_out  <= 1'b0;
+                  final_word      <= 1'b1;
                end
             end
 

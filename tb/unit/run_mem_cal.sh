@@ -25,8 +25,7 @@ done
 # ============================================================================
 # Points
 # ============================================================================
-# One line a run: name and plusargs. Power-up runs apply the delays from the
-# start, after-ID runs once the controller has read the ID at tap 0. The
+# One line a run: name and plusargs, the delays applied from power-up. The
 # rotation moves the latest and earliest DQ route from bit to bit.
 points=$out/points.txt
 case "$set_name" in
@@ -47,11 +46,7 @@ index=0
 for step in $steps; do
     for insertion in $insertions; do
         rotation=$(( (index * 3) % 8 ))
-        for mode in power_up after_id; do
-            extra=""
-            [ "$mode" = after_id ] && extra="+after_id"
-            echo "${mode}_s${step}_i${insertion} +delay_step_ps=$step +insertion_ps=$insertion +rotation=$rotation $extra" >> "$points"
-        done
+        echo "power_up_s${step}_i${insertion} +delay_step_ps=$step +insertion_ps=$insertion +rotation=$rotation" >> "$points"
         index=$((index + 1))
     done
 done
@@ -59,7 +54,6 @@ if [ "$set_name" = short ]; then
     for point in "17 0 7" "25 2000 2" "33 4000 0"; do
         set -- $point
         echo "power_up_s$1_i$2 +delay_step_ps=$1 +insertion_ps=$2 +rotation=$3" >> "$points"
-        echo "after_id_s$1_i$2 +delay_step_ps=$1 +insertion_ps=$2 +rotation=$3 +after_id" >> "$points"
     done
     echo "no_pass_s25 +delay_step_ps=25 +insertion_ps=3000 +rotation=1 +no_pass" >> "$points"
 else
@@ -103,15 +97,11 @@ done
 # ============================================================================
 # Runs, in parallel
 # ============================================================================
-# The mutants run the after-ID points and the fault cases, which the RTL as
-# given is expected to pass.
+# The mutants run every point, which the RTL as given is expected to pass
 runs=$out/runs.txt
 while read -r name args; do
     echo "nominal $name $args"
-    case "$name" in
-        power_up_*) ;;
-        *) for mutant in $mutants; do echo "$mutant $name $args"; done ;;
-    esac
+    for mutant in $mutants; do echo "$mutant $name $args"; done
 done < "$points" > "$runs"
 
 # run_one BUILD NAME PLUSARGS...: one simulation into $out/BUILD/NAME.log

@@ -1080,8 +1080,7 @@ module tb_capture #(
       check_value("wrong ID: fault, not ready", value & 32'h280, 32'h200);
       read_register(14'h057, value);
       check_value("MEM_ID of the wrong part", value, 32'h0001_0B81);
-      read_register(14'h058, value);
-      check_value("MEM_CAL of the wrong part", value, 32'h0);
+      check_calibration("wrong ID");
       write_register(14'h050, 32'h0000_0143);
       read_register(14'h052, value);
       check_value("START refused on a fault", value & 32'h285, 32'h204);
@@ -1104,10 +1103,10 @@ module tb_capture #(
       read_register(14'h057, value);
       check_value("MEM_ID with no answer", value, 32'h0);
       read_register(14'h058, value);
-      check_value("MEM_CAL with no answer", value, 32'h0);
+      check_value("MEM_CAL with no answer", value, 32'h8000_0000);
 
-      // DQ1 stuck low at the capture cells: the ID still matches, but no tap
-      // passes the calibration burst
+      // DQ1 stuck low at the capture cells: no tap passes the calibration
+      // burst, so the ID is never read
       dq_stuck = 1'b1;
       force capture.pins.dq_in[1] = 1'b0;
       write_register(14'h005, 32'h20);
@@ -1118,7 +1117,7 @@ module tb_capture #(
       read_register(14'h052, value);
       check_value("no passing tap: fault, not ready", value & 32'h380, 32'h200);
       read_register(14'h057, value);
-      check_value("MEM_ID with a stuck bit", value, 32'h0001_0C81);
+      check_value("MEM_ID with a stuck bit", value, 32'h0);
       read_register(14'h058, value);
       check_value("MEM_CAL with no passing tap", value, 32'h8000_0000);
       check_value("tap after a failed calibration", capture.pins.rwds_delay.tap, 32'd0);

@@ -18,13 +18,11 @@ module tb_mem_cal;
    localparam integer WINDOW_CLOSE   = 4200;
    localparam integer BYTE_PS        = 5000;
    localparam integer CAPTURE_LENGTH = 32;
-   localparam integer ID_INSERTION   = 3000;
 
    integer insertion_ps;
    integer step_ps;
    integer rotation;
    reg     no_pass;
-   reg     after_id;
 
    // Point of the sweep
    // delay_step_ps is also read by the DELAYF model. The rotation picks the
@@ -37,7 +35,6 @@ module tb_mem_cal;
       if (!$value$plusargs("rotation=%d", rotation))
          rotation = 0;
       no_pass  = $test$plusargs("no_pass");
-      after_id = no_pass || $test$plusargs("after_id");
    end
 
    // ========================================================================
@@ -510,7 +507,7 @@ module tb_mem_cal;
                   capture.pins.rwds_delay.tap);
          check_value("CAP_STATUS MEM_READY, no MEM_FAULT", status & 32'h280, 32'h080);
          host.read_register(MEM_ID, id);
-         check_value("MEM_ID read at tap 0", id, 32'h0001_0C81);
+         check_value("MEM_ID read at the chosen tap", id, 32'h0001_0C81);
          check_value("MEM_CAL CAL_FAULT and unused bits", value & 32'hFF80_8080, 32'h0);
          check_range("MEM_CAL first passing tap", first, first_low, first_high);
          check_range("MEM_CAL last passing tap", last, last_low, last_high);
@@ -561,31 +558,12 @@ module tb_mem_cal;
       end
    endtask
 
-   // Delays of a point, from the start or once the ID reads are done
-   // The controller reads the ID at tap 0, before it calibrates. A point
-   // whose strobe misses the window at tap 0 fails that read, so +after_id
-   // reads the ID with a strobe that fits at tap 0 and moves to the point's
-   // delays for the calibration.
+   // Delays of a point, from power-up
    task apply_point;
       input integer insertion;
       input integer spread_low;
       input integer spread_high;
-      integer       reads_before;
-      begin
-         if (!after_id)
-            set_delays(insertion, spread_low, spread_high);
-         else begin
-            set_delays(ID_INSERTION, DQ_ROUTE_MIN, DQ_ROUTE_MAX);
-            reads_before = memory.reads;
-            fork
-               begin
-                  wait (memory.reads == reads_before + 2);
-                  @(posedge hr_cs_n);
-                  set_delays(insertion, spread_low, spread_high);
-               end
-            join_none
-         end
-      end
+      set_delays(insertion, spread_low, spread_high);
    endtask
 
    // Memory-domain reset from the RESET register
@@ -636,6 +614,8 @@ module tb_mem_cal;
                   value[6:0], value[14:8], value[22:16], value[31]);
          check_value("MEM_CAL CAL_FAULT", value[31], 1'b1);
          check_value("CAP_STATUS MEM_FAULT, not MEM_READY", status & 32'h281, 32'h200);
+         host.read_register(MEM_ID, value);
+         check_value("MEM_ID not read after the failed calibration", value, 32'h0);
          transactions = memory.reads + memory.writes;
          host.write_register(CAP_LENGTH, CAPTURE_LENGTH);
          host.write_register(CAP_CONTROL, 32'h0000_0163);

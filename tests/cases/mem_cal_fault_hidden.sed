@@ -1,4 +1,5 @@
 # target: rtl/mem/rfe_hyperram_ctrl.v
-# Calibration mutant: no passing tap still gives MEM_READY and no MEM_FAULT.
-s/ready       <= ~cal_fault;/ready       <= 1'b1;/
-s/fault       <= cal_fault;/fault       <= 1'b0;/
+# Calibration mutant: no passing tap goes on to the ID reads without MEM_FAULT.
+s/configuring     <= ~cal_fault;/configuring     <= 1'b1;/
+s/fault           <= cal_fault;/fault           <= 1'b0;/
+s/state           <= cal_fault ? ST_FAULT : ST_SELECT;/state           <= ST_SELECT;/

@@ -1,7 +1,5 @@
 # target: rtl/mem/rfe_hyperram_ctrl.v
-# Controller mutant: a part with the wrong ID is calibrated and taken as ready.
-s/configuring     <= id_match;/configuring     <= 1'b1;/
-s/calibrating     <= id_match;/calibrating     <= 1'b1;/
-s/sweeping        <= id_match;/sweeping        <= 1'b1;/
+# Controller mutant: a part with the wrong ID is taken as ready after its calibration.
+s/ready           <= id_match;/ready           <= 1'b1;/
 s/fault           <= ~id_match;/fault           <= 1'b0;/
-s/state           <= id_match ? ST_SELECT : ST_FAULT;/state           <= ST_SELECT;/
+s/state           <= id_match ? ST_IDLE : ST_FAULT;/state           <= ST_IDLE;/
