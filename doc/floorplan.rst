@@ -316,7 +316,11 @@ Plan, section 3.1). In synthesis the widest leaf of the register reset then
 drives 367 LSR loads (the register file), and the widest net of the release
 and 40-tap netlists is a datapath leaf with 369 (the front end of a chain).
 The driver move therefore finds no net to act on, and it was removed from
-the flow.
+the flow. Without it router1 took 431, 422, 376 and 380 s on seeds 1 to 4,
+routed side by side, against 835, 743, 711 and 790 s with the move on
+release run 36 (Register Reset Tree run record). The memory reset (385
+loads) keeps one driver, 23 to 38 tiles from the median of its loads on
+those seeds, because no router time is left to gain from it.
 
 5.6 AGC
 -------

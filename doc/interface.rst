@@ -410,8 +410,9 @@ register-domain reset for each band that is running, LINK_RESTARTED is set
 when the link restart count is not zero, and EST_ERROR is set when an
 estimator error flag is set. These bits are masked from reset.
 
-IRQ_N leaves a fabric register, and on the committed seed it reaches its pin
-0.40 + 6.78 + 2.19 = 9.37 ns after its ``clk_reg`` edge.
+IRQ_N leaves the output register of its pad's I/O cell (``syn_useioff`` in
+``rfe_regs``), as MISO does, and on the committed seed it reaches its pin
+1.018 + 0.10 + 2.19 = 3.31 ns after its ``clk_reg`` edge.
 
 4.6 Routed figures at the I/O cells
 -----------------------------------
