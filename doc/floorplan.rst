@@ -320,7 +320,8 @@ the flow. Without it router1 took 431, 422, 376 and 380 s on seeds 1 to 4,
 routed side by side, against 835, 743, 711 and 790 s with the move on
 release run 36 (Register Reset Tree run record). The memory reset (385
 loads) keeps one driver, 23 to 38 tiles from the median of its loads on
-those seeds, because no router time is left to gain from it.
+those seeds. It was given no tree, because router1 already took no more
+than 431 s, and whether a tree would shorten that further was not run.
 
 5.6 AGC
 -------
