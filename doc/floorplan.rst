@@ -313,14 +313,15 @@ more LSR loads beside them before routing.
 The register reset now reaches its loads through a tree of kept leaf
 registers, one for each unit, as the datapath reset does (Clock and Reset
 Plan, section 3.1). In synthesis the widest leaf of the register reset then
-drives 367 LSR loads (the register file), and the widest net of the release
-and 40-tap netlists is a datapath leaf with 369 (the front end of a chain).
-The driver move therefore finds no net to act on, and it was removed from
-the flow. Without it router1 took 431, 422, 376 and 380 s on seeds 1 to 4,
-routed side by side, against 835, 743, 711 and 790 s with the move on
-release run 36 (Register Reset Tree run record). The memory reset (385
-loads) keeps one driver, 23 to 38 tiles from the median of its loads on
-those seeds. It was given no tree, because router1 already took no more
+drives 367 LSR loads (the register file). The widest net of the 32-tap and
+40-tap netlists is the memory reset, with 439 LSR loads on the current tree,
+and the widest datapath leaf has 369 (the front end of a chain). The driver
+move therefore finds no net to act on, and it was removed from the flow.
+Without it router1 took 431, 422, 376 and 380 s on seeds 1 to 4 of the
+32-tap tree, routed side by side, against 835, 743, 711 and 790 s with the
+move on release run 36 (Register Reset Tree run record). The memory reset
+keeps one driver, 23 to 38 tiles from the median of its loads on those
+seeds. It was given no tree, because router1 already took no more
 than 431 s, and whether a tree would shorten that further was not run.
 
 5.6 AGC

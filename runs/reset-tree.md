@@ -28,7 +28,10 @@ removed from the flow. IRQ_N is packed into its pad's output register with
 
 ## Place and route
 
-`make pnr PNR_JOBS=4` ran seeds 1 to 4 side by side with router1, HeAP and no
+The run was made on the RTL of commit f8590b6, a 32-tap channel filter,
+before the 40-tap filter and the HyperRAM calibration reached the tree, and
+it was not repeated on the rebased tree. `make pnr PNR_JOBS=4` ran seeds 1 to
+4 side by side with router1, HeAP and no
 driver move. The stage took 22 minutes, on a shared machine with other
 place and route jobs beside it. Seed 1 gave the same placement and figures
 when it was run alone earlier with `flow/pnr.sh` (router1 369 s).
@@ -91,6 +94,17 @@ undeclared or undriven net. On seeds 1 to 3 it gives, in MHz:
 | 2 | 189.36 | 166.64 | 175.90 | 335.91 | 240 arcs, 0 faults |
 | 3 | 189.83 | 167.34 | 141.50 | 378.07 | 240 arcs, 0 faults |
 
+## Rebased tree
+
+On the rebased tree (40-tap filter, HyperRAM calibration) `make synth` gives
+49,994 LUT4 and 60,884 flip-flops, `make crossings-netlist` 1,901 netlist arcs
+in 38 clock pairs with 0 faults, and `make pack-check` still places
+`regs.irq_n` in the IOLOGIC of X11/Y0/PIOA. The memory reset has grown to 439
+LSR loads and the register file's leaf stays at 367. `flow/ooc_capture.sh 1`
+meets every clock (clk_dp 182.52, clk_mem 167.98, clk_reg 168.58 and RWDS
+368.73 MHz, 262 routed arcs with 0 faults). `tb/unit/run_mem_reg.sh` gives 23
+passed, 0 failed, and `tb/run.sh resets reg_reset` 2 passed, 0 failed.
+
 ## Not run
 
 The release's simulation lanes beyond `tb/run.sh short` (40 passed),
@@ -98,4 +112,4 @@ The release's simulation lanes beyond `tb/run.sh short` (40 passed),
 suppression runs and the Murphi models were not run on this tree. Router1
 variation between runs was not separated from the change, and each seed
 was routed once. Nothing was run to show whether a tree for the memory reset
-would gain.
+would gain, and the rebased tree was not placed and routed.
