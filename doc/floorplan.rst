@@ -262,7 +262,7 @@ script stops with an error when either sampler is not exactly one flop.
 The DQ inputs are taken on both edges of the delayed RWDS by ``first_byte``
 and the strobe memory, and the write pointer of that memory runs on the same
 strobe (Interface of the Receive Front End, section 4.3). The strobe reaches
-these cells through the DELAYG and a global buffer, while DQ comes through
+these cells through the calibrated DELAYF and a global buffer, while DQ comes through
 fabric route, so they must sit near the pins. ``flow/io_placement.py``, called
 at the end of ``flow/floorplan.py``, finds the sites of the nine DQ and RWDS
 buffers in the LPF, checks that they are all on the top edge, and keeps the

@@ -627,21 +627,26 @@ Unit                                       Count  LUT plan  LUT used   RAM plan 
 =========================================  =====  ========  =========  ========  ========  =========  =========
 ADC lane capture and deskew                2      700       1,016      0         0         0          0
 Carrier NCO and mixer                      8      850       844        1         1         3          3
-Decimation chain                           8      2,600     1,487      8         4         5          4
-Carrier AGC                                8      450       694        0         0         1          1
+Decimation chain                           8      2,600     1,588      8         6         5          5
+Carrier AGC                                8      450       928        0         0         1          1
 Image canceller                            8      1,100     1,056      2         1         3          3
 Shared LMS estimator, with its feed        2      2,400     2,587      4         2         8          4
 Baseband link framer, sum of its units     1      1,600     1,301      8         8         0          0
-Capture engine and HyperRAM controller     1      2,600     1,697      10        2         0          0
+Capture engine and HyperRAM controller     1      2,600     1,946      10        2         0          0
 SPI register bus and status                1      1,400     1,254      4         0         0          0
 =========================================  =====  ========  =========  ========  ========  =========  =========
 
-The ADC band, the AGC and the estimator are over their LUT plans, by 316,
-244 and 187 LUTs a unit. The estimator figure includes 72 LUTs of LUT RAM.
+The decimation chain row is the five-lane channel FIR with its coefficient
+ROM and the CIC, synthesized alone, and its growth over the 32-tap chain is
+given in the Decimation Chain Budget. The AGC row is the unit with its
+shortened gain loop, placed alone, and the capture engine row is the unit
+with the strobe delay calibration, synthesized alone. The ADC band, the AGC
+and the estimator are over their LUT plans, by 316, 478 and 187 LUTs a unit. The estimator figure includes 72 LUTs of LUT RAM.
 The estimator entry FIFO, the configuration crossing and the slot assembly
 sit in ``rfe_datapath`` and are not in the unit figures. The first synthesis
 of the whole design gave 43,737 LUT4, 62 DP16KD and 97 MULT18X18D against
 the plan's 51,800 LUTs, 118 block RAMs and 112 multipliers. The whole
 datapath, placed alone, used 41,768 TRELLIS_COMB, 52 DP16KD and 97
-MULT18X18D and did not yet meet its clocks. The placed figures of the full
-device come later, because no seed of ``rfe_top`` has finished routing.
+MULT18X18D and did not yet meet its clocks. The whole design with the
+40-tap filter synthesizes to 49,994 LUT4, 60,884 flip-flops, 78 DP16KD and
+104 MULT18X18D.

@@ -418,7 +418,7 @@ reset follows a loss of lock of the local PLL, which resets the memory
 domain with it. The reg_reset case stops the 25 MHz oscillator. The PLL model
 drops lock 2.5 input periods after the last edge and stops ``clk_reg`` and
 ``clk_mem``, and after the oscillator returns it locks again 72 input cycles
-later (2.88 us), and ``rst_reg`` is released 3 ``clk_reg`` cycles after
+later (2.88 us), and ``rst_reg`` is released 4 ``clk_reg`` cycles after
 that. The testbench checks that both resets are asserted while the
 oscillator is stopped. The first loss (0.3 us of stop) lands inside a write
 of NCO_FREQ1, which must not be taken. The second (2 us) is followed by a
