@@ -1632,3 +1632,65 @@ that of run 39. On the product netlist the move therefore neither decides
 whether HeAP places nor improves `clk_dp`, which spreads over the same range
 with either plan. It removes chain 2 from the region, which was the cause of
 the stop on the trial build.
+
+## Run 40 (40-tap product with the retimed AGC, bank window, register reset tree and strobe calibration, seeds 1 to 4)
+
+The five-lane filter, the AGC loop that takes its frame decision a cycle
+before the next strobe, the bank window that compares registered copies of
+the index with two borrows, the register reset tree and the calibrating
+HyperRAM capture were put together and run with `make timing SEEDS="1 2 3 4"
+PNR_JOBS=4`. The RTL is that of commit c7b00eb without the clear of MEM_ID
+when the calibration starts, which came after the synthesis (50,048 LUT4,
+60,884 flip-flops, 78 DP16KD, 104 MULT18X18D). All four seeds were placed
+and routed, router1 taking 400.56, 376.12, 394.46 and 384.10 s, and no
+driver was moved before routing.
+
+```
+seed 1 (committed): met
+seed 2 (other): met
+seed 3 (other): met
+seed 4 (other): met
+timing: pass (committed seed 1, also met on seed 2, 3, 4)
+```
+
+Figures in MHz, with setup slack and then hold slack in ns, from
+`flow/check_timing.py`.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 122.88 | 135.35 (0.750, 0.327) | 133.83 (0.666, 0.327) | 137.53 (0.867, 0.408) | 137.68 (0.875, 0.327) |
+| clk_est | 92.17 | 137.68 (3.587, 0.408) | 141.12 (3.764, 0.408) | 133.16 (3.340, 0.408) | 132.71 (3.315, 0.408) |
+| clk_mem | 100.00 | 125.27 (2.017, 0.408) | 111.21 (1.008, 0.408) | 119.79 (1.652, 0.408) | 122.32 (1.825, 0.408) |
+| clk_link | 122.94 | 156.49 (1.744, 0.408) | 162.23 (1.970, 0.408) | 164.91 (2.070, 0.408) | 161.55 (1.944, 0.408) |
+| RWDS capture | 100.00 | 356.38 (7.194, 0.520) | 354.99 (7.183, 0.490) | 331.90 (6.987, 0.452) | 353.11 (7.168, 0.505) |
+| clk_adc_a | 122.90 | 172.00 (2.323, 0.408) | 178.41 (2.532, 0.408) | 167.11 (2.153, 0.408) | 178.22 (2.526, 0.408) |
+| clk_adc_b | 122.90 | 173.73 (2.381, 0.408) | 171.20 (2.296, 0.408) | 164.23 (2.048, 0.408) | 174.40 (2.403, 0.408) |
+| clk_dp90 | 122.90 | 276.55 (4.521, 0.408) | 284.41 (4.621, 0.408) | 308.93 (4.900, 0.408) | 277.01 (4.527, 0.408) |
+| clk_reg | 50.00 | 105.69 (10.538, 0.408) | 107.76 (10.720, 0.408) | 111.37 (11.021, 0.408) | 107.20 (10.672, 0.408) |
+
+The worst `clk_dp` path of each seed is given below, from nextpnr's
+critical path report.
+
+| Seed | Worst clk_dp path (start to end) | Logic, route |
+|---|---|---|
+| 1 | `link_slot_copy` to `link.write_side.off_phase_seen` | 2.56 ns, 4.83 ns |
+| 2 | `datapath.chain[4].agc.window` to the AGC multiplier's A input | 1.78 ns, 5.69 ns |
+| 3 | `datapath.band_estimator[0].feed.boundary` to `bank_state_before` (clock enable) | 2.17 ns, 5.11 ns |
+| 4 | `datapath.band_estimator[0].feed.boundary` to `bank_state` (clock enable) | 1.29 ns, 5.97 ns |
+
+Against run 39, the same product before these changes:
+
+| Figure | Run 39 | Run 40 |
+|---|---|---|
+| clk_dp, seeds 1 to 4 | 124.72, 122.20, 133.37, 120.50 MHz | 135.35, 133.83, 137.53, 137.68 MHz |
+| seeds meeting every clock | 1, 3 | 1, 2, 3, 4 |
+| least clk_dp setup slack | -0.161 ns | 0.666 ns |
+| least setup slack of the other clocks | 0.978 ns (clk_link) | 1.008 ns (clk_mem, seed 2) |
+| router1 | 362 to 393 s | 376 to 401 s |
+
+The AGC loop and the bank window, the worst paths of run 39, no longer
+limit three of the four seeds, and every seed keeps more than the 0.3 ns
+aimed at. The paths that now lead have 4.8 to 6.0 ns of route over 1.3 to
+2.6 ns of logic. The crossing, detector, I/O timing and bitstream checks
+were not run on this build, because the release run followed on the
+committed code.
