@@ -543,6 +543,61 @@ module tb_datapath;
          dump_count = dump_count + 1;
       end
 
+   // Tap snapshots
+   // Both banks of every canceller's tap store are read through the
+   // hierarchy, with the bank in use, at every slot whose index is a multiple
+   // of tap_every. The image suppression of the taps is computed from them
+   // after the run.
+   integer tap_handle = 0;
+   integer tap_every  = 2048;
+   integer tap_lines  = 0;
+   string  tap_file;
+
+   wire [7:0]   tap_bank_used;
+   wire [7:0]   tap_zero_used;
+   wire [359:0] tap_store [0:7];
+
+   genvar tap_carrier, tap_address;
+   generate
+      for (tap_carrier = 0; tap_carrier < 8; tap_carrier = tap_carrier + 1) begin : tap_view
+         assign tap_bank_used[tap_carrier] = dut.chain[tap_carrier].canceller.bank;
+         assign tap_zero_used[tap_carrier] = dut.chain[tap_carrier].canceller.zero;
+         for (tap_address = 0; tap_address < 5; tap_address = tap_address + 1) begin : word
+            assign tap_store[tap_carrier][36 * tap_address +: 36] =
+               dut.chain[tap_carrier].canceller.tap_ram[tap_address];
+            assign tap_store[tap_carrier][180 + 36 * tap_address +: 36] =
+               dut.chain[tap_carrier].canceller.tap_ram[8 + tap_address];
+         end
+      end
+   endgenerate
+
+   initial
+      if ($value$plusargs("taps=%s", tap_file)) begin
+         tap_handle = $fopen(tap_file, "w");
+         if (tap_handle == 0) begin
+            $display("FAIL: cannot open %0s", tap_file);
+            $finish;
+         end
+         if ($value$plusargs("tap_every=%d", tap_every) && tap_every < 32) begin
+            $display("FAIL: tap_every %0d is below one bank", tap_every);
+            $finish;
+         end
+      end
+
+   integer tap_index, tap_word;
+
+   always @(posedge clk_dp)
+      if (tap_handle != 0 && !rst_dp && slot_strobe && slot_index < outputs && slot_index % tap_every == 0) begin
+         $fwrite(tap_handle, "%08x %016x", slot_index, slot_state);
+         for (tap_index = 0; tap_index < 8; tap_index = tap_index + 1) begin
+            $fwrite(tap_handle, " %x%x", tap_bank_used[tap_index], tap_zero_used[tap_index]);
+            for (tap_word = 0; tap_word < 10; tap_word = tap_word + 1)
+               $fwrite(tap_handle, " %09x", tap_store[tap_index][36 * tap_word +: 36]);
+         end
+         $fwrite(tap_handle, "\n");
+         tap_lines = tap_lines + 1;
+      end
+
    // EST_STATE against the state bytes of the slots
    // A state holds for a bank period, far longer than the register crossing,
    // so a new register value must match the slot stream's state of the last
@@ -617,6 +672,10 @@ module tb_datapath;
          $display("FAIL: gear hook loaded %0d times for %0d entries, %0d of them at a wrong entry",
                   hook_hits, hook_total, hook_wrong);
          failed = failed + 1;
+      end
+      if (tap_handle != 0) begin
+         $fclose(tap_handle);
+         $display("%0d tap snapshots, one every %0d slots", tap_lines, tap_every);
       end
       if (dump_handle != 0) begin
          $fclose(dump_handle);
