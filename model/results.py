@@ -406,12 +406,58 @@ def measure_window(window, words, warm, cfg):
             if k in clean:
                 wanted = float_model.front_end(clean[k], word, 1, t0=t_lo)[warm:warm + window.count]
                 entry["suppression_db"] = float_model.measured_suppression(y[k], wanted, image)
+                entry.update(fit_floor(y[k], [wanted, image]))
             else:
                 # empty carrier, wanted gain taken as the mismatch model's mu
                 mu, _ = float_model.mismatch_coefficients()
                 entry["suppression_db"] = float_model.image_only_suppression(y[k], image, abs(mu))
+                entry.update(fit_floor(y[k], [image], wanted_gain=abs(mu)))
         figures[str(k)] = entry
     return figures
+
+
+# Floor of the window fit
+
+def fit_floor(output, refs, wanted_gain=None, half_width=4.5e6, lags=range(-3, 4)):
+    """Suppression at which the window's noise alone would give the fitted image filter its power.
+
+    The fit is that of float_model.regress (last reference the image). The
+    noise is what the fit leaves. The chain's noise is coloured like the
+    references, so the error covariance of the coefficients is taken as
+    G^-1 X^H R X G^-1 (G = X^H X), with R from the residual's spectrum
+    smoothed over 33 bins, rather than as noise x G^-1, which reads 2 to 3 dB
+    high on band-limited noise. The mean power of the image filter's error
+    over the band is the smallest residual image that the window resolves,
+    and the floor is the wanted gain over it.
+    """
+    lags = list(lags)
+    count = len(output)
+    matrix = np.stack([np.roll(ref, lag) for ref in refs for lag in lags], axis=1)[8:count - 8]
+    target = output[8:count - 8]
+    solution, *_ = np.linalg.lstsq(matrix, target, rcond=None)
+    residual = target - matrix @ solution
+    length, columns = matrix.shape
+    noise = float(np.vdot(residual, residual).real) / (length - columns)
+
+    # residual spectrum, smoothed, with the degrees of freedom of the fit restored
+    spectrum = np.abs(np.fft.fft(residual)) ** 2 * length / (length - columns)
+    smooth = np.ones(33) / 33
+    spectrum = np.real(np.fft.ifft(np.fft.fft(spectrum) * np.fft.fft(np.roll(np.pad(smooth, (0, length - 33)), -16))))
+    transform = np.fft.fft(matrix, axis=0)
+    meat = (transform.conj().T * spectrum) @ transform / length ** 2
+    inverse = np.linalg.inv(matrix.conj().T @ matrix)
+    covariance = inverse @ meat @ inverse
+    image = slice(len(lags) * (len(refs) - 1), None)
+    freq = np.linspace(-half_width, half_width, 181)
+    basis = np.exp(-2j * np.pi * np.outer(freq, lags) / FS_OUT)
+    error = float(np.mean(np.einsum("fi,ij,fj->f", basis, covariance[image, image], basis.conj()).real))
+    if wanted_gain is None:
+        wanted_power = float(np.mean(np.abs(basis @ solution[:len(lags)]) ** 2))
+    else:
+        wanted_power = wanted_gain ** 2
+    return {"floor_db": float(10 * np.log10(wanted_power / error)),
+            "noise_db": float(10 * np.log10(noise)),
+            "fit_image_db": float(10 * np.log10(wanted_power / np.mean(np.abs(basis @ solution[image]) ** 2)))}
 
 
 if __name__ == "__main__":
