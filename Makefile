@@ -245,9 +245,14 @@ mutants: synth
 sim-suppression:
 	tests/run_datapath_suppression.sh
 
-# The estimators disabled must make the suppression check fail
+# The estimators disabled must make both suppression checks fail
 sim-suppression-bad:
-	! tests/run_datapath_suppression.sh tests/cases/dp_suppression_no_est.json
+	tests/run_datapath_suppression.sh tests/cases/dp_suppression_no_est.json --expect-fail
+
+# Window floor and tap figure on made-up windows and tap dumps, planted faults included
+.PHONY: test-suppression
+test-suppression:
+	python3 tests/check_suppression_measure.py
 
 # ============================================================================
 # Line coverage (top-level and unit testbenches in Verilator, outside CI)

@@ -12,7 +12,7 @@ import time
 
 import numpy as np
 
-from model import rfe_model, stimulus
+from model import float_model, rfe_model, stimulus
 from model.make_case import est_step_word, frequency_word, word_frequency
 from model.results import FS_OUT, Window, chain_windows, measure_window
 
@@ -21,6 +21,13 @@ BLOCK = 1 << 16
 FIRST_SLOT = 2
 WARM = 256
 TARGET_DB = 60.0
+TAP_EVERY = 2048
+# Tap parts are 18 bits in units of 2^-17
+TAP_SCALE = 2.0 ** -17
+# A figure within this of its window floor is marked as limited by the fit
+FLOOR_MARGIN_DB = 3.0
+# The tap figure of a set whose only image is one LSB on one part of one tap
+TAP_FLOOR_DB = -20 * math.log10(TAP_SCALE)
 
 # Slot line: index, payload, band_ok, carrier_ok, gain codes of carriers 7 to 0
 LINE = 96
@@ -71,6 +78,17 @@ class Setup:
         for b in range(2):
             for item in case["bands"][b].get("carriers", []):
                 self.carriers[int(item["carrier"])] = float(item["power"])
+
+        # mu and nu of every band, as stimulus.Mismatch applies them
+        self.mismatch = []
+        for b in range(2):
+            spec = case["bands"][b]
+            settings = spec.get("mismatch_settings", {})
+            if not spec.get("mismatch", True) or settings.get("q_taps") is not None:
+                self.mismatch.append(None)
+            else:
+                self.mismatch.append(stimulus.Mismatch(settings.get("gain_db", 0.5),
+                                                       settings.get("phase_deg", 3.0)).coefficients())
 
     def bands(self):
         """Fresh band generators, the same stream as the chain run of results.py."""
@@ -199,6 +217,96 @@ def read_window(path, start, count):
     return y, codes
 
 
+# Tap snapshots
+
+class Taps:
+    """Tap snapshots of the testbench: slot index, state bytes, bank in use and both banks of every canceller."""
+
+    FIELDS = 2 + 8 * 11
+
+    def __init__(self, index, state, bank, zero, words):
+        self.index = index
+        self.state = state
+        self.bank = bank
+        self.zero = zero
+        self.words = words
+
+    def applied(self, k):
+        """Complex taps of carrier k's bank in use, lags -2 to 2 in address order, in units of 1."""
+        rows = np.arange(len(self.index))
+        words = self.words[rows, k, self.bank[:, k]]
+        words = np.where(self.zero[:, k, None], 0, words)
+        return words * TAP_SCALE
+
+
+def tap_part(words):
+    return np.where(words >= 1 << 17, words - (1 << 18), words)
+
+
+def read_taps(path, every, outputs):
+    """Snapshots of the tap dump, checked for layout, order and the slots they must cover."""
+    index, state, bank, zero, words = [], [], [], [], []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            try:
+                if len(fields) != Taps.FIELDS:
+                    raise ValueError
+                index.append(int(fields[0], 16))
+                state.append([(int(fields[1], 16) >> (8 * k)) & 0xFF for k in range(8)])
+                row_bank, row_zero, row_words = [], [], []
+                for k in range(8):
+                    flags = fields[2 + 11 * k]
+                    if len(flags) != 2 or flags[0] not in "01" or flags[1] not in "01":
+                        raise ValueError
+                    row_bank.append(int(flags[0]))
+                    row_zero.append(int(flags[1]))
+                    row_words.append([int(word, 16) for word in fields[3 + 11 * k:13 + 11 * k]])
+                bank.append(row_bank)
+                zero.append(row_zero)
+                words.append(row_words)
+            except ValueError:
+                raise ValueError(f"{path}: line {number} is not a tap snapshot") from None
+    # slot 0 may fall inside the datapath reset, so its snapshot is optional
+    index = np.array(index, dtype=np.int64)
+    expected = np.arange(every, outputs, every)
+    if not np.array_equal(index[1:] if len(index) and index[0] == 0 else index, expected):
+        raise ValueError(f"{path}: {len(index)} snapshots, expected one at every multiple of {every} "
+                         f"below {outputs} ({len(expected)})")
+    raw = np.array(words, dtype=np.int64)
+    if (raw >> 36).any():
+        raise ValueError(f"{path}: tap word wider than 36 bits")
+    complex_words = tap_part(raw >> 18) + 1j * tap_part(raw & 0x3FFFF)
+    return Taps(index, np.array(state, dtype=np.int64), np.array(bank, dtype=np.int64),
+                np.array(zero, dtype=bool), complex_words.reshape(len(index), 8, 2, 5))
+
+
+def pair_faults(taps):
+    """Snapshots in which the two cancellers of a pair use the same bank but hold different taps."""
+    faults = 0
+    for pair in range(4):
+        even, odd = 2 * pair, 2 * pair + 1
+        same = (taps.bank[:, even] == taps.bank[:, odd]) & (taps.zero[:, even] == taps.zero[:, odd])
+        differ = (taps.applied(even) != taps.applied(odd)).any(axis=1)
+        faults += int((same & differ).sum())
+    return faults
+
+
+def tap_figures(setup, taps, k):
+    """Image suppression of carrier k's applied taps in every snapshot, by the float model's arithmetic."""
+    mu, nu = setup.mismatch[k // 4]
+    applied = taps.applied(k)
+    # the odd carrier of a pair applies lag l of the pair's set at -l
+    if k % 2:
+        applied = applied[:, ::-1]
+    return np.array([float_model.image_suppression(row, mu, nu) for row in applied])
+
+
+def power_mean_db(values):
+    values = np.asarray(values, dtype=float)
+    return float(-10 * np.log10(np.mean(10 ** (-values / 10))))
+
+
 # Commands
 
 def write_stimulus(setup, out):
@@ -245,6 +353,7 @@ def write_stimulus(setup, out):
         f"+in={os.path.abspath(path)}", "+stream",
         f"+dump={os.path.abspath(os.path.join(out, 'slots_rtl.hex'))}",
         f"+samples={setup.length}", f"+outputs={setup.outputs}",
+        f"+taps={os.path.abspath(os.path.join(out, 'taps_rtl.txt'))}", f"+tap_every={TAP_EVERY}",
     ] + [f"+freq{p}={w:08x}" for p, w in enumerate(setup.words)] + [
         f"+carrier_enable={cfg.carrier_enable:02x}",
         f"+est_enable={cfg.est_enable:02x}",
@@ -301,8 +410,13 @@ def split_runs(indices):
     return [(int(indices[a]), int(indices[b - 1]) + 1) for a, b in zip(starts, ends)]
 
 
-def measure(setup, out, slots, json_path=None):
-    """Suppression of every carrier in every window, and the verdict over the converged windows."""
+def measure(setup, out, slots, json_path=None, taps_path=None):
+    """Suppression of every carrier from its output in every window and from its taps, with the verdicts.
+
+    The window check is the fit of each output; the tap check computes the
+    suppression of the applied taps against the case's mismatch. Each gives
+    its own verdict, and both must pass.
+    """
     references = np.load(os.path.join(out, "references.npz"))
     labels = setup.measured()
     figures = {}
@@ -314,9 +428,14 @@ def measure(setup, out, slots, json_path=None):
             window.parts[k] = [(lo, references[f"{name}/{k}"])]
         figures[name] = measure_window(window, setup.words, WARM, setup.cfg)
 
-    print("window      " + " ".join(f"{k:>6}" for k in labels))
+    def value(name, k, key):
+        return figures[name][str(k)].get(key, float("nan"))
+
+    # Window figures and floors
+    print("window figure / floor, dB")
+    print("window      " + " ".join(f"{k:>11}" for k in labels))
     for name, _, _ in setup.windows:
-        print(f"{name:<11} " + " ".join(f"{figures[name][str(k)].get('suppression_db', float('nan')):6.1f}"
+        print(f"{name:<11} " + " ".join(f"{value(name, k, 'suppression_db'):5.1f}/{value(name, k, 'floor_db'):5.1f}"
                                         for k in labels))
 
     converged = [name for name, start, _ in setup.windows if start >= setup.converged_from * FS_OUT]
@@ -325,23 +444,90 @@ def measure(setup, out, slots, json_path=None):
         return 1
     print(f"windows after convergence (from {setup.converged_from:.2f} s): {', '.join(converged)}")
     misses = 0
+    summary = {}
     for k, label in labels.items():
-        values = [figures[name][str(k)].get("suppression_db", float("nan")) for name in converged]
+        values = [value(name, k, "suppression_db") for name in converged]
+        floors = [value(name, k, "floor_db") for name in converged]
         low = min(range(len(values)), key=lambda i: values[i] if np.isfinite(values[i]) else -1e9)
         ok = all(np.isfinite(v) and v >= TARGET_DB for v in values)
         misses += not ok
+        limited = ", fit-limited" if values[low] > floors[low] - FLOOR_MARGIN_DB else ""
+        summary[k] = {"window_lowest_db": values[low], "window_lowest": converged[low],
+                      "window_floor_db": floors[low], "window_met": ok}
         print(f"carrier {k} ({label}): " + " ".join(f"{v:.1f}" for v in values) +
-              f" dB, lowest {values[low]:.1f} dB in {converged[low]}, {'met' if ok else 'MISSED'}")
+              f" dB, lowest {values[low]:.1f} dB in {converged[low]} (floor {floors[low]:.1f} dB{limited}), "
+              f"{'met' if ok else 'MISSED'}")
     for k in sorted(set(setup.carriers) - set(labels)):
         print(f"carrier {k}: no image source, not measured")
+
+    # Tap figures
+    tap_misses = tap_check(setup, labels, figures, summary, taps_path or os.path.join(out, "taps_rtl.txt"))
+
     if json_path:
         with open(json_path, "w") as handle:
-            json.dump({"slots": slots, "converged": converged, "windows": figures}, handle, indent=1)
+            json.dump({"slots": slots, "converged": converged, "windows": figures,
+                       "summary": {str(k): v for k, v in summary.items()}}, handle, indent=1)
     if misses:
         print(f"FAIL: {misses} of {len(labels)} carriers below {TARGET_DB:.0f} dB in a window after convergence")
-        return 1
-    print(f"PASS: {len(labels)} carriers at or above {TARGET_DB:.0f} dB in every window after convergence")
-    return 0
+    else:
+        print(f"PASS: {len(labels)} carriers at or above {TARGET_DB:.0f} dB in every window after convergence")
+    return 1 if misses or tap_misses else 0
+
+
+def tap_check(setup, labels, figures, summary, path):
+    """Tap figures of every window and of every snapshot after convergence, with their verdict line."""
+    if not os.path.exists(path):
+        print(f"taps: FAIL, {path} is missing")
+        return len(labels)
+    taps = read_taps(path, TAP_EVERY, setup.outputs)
+    faults = pair_faults(taps)
+    if any(setup.mismatch[k // 4] is None for k in labels):
+        print("taps: FAIL, a measured band has no flat mismatch to compute the image from")
+        return len(labels)
+    seconds = taps.index / FS_OUT
+    after = taps.index >= setup.converged_from * FS_OUT
+    if not after.any():
+        print("taps: FAIL, no snapshot after convergence")
+        return len(labels)
+
+    per_carrier = {k: tap_figures(setup, taps, k) for k in labels}
+    print(f"tap figures, dB, power mean of the snapshots in each window "
+          f"(one every {TAP_EVERY} slots, floor {TAP_FLOOR_DB:.1f} dB)")
+    print("window      " + " ".join(f"{k:>6}" for k in labels))
+    for name, start, count in setup.windows:
+        inside = (taps.index >= start) & (taps.index < start + count)
+        row = []
+        for k in labels:
+            figure = power_mean_db(per_carrier[k][inside]) if inside.any() else float("nan")
+            figures[name][str(k)]["tap_db"] = figure
+            row.append(f"{figure:6.1f}")
+        print(f"{name:<11} " + " ".join(row))
+
+    misses = 0
+    for k, label in labels.items():
+        values = per_carrier[k][after]
+        low = int(np.argmin(values))
+        at = np.flatnonzero(after)[low]
+        state = taps.state[at, k]
+        ok = bool(np.all(values >= TARGET_DB))
+        misses += not ok
+        summary[k].update({"tap_lowest_db": float(values[low]), "tap_lowest_s": float(seconds[at]),
+                           "tap_mean_db": power_mean_db(values), "tap_floor_db": TAP_FLOOR_DB,
+                           "tap_state": int(state), "tap_met": ok})
+        print(f"carrier {k} ({label}): taps {power_mean_db(values):.1f} dB over {len(values)} snapshots "
+              f"after convergence, lowest {values[low]:.1f} dB at {seconds[at]:.4f} s "
+              f"(state {state:02x}), window lowest {summary[k]['window_lowest_db']:.1f} dB "
+              f"(floor {summary[k]['window_floor_db']:.1f} dB), {'met' if ok else 'MISSED'}")
+    if faults:
+        print(f"taps: FAIL, {faults} snapshots in which the two cancellers of a pair apply different taps")
+        return max(misses, 1)
+    if misses:
+        print(f"taps: FAIL, {misses} of {len(labels)} carriers below {TARGET_DB:.0f} dB in a snapshot "
+              f"after convergence")
+    else:
+        print(f"taps: PASS, {len(labels)} carriers at or above {TARGET_DB:.0f} dB in every snapshot "
+              f"after convergence")
+    return misses
 
 
 def compare(model_slots, rtl_slots):
@@ -377,6 +563,7 @@ def main(argv=None):
     parser.add_argument("--head-seconds", type=float, default=0.0,
                         help="model: also write every slot of this opening time")
     parser.add_argument("--json", help="measure: write the figures here")
+    parser.add_argument("--taps", help="measure: tap snapshots (default taps_rtl.txt in --out)")
     args = parser.parse_args(argv)
     setup = load_case(args.case)
 
@@ -389,7 +576,7 @@ def main(argv=None):
     if not args.slots:
         parser.error("--slots is needed")
     if args.what == "measure":
-        return measure(setup, args.out, args.slots, args.json)
+        return measure(setup, args.out, args.slots, args.json, args.taps)
     return compare(os.path.join(args.out, "slots_model.hex"), args.slots)
 
 

@@ -8,6 +8,8 @@ set -e
 cd "$(dirname "$0")/.."
 
 case_file=${1:-tests/cases/dp_suppression.json}
+# A bad case must complete and then fail both the window and the tap check
+expect_fail=${2:-}
 out=build/dsp-model/$(basename "$case_file" .json)
 
 # Another noise realization: the case with its stimulus seed replaced
@@ -20,7 +22,7 @@ if [ -n "$seed" ]; then
     case_file=$out/case.json
 fi
 mkdir -p "$out"
-rm -f "$out/slots_rtl.hex" "$out/datapath.log"
+rm -f "$out/slots_rtl.hex" "$out/taps_rtl.txt" "$out/datapath.log"
 
 # Stimulus and window references
 python3 -m model.suppression stimulus "$case_file" --out "$out"
@@ -58,6 +60,22 @@ grep -qx "$expected" "$out/datapath.log" || {
     exit 1
 }
 
-# Suppression of every carrier
+grep -qx "[0-9]* tap snapshots, one every [0-9]* slots" "$out/datapath.log" || {
+    echo "FAIL: no tap snapshot count in $out/datapath.log"
+    exit 1
+}
+
+# Suppression of every carrier, from its output and from its taps
+status=0
 python3 -m model.suppression measure "$case_file" --out "$out" --slots "$out/slots_rtl.hex" \
-    --json "$out/suppression_rtl.json"
+    --json "$out/suppression_rtl.json" > "$out/measure.log" 2>&1 || status=$?
+cat "$out/measure.log"
+if [ "$expect_fail" != "--expect-fail" ]; then
+    exit "$status"
+fi
+if [ "$status" -ne 1 ] || ! grep -Eq '^FAIL: [0-9]+ of [0-9]+ carriers' "$out/measure.log" ||
+   ! grep -Eq '^taps: FAIL, [0-9]+ of [0-9]+ carriers' "$out/measure.log"; then
+    echo "bad case: FAIL, the window and the tap check must both fail (measure status $status)"
+    exit 1
+fi
+echo "bad case: pass, the window and the tap check both fail"
