@@ -137,6 +137,7 @@ def main(argv=None):
                         help="first tracking gear of EST_STEP.GEAR in slots, each further gear twice as long")
     parser.add_argument("--gear", action="store_true",
                         help="raise the shift by one each time the slot count doubles past --updates")
+    parser.add_argument("--seed", type=int, default=7, help="noise seed of estimator runs")
     parser.add_argument("--json", help="write the figures here")
     args = parser.parse_args(argv)
     started = time.time()
@@ -191,7 +192,7 @@ def main(argv=None):
         else:
             result = estimator_case(count, powers[0], powers[1], args.acq, args.track, int(args.updates),
                                     warm=args.warm, gear=args.gear, floor_bias=args.floor_bias,
-                                    gear_slots=int(args.gear_slots))
+                                    gear_slots=int(args.gear_slots), seed=args.seed)
             curve = result["curve"]
             figures = {
                 "case": args.case, "warm": args.warm, "gear": args.gear, "gear_slots": int(args.gear_slots),

@@ -530,6 +530,45 @@ def tap_check(setup, labels, figures, summary, path):
     return misses
 
 
+def history(setup, path, pair, step_seconds):
+    """Tap figure, estimator state and tap error of one pair over the run, by snapshot and by gear."""
+    taps = read_taps(path, TAP_EVERY, setup.outputs)
+    k = 2 * pair
+    mu, nu = setup.mismatch[k // 4]
+    figures = tap_figures(setup, taps, k)
+    error = taps.applied(k) / TAP_SCALE
+    error[:, 2] -= nu / np.conj(mu) / TAP_SCALE
+    seconds = taps.index / FS_OUT
+
+    # modes of the band's lag correlation, slowest first, and the image power each error holds
+    freq = np.linspace(-4.5e6, 4.5e6, 181)
+    basis = np.exp(-2j * np.pi * np.outer(freq, float_model.LAGS) / FS_OUT)
+    correlation = basis.conj().T @ basis / len(freq)
+    values, vectors = np.linalg.eigh(correlation)
+    share = values[None, :] * np.abs(error @ vectors.conj()) ** 2
+    share /= share.sum(axis=1, keepdims=True)
+    print(f"pair {pair} (carriers {k} and {k + 1}): band modes, eigenvalues " +
+          " ".join(f"{v:.4f}" for v in values) + ", slowest " +
+          " ".join(f"{v:+.2f}" for v in vectors[:, 0].real / vectors[2, 0].real))
+
+    print("time s    state  figure dB  tap error in LSB, lags -2 to 2                         slowest mode")
+    marks = np.unique(np.searchsorted(seconds, np.arange(0.0, seconds[-1], step_seconds)))
+    after = np.flatnonzero(seconds >= setup.converged_from)
+    lowest = after[np.argmin(figures[after])]
+    for row in sorted(set(marks.tolist()) | {int(lowest)}):
+        parts = " ".join(f"{e.real:+5.0f}{e.imag:+5.0f}j" for e in error[row])
+        note = "  lowest after convergence" if row == lowest else ""
+        print(f"{seconds[row]:7.4f}   {taps.state[row, k]:02x}     {figures[row]:6.1f}   {parts}   "
+              f"{100 * share[row, 0]:5.1f} %{note}")
+
+    print("state  from s   to s     figure at its end dB  lowest dB")
+    changes = np.flatnonzero(np.diff(taps.state[:, k])) + 1
+    for first, last in zip(np.concatenate([[0], changes]), np.concatenate([changes, [len(seconds)]]) - 1):
+        print(f"{taps.state[first, k]:02x}     {seconds[first]:7.4f}  {seconds[last]:7.4f}  "
+              f"{figures[last]:8.1f}              {figures[first:last + 1].min():6.1f}")
+    return 0
+
+
 def compare(model_slots, rtl_slots):
     """Payload and gain codes of every output in the model file against the testbench dump."""
     size = os.path.getsize(model_slots)
@@ -556,14 +595,16 @@ def compare(model_slots, rtl_slots):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Image suppression of a long datapath run")
-    parser.add_argument("what", choices=["stimulus", "model", "measure", "compare"])
+    parser.add_argument("what", choices=["stimulus", "model", "measure", "compare", "history"])
     parser.add_argument("case", help="case JSON in tests/cases/")
     parser.add_argument("--out", required=True, help="output directory")
     parser.add_argument("--slots", help="slot file to measure or compare")
     parser.add_argument("--head-seconds", type=float, default=0.0,
                         help="model: also write every slot of this opening time")
     parser.add_argument("--json", help="measure: write the figures here")
-    parser.add_argument("--taps", help="measure: tap snapshots (default taps_rtl.txt in --out)")
+    parser.add_argument("--taps", help="measure, history: tap snapshots (default taps_rtl.txt in --out)")
+    parser.add_argument("--pair", type=int, default=0, help="history: pair 0 to 3")
+    parser.add_argument("--step", type=float, default=0.05, help="history: seconds between rows")
     args = parser.parse_args(argv)
     setup = load_case(args.case)
 
@@ -573,6 +614,8 @@ def main(argv=None):
     if args.what == "model":
         run_model(setup, args.out, args.head_seconds)
         return 0
+    if args.what == "history":
+        return history(setup, args.taps or os.path.join(args.out, "taps_rtl.txt"), args.pair, args.step)
     if not args.slots:
         parser.error("--slots is needed")
     if args.what == "measure":
