@@ -777,3 +777,68 @@ the other seeds.
 Carrier 5 misses on every seed, by 0.8 to 2.0 dB. The slots of these three
 runs were not compared with the model, and the band and carrier flags were
 not checked.
+
+## Window floor and tap figure
+
+The fit of a window resolves an image only down to the error that the
+noise of the window leaves in the fitted image filter. `model/results.py`
+now gives that error for every fit from the fit's own residual, as the
+least-squares covariance with the residual spectrum smoothed over 33 bins,
+because the noise of the chain is band-limited like the references and
+the white-noise covariance reads 2 to 3 dB low on it. The floor is the
+wanted gain over the mean power of that error over the band, which is the
+suppression figure that the noise alone would give. On made-up windows
+with no image the fitted image power sits within 0.5 dB of the floor over
+40 noise realizations, and 10 dB more noise lowers the floor by 10 dB
+(`make test-suppression`).
+
+The second measure reads the taps. `tb_datapath` writes both banks of every
+canceller's tap store, the bank in use and the state bytes at every
+2,048th slot (`+taps`, `+tap_every`), and `model/suppression.py` computes
+the suppression of the bank in use with `float_model.image_suppression`
+against the mu and nu of the case's 0.5 dB and 3 degrees, with the odd
+carrier's lags reversed. The taps are read exactly, so the smallest image
+that the figure resolves is one LSB (2^-17) on one part of one tap, which
+caps it at 102.4 dB. The figure is exact only for a flat mismatch and a
+chain that passes the image as the conjugate of the mirror's signal, so it
+says nothing of an arithmetic fault in the canceller, which the window fit
+and the bit-exact comparison see. Each window also gets the power mean of
+its snapshots, and the tap check fails unless every snapshot after
+convergence (1.65 s) is at or above 60 dB for carriers 0 to 5 and 7. A
+missing or short dump, an unparsed line or two cancellers of a pair on one
+bank with different taps fail it. `make sim-suppression` now fails if
+either check fails, and `make sim-suppression-bad` passes only if the
+estimator-off case runs to the end and fails both. The planted faults of
+`make test-suppression` are a 200 LSB error on one tap of pair 2 (carriers
+4 and 5 fail alone, 56.3 dB), zero taps (28.2 dB), a missing snapshot, an
+unparsed line, a missing file and a pair that disagrees.
+
+The 2 s case was run with `SUPPRESSION_SEED=22 tests/run_datapath_suppression.sh`
+on the datapath RTL of commit 0aef7a0 (simulation 30 minutes). The lowest
+window after convergence of each carrier, its floor and the tap figures
+are given in the following table, in dB.
+
+| Carrier | Against its mirror | Lowest window | Its floor | Taps, power mean | Lowest snapshot |
+|---|---|---|---|---|---|
+| 0 | 0 dB | 60.0 | 98.0 | 60.2 | 59.1 |
+| 1 | 0 dB | 60.1 | 97.9 | 60.2 | 59.1 |
+| 2 | +20 dB | 71.9 | 80.5 | 73.5 | 72.4 |
+| 3 | -20 dB | 72.7 | 101.2 | 73.5 | 72.4 |
+| 4 | -40 dB | 84.0 | 100.3 | 84.4 | 84.2 |
+| 5 | +40 dB | 58.7 | 59.7 | 84.4 | 84.2 |
+| 7 | no signal, image of carrier 6 only | 70.9 | 98.2 | 70.9 | 70.9 |
+
+In the 74 windows from 350 ms on whose floor lies 20 dB or more above
+their figure, the tap figure and the window figure differ by 0.25 dB at
+most (mean -0.02 dB), so the tap arithmetic holds to at least the 60 to
+85 dB that these carriers span. The window figures of carrier 5 scatter
+about its floor (57.3 to 62.6 dB against 59.7 to 60.0 dB from 350 ms on,
+and 67.5 dB against 65.8 dB in the 65,536-sample window), while its taps,
+which it shares with carrier 4, give 84.4 dB. Its miss is therefore the
+floor of the fit and not the taps. The tap check fails on carriers 0 and
+1, whose lowest snapshot reads 59.1 dB at 1.698 s:
+
+    carrier 0 (+0 dB against its mirror): taps 60.2 dB over 2625 snapshots after convergence, lowest 59.1 dB at 1.6984 s (state 88), window lowest 60.0 dB (floor 98.0 dB), MISSED
+    carrier 5 (+40 dB against its mirror): taps 84.4 dB over 2625 snapshots after convergence, lowest 84.2 dB at 1.6811 s (state 88), window lowest 58.7 dB (floor 59.7 dB), met
+    taps: FAIL, 2 of 7 carriers below 60 dB in a snapshot after convergence
+    FAIL: 1 of 7 carriers below 60 dB in a window after convergence
