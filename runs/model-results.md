@@ -842,3 +842,80 @@ floor of the fit and not the taps. The tap check fails on carriers 0 and
     carrier 5 (+40 dB against its mirror): taps 84.4 dB over 2625 snapshots after convergence, lowest 84.2 dB at 1.6811 s (state 88), window lowest 58.7 dB (floor 59.7 dB), met
     taps: FAIL, 2 of 7 carriers below 60 dB in a snapshot after convergence
     FAIL: 1 of 7 carriers below 60 dB in a window after convergence
+
+## Cause of the 60.0 dB window of stimulus seed 22
+
+The 0 dB pair of seed 22 (carriers 0 and 1) read 60.0 dB in the 1750 ms
+window. The run of the section above gives that window a floor of 98.0 dB
+and a tap figure of 60.0 dB, and the noise left by its fit (8.71 dB in
+output units over the gain) equals that of every window from 550 ms on
+(8.63 to 8.74 dB). The figure is therefore neither the floor of the fit
+nor a noise event in the window. It is the taps.
+
+`python3 -m model.suppression history` gives the tap error of the pair
+(taps minus nu / conj(mu), in LSB of 2^-17) and the share of its image
+power that lies in the slowest mode of the five-lag set. For carriers
+filling plus and minus 4.5 MHz of the 15.36 MHz output rate that mode has
+the lag weights 0.43, -0.83, 1, -0.83 and 0.43 and an eigenvalue of 0.0198
+against a mean of 1. The 4 s case `tests/cases/dp_suppression_long.json`
+(seed 22, otherwise the 2 s case) was run on the same RTL by
+`tests/run_datapath_suppression.sh tests/cases/dp_suppression_long.json`
+(simulation 62 minutes). Its first 14,000 tap snapshots (to 1.87 s) are
+identical to those of the 2 s run. Its rows for pair 0 are given in the
+following table (state 8x is tracking in gear x, and gear 8 is shift 14,
+TRACK).
+
+| Time | State | Tap figure | Tap error of lags -2 to 2, LSB | Slowest mode |
+|---|---|---|---|---|
+| 0.50 s | 85 | 55.7 dB | -66+80j, 290-36j, -435+80j, 545-50j, -287+3j | 26.0 % |
+| 1.00 s | 87 | 60.7 dB | -166+64j, 331-66j, -452+41j, 400-38j, -228+19j | 76.1 % |
+| 1.50 s | 88 | 61.0 dB | -159+61j, 364-56j, -432+66j, 377-15j, -176+10j | 76.1 % |
+| 1.698 s | 88 | 59.1 dB | -138+42j, 402-81j, -421+45j, 342-21j, -214+18j | 49.7 % |
+| 2.00 s | 88 | 60.7 dB | -147+38j, 362-68j, -455+55j, 342-26j, -199+28j | 71.0 % |
+| 3.00 s | 88 | 61.4 dB | -164+15j, 347-61j, -437+56j, 335-36j, -204-3j | 78.7 % |
+| 3.50 s | 88 | 61.2 dB | -193+16j, 318-21j, -419+62j, 353-55j, -177-4j | 72.4 % |
+
+The gears ran as specified: acquisition (shift 5) to 0.273 s, gears 0 to
+7 (shifts 6 to 13) to 1.361 s and TRACK from there. The error of the slowest
+mode, about -440 LSB on lag 0, is in place by 0.5 s, at the end of the
+first gears, and it moves by less than 10 % over the next 3.5 s, while the
+faster modes settle. From 0.9 s on it holds half to four fifths of the
+image power, and the figure stays between 59.1 and 62.2 dB to 4 s: the
+window of 2350 ms reads 59.5 dB and the lowest snapshot is still the one
+at 1.698 s. The slowest mode's time constant is 1/0.0198 times that of
+the set, about 1.8 x 10^6 slots at shift 6 from the runs of the section
+Carrier with an empty partner, so about 10^8.7 slots (a minute) at TRACK
+14, and every gear lasts only about 4 % of that mode's time constant at
+its own shift. The mode therefore keeps the gradient noise that it took in
+at the acquisition step, and the figure of an equal-power pair is decided
+by one random draw of that noise. The empty partner (pair 3) shows the
+same mode without noise: 99 % of its error lies in it, in phase with
+nu / conj(mu), about 3 % of the starting error is left, and carrier 7
+reads 70.9 dB on every seed for that reason.
+
+The float pair of the section Estimator settings (float shifts are chain
+shifts plus 2) was run on twelve noise seeds at the reset values with
+
+    python3 -m model.results estimator --case 0 --samples 30e6 --acq 7 --track 16 --updates 2097152 --gear-slots 32768 --seed N
+
+and the lowest recorded bank after 1.65 s is 66.8, 59.5, 64.5, 62.1, 59.9,
+64.3, 61.1, 63.3, 65.7, 60.3, 63.6 and 62.0 dB for seeds 1 to 12, so 2 of
+12 realizations miss 60 dB and 4 are within 1.1 dB of it. On seeds 2, 5
+and 10, GEAR 5 (`--gear-slots 16384`) gives 59.3, 59.9 and 60.6 dB,
+GEAR 7 (`--gear-slots 65536`) 58.0, 58.0 and 57.3 dB and TRACK 15
+(`--track 17`) 59.5, 59.9 and 60.3 dB, the last equal to the reset values
+because gear 8 lasts 2^23 slots, beyond 2 s. Started from the true taps
+at TRACK 14 (`--warm --acq 16 --track 16 --updates 0`, six seeds,
+1.04 s) the pair's lowest bank over the last quarter is 63.2 to 67.8 dB,
+so TRACK 14 alone leaves about 3 dB of margin.
+
+The cause lies in the design: the five-lag tied set has a mode that the
+LMS step cannot both clear and quieten within the run, and the EST_STEP
+ladder, whose gears double in length, cannot hold a middle shift long
+enough for it. No GEAR or TRACK tried fixes it, and none of the settings
+was changed. A fix needs a change of the estimator, for example fewer
+lags where the mismatch is flat, a step of its own for the slowest mode or
+a hold at a middle shift, each with a new review and new runs, and was not
+attempted. Seed 22's 60.0 dB is therefore a true figure of the taps with
+no margin, and on the 4 s run it misses 60 dB in one window and in the tap
+check.
