@@ -880,17 +880,17 @@ The gears ran as specified: acquisition (shift 5) to 0.273 s, gears 0 to
 mode, about -440 LSB on lag 0, is in place by 0.5 s, at the end of the
 first gears, and it moves by less than 10 % over the next 3.5 s, while the
 faster modes settle. From 0.9 s on it holds half to four fifths of the
-image power, and the figure stays between 59.1 and 62.2 dB to 4 s: the
-window of 2350 ms reads 59.5 dB and the lowest snapshot is still the one
-at 1.698 s. The slowest mode's time constant is 1/0.0198 times that of
-the set, about 1.8 x 10^6 slots at shift 6 from the runs of the section
-Carrier with an empty partner, so about 10^8.7 slots (a minute) at TRACK
-14, and every gear lasts only about 4 % of that mode's time constant at
-its own shift. The mode therefore keeps the gradient noise that it took in
+image power, and the tap figure stays between 59.1 and 62.3 dB to 4 s,
+below 60 dB in 15 % of the snapshots after 1.65 s. The window of 2350 ms
+reads 59.5 dB, and the lowest snapshot is still the one at 1.698 s. The section Carrier with an empty partner found the slowest
+mode's time constant at about 1.8 x 10^6 slots at shift 6 for pair 3. It
+doubles with every shift, so it is about 4.6 x 10^8 slots (a minute) at
+TRACK 14, and every gear (2^15 slots at shift 6, doubling too) lasts
+about 2 % of that mode's time constant at its own shift. The mode therefore keeps the gradient noise that it took in
 at the acquisition step, and the figure of an equal-power pair is decided
 by one random draw of that noise. The empty partner (pair 3) shows the
 same mode without noise: 99 % of its error lies in it, in phase with
-nu / conj(mu), about 3 % of the starting error is left, and carrier 7
+nu / conj(mu), its lag 0 holds 3 % of the starting error, and carrier 7
 reads 70.9 dB on every seed for that reason.
 
 The float pair of the section Estimator settings (float shifts are chain
