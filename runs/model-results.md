@@ -778,6 +778,57 @@ Carrier 5 misses on every seed, by 0.8 to 2.0 dB. The slots of these three
 runs were not compared with the model, and the band and carrier flags were
 not checked.
 
+### On the final datapath RTL (commit d302746)
+
+The four seeds were run again, with the window floor and the tap check, on
+the datapath RTL of commit d302746 (40-tap channel filter, AGC retiming)
+with the measurement commits of this record applied on top, by
+`SUPPRESSION_SEED=21`, `22`, `23` and `24 tests/run_datapath_suppression.sh`,
+four runs side by side on four cores (simulation 36.1, 37.1, 35.7 and
+35.8 minutes). Every run dumped 30,719,982 slots with 0 gaps and 15,000 tap
+snapshots, and EST_STATE followed the slots. The lowest window of each
+carrier after 1.65 s, with its floor in parentheses, is given in the
+following table, in dB.
+
+| Carrier | Against its mirror | Seed 21 | Seed 22 | Seed 23 | Seed 24 |
+|---|---|---|---|---|---|
+| 0 | 0 dB | 64.9 (98.1) | 61.7 (104.1) | 61.3 (98.1) | 62.6 (104.0) |
+| 1 | 0 dB | 64.9 (97.9) | 61.7 (104.1) | 61.4 (97.9) | 62.7 (104.0) |
+| 2 | +20 dB | 72.1 (80.7) | 71.7 (80.6) | 69.3 (80.7) | 73.1 (80.7) |
+| 3 | -20 dB | 72.3 (101.1) | 72.4 (101.3) | 70.4 (101.2) | 73.5 (107.3) |
+| 4 | -40 dB | 80.8 (100.1) | 83.5 (106.3) | 83.1 (100.1) | 83.5 (100.3) |
+| 5 | +40 dB | 59.7 (59.7) | 60.9 (59.7) | 59.5 (59.7) | 57.5 (60.0) |
+| 7 | no signal, image of carrier 6 only | 70.6 (98.2) | 70.7 (98.2) | 70.6 (98.2) | 70.7 (104.3) |
+| Window check | | FAIL, carrier 5 | pass | FAIL, carrier 5 | FAIL, carrier 5 |
+
+The tap figures after 1.65 s (lowest of 2,625 snapshots, and their power
+mean in parentheses) are given in the following table, in dB. The two
+carriers of a pair share one tap set and read alike.
+
+| Carriers | Against its mirror | Seed 21 | Seed 22 | Seed 23 | Seed 24 |
+|---|---|---|---|---|---|
+| 0 and 1 | 0 dB | 61.5 (65.8) | 60.3 (62.8) | 60.3 (62.2) | 60.6 (62.9) |
+| 2 and 3 | +20 and -20 dB | 71.9 (72.9) | 72.2 (72.7) | 70.3 (70.7) | 72.6 (73.8) |
+| 4 and 5 | -40 and +40 dB | 81.3 (81.5) | 83.5 (83.6) | 83.6 (83.8) | 83.5 (83.6) |
+| 7 | no signal, image of carrier 6 only | 70.7 (70.7) | 70.7 (70.7) | 70.6 (70.6) | 70.8 (70.8) |
+| Tap check | | pass | pass | pass | pass |
+
+The tap check passes on every seed, and carrier 5's taps give 81.3 dB or
+more. The window check fails on carrier 5 alone on seeds 21, 23 and 24
+and passes on seed 22, but its floor lies at 59.7 to 60.0 dB on every
+seed, so its verdict on carrier 5 is decided by the noise of the window
+and not by the design. The 0 dB pair is the carrier with least margin in
+both measures: its lowest snapshot lies 0.3 to 1.5 dB above 60 dB on the
+four seeds. With the 40-tap filter the slowest tap mode holds 9.5, 27.4,
+19.9 and 38.5 % of that pair's image power in its lowest snapshot
+(`python3 -m model.suppression history`), less than the half to four
+fifths of seed 22 on the earlier RTL, so on this RTL the faster modes
+carry most of it. `make sim-suppression-bad` on the same tree passes
+(both checks fail on the estimator-off case, 7 of 7 carriers at 28.2 dB),
+and `make test-suppression` passes 12 of 12. The slots of these runs were
+not compared with the model, and their band and carrier flags were not
+checked.
+
 ## Window floor and tap figure
 
 The fit of a window resolves an image only down to the error that the
@@ -919,3 +970,8 @@ a hold at a middle shift, each with a new review and new runs, and was not
 attempted. Seed 22's 60.0 dB is therefore a true figure of the taps with
 no margin, and on the 4 s run it misses 60 dB in one window and in the tap
 check.
+
+On the 40-tap RTL of commit d302746 the same stimulus gives the pair 61.7 dB
+in its lowest window and 60.3 dB in its lowest snapshot (section
+Suppression on four stimulus seeds), so the figure moved with the filter,
+and its lowest snapshot stays within 1.5 dB of 60 dB on all four seeds.
