@@ -27,19 +27,22 @@ bit-exact comparisons of the datapath with the reference model, and the
 planted-fault table `tests/mutations.csv`. It ends with a line
 `ci: N passed, M failed`. `.ci/run` checks the tools and calls it.
 
-Full-size runs are outside CI:
+`make check-burst-start` (in CI) proves the HyperRAM controller's burst-start
+compare with Yosys SAT. Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every release check, in parallel lanes: synthesis and the pin check, place and route on four seeds side by side (committed seed 1, HeAP placer, router1, multipliers fixed per chain by `flow/floorplan.py`) with the netlist smoke test beside it, then the timing check of every clock (setup, and hold from the SDF of each routed seed), the crossing check, the start detector arrival check and the bitstream of the committed seed, which run even when a seed fails to route. `sim-full`, `sim-icarus`, `model`, `model-bad`, `coverage`, `coverage-bad`, `sim-suppression` and `sim-suppression-bad` run in the other lanes. The table `build/release/summary.txt` has one line a check (verdict, minutes, log and key figure), and the target fails if any check fails, leaves no key figure or does not run (`make test-release` checks this with stub checks) |
+| `make release` | every release check, in parallel lanes, after installing rumur with apt-get when it is missing and checking every other tool that the lanes call: synthesis and the pin check, place and route on four seeds side by side (committed seed 1, HeAP placer, router1, multipliers fixed per chain by `flow/floorplan.py`) with the netlist smoke test beside it, then the timing check of every clock (setup, and hold from the SDF of each routed seed), the crossing check, the start detector arrival check and the bitstream of the committed seed, which run even when a seed fails to route. `sim-full`, `sim-icarus`, `model`, `model-bad`, `coverage`, `coverage-bad`, `sim-suppression` and `sim-suppression-bad` run in the other lanes. The table `build/release/summary.txt` has one line a check (verdict, minutes, log and key figure), and the target fails if any check fails, leaves no key figure or does not run (`make test-release` checks this with stub checks) |
 | `make sim-full` | every top-level case, including the 5 ms run and the phase sweep (`tb/run.sh phase` runs the sweep alone) |
 | `make sim-suppression` | 2 s of datapath RTL at the EST_STEP reset values, image suppression of every carrier against 60 dB (about 75 min); `make sim-suppression-bad` must fail |
 | `make sim-icarus` | four-state run with no unknown control output after reset |
 | `make sim-gate` | smoke test on the synthesized netlist |
 | `make coverage` | line coverage of the RTL |
-| `make model` | Murphi models of the tap-bank protocol and the estimator pipeline (needs Debian's rumur) |
+| `make model` | Murphi models of the tap-bank protocol and the estimator pipeline (Debian's rumur, which `make release` installs with apt-get when it is missing) |
 | `make ooc UNIT=name MHZ=f` | one unit placed and routed alone |
-| `make fifth-lane` | the design with a 40-tap channel filter (a fifth FIR lane a chain) synthesized, placed and routed on `SEEDS` under `build/fifth-lane` and timed as the release is; `make fifth-lane-sim` compares its carrier fronts with the model |
+| `make budget` | LUT4 and flip-flops of each chain's decimator in the synthesized design against the 32-tap reference, failing over a tenth, over 5 multipliers or over 8 block RAMs a chain (`make test-budget` shows each limit fail) |
+| `make prove-agc` | Yosys equivalence proofs of the four earlier AGC rewrites and of the bank window, a 24-cycle bounded check of the retimed gain loop, and their planted faults |
+| `tb/unit/run_mem_cal.sh full` | HyperRAM strobe calibration swept over 0 to 4 ns of strobe insertion and 16.7 to 33.3 ps taps, with its planted faults (the short set runs in CI) |
 | `make ooc-datapath SEED=n` | the whole datapath placed and routed alone with its three clocks and the DSP plan |
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus
