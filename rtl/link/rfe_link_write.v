@@ -55,13 +55,16 @@ module rfe_link_write #(
    // Only a slot that opens a frame starts the write side after a reset, so
    // the first entry that the link reads is slot 0 of a frame.
    // fifo_full also covers the FIFO's own copy of the joint reset.
+   // writing is set by the opening slot alone, not by accept, so the flag
+   // is not a loop through the FIFO's write logic.
    reg  writing;
-   wire accept = slot_strobe & ~rst_cross & ~fifo_full & (writing | frame_start);
+   wire opening = slot_strobe & ~fifo_full & frame_start;
+   wire accept  = slot_strobe & ~rst_cross & ~fifo_full & (writing | frame_start);
 
    always @(posedge clk_dp)
       if (rst_cross)
          writing <= 1'b0;
-      else if (accept)
+      else if (opening)
          writing <= 1'b1;
 
    assign fifo_write = accept;
