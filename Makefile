@@ -212,10 +212,13 @@ model-bad:
 # AGC equivalence proofs and loop levels (outside CI)
 # ============================================================================
 
-.PHONY: prove-agc
+.PHONY: prove-agc prove-link-write
 
 prove-agc:
 	tests/prove_agc.sh
+
+prove-link-write:
+	tests/prove_link_write.sh
 
 # ============================================================================
 # Simulation and continuous integration

@@ -38,6 +38,9 @@ build_group() {
    step test-routed-delays make test-routed-delays
    step test-ooc-capture flow/test_ooc_capture.sh
    step burst-start make check-burst-start
+   step link-write  make prove-link-write
+   step test-budget make test-budget
+   step test-suppression make test-suppression
    step mutants     env RFE_NETLIST="$PWD/build/synth/rfe_top.json" python3 flow/mutate.py run
 }
 
