@@ -31,7 +31,7 @@ PHASES = ["0", "15", "4054", "4064", "4074", "4084", "1017", "2034", "3051",
 TOP_SHORT = ["tb_top_short/" + name for name in
              ["pattern", "capture", "resets", "gaps", "stop", "spi", "latency", "long",
               "phase_5", "phase_5_reload_5", "dp_resets", "reg_reset", "status_bits", "config_meet",
-              "top_carriers", "collisions", "band_latency"]]
+              "top_carriers", "top_carriers_dp_phase", "collisions", "band_latency"]]
 
 TOP_FULL = ["tb_top_full/" + name for name in ["train", "long_full", "capture_512", "top_carriers_frame64",
                                                 "top_carriers_events", "latency_step_flip", "train_collisions",
