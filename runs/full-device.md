@@ -1694,3 +1694,58 @@ aimed at. The paths that now lead have 4.8 to 6.0 ns of route over 1.3 to
 2.6 ns of logic. The crossing, detector, I/O timing and bitstream checks
 were not run on this build, because the release run followed on the
 committed code.
+
+## Release run 41 (commit 17792b0), release 2.0 candidate
+
+`make release` ran on a clean clone of commit 17792b0 with `build/` empty
+and an empty HOME, in 46 minutes, and ended `release: FAIL, 14 passed, 3
+failed`. A first start on commit 90401e8 was stopped after 25 minutes,
+because the suppression check with its window floors and tap figures was
+not yet in it. Synthesis gave 50,029 LUT4 (59.8 %) and 60,884 flip-flops
+(72.8 %), and router1 took 465.86, 490.74, 482.31 and 461.28 s.
+
+```
+timing: pass (committed seed 1, also met on seed 3, 4)
+crossings: 1342 routed arcs in 38 clock pairs, 0 faults; routed delays: pass, 0 faults
+sim-full: 103 passed, 1 failed
+ERROR: coverage file build/coverage/data/tb_top_short/top_carriers_dp_phase.dat belongs to no set
+FAIL: 1 of 7 carriers below 60 dB in a window after convergence
+```
+
+Figures in MHz, with setup slack and then hold slack in ns.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 122.88 | 127.76 (0.311, 0.408) | 121.86 (-0.068, 0.408) | 137.59 (0.870, 0.408) | 129.87 (0.438, 0.327) |
+| clk_est | 92.17 | 120.60 (2.558, 0.408) | 129.48 (3.127, 0.408) | 132.43 (3.299, 0.408) | 136.24 (3.510, 0.408) |
+| clk_mem | 100.00 | 115.30 (1.327, 0.408) | 140.41 (2.878, 0.408) | 133.80 (2.526, 0.408) | 123.55 (1.906, 0.408) |
+| clk_link | 122.94 | 144.38 (1.208, 0.408) | 159.62 (1.869, 0.408) | 151.10 (1.516, 0.408) | 153.80 (1.632, 0.408) |
+| RWDS capture | 100.00 | 366.03 (7.268, 0.448) | 331.56 (6.984, 0.655) | 318.27 (6.858, 0.448) | 320.10 (6.876, 0.489) |
+| clk_adc_a | 122.90 | 182.98 (2.672, 0.408) | 179.73 (2.573, 0.408) | 177.75 (2.511, 0.408) | 183.39 (2.684, 0.408) |
+| clk_adc_b | 122.90 | 190.08 (2.876, 0.408) | 174.22 (2.397, 0.408) | 178.22 (2.526, 0.408) | 190.08 (2.876, 0.408) |
+| clk_dp90 | 122.90 | 318.57 (4.998, 0.408) | 274.73 (4.497, 0.408) | 272.18 (4.463, 0.408) | 295.25 (4.750, 0.408) |
+| clk_reg | 50.00 | 112.60 (11.119, 0.408) | 103.04 (10.295, 0.408) | 106.48 (10.609, 0.408) | 117.27 (11.473, 0.408) |
+
+The worst `clk_dp` path of each seed is given below.
+
+| Seed | Worst clk_dp path (start to end) | Logic, route |
+|---|---|---|
+| 1 | `datapath.band_estimator[0].feed.boundary` to `bank_state_before` (clock enable) | 1.48 ns, 6.35 ns |
+| 2 | `link.write_side.writing` through the FIFO's write logic back to its own clock enable | 0.75 ns, 7.45 ns |
+| 3 | channel FIR delay line block RAM of chain 4 to its `word` register | 4.44 ns, 2.83 ns |
+| 4 | `link.slot_fifo.wr_binary` to `full_flag` | 2.53 ns, 5.17 ns |
+
+Seed 2 missed `clk_dp` by 0.068 ns. The `writing` flag of the link's write
+side was set by `accept`, which it also gates, so it closed a loop through
+the FIFO's write logic. Its D input is constant, so only its clock enable
+and reset nets placed it, and HeAP left it 35 tiles from that logic. The
+flag is now set by the opening slot of a frame alone, which is the same
+function (Yosys equivalence of the module before and after, `make
+prove-link-write`), and the loop is gone.
+
+The three failures were these. `sim-full` fails on the planted fault
+`top_carriers_dp_phase_clean_early`, which the top level cannot see (known
+issue 15). `make coverage` measured 92.6 % of RTL lines but failed, because
+the new case's data file was in none of its sets; the set was added.
+`sim-suppression` fails on carrier 5's window at 59.7 dB against a floor of
+59.7 dB, while every carrier passes the tap check (known issue 3).
