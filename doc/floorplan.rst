@@ -269,8 +269,7 @@ buffers in the LPF, checks that they are all on the top edge, and keeps the
 capture cells in a region of rows Y2 to Y8 from four columns left of the
 leftmost pin to four right of the rightmost. For the pins of the current LPF
 the region spans X67 to X89 (``io_placement`` line of run 38). Row Y1 holds
-no logic. A region binds only its own members, so other logic can take its
-slices. No DSP plan block lies in its columns in row Y10, the DSP row next to
+no logic. No DSP plan block lies in its columns in row Y10, the DSP row next to
 it (section 3.1).
 
 The region holds the cells given in the following table, 56 in all.
@@ -287,9 +286,18 @@ pointer increment and Gray      11     TRELLIS_COMB, six of three CCU2C and five
                                        LUT4
 ==============================  =====  ==========================================
 
+A region binds only its own members, so other logic can fill its slices
+before HeAP's legaliser reaches a capture flop, which then has no legal
+site. That stopped seed 2 of run 37 and seeds 1 and 4 of release run 42.
+The 17 flops are therefore fixed before placement, each to FF0 of a slice of
+its own: each ``first_byte`` flop in row Y2 in the column of the DQ pad that
+drives it, and the pointer flops in row Y3 around the middle of the pins.
+The LUT RAM and the pointer logic stay in the region.
+
 The script stops with an error when the first bytes, the RAMW cells or the
-pointer flops are not exactly 8, 4 and 9, or when a pin is not on the top
-edge. ``make test-placement`` shows both errors on stand-ins.
+pointer flops are not exactly 8, 4 and 9, when a pin is not on the top edge,
+or when a ``first_byte`` flop has no single DQ input. ``make test-placement``
+shows these errors on stand-ins.
 
 A region of rows Y2 to Y4 and two columns either side was tried first. The
 static placer's legaliser tries random sites within a growing radius of a

@@ -68,3 +68,47 @@ def constrain(ctx):
         ctx.constrainCellToRegion(name, "read_capture")
     print("io_placement: %d read capture cells kept in X%d to X%d, Y%d to Y%d" % (len(cells), left, right,
                                                                                   top, bottom))
+
+    # Capture flops at fixed sites
+    # A region binds only its members, so other logic can fill its slices
+    # and leave HeAP's legaliser no site for a capture flop (seed 2 of run 37,
+    # seeds 1 and 4 of release run 42). Each flop is therefore fixed to FF0
+    # of a slice of its own before placement: a first_byte flop in row Y2 in
+    # the column of its DQ pad, the strobe pointer flops in row Y3.
+    sites_used = {}
+    cell_of = {}
+    for name, cell in ctx.cells:
+        if name in cells:
+            cell_of[name] = cell
+
+    def fix(name, x, y):
+        index = sites_used.get((x, y), 0)
+        if index > 3:
+            raise RuntimeError("io_placement: no free slice for %s in X%d/Y%d" % (name, x, y))
+        sites_used[(x, y)] = index + 1
+        bel = "X%d/Y%d/SLICE%s.FF0" % (x, y, "ABCD"[index])
+        cell_of[name].setAttr("BEL", bel)
+        print("io_placement: %s -> %s" % (name, bel))
+
+    def input_net(name, port_name):
+        try:
+            net = cell_of[name].ports[port_name].net
+        except (KeyError, IndexError):
+            return None
+        return None if net is None else net.name
+
+    data_bit = re.compile(r"dq_in\[(\d)\]$")
+    first_bytes = sorted(name for name in cells if re.search(r"^capture\.pins\.first_byte_TRELLIS_FF_Q(_\d+)?$", name))
+    for name in first_bytes:
+        bits = [data_bit.search(input_net(name, port_name) or "") for port_name in ("M", "DI")]
+        bits = [bit for bit in bits if bit]
+        if len(bits) != 1:
+            raise RuntimeError("io_placement: %s takes no single DQ input" % name)
+        x, _ = sites["hr_dq[%s]" % bits[0].group(1)]
+        fix(name, x, top)
+
+    pointers = sorted(name for name in cells
+                      if re.search(r"^capture\.pins\.strobe_wr_(binary|gray)_TRELLIS_FF_Q(_\d+)?$", name))
+    middle = (min(columns) + max(columns)) // 2
+    for index, name in enumerate(pointers):
+        fix(name, middle - 1 + index // 4, top + 1)

@@ -133,6 +133,10 @@ def capture(pointer_flops=9, pad_row=0):
     names += ["capture.pins.strobe_wr_gray_TRELLIS_FF_Q_DI_LUT4_Z"]
     for name in names:
         ctx.createCell(name, "TRELLIS_FF")
+    ctx.createCell("capture.pins.strobe_wr_binary_next_CCU2C_S0$CCU2_COMB1", "TRELLIS_COMB")
+    for bit in range(8):
+        ctx.createNet("capture.pins.dq_in[%d]" % bit)
+        ctx.connect("capture.pins.dq_in[%d]" % bit, names[bit], "M")
     for index, pad in enumerate(["hr_dq[%d]" % bit for bit in range(8)] + ["hr_rwds"]):
         buffer = ctx.createCell(pad + "$tr_io", "TRELLIS_IO")
         buffer.setAttr("BEL", "X%d/Y%d/PIOA" % (70 + 2 * index, pad_row))
@@ -216,7 +220,22 @@ def region_good():
     ctx = capture()
     io_placement.constrain(ctx)
     (x0, y0, x1, y1), cells = ctx.regions["read_capture"]
-    return (x0, y0, x1, y1) == (66, 2, 90, 8) and len(cells) == 26
+    return (x0, y0, x1, y1) == (66, 2, 90, 8) and len(cells) == 27
+
+
+def capture_flops_fixed():
+    """Each first_byte flop in row Y2 in its DQ pad's column, the pointer
+    flops in row Y3, every one in a slice of its own."""
+    ctx = capture()
+    io_placement.constrain(ctx)
+    bels = {name: cell.attrs.get("BEL") for name, cell in ctx.cells if cell.type == "TRELLIS_FF"
+            and ("first_byte" in name or "strobe_wr_" in name) and "LUT4" not in name}
+    columns = [70 + 2 * bit for bit in range(8)]
+    first = all(bels["capture.pins.first_byte_TRELLIS_FF_Q" + ("" if bit == 0 else "_%d" % bit)] ==
+                "X%d/Y2/SLICEA.FF0" % columns[bit] for bit in range(8))
+    pointers = [bel for name, bel in bels.items() if "strobe_wr_" in name]
+    return (first and len(pointers) == 9 and all(bel and "/Y3/" in bel for bel in pointers)
+            and len(set(bels.values())) == len(bels))
 
 
 def clear_of_capture(table):
@@ -262,6 +281,17 @@ expect("capture region, extra pointer flop", lambda: io_placement.constrain(capt
        r"10 read capture cells match .*strobe_wr_")
 expect("capture region, pads off the top edge", lambda: io_placement.constrain(capture(pad_row=5)),
        r"not all on the top edge")
+expect("capture flops, fixed beside their pads", capture_flops_fixed)
+
+
+def first_byte_unconnected():
+    ctx = capture()
+    ctx.disconnectPort("capture.pins.first_byte_TRELLIS_FF_Q_3", "M")
+    io_placement.constrain(ctx)
+
+
+expect("capture flops, a first_byte flop without its DQ input", first_byte_unconnected,
+       r"first_byte_TRELLIS_FF_Q_3 takes no single DQ input")
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)
