@@ -1749,3 +1749,27 @@ issue 15). `make coverage` measured 92.6 % of RTL lines but failed, because
 the new case's data file was in none of its sets; the set was added.
 `sim-suppression` fails on carrier 5's window at 59.7 dB against a floor of
 59.7 dB, while every carrier passes the tap check (known issue 3).
+
+## Release run 42 (commit 5817e77), stopped in placement
+
+`make release` ran on a clean clone of commit 5817e77, which adds the link
+write side change and the coverage set to release run 41. Seeds 1 and 4
+stopped in HeAP's legalisation after about 15 minutes, and the run was
+stopped by hand with seeds 2 and 3 still placing.
+
+```
+ERROR: Unable to find legal placement for cell 'capture.pins.first_byte_TRELLIS_FF_Q_7' of type 'TRELLIS_FF' after 57755995 attempts, check constraints and utilisation.
+```
+
+This is the stop of seed 2 of run 37, which moving chain 2's DSP blocks to
+row Y58 did not remove: the read capture region binds only its members,
+other logic fills its slices, and the legaliser then finds no site for a
+capture flop. The 17 capture flops (`first_byte` and the strobe pointer)
+are now fixed before placement, each to FF0 of a slice of its own beside
+its pins (Floorplan, section 5.4). Placed again from the same netlist with
+that change, seeds 1 and 4 passed legalisation in 410 and 189 s.
+
+The disk of the build machine filled during this run (the suppression
+lanes of several runs write about 8 GB each), and the folders of finished
+runs were removed to free it. No check of this run reported a failure from
+it, but the run was not used.
