@@ -405,10 +405,18 @@ the AGC loop), not the filter. The region still holds 1,686 to 1,741 cells
 of other logic on every seed of runs 38 and 39, so a placement that fills it
 can still stop HeAP.
 
+With the shortened AGC loop and bank window the product met every clock on
+all four seeds of run 40 (``clk_dp`` 133.83 to 137.68 MHz). Seeds 1 and 4
+of release run 42 then stopped in legalisation on a read capture flop, and
+the capture flops were fixed before placement (section 5.4). On release run
+43 the committed seed and seeds 3 and 4 keep 0.91 to 1.03 ns on
+``clk_dp``, while seed 2 misses ``clk_dp`` and seed 4 misses ``clk_link``,
+each through a flop with a constant D input placed far from its logic.
+
 7 Placement picture
 ===================
 
-``runs/placement-seed1.png`` shows the placement of seed 1 of release run 36.
+``runs/placement-seed1.png`` shows the placement of seed 1 of release run 43.
 Every placed cell is a dot at its tile, drawn at 6 pixels a tile with Y0 at the
 top, and a tile takes the colour of the last cell drawn in it. The legend
 below the picture names the colours, which are given in the following table

@@ -255,7 +255,7 @@ RWDS to DQ skew (tDSS, tDSH)                 0.8 ns                  assumed
 Read capture window after the strobe edge    1.05 to 4.20 ns         0.8 + 0.25 hold to 5 - 0.8
 RWDS delay (DELAYF) tap size                 25 ps                   assumed, 16.7 to 33.3 ps covered
 RWDS delay range                             taps 0 to 127           set by the calibration
-DQ pad to capture cell route                 0.86 to 1.83 ns         routed
+DQ pad to capture cell route                 0.86 to 1.83 ns         routed, run 24 (0.753 to 1.560 ns, release run 43)
 RWDS pad to DELAYF, DELAYF to DCCA           0.05 and 1.00 ns        routed, DELAYG and DELAYF alike
 Strobe insertion (DELAYF at tap 0, DCCA,     0 to 4 ns covered       assumed, not reported by nextpnr
 global network)
@@ -303,7 +303,12 @@ on the board and sets the DELAYF to its centre, so neither I nor s has to be
 known. The taps above were computed with the passing-tap function of
 ``flow/io_timing.py`` from the seed 1 routes of run 24 (section 4.6), which
 were read with the DELAYG in place of the DELAYF. ``make io-timing`` prints
-the ranges for the routed figures of a seed.
+the ranges for the routed figures of a seed. On the committed seed of
+release run 43, with the capture flops fixed below their pads (Floorplan,
+section 5.4), the DQ routes are 0.753 to 1.560 ns, so a tap passes only up
+to 4.20 - 1.053 + 0.753 = 3.90 ns of insertion and the check fails at the
+top of the 4 ns range (taps 94 to 127 at 16.7 ps and 47 to 117 at 33.3 ps
+with no insertion).
 
 Neither the tap size nor the delay of the DELAYF at tap 0 is given in the
 sections of the ECP5 and ECP5-5G High-Speed I/O Interface technical note that

@@ -4,8 +4,9 @@ Two bands from dual 12-bit ADCs at 122.88 Msps arrive on DDR LVDS. Eight
 carriers are mixed to zero, decimated to 15.36 Msps, cleaned of their mirror
 image and levelled, and leave on a ten-pair 491.52 Mb/s LVDS link with a
 clock and a frame pair. A HyperRAM captures any two carriers for 60 ms and
-the host reads it back over the SPI register bus. The device is the
-LFE5U-85F-8BG381, built with Yosys and nextpnr-ecp5.
+the host reads it back over the SPI register bus. Each channel filter has 40
+taps, and the HyperRAM read strobe is calibrated at power-up. The device is
+the LFE5U-85F-8BG381, built with Yosys and nextpnr-ecp5.
 
 The datasheet is `doc/specification.rst`; `doc/interface.rst` gives what is
 seen at every port and register, `doc/pinout.rst` the pin and bank plan,
@@ -27,8 +28,10 @@ bit-exact comparisons of the datapath with the reference model, and the
 planted-fault table `tests/mutations.csv`. It ends with a line
 `ci: N passed, M failed`. `.ci/run` checks the tools and calls it.
 
-`make check-burst-start` (in CI) proves the HyperRAM controller's burst-start
-compare with Yosys SAT. Full-size runs are outside CI:
+`make check-burst-start` and `make prove-link-write` (both in CI) prove the
+HyperRAM controller's burst-start compare with Yosys SAT and the link write
+side equal to its earlier form with Yosys equivalence. Full-size runs are
+outside CI:
 
 | Target | What it does |
 |---|---|
@@ -50,33 +53,90 @@ Verilog 13, Python 3 with numpy. The Trellis database is read in place.
 
 ## Status
 
-Figures come from release run 36, made by `make release` on a clean clone of commit fe88db2 (Release 1.0 below, `runs/full-device.md`), unless a line names another run. The commits after it change the README, the run records, the floorplan datasheet and its placement picture, and the failure handling of the `make fifth-lane` target, which the release does not use.
+Figures come from release run 43, made by `make release` on a clean clone of commit 27c0120 (Release 2.0 below, `runs/full-device.md`), unless a line names another run. The commits after it change only the README, the run records, the floorplan datasheet and its placement picture.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Pin, bank and clock plan on the LFE5U-85F-8BG381 | met | `doc/pinout.rst`, `doc/clocking.rst`; `make pins` finds 0 faults, and ten bad LPFs each fail (`make test-pins`) |
 | Whole design packs on the final pins | met | `make pack-check` (CI) |
-| Every clock met, hold too, on the committed seed and one of three others, all four reported | met on all four seeds: clk_dp 133.42, 130.58, 126.07 and 127.32 MHz against 122.88 MHz (0.643, 0.480, 0.206 and 0.284 ns of setup slack), hold met on every clock of every seed, all ten global clocks routed; router1 711 to 835 s. With a fifth FIR lane a chain (run 37) seeds 1, 3 and 4 also meet every clock, with 0.389, 0.072 and 0.112 ns on clk_dp, and seed 2 stops in placement (known issues 1, 26 and 31) | `make release` (`timing: pass (committed seed 1, also met on seed 2, 3, 4)`), `runs/full-device.md` release run 36 and run 37 |
-| Write pointer arrival at the start detector's samplers within 1.0 ns (review case Q1) | met on the committed seed (0.35 and 0.30 ns) | `make detector` |
-| Routed crossings within their bounds | met on the committed seed: 1,319 routed arcs in 38 clock pairs with 0 faults, link divider detector 0.237 ns from its nearer threshold, with the device figures marked assumed (known issue 8) | `make crossings` (`routed delays: pass, 0 faults`) |
-| External interface timing on the routed design | met on the committed seed: SPI routes 0.150 ns against 8.500 ns, HyperRAM strobe 1.485 to 2.701 ns into its 1.05 to 4.20 ns window, DQ enables 0.813 ns against 1.450 ns, with the device figures marked assumed in `doc/interface.rst` section 4 | `make io-timing` |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported | met on the committed seed and seed 3, as the specification asks, but not on all four seeds: clk_dp 138.35, 116.86, 140.65 and 138.66 MHz against 122.88 MHz (0.910, -0.419, 1.028 and 0.926 ns of setup slack), and seed 4 misses clk_link (117.98 MHz against 122.94 MHz), each through a flop with a constant D input placed far from its logic (known issue 1); hold met on every clock of every seed, all ten global clocks routed; router1 409 to 522 s | `make release` (`timing: pass (committed seed 1, also met on seed 3)`), `runs/full-device.md` release run 43 |
+| Write pointer arrival at the start detector's samplers within 1.0 ns (review case Q1) | met on the committed seed (0.36 and 0.29 ns) | `make detector` |
+| Routed crossings within their bounds | met on the committed seed: 1,342 routed arcs in 38 clock pairs with 0 faults, 13 gearing reset arcs at 0.717 to 1.297 ns against 8.14 ns, link divider detector 0.598 ns from its nearer threshold, with the device figures marked assumed (known issue 8) | `make crossings` (`routed delays: pass, 0 faults`) |
+| External interface timing on the routed design | not met for the HyperRAM read capture on the committed seed: a passing strobe tap exists up to 3.90 ns of strobe insertion against the 4 ns asked for, because the fixed capture flops give DQ routes of 0.753 to 1.560 ns (known issue 32); met for the rest: SPI routes 0.150 ns against 8.500 ns, IRQ_N 0.100 ns from its I/O register, DQ enables 0.813 ns against 1.450 ns, with the device figures marked assumed in `doc/interface.rst` section 4 | `make io-timing` (`io_timing: FAIL`) |
+| HyperRAM read strobe calibrated at power-up over the delays that are not known | met in simulation: a passing tap range found and centred for 0 to 4 ns of strobe insertion at 16.7 to 33.3 ps taps (27 of 27 points), no-passing-tap case flagged, five planted faults caught; tap size and DELAYF delay assumed (known issue 32) | `tb/unit/run_mem_cal.sh full`, short set in CI, `doc/interface.rst` section 4.3 |
 | Pattern from both ADC models to the link, word for word | met | top-level case `pattern` |
-| Capture of two carriers into HyperRAM and read-back over SPI at 12.5 MHz | met | top-level case `capture`; a full 921,600-sample capture in `tb/unit/run_mem_reg.sh` (Verilator, `-GLONG_CAPTURE=1`) |
-| HyperRAM set-up at power-up | met in simulation: CR0 written (0x8F1F), ID read into MEM_ID, MEM_FAULT on a wrong ID or no strobe; the values come from the HyperBus layout, not a chosen part (known issue 10) | `tb/unit/run_mem_reg.sh` with planted faults |
-| Every single-domain reset in mid-traffic, access in the first cycle after it | met | top-level cases `resets`, `dp_resets` and `reg_reset`, unit testbenches |
+| Capture of two carriers into HyperRAM and read-back over SPI at 12.5 MHz | met | top-level case `capture`; a full 921,600-sample capture by hand in `tb_capture` (Verilator, `-GLONG_CAPTURE=1`) |
+| HyperRAM set-up at power-up | met in simulation: CR0 written (0x8F1F), strobe delay calibrated (MEM_CAL), ID read at the chosen tap into MEM_ID, MEM_FAULT on a wrong ID, no strobe or no passing tap; the values come from the HyperBus layout, not a chosen part (known issue 10) | `tb/unit/run_mem_reg.sh` (23 passed) with planted faults |
+| Every single-domain reset in mid-traffic, access in the first cycle after it | met | top-level cases `resets`, `dp_resets`, `reg_reset` and `top_carriers_dp_phase`, unit testbenches |
 | Requests that meet at ports and registers | specified for every case in `doc/interface.rst` section 7; tested at the top level except the cases listed with their reasons in its section 8 (known issue 14) | top-level cases `config_meet`, `config_replace`, `collisions`, `train_collisions` and `status_bits`, capture and ADC unit testbenches |
 | Lost ADC clock: other band undisturbed, flags, recovery without the host | met | top-level cases `stop` and `carriers` |
-| Latency under 3 us, equal for all carriers, repeating across resets and reloads | met within each band; two bands on either side of the start detector's step differ by one sample (known issue 7) | 1,096.6 ns (band A) and 1,093.6 ns (band B), all four carriers of a band in the same slot, in case `latency`; case `band_latency`; `make sim-full` 95 passed, 0 failed, all phase cases among them |
-| Bit-exact match with the reference model | met | top-level case `carriers` (ADC models to link pins, configuration derived from the host writes, ADC drift, a start-up and a second datapath reset, a clock gap): 7,351 of 7,351 slots, 48 of them restart slots; with an estimator reset alone, a link reset and a 24-cycle clock stop: 11,738 of 11,738; with 64-slot frames: 7,319 of 7,319; `tests/run_model_tests.sh` (CI): `dp_resets` 4,320 of 4,320 over eight reset phases, `dp_gear_limits` 4,334 of 4,334 and four further datapath cases |
-| 60 dB image suppression against 0.5 dB and 3 degrees | met at the target's pair ratios on four stimulus seeds, the 0 dB pair of seed 22 at 60.0 dB; carrier 5 (+40 dB against its mirror) misses on every seed, so `make sim-suppression` fails (known issue 3) | 2 s of RTL of commit fe88db2 on stimulus seed 21 (release run 36), the same lowest windows as on commits c9006a0 and 7926049: 0 dB pair 63.3 dB, +20 and -20 dB carriers 75.4 and 78.6 dB, empty partner 70.8 dB, -40 dB carrier 81.5 dB, +40 dB carrier 58.6 dB; seeds 22 to 24 on the datapath RTL of commit dbc60a4 (unchanged to b33620d) in Reference Model Results (`runs/model-results.md`, section Suppression on four stimulus seeds) |
-| NCO spurs below -85 dBc | met, worst -118.1 dBc in RTL | `tests/check_nco_spurs.py` |
-| Ripple within 0.1 dB to 4.68 MHz, CIC alias below -85 dBc | met, 0.0021 dB and -85.6 dB | `model/gen_coeffs.py --check`, Reference Model Results |
-| 90 % of RTL lines covered | met: all testbenches cover 92.7 % of RTL lines (2,517 of 2,716) | `make coverage` (release run 36) |
+| Latency under 3 us, equal for all carriers, repeating across resets and reloads | met within each band; two bands on either side of the start detector's step differ by one sample (known issue 7) | group delay of the linear-phase chain 1,690.704 ns (band A) and 1,687.704 ns (band B), 80 band samples; first response 1,039.664 and 1,036.664 ns at the case's fixed step phase (known issue 27); every carrier of a band equal and repeated across a datapath reset, restored START records and an ADC clock stop, in case `latency`; case `band_latency` |
+| Bit-exact match with the reference model | met | top-level case `carriers` (ADC models to link pins, configuration derived from the host writes, ADC drift, a start-up and a second datapath reset, a clock gap): 7,351 of 7,351 slots, 56 of them restart slots; with the datapath reset released while both bands run (`top_carriers_dp_phase`): 7,346 of 7,346; with an estimator reset alone, a link reset and a 24-cycle clock stop: 11,738 of 11,738; with 64-slot frames: 7,319 of 7,319; `tests/run_model_tests.sh` (CI): `dp_resets` 4,320 of 4,320 over eight reset phases, `dp_gear_limits` 4,334 of 4,334 and the other datapath cases |
+| 60 dB image suppression against 0.5 dB and 3 degrees | met by the tap measure on every carrier of four stimulus seeds (60.3 dB or more); the window measure fails on carrier 5 (+40 dB against its mirror), whose window floor is 59.7 to 60.0 dB, so `make sim-suppression` fails (known issue 3) | 2 s of RTL of commit 27c0120 on stimulus seed 21 (release run 43): windows 64.9, 72.1, 72.3, 80.8 and 70.6 dB on carriers 0 to 4 and 7, carrier 5 59.7 dB against a 59.7 dB floor; taps 61.5 dB or more on every carrier; seeds 22 to 24 on the datapath RTL of commit d302746 (unchanged to 27c0120) in Reference Model Results (`runs/model-results.md`) |
+| Adjacent-carrier rejection of at least 70 dB from 7.68 to 15.36 MHz, with the CIC | met, 80.2 dB (11.6 dB with the 32-tap filter of release 1.0) | `model/gen_coeffs.py --check`, which fails four bad coefficient files |
+| Ripple within 0.1 dB to 4.68 MHz, 110 dB from 10.68 MHz, CIC alias below -85 dBc | met, 0.064 dB, 114.7 dB and -85.7 dB | `model/gen_coeffs.py --check` |
+| Decimation chains grow by at most a tenth, within 5 multipliers and 8 block RAMs a chain | met on the netlist of release run 43: +6.7 to +7.3 % LUT4 and +9.4 % flip-flops a chain, 5 MULT18X18D and 6 DP16KD (known issue 31) | `make budget`, `doc/budget.rst` |
+| NCO spurs below -85 dBc | met, worst -114.4 dBc in RTL, the same as on the 32-tap tree | `tests/check_nco_spurs.py` |
+| 90 % of RTL lines covered | met: all testbenches cover 92.6 % of RTL lines (2,648 of 2,860) | `make coverage` (release run 43) |
 | Four-state run with no unknown control output after reset | met (1 passed, 0 failed) | `make sim-icarus` |
 | Smoke test on the synthesized netlist | met (pattern case, 1 passed, 0 failed) | `make sim-gate` |
 | Protocol models of the tap store | met | `make model`: 2 passed; `make model-bad`: 7 passed |
 | Planted faults caught by CI | met | `tests/mutations.csv`: rows 3, 4 and 5 caught, rows 1 and 2 equivalent |
-| Bitstream packs | met for the committed seed 1, with all ten global clocks routed and every clock met (`ecppack --compress`, 1,353,798 bytes) | `make bitstream` |
+| Bitstream packs | met for the committed seed 1, with all ten global clocks routed and every clock met (`ecppack --compress`, 1,428,226 bytes) | `make bitstream` |
+
+## Release 2.0
+
+Release 2.0 lengthens each channel filter from 32 to 40 taps for adjacent-carrier rejection and closes the design again on the same pins and clocks, with the LPF clocks unchanged. It also calibrates the HyperRAM read strobe at power-up, gives the register-domain reset a tree of kept registers, and puts IRQ_N in its pad's output register. `make release` ran once on a clean clone of commit 27c0120 with `build/` empty and an empty HOME (release run 43), in 47 minutes, and ended `release: FAIL, 14 passed, 3 failed`. The three failures are the HyperRAM read capture check, whose passing strobe range on the committed seed reaches 3.90 ns of insertion against 4 ns (known issue 32), the planted fault `top_carriers_dp_phase_clean_early`, which the top level cannot see (known issue 15), and the suppression window of carrier 5, whose floor lies at the 60 dB line (known issue 3). The timing check passes on the committed seed and seed 3, but seeds 2 and 4 each miss one clock (known issue 1). The summary of the run is given in the following table.
+
+| Check | Verdict | Figure |
+|---|---|---|
+| synth | pass | 49,970 LUT4 (59.7 %), 60,884 flip-flops (72.8 %), 78 DP16KD, 104 MULT18X18D |
+| pins | pass | 58 port bits placed, 0 faults |
+| pnr | pass | all four seeds placed, routed and reported in 30 minutes (router1 522, 409, 457 and 443 s) |
+| timing | pass | every clock met with hold on seeds 1 and 3: clk_dp 138.35 and 140.65 MHz (0.910 and 1.028 ns); seed 2 misses clk_dp (116.86 MHz, -0.419 ns), seed 4 misses clk_link (117.98 MHz, -0.342 ns) with clk_dp 138.66 MHz (0.926 ns); worst hold 0.327 ns |
+| crossings | pass | 1,342 routed arcs in 38 clock pairs, 0 faults; 13 gearing reset arcs at 0.717 to 1.297 ns against 8.14 ns; link detector 0.598 ns from its nearer threshold |
+| detector | pass | spread 0.36 and 0.29 ns against 1.00 ns |
+| io-timing | FAIL | HyperRAM read: passing strobe taps up to 3.90 ns of insertion against 4 ns (DQ routes 0.753 to 1.560 ns); SPI 0.150 ns against 8.500 ns; IRQ_N 0.100 ns; DQ enables 0.813 ns against 1.450 ns |
+| bitstream | pass | 1,428,226 bytes from seed 1 |
+| sim-gate | pass | 1 passed, 0 failed |
+| sim-full | FAIL | 103 passed, 1 failed (`top_carriers_dp_phase_clean_early` not caught) |
+| sim-icarus | pass | 1 passed, 0 failed |
+| coverage | pass | 92.6 % of RTL lines (2,648 of 2,860) against 90 % |
+| coverage-bad | pass | both bad inputs fail |
+| sim-suppression | FAIL | carrier 5 (+40 dB against its mirror) 59.7 dB in one window against a floor of 59.7 dB; every carrier 61.5 dB or more in its taps |
+| sim-suppression-bad | pass | 7 of 7 carriers below 60 dB in both measures |
+| model, model-bad | pass | 2 passed; 7 passed |
+
+The per-seed setup and hold slack of every clock is in `runs/full-device.md` (release run 43), with runs 38 to 40, which moved chain 2's DSP blocks away from the read capture region, made the five-lane filter the product and shortened the AGC loop and the bank window, and release run 41 (commit 17792b0), whose seed 2 missed `clk_dp` by 0.068 ns through the link's writing flag.
+
+The filter before and after is given in the following table (`model/gen_coeffs.py --check`, combined CIC and FIR response relative to DC).
+
+| Figure | Release 1.0, 32 taps | Release 2.0, 40 taps | Limit |
+|---|---|---|---|
+| Adjacent-carrier rejection, 7.68 to 15.36 MHz | 11.6 dB | 80.2 dB | 70 dB at least |
+| Stopband rejection from 10.68 MHz | 116.2 dB | 114.7 dB | 110 dB at least |
+| Ripple to 4.68 MHz (p-p) | 0.002 dB | 0.064 dB | 0.1 dB at most |
+| CIC alias at 4.68 MHz | 85.7 dB | 85.7 dB | 85 dB at least |
+| 10 MHz neighbour at 10 MHz spacing, power in the output band | 7.5 dB below it | 11.9 dB below it | stated |
+| 10 MHz neighbour, power landing on the wanted band | 124.7 dB below it | 122.8 dB below it | stated |
+
+The neighbour's near edge (5.32 to 7.68 MHz) stays in the output band at any practical filter length, so only its share of the output band falls. The budget of the decimation chains, counted per unit in the synthesized whole design by `make budget` (LUT4 plus two per CCU2C and six per LUT RAM), is given in the following table (`doc/budget.rst`).
+
+| Figure a chain | Release 1.0 | Release 2.0 | Growth | Limit |
+|---|---|---|---|---|
+| LUT4 | 1,430 to 1,436 | 1,531 to 1,535 | +6.7 to +7.3 % | a tenth |
+| Flip-flops | 2,045 | 2,237 | +9.4 % | a tenth |
+| MULT18X18D | 4 | 5 | a quarter | 5 |
+| DP16KD | 4 | 6 | five delay lines and one coefficient ROM | 8 |
+
+Any symmetric filter longer than 32 taps needs a fifth product lane, because 4 multipliers give 32 products in the 8 cycles of an output sample, so the unit's own multipliers and block RAMs grow by a quarter (the coefficient ROM adds one more block RAM). The latency from ADC pin to link pin is given in the following table (case `latency`).
+
+| Figure | Release 1.0 | Release 2.0 |
+|---|---|---|
+| Group delay of the linear-phase chain, band A and band B | 1,560.496 and 1,557.496 ns, 64 samples (measured on the 32-tap tree) | 1,690.704 and 1,687.704 ns, 80 samples |
+| First response at the case's fixed step phase and AGC code | 1,104.768 and 1,101.768 ns (measured on the 32-tap tree) | 1,039.664 and 1,036.664 ns |
+
+Both stay under 3 us, are equal for every carrier of a band and repeat to the picosecond across a datapath reset, restored START records and an ADC clock stop. Release 1.0 gave 1,096.6 ns as its latency, the first response at a step phase that the case did not fix (known issue 27).
 
 ## Release 1.0
 
@@ -107,35 +167,36 @@ The per-seed setup and hold slack of every clock is in `runs/full-device.md` (re
 
 Each item is a missed target, a failing or missing test, or a weakness, with its reason.
 
-1. The release timing check passes on all four seeds of release run 36 (commit fe88db2), but with little room: clk_dp keeps 0.643, 0.480, 0.206 and 0.284 ns of setup slack. The AGC's loop through its multiplier (product register, window shift, window register, saturation of y, operand select) is the worst path on most seeds, with 6 to 7 ns of its 7.6 to 8.0 ns in route, because the AGC's cells are placed between its multiplier and the output logic. y now reaches both operands through one LUT, which brought seed 4 from 116.23 to 131.20 MHz on the same flow (run 34); a box that kept each AGC beside its multiplier stopped HeAP's legaliser on every seed (run 33) and was dropped, and the cause of that stop was not pursued. With a fifth FIR lane a chain (run 37, `make fifth-lane`) seeds 1, 3 and 4 meet every clock with 0.389, 0.072 and 0.112 ns on clk_dp, and their worst paths are the AGC loop and the datapath's `ready_bank` register, not the filter; seed 2 stops in placement (item 26), so the target's timing check fails. The margin for the fifth lane is shown on three of four seeds and is thin on two of them. The result rests on the HeAP placer and on the per-chain DSP plan of `flow/floorplan.py`; on the same netlist the static placer gave 107.20 to 125.17 MHz (run 31). Flops whose D input is a constant, such as `phase_ok` of the link divider and the AGCs' `frame_seen`, are among the furthest placed by either placer.
-2. Router1 of nextpnr 0.11.1 took 17 to 37 minutes on the HeAP placements of runs 31 and 32, because 60 % of its search went to `rst_reg`, the register-domain reset (1,186 LSR loads), whose driver HeAP left up to 74 tiles from its loads across the datapath columns (run 35). `flow/reset_drivers.py` moves the driver of every reset net with 500 or more loads to the free flip-flop site nearest the median of its loads before routing, and router1 took 711 to 835 s on the four seeds of release run 36, in line with the 665 to 778 s of the static placements. The move is a flow step, not a fix in the RTL: `rst_reg` stays one flop with 1,186 loads, and a tree of kept reset registers, as `rst_dp` has, was not built. The move lengthens the last hop of the register-domain reset synchronizer (45 to 55 tiles), which clk_reg times with 11 ns of slack or more but which no check bounds. `rst_mem` (385 loads) and the ground-net driver are not moved, legal sites near the median can be scarce (the driver of seed 1 lands 30 tiles from it), and 175 to 238 s of late rip-up on register nets (`cfg_nco_freq`, `bus_wdata`) remains because HeAP places the register domain in the datapath core. A density limit of 0.8 was not tried, because the data did not point at density. Router2, used for runs 7 to 12, reached 14 to 15 MHz less on `clk_dp` than router1 on the same two placements (run 12).
-3. `make sim-suppression` fails on carrier 5 alone. Its own signal is 40 dB above its mirror, carrier 4, so the image it must see is 40 dB weaker than in the other carriers, and its 16,384-sample fit is limited by the noise of the chain. Over four stimulus seeds (21 on commit dbc60a4, 22 to 24 on the same datapath RTL, Reference Model Results, section Suppression on four stimulus seeds) its lowest window after convergence reads 58.6, 58.7, 59.2 and 58.0 dB, while carrier 4 on the same taps reads 81.5 dB or more. A pair ratio of +40 dB is not among the ratios of the 60 dB target, and the check keeps it. The carriers at the target's ratios meet 60 dB on every seed, but the 0 dB pair of seed 22 reads 60.0 dB, so it has no margin. The seeded runs were not compared with the model and their band and carrier flags were not checked.  On release runs 27 and 32 (commits c9006a0 and 7926049, seed 21) the lowest window of every carrier equals that of commit dbc60a4, carrier 5 58.6 dB at 1.85 s.
+1. Every clock is met with hold on the committed seed and seed 3 of release run 43 (commit 27c0120), which the specification asks for, but not on all four seeds: `clk_dp` 138.35, 116.86, 140.65 and 138.66 MHz against 122.88 MHz (0.910, -0.419, 1.028 and 0.926 ns), and seed 4 misses `clk_link` at 117.98 MHz against 122.94 MHz (-0.342 ns). Both misses are flops with a constant D input placed far from their logic: Yosys folded the NCO correction of chain 2 into the set and reset of a `sin_corrected` flop, placed 90 columns from its LUTs (7.16 ns of route), and the link framer's local reset flop lies 96 columns from the framer (5.91 ns). The same kind of flop, the link's `writing` flag, was the worst path of seed 2 of release run 41 and was given a real set condition; the general fix, placing such flops by their loads before routing or keeping them out of set and reset mapping, was not made, so all four seeds met only on run 40 (133.83 to 137.68 MHz). Three releases were run for this target (runs 41 to 43), each failing on a different cause that was then fixed or found. The AGC's gain loop takes its frame decision a cycle before the next strobe with at most 3 LUT levels, and the datapath's bank window compares registered copies of the index with two borrows; with both, the 40-tap product went from 124.72, 122.20, 133.37 and 120.50 MHz (run 39) to 135.35, 133.83, 137.53 and 137.68 MHz (run 40). The result rests on the HeAP placer and on the per-chain DSP plan of `flow/floorplan.py`.
+2. `rst_reg` reaches its loads through seven kept leaf registers on clk_reg, one a unit (widest 372 loads), and the move of wide reset drivers before routing was removed from the flow, because no reset net now reaches its 500-load threshold. Without the move router1 took 431, 422, 376 and 380 s on seeds 1 to 4 of the 32-tap tree (`runs/reset-tree.md`), against 835, 743, 711 and 790 s with it on release run 36, and 522, 409, 457 and 443 s on release run 43. The leaves are not placed by the flow, and HeAP keeps them together because they share the synchronizer's net (four leaves in one tile on seed 1, 8 to 37 tiles from their loads). `rst_mem` (439 LSR loads) keeps one driver, 23 to 38 tiles from the median of its loads, and whether a tree would gain was not run. The leaf and driver distances were taken by a script that is not kept. Router2, used for runs 7 to 12, reached 14 to 15 MHz less on `clk_dp` than router1 on the same two placements (run 12).
+3. `make sim-suppression` fails on carrier 5 (+40 dB against its mirror, carrier 4). The check now gives each window fit its floor, the figure that the window's noise alone caps, and a second figure from the converged taps and the applied 0.5 dB and 3 degrees (floor 102.4 dB); both must pass. On the datapath RTL of commit d302746 (unchanged to 27c0120) over stimulus seeds 21 to 24, carrier 5's lowest window after convergence reads 59.7, 60.9, 59.5 and 57.5 dB against floors of 59.7 to 60.0 dB, so its window verdict is decided by noise, while its taps give 81.3 to 83.6 dB. Every carrier passes the tap check on every seed. The 0 dB pair keeps only 0.3 to 1.5 dB of tap margin (60.3 to 61.5 dB): the slowest mode of the five-lag tap set keeps the gradient noise of the acquisition, and its time constant at TRACK 14 is about a minute, so seed 22's 60.0 dB window of release 1.0 (at 1.75 s, gear 8) came from the design, not from the measurement. No GEAR or TRACK setting tried fixes it, and on the 32-tap RTL a 4 s run of seed 22 read 59.1 dB in its taps. The tap figure assumes a flat mismatch and cannot see an arithmetic fault in the canceller. The seeded runs were not compared with the model and their flags were not checked, and `make test-suppression` is not in CI. Release run 41 ran seed 21 alone (the same figures as commit d302746: carrier 5 window 59.7 dB against a 59.7 dB floor, taps 61.5 dB or more on every carrier).
 4. One tap set per mirror pair cannot cancel an image that differs between the two mirror frequencies, such as that of I/Q timing skew: 60 dB needs skew below about 10 ps for pairs near +-35 MHz and 25 ps near +-12.5 MHz.
-5. The carrier flag is cleared on the 21 outputs that an NCO restart spoils and while a band's cancellers use the zero taps of a restart, and each pair's estimator state is carried in the gain words and in EST_STATE (0x01A). The datapath comparisons check both against the model, but the top level reads EST_STATE only in the register unit testbench with a constant input, a pair with both EST_ENABLE bits clear was not simulated, and the restart and bank-state tests, which would misbehave 2^28 samples (17.5 s) after a reset without their restarting flag, were not run that long (review cases S3 and S7).
+5. The carrier flag is cleared on the 25 outputs that an NCO restart spoils (F-2 to F+22 with 40 taps) and while a band's cancellers use the zero taps of a restart, and each pair's estimator state is carried in the gain words and in EST_STATE (0x01A). The datapath comparisons check both against the model, but the top level reads EST_STATE only in the register unit testbench with a constant input, a pair with both EST_ENABLE bits clear was not simulated, and the restart and bank-state tests, which would misbehave 2^28 samples (17.5 s) after a reset without their restarting flag, were not run that long (review cases S3 and S7).
 6. The quarter-cycle start detector (review cases Q1 to Q7 in `doc/design_review.rst`) rests on two budgets. The spread of the write pointer's routed arrival at the 16 sampler flops of a band is checked against 1.0 ns on the committed seed (`make detector`). Left to the placer the samplers spread over up to 30 columns and the check failed on every seed of run 19 (1.15 to 2.44 ns), so `flow/floorplan.py` now fixes them to four neighbouring tiles, which gives 0.27 to 0.37 ns on the seeds of run 21 that were checked. The tiles (X60 to X63, rows 76 and 88) were chosen by hand from one placement. The skew between the `clk_dp` and `clk_dp90` clock trees, which must fit in the remaining 1.03 ns with setup, hold and jitter, is not reported by nextpnr and is not checked. The FPHASE step of the PLL is taken as an eighth of a VCO period, which was not confirmed for the device. That the first start reads the detector only after it has seen the pointer move was not worked through cycle by cycle. Simulation has no metastability, so at the detector's flip only one resolution is ever seen.
 7. The two bands decide their start edges alone, because their ADC clocks are independent. Two bands whose clock phases lie on either side of the start detector's step get latencies one sample (8.14 ns) apart, so "equal for all carriers" holds within a band and across resets and reloads but not between the bands in that case. The short case `band_latency` shows it at 6,098 and 6,108 ps (band B 8.128 ns and one band sample later than band A), and the step lies between 6,103 and 6,104 ps.
 8. The CLKDIVF phase check tells only which half-cycle the link clock is in. Its margin assumes the PLL outputs in phase and 0 to 2 ns of bridge and divider delay, which nextpnr does not report, and nextpnr does not time the ODDRX2F edge-clock to fabric-clock transfer. The ECLKSYNCB STOP reached its cell 7.22 ns after its edge on a routed run, beyond the 7 ns release delay simulated, and the gearing reset asserts one clk_dp edge after STOP on a loss of lock. With the detector's two samplers fixed beside the link logic (`flow/floorplan.py`) the detector lies 0.237 ns from its nearer threshold on release run 36 (0.599 ns on release run 32) under those assumptions; on release run 27, with the samplers free, it was -2.39 ns.
 9. The DELAYF step is taken as 25 ps with no tracking of process, voltage or temperature. The lane store reaches the ADC domain through two-flop synchronizers and relies on an 8-cycle quiet window after each change. A delay write during training has no defined outcome, and a training request while a band is lost, in reset or training is dropped.
-10. Every HyperRAM part figure is assumed until a part is chosen. After its 150 us power-up wait the controller writes CR0 (fixed latency 6, drive code 0) and checks the row and column widths in ID0, but neither the CR0 value nor the expected ID was taken from a data sheet. With the CK enable one LUT after the controller state and the strobe word-valid flag registered, `clk_mem` has 2.675 to 3.465 ns of setup slack on the four seeds of release run 36 (0.638 ns on seed 4 of release run 27). The registered flag counts each read word one `clk_mem` cycle after its pointer has crossed, so CS_N stays low one cycle longer on a read and six words are dropped at its end instead of five. The read capture is met on the committed seed of release runs 32 and 36 and on all four seeds of run 24 (`make io-timing`, by hand on seeds 2 to 4 of run 24): with the capture cells in rows Y2 to Y8 below the pins the strobe reaches them 1.55 to 2.69 ns after its byte against a window of 1.05 to 4.20 ns, but only with the DELAYG taken as 2.5 ns and the strobe's global insertion delay as 0 ns, neither of which nextpnr reports; 1.51 ns of insertion delay would use the window up. The DQ output enables leave a TSREG in each pad's I/O cell and reach the pads 0.81 ns after their `clk_mem` edge against 1.45 ns, a limit that keeps an assumed 0.30 ns for the buffer's enable time (`doc/interface.rst` section 4.3).
+10. Every HyperRAM part figure is assumed until a part is chosen. After its 150 us power-up wait the controller writes CR0 (fixed latency 6, drive code 0), calibrates the read strobe delay and then reads and checks the row and column widths in ID0 at the chosen tap, but neither the CR0 value nor the expected ID was taken from a data sheet. MEM_READY now rises about 65 us after the wait (64.33 us in `tb_capture`). The registered strobe word-valid flag counts each read word one `clk_mem` cycle after its pointer has crossed, so CS_N stays low one cycle longer on a read and six words are dropped at its end instead of five. The DQ output enables leave a TSREG in each pad's I/O cell and reach the pads 0.81 ns after their `clk_mem` edge against 1.45 ns, a limit that keeps an assumed 0.30 ns for the buffer's enable time (`doc/interface.rst` section 4.3). clk_mem keeps 1.578 to 2.122 ns of setup slack on release run 43.
 11. The routed crossing check (`make crossings`) reads the routed netlist of the committed seed. On release run 36 it finds 1,319 routed arcs in 38 clock pairs with 0 faults and the 13 gearing reset arcs into the ODDRX2F and CLKDIVF resets at 0.717 to 1.295 ns against 8.14 ns, and the link figures of item 8 pass. The clock-tree skew at the start detector's samplers is taken as an assumed 0.40 ns, because nextpnr gives every global route the same flat delay.
 12. Hold is computed by `flow/check_timing.py` from each routed seed's SDF (written from its routed.json) and the earliest arrivals of its report, in nextpnr's delay model, which gives global clock routes no delay and so no skew, at one corner. Only launch and capture on the same clock and edge are computed; a hold violation that nextpnr logs between two related clocks still fails the check, because the log and the computed figure must agree.
-13. The design uses 48,126 LUT4 equivalents in synthesis and 52,105 TRELLIS_COMB cells after packing, 305 more than the 51,800 LUTs planned, 57,748 flip-flops (69 %), 62 DP16KD and 96 MULT18X18D (run 19). The tracking gears added 310 LUT4 and 253 flip-flops to run 17's figures. Against the per-unit plan the ADC band used 316 LUTs more, the AGC 244 and the estimator with its feed 115 when they were last measured alone; the timing copies added about 1,900 LUTs and 2,300 flip-flops to the datapath, which were not split by unit. The restart slots, the carrier flag windows and the estimator state raised synthesis from 48,149 to 48,636 LUT4 and from 57,748 to 58,330 flip-flops, and packing from 52,128 to 52,703 TRELLIS_COMB cells, 903 more than planned (both trees synthesized with the same flow). Release run 27 synthesized 48,762 LUT4 (58.3 %) and 58,515 flip-flops (70.0 %), release run 32 48,538 LUT4 (58.0 %) and 58,835 flip-flops (70.3 %), and release run 36 48,516 LUT4 (58.0 %) and 58,851 flip-flops (70.4 %). The 40-tap build of run 37 adds 1,157 LUT4, 1,480 flip-flops, 8 DP16KD and 8 MULT18X18D.
+13. The design uses 48,126 LUT4 equivalents in synthesis and 52,105 TRELLIS_COMB cells after packing, 305 more than the 51,800 LUTs planned, 57,748 flip-flops (69 %), 62 DP16KD and 96 MULT18X18D (run 19). Against the per-unit plan the ADC band used 316 LUTs more, the AGC 478 (928 with its shortened loop, placed alone) and the estimator with its feed 115 when they were last measured alone; the timing copies added about 1,900 LUTs and 2,300 flip-flops to the datapath, which were not split by unit. Release run 36 synthesized 48,516 LUT4 (58.0 %) and 58,851 flip-flops (70.4 %), and release run 43 49,970 LUT4 (59.7 %), 60,884 flip-flops (72.8 %), 78 DP16KD and 104 MULT18X18D. The five-lane filter takes 6 of the requirements' 8 block RAMs and 5 of its 5 multipliers a chain.
 14. Some collisions stay untested, each for the reason given in section 8 of `doc/interface.rst`: a write that arrives in the cycle in which a waiting bundle would be scheduled and a START write in the few cycles of a band's start, neither of which the host can place on its cycle, a START write while an earlier one crosses outside a reset, which SPI writes 2.56 us apart cannot meet, and STATUS bit 6 after 15 failed divider restarts, which the top-level models cannot produce. A register-domain reset has no cause but a loss of lock of the local PLL, which resets the memory domain with it, so the top-level cases stop the oscillator and the register domain alone is reset only in the capture unit testbench.
-15. After a datapath reset the datapath presents a slot at every slot phase, restart slots up to n = (T + 159) div 8 and carrier outputs after them, so full slots resume at the first frame start after the reset at any phase. The unit case `dp_resets` compares every slot across eight resets at eight phases of a frame with both bands running; the top-level `carriers` cases release every datapath reset at one phase (cycle 150 of 512), where both bands are stopped, so the restart-slot boundary cannot be seen there, and a datapath reset during a band gap is not compared with the model.
+15. After a datapath reset the datapath presents a slot at every slot phase, restart slots up to n = (T + 191) div 8 with 40 taps and carrier outputs after them. The unit case `dp_resets` compares every slot across eight resets at eight phases of a frame with both bands running (4,320 of 4,320). The top-level case `top_carriers_dp_phase` resets the datapath from the host with both bands running and releases it at band sample 120 of the frame, other than the one phase of the `carriers` cases, and compares 7,346 of 7,346 slots with the model, 44 of them restart slots; its bad expectation is caught. A host datapath reset stops both bands for about 1,500 samples and leaves zero taps, so outputs near the restart boundary are zero in the design and the model alike, and the boundary cannot be seen at the top level: an RTL copy with the boundary one to four outputs early passes. That planted fault (`tests/cases/dp_clean_early.sed`) stays in `make sim-full`, which therefore fails on it. The design review found the window seven outputs longer than the resets of `dp_resets` need (CLEAN_LEAD 135 still passes, 191 is the derived bound), so `dp_resets` checks the boundary only from one side. A datapath reset during a band gap is not compared with the model.
 16. The `carriers` case derives the configuration frame starts, the estimator restarts and the slots lost in a link reset from the host writes at the SPI pins and the rules of the datasheets, and fails where the write timing leaves a result undecided. The `rst_dp` and `band_valid` edges are still read from the hierarchy, and the restart slots end at a boundary counted from the logged `rst_dp` fall. The edges must fall in windows derived from the host writes and the ADC models' clock gaps, but the model follows the logged `band_valid` within its window, which is 110 samples wide for a rise because the lane reload is specified only as about 520 ADC cycles, so a rise moved within its window would pass. The case checks one stimulus and one configuration, no test-path switch and no image suppression, and it does not run on the gate-level netlist or in Icarus.
 17. The late-bank flag alone is tested by one stop of `clk_est` (330 ns) in `tb_dp_est`; a late bank is not compared with the model, which has no late banks.
-18. The SPI read passes in simulation with 20 ns for pad, board and host set-up and fails at 22 ns. With the pin samplers and the MISO flop in the I/O registers the device uses 4.65 ns of the 20 ns on all four seeds of run 24 (SCLK and MISO routes 0.15 ns against 8.50 ns), leaving 8.35 ns over an assumed 2 ns of board and 5 ns of host set-up (`doc/interface.rst` section 4.4, `make io-timing`). IRQ_N still leaves a fabric register (6.78 to 7.61 ns of route).
+18. The SPI read passes in simulation with 20 ns for pad, board and host set-up and fails at 22 ns. With the pin samplers and the MISO flop in the I/O registers the device uses 4.65 ns of the 20 ns on all four seeds of run 24 (SCLK and MISO routes 0.15 ns against 8.50 ns), leaving 8.35 ns over an assumed 2 ns of board and 5 ns of host set-up (`doc/interface.rst` section 4.4, `make io-timing`). IRQ_N now leaves its pad's output register too (0.100 ns of route on release run 43, 4.881 ns from a fabric register on release run 36).
 19. The Murphi models are scaled down (bank period 4 samples, 2 words per bank, 2 pairs of 3 taps); what they leave out is in `doc/spec_tap_protocol.rst`.
 20. `rfe_datapath` as a whole does not close out of context at the one-third margin. With the DSP plan (`make ooc-datapath`, seeds 1 to 3 on commit f2fc8cd, whose datapath differs from the final one only in the estimator gears) clk_dp reaches 121.95 to 124.58 MHz against 163.4 MHz and clk_est 109.72 to 122.94 MHz against 122.9 MHz (met on seed 1 only). The late clk_dp endpoints are mostly the AGC's multiplier operands and level decision (6.18 ns of route on the worst path of seed 3), although the AGC alone reaches 181.1 MHz, and the slot outputs, which have no load out of context and lie within 0.22 ns of them. On clk_est the plan fixes estimator 0's multipliers at X58/Y10, away from its shift register. Without the plan clk_dp spread from 96.99 to 129.48 MHz. Every unit of the requirements' table meets its target alone (runs/ooc-*.md), and the full device meets 122.88 MHz. The verdict of `make ooc-datapath` was seen to fail on five hand-made bad reports, which are not kept as a test.
 21. The crossing check takes a kept module of one clock whose outputs come straight from flip-flops as a register, so logic in front of those flip-flops (only the sample counter's adder today) is not seen by the structure rules.
-22. The ADC capture's training lane is registered before the eye tracker, with the settle wait one cycle longer (commit 5e7a8fa), and the lane alignment check reads registered copies of the twelve lanes and takes one more cycle (commit c3400fb). clk_adc_a went from 117.65 to 122.88 MHz on release run 27 to 144.30 to 182.92 MHz on release run 32 and 161.42 to 186.57 MHz on release run 36. The alignment change was run through the ADC band unit tests and the top-level sets; no case checks the alignment step's length on its own.
+22. The ADC capture's training lane is registered before the eye tracker, with the settle wait one cycle longer (commit 5e7a8fa), and the lane alignment check reads registered copies of the twelve lanes and takes one more cycle (commit c3400fb). clk_adc_a went from 117.65 to 122.88 MHz on release run 27 to 161.42 to 186.57 MHz on release run 36 and 164.55 to 181.55 MHz on release run 43. The alignment change was run through the ADC band unit tests and the top-level sets; no case checks the alignment step's length on its own.
 23. The estimator's tracking gears (review cases G1 to G5 in `doc/design_review.rst`) are compared with the model in the short case `dp_gear` (gears 0 to 3 of small settings) and in the 2 s suppression case (gears 0 to 8 of the reset values). The cap of a gear at 2^23 slots (G1), the saturation of a pair's gear count and an estimator reset in mid-run are compared with the model in the unit case `dp_gear_limits`, which reaches the first two by loading the gear state through a simulation hook of the estimator; no run counts 2^23 slots of one gear. At TRACK 14 a mismatch that changes after convergence is followed with a time constant of about 0.55 s, twice that of TRACK 13, and only a clear of the tap state restarts the acquisition and the gears. The reset value of EST_STEP rests on one noise realization of the 2 s case.
-24. `tests/run_model_tests.sh` took 23.5 minutes in sequence on the shared build machine, because each of its 16 datapath comparisons compiles its own testbench for about a minute and simulates for under a second. It now runs its 28 checks four at a time (`MODEL_JOBS`); CI took 22 minutes on a clean clone of commit c9006a0 beside release run 27, 25 minutes on commit 802931d beside the end of release run 32, 23 minutes on commit 9a6afa8 alone and 19 minutes on commit fe88db2 beside the end of release run 36, against the 20 minutes it aims at.
+24. `tests/run_model_tests.sh` runs its checks four at a time (`MODEL_JOBS`), because each datapath comparison compiles its own testbench for about a minute. CI took 17 minutes on a clean clone of commit 9f8c7d8 beside the start of a release run and a suppression run, and 15 minutes on a clean clone of commit 27c0120 beside the start of release run 43 (26 of 26 checks), against the 20 minutes it aims at.
 
-25. Some checks and planted faults are weaker than they look. Two planted faults of the elastic buffer (`tests/cases/adc_elastic_*.sed`) are run by no script and were applied by hand. The elastic buffer's LUT-level counts, the flop distances of runs 28 to 31 and the LUT levels of the AGC rewrites were taken by scripts that are not kept. The link was timed alone on its default seed only. The SPI I/O check measures fixed 0.15 ns routes once the pin registers are in the I/O cells, so it only catches a register that falls back to fabric. The burst-start compare of the HyperRAM controller was checked for all 32,768 level and offset pairs by a script that is not kept. Several top-level plants act on the expectations rather than on the design (the schedule count, the lane tap, `band_b_valid`, `local_locked`, `tb_top_delay_unloaded`). The placement script tests (`make test-placement`) build their stand-in netlists in code rather than reading them from `tests/cases/`.
-26. `flow/ooc_capture.sh` stops in packing on the final tree (an IOLOGIC register on `pins.pad_release` that needs a pin-constrained PIO), so the capture engine's out-of-context figures cannot be repeated; it fails loudly. The capture read that times out held CS_N low for 1,780 ns against the documented limit of under 1.8 us; it was not measured again after the strobe word-valid flag became a register. The read capture region of `flow/io_placement.py` (rows Y2 to Y8, X66 to X90) first stalled the placer's legalisation when it was three rows high, and a placement that fills the region can stop it: on seed 2 of the 40-tap build (run 37, and a hand run before it) HeAP found no legal site for a flop of the region (`capture.pins.first_byte`) and stopped. The region lies above chain 2's DSP blocks. nextpnr printed a limit of 10,000 legalisation attempts a cell for the release netlist and 36,623,767 for the 40-tap one, so a stopped seed can take minutes or most of an hour.
-27. The HyperRAM read capture window rests on the DELAYG taken as 2.5 ns and the strobe's global insertion delay as 0 ns, neither of which nextpnr reports; about 1.5 ns of insertion delay would use the window up. IRQ_N leaves a fabric register with 4.881 ns of route on release run 36 (5.009 ns on release run 32 and 7.23 ns on release run 27).
+25. Some checks and planted faults are weaker than they look. The flop distances of runs 28 to 31, the reset leaf distances and the read capture region's occupancy were taken by scripts that are not kept. The link was timed alone on its default seed only. The SPI I/O check measures fixed 0.15 ns routes once the pin registers are in the I/O cells, so it only catches a register that falls back to fabric. Several top-level plants act on the expectations rather than on the design (the schedule count, the lane tap, `band_b_valid`, `local_locked`, `tb_top_delay_unloaded`). The placement script tests (`make test-placement`), `make test-budget` and `make test-suppression` are not in CI, and the placement tests build their stand-in netlists in code. The burst-start compare of the HyperRAM controller is proved for every FIFO level, sample address and first-sample flag with Yosys SAT (`make check-burst-start`, in CI, two planted mutants give counterexamples) at the built sizes only (WRITE_BURST_LOG2 5, CAPTURE_FIFO_LOG2 9), and both planted faults of the elastic buffer now run in the ADC unit script in CI and fail.
+26. `flow/ooc_capture.sh` runs again, with fabric stand-ins for the pad buffers and the strobe's DELAYF, and meets every clock on seeds 1 to 3 (clk_dp 174.34 to 189.83 MHz, clk_mem 166.64 to 168.55 MHz). The capture read that times out held CS_N low for 1,780 ns against the documented limit of under 1.8 us; it was not measured again after the strobe word-valid flag became a register. The read capture region of `flow/io_placement.py` (rows Y2 to Y8, X67 to X89) binds only its members, and about 1,700 cells of other logic, mostly chain 1 and the datapath's common logic, lie in it on every seed of runs 38 and 39. Chain 2's DSP blocks moved from row Y10 to Y58 (review case L3), and the 40-tap product placed on all four seeds of runs 39, 40 and release run 41, but it also placed on all four seeds with chain 2 at Y10 (a hand run on run 39's netlist), so the move is not shown to be needed. Seeds 1 and 4 of release run 42 then stopped in HeAP's legalisation on a `first_byte` flop, so the 17 capture flops are now fixed to sites beside their pins before placement (Floorplan, section 5.4); the LUT RAM and pointer logic of the capture still depend on the region, and the legaliser took 189 to 410 s on the seeds that were timed.
+27. The first-response latency of the `latency` case depends on where the step falls in the 8-sample output period and on the AGC code and the filter's outer coefficients (1,064.1 to 1,104.8 ns seen on 32 taps), so the case fixes the step's phase and the AGC code and reads 1,039.7 ns (band A) and 1,036.7 ns (band B) with 40 taps; release 1.0's 1,096.6 ns is superseded. The group delay that baseband timing advance depends on is measured from an impulse: 1,690.704 ns (band A) and 1,687.704 ns (band B), 80 samples and 184 cycles, equal for every carrier and repeated to the picosecond across a datapath reset, restored START records and an ADC B clock stop. The sample-exact check needs the RTL hierarchy; at the pins it is a 33 ns window. The untrained lanes' capture (107.834 ns at 6,098 ps) lies 5 ps inside its 13.25-cycle lower bound.
 28. The `src_busy` output of every handshake is now a register that falls one source cycle after the synchronized acknowledge, so each transfer takes one more source cycle; `tb/unit/tb_common.v` checks that it is high in every cycle of the source reset and of an open transfer. The capture input reads the report crossing's busy flag through one more register. No report collision can be reached today, because the next START is taken only after the register side has seen the report; the capture testbench fails a run on a report sent while the crossing is busy, and a planted fault that resends a report two cycles later is caught only through that lag. A report lost to a reset that asserts as it is sent (now a two-cycle window) is not checked, a STOP that arrives after the only sample of a length-one capture was not exercised, and the new capture checks read the hierarchy, so they do not run on the gate-level netlist.
-29. The strobe buffer checks compare the read pointer with the synchronized write pointer, so they cannot see a `strobe_clear` pulse of two `clk_mem` cycles or less, which the controller never gives; a word-valid flag taken from a stale pointer is caught only by the empty-buffer check. The HyperRAM model now pauses RWDS inside a read on request, and only two reads of the nominal run use it.
-30. The four AGC rewrites (carry-out compares, saturation and operand select, one-hot step choice, and y through one LUT to both operands with the power select registered) were each proved equal to the module before with Yosys `equiv_make`, `equiv_simple` and `equiv_induct`, with a behavioural stand-in for the MULT18X18D. The proofs were run by hand and are not kept as a check; the AGC and datapath comparisons with the model (`tests/run_model_tests.sh`) pass on the final RTL.
-31. The 40-tap build (`make fifth-lane`) is checked for function only in its carrier fronts (`make fifth-lane-sim`, `dp_short`, 34,368 outputs against the model with the same coefficients); the rest of the datapath, the model's restart window (derived for 32 taps), `scalar_model.py` and `float_model.py` (still 32 taps) and the 3 us latency with the filter's extra group delay (about 130 ns) were not checked. At the current band edges its generated coefficients are worse than the 32-tap ones (adjacent-carrier rejection 115.2 dB against 116.2 dB, FIR stopband 98.8 dB against 102.1 dB). The fifth-lane targets are not in CI. On run 37 the target stopped before its timing check when seed 2 failed; its SDF and timing steps were run by hand, and the target now runs the check after a failed seed, which has not been run since.
+29. The strobe buffer checks compare the read pointer with the synchronized write pointer, so they cannot see a `strobe_clear` pulse of two `clk_mem` cycles or less, which the controller never gives; a word-valid flag taken from a stale pointer is caught only by the empty-buffer check. The HyperRAM model pauses RWDS inside a read on request, and only two reads of the nominal run use it. Its read timing knobs for the calibration sweep run in Icarus only, and the unstable DQ time is modelled by random bits.
+30. `make prove-agc` (outside CI, about 20 s) proves the four earlier AGC rewrites with `equiv_make`, `equiv_simple -seq 4` and `equiv_induct -seq 4` and the datapath's bank window over all its inputs, and its planted faults are caught. The retimed gain loop is not proved: registers moved, so `equiv_induct` cannot take it, and its check runs only 24 cycles from reset with a multiplier stand-in, which does not reach a frame decision (every solver tried stalled at the step where the first decision's effect appears). Gain steps at frame boundaries rest on the model comparisons: 1,518 of 1,518 first samples of a frame after a code step in the AGC unit case and the datapath cases. The two operand selects are kept modules of `rfe_agc.v` with a lint waiver for their names.
+31. The channel filter has 40 taps in five lanes a chain, lanes 1 to 4 taking their coefficients from a ROM in one DP16KD and lane 0 its four smallest from logic, because a DP16KD gives at most 36 bits a cycle. Adjacent-carrier rejection (combined CIC and FIR, 7.68 to 15.36 MHz) is 80.2 dB against 11.6 dB for release 1.0. Band frequencies from 23.04 to 26.04 MHz land at 4.68 to 7.68 MHz of the output with only the CIC to stop them, 77.97 dB at 24.91 MHz, and no check applies there (review case L5). `make budget` counts each chain's decimator in the whole synthesized design: +6.7 to +7.3 % LUT4 and +9.4 % flip-flops against release 1.0 on the netlist of release run 43, leaving 12 flip-flops of the tenth a chain; LUT4 alone grows 14.4 %, units are told apart by cell name after flattening so a few LUT4 at the unit's edge can fall either side, and the decimator synthesized alone has about 55 LUT4 more. The reset comparison of the model took the CIC's first sample after a reset as T+24 instead of T+8, which the 40-tap filter showed as one LSB in one slot of `dp_resets`; it is fixed. The filter's planted faults other than the ROM-order swap run in the front unit script and `make coverage`, not in CI's datapath comparisons.
+32. The HyperRAM read strobe passes a DELAYF that the controller calibrates at every memory set-up (MEM_CAL, 0x058). The sweep `tb/unit/run_mem_cal.sh full` calibrates to the expected first and last taps on all 27 points from 0 to 4 ns of strobe insertion at 17, 25 and 33 ps taps (standing for 16.7 and 33.3 ps, because the model reads the step as an integer), flags the no-passing-tap case, and catches its five planted faults. Neither the DELAYF tap size nor its delay at tap 0 was found in the published sections of the ECP5 and ECP5-5G High-Speed I/O Interface technical note and the ECP5 and ECP5-5G Family Data Sheet that were read, so both are assumed. At 0 ns with 16.7 ps taps the passing run is cut off at tap 127 and the chosen tap lies 8 taps from the early edge, and at 4 ns with 33.3 ps taps only taps 0 and 1 pass, so those boards keep little room for drift, which the DELAYF does not track. Whether a passing range exists depends on where the capture cells are placed. With the capture flops fixed below their pads (release run 43) the DQ routes are 0.753 to 1.560 ns, and the shortest sets the latest allowed strobe, so a passing tap exists only up to 4.20 - 1.053 + 0.753 = 3.90 ns of strobe insertion, and `make io-timing` fails at 3.95 ns against the 4 ns it asks for (taps 94 to 127 at 16.7 ps and 47 to 117 at 33.3 ps with no insertion). Moving the `first_byte` flops a row or two further from their pads would lengthen the shortest route, and was not run. Every point has one passing run, so the choice of the longer of two runs is never exercised, and the 0.22 ms bound on a strobe that stops in mid-sweep is computed, not simulated. A capture longer than 1,048,572 samples overwrites the calibration block, which is written again before every calibration.

@@ -1773,3 +1773,73 @@ The disk of the build machine filled during this run (the suppression
 lanes of several runs write about 8 GB each), and the folders of finished
 runs were removed to free it. No check of this run reported a failure from
 it, but the run was not used.
+
+## Release run 43 (commit 27c0120), release 2.0
+
+`make release` ran on a clean clone of commit 27c0120 with `build/` empty
+and an empty HOME, in 47 minutes, and ended `release: FAIL, 14 passed, 3 failed`.
+Synthesis gave 49,970 LUT4 (59.7 %) and 60,884 flip-flops (72.8 %). Every
+seed was placed (strict legalisation 464.50, 646.60, 205.50 and 197.32 s)
+and routed (router1 522.41, 408.79, 456.71 and 442.73 s).
+
+```
+seed 1 (committed): met
+seed 2 (other): FAILS
+    clk_dp setup fails (116.86 MHz against 122.88 MHz)
+seed 3 (other): met
+seed 4 (other): FAILS
+    link.clk_link setup fails (117.98 MHz against 122.94 MHz)
+timing: pass (committed seed 1, also met on seed 3)
+HyperRAM read: no passing tap at 4 points, first at 16.7 ps taps and 3.95 ns of insertion, FAIL
+```
+
+Figures in MHz, with setup slack and then hold slack in ns.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 122.88 | 138.35 (0.910, 0.327) | 116.86 (-0.419, 0.408) | 140.65 (1.028, 0.327) | 138.66 (0.926, 0.327) |
+| clk_est | 92.17 | 132.43 (3.299, 0.408) | 123.33 (2.742, 0.408) | 113.95 (2.074, 0.408) | 129.94 (3.154, 0.408) |
+| clk_mem | 100.00 | 126.60 (2.101, 0.408) | 126.94 (2.122, 0.408) | 118.74 (1.578, 0.408) | 119.88 (1.658, 0.408) |
+| clk_link | 122.94 | 164.55 (2.057, 0.408) | 162.55 (1.982, 0.408) | 165.48 (2.091, 0.408) | 117.98 (-0.342, 0.408) |
+| RWDS capture | 100.00 | 324.04 (6.914, 0.489) | 307.31 (6.746, 0.448) | 315.66 (6.832, 0.541) | 297.00 (6.633, 0.541) |
+| clk_adc_a | 122.90 | 164.58 (2.061, 0.408) | 181.55 (2.629, 0.408) | 176.68 (2.477, 0.408) | 164.55 (2.060, 0.408) |
+| clk_adc_b | 122.90 | 183.72 (2.694, 0.408) | 179.31 (2.560, 0.408) | 187.83 (2.813, 0.408) | 181.55 (2.629, 0.408) |
+| clk_dp90 | 122.90 | 287.03 (4.653, 0.408) | 323.10 (5.042, 0.408) | 317.76 (4.990, 0.408) | 299.94 (4.803, 0.408) |
+| clk_reg | 50.00 | 114.82 (11.291, 0.408) | 110.90 (10.983, 0.408) | 115.73 (11.359, 0.408) | 104.93 (10.470, 0.408) |
+
+The worst path of each seed is given below.
+
+| Seed | Worst path (start to end) | Logic, route |
+|---|---|---|
+| 1 | clk_dp: `datapath.chain[7].agc.window` to the AGC multiplier's B input | 1.78 ns, 5.45 ns |
+| 2 | clk_dp: `datapath.chain[2].front.nco_mixer.sin_sum` through three LUTs to the LSR of a `sin_corrected` flop placed at X14/Y86, 90 columns from the rest of its logic | 1.40 ns, 7.16 ns |
+| 3 | clk_dp: `link_slot_copy` to the link FIFO's block RAM | 1.42 ns, 5.69 ns |
+| 4 | clk_link: `link.framer.rst_local`, placed at X27/Y93, to the LSR of `tx_frame` at X111/Y64 | 0.86 ns, 7.61 ns |
+
+The committed seed and seed 3 keep 0.91 and 1.03 ns on `clk_dp`, and seed
+4 keeps 0.93 ns, more than run 40 gave. The two misses are flops placed far
+from the logic they belong to: Yosys folded the NCO correction of chain 2
+into the set and reset of a `sin_corrected` flop, whose D input is then a
+constant, and the framer's local reset is a synchronizer flop. Neither has
+a data input that ties it to its neighbours, so only its wide reset or
+clock-enable net placed it. The same kind of flop was the worst path of
+seed 2 of release run 41 (the link's `writing` flag). No fix of these was
+run, because the release followed.
+
+With the read capture flops fixed below their pads the DQ routes to the
+capture cells are 0.753 to 1.560 ns (0.86 to 1.83 ns before). The shortest
+route sets the latest allowed strobe, so a passing tap now exists only up to
+4.20 - 1.053 + 0.753 = 3.90 ns of strobe insertion against the 4 ns that
+the check asks for, and `make io-timing` fails. Every other I/O figure
+passes: SPI routes 0.150 ns against 8.500 ns, IRQ_N 0.100 ns from its I/O
+register, DQ enables 0.813 ns against 1.450 ns. The crossing check found
+1,342 routed arcs with 0 faults, the gearing reset arcs at 0.717 to 1.297 ns
+against 8.14 ns and the link detector 0.598 ns from its nearer threshold,
+and the start detector spreads are 0.36 and 0.29 ns.
+
+The run's other checks: `sim-full` 103 passed and 1 failed (the planted
+fault `top_carriers_dp_phase_clean_early`, not caught), coverage 92.6 %
+(2,648 of 2,860 lines), `sim-suppression` failed on carrier 5's window at
+59.7 dB against a 59.7 dB floor with every carrier at 61.5 dB or more in its
+taps, and the bitstream of seed 1 has 1,428,226 bytes. The placement
+picture `placement-seed1.png` shows seed 1 of this run.
