@@ -169,15 +169,15 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 
 1. Every clock is met with hold on the committed seed and seed 3 of release run 43 (commit 27c0120), which the specification asks for, but not on all four seeds: `clk_dp` 138.35, 116.86, 140.65 and 138.66 MHz against 122.88 MHz (0.910, -0.419, 1.028 and 0.926 ns), and seed 4 misses `clk_link` at 117.98 MHz against 122.94 MHz (-0.342 ns). Both misses are flops with a constant D input placed far from their logic: Yosys folded the NCO correction of chain 2 into the set and reset of a `sin_corrected` flop, placed 90 columns from its LUTs (7.16 ns of route), and the link framer's local reset flop lies 96 columns from the framer (5.91 ns). The same kind of flop, the link's `writing` flag, was the worst path of seed 2 of release run 41 and was given a real set condition; the general fix, placing such flops by their loads before routing or keeping them out of set and reset mapping, was not made, so all four seeds met only on run 40 (133.83 to 137.68 MHz). Three releases were run for this target (runs 41 to 43), each failing on a different cause that was then fixed or found. The AGC's gain loop takes its frame decision a cycle before the next strobe with at most 3 LUT levels, and the datapath's bank window compares registered copies of the index with two borrows; with both, the 40-tap product went from 124.72, 122.20, 133.37 and 120.50 MHz (run 39) to 135.35, 133.83, 137.53 and 137.68 MHz (run 40). The result rests on the HeAP placer and on the per-chain DSP plan of `flow/floorplan.py`.
 2. `rst_reg` reaches its loads through seven kept leaf registers on clk_reg, one a unit (widest 372 loads), and the move of wide reset drivers before routing was removed from the flow, because no reset net now reaches its 500-load threshold. Without the move router1 took 431, 422, 376 and 380 s on seeds 1 to 4 of the 32-tap tree (`runs/reset-tree.md`), against 835, 743, 711 and 790 s with it on release run 36, and 522, 409, 457 and 443 s on release run 43. The leaves are not placed by the flow, and HeAP keeps them together because they share the synchronizer's net (four leaves in one tile on seed 1, 8 to 37 tiles from their loads). `rst_mem` (439 LSR loads) keeps one driver, 23 to 38 tiles from the median of its loads, and whether a tree would gain was not run. The leaf and driver distances were taken by a script that is not kept. Router2, used for runs 7 to 12, reached 14 to 15 MHz less on `clk_dp` than router1 on the same two placements (run 12).
-3. `make sim-suppression` fails on carrier 5 (+40 dB against its mirror, carrier 4). The check now gives each window fit its floor, the figure that the window's noise alone caps, and a second figure from the converged taps and the applied 0.5 dB and 3 degrees (floor 102.4 dB); both must pass. On the datapath RTL of commit d302746 (unchanged to 27c0120) over stimulus seeds 21 to 24, carrier 5's lowest window after convergence reads 59.7, 60.9, 59.5 and 57.5 dB against floors of 59.7 to 60.0 dB, so its window verdict is decided by noise, while its taps give 81.3 to 83.6 dB. Every carrier passes the tap check on every seed. The 0 dB pair keeps only 0.3 to 1.5 dB of tap margin (60.3 to 61.5 dB): the slowest mode of the five-lag tap set keeps the gradient noise of the acquisition, and its time constant at TRACK 14 is about a minute, so seed 22's 60.0 dB window of release 1.0 (at 1.75 s, gear 8) came from the design, not from the measurement. No GEAR or TRACK setting tried fixes it, and on the 32-tap RTL a 4 s run of seed 22 read 59.1 dB in its taps. The tap figure assumes a flat mismatch and cannot see an arithmetic fault in the canceller. The seeded runs were not compared with the model and their flags were not checked, and `make test-suppression` is not in CI. Release run 41 ran seed 21 alone (the same figures as commit d302746: carrier 5 window 59.7 dB against a 59.7 dB floor, taps 61.5 dB or more on every carrier).
+3. `make sim-suppression` fails on carrier 5 (+40 dB against its mirror, carrier 4). The check now gives each window fit its floor, the figure that the window's noise alone caps, and a second figure from the converged taps and the applied 0.5 dB and 3 degrees (floor 102.4 dB); both must pass. On the datapath RTL of commit d302746 (unchanged to 27c0120) over stimulus seeds 21 to 24, carrier 5's lowest window after convergence reads 59.7, 60.9, 59.5 and 57.5 dB against floors of 59.7 to 60.0 dB, so its window verdict is decided by noise, while its taps give 81.3 to 83.6 dB. Every carrier passes the tap check on every seed. The 0 dB pair keeps only 0.3 to 1.5 dB of tap margin (60.3 to 61.5 dB): the slowest mode of the five-lag tap set keeps the gradient noise of the acquisition, and its time constant at TRACK 14 is about a minute, so seed 22's 60.0 dB window of release 1.0 (at 1.75 s, gear 8) came from the design, not from the measurement. No GEAR or TRACK setting tried fixes it, and on the 32-tap RTL a 4 s run of seed 22 read 59.1 dB in its taps. The tap figure assumes a flat mismatch and cannot see an arithmetic fault in the canceller. The seeded runs were not compared with the model and their flags were not checked; `make test-suppression`, which plants tap errors in the measure, runs in CI. Release run 43 ran seed 21 alone, with the same figures as commit d302746 (carrier 5 window 59.7 dB against a 59.7 dB floor, taps 61.5 dB or more on every carrier).
 4. One tap set per mirror pair cannot cancel an image that differs between the two mirror frequencies, such as that of I/Q timing skew: 60 dB needs skew below about 10 ps for pairs near +-35 MHz and 25 ps near +-12.5 MHz.
 5. The carrier flag is cleared on the 25 outputs that an NCO restart spoils (F-2 to F+22 with 40 taps) and while a band's cancellers use the zero taps of a restart, and each pair's estimator state is carried in the gain words and in EST_STATE (0x01A). The datapath comparisons check both against the model, but the top level reads EST_STATE only in the register unit testbench with a constant input, a pair with both EST_ENABLE bits clear was not simulated, and the restart and bank-state tests, which would misbehave 2^28 samples (17.5 s) after a reset without their restarting flag, were not run that long (review cases S3 and S7).
 6. The quarter-cycle start detector (review cases Q1 to Q7 in `doc/design_review.rst`) rests on two budgets. The spread of the write pointer's routed arrival at the 16 sampler flops of a band is checked against 1.0 ns on the committed seed (`make detector`). Left to the placer the samplers spread over up to 30 columns and the check failed on every seed of run 19 (1.15 to 2.44 ns), so `flow/floorplan.py` now fixes them to four neighbouring tiles, which gives 0.27 to 0.37 ns on the seeds of run 21 that were checked. The tiles (X60 to X63, rows 76 and 88) were chosen by hand from one placement. The skew between the `clk_dp` and `clk_dp90` clock trees, which must fit in the remaining 1.03 ns with setup, hold and jitter, is not reported by nextpnr and is not checked. The FPHASE step of the PLL is taken as an eighth of a VCO period, which was not confirmed for the device. That the first start reads the detector only after it has seen the pointer move was not worked through cycle by cycle. Simulation has no metastability, so at the detector's flip only one resolution is ever seen.
 7. The two bands decide their start edges alone, because their ADC clocks are independent. Two bands whose clock phases lie on either side of the start detector's step get latencies one sample (8.14 ns) apart, so "equal for all carriers" holds within a band and across resets and reloads but not between the bands in that case. The short case `band_latency` shows it at 6,098 and 6,108 ps (band B 8.128 ns and one band sample later than band A), and the step lies between 6,103 and 6,104 ps.
-8. The CLKDIVF phase check tells only which half-cycle the link clock is in. Its margin assumes the PLL outputs in phase and 0 to 2 ns of bridge and divider delay, which nextpnr does not report, and nextpnr does not time the ODDRX2F edge-clock to fabric-clock transfer. The ECLKSYNCB STOP reached its cell 7.22 ns after its edge on a routed run, beyond the 7 ns release delay simulated, and the gearing reset asserts one clk_dp edge after STOP on a loss of lock. With the detector's two samplers fixed beside the link logic (`flow/floorplan.py`) the detector lies 0.237 ns from its nearer threshold on release run 36 (0.599 ns on release run 32) under those assumptions; on release run 27, with the samplers free, it was -2.39 ns.
+8. The CLKDIVF phase check tells only which half-cycle the link clock is in. Its margin assumes the PLL outputs in phase and 0 to 2 ns of bridge and divider delay, which nextpnr does not report, and nextpnr does not time the ODDRX2F edge-clock to fabric-clock transfer. The ECLKSYNCB STOP reached its cell 7.22 ns after its edge on a routed run, beyond the 7 ns release delay simulated, and the gearing reset asserts one clk_dp edge after STOP on a loss of lock. With the detector's two samplers fixed beside the link logic (`flow/floorplan.py`) the detector lies 0.598 ns from its nearer threshold on release run 43 (0.237 ns on release run 36) under those assumptions; on release run 27, with the samplers free, it was -2.39 ns.
 9. The DELAYF step is taken as 25 ps with no tracking of process, voltage or temperature. The lane store reaches the ADC domain through two-flop synchronizers and relies on an 8-cycle quiet window after each change. A delay write during training has no defined outcome, and a training request while a band is lost, in reset or training is dropped.
 10. Every HyperRAM part figure is assumed until a part is chosen. After its 150 us power-up wait the controller writes CR0 (fixed latency 6, drive code 0), calibrates the read strobe delay and then reads and checks the row and column widths in ID0 at the chosen tap, but neither the CR0 value nor the expected ID was taken from a data sheet. MEM_READY now rises about 65 us after the wait (64.33 us in `tb_capture`). The registered strobe word-valid flag counts each read word one `clk_mem` cycle after its pointer has crossed, so CS_N stays low one cycle longer on a read and six words are dropped at its end instead of five. The DQ output enables leave a TSREG in each pad's I/O cell and reach the pads 0.81 ns after their `clk_mem` edge against 1.45 ns, a limit that keeps an assumed 0.30 ns for the buffer's enable time (`doc/interface.rst` section 4.3). clk_mem keeps 1.578 to 2.122 ns of setup slack on release run 43.
-11. The routed crossing check (`make crossings`) reads the routed netlist of the committed seed. On release run 36 it finds 1,319 routed arcs in 38 clock pairs with 0 faults and the 13 gearing reset arcs into the ODDRX2F and CLKDIVF resets at 0.717 to 1.295 ns against 8.14 ns, and the link figures of item 8 pass. The clock-tree skew at the start detector's samplers is taken as an assumed 0.40 ns, because nextpnr gives every global route the same flat delay.
+11. The routed crossing check (`make crossings`) reads the routed netlist of the committed seed. On release run 43 it finds 1,342 routed arcs in 38 clock pairs with 0 faults and the 13 gearing reset arcs into the ODDRX2F and CLKDIVF resets at 0.717 to 1.297 ns against 8.14 ns, and the link figures of item 8 pass. The clock-tree skew at the start detector's samplers is taken as an assumed 0.40 ns, because nextpnr gives every global route the same flat delay.
 12. Hold is computed by `flow/check_timing.py` from each routed seed's SDF (written from its routed.json) and the earliest arrivals of its report, in nextpnr's delay model, which gives global clock routes no delay and so no skew, at one corner. Only launch and capture on the same clock and edge are computed; a hold violation that nextpnr logs between two related clocks still fails the check, because the log and the computed figure must agree.
 13. The design uses 48,126 LUT4 equivalents in synthesis and 52,105 TRELLIS_COMB cells after packing, 305 more than the 51,800 LUTs planned, 57,748 flip-flops (69 %), 62 DP16KD and 96 MULT18X18D (run 19). Against the per-unit plan the ADC band used 316 LUTs more, the AGC 478 (928 with its shortened loop, placed alone) and the estimator with its feed 115 when they were last measured alone; the timing copies added about 1,900 LUTs and 2,300 flip-flops to the datapath, which were not split by unit. Release run 36 synthesized 48,516 LUT4 (58.0 %) and 58,851 flip-flops (70.4 %), and release run 43 49,970 LUT4 (59.7 %), 60,884 flip-flops (72.8 %), 78 DP16KD and 104 MULT18X18D. The five-lane filter takes 6 of the requirements' 8 block RAMs and 5 of its 5 multipliers a chain.
 14. Some collisions stay untested, each for the reason given in section 8 of `doc/interface.rst`: a write that arrives in the cycle in which a waiting bundle would be scheduled and a START write in the few cycles of a band's start, neither of which the host can place on its cycle, a START write while an earlier one crosses outside a reset, which SPI writes 2.56 us apart cannot meet, and STATUS bit 6 after 15 failed divider restarts, which the top-level models cannot produce. A register-domain reset has no cause but a loss of lock of the local PLL, which resets the memory domain with it, so the top-level cases stop the oscillator and the register domain alone is reset only in the capture unit testbench.
@@ -192,7 +192,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 23. The estimator's tracking gears (review cases G1 to G5 in `doc/design_review.rst`) are compared with the model in the short case `dp_gear` (gears 0 to 3 of small settings) and in the 2 s suppression case (gears 0 to 8 of the reset values). The cap of a gear at 2^23 slots (G1), the saturation of a pair's gear count and an estimator reset in mid-run are compared with the model in the unit case `dp_gear_limits`, which reaches the first two by loading the gear state through a simulation hook of the estimator; no run counts 2^23 slots of one gear. At TRACK 14 a mismatch that changes after convergence is followed with a time constant of about 0.55 s, twice that of TRACK 13, and only a clear of the tap state restarts the acquisition and the gears. The reset value of EST_STEP rests on one noise realization of the 2 s case.
 24. `tests/run_model_tests.sh` runs its checks four at a time (`MODEL_JOBS`), because each datapath comparison compiles its own testbench for about a minute. CI took 17 minutes on a clean clone of commit 9f8c7d8 beside the start of a release run and a suppression run, and 15 minutes on a clean clone of commit 27c0120 beside the start of release run 43 (26 of 26 checks), against the 20 minutes it aims at.
 
-25. Some checks and planted faults are weaker than they look. The flop distances of runs 28 to 31, the reset leaf distances and the read capture region's occupancy were taken by scripts that are not kept. The link was timed alone on its default seed only. The SPI I/O check measures fixed 0.15 ns routes once the pin registers are in the I/O cells, so it only catches a register that falls back to fabric. Several top-level plants act on the expectations rather than on the design (the schedule count, the lane tap, `band_b_valid`, `local_locked`, `tb_top_delay_unloaded`). The placement script tests (`make test-placement`), `make test-budget` and `make test-suppression` are not in CI, and the placement tests build their stand-in netlists in code. The burst-start compare of the HyperRAM controller is proved for every FIFO level, sample address and first-sample flag with Yosys SAT (`make check-burst-start`, in CI, two planted mutants give counterexamples) at the built sizes only (WRITE_BURST_LOG2 5, CAPTURE_FIFO_LOG2 9), and both planted faults of the elastic buffer now run in the ADC unit script in CI and fail.
+25. Some checks and planted faults are weaker than they look. The flop distances of runs 28 to 31, the reset leaf distances and the read capture region's occupancy were taken by scripts that are not kept. The link was timed alone on its default seed only. The SPI I/O check measures fixed 0.15 ns routes once the pin registers are in the I/O cells, so it only catches a register that falls back to fabric. Several top-level plants act on the expectations rather than on the design (the schedule count, the lane tap, `band_b_valid`, `local_locked`, `tb_top_delay_unloaded`). The placement script tests (`make test-placement`) build their stand-in netlists in code. The burst-start compare of the HyperRAM controller is proved for every FIFO level, sample address and first-sample flag with Yosys SAT (`make check-burst-start`, in CI, two planted mutants give counterexamples) at the built sizes only (WRITE_BURST_LOG2 5, CAPTURE_FIFO_LOG2 9), and both planted faults of the elastic buffer now run in the ADC unit script in CI and fail.
 26. `flow/ooc_capture.sh` runs again, with fabric stand-ins for the pad buffers and the strobe's DELAYF, and meets every clock on seeds 1 to 3 (clk_dp 174.34 to 189.83 MHz, clk_mem 166.64 to 168.55 MHz). The capture read that times out held CS_N low for 1,780 ns against the documented limit of under 1.8 us; it was not measured again after the strobe word-valid flag became a register. The read capture region of `flow/io_placement.py` (rows Y2 to Y8, X67 to X89) binds only its members, and about 1,700 cells of other logic, mostly chain 1 and the datapath's common logic, lie in it on every seed of runs 38 and 39. Chain 2's DSP blocks moved from row Y10 to Y58 (review case L3), and the 40-tap product placed on all four seeds of runs 39, 40 and release run 41, but it also placed on all four seeds with chain 2 at Y10 (a hand run on run 39's netlist), so the move is not shown to be needed. Seeds 1 and 4 of release run 42 then stopped in HeAP's legalisation on a `first_byte` flop, so the 17 capture flops are now fixed to sites beside their pins before placement (Floorplan, section 5.4); the LUT RAM and pointer logic of the capture still depend on the region, and the legaliser took 189 to 410 s on the seeds that were timed.
 27. The first-response latency of the `latency` case depends on where the step falls in the 8-sample output period and on the AGC code and the filter's outer coefficients (1,064.1 to 1,104.8 ns seen on 32 taps), so the case fixes the step's phase and the AGC code and reads 1,039.7 ns (band A) and 1,036.7 ns (band B) with 40 taps; release 1.0's 1,096.6 ns is superseded. The group delay that baseband timing advance depends on is measured from an impulse: 1,690.704 ns (band A) and 1,687.704 ns (band B), 80 samples and 184 cycles, equal for every carrier and repeated to the picosecond across a datapath reset, restored START records and an ADC B clock stop. The sample-exact check needs the RTL hierarchy; at the pins it is a 33 ns window. The untrained lanes' capture (107.834 ns at 6,098 ps) lies 5 ps inside its 13.25-cycle lower bound.
 28. The `src_busy` output of every handshake is now a register that falls one source cycle after the synchronized acknowledge, so each transfer takes one more source cycle; `tb/unit/tb_common.v` checks that it is high in every cycle of the source reset and of an open transfer. The capture input reads the report crossing's busy flag through one more register. No report collision can be reached today, because the next START is taken only after the register side has seen the report; the capture testbench fails a run on a report sent while the crossing is busy, and a planted fault that resends a report two cycles later is caught only through that lag. A report lost to a reset that asserts as it is sent (now a two-cycle window) is not checked, a STOP that arrives after the only sample of a length-one capture was not exercised, and the new capture checks read the hierarchy, so they do not run on the gate-level netlist.
