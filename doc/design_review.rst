@@ -587,8 +587,10 @@ unless the row says otherwise. The cases are given in the following table.
        thresholds less the partial sum prepared a cycle ahead.
      - The AGC and datapath comparisons with the model across frame
        boundaries (``tests/run_front_units.sh``,
-       ``tests/run_model_tests.sh``) on the retimed AGC. The retimed AGC
-       is not in this design yet, so they have not been run on it.
+       ``tests/run_model_tests.sh``) on the retimed AGC: 1,518 of 1,518
+       first samples of a frame after a code step in the AGC unit case,
+       and every datapath comparison. The retimed loop is not proved
+       equal, and ``make prove-agc`` checks it only 24 cycles from reset.
    * - L2
      - Counted per unit as built, the fifth lane takes a chain from 4 to 5
        multipliers and from 4 to 5 block RAMs, a quarter more, while the
@@ -606,8 +608,9 @@ unless the row says otherwise. The cases are given in the following table.
        every symmetric filter over 32 taps needs a fifth lane. The
        coefficient source is designed for the budget.
      - A per-unit count of the 32-tap release and the 40-tap product in
-       one table (``make budget``), which does not exist in this design
-       yet. ``model/gen_coeffs.py --check`` passes on the committed set
+       one table (``make budget``): +6.7 to +7.3 % LUT4 and +9.4 %
+       flip-flops a chain on the netlist of release run 43, 6 DP16KD and
+       5 MULT18X18D. ``model/gen_coeffs.py --check`` passes on the committed set
        (80.2 dB from 7.68 MHz, 114.7 dB from 10.68 MHz, 0.064 dB ripple).
    * - L3
      - The HyperRAM read capture region (rows Y2 to Y8, X66 to X90) holds
@@ -619,8 +622,12 @@ unless the row says otherwise. The cases are given in the following table.
      - Chain 2's DSP plan moves to the free blocks at Y58 in the same
        columns, away from the region.
      - Four seeds of the 40-tap product placed, routed and reported in
-       the release run, none stopping in placement. Not run yet, and
-       ``flow/dsp_plan.py`` in this design still places chain 2 at Y10.
+       the release run, none stopping in placement. With chain 2 at Y58
+       runs 39 and 40 and release run 41 placed every seed, but seeds 1
+       and 4 of release run 42 stopped on a ``first_byte`` flop, so the
+       fix was not enough. The capture flops are now fixed beside their
+       pads before placement (Floorplan, section 5.4), and release run 43
+       placed all four seeds.
    * - L4
      - The latency case measures the first slot that carries a step
        (1,096.6 ns), while baseband timing advance depends on the group
@@ -629,9 +636,11 @@ unless the row says otherwise. The cases are given in the following table.
      - minor
      - The datasheet states the group delay beside the first-response
        figure, and the testbench measures both.
-     - The latency case with both figures on the 40-tap product, under
-       3 us, equal for every carrier and repeating across resets. In this
-       design the case measures the first response alone.
+     - The latency case with both figures on the 40-tap product: group
+       delay 1,690.704 and 1,687.704 ns, first response 1,039.664 and
+       1,036.664 ns, under 3 us, equal for every carrier and repeated
+       across a datapath reset, restored START records and an ADC clock
+       stop (release run 43).
    * - L5
      - A band frequency from 23.04 to 26.04 MHz reaches the FIR at -7.68
        to -4.68 MHz, in its transition band, and lands at 4.68 to
@@ -708,7 +717,7 @@ unless the row says otherwise. The cases are given in the following table.
      - minor
      - The row gives the 40-tap product's own count, with the fifth-lane
        arithmetic beside it.
-     - ``make budget`` (L2), which does not exist in this design yet.
+     - ``make budget`` (L2).
        ``make synth`` gives the totals.
    * - L9
      - The ``config_replace`` case of the 64-slot build expects the flags
@@ -722,10 +731,12 @@ unless the row says otherwise. The cases are given in the following table.
      - minor
      - The case takes the window from the model (F-2 to F+22, set again
        from F+23), and the testbench datasheet follows.
-     - ``config_replace`` in ``make sim-full``, which fails on this
-       design (``tb/run.sh full``, 94 passed, 1 failed). A copy of the testbench with the two checks at F+22 and
-       F+23 passes, and its planted fault (``+plant_spoil_longer=1``)
-       fails.
+     - ``config_replace`` in ``make sim-full``, which now takes the
+       window from FIR_TAPS and passes on release run 43. Before that
+       change it failed on this design (``tb/run.sh full``, 94 passed,
+       1 failed), and a copy of the testbench with the two checks at F+22
+       and F+23 passed while its planted fault
+       (``+plant_spoil_longer=1``) failed.
    * - L10
      - ``tests/top_model.py`` still expects restart slots below
        (T + 159) div 8 (RESTART_REACH), the 32-tap window, while the RTL
@@ -739,7 +750,12 @@ unless the row says otherwise. The cases are given in the following table.
      - ``tests/top_model.py`` takes CLEAN_LEAD from the model, and a
        top-level case releases a datapath reset with both bands running,
        where a boundary one output off must fail.
-     - Not covered at the top level. ``dp_resets`` checks the window in
+     - ``tests/top_model.py`` now takes CLEAN_LEAD from the model. The
+       case ``top_carriers_dp_phase`` releases a datapath reset with both
+       bands running (7,346 of 7,346 slots), but a host reset stops both
+       bands, so the boundary stays invisible at the top level and its
+       planted fault ``top_carriers_dp_phase_clean_early`` is not caught
+       (``make sim-full`` fails on it). ``dp_resets`` checks the window in
        the datapath testbench, within the limits of L6. The comparison of
        one ``carriers`` run was repeated by hand with the boundary at
        (T + k) div 8 for k of 0, 159, 191, 215, 255, 511 and 1023, and
@@ -770,4 +786,5 @@ On this design ``tests/run_front_units.sh`` and ``tests/run_model_tests.sh``
 passed, ``make synth`` and ``make pack-check`` ran, ``tb/run.sh icarus`` and
 ``tb/run.sh gate`` passed (1 of 1 each), and ``tb/run.sh full`` failed only
 ``config_replace`` (L9). Place and route, the timing and crossing checks and
-``make sim-suppression`` were not run in this review.
+``make sim-suppression`` were not run in this review. The figures in the
+last column that name a release run come from that run.
