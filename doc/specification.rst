@@ -525,11 +525,15 @@ Band sample 8n to ``slot_strobe`` of n (104 cycles)   846 ns                Data
 Slot bus register copy at the top level (1 cycle)     8.14 ns               section 3.3
 Slot presented to the first bit at the link pins      73.0 to 77.1 ns       Baseband Link, section 4
 Sum of the stages                                     1,043 to 1,058 ns
-Measured, band A                                      1,096.6 ns            Top-Level Testbench and Simulation
+Measured first response, band A                      1,039.7 ns            Top-Level Testbench and Simulation
                                                                             Models, section 6
-Measured, band B                                      1,093.6 ns            Top-Level Testbench and Simulation
+Measured first response, band B                       1,036.7 ns            Top-Level Testbench and Simulation
                                                                             Models, section 6
-Limit                                                 3 us, margin 1.90 us
+Measured group delay, band A                          1,690.7 ns            Top-Level Testbench and Simulation
+                                                                            Models, section 3.2
+Measured group delay, band B                          1,687.7 ns            Top-Level Testbench and Simulation
+                                                                            Models, section 3.2
+Limit                                                 3 us, margin 1.31 us
 ====================================================  ====================  ========================================
 
 The first response is set by the newest tap of the channel FIR, which the

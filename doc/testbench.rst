@@ -773,8 +773,9 @@ gaps                     pass     every gap and the runt flagged (197 to 199 slo
 stop                     pass     244 band B slots flagged, band A untouched, recovery
                                   without host action
 spi                      pass     MISO taken 20 ns early, 1.0 ns of setup left at worst
-latency                  pass     1,096.6 ns (band A) and 1,093.6 ns (band B), one slot for
-                                  all eight carriers
+latency                  pass     group delay 1,690.704 ns (band A) and 1,687.704 ns (band B),
+                                  first response 1,039.664 and 1,036.664 ns, one slot for
+                                  all eight carriers (40 taps, release run 43)
 long (5 ms, full set)    pass     76,941 slots, no flag, no loss, edges 30 ps from the
                                   datapath edge with 20 ps jitter
 phase sweep (full set)   pass     14 phases and 2 reloads across the start threshold
@@ -822,7 +823,8 @@ In the run on commit 4df4422 the config_replace case expected carrier flags
 0xFF from the second frame start F, but the replacing bundle also restarts the NCO of pair 3, whose
 carrier flags are cleared on outputs F - 2 to F + 18 (Datapath, Image
 Canceller and Estimator, section 7.1). The case now expects 0x3F from F to
-F + 18 and 0xFF from F + 19, passes, and its planted faults
+the end of that window and 0xFF after it, the window taken from FIR_TAPS
+(F + 22 and F + 23 with 40 taps), passes, and its planted faults
 (``tb_top64_replace_no_hold.args`` and ``tb_top64_spoil_longer.args``) fail.
 
 The derived offset put band A at 120.07 ns and band B at 117.07 ns from the
