@@ -53,7 +53,7 @@ Verilog 13, Python 3 with numpy. The Trellis database is read in place.
 
 ## Status
 
-Figures come from release run 43, made by `make release` on a clean clone of commit 27c0120 (Release 2.0 below, `runs/full-device.md`), unless a line names another run. The commits after it change only the README, the run records, the floorplan datasheet and its placement picture.
+Figures come from release run 43, made by `make release` on a clean clone of commit 27c0120 (Release 2.0 below, `runs/full-device.md`), unless a line names another run. The commits after it change only documents: the README, the run records and placement picture, and the figures of the floorplan, interface, specification, testbench and design review datasheets. CI (`.ci/run`, empty HOME) passed 26 of 26 checks on a clean clone of commit 27c0120 in 15 minutes.
 
 | Requirement | State | Evidence |
 |---|---|---|
