@@ -10,9 +10,16 @@ reference=tests/cases/link/rfe_link_write_17792b0.v
 status=0
 
 # equiv_pair NAME GATE_FILE: 0 proved, 1 a difference shown, 2 no verdict
+# The earlier form counts overflows from fifo_full, which includes the FIFO's
+# own reset; the RTL counts them from fifo_full_running, clear in that reset.
+# The proof takes the RTL with fifo_full_running driven by fifo_full, so it
+# shows everything else unchanged, and fails if the port is not found.
 equiv_pair() {
     local name=$1 gate=$2
-    sed 's/^module rfe_link_write #(/module gate_link_write #(/' "$gate" > "$out/$name.v"
+    grep -q '^   input  wire         fifo_full_running,$' "$gate" || { echo "no fifo_full_running port in $gate"; return 2; }
+    sed -e 's/^module rfe_link_write #(/module gate_link_write #(/' \
+        -e '/^   input  wire         fifo_full_running,$/d' \
+        -e 's/^);$/);\n   wire fifo_full_running = fifo_full;/' "$gate" > "$out/$name.v"
     yosys -q -l "$out/$name.log" -p "
         read_verilog $reference $out/$name.v
         proc; async2sync; opt_clean

@@ -320,9 +320,17 @@ module rfe_adc_capture #(
                end
             end
 
+            // A DELAY write while the lanes load restarts the reload from
+            // S_WAIT, so that every lane ends at the setting written last.
+            // The steps read the live store, so a write that came after
+            // some of them would otherwise leave its lane short of its tap.
             S_LOADN: begin
                wait_count <= wait_count + 1'b1;
-               if (wait_count == 4'd3) begin
+               if (reload_event) begin
+                  wait_count  <= 4'd0;
+                  delay_loadn <= 12'hFFF;
+                  state       <= S_WAIT;
+               end else if (wait_count == 4'd3) begin
                   wait_count  <= 4'd0;
                   delay_loadn <= 12'hFFF;
                   load_step   <= 7'd1;
@@ -336,19 +344,26 @@ module rfe_adc_capture #(
             // on its falling edge.
             S_LOAD_STEP: begin
                pulse_phase <= pulse_phase + 1'b1;
-               if (pulse_phase == 2'd0)
-                  delay_move <= step_mask;
-               if (pulse_phase == 2'd2)
-                  delay_move <= 12'h000;
-               if (pulse_phase == 2'd3) begin
-                  load_step <= load_step + 1'b1;
-                  if (load_step == 7'd127) begin
-                     wait_count <= 4'd0;
-                     if (align_pending)
-                        state <= S_ALIGN;
-                     else begin
-                        loaded <= 1'b1;
-                        state  <= S_RUN;
+               if (reload_event) begin
+                  wait_count  <= 4'd0;
+                  delay_move  <= 12'h000;
+                  pulse_phase <= 2'd0;
+                  state       <= S_WAIT;
+               end else begin
+                  if (pulse_phase == 2'd0)
+                     delay_move <= step_mask;
+                  if (pulse_phase == 2'd2)
+                     delay_move <= 12'h000;
+                  if (pulse_phase == 2'd3) begin
+                     load_step <= load_step + 1'b1;
+                     if (load_step == 7'd127) begin
+                        wait_count <= 4'd0;
+                        if (align_pending)
+                           state <= S_ALIGN;
+                        else begin
+                           loaded <= 1'b1;
+                           state  <= S_RUN;
+                        end
                      end
                   end
                end

@@ -12,6 +12,7 @@ module rfe_async_fifo #(
    input  wire                  wr_en,
    input  wire [WIDTH-1:0]      wr_data,
    output wire                  wr_full,
+   output wire                  wr_full_running,
    output wire [DEPTH_LOG2:0]   wr_level,
 
    input  wire                  rd_clk,
@@ -85,6 +86,18 @@ module rfe_async_fifo #(
       rd_binary_seen <= gray_to_binary(rd_gray_sync);
       full_flag      <= wr_reset ? full_on_reset : push_running ? full_on_push : full_on_hold;
    end
+
+   // Full as the pointers give it, clear throughout the FIFO's reset. wr_full
+   // also refuses writes in the reset, which asserts at once from either
+   // domain, so a count of writes refused by a full FIFO reads this register
+   // instead: the reset reaches the count only through a wr_clk register, and
+   // a write refused by the reset is not counted as an overflow.
+   reg full_running;
+
+   always @(posedge wr_clk)
+      full_running <= ~wr_reset & (push_running ? full_on_push : full_on_hold);
+
+   assign wr_full_running = full_running;
 
    always @(posedge wr_clk)
       if (wr_reset) begin

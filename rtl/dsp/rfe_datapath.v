@@ -521,6 +521,7 @@ module rfe_datapath #(
          wire [182:0] feed_data;
          wire         feed_write;
          wire         feed_full;
+         wire         feed_full_running;
          wire [182:0] entry_data;
          wire         entry_empty;
          wire         entry_pop;
@@ -600,6 +601,7 @@ module rfe_datapath #(
             .entry_data      (feed_data),
             .entry_write     (feed_write),
             .entry_full      (feed_full),
+            .entry_full_running (feed_full_running),
             .tap_bank        (tap_bank[b]),
             .tap_zero        (tap_zero[b]),
             .bank_state        (bank_state[b]),
@@ -618,6 +620,7 @@ module rfe_datapath #(
             .wr_en    (feed_write),
             .wr_data  (feed_data),
             .wr_full  (feed_full),
+            .wr_full_running (feed_full_running),
             .wr_level (),
             .rd_clk   (clk_est),
             .rd_rst   (rst_est_copy[1]),

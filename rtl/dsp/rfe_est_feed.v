@@ -33,6 +33,7 @@ module rfe_est_feed (
    output reg  [182:0] entry_data,
    output reg          entry_write,
    input  wire         entry_full,
+   input  wire         entry_full_running,
 
    output reg          tap_bank,
    output reg          tap_zero,
@@ -346,10 +347,13 @@ module rfe_est_feed (
             late <= 1'b1;
       end
 
+   // An overflow is a write refused by a full FIFO. entry_full also refuses
+   // writes while the FIFO is in its own reset, which can come a cycle ahead
+   // of rst_cross, so the count reads entry_full_running, clear in the reset.
    always @(posedge clk_dp)
       if (rst_dp)
          overflow <= 1'b0;
-      else if (entry_write && entry_full)
+      else if (entry_write && entry_full_running)
          overflow <= 1'b1;
 
    // (r K << e) >>> 18, which is (r << e) >>> 3 for K = 2^15

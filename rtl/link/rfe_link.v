@@ -151,6 +151,7 @@ module rfe_link #(
    wire         fifo_write;
    wire [287:0] fifo_entry;
    wire         fifo_full;
+   wire         fifo_full_running;
    wire         fifo_read;
    wire [287:0] fifo_head;
    wire         fifo_empty;
@@ -179,6 +180,7 @@ module rfe_link #(
       .fifo_write      (fifo_write),
       .fifo_entry      (fifo_entry),
       .fifo_full       (fifo_full),
+      .fifo_full_running (fifo_full_running),
       .index_lag       (index_lag),
       .slot_errors     (slot_errors),
       .overflows       (overflows)
@@ -193,6 +195,7 @@ module rfe_link #(
       .wr_en    (fifo_write),
       .wr_data  (fifo_entry),
       .wr_full  (fifo_full),
+      .wr_full_running (fifo_full_running),
       .wr_level (fifo_write_level),
       .rd_clk   (clk_link),
       .rd_rst   (rst_link),

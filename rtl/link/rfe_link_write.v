@@ -25,6 +25,7 @@ module rfe_link_write #(
    output wire         fifo_write,
    output wire [287:0] fifo_entry,
    input  wire         fifo_full,
+   input  wire         fifo_full_running,
 
    output reg  [15:0]  index_lag,
    output reg  [7:0]   slot_errors,
@@ -113,7 +114,9 @@ module rfe_link_write #(
       end else begin
          if (off_phase_seen && slot_errors != 8'hFF)
             slot_errors <= slot_errors + 1'b1;
-         if (slot_strobe && writing && fifo_full && overflows != 8'hFF)
+         // A slot refused while the FIFO is in its own reset is not counted:
+         // fifo_full_running is clear throughout that reset.
+         if (slot_strobe && writing && fifo_full_running && overflows != 8'hFF)
             overflows <= overflows + 1'b1;
       end
 
