@@ -40,9 +40,11 @@ ESTIMATOR_BLOCKS = {0: (10, 58), 1: (34, 58)}
 
 # Estimator feed blocks
 # The level multiplier of each feed runs on clk_dp, so it takes a free block
-# of its own, band A's right of the read capture region and band B's between
-# chains 6 and 7 and its estimator.
-FEED_BLOCKS = {0: (10, 96), 1: (58, 58)}
+# of its own, band A's right of chain 3 in row Y34 and band B's between
+# chains 6 and 7 and its estimator. In row Y10 at X96, band A's feed logic
+# filled the slices around the CK pin, and HeAP found no legal site for the
+# CK enable register that must stay within ten tiles of it.
+FEED_BLOCKS = {0: (34, 96), 1: (58, 58)}
 
 CHAIN_ORDER = ["front.nco_mixer.", "front.decimator.", "canceller.", "agc."]
 
