@@ -2762,6 +2762,193 @@ module tb_top;
    endtask
 
    // ========================================================================
+   // Estimator and link resets at random phases
+   // ========================================================================
+   // A write refused while a FIFO is in its own reset is not an overflow, so
+   // 16 resets placed by +seed must leave the estimator error flags and the
+   // refused-slot count of LINK_COUNTS at zero.
+   integer    reset_hold_ps;
+   reg [31:0] irq_word;
+
+   task random_wait;
+      input real most_us;
+      begin
+         seed = $random(seed);
+         #((seed & 32'h7FFFFFFF) % ($rtoi(most_us * 1.0e6) + 1));
+      end
+   endtask
+
+   task run_est_resets;
+      begin
+         bring_up(trained);
+         if (!$value$plusargs("est_enable=%h", value))
+            value = 32'hFF;
+         reg_write(REG_CARRIER_ENABLE, 32'hFF);
+         reg_write(REG_EST_STEP, 32'hFFFF0003);
+         reg_write(REG_EST_ENABLE, value);
+         #(10.0e6);
+         reg_write(REG_IRQ_STATUS, 32'hFF);
+         check_estimator_status("STATUS bits 9 and 10 with no estimator error");
+         if (slot9_flags != 4'd0 || status_word[10:9] != 2'b00)
+            fail("estimator error flagged before the resets");
+         link_errors_before = link_rx.errors;
+
+         for (trial = 0; trial < 16; trial = trial + 1) begin
+            random_wait(1.0);
+            seed = $random(seed);
+            reset_hold_ps = (seed & 32'h7FFFFFFF) % 3000001;
+            reg_write(REG_RESET, 32'h8);
+            #(reset_hold_ps);
+            reg_write(REG_RESET, 32'h0);
+            #(6.0e6);
+            reg_read(REG_STATUS, status_word);
+            reg_read(REG_IRQ_STATUS, irq_word);
+            read_slot9_flags;
+            $display("estimator reset %0d, %0.3f us between the writes: STATUS %h, IRQ_STATUS %h, slot 9 word %h",
+                     trial, reset_hold_ps / 1.0e6, status_word, irq_word, word[31:16]);
+            if (status_word[10:9] != 2'b00)
+               fail("STATUS.EST_A_ERROR or EST_B_ERROR set by an estimator reset");
+            if (irq_word[6])
+               fail("IRQ_STATUS.EST_ERROR set by an estimator reset");
+            if (slot9_flags != 4'd0)
+               fail("estimator error bits in slot 9 after an estimator reset");
+            if (status_word[21:16] != 6'd0)
+               fail("a domain still in reset 6 us after the estimator reset ended");
+         end
+         link_errors_since(link_errors_before);
+      end
+   endtask
+
+   task run_link_resets;
+      begin
+         bring_up(trained);
+         #(5.0e6);
+         reg_read(REG_LINK_COUNTS, link_counts_before);
+         if (link_counts_before[23:16] != 8'd0)
+            fail("slots refused by a full FIFO before the link resets");
+
+         for (trial = 0; trial < 16; trial = trial + 1) begin
+            random_wait(1.0);
+            seed = $random(seed);
+            reset_hold_ps = (seed & 32'h7FFFFFFF) % 1000001;
+            reg_write(REG_RESET, 32'h10);
+            #(reset_hold_ps);
+            reg_write(REG_RESET, 32'h0);
+            #(FRAME_SAMPLES * 8.0 * REF_PERIOD);
+            reg_read(REG_LINK_COUNTS, link_counts_after);
+            $display("link reset %0d, %0.3f us between the writes: LINK_COUNTS %h",
+                     trial, reset_hold_ps / 1.0e6, link_counts_after);
+            if (link_counts_after[23:16] != 8'd0)
+               fail("slots refused by a full FIFO counted across a link reset");
+         end
+         wait_register(REG_STATUS, 32'h40, 32'h40, 50.0, "framing did not resume after the link resets");
+
+         // Receiver errors are expected only while the link is held
+         #(45.0e6);
+         link_errors_before = link_rx.errors;
+         #(10.0e6);
+         link_errors_since(link_errors_before);
+      end
+   endtask
+
+   // ========================================================================
+   // Trained lane settings restored in one transaction
+   // ========================================================================
+   // Lane 11 of each band is skewed so that it trains at a tap of 95 or more.
+   // The twelve DELAY words are written as 0 in one transaction, then the
+   // trained words in one transaction at a lower SCLK rate, so each word
+   // lands while the reload started by the one before it still runs. Every
+   // sample after the last reload must match the ADC at the latency learnt
+   // before, which the test path check holds.
+   localparam real LANE11_SKEW_PS = 3400.0;
+
+   reg [31:0] trained_word [0:23];
+   integer    restore_lane;
+   integer    checked_before;
+   integer    flagged_after [0:1];
+
+   task restore_delays;
+      input integer band_number;
+      input real    period_ps;
+      reg   [13:0]  base;
+      begin
+         base = band_number ? REG_ADC_B_DELAY0 : REG_ADC_A_DELAY0;
+         link_errors_before = link_rx.errors;
+         exempt(1000.0);
+         for (restore_lane = 0; restore_lane < 12; restore_lane = restore_lane + 1)
+            spi.write_words[restore_lane] = 32'd0;
+         spi.write_burst(base, 12);
+         #(40.0e6);
+
+         for (restore_lane = 0; restore_lane < 12; restore_lane = restore_lane + 1)
+            spi.write_words[restore_lane] = trained_word[12 * band_number + restore_lane];
+         spi.set_period(period_ps);
+         spi.set_start_delay(period_ps / 2.0);
+         spi.write_burst(base, 12);
+         spi.set_period(80000.0);
+         spi.set_start_delay(40000.0);
+
+         // The last reload takes about 520 ADC cycles, and a sample reaches
+         // the link pins well under 3 us after the ADC pins
+         exempt_until = $realtime + 10.0e6;
+         checked_before   = slots_checked;
+         flagged_after[0] = flagged_slots[0];
+         flagged_after[1] = flagged_slots[1];
+         #(20.0e6);
+         spi.read_burst(base, 12);
+         for (restore_lane = 0; restore_lane < 12; restore_lane = restore_lane + 1)
+            if (spi.burst_data[restore_lane] != trained_word[12 * band_number + restore_lane])
+               fail("DELAY read-back differs from the trained word written");
+         #(2.0e6);
+`ifndef GATE_LEVEL
+         $display("band %0d restored at SCLK %0.2f MHz: lane 11 at tap %0d, written %0d, %0d slots checked after the reload",
+                  band_number, 1.0e6 / period_ps,
+                  band_number ? dut.adc_b.lane_io.lanes[11].delay.tap : dut.adc_a.lane_io.lanes[11].delay.tap,
+                  trained_word[12 * band_number + 11] & 32'h7F, slots_checked - checked_before);
+`endif
+         if (slots_checked - checked_before < 200)
+            fail("too few slots checked after the restore");
+         if (flagged_slots[0] != flagged_after[0] || flagged_slots[1] != flagged_after[1])
+            fail("band flagged after the last reload of the restore");
+         link_errors_since(link_errors_before);
+      end
+   endtask
+
+   task run_delay_restore;
+      begin
+         if ($value$plusargs("lane11_skew_ps=%d", value)) begin
+            adc_a.set_skew(11, value);
+            adc_b.set_skew(11, value);
+         end else begin
+            adc_a.set_skew(11, LANE11_SKEW_PS);
+            adc_b.set_skew(11, LANE11_SKEW_PS);
+         end
+         bring_up(1'b1);
+         for (restore_lane = 0; restore_lane < 12; restore_lane = restore_lane + 1) begin
+            reg_read(REG_ADC_A_DELAY0 + restore_lane, read_value);
+            trained_word[restore_lane] = read_value;
+            reg_read(REG_ADC_B_DELAY0 + restore_lane, read_value);
+            trained_word[12 + restore_lane] = read_value;
+         end
+         $display("trained lane 11 taps: band A %0d, band B %0d", trained_word[11] & 32'h7F, trained_word[23] & 32'h7F);
+         if ((trained_word[11] & 32'h7F) < 95 || (trained_word[23] & 32'h7F) < 95)
+            fail("lane 11 trained below tap 95, the case set-up is off");
+         read_start_records;
+         use_test_path;
+         #(5.0e6);
+
+         // A word every 3.6 us at 8.9 MHz, and every 2.56 us at 12.5 MHz
+         restore_delays(0, 112360.0);
+         restore_delays(1, 80000.0);
+         restore_delays(1, 112360.0);
+         restore_delays(0, 80000.0);
+         if (!delay_known[0] || !delay_known[1])
+            fail("a band never delivered a valid sample");
+         report_traffic;
+      end
+   endtask
+
+   // ========================================================================
    // A waiting bundle replaced by a later one
    // ========================================================================
    // Three words of one transaction arrive 39.3 samples apart. With 64-slot
@@ -2871,6 +3058,18 @@ module tb_top;
    task run_config_replace;
       fail("the config_replace case needs the RTL hierarchy");
    endtask
+
+   task run_est_resets;
+      fail("the est_resets case needs the RTL hierarchy");
+   endtask
+
+   task run_link_resets;
+      fail("the link_resets case needs the RTL hierarchy");
+   endtask
+
+   task run_delay_restore;
+      fail("the delay_restore case needs the RTL hierarchy");
+   endtask
 `endif
 
    // ========================================================================
@@ -2890,7 +3089,8 @@ module tb_top;
          run_us = 20;
       if (!$value$plusargs("stuck_lane=%d", stuck_lane))
          stuck_lane = -1;
-      trained = $test$plusargs("train") || case_name == "carriers";
+      trained = $test$plusargs("train") || case_name == "carriers" || case_name == "est_resets" ||
+                case_name == "delay_restore";
 `ifndef GATE_LEVEL
       plant_test_slot_lag = $test$plusargs("plant_test_slot_lag");
       plant_no_hold       = $test$plusargs("plant_no_hold");
@@ -2941,6 +3141,9 @@ module tb_top;
       else if (case_name == "train_collisions") run_train_collisions;
       else if (case_name == "config_replace")   run_config_replace;
       else if (case_name == "band_latency")     run_band_latency;
+      else if (case_name == "est_resets")       run_est_resets;
+      else if (case_name == "link_resets")      run_link_resets;
+      else if (case_name == "delay_restore")    run_delay_restore;
       else                                 fail("unknown case");
       finish_case;
    end
