@@ -212,7 +212,72 @@ run_planted_equivalent() {
    fi
 }
 
+# Planted RTL faults of the testbench cases. Each tests/cases/tb_rtl_*.args
+# file names a sed file for a copy of the RTL and the error that its case
+# must end with on that copy. The copies are built and run in the
+# background while the rest of the set runs, and judged at the end.
+planted_names=()
+planted_pids=()
+
+start_planted_top() {
+   local args name sed_file target copy extra
+   for args in tests/cases/tb_rtl_*.args; do
+      name=$(basename "$args" .args)
+      sed_file=$(sed -n 's/^# sed: //p' "$args")
+      if [ ! -f "$sed_file" ]; then
+         failed=$((failed + 1))
+         echo "FAIL: $name (no sed file named in $args)"
+         continue
+      fi
+      target=$(sed -n 's/^# target: //p' "$sed_file")
+      copy="$BUILD/$name"
+      rm -rf "$copy" "$BUILD/verilator_$name"
+      mkdir -p "$copy"
+      cp -r rtl "$copy/"
+      sed -f "$sed_file" "$target" > "$copy/$target"
+      if cmp -s "$target" "$copy/$target"; then
+         failed=$((failed + 1))
+         echo "FAIL: $name (the sed file does not change $target)"
+         continue
+      fi
+      extra=""
+      if [ -n "$COVERAGE_FLAGS" ]; then
+         mkdir -p "$COVERAGE_DIR/tb_top_planted"
+         extra="+verilator+coverage+file+$COVERAGE_DIR/tb_top_planted/$name.dat"
+      fi
+      ( build_verilator 4 "verilator_$name" "$copy/rtl" &&
+           timeout 1800 "$BUILD/verilator_$name/vsim" $(grep -v '^#' "$args") $extra > "$BUILD/$name.log" 2>&1 ) &
+      planted_names+=("$name")
+      planted_pids+=($!)
+   done
+}
+
+finish_planted_top() {
+   local i name error result
+   for i in "${!planted_names[@]}"; do
+      name=${planted_names[$i]}
+      wait "${planted_pids[$i]}"
+      if [ ! -x "$BUILD/verilator_$name/vsim" ]; then
+         failed=$((failed + 1))
+         echo "FAIL: $name build, see $BUILD/verilator_${name}_build.log"
+         continue
+      fi
+      error=$(sed -n 's/^# error: //p' "tests/cases/$name.args")
+      result=$(grep -E '^(PASS|FAIL):' "$BUILD/$name.log" | tail -n 1 | cut -d: -f1)
+      if [ -n "$error" ] && [ "$result" = FAIL ] && grep -qF "ERROR: $error at " "$BUILD/$name.log"; then
+         passed=$((passed + 1))
+         echo "PASS: $name (caught, $(grep -m 1 -F "ERROR: $error at " "$BUILD/$name.log"))"
+      else
+         failed=$((failed + 1))
+         echo "FAIL: $name (not caught by its own check, see $BUILD/$name.log)"
+      fi
+   done
+   planted_names=()
+   planted_pids=()
+}
+
 short_set() {
+   start_planted_top
    run pattern PASS +case=pattern
    run capture PASS +case=capture +run_us=32
    run resets  PASS +case=resets
@@ -237,7 +302,15 @@ short_set() {
 
    # Split tap set: a commit in mid-run, snapshots, a pair clear and a retune
    run_model_case tests/cases/top_split_commit.json
+
+   # Estimator and link resets at random phases, and a restore of the
+   # trained DELAY words in one transaction at 8.9 and 12.5 MHz
+   run est_resets     PASS +case=est_resets +seed=3
+   run est_resets_off PASS +case=est_resets +seed=7 +est_enable=0
+   run link_resets    PASS +case=link_resets +seed=3
+   run delay_restore  PASS +case=delay_restore
    run_planted
+   finish_planted_top
 }
 
 phase_set() {
