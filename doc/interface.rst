@@ -835,13 +835,13 @@ Datapath    Both bands restart as above. Slots presented during the reset and th
             NCO restart. Taps are zero up to residual R+47. A running capture is
             aborted.
 Estimator   Tap state cleared. The cancellers keep the last bank up to residual      datapath unit, top
-            R+15 and use bank R, zero state plus the committed C, from R+16 to       level (carriers, full
-            R+47, with the carrier flags clear and state mode 0. C is kept and a     set), datapath unit
-            commit not yet applied takes effect from bank R. A snapshot in progress  (bank R)
-            is abandoned and its request waits. Slots and latency are unaffected.
-Link        Data and frame lanes are 0 and the clock lane runs. Framing resumes      top level, link unit
-            with slot 0 of the first frame after release, at the same latency and
-            with frame numbers that follow ``dp_count``.
+            R+15 and use bank R, zero state plus the committed C, from R+16 to       level (est_resets,
+            R+47, with the carrier flags clear and state mode 0. C is kept and a     carriers in the full
+            commit not yet applied takes effect from bank R. A snapshot in progress  set), datapath unit
+            is abandoned and its request waits. Slots and latency are unaffected.    (bank R)
+Link        Data and frame lanes are 0 and the clock lane runs. Framing resumes      top level
+            with slot 0 of the first frame after release, at the same latency and    (link_resets), link
+            with frame numbers that follow ``dp_count``.                             unit
 Memory      ``hr_reset_n`` pulsed low for 320 ns, MEM_READY 0 for 150 us and the     top level, capture
             set-up and calibration after it (about 131 us). A running capture is     unit
             aborted, a read stream stops and the memory contents are undefined.
@@ -1126,6 +1126,9 @@ start (section 7.2)                            the flags switch at the first fra
                                                F + 34
 DELAY write while the band is lost             read back at once, lane loaded at recovery            collisions
 (section 7.4)
+Twelve DELAY words in one transaction while    every lane at its written tap, every sample exact at  delay_restore
+the band runs, each during the reload started  the same latency, at 8.9 and 12.5 MHz SCLK
+by the one before (section 7.4)
 START and DELAY writes to band B while band A  band B restarts without training, band A ends its     train_collisions
 trains (section 7.4)                           training without error, latency unchanged             (full set)
 Loss of the local PLL in mid-traffic           as a register-domain reset (section 7.5), with band   reg_reset

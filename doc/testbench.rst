@@ -964,6 +964,51 @@ The following points are open:
    list of {band, n, state} or a dictionary keyed by (band, n), with state
    [pair][lag][re, im]. Another form fails the comparison.
 
+3.12 Resets at random phases and a restore of the lane settings
+----------------------------------------------------------------
+
+The est_resets case trains both bands, writes CARRIER_ENABLE 0xFF, EST_STEP
+0xFFFF0003 and EST_ENABLE 0xFF (or the value of ``+est_enable``), and clears
+IRQ_STATUS. It then sets RESET.EST 16 times. Each reset write follows a
+random wait of up to 1 us, the clear follows it after a further 0 to 3 us,
+and STATUS and IRQ_STATUS are read 6 us after the clear. The waits are drawn
+from ``+seed``. After every reset STATUS bits 9 and 10, IRQ_STATUS.EST_ERROR
+and the late publish and overflow bits of the latest slot 9 (slot word bits
+21:18, Interface of the Receive Front End, section 4.2) must be 0, and the
+link receiver must see no error.
+
+The link_resets case sets RESET.LINK 16 times in the same way, with 0 to
+1 us between the two writes, and reads LINK_COUNTS one frame after each
+clear. Bits 23:16, the slots refused by a full FIFO, must stay 0, because a
+slot refused while the FIFO is held in its own reset is not an overflow.
+Framing must then resume, and 45 us later the receiver must see no error
+for 10 us.
+
+The delay_restore case skews lane 11 of both ADC models (Q bits 11:10) by
+3,400 ps, so that training sets it to tap 108, and fails if training sets
+it below tap 95. With the test path on, the twelve DELAY registers of a band
+are written as 0 in one transaction and, 40 us later, with the trained words
+in one transaction at an SCLK of 8.9 or 12.5 MHz, a word every 3.6 or
+2.56 us. Every word after the first therefore lands while the reload started
+by the word before it runs (about 520 ADC cycles, 4.2 us). 20 us after the
+last word the DELAY registers must read back the trained words, and from
+10 us after it every test path sample must equal the ADC sample at the
+offset D learnt before the restore, with no band flagged. The slots from the
+first write to that point are not checked.
+
+The runs of the short set are given in the following table.
+
+==================  ===============================================  ====  =================================
+Run                 Stimulus                                         Seed  Checks
+==================  ===============================================  ====  =================================
+``est_resets``      16 estimator resets, EST_ENABLE 0xFF             3     STATUS bits 10:9, IRQ_STATUS
+                                                                           bit 6, slot 9 bits 21:18
+``est_resets_off``  16 estimator resets, EST_ENABLE 0x00             7     as ``est_resets``
+``link_resets``     16 link resets                                   3     LINK_COUNTS bits 23:16
+``delay_restore``   restores of band A at 8.9 MHz, band B at 12.5    1     DELAY read-back, every test path
+                    and 8.9 MHz, then band A at 12.5 MHz                   sample after each restore
+==================  ===============================================  ====  =================================
+
 4 Cases
 =======
 
@@ -1016,6 +1061,12 @@ collisions        DELAY and START writes while band B is lost, a band A START wr
                   loss of the local PLL during a capture (section 3.7)
 band_latency      the two ADC phases on either side of the start detector's step,      short
                   latency of each band (section 3.8)
+est_resets        16 estimator resets at random phases with every carrier enabled,     short
+                  no estimator error flag or event (section 3.12)
+link_resets       16 link resets at random phases, no slot refused by a full FIFO      short
+                  counted (section 3.12)
+delay_restore     trained DELAY words restored in one transaction at 8.9 and           short
+                  12.5 MHz, every sample exact afterwards (section 3.12)
 train_collisions  band B START and DELAY writes while band A trains, both bands        full
                   trained by one write, a START write in training (section 3.7)
 config_replace    a held bundle, a waiting one and the one that replaces it, 64-slot   full
@@ -1038,7 +1089,9 @@ Without ``+train`` the lanes lead the ADC clock by a quarter period with
 
 The planted faults in ``tests/cases`` listed in the following table must
 make their case fail. Those forced on the RTL hierarchy by a plusarg stop
-the case at its first error (``+stop_on_error``). The bad inputs of the
+the case at its first error (``+stop_on_error``). Each ``tb_rtl_*.args``
+file names a sed file, which is applied to a copy of the RTL built on its
+own, and the error that its case must report on that build. The bad inputs of the
 carriers case (section 3.3) are not repeated here.
 
 ========================================  ============================================================
@@ -1066,6 +1119,12 @@ Args file                                 Fault
                                           inverted while the band is lost
 ``tb_top_start_order.args``               the two START writes in the datapath reset in reverse order
 ``tb_full_train_one.args``                TRAIN_A alone where both bands must train (full set)
+``tb_rtl_est_reset_overflow.args``        the feed overflow set by a write that the entry FIFO refuses
+                                          in its own reset (``est_feed_reset_overflow.sed``)
+``tb_rtl_link_reset_overflow.args``       a slot refused in the slot FIFO's own reset counted in
+                                          LINK_COUNTS (``link_write_reset_overflow.sed``)
+``tb_rtl_reload_write_lost.args``         a DELAY write during a lane reload starting nothing
+                                          (``adc_reload_write_lost.sed``)
 ``tb_top64_spoil_longer.args``            the NCO restart window of config_replace expected one output
                                           longer (full set)
 ``tb_top64_replace_no_hold.args``         bundles scheduled while one is held, in the 64-slot build
@@ -1120,7 +1179,8 @@ split_commit, split_retune, split_resets, split_lock, split_reg),
 ``+dp_release`` (cycle of 512 of every reset release, 150 by default),
 ``+c_words`` and ``+c_sets`` (file and number of the calibrated tap sets)
 and ``+retune_word`` for the split scenarios, ``+expect_sample_step`` for
-band_latency, and for the planted faults ``+group_taps_offset``,
+band_latency, ``+est_enable`` for est_resets, ``+lane11_skew_ps`` for
+delay_restore, and for the planted faults ``+group_taps_offset``,
 ``+plant_test_slot_lag``,
 ``+plant_no_hold``, ``+plant_regs_unreset``, ``+plant_link_ok_stuck``,
 ``+plant_counter_skew``, ``+plant_delay_offset``, ``+plant_start_target``,
