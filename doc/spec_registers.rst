@@ -119,6 +119,7 @@ Signal             Width  Direction  Meaning
 
 The registers are listed in the following table. Reads of an unlisted
 address return 0 and writes to it are ignored. RO registers ignore writes.
+Bits outside a register's fields read 0 and ignore writes.
 
 =============  ==================  ======  ================================================
 Address        Register            Access  Contents
