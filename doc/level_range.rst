@@ -19,22 +19,23 @@ power. With EST_STEP.LEVEL set, the feed also multiplies the residual by a
 fractional factor taken from the mantissa of the pair's smaller code:
 
 ``v_k[n] = sat16((r_k[n] * K[m_p] << e_p) >>> 18)``, with
-``K[m] = round(2^15 x 2^((m - M_REF)/16))`` and ``M_REF = 12``,
+``K[m] = round(2^15 x 2^((m - M_REF)/16))``,
 
 where ``(e_p, m_p)`` are the exponent and mantissa of the smaller of the two
-8-bit gain codes of pair p at sample n. With LEVEL clear K is ``2^15`` for
-every m, which gives the v of Datapath, Image Canceller and Estimator,
-section 4.1, bit for bit. With LEVEL set and ``m_p = 12`` both settings give
-the same v.
+8-bit gain codes of pair p at sample n. The design is built with
+``M_REF = 8``, and its factors are given in Datapath, Image Canceller and
+Estimator, section 4.1. With LEVEL clear K is ``2^15`` for every m, which
+gives the v of release 2.1 bit for bit. With LEVEL set and ``m_p = M_REF``
+both settings give the same v.
 
 The smaller code belongs to the stronger carrier of the pair, whose residual
 power is about ``T / gain^2``. Its v power is therefore
 
 ``P_v = T x 2^(-M_REF/8)``,
 
-which is 2^21.5 (64.7 dB of one LSB squared) at the reset target of 2^23 and
-no longer depends on the input level. The field is given in the following
-table.
+which is 2^22 (66.2 dB of one LSB squared) with the reset target of 2^23
+and M_REF 8, and no longer depends on the input level. The field is given
+in the following table.
 
 =================  ====  =====  ==============================================
 Field              Bits  Reset  Meaning
@@ -42,18 +43,7 @@ Field              Bits  Reset  Meaning
 EST_STEP.LEVEL     15    1      v scaled by K of the pair's smaller gain code
 =================  ====  =====  ==============================================
 
-With LEVEL at its reset value EST_STEP reads 0x8000_CFC5. The factors for
-M_REF = 12 are given in the following table. Every factor fits in 16 bits
-unsigned.
-
-===  ======  ===  ======  ===  ======  ===  ======
-m    K[m]    m    K[m]    m    K[m]    m    K[m]
-===  ======  ===  ======  ===  ======  ===  ======
-0    19484   4    23170   8    27554   12   32768
-1    20347   5    24196   9    28774   13   34219
-2    21247   6    25268   10   30048   14   35734
-3    22188   7    26386   11   31379   15   37316
-===  ======  ===  ======  ===  ======  ===  ======
+With LEVEL at its reset value EST_STEP reads 0x8000_CFC5.
 
 2 Level range
 =============
@@ -64,7 +54,8 @@ and LEVEL set, the convergence times of Datapath, Image Canceller and
 Estimator, section 5.1, and 60 dB of image
 suppression on every carrier hold for pair levels from -48 to -12 dBFS, a
 range of 36 dB, at the pair ratios of the suppression stimulus (0 dB, plus
-and minus 20 dB, +40 dB and an empty partner). The range holds under the
+and minus 20 dB, +40 dB and an empty partner). The range was found in the
+float model at M_REF 12, which the design does not use. It holds under the
 following conditions:
 
 - both carriers of the pair are enabled, so that a dark carrier's code rises

@@ -149,11 +149,21 @@ pair's smaller exponent, and the feed forms
 
 where K is ``K[m_p] = round(2^15 x 2^((m_p - M_REF) / 16))`` when
 EST_STEP.LEVEL in effect at sample n is 1, and 2^15 when it is 0. With K =
-2^15 this is release 2.1's ``sat16((r << e_p) >>> 3)`` exactly. K is a
-17-bit unsigned constant from ``rtl/dsp/level_table.vh``, which
-``model/gen_level_table.py`` writes with M_REF = 8. The 16 factors run from
-23,170 (m = 0) to 44,376 (m = 15), so v follows the whole gain of the pair's
-smaller code, its mantissa included, and not only its exponent.
+2^15 this is release 2.1's ``sat16((r << e_p) >>> 3)`` exactly. With LEVEL
+1, v follows the whole gain of the pair's smaller code, its mantissa
+included, and not only its exponent. The design is built with M_REF = 8. K
+is a 17-bit unsigned constant from ``rtl/dsp/level_table.vh``, which
+``model/gen_level_table.py`` writes, and its 16 values are given in the
+following table.
+
+=====  ======  =====  ======  =====  ======  =====  ======
+m      K[m]    m      K[m]    m      K[m]    m      K[m]
+=====  ======  =====  ======  =====  ======  =====  ======
+0      23170   4      27554   8      32768   12     38968
+1      24196   5      28774   9      34219   13     40693
+2      25268   6      30048   10     35734   14     42495
+3      26386   7      31379   11     37316   15     44376
+=====  ======  =====  ======  =====  ======  =====  ======
 
 One MULT18X18D (``rfe_mult18``) and one shifter form the eight values of a
 sample (I and Q of four carriers) in the eight cycles after the AGC output

@@ -612,26 +612,14 @@ in release 2.1, and m = code[3:0] is its mantissa index.
 
    v = sat16(((r * K) << e) >>> 18)
    K = K[m] with EST_STEP.LEVEL 1, 2^15 with LEVEL 0
-   K[m] = round(2^15 * 2^((m - M_REF) / 16)),  M_REF = 8
+   K[m] = round(2^15 * 2^((m - M_REF) / 16))
 
 With K = 2^15 the formula gives sat16((r << e) >>> 3), the value of release
 2.1. LEVEL takes effect from the sample of its event, like the other EST_STEP
 fields. M_REF is the constant ``LEVEL_REF`` of ``model/rfe_model.py``, and
-``level_table()`` is the one place where the model forms the table. Its 16
-entries are 17-bit unsigned constants, listed in the following table.
-
-=====  ========  =====  ========
-m      K[m]      m      K[m]
-=====  ========  =====  ========
-0      23170     8      32768
-1      24196     9      34219
-2      25268     10     35734
-3      26386     11     37316
-4      27554     12     38968
-5      28774     13     40693
-6      30048     14     42495
-7      31379     15     44376
-=====  ========  =====  ========
+``level_table()`` is the one place where the model forms the table. M_REF
+and the 16 entries are those of the RTL, given in Datapath, Image Canceller
+and Estimator, section 4.1.
 
 9.6 Release 2.1 equality
 ------------------------
