@@ -264,8 +264,12 @@ Reset        Effect on the ADC bands
 ADC A or B   The band stops, ``band_valid`` falls and the samples are zero.
              When the reset ends, the band restarts as after a clock loss
              (section 4) with the stored lane settings and start record, and
-             every sample keeps its latency. The other band runs on.
-Datapath     Both bands stop and restart as above, with the same latency.
+             every sample keeps its latency. The 1,024 cycles of running
+             clock are counted during the reset too, so after a longer reset
+             the band is valid again once its lanes have reloaded, about 520
+             ADC cycles after the release. The other band runs on.
+Datapath     Both bands stop and restart as above, with the same latency,
+             but the cycles of running clock are counted from the release.
              Their loss and drift counts are cleared.
 Register     Band traffic is untouched. The band status reads zero until the
              next status transfer (under 1 us), and a START write that was

@@ -1049,7 +1049,9 @@ Datapath          START taken, and the first link slot accepted is the one at a 
 Estimator         the feed waits until the entry FIFO accepts writes, then restarts    datapath unit (release
                   at the first sample S with S mod 32 = 30                             sweep, planted fault)
 Link              framing resumes with slot 0 of the next frame                        link unit
-ADC               band restarts after the clock has run for 1,024 cycles               ADC unit
+ADC               band restarts once its clock has been seen running for 1,024         ADC unit
+                  datapath cycles, counted during the reset too, and its lanes have
+                  reloaded
 ================  ===================================================================  ======================
 
 The datapath presents a slot at every slot phase after its reset, restart
