@@ -298,8 +298,9 @@ Bits   Field   Meaning
 =====  ======  ==================================================================
 
 All four bytes come from one output sample. The register reads 0 from a
-register-domain reset until the datapath's first transfer, and mode 0 from
-a datapath or estimator reset until the first bank with slots in it is used.
+register-domain reset until the datapath's first transfer, and mode 0 while
+the cancellers use the zero taps of a restart (Datapath, Image Canceller and
+Estimator, section 7.1).
 
 4.7 Estimator calibration registers
 -----------------------------------
