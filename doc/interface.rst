@@ -832,8 +832,9 @@ Datapath    Both bands restart as above. Slots presented during the reset and th
             3 cycles after it are sent empty, and full slots resume with slot 0 of   dp_resets), link and
             the first frame that the datapath presents after that. The               datapath units
             configuration is sent again and applied at the next frame start with an
-            NCO restart. Taps are zero up to residual R+47. A running capture is
-            aborted.
+            NCO restart. The cancellers use zero taps up to residual R+15 and bank
+            R, the zero state plus the committed C, from R+16 to R+47. A running
+            capture is aborted.
 Estimator   Tap state cleared. The cancellers keep the last bank up to residual      datapath unit, top
             R+15 and use bank R, zero state plus the committed C, from R+16 to       level (carriers, full
             R+47, with the carrier flags clear and state mode 0. C is kept and a     set), datapath unit
