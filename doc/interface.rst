@@ -1003,6 +1003,9 @@ Training request while training           dropped                               
                                                                                                       (collisions)
 DELAY write while the band runs           lane store written, every lane reloaded, samples invalid    ADC unit (preset
                                           for about 520 ADC cycles                                    lanes)
+DELAY write while the lanes reload        the reload starts again from its beginning, so every lane   top level
+                                          ends at the setting written last, and samples stay invalid  (delay_restore)
+                                          until about 520 ADC cycles after the last write
 DELAY write during training               written into the store, with no reload. The lane ends with  no
                                           the host value, the trained value, or the host tap with a
                                           slip found for another tap, depending on how far training
