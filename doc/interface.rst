@@ -802,7 +802,7 @@ LINK_STATUS    15:8     timebase reloads after the first
 LINK_STATUS    23:16    slot strobes off phase or with a changed lag
 LINK_STATUS    31:24    empty slots, low 8 bits
 LINK_COUNTS    15:0     empty slots since the link reset
-LINK_COUNTS    23:16    slots refused by a full FIFO
+LINK_COUNTS    23:16    slots refused by a full FIFO outside its own reset
 LINK_COUNTS    31:24    entries dropped behind the timebase
 =============  =======  ==================================================
 
@@ -811,7 +811,8 @@ is also true after 15 failed restarts, so LINK_STATUS bit 0 must be read for
 the phase. Bit 9 (EST_A_ERROR) is set by a late bank publish or an estimator
 FIFO overflow of band A and bit 10 (EST_B_ERROR) by either of band B, as the
 register bus datasheet (section 4.3) gives them, and which of the two
-happened is found in slot 9 of the link frame.
+happened is found in slot 9 of the link frame. An entry refused while the
+FIFO is held in its own reset is not an overflow.
 STATUS.IN_RESET shows an ADC domain in reset while its RESET bit is set or
 its clock is absent.
 

@@ -58,7 +58,7 @@ Port                        Width  Domain   Meaning
 ``sts_est_snap_a``, ``_b``  64     held     buffer word at ``cfg_est_snap_address`` as {S_re, S_im}
 ``sts_est_snap_index_*``    16     held     boundary N of the snapshot of band A or B, low 16 bits
 ``sts_est_late``            2      clk_reg  sticky, a bank was not ready in time (bit 0 band A)
-``sts_est_overflow``        2      clk_reg  sticky, an estimator entry found its FIFO full
+``sts_est_overflow``        2      clk_reg  sticky, an estimator entry found its FIFO full outside its own reset
 ``sts_est_tag_errors``      32     clk_reg  out-of-sequence entries, band A in [15:0], band B in [31:16]
 ``sts_est_dropped``         32     clk_reg  granted slots not applied for lack of history, same layout
 ``sts_est_state``           32     clk_reg  EST_STATE, state bytes of carriers 0, 2, 4 and 6 (section 7.2)

@@ -198,7 +198,7 @@ Port                       Width  Dir    Domain        Meaning
 ``sts_link_restarts``      4      out    ``clk_reg``   divider restarts since lock
 ``sts_link_realigns``      8      out    ``clk_reg``   timebase reloads after the first, saturating
 ``sts_link_slot_errors``   8      out    ``clk_reg``   strobes off ``SLOT_PHASE`` or with a changed index lag
-``sts_link_overflows``     8      out    ``clk_reg``   slots refused by a full FIFO
+``sts_link_overflows``     8      out    ``clk_reg``   slots refused by a full FIFO outside its own reset
 ``sts_link_late``          8      out    ``clk_reg``   entries dropped behind the timebase
 ``sts_link_empty``         16     out    ``clk_reg``   empty slots sent since the link reset
 ``clk_link``               1      out                  link clock, 122.88 MHz
