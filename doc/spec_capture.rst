@@ -105,9 +105,13 @@ carrier B Q in that order. The first byte of each word on the bus is its
 upper byte. The host sees sample s as CAP_DATA words 2s ({A I, A Q}) and 2s+1
 ({B I, B Q}).
 
-A STOP command ends the capture after the current slot. A STOP before the
-frame boundary ends it with no sample written. Either way the capture ends
-with CAP_STATUS.DONE, and CAP_COUNT gives the number of samples in memory.
+A STOP command ends the capture after the current slot, which is the last
+slot presented before the command reaches the datapath, about 0.1 us after
+the SCLK edge that completes the write. In the capture unit testbench the
+``clk_dp`` edge that takes that slot came 100 to 161 ns after the SCLK edge,
+over 16 phases of the write. A STOP before the frame boundary ends the
+capture with no sample written. Either way the capture ends with
+CAP_STATUS.DONE, and CAP_COUNT gives the number of samples in memory.
 
 A capture ends when its last sample has been written to the HyperRAM, and not
 when it leaves the datapath. The datapath side closes every capture with an

@@ -327,6 +327,19 @@ module tb_capture #(
    initial
       host.set_sample_offset(-1.0 * MISO_DELAY_PS);
 
+   // Slot and SCLK times for the STOP delay
+   // slot_time holds the clk_dp edge that samples each of the last 256 slots.
+   time slot_time [0:255];
+   time slot_time_held [0:255];
+   time sclk_rise_time = 0;
+
+   always @(posedge clk_dp)
+      if (slot_strobe)
+         slot_time[slot_index[7:0]] <= $time;
+
+   always @(posedge spi_sclk)
+      sclk_rise_time = $time;
+
    integer    errors = 0;
    integer    checks = 0;
    reg [31:0] write_words [0:255];
@@ -683,6 +696,12 @@ module tb_capture #(
    integer       starts_before;
    integer       reports_before;
    integer       quick_stops;
+   integer       stop_round;
+   integer       slot_entry;
+   time          stop_edge;
+   time          stop_delay;
+   time          stop_delay_min;
+   time          stop_delay_max;
    integer       waited;
    reg   [28:0]  previous_index;
 
@@ -1018,6 +1037,34 @@ module tb_capture #(
       end
       read_register(14'h053, start_index);
       check_memory(start_index, 3'd1, 3'd6, value);
+
+      // STOP at 16 phases of the slot
+      // The last slot captured is taken from CAP_START_INDEX and CAP_COUNT,
+      // and its time is held 1 us after the write, before the ring wraps.
+      stop_delay_min = 0;
+      stop_delay_max = 0;
+      for (stop_round = 0; stop_round < 16; stop_round = stop_round + 1) begin
+         write_register(14'h051, 32'd3000);
+         write_register(14'h050, 32'h0000_0161);
+         #(5000000 + stop_round * 4069);
+         write_register(14'h050, 32'h0000_0261);
+         stop_edge = sclk_rise_time;
+         #(1000000);
+         for (slot_entry = 0; slot_entry < 256; slot_entry = slot_entry + 1)
+            slot_time_held[slot_entry] = slot_time[slot_entry];
+         wait_capture_end(2000);
+         read_register(14'h053, start_index);
+         read_register(14'h056, value);
+         stop_delay = slot_time_held[(start_index + value - 1) % 256] - stop_edge;
+         if (stop_round == 0 || stop_delay < stop_delay_min)
+            stop_delay_min = stop_delay;
+         if (stop_round == 0 || stop_delay > stop_delay_max)
+            stop_delay_max = stop_delay;
+         $display("%t STOP %0d: %0d samples, last slot %0d ps after the SCLK edge", $time, stop_round, value,
+                  stop_delay);
+      end
+      $display("%t STOP: last slot %0d to %0d ps after the SCLK edge that completes the write", $time,
+               stop_delay_min, stop_delay_max);
 
       // Overflow while the controller is held off
       write_register(14'h051, 32'd3000);
