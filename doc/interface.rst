@@ -802,7 +802,7 @@ LINK_STATUS    15:8     timebase reloads after the first
 LINK_STATUS    23:16    slot strobes off phase or with a changed lag
 LINK_STATUS    31:24    empty slots, low 8 bits
 LINK_COUNTS    15:0     empty slots since the link reset
-LINK_COUNTS    23:16    slots refused by a full FIFO
+LINK_COUNTS    23:16    slots refused by a full FIFO outside its own reset
 LINK_COUNTS    31:24    entries dropped behind the timebase
 =============  =======  ==================================================
 
@@ -811,7 +811,8 @@ is also true after 15 failed restarts, so LINK_STATUS bit 0 must be read for
 the phase. Bit 9 (EST_A_ERROR) is set by a late bank publish or an estimator
 FIFO overflow of band A and bit 10 (EST_B_ERROR) by either of band B, as the
 register bus datasheet (section 4.3) gives them, and which of the two
-happened is found in slot 9 of the link frame.
+happened is found in slot 9 of the link frame. An entry refused while the
+FIFO is held in its own reset is not an overflow.
 STATUS.IN_RESET shows an ADC domain in reset while its RESET bit is set or
 its clock is absent.
 
@@ -832,8 +833,9 @@ Datapath    Both bands restart as above. Slots presented during the reset and th
             3 cycles after it are sent empty, and full slots resume with slot 0 of   dp_resets), link and
             the first frame that the datapath presents after that. The               datapath units
             configuration is sent again and applied at the next frame start with an
-            NCO restart. Taps are zero up to residual R+47. A running capture is
-            aborted.
+            NCO restart. The cancellers use zero taps up to residual R+15 and bank
+            R, the zero state plus the committed C, from R+16 to R+47. A running
+            capture is aborted.
 Estimator   Tap state cleared. The cancellers keep the last bank up to residual      datapath unit, top
             R+15 and use bank R, zero state plus the committed C, from R+16 to       level (est_resets,
             R+47, with the carrier flags clear and state mode 0. C is kept and a     carriers in the full
@@ -1002,6 +1004,9 @@ Training request while training           dropped                               
                                                                                                       (collisions)
 DELAY write while the band runs           lane store written, every lane reloaded, samples invalid    ADC unit (preset
                                           for about 520 ADC cycles                                    lanes)
+DELAY write while the lanes reload        the reload starts again from its beginning, so every lane   top level
+                                          ends at the setting written last, and samples stay invalid  (delay_restore)
+                                          until about 520 ADC cycles after the last write
 DELAY write during training               written into the store, with no reload. The lane ends with  no
                                           the host value, the trained value, or the host tap with a
                                           slip found for another tap, depending on how far training
@@ -1049,7 +1054,9 @@ Datapath          START taken, and the first link slot accepted is the one at a 
 Estimator         the feed waits until the entry FIFO accepts writes, then restarts    datapath unit (release
                   at the first sample S with S mod 32 = 30                             sweep, planted fault)
 Link              framing resumes with slot 0 of the next frame                        link unit
-ADC               band restarts after the clock has run for 1,024 cycles               ADC unit
+ADC               band restarts once its clock has been seen running for 1,024         ADC unit
+                  datapath cycles, counted during the reset too, and its lanes have
+                  reloaded
 ================  ===================================================================  ======================
 
 The datapath presents a slot at every slot phase after its reset, restart
