@@ -717,9 +717,10 @@ Reset        Effect
 ===========  ========================================================================
 ``rst_dp``   The chains, flags, AGCs (initial code) and slot assembly restart. The
              configuration is sent again and applied at the next frame start F,
-             with an NCO restart for every pair at band sample 8F. Taps are zero
-             for every residual below R+48 (mode 0). A slot is presented at every
-             slot phase after the reset, restart slots first (section 9.4).
+             with an NCO restart for every pair at band sample 8F. The cancellers
+             use zero taps up to residual R+15 and bank R (zero state plus C) from
+             R+16 to R+47, both mode 0. A slot is presented at every slot phase
+             after the reset, restart slots first (section 9.4).
 ``rst_est``  Tap state cleared, entries restart at S. The cancellers keep the
              bank they last swapped in (``swap_index``), with its state byte, up
              to residual R+15 and use bank R (zero state plus C, mode 0) from
