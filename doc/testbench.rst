@@ -1122,7 +1122,7 @@ Args file                                 Fault
 ``tb_rtl_est_reset_overflow.args``        the feed overflow set by a write that the entry FIFO refuses
                                           in its own reset (``est_feed_reset_overflow.sed``)
 ``tb_rtl_link_reset_overflow.args``       a slot refused in the slot FIFO's own reset counted in
-                                          LINK_COUNTS (``link_write_reset_overflow.sed``)
+                                          LINK_COUNTS (``top_link_reset_overflow.sed``)
 ``tb_rtl_reload_write_lost.args``         a DELAY write during a lane reload starting nothing
                                           (``adc_reload_write_lost.sed``)
 ``tb_top64_spoil_longer.args``            the NCO restart window of config_replace expected one output
