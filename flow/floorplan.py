@@ -19,15 +19,16 @@ if plan:
 
 # Memory clock enable
 # The enable reaches its falling-edge relaunch registers beside the CK pins
-# in half a clk_mem cycle. The two relaunch registers are fixed to FF0 of
-# two slices in fabric row Y2 of the CK pin's column, and the enable
-# register is kept within ten tiles of the pin. Four tiles held the half
-# cycle but left the enable's own full-cycle input 5.3 ns of route from the
-# controller. With the relaunch registers in the region as well, HeAP's
-# legaliser found no site for the LUT packed with one of them on two seeds.
+# in half a clk_mem cycle. The relaunch registers take FF0 of slices A and B
+# in fabric row Y2 of the CK pin's column, and the enable register, with the
+# one-LUT state decode on its input, takes slice A of the tile above. Slice C
+# of the relaunch tile is refused by nextpnr's tile check for it. A region
+# of ten tiles around the pin held the enable until the split tap set's
+# extra flops, and then every slice in the region carried another control
+# set when HeAP legalised the enable, which it can never rip up, so every
+# seed stopped without a site for it.
 CK_ENABLE_CELL = "capture.controller.io_ck_enable"
 CK_RELAUNCH_CELLS = ["capture.pins.ck_enable_fall", "capture.pins.ck_disable_fall"]
-CK_REACH = 10
 CK_ROW = 2
 
 # nextpnr's cell map iterates only in a plain for loop, not in a comprehension
@@ -52,11 +53,8 @@ if ck_io is not None and ck_cells:
         if len(ck_cells.get(prefix, [])) != 1:
             raise RuntimeError("floorplan: %d registers found for %s, 1 expected" % (len(ck_cells.get(prefix, [])),
                                                                                      prefix))
-    ctx.createRectangularRegion("ck_enable", max(location_x - CK_REACH, 1), max(location_y - CK_REACH, 1),
-                                location_x + CK_REACH, location_y + CK_REACH)
     name, cell = ck_cells[CK_ENABLE_CELL][0]
-    ctx.constrainCellToRegion(name, "ck_enable")
-    print("floorplan: %s kept within %d tiles of X%d/Y%d" % (name, CK_REACH, location_x, location_y))
+    io_placement.fix_flop(name, cell, "X%d/Y%d/SLICEA" % (location_x, CK_ROW + 1))
     for index, prefix in enumerate(CK_RELAUNCH_CELLS):
         name, cell = ck_cells[prefix][0]
         io_placement.fix_flop(name, cell, "X%d/Y%d/SLICE%s" % (location_x, CK_ROW, "AB"[index]))
