@@ -947,20 +947,9 @@ The following points are open:
    number of requests would clear a pair or take a snapshot at the next
    bundle or publish. No case clears a pair or takes a snapshot before its
    register-domain reset.
-3. On the release 2.1 RTL the estimator resets of ``top_split_resets`` set
-   the estimator error bits of both bands in slot 9 (auxiliary word 0x0033
-   where 0x0003 is expected). With the final testbench the bits came 116
-   cycles after the write of the first reset and stayed for 12 frames, and
-   with a testbench that forced the lock net they came after the second and
-   stayed to the next datapath reset, while ``top_carriers_events`` showed
-   them with the force and not without. The datapath specification states
-   that an estimator reset leaves the slots unaffected. The outcome depends
-   on the order in which the simulator evaluates the asynchronous reset
-   assertions, which points to a race at the assertion of the estimator
-   crossing's reset. The cause was not established.
-4. The loss of lock is made inside the PLL model. A stopped reference at
+3. The loss of lock is made inside the PLL model. A stopped reference at
    the pins, which also stops both ADC clocks, is not run at the top level.
-5. The model's report of a snapshot is taken from ``result.snapshots``, a
+4. The model's report of a snapshot is taken from ``result.snapshots``, a
    list of {band, n, state} or a dictionary keyed by (band, n), with state
    [pair][lag][re, im]. Another form fails the comparison.
 
@@ -1401,7 +1390,7 @@ Case                       Simulation  Slots equal        Verdicts that failed
 ``top_carriers_events``    115 s       11,738 of 11,738   none, its bad input caught
 ``top_carriers_frame64``   89 s        7,319 of 7,319     none
 ``top_split_commit``       172 s       17,657 of 17,657   frame starts, snapshots, status reads
-``top_split_resets``       140 s       16,650 of 17,088   span 1 (slot 9, open point 3 of section 3.11),
+``top_split_resets``       140 s       16,650 of 17,088   span 1 (slot 9 error bits, section 3.12),     
                                                           frame starts, snapshots, status reads
 ``top_split_lock``         86 s        10,887 of 10,887   frame starts, snapshots
 ``top_split_reg``          128 s       11,101 of 11,101   frame starts, snapshots, status reads
