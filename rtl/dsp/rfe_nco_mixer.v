@@ -187,16 +187,43 @@ module rfe_nco_mixer #(
          cos_corrected <= cos_sum[16:0];
    end
 
-   // Band sample delay to the mixer
-   localparam SAMPLE_DELAY = 12;
+   // Delay lines in LUT RAM
+   // The band samples wait 12 cycles for the sine and cosine, and the tag
+   // 16 for the products. Each line is a 16-word LUT RAM written every cycle
+   // and read 11 or 15 words behind the write, with a register after it.
+   // As flop chains they took 416 flops a chain, and with the split tap
+   // set's flops HeAP's legaliser then found no site for some ADC flops.
+   localparam [3:0] SAMPLE_BACK = 4'd11;
+   localparam [3:0] TAG_BACK    = 4'd15;
 
-   reg [24*SAMPLE_DELAY-1:0] sample_pipe;
+   reg  [3:0]          delay_write;
+   reg  [23:0]         sample_memory [0:15];
+   reg  [TAG_BITS-1:0] tag_memory [0:15];
+   reg  [23:0]         sample_delayed;
+   reg  [TAG_BITS-1:0] tag_delayed;
+   integer             word;
 
-   always @(posedge clk_dp)
-      sample_pipe <= {sample_pipe[24*(SAMPLE_DELAY-1)-1:0], in_i, in_q};
+   initial begin
+      delay_write = 4'd0;
+      for (word = 0; word < 16; word = word + 1) begin
+         sample_memory[word] = 24'd0;
+         tag_memory[word]    = {TAG_BITS{1'b0}};
+      end
+   end
 
-   wire signed [11:0] mixer_a = sample_pipe[24*SAMPLE_DELAY-1 -: 12];
-   wire signed [11:0] mixer_b = sample_pipe[24*SAMPLE_DELAY-13 -: 12];
+   wire [3:0] sample_read = delay_write - SAMPLE_BACK;
+   wire [3:0] tag_read    = delay_write - TAG_BACK;
+
+   always @(posedge clk_dp) begin
+      delay_write                <= delay_write + 4'd1;
+      sample_memory[delay_write] <= {in_i, in_q};
+      tag_memory[delay_write]    <= in_tag_held;
+      sample_delayed             <= sample_memory[sample_read];
+      tag_delayed                <= tag_memory[tag_read];
+   end
+
+   wire signed [11:0] mixer_a = sample_delayed[23:12];
+   wire signed [11:0] mixer_b = sample_delayed[11:0];
 
    // Mixer operands and products, c = cosc and s = -sinc, k2 held as
    // a * (c - s) and subtracted
@@ -235,15 +262,7 @@ module rfe_nco_mixer #(
       mix_q <= sum_q[28:13] + {15'd0, sum_q[12]};
    end
 
-   // Tag delay
-   localparam TAG_DELAY = 16;
-
-   reg [TAG_BITS*TAG_DELAY-1:0] tag_pipe;
-
-   always @(posedge clk_dp)
-      tag_pipe <= {tag_pipe[TAG_BITS*(TAG_DELAY-1)-1:0], in_tag_held};
-
-   assign mix_tag = tag_pipe[TAG_BITS*TAG_DELAY-1 -: TAG_BITS];
+   assign mix_tag = tag_delayed;
 
 endmodule
 
