@@ -225,13 +225,17 @@ model-bad:
 # Equivalence proofs (prove-agc outside CI, the others in CI)
 # ============================================================================
 
-.PHONY: prove-agc prove-link-write prove-capture-word prove-ck-run prove-flop-mapping
+.PHONY: check-mixer-delay prove-agc prove-link-write prove-capture-word prove-ck-run prove-flop-mapping
 
 prove-agc:
 	tests/prove_agc.sh
 
 prove-link-write:
 	tests/prove_link_write.sh
+
+# NCO mixer against the flop delay line form of commit 404322d
+check-mixer-delay:
+	tests/check_mixer_delay.sh
 
 prove-capture-word:
 	tests/prove_capture_word.sh

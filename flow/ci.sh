@@ -59,6 +59,7 @@ flow_lane() {
 proof_lane() {
    step burst-start make check-burst-start
    step link-write  make prove-link-write
+   step mixer-delay make check-mixer-delay
    step capture-word make prove-capture-word
    step ck-run      make prove-ck-run
    step common      bash tb/unit/run_tb_common.sh
