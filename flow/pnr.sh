@@ -19,13 +19,21 @@ if [ "$router" = router2 ]; then
     router_options="--threads ${PNR_THREADS:-2} ${PNR_ROUTER_OPTIONS:-}"
 fi
 
-# A seed whose router stalls is stopped after 90 minutes, three times a normal
-# run, and then has no report, so the timing check fails on it.
+# A seed whose placer or router stalls is stopped after three hours, about
+# twice a normal run, and then has no report, so the timing check fails on it.
 # HeAP's legaliser packs flops by clock, reset and enable. The static
 # placer's strict legaliser left many flops far from their logic, which set
 # the worst clk_dp paths.
-timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-    --placer "${PNR_PLACER:-heap}" --seed "$seed" --pre-pack flow/dsp_ties.py --pre-place flow/floorplan.py \
+# HeAP's legaliser gives up on a cell after 10,000 attempts. With the split
+# tap set it gave up on one of the ADC bands' small-control-set flops on
+# most seeds, and with no limit it placed them in the same iteration, so the
+# limit is lifted. A stall in the placer is then bounded by the timeout alone.
+placer_options=""
+if [ "${PNR_PLACER:-heap}" = heap ]; then
+    placer_options="--placer-heap-cell-placement-timeout 0"
+fi
+timeout "${PNR_TIMEOUT:-10800}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+    --placer "${PNR_PLACER:-heap}" $placer_options --seed "$seed" --pre-pack flow/dsp_ties.py --pre-place flow/floorplan.py \
     --router "$router" $router_options \
     --lpf "$lpf" --json "$netlist" \
     --textcfg "$out/design.config" --write "$out/routed.json" \
