@@ -31,11 +31,13 @@ PHASES = ["0", "15", "4054", "4064", "4074", "4084", "1017", "2034", "3051",
 TOP_SHORT = ["tb_top_short/" + name for name in
              ["pattern", "capture", "resets", "gaps", "stop", "spi", "latency", "long",
               "phase_5", "phase_5_reload_5", "dp_resets", "reg_reset", "status_bits", "config_meet",
-              "top_carriers", "top_carriers_dp_phase", "collisions", "band_latency"]]
+              "top_carriers", "top_carriers_dp_phase", "collisions", "band_latency", "top_split_commit",
+              "est_resets", "est_resets_off", "link_resets", "delay_restore"]]
 
 TOP_FULL = ["tb_top_full/" + name for name in ["train", "long_full", "capture_512", "top_carriers_frame64",
                                                 "top_carriers_events", "latency_step_flip", "train_collisions",
-                                                "config_replace"]]
+                                                "config_replace", "top_split_resets", "top_split_lock",
+                                                "top_split_reg", "top_split_retune"]]
 TOP_FULL += ["tb_top_full/phase_%s" % phase for phase in PHASES]
 TOP_FULL += ["tb_top_full/phase_%s_reload_%s" % (phase, phase) for phase in PHASES]
 TOP_FULL += ["tb_top_full/phase_4064_reload_4074", "tb_top_full/phase_4074_reload_4064"]

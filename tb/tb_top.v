@@ -1277,6 +1277,7 @@ module tb_top;
    reg [1:0]  valid_seen;
    reg        rst_dp_seen;
    reg        rst_reg_seen;
+   reg        lock_seen = 1'b1;
    reg [31:0] count_seen = 32'd0;
    reg [31:0] applies_logged = 32'd0;
    reg [1:0]  band_aligned = 2'b00;
@@ -1638,7 +1639,6 @@ module tb_top;
    // net moves the order of the asynchronous reset assertions in Verilator.
    // Receiver errors are expected until framing has resumed.
    integer  lock_errors_start;
-   reg      lock_seen = 1'b1;
    reg      snap_started;
    realtime snap_start;
 
