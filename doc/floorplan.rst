@@ -10,14 +10,15 @@ Floorplan
 1 Design
 ========
 
-Most of ``rfe_top`` is placed freely by the HeAP placer of nextpnr. Six
+Most of ``rfe_top`` is placed freely by the HeAP placer of nextpnr. Seven
 groups of cells are not. ``flow/floorplan.py``, which nextpnr runs before
 placement (``--pre-place``), fixes or bounds them:
 
 * the 88 multipliers of the eight carrier chains, three whole DSP blocks of one
   row to each chain,
 * the 8 multipliers of the two estimators, one whole DSP block each,
-* the three registers of the HyperRAM clock enable, kept within ten tiles of the
+* the level multiplier of each estimator feed, one DSP block each,
+* the three registers of the HyperRAM clock enable, fixed in two tiles beside the
   CK pin,
 * the 32 start detector samplers of the two elastic buffers, four neighbouring
   tiles to each band,
@@ -137,15 +138,20 @@ which runs on ``clk_est``, has a block of its own.
 
 The use of each DSP row by the plan is given in the following table.
 
-====  ===============  ================  ===========  =============================
-Row   Chains           Estimator         Blocks used  Free blocks at X
-====  ===============  ================  ===========  =============================
-Y10   0, 1             0 (X58)           7 of 13      69, 78, 87, 96, 105, 114
-Y34   3, 4, 5          1 (X58)           10 of 13     96, 105, 114
-Y58   2, 6, 7          none              9 of 13      58, 96, 105, 114
-====  ===============  ================  ===========  =============================
+====  ===============  ================  ==============  ===========  ======================
+Row   Chains           Estimator         Feed            Blocks used  Free blocks at X
+====  ===============  ================  ==============  ===========  ======================
+Y10   0, 1             0 (X58)           none            7 of 13      69, 78, 87, 96, 105, 114
+Y34   3, 4, 5          1 (X58)           band A (X96)    11 of 13     105, 114
+Y58   2, 6, 7          none              band B (X58)    10 of 13     96, 105, 114
+====  ===============  ================  ==============  ===========  ======================
 
-The plan uses 26 of 39 blocks and 104 of 156 multipliers. The rows of the
+The plan uses 28 of 39 blocks and 106 of 156 multipliers. Each feed's one
+multiplier runs on ``clk_dp`` and takes MULT18_0 of a block of its own, as
+the estimators do on ``clk_est``. Band A's feed sits right of chain 3 rather
+than at X96 of row Y10, which keeps its logic away from the CK pin and the
+read capture region. That move alone did not let HeAP place the CK enable
+register (section 5.1). The rows of the
 earlier plan, with 11 multipliers a chain, were checked on seed 1 of release run 21, whose routed netlist
 has each chain's 11 multipliers in its own blocks and each estimator's 4 in
 its block. The blocks at X69, X78 and X87 of row Y10 are left free, because
@@ -205,25 +211,25 @@ relaunched on the falling edge of ``clk_mem`` by ``capture.pins.ck_enable_fall``
 and ``ck_disable_fall`` beside the CK pins, and that relaunch has half a cycle
 (5 ns). The script finds the CK I/O cell (``hr_ck$tr_io``) by its site,
 which must lie on the top edge, fixes the two relaunch registers to FF0 of
-slices A and B in fabric row Y2 of the pin's column, and keeps the enable
-register in a rectangle of 10 tiles around the pin, clipped at X1 and Y1.
-For pin A14 the site is X83/Y0, so the relaunch registers sit at X83/Y2 and
-the region spans X73 to X93 and Y1 to Y10. A region of four tiles held the
-half cycle but left the enable's own full-cycle input 5.3 ns of route from
-the controller (``clk_mem`` 100.05 MHz on seed 4 of release run 13). With ten
-tiles ``clk_mem`` reached 110.8 to 116.2 MHz on every seed of run 14. The
-controller itself is placed far from the pins (X107/Y84 on a later routed
-run), so the enable takes only the controller state (capture engine
-datasheet, section 4.2), from ``ck_run``, a controller register that decodes
-the next state. ``make prove-ck-run`` proves the controller with that
-register equal to its earlier form with a decode LUT in front of the enable.
+slices A and B in fabric row Y2 of the pin's column, and fixes the enable
+register to FF0 of slice A in row Y3 of the same column. For pin A14 the site
+is X83/Y0, so the relaunch registers sit at X83/Y2 and the enable at X83/Y3.
+nextpnr refuses slice C of the relaunch tile for the enable. The enable takes
+only the controller state (capture engine datasheet, section 4.2), from
+``ck_run``, a controller register that decodes the next state, so its own
+input has a whole cycle from the controller. ``make prove-ck-run`` proves the
+controller with that register equal to its earlier form with a decode LUT in
+front of the enable.
 
-Any LUT that packs with a register in the region is bound by the region as
-well, and HeAP's legaliser then found no site for it. This stopped seed 1 of
-the read-delay run on the decode LUT, and seeds 1 and 2 of run 45 on the
-inverter in front of ``ck_disable_fall`` and seed 3 on the decode LUT. The
-relaunch registers were therefore fixed, and the enable register takes no
-LUT (runs/full-device.md, run 45).
+The enable was kept in a region of ten tiles around the pin up to release
+2.1. A region of four tiles had left its input 5.3 ns of route from the
+controller when the input still came through a decode LUT (``clk_mem``
+100.05 MHz on seed 4 of release run 13). Any LUT that packs with a register
+in a region is bound by it as well, and HeAP's legaliser found no site for
+such LUTs in four runs, so the relaunch registers were fixed (run 45). With
+the split tap set every slice of the region carried another control set when
+HeAP legalised the enable, and every seed stopped without a site for it
+(release run 56), so the enable is now fixed too.
 
 5.2 Start detector samplers
 ---------------------------

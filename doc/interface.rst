@@ -620,7 +620,7 @@ figures of ``make io-timing SEEDS="2 3"`` are given in the following table,
 in ns unless stated. Every clock met its target on both seeds in nextpnr's
 own report. Seed 1 stopped in HeAP's
 legalisation, which found no legal site for the ``ck_run`` LUT of the
-controller, whose flop is kept within ten tiles of the CK pin. ``ck_run`` has
+controller, whose flop was then kept within ten tiles of the CK pin. ``ck_run`` has
 since become a controller register that drives the CK enable with no LUT
 between them, and seed 1 has not been placed again. The rows of passing
 settings, least margin and insertion, and the verdict, were recomputed from

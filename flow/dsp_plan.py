@@ -41,9 +41,8 @@ ESTIMATOR_BLOCKS = {0: (10, 58), 1: (34, 58)}
 # Estimator feed blocks
 # The level multiplier of each feed runs on clk_dp, so it takes a free block
 # of its own, band A's right of chain 3 in row Y34 and band B's between
-# chains 6 and 7 and its estimator. In row Y10 at X96, band A's feed logic
-# filled the slices around the CK pin, and HeAP found no legal site for the
-# CK enable register that must stay within ten tiles of it.
+# chains 6 and 7 and its estimator. Band A's block is kept out of row Y10,
+# whose right half lies beside the CK pin and the read capture region.
 FEED_BLOCKS = {0: (34, 96), 1: (58, 58)}
 
 CHAIN_ORDER = ["front.nco_mixer.", "front.decimator.", "canceller.", "agc."]
