@@ -22,7 +22,7 @@ Three cases were added to the short set of `tb/run.sh` (Top-Level Testbench
 and Simulation Models, section 3.12): `est_resets` (seed 3, and seed 7 with
 EST_ENABLE 0x00 as `est_resets_off`), `link_resets` (seed 3) and
 `delay_restore`. Each was run on a copy of the RTL of commit c62ff36 built
-outside the checkout with the testbench of this branch, and on the RTL of
+outside the checkout with the testbench of commit 2969345, and on the RTL of
 commit c147ccc. On the old RTL all four runs failed, as in these lines.
 
 ```
@@ -65,7 +65,7 @@ table. The times on the new RTL are those of the short set below.
 | `delay_restore` | FAIL, 7,074 errors, lane 11 at tap 4 or 36 | PASS | 76.0 s |
 | Planted fault builds, three side by side | | caught, 3 of 3 | builds 76 to 79 s, runs 1.8 to 35.7 s |
 
-`tb/run.sh short` on commit c3c92fc of this branch passed in 11 min 17 s
+`tb/run.sh short` on commit c3c92fc passed in 11 min 17 s
 (wall clock of `/usr/bin/time -v`, a load of 5 to 21 from other jobs on the
 15-core machine), ending as follows.
 
