@@ -94,6 +94,42 @@ for band, (tile_x, tile_y) in sorted(SAMPLER_TILES.items()):
             ctx.cells[name].setAttr("BEL", bel)
             print("floorplan: %s -> %s" % (name, bel))
 
+# Quarter-phase stages
+# The quarter-phase samplers feed a second synchronizer stage, a stage that
+# retimes the falling-edge copy to the rising edge in half a clk_dp90 cycle,
+# and the near flag. Left free with the legaliser's limit lifted, a retiming
+# flop landed 82 tiles from its source on seed 2 of run 57 (3.87 ns of route
+# in a half cycle of 4.07 ns). The second stages take FF1 of their samplers'
+# slices, the retiming flops FF0 of the next tile, and the near flag, with
+# the LUT on its input, slice A of the tile after that.
+QUARTER_STAGES = [("quarter_rise_gray", 2, "FF1"), ("quarter_fall_gray", 3, "FF1"),
+                  ("quarter_fall_retimed", 4, "FF0")]
+QUARTER_NEAR = "quarter_near_rise"
+
+for band, (tile_x, tile_y) in sorted(SAMPLER_TILES.items()):
+    if not any(sampler_cells[band].values()):
+        continue
+    for group, offset, flop in QUARTER_STAGES:
+        prefix = "%s.elastic.%s_TRELLIS_FF_Q" % (band, group)
+        names = []
+        for name, cell in ctx.cells:
+            if cell.type == "TRELLIS_FF" and name.startswith(prefix):
+                names.append(name)
+        if len(names) != len(SAMPLER_SLICES):
+            raise RuntimeError("floorplan: %s.elastic.%s has %d flops, the plan has %d" % (
+                band, group, len(names), len(SAMPLER_SLICES)))
+        for name, slice_name in zip(sorted(names), SAMPLER_SLICES):
+            bel = "X%d/Y%d/SLICE%s.%s" % (tile_x + offset, tile_y, slice_name, flop)
+            ctx.cells[name].setAttr("BEL", bel)
+            print("floorplan: %s -> %s" % (name, bel))
+    near = []
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_FF" and name.startswith("%s.elastic.%s_TRELLIS_FF_Q" % (band, QUARTER_NEAR)):
+            near.append((name, cell))
+    if len(near) != 1:
+        raise RuntimeError("floorplan: %d flops found for %s.elastic.%s, 1 expected" % (len(near), band, QUARTER_NEAR))
+    io_placement.fix_flop(near[0][0], near[0][1], "X%d/Y%d/SLICEA" % (tile_x + 5, tile_y))
+
 # Link divider phase detector
 # The link toggle must reach both detector samplers well inside the phase
 # window that the routed crossing check derives (1.57 ns after its clk_link
