@@ -172,6 +172,16 @@ budget, which release 2.1 already exceeded with 8,966.
 ``make budget`` on that netlist passes, with 1,532 to 1,539 LUT4 and 2,237
 flip-flops a decimation chain, 6 DP16KD and 5 MULT18X18D.
 
+With these flip-flops (78 % of the device) HeAP's legaliser found no site for
+some flip-flops of the ADC bands, so the two delay lines of each NCO mixer,
+the band samples (12 cycles) and the tag (16 cycles), were moved from
+flip-flops to LUT RAM. That frees 380 flip-flops a chain for 8
+TRELLIS_DPR16X4. ``make synth`` of commit 8fbb745 reports 55,725 LUT4,
+62,246 flip-flops (74 %), 78 DP16KD and 106 MULT18X18D. The mixer lies
+outside the decimator, so ``make budget`` on that netlist gives 1,533 to
+1,537 LUT4 and 2,237 flip-flops a chain, 6 DP16KD and 5 MULT18X18D, and
+passes.
+
 6 Checks
 ========
 
