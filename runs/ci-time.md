@@ -73,3 +73,22 @@ not strictly one. The longest steps were sim-short 955 s, dsp-est 830 s,
 model 822 s, adc-band 673 s, mem-reg 648 s and synth 594 s, which followed
 by the netlist checks, the flop move proof (199 s) and the drawn faults
 (141 s) made the netlist lane about 1,000 s long.
+
+## CI runs 60 and 61: the reset and restore cases and the mixer check
+
+CI run 60 on a clean clone of commit c6b1c74 (the FIFO reset and lane reload
+mend with its three new top-level cases) with an empty HOME ended
+`ci: 31 passed, 1 failed`. The link suite failed: the planted fault of the
+new `link_resets` case was named `link_write_reset_overflow.sed`, and
+`tb/unit/run_tb_link.sh` takes every `tests/cases/link_*.sed` as one of its
+own planted faults, which its unit testbench cannot catch. The file was
+renamed `top_link_reset_overflow.sed` (commit 217c600). The short set, with
+the four new runs and their three planted faults, took 934 s in that run
+beside the first full-device trials.
+
+CI run 61 on a clean clone of commit 83298ae with an empty HOME passed,
+`ci: 33 passed, 0 failed`, in 12 min 58 s, with the new step mixer-delay
+(42 s). It ran beside four nextpnr seeds of run 59 and two 4 s suppression
+simulations (load average up to 38 on 15 cores), so it is not a measurement
+alone. The longest steps were sim-short 777 s, model 548 s, dsp-est 544 s,
+synth 447 s, mem-reg 433 s and adc-band 418 s.
