@@ -7,9 +7,11 @@ clock and a frame pair. A HyperRAM captures any two carriers for 60 ms and
 the host reads it back over the SPI register bus. Each channel filter has 40
 taps, and the HyperRAM read strobe is calibrated at power-up. The device is
 the LFE5U-85F-8BG381, built with Yosys and nextpnr-ecp5. Release 2.1
-meets every clock on all four release seeds with 0.3 ns of `clk_dp` margin,
-delays the HyperRAM read bytes as well as the strobe, and holds the 60 dB
-image suppression with margin through a slow-mode boost of the estimator.
+(commit 9f970f0) met every clock on all four release seeds with 0.3 ns of
+`clk_dp` margin, delays the HyperRAM read bytes as well as the strobe, and
+holds the 60 dB image suppression with margin through a slow-mode boost of
+the estimator. The tree now holds the split tap set of release 3.0, which is
+not finished, and its Status figures are those of runs 56 to 59 below.
 
 The datasheet is `doc/specification.rst`; `doc/interface.rst` gives what is
 seen at every port and register, `doc/pinout.rst` the pin and bank plan,
@@ -84,8 +86,7 @@ host writes, commits per band through the configuration bundle and can read
 back as a snapshot of S. It also names the HyperRAM part. The RTL, the
 bit-exact model, the top-level cases and the host tool are in the tree, and
 the following table gives what has been run on them. The full-device
-implementation of this RTL has not been run, so the timing, crossing and
-io-timing figures of the Status table below are those of the release 2.1 RTL.
+figures of this RTL are in the Status table below.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -98,10 +99,10 @@ io-timing figures of the Status table below are those of the release 2.1 RTL.
 | Host calibration procedure | tool, float-model backend and datasheet built | `host/rfe_calibrate.py`, `doc/calibration.rst` (1.83 s a band at the pair-alone share), `tests/test_calibration.py` 13 passed and four planted faults, `model.calibration_runs check` 7 passed; not run on the bit-exact model or the RTL (known issue 47) |
 | 60 dB with C from the procedure under skew and corner offset, drift limits | met in the float model only (832 runs, 0 dB pair lowest 61.3 dB, mean 67.5 to 67.8 dB); RTL not run | known issue 47 |
 | Closure on four seeds with 0.3 ns of clk_dp slack | not run on this RTL; the whole datapath out of context reached 110.46 and 112.83 MHz on clk_dp against 122.03 MHz for release 2.1, the estimator alone 135.80 to 142.39 MHz | known issues 46 and 51, `runs/ooc-dsp-est.md` |
-| Resources | 55,301 LUT4 and 65,282 flip-flops in `make synth` (+2,504 and +3,171), two more MULT18X18D, no block RAM | `doc/budget.rst` section 5, known issue 52 |
-| Named HyperRAM part | S80KS2562 (256 Mb, 1.8 V); figures from its data sheet, `make io-timing` recomputed on release run 51 routes | `runs/hyperram-part.md`, known issue 10 |
+| Resources | 55,725 LUT4 and 62,246 flip-flops in `make synth` of commit 8fbb745, two more MULT18X18D, no block RAM; the split tap set added 2,504 LUT4 and 3,171 flip-flops, and the NCO delay lines moved to LUT RAM then freed 3,040 flip-flops | `doc/budget.rst` section 5, known issue 51 |
+| Named HyperRAM part | S80KS2562 (256 Mb, 1.8 V); figures from its data sheet; `make io-timing` on the routes of run 57 passes on all four seeds (least margins 0.601, 0.585, 0.551 and 0.551 ns against 0.25 ns) | `runs/hyperram-part.md`, `runs/full-device.md` run 57, known issue 10 |
 | Synthesis move proved on every unit that it touches | met: 196 of 196 moved flops in proved units | `make prove-flop-mapping` (CI), `runs/flop-move-proof.md` |
-| CI within about 20 minutes alone | met once, not strictly alone | CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
+| CI within about 20 minutes alone | met once, not strictly alone | CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 61 (33 checks): 12 min 58 s beside place and route and two suppression runs; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
 
 ## Status
 
@@ -322,12 +323,11 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 47. The calibration procedure (`host/rfe_calibrate.py`, Host Calibration of the Image Taps) runs only on its float-model backend, which has no decimation chain, AGC, level correction or NCO restart. There, every tap record and long window of the suppression stimulus stays at or above 60 dB from its convergence time with C from the procedure, over 13 mismatch cases (skew of 0, 10 and 50 ps and corner offset of 0, 1 and 5 %, both signs, alone and four combined) and 16 seeds (0 dB pair lowest 61.3 dB, mean 67.5 to 67.8 dB), a retune from 15 to 40 MHz holds 64.8 dB or more, and the drift limits are 1.31 ps and 0.072 % at 40 MHz to 8.04 ps and 0.285 % at 6 MHz (Reference Model Results, section Host calibration of C). The runs were 1 to 4 s long instead of 35 s, with one calibration a case. Not built or run: backends for the bit-exact model and the RTL, the 4 s RTL runs of seeds 21 to 24 with C from the procedure run on the RTL, and the other band held at 60 dB during a calibration in RTL.
 48. The level study (`model/level_study.py`, `doc/level_range.rst`, Reference Model Results section Input level range) fixes M_REF at 12: in the float model, with LEVEL 1, the convergence times and 60 dB hold on every pair ratio for pair levels from -48 to -12 dBFS at the ADC (36 dB), at both ends and at the worst points within a 6 dB step, on 16 seeds (0 dB pair held from 1.40 s, lowest 62.4 dB; LEVEL 0 misses at -33.82 dBFS with 59.3 dB). The RTL table and the bit-exact model are still built with M_REF 8, the bit-exact chain was not run over the range, and the level range section is not yet part of the datapath datasheet. The runs were 1 to 5 s long, ADC clipping is not modelled and an ideal 12-bit ADC sets the bottom of the range.
 49. NCO words and C written before one COMMIT do not switch at one frame start, as design review case M2 asks. Each NCO_FREQ write changes the configuration bundle and is sent at once, and a COMMIT comes at least 3.9 us later over SPI at 12.5 MHz, so the NCO words switch at an earlier frame start than C. The pair is cancelled with the old placement's C for the outputs between, and the top-level cases check each switch at its own frame start. The fix, holding a band's NCO words in the bundle until its commit, is not built.
-50. In dry runs of `top_split_resets` on the release 2.1 RTL, the estimator resets set the estimator error bits of both bands in one slot, where the datasheet says that slots are unaffected, and which reset did it depended on the simulator's event order. The cause was not found. The case on the release 3.0 RTL (split run 1) was equal to the model in every slot, which does not show that the cause is gone.
-51. The whole datapath out of context reached 110.46 and 112.83 MHz on `clk_dp` against 122.03 MHz for release 2.1 on one seed, on the same `test_mode` to `slot_payload` path (`runs/ooc-dsp-est.md`). Whether this is placement spread or the added cells is not known, and the full device was not placed and routed, so the four-seed timing, the routed crossing delays and the feed multiplier blocks (X96/Y10 and X58/Y58) are untried.
-52. The change adds 2,504 LUT4 and 3,171 flip-flops to the design (55,301 LUT4 and 65,282 flip-flops in `make synth`), about 880 LUT4 a band and 743 in the register file, where the plan expected a few hundred LUTs (`doc/budget.rst` section 5).
-53. A register reset while a commit crosses breaks the one-commit rule: COMMIT_BUSY can read 0 before the earlier bundle is applied, the datapath may switch C at up to two frame starts, and the pending-set assertion reports it. No test places a register reset there, nor a SNAP while a snapshot is in flight or across an estimator reset. Two SNAP writes of a band while its estimator is held in reset cancel each other, and DONE then stays 0 until a further SNAP.
-54. The tap store models (`make model`) were not extended: neither the clear operations in the update pipeline nor the split words and their commit are modelled, and the model checking that the requirements ask for before the RTL of a pipeline change was not done for them (`doc/spec_tap_protocol.rst` section 6).
-55. The active set of C turns by one word at every copy and relies on the reload at the first publish after a reset to realign after a reset in the middle of a publish. `tb_dp_est` releases the estimator reset on 24 consecutive edges and checks four restart banks a band, but no check confirms that one of its resets fell among the copy operations.
-56. In `tb_dp_est` both carriers of pair 0 of each band get equal AGC codes, so the smaller-code select of the feed is exercised only on pair 1, and its planted fault sits on pair 1.
-57. A crossing row names a register by the net name that synthesis chose: the falling-edge STOP register of the link divider is now named after the ECLK stop net, and a second row covers that name. Any later change can move such a name again, which `make crossings-netlist` then reports as an unlisted arc.
-58. `tests/run_dsp_est_units.sh` now builds ten Verilator testbenches (nine planted faults of `tb_dp_est`, three at a time) and runs 17 more Icarus simulations, which lengthens the `dsp-est` step of CI; its time on the CI machine has not been measured.
+50. The whole datapath out of context reached 110.46 and 112.83 MHz on `clk_dp` against 122.03 MHz for release 2.1 on one seed, on the same `test_mode` to `slot_payload` path (`runs/ooc-dsp-est.md`). Whether this is placement spread or the added cells is not known, The full device does better (Status table), and band A's feed multiplier was moved to X96/Y34 (`doc/floorplan.rst` section 3.3).
+51. The split tap set adds 2,504 LUT4 and 3,171 flip-flops to the design, about 880 LUT4 a band and 743 in the register file, where the plan expected a few hundred LUTs. At 65,283 flip-flops (78 %) HeAP's legaliser found no site for some flip-flops of the ADC bands (release run 56), so the NCO delay lines were moved to LUT RAM, which frees 3,040 flip-flops; `make synth` of commit 8fbb745 gives 55,725 LUT4 and 62,246 flip-flops (`doc/budget.rst` section 5). The mixer with LUT RAM is compared with its flop form by `make check-mixer-delay` (CI) over 200,000 cycles of random input, every output in every cycle equal, and through the bit-exact datapath comparisons; this is a simulation, not a proof.
+52. A register reset while a commit crosses breaks the one-commit rule: COMMIT_BUSY can read 0 before the earlier bundle is applied, the datapath may switch C at up to two frame starts, and the pending-set assertion reports it. No test places a register reset there, nor a SNAP while a snapshot is in flight or across an estimator reset. Two SNAP writes of a band while its estimator is held in reset cancel each other, and DONE then stays 0 until a further SNAP.
+53. The tap store models (`make model`) were not extended: neither the clear operations in the update pipeline nor the split words and their commit are modelled, and the model checking that the requirements ask for before the RTL of a pipeline change was not done for them (`doc/spec_tap_protocol.rst` section 6).
+54. The active set of C turns by one word at every copy and relies on the reload at the first publish after a reset to realign after a reset in the middle of a publish. `tb_dp_est` releases the estimator reset on 24 consecutive edges and checks four restart banks a band, but no check confirms that one of its resets fell among the copy operations.
+55. In `tb_dp_est` both carriers of pair 0 of each band get equal AGC codes, so the smaller-code select of the feed is exercised only on pair 1, and its planted fault sits on pair 1.
+56. A crossing row names a register by the net name that synthesis chose: the falling-edge STOP register of the link divider is now named after the ECLK stop net, and a second row covers that name. Any later change can move such a name again, which `make crossings-netlist` then reports as an unlisted arc.
+57. `tests/run_dsp_est_units.sh` now builds ten Verilator testbenches (nine planted faults of `tb_dp_est`, three at a time) and runs 17 more Icarus simulations, which lengthens the `dsp-est` step of CI; its time on the CI machine has not been measured.

@@ -2171,3 +2171,169 @@ suppression simulation alone.
 
 The run took 287 minutes, its suppression lane being the longest, and
 ended `release: PASS, 17 passed, 0 failed`.
+
+## Release run 56 (commit 404322d), release 3.0 RTL, placement stopped
+
+`make release` on a clean clone of commit 404322d with `build/` empty and an
+empty HOME. It is the first full-device run of the split tap set RTL, and it
+carries the mend of the FIFO reset counts and of the DELAY write during a
+lane reload. Synthesis gave 55,290 LUT4 and 65,286 flip-flops (78.1 %).
+
+HeAP stopped in its first strict legalisation on all four seeds, each on a
+flop of the ADC bands:
+
+```
+ERROR: Unable to find legal placement for cell 'adc_a.sts_status_TRELLIS_FF_Q_5' of type
+'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+so timing, crossings, detector, io-timing and the bitstream failed for want
+of a report. The lanes that do not read the routed design gave sim-full 171
+of 171, sim-gate 1 of 1, model 2 of 2, model-bad 7 of 7 and
+sim-suppression-bad 7 of 7 carriers failing as it must. sim-icarus failed
+because Icarus refused the testbench (`lock_seen` used before its
+declaration, which Verilator accepts), and coverage failed on nine coverage
+files of the split and reset cases that its lists did not name (merged 92.1
+%, 2,945 of 3,196 lines). Both were put right in commit 3b8caaf. The run
+ended `release: FAIL, 9 passed, 8 failed`.
+
+The 4 s suppression case of stimulus seed 21 simulated in 2 h 15 min and
+passed: every tap snapshot of every carrier at or above 60 dB from the
+convergence time of its pair ratio and every long window at or above 60 dB
+with a floor of 70 dB or more (173 minutes with its measure). The 0 dB pair
+was lowest at 65.5 dB and 68.9 dB in the mean, plus and minus 20 dB 64.4 dB,
+the +40 dB pair 67.7 dB, and the long windows 67.0 dB or more with floors of
+77.9 dB or more, the figures of release run 51, as they must be with C at
+zero and the level correction off in the case.
+
+### Cause of the placement stop
+
+Before this run, a clean clone of commit c62ff36 (split tap set without the
+mends) had stopped the same way on the CK enable register, which the
+floorplan kept in a region of ten tiles around the CK pin. The trials that
+followed were run on single seeds of one netlist each, beside the release
+lanes, and the first legalisation decides each of them within about five
+minutes. They are given in the following table.
+
+| Trial | Netlist (flip-flops) | Change | Seeds | First legalisation |
+|---|---|---|---|---|
+| A | c62ff36 (65,283) | none | 1 to 4 | stopped on `capture.controller.io_ck_enable` |
+| B | same | band A feed multiplier at X96/Y34 instead of X96/Y10 | 1 | stopped on the same register |
+| C | same | B, and the enable fixed at X83/Y2 slice C | 1, 2 | bel refused by nextpnr |
+| D | same | B, and the enable fixed at X83/Y3 slice A | 1, 2 | stopped on ADC flops (`adc_b.adc_reset.rst_out`, `adc_a.sts_status`) |
+| E | same | D, `--placer-heap-no-ctrl-set` | 1, 2 | stopped on the same flops |
+| F | same | D, HeAP beta 0.8 and 0.7 | 1, 2 | stopped on the same flops |
+| G | same | D, feed multipliers left to the placer | 1, 2 | stopped on `adc_a.sts_status` |
+| H | same | D, start detector samplers not fixed | 1, 2 | stopped on ADC flops |
+| I | same | D, static placer | 1 | second strict legalisation ran over 30 minutes, stopped |
+| J | same | D, `--placer-heap-cell-placement-timeout 0` | 1, 2 | passed (192 to 270 s), iterations of 100 to 360 s after it |
+| K | register file C sets tied to zero (63,354) | D | 1, 2 | passed, iterations of 96 to 179 s |
+| L | estimator pending set removed (64,636) | D | 1, 2 | stopped on ADC flops |
+| M | shadow sets shrunk to one word (63,670) | D | 1, 2 | stopped on ADC flops |
+| N | L and M (63,540) | D | 1, 2 | stopped on ADC flops |
+| O | 404322d (65,286) | C sets of the register file kept right of X64 | 1, 2 | stopped on ADC flops |
+| P | NCO delay lines in LUT RAM (62,246) | D | 1 to 4 | seed 4 passed, seeds 1 to 3 stopped on ADC flops |
+
+The stop does not follow the flop count alone: trial K passed with 63,354
+flip-flops and trial P stopped on three seeds with 62,246, about the count of
+release 2.1 (62,111), which passed on all four seeds. The flops it stops on
+are small control sets of the ADC bands (status, crossing, reset synchronizer
+and elastic buffer registers) on the left edge, where ADC logic, the left
+chains and the register-domain logic meet, and the legaliser never rips up a
+flop of another control set to make room. Trial J shows that the cells can be
+placed when the legaliser is given more attempts.
+
+Four changes were kept. The CK enable register is fixed beside its relaunch
+registers (commit 404322d, trial D), band A's feed multiplier stays at X96/Y34
+(trial B), the NCO delay lines use LUT RAM (commit 1e5d683, trial P), which
+frees 3,040 flops, and HeAP's per-cell limit is lifted, with a seed stopped
+after three hours instead of 90 minutes (commit 8fbb745).
+
+## Run 57 (commit 8fbb745), implementation of the release 3.0 RTL
+
+`make synth pnr` on a clean clone of commit 8fbb745, then `make timing
+crossings detector io-timing bitstream placement-figures sim-gate` on its
+result, beside the simulation lanes of release run 56 and run 58.
+Synthesis gave 55,725 LUT4, 62,246 flip-flops (74.4 %), 78 DP16KD and 106
+MULT18X18D. Every seed passed HeAP's first legalisation (83 to 174 s), and
+HeAP finished in 15 to 20 iterations. Router1 took 1,486 to 2,197 s.
+
+| Seed | clk_dp MHz (setup ns) | clk_dp90 MHz (setup ns) | clk_est MHz | clk_adc_a MHz (setup ns) | Verdict |
+|---|---|---|---|---|---|
+| 1 | 131.01 (0.505) | 152.91 (1.597) | 120.67 | 152.25 (1.569) | met |
+| 2 | 127.71 (0.308) | 117.12 (-0.401) | 114.57 | 127.42 (0.289) | clk_dp90 missed |
+| 3 | 133.42 (0.643) | 180.70 (2.603) | 120.55 | 145.22 (1.251) | met |
+| 4 | 134.32 (0.693) | 139.70 (0.979) | 106.02 | 134.93 (0.726) | met |
+
+Hold was met on every clock of every seed (0.327 ns or more). The clk_dp90
+miss of seed 2 is a half-cycle path from a falling-edge quarter-phase stage
+to its retiming flop, which the legaliser placed 82 tiles away:
+
+```
+negedge clk_dp90 -> posedge clk_dp90
+  clk-to-q 0.395 adc_b.elastic.quarter_fall_gray_TRELLIS_FF_Q_3     [63, 88]
+  routing  3.874 -> adc_b.elastic.quarter_fall_retimed_TRELLIS_FF_Q_3 [27, 42]
+```
+
+The routed crossing check of seed 1 found one fault: band A's write pointer
+reached its 16 samplers with a spread of 0.526 ns, which leaves -0.002 ns if
+the PLL's FPHASE adds no offset (0.676 ns with it). Release 2.1 had 0.30 and
+0.45 ns. The detector check itself passed (spread 0.53 and 0.32 ns against
+1.0 ns). The quarter-phase stages are fixed beside their samplers from
+commit 83298ae on, and run 59 repeats the implementation with that change.
+The placement picture `placement-seed1.png` now shows seed 1 of this run.
+
+## Run 58 (commit 3b8caaf), simulation lanes of the release 3.0 RTL
+
+The simulation lanes of `make release` were run on a clean clone of commit
+3b8caaf, whose RTL and flow equal those of run 57, with `flow/release_check.py`
+as in the release, beside runs 56 and 57: sim-full, sim-icarus, model and
+model-bad in one lane, coverage and coverage-bad in another, and the two
+suppression cases in lanes of their own. sim-full passed 171 of 171 (44
+min), sim-icarus 1 of 1, model 2 of 2 and model-bad 7 of 7. Coverage passed
+at 93.2 % of RTL lines (2,985 of 3,203, 49 min), and both of its bad inputs
+failed as they must. sim-suppression-bad failed all 7 carriers, as it must.
+The 4 s suppression case of stimulus seed 21 passed in 151 minutes with its
+measure. Every tap figure and every long-window figure that it printed is
+equal to that of release run 56 on the RTL with flop delay lines, as the
+mixer comparison expects. The run's summary ended `release: PASS, 8
+passed, 0 failed` for these eight checks.
+
+
+## Run 59 (commit 83298ae), implementation with the quarter-phase stages fixed
+
+The same flow as run 57 on a clean clone of commit 83298ae, whose floorplan
+also fixes the quarter-phase stages of each elastic buffer beside their
+samplers. Synthesis gave the netlist of run 57. HeAP took 677 to 915 s and
+router1 1,168 to 2,870 s (seed 1, beside CI run 61 and two suppression
+simulations).
+
+| Seed | clk_dp MHz (setup ns) | clk_dp90 MHz | clk_adc_a MHz (setup ns) | clk_adc_b MHz (setup ns) | Verdict |
+|---|---|---|---|---|---|
+| 1 | 122.43 (-0.030) | 299.22 | 149.99 (1.470) | 134.10 (0.680) | clk_dp missed |
+| 2 | 124.88 (0.130) | 297.09 | 120.09 (-0.190) | 123.56 (0.044) | clk_adc_a missed, clk_dp short of 0.3 ns |
+| 3 | 130.92 (0.500) | 270.20 | 144.95 (1.238) | 151.31 (1.528) | met |
+| 4 | 124.15 (0.083) | 280.66 | 157.04 (1.769) | 143.02 (1.145) | clk_dp short of 0.3 ns |
+
+Every quarter-phase path now has 4.4 ns of slack or more, and hold was met
+on every clock of every seed (0.408 ns or more). The routed crossing check
+of seed 1 passed (2,020 routed arcs in 39 clock pairs, 0 faults), and
+`make io-timing` passed on all four seeds, least margins 0.585, 0.534, 0.551
+and 0.534 ns in the S80KS2562's window. The bitstream of seed 1 packs
+(1,513,053 bytes), but seed 1 misses `clk_dp`, so the run does not close.
+
+The worst paths lie in route, not logic. Seed 1's worst `clk_dp` path runs
+from a link slot copy register at X85/Y47 to the link write side's phase
+check at X84/Y76 (8.17 ns, 6.19 ns of it route over 19 steps). Seed 4's runs
+from the band B feed's `ok_history` at X93/Y35 through six LUTs of its
+grant logic at X91/Y72. Seed 2's `clk_adc_a` miss starts at band A's reset
+synchronizer output, which HeAP's legaliser left at X97/Y37, 78 columns from
+the band's capture logic (4.5 ns of route to its first LUT). On seeds 2 to
+4 of run 57 and seed 2 of this run the same synchronizer lay at X97 to
+X118, and band B's at X30 to X51. Both are asynchronous-set flops with a
+control set of their own, the kind of flop that the legaliser could not
+place without the limit lifted. A floorplan that fixes both synchronizers
+between their band's capture logic and elastic buffer was prepared, but band B's
+tile lay in a block RAM row (nextpnr refused the bel on every seed) and
+it was not run again, so the closure of all four seeds with 0.3 ns of
+`clk_dp` slack stays open on this RTL.
