@@ -98,7 +98,7 @@ figures of this RTL are in the Status table below.
 | Level correction (EST_STEP.LEVEL, K[m]) | built in RTL and model with M_REF 8; the float study fixes M_REF 12 and a 36 dB range | `tb_dp_est` checks v of every entry with LEVEL on and off; `model/level_study.py` runs D to F (known issue 48) |
 | Host calibration procedure | tool, float-model backend and datasheet built | `host/rfe_calibrate.py`, `doc/calibration.rst` (1.83 s a band at the pair-alone share), `tests/test_calibration.py` 13 passed and four planted faults, `model.calibration_runs check` 7 passed; not run on the bit-exact model or the RTL (known issue 47) |
 | 60 dB with C from the procedure under skew and corner offset, drift limits | met in the float model only (832 runs, 0 dB pair lowest 61.3 dB, mean 67.5 to 67.8 dB); RTL not run | known issue 47 |
-| Closure on four seeds with 0.3 ns of clk_dp slack | not run on this RTL; the whole datapath out of context reached 110.46 and 112.83 MHz on clk_dp against 122.03 MHz for release 2.1, the estimator alone 135.80 to 142.39 MHz | known issues 46 and 51, `runs/ooc-dsp-est.md` |
+| Closure on four seeds with 0.3 ns of clk_dp slack | not met: run 57 met every clock on seeds 1, 3 and 4 with 0.505 to 0.693 ns of clk_dp slack and missed clk_dp90 on seed 2; run 59 met every clock on seed 3 only; HeAP's legalisation limit had to be lifted for the design to place at all | known issues 46 and 58, `runs/full-device.md` runs 56, 57 and 59 |
 | Resources | 55,725 LUT4 and 62,246 flip-flops in `make synth` of commit 8fbb745, two more MULT18X18D, no block RAM; the split tap set added 2,504 LUT4 and 3,171 flip-flops, and the NCO delay lines moved to LUT RAM then freed 3,040 flip-flops | `doc/budget.rst` section 5, known issue 51 |
 | Named HyperRAM part | S80KS2562 (256 Mb, 1.8 V); figures from its data sheet; `make io-timing` on the routes of run 57 passes on all four seeds (least margins 0.601, 0.585, 0.551 and 0.551 ns against 0.25 ns) | `runs/hyperram-part.md`, `runs/full-device.md` run 57, known issue 10 |
 | Synthesis move proved on every unit that it touches | met: 196 of 196 moved flops in proved units | `make prove-flop-mapping` (CI), `runs/flop-move-proof.md` |
@@ -106,38 +106,38 @@ figures of this RTL are in the Status table below.
 
 ## Status
 
-Figures come from release run 51, made by `make release` on a clean clone of commit 9f970f0 (Release 2.1 below, `runs/full-device.md`), unless a line names another run, and describe the release 2.1 RTL. The release 3.0 RTL in the tree has not been placed and routed (Release 3.0 in progress above). CI (`.ci/run`, empty HOME) passed 32 of 32 checks on a clean clone of commit 1bd795b in 16 min 44 s (CI run 55, `runs/ci-time.md`); the commits after it change documents and run records only.
+The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM). They come from four runs on clean clones with an empty HOME (`runs/full-device.md`): release run 56 (`make release` on commit 404322d, whose placement stopped on every seed), run 57 (implementation lanes on commit 8fbb745), run 58 (simulation lanes on commit 3b8caaf, whose RTL and flow equal 8fbb745's) and run 59 (implementation lanes on commit 83298ae, which fixes the quarter-phase stages beside their samplers). No single run has passed every release check on this RTL. The commits after 83298ae change documents, run records and this file only. CI (`.ci/run`, empty HOME) passed 33 of 33 checks on a clean clone of commit 83298ae in 12 min 58 s (CI run 61, `runs/ci-time.md`). Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
 
-The split tap set of release 3.0 image cancellation (commit a4cdf34 on) has not been through a release run, so the table below is still that of release 2.1. Its unit checks, the datapath comparisons with the model and the crossing check pass, and known issues 37 to 46 list what is open.
+`flow/untie_dsp.py` and `flow/router_arcs.py`, the router diagnostics of run 24, lie outside the build and CI and were last run at commit f093e5d.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Pin, bank and clock plan on the LFE5U-85F-8BG381 | met | `doc/pinout.rst`, `doc/clocking.rst`; `make pins` finds 0 faults, and ten bad LPFs each fail (`make test-pins`) |
 | Whole design packs on the final pins | met | `make pack-check` (CI) |
-| Every clock met, hold too, on all four release seeds, with 0.3 ns of clk_dp setup slack on each | met: clk_dp 132.10, 130.50, 141.38 and 132.96 MHz against 122.88 MHz (0.568, 0.475, 1.065 and 0.617 ns of setup slack), every other clock 0.516 ns of setup slack or more, hold met on every clock of every seed (0.327 ns or more), all ten global clocks routed; router1 978 to 1,139 s beside CI (600 to 697 s on the same placements in release run 50); the margin rests on these placements (known issue 1) | `make release` (`timing: pass, every clock met on all 4 seeds`), `runs/full-device.md` release run 51 |
-| Write pointer arrival at the start detector's samplers within 1.0 ns (review case Q1) | met on the committed seed (0.30 and 0.45 ns) | `make detector` |
-| Routed crossings within their bounds | met on the committed seed: 1,364 routed arcs in 39 clock pairs with 0 faults (the DQ DELAYF paths from clk_mem listed as static), 13 gearing reset arcs at 0.717 to 1.233 ns against 8.14 ns, link divider detector 0.599 ns from its nearer threshold, with the device figures marked assumed (known issues 8 and 34) | `make crossings` (`routed delays: pass, 0 faults`), `make crossings-netlist` (CI) |
-| External interface timing on the routed design | met on all four seeds: the HyperRAM read has a passing calibration setting at every strobe insertion from 0 to 4 ns and tap size from 16.7 to 33.3 ps, the chosen one 0.334 ns or more from either end of its run (0.417, 0.384, 0.417 and 0.334 ns) in the window 1.05 to 3.968 ns of the memory figures assumed then; with the S80KS2562's figures (window 0.65 to 4.368 ns, enable limit 1.946 ns) the same routes give 0.618, 0.585, 0.618 and 0.534 ns, recomputed outside a run and to be checked by the next full-device run (`runs/hyperram-part.md`); SPI routes 0.150 ns against 8.500 ns, IRQ_N 0.100 ns from its I/O register, DQ enables 0.813 ns against 1.450 ns; the DELAYF tap size and tap-0 delay are assumed (known issue 32) | `make io-timing` (`io_timing: pass on seed 1 2 3 4`) |
+| Every clock met, hold too, on all four release seeds, with 0.3 ns of clk_dp setup slack on each | not met (known issue 58). Run 57: seeds 1, 3 and 4 met every clock with clk_dp 131.01, 133.42 and 134.32 MHz (0.505, 0.643 and 0.693 ns of slack); seed 2 met clk_dp at 127.71 MHz (0.308 ns) but missed clk_dp90 (117.12 MHz, a quarter-phase retiming flop placed 82 tiles away). Run 59, with the quarter-phase stages fixed: seed 3 met every clock (clk_dp 130.92 MHz, 0.500 ns); seed 1 missed clk_dp (122.43 MHz), seed 2 missed clk_adc_a (120.09 MHz) and seeds 2 and 4 kept only 0.130 and 0.083 ns of clk_dp slack. Hold met on every clock of every seed of both runs (0.327 ns or more). Router1 1,168 to 2,870 s | `make timing` in runs 57 and 59 (`timing: FAIL, missed on seed 2, met on seed 1, 3, 4` and `missed on seed 1, 2, 4, met on seed 3`) |
+| Write pointer arrival at the start detector's samplers within 1.0 ns (review case Q1) | met on the committed seed of both runs (run 57: 0.53 and 0.32 ns; run 59 passed) | `make detector` |
+| Routed crossings within their bounds | met on seed 1 of run 59: 2,020 routed arcs in 39 clock pairs with 0 faults, link divider detector 0.599 ns from its nearer threshold, with the device figures marked assumed (known issues 8 and 34); on seed 1 of run 57 one fault, band A's write pointer spread of 0.526 ns leaving -0.002 ns of margin if the PLL's FPHASE adds no offset | `make crossings` (`routed delays: pass, 0 faults` in run 59), `make crossings-netlist` (CI) |
+| External interface timing on the routed design | met on all four seeds of runs 57 and 59 with the S80KS2562's figures (window 0.65 to 4.368 ns, enable limit 1.946 ns): the HyperRAM read has a passing calibration setting at every strobe insertion from 0 to 4 ns and tap size from 16.7 to 33.3 ps, the chosen one 0.534 ns or more from either end of its run (run 57: 0.601, 0.585, 0.551 and 0.551 ns; run 59: 0.585, 0.534, 0.551 and 0.534 ns); SPI routes 0.150 ns against 8.500 ns, IRQ_N 0.100 ns from its I/O register, DQ enables 0.813 ns against 1.946 ns; the DELAYF tap size and tap-0 delay are assumed (known issue 32) | `make io-timing` (`io_timing: pass on seed 1 2 3 4`) |
 | HyperRAM read calibrated at power-up over the delays that are not known | met in simulation: the signed setting (strobe or DQ delays) found and centred at every point from 0 to 4 ns of insertion at 16.7 to 33.3 ps taps (34 of 34 points on the seed 2 routes of the read-delay run, least margin 0.551 ns in the S80KS2562's window of 0.65 to 4.368 ns, 0.351 ns in the 1.05 to 3.968 ns of release 2.1), no-passing-setting case flagged, nine planted faults caught (`runs/hyperram-part.md`); tap size and DELAYF delay assumed (known issue 32) | `tb/unit/run_mem_cal.sh full`, short set in CI, `doc/interface.rst` section 4.3 |
 | Pattern from both ADC models to the link, word for word | met | top-level case `pattern` |
 | Capture of two carriers into HyperRAM and read-back over SPI at 12.5 MHz | met | top-level case `capture`; a full 921,600-sample capture by hand in `tb_capture` (Verilator, `-GLONG_CAPTURE=1`) |
 | HyperRAM set-up at power-up | met in simulation for the S80KS2562: CR0 written (0x8F1F, the part's reset value 0x8F2F with 6 clocks), read delays calibrated (MEM_CAL), ID read at the chosen setting into MEM_ID (0x0001_0E86), MEM_FAULT on a wrong ID (the 64 Mbit geometry 0x0C81), no strobe or no passing setting; the figures are the part data sheet's, some FPGA and board figures stay assumed (known issue 10) | `tb/unit/run_mem_reg.sh` (23 passed, `runs/hyperram-part.md`) with planted faults |
-| Every single-domain reset in mid-traffic, access in the first cycle after it | met | top-level cases `resets`, `dp_resets`, `reg_reset` and `top_carriers_dp_phase`, unit testbenches |
-| Requests that meet at ports and registers | specified for every case in `doc/interface.rst` section 7; tested at the top level except the cases listed with their reasons in its section 8 (known issue 14) | top-level cases `config_meet`, `config_replace`, `collisions`, `train_collisions` and `status_bits`, capture and ADC unit testbenches |
+| Every single-domain reset in mid-traffic, access in the first cycle after it | met; estimator and link resets at 16 random phases set no error flag and count no refused slot | top-level cases `resets`, `dp_resets`, `reg_reset`, `top_carriers_dp_phase`, `est_resets`, `est_resets_off` and `link_resets`, unit testbenches |
+| Requests that meet at ports and registers | specified for every case in `doc/interface.rst` section 7; tested at the top level except the cases listed with their reasons in its section 8 (known issue 14); a restore of the twelve DELAY words in one transaction at 8.9 and 12.5 MHz leaves every lane at its written tap | top-level cases `config_meet`, `config_replace`, `collisions`, `train_collisions`, `status_bits` and `delay_restore`, capture and ADC unit testbenches |
 | Lost ADC clock: other band undisturbed, flags, recovery without the host | met | top-level cases `stop` and `carriers` |
 | Latency under 3 us, equal for all carriers, repeating across resets and reloads | met within each band; two bands on either side of the start detector's step differ by one sample (known issue 7) | group delay of the linear-phase chain 1,690.704 ns (band A) and 1,687.704 ns (band B), 80 band samples; first response 1,039.664 and 1,036.664 ns at the case's fixed step phase (known issue 27); every carrier of a band equal and repeated across a datapath reset, restored START records and an ADC clock stop, in case `latency`; case `band_latency` |
 | Bit-exact match with the reference model | met | top-level case `carriers` (ADC models to link pins, configuration derived from the host writes, ADC drift, a start-up and a second datapath reset, a clock gap): 7,351 of 7,351 slots, 56 of them restart slots; with the datapath reset released while both bands run (`top_carriers_dp_phase`): 7,346 of 7,346; with an estimator reset alone, a link reset and a 24-cycle clock stop: 11,738 of 11,738; with 64-slot frames: 7,319 of 7,319; `tests/run_model_tests.sh` (CI): `dp_resets` 8,027 of 8,027 over sixteen resets, `dp_boost1`, `dp_boost3`, `dp_gear_limits` and the other datapath cases |
-| 60 dB image suppression against 0.5 dB and 3 degrees, held after convergence | met on stimulus seeds 21 to 24 in 4 s of bit-exact RTL: every tap snapshot of every carrier at or above 60 dB from the convergence time of its pair ratio (0 dB pair 61.7 to 65.5 dB, mean 67.1 to 68.9 dB against a 63 dB aim), every long window at or above 60 dB with floors of 77.8 dB or more (carrier 5 73.7 to 75.6 dB); in the float model over 16 noise seeds and 35 s every record at or above 60 dB, 0 dB pair lowest 61.3 dB (known issue 3) | `make sim-suppression` on seed 21 (release run 51: every snapshot and window at or above 60 dB, 0 dB pair lowest 65.5 dB, mean 68.9 dB); seeds 21 to 24 and the float runs in Reference Model Results (`runs/model-results.md`) |
+| 60 dB image suppression against 0.5 dB and 3 degrees, held after convergence | met on stimulus seed 21 in 4 s of bit-exact RTL, with C at zero: every tap snapshot and long window at or above 60 dB from the convergence time of its pair ratio, 0 dB pair lowest 65.5 dB and 68.9 dB in the mean against a 63 dB aim, floors 77.9 dB or more, in release run 56 and again in run 58 with the NCO delay lines in LUT RAM, every figure equal to those of release run 51; seeds 22 to 24 were run on release 2.1 only; in the float model over 16 noise seeds and 35 s every record at or above 60 dB, 0 dB pair lowest 61.3 dB (known issue 3); with skew and unequal I and Q filters and C from the calibration, float model only (known issue 47) | `make sim-suppression` (runs 56 and 58); Reference Model Results (`runs/model-results.md`) |
 | Adjacent-carrier rejection of at least 70 dB from 7.68 to 15.36 MHz, with the CIC | met, 80.2 dB (11.6 dB with the 32-tap filter of release 1.0) | `model/gen_coeffs.py --check`, which fails four bad coefficient files |
 | Ripple within 0.1 dB to 4.68 MHz, 110 dB from 10.68 MHz, CIC alias below -85 dBc | met, 0.064 dB, 114.7 dB and -85.7 dB | `model/gen_coeffs.py --check` |
-| Decimation chains grow by at most a tenth, within 5 multipliers and 8 block RAMs a chain | met on the netlist of release run 51: +7.0 to +7.6 % LUT4 and +9.4 % flip-flops a chain, 5 MULT18X18D and 6 DP16KD (known issue 31) | `make budget`, `doc/budget.rst` |
+| Decimation chains grow by at most a tenth, within 5 multipliers and 8 block RAMs a chain | met on the netlist of commit 8fbb745: +7.0 to +7.5 % LUT4 and +9.4 % flip-flops a chain, 5 MULT18X18D and 6 DP16KD (known issue 31) | `make budget`, `doc/budget.rst` |
 | NCO spurs below -85 dBc | met, worst -114.4 dBc in RTL, the same as on the 32-tap tree | `tests/check_nco_spurs.py` |
-| 90 % of RTL lines covered | met: all testbenches cover 92.8 % of RTL lines (2,779 of 2,995) | `make coverage` (release run 51) |
-| Four-state run with no unknown control output after reset | met (1 passed, 0 failed) | `make sim-icarus` |
-| Smoke test on the synthesized netlist | met (pattern case, 1 passed, 0 failed) | `make sim-gate` |
-| Protocol models of the tap store | met | `make model`: 2 passed; `make model-bad`: 7 passed |
+| 90 % of RTL lines covered | met: all testbenches cover 93.2 % of RTL lines (2,985 of 3,203) | `make coverage` (run 58) |
+| Four-state run with no unknown control output after reset | met (1 passed, 0 failed) in run 58; it failed in release run 56 because Icarus refused the testbench, which was put right | `make sim-icarus` |
+| Smoke test on the synthesized netlist | met (pattern case, 1 passed, 0 failed) in release run 56 and run 59 | `make sim-gate` |
+| Protocol models of the tap store | met for the release 2.1 protocol (`make model`: 2 passed; `make model-bad`: 7 passed, run 58); not extended to the split tap set (known issue 53) | `make model` |
 | Planted faults caught by CI | met | `tests/mutations.csv`: rows 3, 4 and 5 caught, rows 1 and 2 equivalent |
-| Bitstream packs | met for the committed seed 1, with all ten global clocks routed and every clock met (`ecppack --compress`, 1,475,940 bytes) | `make bitstream` |
+| Bitstream packs | packs for the committed seed 1 of run 57, which met every clock (1,508,722 bytes), and of run 59 (1,513,053 bytes), whose seed 1 misses clk_dp | `make bitstream` |
 
 ## Release 2.1
 
@@ -273,7 +273,7 @@ The per-seed setup and hold slack of every clock is in `runs/full-device.md` (re
 
 Each item is a missed target, a failing or missing test, or a weakness, with its reason.
 
-1. Every clock is met with hold on all four seeds of release run 51 (commit 9f970f0), and `clk_dp` keeps 0.475 to 1.065 ns of setup slack, against the 0.3 ns that the timing check now asks of every seed. The two misses of release run 43 were flops with a constant D input whose logic Yosys had folded into the set or reset; synthesis now moves the set, reset and enable logic of every such flop onto D (196 flops on this netlist, none left, 52 asynchronous synchronizer stages listed), and `make prove-flop-mapping` proves the design after the move equal to the design before it on every module that the move changes, which on commit 0410f9a is the flattened `rfe_top` holding all 196 moved flops (241,278 matched nets). The proof is an induction over two cycles with every net matched by name, so it takes both sides to start in the same state, models asynchronous set and reset as synchronous, treats block RAMs, multipliers, carry cells, I/O and clock primitives and kept modules as black boxes, and does not compare the stock steps of `synth_ecp5` after `map_ffs`. Each synthesis keeps the two designs (185 MB), and the proof folder takes 163 MB more. The check also fails when the move changes no cell, so an RTL that leaves no flop to move will need it changed. The worst `clk_dp` paths that remain are spread placement rather than logic depth: on run 48 an ADC elastic buffer's `write_near_rise` 2.38 ns from a seven-LUT read pointer update, a channel FIR delay-line DP16KD (4.10 ns clock to out) 47 rows from its word register, and on run 47 the estimator feed's six-LUT `tap_zero` decode spread over 23 rows, which left seed 2 with 0.001 ns. None was changed before the release, because any netlist change moves every placement, so the margin rests on these four placements. The result also rests on the HeAP placer and the per-chain DSP plan of `flow/floorplan.py`.
+1. On the release 2.1 RTL every clock is met with hold on all four seeds of release run 51 (commit 9f970f0; the release 3.0 RTL is known issue 58), and `clk_dp` keeps 0.475 to 1.065 ns of setup slack, against the 0.3 ns that the timing check now asks of every seed. The two misses of release run 43 were flops with a constant D input whose logic Yosys had folded into the set or reset; synthesis now moves the set, reset and enable logic of every such flop onto D (196 flops on this netlist, none left, 52 asynchronous synchronizer stages listed), and `make prove-flop-mapping` proves the design after the move equal to the design before it on every module that the move changes, which on commit 0410f9a is the flattened `rfe_top` holding all 196 moved flops (241,278 matched nets). The proof is an induction over two cycles with every net matched by name, so it takes both sides to start in the same state, models asynchronous set and reset as synchronous, treats block RAMs, multipliers, carry cells, I/O and clock primitives and kept modules as black boxes, and does not compare the stock steps of `synth_ecp5` after `map_ffs`. Each synthesis keeps the two designs (185 MB), and the proof folder takes 163 MB more. The check also fails when the move changes no cell, so an RTL that leaves no flop to move will need it changed. The worst `clk_dp` paths that remain are spread placement rather than logic depth: on run 48 an ADC elastic buffer's `write_near_rise` 2.38 ns from a seven-LUT read pointer update, a channel FIR delay-line DP16KD (4.10 ns clock to out) 47 rows from its word register, and on run 47 the estimator feed's six-LUT `tap_zero` decode spread over 23 rows, which left seed 2 with 0.001 ns. None was changed before the release, because any netlist change moves every placement, so the margin rests on these four placements. The result also rests on the HeAP placer and the per-chain DSP plan of `flow/floorplan.py`.
 2. `rst_reg` reaches its loads through seven kept leaf registers on clk_reg and `rst_mem` through six on clk_mem (widest 138 LSR loads, down from one net of 448). The memory tree was run once against the design without it (runs 47 and 48, side by side on the same seeds): `clk_mem` gained on every seed (least slack 1.475 against 0.519 ns) and router1 took 847 s on average against 935 s, so it was kept, but each netlist was placed once a seed and part of the gain can be seed noise. Router1 took 680, 619, 600 and 697 s on release run 50 and 1,085, 1,006, 978 and 1,139 s on release run 51 on the same placements, while a CI run shared the machine. The leaves are not placed by the flow; `make placement-figures` gives their distance to their loads on every routed seed (on run 48 seed 1 the register leaves lie 2 to 73 tiles from the median of their loads). The controller's reset groups are proved equal to the single reset only with the four group resets tied to it (`make prove-ck-run`). Router2, used for runs 7 to 12, reached 14 to 15 MHz less on `clk_dp` than router1 on the same two placements (run 12).
 3. `make sim-suppression` runs 4 s of the datapath RTL at the EST_STEP reset values and counts each carrier from the convergence time of its pair ratio (0 dB 2.45 s, plus and minus 20 dB 0.35 s, +40 dB and the empty partner 0.05 s), in long windows of at least 2^20 outputs whose floor must be 70 dB or more, and in every tap snapshot. On stimulus seeds 21 to 24 (4 s runs outside the release, Reference Model Results) every window and every snapshot is at or above 60 dB, the 0 dB pair's lowest snapshot 61.7 to 65.5 dB and its mean 67.1 to 68.9 dB, carrier 5's lowest window 73.7 to 75.6 dB against floors of 77.9 to 78.0 dB. The window references of those runs begin at 1.65 s, so their windows were measured from 1.65 s for every carrier, and their tap check from each carrier's convergence time was repeated afterwards on the stored snapshots; release run 51 ran seed 21 with both from the convergence times (0 dB pair lowest snapshot 65.5 dB, mean 68.9 dB, carrier 5's lowest window 74.9 dB against a floor of 78.0 dB). The 0 dB pair keeps its gradient noise at TRACK 15, 1.7 dB above 60 dB on seed 24 at 3.98 s. The tap figure assumes a flat mismatch and cannot see an arithmetic fault in the canceller, and the seeded runs were not compared with the model.
 4. One tap set per mirror pair cannot cancel an image that differs between the two mirror frequencies, such as that of I/Q sampling skew or of unequal I and Q baseband filters. In the float model (Reference Model Results, section Frequency-dependent mismatch) the least-squares optimum of the tied set falls to 59.1 dB at +-35 MHz with 10 ps of skew on top of 0.5 dB and 3 degrees, and 60 dB needs a skew below 8.0, 9.1, 21 and 25 ps at 40, 35, 15 and 12.5 MHz, or a corner offset below 0.41 to 0.85 % at a 50 MHz first-order corner. The estimator cannot learn the difference, because for an equal-power pair it does not enter its equation, so untied sets and an adaptive split set do not converge at the quarter share (19.6 to 22.9 dB on the 0 dB pair even without that mismatch). A split set whose conjugated part the host writes from a calibration reaches 60.3 dB or more in the last quarter of every run up to 50 ps and 5 %, lowest figure 58.9 dB, with no multiplier or block RAM a pair; its copy-cycle budget, rounding and drift were not worked out, and none of these runs used the bit-exact model or the RTL. The earlier tied-limit table, which delayed Q by interpolation, read about 5 dB high at +-35 MHz.
@@ -305,7 +305,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 29. The strobe buffer checks compare the read pointer with the synchronized write pointer, so they cannot see a `strobe_clear` pulse of two `clk_mem` cycles or less, which the controller never gives; a word-valid flag taken from a stale pointer is caught only by the empty-buffer check. The HyperRAM model pauses RWDS inside a read on request, and only two reads of the nominal run use it. Its read timing knobs for the calibration sweep run in Icarus only, and the unstable DQ time is modelled by random bits.
 30. `make prove-agc` (outside CI, about 20 s) proves the four earlier AGC rewrites with `equiv_make`, `equiv_simple -seq 4` and `equiv_induct -seq 4` and the datapath's bank window over all its inputs, and its planted faults are caught. The retimed gain loop is not proved: registers moved, so `equiv_induct` cannot take it, and its check runs only 24 cycles from reset with a multiplier stand-in, which does not reach a frame decision (every solver tried stalled at the step where the first decision's effect appears). Gain steps at frame boundaries rest on the model comparisons: 1,518 of 1,518 first samples of a frame after a code step in the AGC unit case and the datapath cases. The two operand selects are kept modules of `rfe_agc.v` with a lint waiver for their names.
 31. The channel filter has 40 taps in five lanes a chain, lanes 1 to 4 taking their coefficients from a ROM in one DP16KD and lane 0 its four smallest from logic, because a DP16KD gives at most 36 bits a cycle. Adjacent-carrier rejection (combined CIC and FIR, 7.68 to 15.36 MHz) is 80.2 dB against 11.6 dB for release 1.0. Band frequencies from 23.04 to 26.04 MHz land at 4.68 to 7.68 MHz of the output with only the CIC to stop them, 77.97 dB at 24.91 MHz, and no check applies there (review case L5). `make budget` counts each chain's decimator in the whole synthesized design: +6.7 to +7.3 % LUT4 and +9.4 % flip-flops against release 1.0 on the netlist of release run 43, leaving 12 flip-flops of the tenth a chain; LUT4 alone grows 14.4 %, units are told apart by cell name after flattening so a few LUT4 at the unit's edge can fall either side, and the decimator synthesized alone has about 55 LUT4 more. The reset comparison of the model took the CIC's first sample after a reset as T+24 instead of T+8, which the 40-tap filter showed as one LSB in one slot of `dp_resets`; it is fixed. The filter's planted faults other than the ROM-order swap run in the front unit script and `make coverage`, not in CI's datapath comparisons.
-32. The HyperRAM read capture has an input DELAYF on RWDS and on every DQ pad and a strobe detour LUT fixed beside the RWDS pin. The calibration sweeps a signed setting from -127 to +127 (strobe delayed for 0 and up, the eight DQ bytes below 0), keeps the longest passing run and chooses its centre (MEM_CAL, 0x058). The strobe edge must reach the capture cells 0.65 to 4.368 ns after the start of its byte: the S80KS2562 moves DQ up to 0.4 ns either side of RWDS, so the byte is stable from 0.4 to 4.6 ns, 0.25 ns is kept at the early end and the capture flop's 0.232 ns of hold comes off the late end (External Interfaces, section 4.3). In release 2.1 the window was 1.05 to 3.968 ns, from an assumed 0.8 ns of skew, and before it the window closed at 4.20 ns, which left the flop's hold unguarded. `make io-timing` derives the window from the part's figures and prints, for each seed, the least margin with the chosen setting's distance to FIRST and to LAST against 0.25 ns. Release run 51 found a passing setting at every insertion from 0 to 4 ns and every tap size from 16.7 to 33.3 ps on all four seeds, with the chosen setting 0.334 ns or more from either end of its run in the old window; its routes give 0.534 ns or more in the new one, recomputed outside a run. `tb/unit/run_mem_cal.sh full` calibrates to the expected settings on all 34 points and catches its nine planted faults on the seed 2 routes of the read-delay run with the new window (43 passed, least margin 0.551 ns against 0.351 ns in release 2.1, `runs/hyperram-part.md`). Neither the DELAYF tap size nor its delay at tap 0 was found: the sections read of the ECP5 and ECP5-5G High-Speed I/O Interface technical note (5.13.2.2 and 5.13.3.1) refer to the Family Data Sheet's External Switching Characteristics, which the search did not find, and the Trellis timing data has no DELAYF entry, so both are assumed, as is the 0 to 4 ns of strobe insertion. The margin of 0.25 ns for voltage and temperature drift after the calibration is assumed too. The detour costs margin at the DQ spread of these routes (0.551 ns with it against 0.668 ns without on seed 2) and pays off only above a longest DQ route of about 1.36 ns. Every point has one passing run, so the choice of the longer of two runs is never exercised, and the 0.22 ms bound on a strobe that stops in mid-sweep is computed, not simulated.
+32. The HyperRAM read capture has an input DELAYF on RWDS and on every DQ pad and a strobe detour LUT fixed beside the RWDS pin. The calibration sweeps a signed setting from -127 to +127 (strobe delayed for 0 and up, the eight DQ bytes below 0), keeps the longest passing run and chooses its centre (MEM_CAL, 0x058). The strobe edge must reach the capture cells 0.65 to 4.368 ns after the start of its byte: the S80KS2562 moves DQ up to 0.4 ns either side of RWDS, so the byte is stable from 0.4 to 4.6 ns, 0.25 ns is kept at the early end and the capture flop's 0.232 ns of hold comes off the late end (External Interfaces, section 4.3). In release 2.1 the window was 1.05 to 3.968 ns, from an assumed 0.8 ns of skew, and before it the window closed at 4.20 ns, which left the flop's hold unguarded. `make io-timing` derives the window from the part's figures and prints, for each seed, the least margin with the chosen setting's distance to FIRST and to LAST against 0.25 ns. Release run 51 found a passing setting at every insertion from 0 to 4 ns and every tap size from 16.7 to 33.3 ps on all four seeds, with the chosen setting 0.334 ns or more from either end of its run in the old window; its routes give 0.534 ns or more in the new one, recomputed outside a run and since met on the routes of runs 57 and 59. `tb/unit/run_mem_cal.sh full` calibrates to the expected settings on all 34 points and catches its nine planted faults on the seed 2 routes of the read-delay run with the new window (43 passed, least margin 0.551 ns against 0.351 ns in release 2.1, `runs/hyperram-part.md`). Neither the DELAYF tap size nor its delay at tap 0 was found: the sections read of the ECP5 and ECP5-5G High-Speed I/O Interface technical note (5.13.2.2 and 5.13.3.1) refer to the Family Data Sheet's External Switching Characteristics, which the search did not find, and the Trellis timing data has no DELAYF entry, so both are assumed, as is the 0 to 4 ns of strobe insertion. The margin of 0.25 ns for voltage and temperature drift after the calibration is assumed too. The detour costs margin at the DQ spread of these routes (0.551 ns with it against 0.668 ns without on seed 2) and pays off only above a longest DQ route of about 1.36 ns. Every point has one passing run, so the choice of the longer of two runs is never exercised, and the 0.22 ms bound on a strobe that stops in mid-sweep is computed, not simulated.
 33. HeAP's legaliser binds a LUT that packs with a flop to the flop's region or site, and it stopped on such LUTs in four runs (the read-delay run, runs 45 and 46). The CK enable now takes a register with no LUT in front of it, the two CK relaunch registers are fixed below the CK pin, and every flop that `flow/io_placement.py` fixes takes its DI LUT with it, so run 48 and release run 51 placed all four seeds. A flop bound by a region with a LUT packed to it elsewhere in the flow would stop the same way; the read capture region's LUT RAM and pointer logic still depend on that region.
 34. The crossing table did not follow two changes of the read capture until the checks were run: the strobe detour inverts the strobe (111 unlisted netlist arcs, `make crossings-netlist`, which was not in CI and now is), and the DQ DELAYFs take LOADN and MOVE from `clk_mem` (18 unlisted routed arcs on run 48). The DELAYF paths are listed as static, because the calibration moves the delays only between reads; no check confirms that ordering beyond the calibration testbench.
 35. A first-order corner common to the I and Q filters lowers the power of each pair at the estimator (2.14 dB on the +-40 MHz pair of the suppression case at a 50 MHz corner), and the figure of every pair but the 0 dB one falls steeply with that power, because the slowest tap mode then keeps more of the acquisition (71.3 to 62.8 dB for that pair in the float model without the boost). The exponent of v moves in 6 dB steps, so the power at the estimator varies over 6 dB with the input level. This was not run on the chain or with the boost. The level correction of release 3.0 is meant to remove the variation within a step (known issue 48).
@@ -319,7 +319,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 43. The level table K[m] is formed in the model by `level_table()` from its formula with M_REF = 8, the value held until the level study fixes it. It does not yet come from one generator script shared with the RTL, so the two tables agree only through the formula.
 44. EST_STEP.LEVEL resets to 1 in the register bank, but the model's configuration takes 0 when a case does not set it, so that the release 2.1 cases keep their outputs. A top-level comparison that starts from the register reset values must set LEVEL itself. `model/make_case.py` takes LEVEL from bit 15 of an EST_STEP change, but it has no testbench form for a commit, a pair clear or a snapshot, so a case must give those as model events.
 45. Points of the split tap set that the model decides, which the top-level split cases exercise only in part: a pair clear at a bank boundary F follows the publish of bank F (bank F keeps the old state and mode, bank F + 32 shows mode 1), a clear overrides a `gear_load` at the same sample and leaves the round robin alone, the banks below a restart without `keep` stay zero without C, a commit is applied at the first publish at or after its boundary (so one inside the kept banks of an estimator reset lands in the restart bank), a commit before a datapath restart moves to the restart bank of the reset span, and a snapshot at a bank that is not published is refused rather than moved to the next publish.
-46. The RTL of release 3.0 (split tap set, calibration registers, level multiplier of each feed, 216-bit configuration bundle) has not been placed and routed. Every timing, crossing, io-timing, budget and coverage figure of the Status table is that of release 2.1 (release run 51); closure on four seeds with 0.3 ns of clk_dp slack, the resource figures in `doc/budget.rst` and `make io-timing` with the S80KS2562's figures on new routes are still to be run.
+46. The RTL of release 3.0 was placed and routed in runs 57 and 59 but has not passed a whole release run. Release run 56 stopped in placement, and its simulation lanes ran on commit 404322d; runs 57 and 59 made the implementation lanes and run 58 the simulation lanes on later commits of the same RTL, except that the NCO delay lines moved to LUT RAM after run 56 (known issue 51). The 4 s suppression case gave the same figures on both RTLs.
 47. The calibration procedure (`host/rfe_calibrate.py`, Host Calibration of the Image Taps) runs only on its float-model backend, which has no decimation chain, AGC, level correction or NCO restart. There, every tap record and long window of the suppression stimulus stays at or above 60 dB from its convergence time with C from the procedure, over 13 mismatch cases (skew of 0, 10 and 50 ps and corner offset of 0, 1 and 5 %, both signs, alone and four combined) and 16 seeds (0 dB pair lowest 61.3 dB, mean 67.5 to 67.8 dB), a retune from 15 to 40 MHz holds 64.8 dB or more, and the drift limits are 1.31 ps and 0.072 % at 40 MHz to 8.04 ps and 0.285 % at 6 MHz (Reference Model Results, section Host calibration of C). The runs were 1 to 4 s long instead of 35 s, with one calibration a case. Not built or run: backends for the bit-exact model and the RTL, the 4 s RTL runs of seeds 21 to 24 with C from the procedure run on the RTL, and the other band held at 60 dB during a calibration in RTL.
 48. The level study (`model/level_study.py`, `doc/level_range.rst`, Reference Model Results section Input level range) fixes M_REF at 12: in the float model, with LEVEL 1, the convergence times and 60 dB hold on every pair ratio for pair levels from -48 to -12 dBFS at the ADC (36 dB), at both ends and at the worst points within a 6 dB step, on 16 seeds (0 dB pair held from 1.40 s, lowest 62.4 dB; LEVEL 0 misses at -33.82 dBFS with 59.3 dB). The RTL table and the bit-exact model are still built with M_REF 8, the bit-exact chain was not run over the range, and the level range section is not yet part of the datapath datasheet. The runs were 1 to 5 s long, ADC clipping is not modelled and an ideal 12-bit ADC sets the bottom of the range.
 49. NCO words and C written before one COMMIT do not switch at one frame start, as design review case M2 asks. Each NCO_FREQ write changes the configuration bundle and is sent at once, and a COMMIT comes at least 3.9 us later over SPI at 12.5 MHz, so the NCO words switch at an earlier frame start than C. The pair is cancelled with the old placement's C for the outputs between, and the top-level cases check each switch at its own frame start. The fix, holding a band's NCO words in the bundle until its commit, is not built.
@@ -331,3 +331,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 55. In `tb_dp_est` both carriers of pair 0 of each band get equal AGC codes, so the smaller-code select of the feed is exercised only on pair 1, and its planted fault sits on pair 1.
 56. A crossing row names a register by the net name that synthesis chose: the falling-edge STOP register of the link divider is now named after the ECLK stop net, and a second row covers that name. Any later change can move such a name again, which `make crossings-netlist` then reports as an unlisted arc.
 57. `tests/run_dsp_est_units.sh` now builds ten Verilator testbenches (nine planted faults of `tb_dp_est`, three at a time) and runs 17 more Icarus simulations, which lengthens the `dsp-est` step of CI; its time on the CI machine has not been measured.
+58. Closure on all four seeds with 0.3 ns of `clk_dp` slack is not met on the release 3.0 RTL. The design no longer placed at all with HeAP's limit of 10,000 attempts a cell (release run 56): the legaliser gave up on small-control-set flops of the ADC bands, and trials on the flop count, the DSP plan, the samplers and the placer settings (run 56, trials A to P) showed no single cause. With the limit lifted (commit 8fbb745) every seed places, but the legaliser then puts some such flops far from their logic: band A's reset synchronizer landed at X97 to X118 on five seeds, and a quarter-phase retiming flop 82 tiles from its source. Run 57 met every clock on three seeds and run 59, with the quarter-phase stages fixed, on one; the worst paths are mostly route (6.2 of 8.2 ns on seed 1 of run 59). The next step prepared, fixing each band's reset synchronizer between its capture logic and elastic buffer, was not run (its band B tile lay in a block RAM row). Placement also takes longer, 677 to 915 s of HeAP and a three-hour limit a seed.
+59. The capture input's OVERFLOW was left unchanged by the FIFO reset mend, on the argument that its write-path reset asserts in the same instant as its FIFO's own reset, so a full flag raised by that reset never reaches a running capture. No case resets the write path at random phases during a capture to show it.
+60. `link_resets` catches the old refused-slot count on its CI seed (3) from the first reset, but on the RTL before the mend seed 5 counted only one slot in 16 resets, so on other seeds the case is a weak check.
+61. The end of a capture after STOP is given as the slot presented about 0.1 us after the SCLK edge; the capture unit testbench measured 100 to 161 ns from that edge to the `clk_dp` edge that takes the last slot, over 16 phases, and no case checks it against a limit.

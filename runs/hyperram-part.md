@@ -93,3 +93,10 @@ The full 921,600-sample capture in `tb_capture` (Verilator,
 `-GLONG_CAPTURE=1`) was not repeated. The CK duty, the tDMV reading, the
 board skew, the DELAYF figures and the strobe insertion stay assumed
 (README known issues 10 and 32).
+
+## On new routes
+
+`make io-timing` with the S80KS2562's figures ran on the routes of the
+release 3.0 RTL in runs 57 and 59 (`runs/full-device.md`) and passed on all
+four seeds of each, least margins 0.601, 0.585, 0.551 and 0.551 ns (run 57)
+and 0.585, 0.534, 0.551 and 0.534 ns (run 59) against 0.25 ns.
