@@ -108,7 +108,7 @@ figures of this RTL are in the Status table below.
 
 The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM). They come from four runs on clean clones with an empty HOME (`runs/full-device.md`): release run 56 (`make release` on commit 404322d, whose placement stopped on every seed), run 57 (implementation lanes on commit 8fbb745), run 58 (simulation lanes on commit 3b8caaf, whose RTL and flow equal 8fbb745's) and run 59 (implementation lanes on commit 83298ae, which fixes the quarter-phase stages beside their samplers). No single run has passed every release check on this RTL. The commits after 83298ae change documents, run records and this file only. CI (`.ci/run`, empty HOME) passed 33 of 33 checks on a clean clone of commit 83298ae in 12 min 58 s (CI run 61, `runs/ci-time.md`). Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
 
-`flow/untie_dsp.py` and `flow/router_arcs.py`, the router diagnostics of run 24, lie outside the build and CI and were last run at commit f093e5d.
+`flow/untie_dsp.py` and `flow/router_arcs.py`, the router diagnostics of run 24, lie outside the build and CI; they were written at commit f093e5d for run 24 and have not been run since.
 
 | Requirement | State | Evidence |
 |---|---|---|
