@@ -130,6 +130,56 @@ for band, (tile_x, tile_y) in sorted(SAMPLER_TILES.items()):
         raise RuntimeError("floorplan: %d flops found for %s.elastic.%s, 1 expected" % (len(near), band, QUARTER_NEAR))
     io_placement.fix_flop(near[0][0], near[0][1], "X%d/Y%d/SLICEA" % (tile_x + 5, tile_y))
 
+# ADC reset synchronizers
+# The three asynchronous-set flops of each band's reset synchronizer have a
+# control set of their own, and with the legaliser's limit lifted HeAP put
+# band A's 40 to 118 columns from the band's logic (seed 2 of run 59: 4.5 ns
+# of route from the synchronizer output to the capture logic, clk_adc_a
+# missed). Each band's three flops are fixed in one tile among the capture
+# logic that its output resets, away from the block RAM rows (Y22, Y46, Y70,
+# Y82) and multiplier rows (Y10, Y34, Y58) that have no slices.
+RESET_TILES = {"adc_a": (48, 64), "adc_b": (54, 86)}
+RESET_SITES = ["SLICEA.FF0", "SLICEA.FF1", "SLICEB.FF0"]
+
+for band, (tile_x, tile_y) in sorted(RESET_TILES.items()):
+    names = []
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_FF" and name.startswith("%s.adc_reset." % band):
+            names.append(name)
+    # Stand-in designs without the ADC bands pass through untouched
+    if not names:
+        continue
+    if len(names) != len(RESET_SITES):
+        raise RuntimeError("floorplan: %s.adc_reset has %d flops, the plan has %d" % (
+            band, len(names), len(RESET_SITES)))
+    for name, site in zip(sorted(names), RESET_SITES):
+        bel = "X%d/Y%d/%s" % (tile_x, tile_y, site)
+        ctx.cells[name].setAttr("BEL", bel)
+        print("floorplan: %s -> %s" % (name, bel))
+
+# Link slot copy
+# The link takes the slot bus from a register copy of its own so that the
+# bus crosses the die in a cycle with no logic. Left free, a copy flop of
+# the slot index sat at X85/Y47 beside the datapath output on seed 1 of run
+# 59, 29 rows from the index lag check that it feeds through a 29-bit
+# subtraction and compare (6.19 ns of route in a path of 8.17 ns). The copy
+# has the common clk_dp control set, so a box around the link's write side,
+# framer and slot FIFO holds all 424 flops without the legalisation stalls
+# that boxes around small control sets caused.
+LINK_COPY_PREFIX = "link_slot_copy."
+LINK_COPY_BOX = (74, 64, 94, 92)
+
+copy_cells = []
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and name.startswith(LINK_COPY_PREFIX):
+        copy_cells.append(name)
+if copy_cells:
+    ctx.createRectangularRegion("link_slot_copy", *LINK_COPY_BOX)
+    for name in copy_cells:
+        ctx.constrainCellToRegion(name, "link_slot_copy")
+    print("floorplan: %d flops of %s kept in X%d/Y%d to X%d/Y%d" % ((len(copy_cells), LINK_COPY_PREFIX[:-1]) +
+                                                                     LINK_COPY_BOX))
+
 # Link divider phase detector
 # The link toggle must reach both detector samplers well inside the phase
 # window that the routed crossing check derives (1.57 ns after its clk_link
