@@ -10,7 +10,7 @@ Floorplan
 1 Design
 ========
 
-Most of ``rfe_top`` is placed freely by the HeAP placer of nextpnr. Seven
+Most of ``rfe_top`` is placed freely by the HeAP placer of nextpnr. Ten
 groups of cells are not. ``flow/floorplan.py``, which nextpnr runs before
 placement (``--pre-place``), fixes or bounds them:
 
@@ -25,7 +25,11 @@ placement (``--pre-place``), fixes or bounds them:
 * the 56 cells of the HyperRAM read capture, kept in the rows below the DQ and
   RWDS pins,
 * the two samplers of the link divider's phase detector, in two neighbouring
-  tiles beside the link logic.
+  tiles beside the link logic,
+* the 26 quarter-phase stage flops of the two elastic buffers, beside their
+  samplers,
+* the three flops of each band's ADC reset synchronizer, one tile to each band,
+* the 424 flops of the link's slot bus copy, kept in a box around the link.
 
 HeAP is used rather than the static placer, because its legaliser places
 flops by their clock, reset and enable. With 70 % of the flops in use, the
@@ -373,6 +377,57 @@ logic, and on release run 32 the loop carried 6 to 7 ns of route. A box for
 each AGC beside its multiplier stopped HeAP's legaliser on every seed (run
 33), so the AGC is placed freely, and the loop was shortened in the RTL
 instead (y reaches both operands through one LUT).
+
+5.7 Quarter-phase stages
+------------------------
+
+Each elastic buffer's quarter-phase samplers (section 5.2) feed a second
+synchronizer stage, a stage that retimes the falling-edge copy to the rising
+edge of ``clk_dp90`` in half a cycle (4.07 ns), and the near flag. With
+HeAP's legalisation limit lifted, a retiming flop was placed 82 tiles from
+its source on seed 2 of run 57 (3.87 ns of route, ``clk_dp90`` missed). The
+script fixes them beside the samplers, in the band's sampler row: the second
+stages of the rising and falling copies (``quarter_rise_gray``,
+``quarter_fall_gray``) take FF1 of the slices of tiles X(x0 + 2) and
+X(x0 + 3), the retiming flops (``quarter_fall_retimed``) FF0 of slices A to
+D of X(x0 + 4), and the near flag (``quarter_near_rise``), with the LUT on
+its input, slice A of X(x0 + 5). On run 59 every quarter-phase path had
+4.4 ns of slack or more. The script stops with an error when a stage does
+not have exactly four flops or the near flag is not exactly one.
+
+5.8 ADC reset synchronizers
+---------------------------
+
+Each band's reset synchronizer (``adc_a.adc_reset``, ``adc_b.adc_reset``)
+is three asynchronous-set flops on the band's ADC clock, a control set of
+their own, and its output resets about 170 capture and elastic buffer flops.
+HeAP's legaliser put band A's synchronizer at X94 to X118 on five of eight
+seeds of runs 57 and 59, 40 or more columns from the band's capture logic,
+and seed 2 of run 59 missed ``clk_adc_a`` on 4.5 ns of route from it. The
+script fixes the three flops, sorted by name, to FF0 and FF1 of slice A and
+FF0 of slice B of one tile among the loads: X48/Y64 for band A and X54/Y86
+for band B (the medians of the loads on seeds 1 and 3 of run 59 lay at X46
+to X48, Y60 to Y72 and X50 to X56, Y90). Rows Y10, Y34 and Y58 (DSP) and
+Y22, Y46, Y70 and Y82 (block RAM) hold no slices, and nextpnr refuses a
+slice bel there. The LUT that combines the set inputs stays free. The script
+stops with an error when a band's synchronizer does not have exactly three
+flops.
+
+5.9 Link slot copy
+------------------
+
+The link takes the slot bus from a register copy of its own,
+``link_slot_copy`` (424 flops), so that the bus crosses the die from the
+datapath output in a cycle with no logic. Left free, a slot index flop of
+the copy sat at X85/Y47, beside the datapath output, on seed 1 of run 59,
+29 rows from the index lag check of the link write side that it feeds
+through a 29-bit subtraction and compare, and ``clk_dp`` missed (6.19 ns of
+route in a path of 8.17 ns). The copy's flops have the common ``clk_dp``
+control set, with no reset or enable, so the script keeps all of them in a
+region box from X74/Y64 to X94/Y92 around the link's write side, framer and
+slot FIFO. Boxes around cells with small control sets stopped HeAP's
+legaliser before (sections 5.1 and 5.6); this one holds only flops of the
+commonest set.
 
 6 Five FIR lanes
 ================
