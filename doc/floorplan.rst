@@ -502,7 +502,7 @@ each through a flop with a constant D input placed far from its logic.
 7 Placement picture
 ===================
 
-``runs/placement-seed1.png`` shows the placement of seed 1 of run 57.
+``runs/placement-seed1.png`` shows the placement of seed 1 of release run 62.
 Every placed cell is a dot at its tile, drawn at 6 pixels a tile with Y0 at the
 top, and a tile takes the colour of the last cell drawn in it. The legend
 below the picture names the colours, which are given in the following table

@@ -2337,3 +2337,80 @@ between their band's capture logic and elastic buffer was prepared, but band B's
 tile lay in a block RAM row (nextpnr refused the bel on every seed) and
 it was not run again, so the closure of all four seeds with 0.3 ns of
 `clk_dp` slack stays open on this RTL.
+
+## Release run 62 (commit 0b93ee1), every release check on the release 3.0 RTL
+
+`make release` ran on a clean clone of commit 0b93ee1 with an empty HOME
+(2 h 45 min). Its RTL equals that of runs 57 to 59. Its floorplan also
+fixes each band's ADC reset synchronizer in one tile among its loads
+(X48/Y64 and X54/Y86) and keeps the 424 flops of the link slot copy in a box
+from X74/Y64 to X94/Y92. Synthesis gave 55,725 LUT4 and 62,246 flops, as in
+run 57. HeAP took 989 to 1,425 s, the SA refinement 550 to 802 s and router1
+2,317 to 3,127 s. Sixteen of the seventeen checks passed, timing failed.
+
+| Seed | clk_dp MHz (setup ns) | link.clk_link MHz (setup ns) | clk_adc_a MHz | clk_adc_b MHz | Verdict |
+|---|---|---|---|---|---|
+| 1 | 119.89 (-0.203) | 153.96 (1.639) | 163.88 | 168.15 | clk_dp missed |
+| 2 | 122.84 (-0.003) | 157.70 (1.793) | 175.81 | 156.42 | clk_dp missed |
+| 3 | 122.46 (-0.028) | 111.22 (-0.857) | 153.73 | 133.08 | clk_dp and clk_link missed |
+| 4 | 127.37 (0.287) | 141.14 (1.049) | 156.79 | 158.30 | clk_dp short of 0.3 ns |
+
+Both ADC clocks kept 0.623 ns or more on every seed, and hold was met on
+every clock (0.327 ns or more). The fixes did what they were for, and the
+worst paths moved elsewhere. The worst paths are again mostly route:
+
+- seed 1 clk_dp, 8.34 ns of which 6.17 route, from the band B estimator
+  feed's boundary logic at X84/Y40 to `bank_state_before` flops at X5/Y56
+  (4.10 ns in one hop),
+- seeds 2 and 4 clk_dp, from the datapath counter through chain 0's output
+  count at X70/Y23 to the index hold of chain 2 or 3 at X104 to X113
+  (3.93 and 4.09 ns in one hop),
+- seed 3 clk_dp, the band B feed's grant logic, 3.34 ns from `s2_ok` at
+  X60/Y55 to its LUT at X85/Y87,
+- seed 3 clk_link, the framer's local reset flop `rst_local`, which the
+  legaliser put at X28/Y21, 59 columns from the framer (5.39 ns in one hop).
+
+The last is the same fault as the ADC reset synchronizers of run 59: a
+reset flop with a control set of its own, placed far from its loads once
+HeAP's per-cell limit is lifted. The other checks passed: crossings 2,019
+routed arcs in 39 clock pairs with 0 faults, the start detector spread 0.32
+and 0.44 ns against 1.00 ns, io-timing least margins 0.501, 0.551, 0.618
+and 0.534 ns with the S80KS2562's figures, the bitstream of seed 1
+(1,513,696 bytes), sim-gate, sim-full 171 of 171, sim-icarus, coverage
+93.2 %, both bad coverage inputs failing, the 4 s suppression of seed 21
+(7 carriers at or above 60 dB in every window after convergence), its bad
+case failing all 7 carriers, model 2 of 2 and model-bad 7 of 7.
+
+The placement picture `placement-seed1.png` now shows seed 1 of this run.
+
+## Run 63 (netlist of run 62), HeAP timing weight 20
+
+The worst paths of runs 59 and 62 carry 6 to 7 ns of route, so the netlist
+and floorplan of run 62 were placed and routed again by hand with
+`flow/pnr.sh`'s command and `--placer-heap-timingweight 20` (the default is
+10), which doubles the pull of HeAP's solver on critical connections. The
+flow was not changed.
+
+| Seed | clk_dp MHz | link.clk_link MHz | Verdict |
+|---|---|---|---|
+| 1 | 125.02 | 150.04 | met, clk_dp slack about 0.14 ns |
+| 2 | 123.15 | 140.69 | met, clk_dp slack about 0.02 ns |
+| 3 | 122.07 | 151.22 | clk_dp missed |
+| 4 | 118.41 | 111.21 | clk_dp and clk_link missed |
+
+No seed kept 0.3 ns of clk_dp slack, and the pre-route clk_dp estimates
+were no better (83.2 to 89.2 MHz against 81.1 to 90.2 MHz on run 62), so the
+weight is not taken into the flow. Only
+`nextpnr-ecp5`'s own figures were read for this run. `make timing`,
+hold and the other checks were not run on it.
+
+Runs 57, 59 and 62 are three attempts with different fixes at closing all
+four seeds with 0.3 ns of clk_dp slack, and each met it on at most three.
+Every fix of one group of scattered flops has let the worst path move to
+another: a quarter-phase retiming flop (run 57), the ADC reset
+synchronizers and a slot copy flop (run 59), the framer's reset flop and
+long feed and counter routes (run 62). The target stays open (README known
+issue 58). A step that acts on the cause as a whole, rather than on one
+group at a time, is to move every flop whose control set is its own to the
+median of its loads after placement and before routing, in the way the
+reset driver move of release run 36 did. It was not written.
