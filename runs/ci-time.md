@@ -92,3 +92,11 @@ CI run 61 on a clean clone of commit 83298ae with an empty HOME passed,
 simulations (load average up to 38 on 15 cores), so it is not a measurement
 alone. The longest steps were sim-short 777 s, model 548 s, dsp-est 544 s,
 synth 447 s, mem-reg 433 s and adc-band 418 s.
+
+## CI run 64: the floorplan of release run 62
+
+CI run 64 on a clean clone of commit eeba47e (the floorplan of release run
+62 and its datasheet) with an empty HOME passed, `ci: 33 passed, 0 failed`,
+in 12 min 54 s. Only a top-level testbench helper of up to three cores ran
+beside it. The longest steps were sim-short 773 s, model 500 s, dsp-est
+494 s, synth 415 s, mem-reg 380 s and adc-band 360 s.
