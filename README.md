@@ -102,7 +102,7 @@ figures of this RTL are in the Status table below.
 | Resources | 55,725 LUT4 and 62,246 flip-flops in `make synth` of commit 8fbb745, two more MULT18X18D, no block RAM; the split tap set added 2,504 LUT4 and 3,171 flip-flops, and the NCO delay lines moved to LUT RAM then freed 3,040 flip-flops | `doc/budget.rst` section 5, known issue 51 |
 | Named HyperRAM part | S80KS2562 (256 Mb, 1.8 V); figures from its data sheet; `make io-timing` on the routes of run 57 passes on all four seeds (least margins 0.601, 0.585, 0.551 and 0.551 ns against 0.25 ns) | `runs/hyperram-part.md`, `runs/full-device.md` run 57, known issue 10 |
 | Synthesis move proved on every unit that it touches | met: 196 of 196 moved flops in proved units | `make prove-flop-mapping` (CI), `runs/flop-move-proof.md` |
-| CI within about 20 minutes alone | met once, not strictly alone | CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 61 (33 checks): 12 min 58 s beside place and route and two suppression runs; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
+| CI within about 20 minutes alone | met once, not strictly alone | CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 61 (33 checks): 12 min 58 s beside place and route and two suppression runs; CI run 64 (33 checks): 12 min 54 s beside a three-core testbench job; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
 
 ## Status
 
