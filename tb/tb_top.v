@@ -557,6 +557,43 @@ module tb_top;
       end
    endtask
 
+   // CAP_CONTROL word of one command (8 START, 10 READ) and its carriers
+   function [31:0] capture_command;
+      input integer command_bit;
+      input integer carrier_a;
+      input integer carrier_b;
+      capture_command = (32'd1 << command_bit) | (carrier_b << 4) | carrier_a;
+   endfunction
+
+   // Read-back over SPI of a capture, against the same slots on the link
+   task compare_read_back;
+      input integer length;
+      input integer start_index;
+      input integer carrier_a;
+      input integer carrier_b;
+      begin
+         reg_write(REG_CAP_READ_ADDR, 0);
+         reg_write(REG_CAP_CONTROL, capture_command(10, carrier_a, carrier_b));
+         spi.read_burst(REG_CAP_DATA, 2 * length);
+         for (index = 0; index < length; index = index + 1) begin
+            position = slot_position[(start_index + index) % INDEX_MOD];
+            word     = link_rx.slot_word[position % 8192];
+            if (position < 0 || word[47:40] * FRAME_SAMPLES + word[63:56] != (start_index + index) % INDEX_MOD) begin
+               fail("captured slot not found on the link");
+            end else begin
+               if (spi.burst_data[2 * index] !== word[319 - 32 * carrier_a -: 32] ||
+                   spi.burst_data[2 * index + 1] !== word[319 - 32 * carrier_b -: 32]) begin
+                  fail("read-back word differs from the link slot");
+                  if (verbose)
+                     $display("  sample %0d: read %h %h, link %h %h", index, spi.burst_data[2 * index],
+                              spi.burst_data[2 * index + 1], word[319 - 32 * carrier_a -: 32],
+                              word[319 - 32 * carrier_b -: 32]);
+               end
+            end
+         end
+      end
+   endtask
+
    // Capture of carriers 0 and 4 and read-back over SPI, against the link
    task capture_and_compare;
       input integer length;
@@ -564,7 +601,7 @@ module tb_top;
       begin
          wait_register(REG_CAP_STATUS, 32'h80, 32'h80, 400.0, "HyperRAM not ready");
          reg_write(REG_CAP_LENGTH, length);
-         reg_write(REG_CAP_CONTROL, 32'h140);
+         reg_write(REG_CAP_CONTROL, capture_command(8, 0, 4));
          wait_register(REG_CAP_STATUS, 32'h3, 32'h2, 200.0, "capture did not complete");
          reg_read(REG_CAP_COUNT, read_value);
          if (read_value != length)
@@ -573,23 +610,7 @@ module tb_top;
          start_index = read_value;
          if (start_index % FRAME_SAMPLES != 0)
             fail("capture did not start at a frame boundary");
-         reg_write(REG_CAP_READ_ADDR, 0);
-         reg_write(REG_CAP_CONTROL, 32'h440);
-         spi.read_burst(REG_CAP_DATA, 2 * length);
-         for (index = 0; index < length; index = index + 1) begin
-            position = slot_position[(start_index + index) % INDEX_MOD];
-            word     = link_rx.slot_word[position % 8192];
-            if (position < 0 || word[47:40] * FRAME_SAMPLES + word[63:56] != (start_index + index) % INDEX_MOD) begin
-               fail("captured slot not found on the link");
-            end else begin
-               if (spi.burst_data[2 * index] !== word[319 -: 32] || spi.burst_data[2 * index + 1] !== word[191 -: 32]) begin
-                  fail("read-back word differs from the link slot");
-                  if (verbose)
-                     $display("  sample %0d: read %h %h, link %h %h", index, spi.burst_data[2 * index],
-                              spi.burst_data[2 * index + 1], word[319 -: 32], word[191 -: 32]);
-               end
-            end
-         end
+         compare_read_back(length, start_index, 0, 4);
          reg_read(REG_CAP_STATUS, read_value);
          if (read_value[5] || read_value[8] || read_value[3])
             fail("capture status shows underrun, overflow or read error");
