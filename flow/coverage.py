@@ -32,7 +32,7 @@ TOP_SHORT = ["tb_top_short/" + name for name in
              ["pattern", "capture", "resets", "gaps", "stop", "spi", "latency", "long",
               "phase_5", "phase_5_reload_5", "dp_resets", "reg_reset", "status_bits", "config_meet",
               "top_carriers", "top_carriers_dp_phase", "collisions", "band_latency", "top_split_commit",
-              "est_resets", "est_resets_off", "link_resets", "delay_restore"]]
+              "est_resets", "est_resets_off", "link_resets", "delay_restore", "capture_resets"]]
 
 TOP_FULL = ["tb_top_full/" + name for name in ["train", "long_full", "capture_512", "top_carriers_frame64",
                                                 "top_carriers_events", "latency_step_flip", "train_collisions",

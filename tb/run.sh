@@ -309,6 +309,10 @@ short_set() {
    run est_resets_off PASS +case=est_resets +seed=7 +est_enable=0
    run link_resets    PASS +case=link_resets +seed=3
    run delay_restore  PASS +case=delay_restore
+
+   # Capture write path resets in a running or armed capture, each followed
+   # by a capture started in the next transaction
+   run capture_resets PASS +case=capture_resets +seed=3
    run_planted
    finish_planted_top
 }

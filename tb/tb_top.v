@@ -2970,6 +2970,308 @@ module tb_top;
    endtask
 
    // ========================================================================
+   // Capture write path resets at random phases
+   // ========================================================================
+   // The capture FIFO reports full from the instant that the write path
+   // reset asserts. A capture started in the first transaction after the
+   // release must still end with OVERFLOW clear, and an aborted capture
+   // must not set it.
+   localparam [2:0]   CAPTURE_IDLE  = 3'd0;
+   localparam [2:0]   CAPTURE_ARMED = 3'd1;
+   localparam [2:0]   CAPTURE_RUN   = 3'd2;
+   localparam integer CAPTURE_LONG  = 1024;
+
+   reg [2:0]  capture_state_at_reset = 3'd0;
+   integer    capture_reset_cycle = 0;
+   realtime   write_release_time = 0.0;
+   integer    capture_a;
+   integer    capture_b;
+   integer    capture_length;
+   integer    capture_start_cycle;
+   integer    capture_offset;
+   integer    capture_offset_min = 1000000;
+   integer    capture_offset_max = -1000000;
+   integer    armed_wait;
+   integer    write_lead_cycles;
+   reg [31:0] capture_status;
+   realtime   reset_write_end;
+   realtime   lock_end_time;
+   real       lock_hold_us;
+   real       edge_after_lock_ps;
+   real       oscillator_stop_us;
+   integer    starts_taken = 0;
+   integer    starts_refused = 0;
+   integer    strobe_cycles;
+
+   always @(posedge dut.capture.write_reset_dp) begin
+      capture_state_at_reset = dut.capture.capture_input.state;
+      capture_reset_cycle    = dut.dp_count;
+   end
+
+   always @(negedge dut.capture.write_reset_reg)
+      write_release_time = $realtime;
+
+   // Edge at which the capture control takes the START strobe
+   realtime start_strobe_time = 0.0;
+
+   always @(posedge dut.clk_reg)
+      if (dut.capture.cfg_cap_start)
+         start_strobe_time = $realtime;
+
+   // Carriers and a length of 1 to 16 samples for the next capture
+   task draw_capture;
+      begin
+         seed = $random(seed);
+         capture_a = (seed & 32'h7FFFFFFF) % 8;
+         seed = $random(seed);
+         capture_b = (seed & 32'h7FFFFFFF) % 8;
+         seed = $random(seed);
+         capture_length = 1 + (seed & 32'h7FFFFFFF) % 16;
+      end
+   endtask
+
+   task start_capture;
+      begin
+         writes_seen = 0;
+         reg_write(REG_CAP_CONTROL, capture_command(8, capture_a, capture_b));
+         capture_start_cycle = write_cycle[0];
+      end
+   endtask
+
+   task read_capture_status;
+      input [31:0]         mask;
+      input [31:0]         want;
+      input [8 * 64 - 1:0] what;
+      begin
+         reg_read(REG_CAP_STATUS, capture_status);
+         if (capture_status[3])
+            fail("CAP_STATUS.OVERFLOW set across a reset of the capture write path");
+         else if ((capture_status & mask) != want)
+            fail(what);
+      end
+   endtask
+
+   task wait_memory_ready;
+      realtime deadline;
+      begin
+         deadline = $realtime + 400.0e6;
+         read_capture_status(32'h0, 32'h0, "");
+         while (!capture_status[7] && $realtime < deadline)
+            read_capture_status(32'h0, 32'h0, "");
+         if (!capture_status[7])
+            fail("HyperRAM not ready after the reset");
+      end
+   endtask
+
+   // The START of the capture is placed to reach the capture input a few
+   // cycles after a frame start, so that it stays armed for about 110
+   // cycles, and the reset follows 0 to 63 cycles into that time.
+   task arm_capture;
+      realtime deadline;
+      begin
+         write_lead_cycles = $rtoi((spi.start_delay_ps + 47.0 * spi.period_ps) / REF_PERIOD) + 16;
+         @(posedge dut.clk_dp);
+         while ((dut.dp_count + write_lead_cycles) % (8 * FRAME_SAMPLES) != 113)
+            @(posedge dut.clk_dp);
+         start_capture;
+         deadline = $realtime + 2.0e6;
+         while (dut.capture.capture_input.state == CAPTURE_IDLE && $realtime < deadline)
+            @(posedge dut.clk_dp);
+         if (dut.capture.capture_input.state != CAPTURE_ARMED)
+            fail("capture not armed after its START, the case timing is off");
+         seed = $random(seed);
+         armed_wait = (seed & 32'h7FFFFFFF) % 64;
+         repeat (armed_wait)
+            @(posedge dut.clk_dp);
+      end
+   endtask
+
+   // Count, start index and status of the capture after the reset. The first
+   // sample is the first frame start slot that the capture input sees after
+   // the START, so slot n, taken on dp_count 8n + 105, must come 8 to
+   // 24 + 8 FRAME_SAMPLES cycles after the last SCLK edge of the write.
+   task check_short_capture;
+      input    compare;
+      integer  start_index;
+      realtime deadline;
+      begin
+         deadline = $realtime + 200.0e6;
+         read_capture_status(32'h0, 32'h0, "");
+         while (capture_status[0] && $realtime < deadline)
+            read_capture_status(32'h0, 32'h0, "");
+         if ((capture_status & 32'h37) != 32'h02)
+            fail("capture after the reset not complete, or refused or aborted");
+         reg_read(REG_CAP_COUNT, read_value);
+         if (read_value != capture_length)
+            fail("CAP_COUNT differs from CAP_LENGTH");
+         reg_read(REG_CAP_START_INDEX, read_value);
+         start_index    = read_value;
+         capture_offset = 8 * start_index + 105 - capture_start_cycle;
+         if (capture_offset < capture_offset_min)
+            capture_offset_min = capture_offset;
+         if (capture_offset > capture_offset_max)
+            capture_offset_max = capture_offset;
+         if (start_index % FRAME_SAMPLES != 0)
+            fail("capture did not start at a frame boundary");
+         else if (capture_offset < 8 || capture_offset > 24 + 8 * FRAME_SAMPLES)
+            fail("capture did not start at the first frame boundary after its START");
+         if (compare)
+            compare_read_back(capture_length, start_index, capture_a, capture_b);
+         read_capture_status(32'h13F, 32'h002, "capture status shows underrun, read error, refusal or abort");
+         if (dut.capture.capture_input.state != CAPTURE_IDLE || !dut.capture.capture_empty)
+            fail("capture input not idle or capture FIFO not empty after the capture");
+      end
+   endtask
+
+   // RESET.DP or RESET.MEM while a capture of 1,024 samples runs, a START of
+   // the short capture in the next transaction after the release
+   task reset_in_capture;
+      input integer bit_number;
+      input         read_in_reset;
+      begin
+         draw_capture;
+         reg_write(REG_CAP_LENGTH, CAPTURE_LONG);
+         start_capture;
+         draw_capture;
+         reg_write(REG_CAP_LENGTH, capture_length);
+         random_wait(12.0);
+         seed = $random(seed);
+         reset_hold_ps = (seed & 32'h7FFFFFFF) % 3000001;
+         if (bit_number == 2)
+            exempt(40.0);
+         reg_write(REG_RESET, 32'd1 << bit_number);
+         reset_write_end = $realtime;
+         if (read_in_reset)
+            read_capture_status(32'h1B, 32'h10, "capture not aborted by the reset (BUSY, DONE or ABORTED)");
+         #(reset_hold_ps);
+         $display("capture reset %0d, RESET bit %0d at dp_count %0d (cycle %0d of a frame), %0.3f us between the writes",
+                  trial, bit_number, capture_reset_cycle, capture_reset_cycle % (8 * FRAME_SAMPLES),
+                  ($realtime - reset_write_end) / 1.0e6);
+         reg_write(REG_RESET, 32'd0);
+         start_capture;
+         if (capture_state_at_reset != CAPTURE_RUN)
+            fail("the write path reset did not meet a running capture, the case timing is off");
+
+         // No START is taken before MEM_READY
+         if (bit_number == 5) begin
+            read_capture_status(32'h97, 32'h14, "START after the memory reset not refused, or the capture not aborted");
+            wait_memory_ready;
+            reg_write(REG_CAP_STATUS, 32'h4);
+            start_capture;
+         end
+         check_short_capture(1'b1);
+         $display("  capture of %0d samples of carriers %0d and %0d: status %h, first slot seen %0d cycles after the START",
+                  capture_length, capture_a, capture_b, capture_status, capture_offset);
+      end
+   endtask
+
+   // Loss of datapath PLL lock while a capture is armed. The lock returns
+   // 586 to 594 ns after the last drop, and the write path leaves reset on
+   // clk_reg about 90 ns later, so the last SCLK edge of the START is placed
+   // 560 to 700 ns after the last drop, and the START is taken in one of the
+   // first clk_reg cycles after the reset or refused in the reset.
+   task lose_lock_in_armed_capture;
+      begin
+         draw_capture;
+         reg_write(REG_CAP_LENGTH, capture_length);
+         arm_capture;
+         seed = $random(seed);
+         lock_hold_us = 3.4 + ((seed & 32'h7FFFFFFF) % 501) / 1000.0;
+         seed = $random(seed);
+         edge_after_lock_ps = 560000.0 + (seed & 32'h7FFFFFFF) % 140001;
+         lock_end_time = $realtime + lock_hold_us * 1.0e6;
+         fork
+            begin
+               while ($realtime < lock_end_time) begin
+                  dut.clocks.datapath_pll.drop_lock;
+                  #(20000);
+               end
+               dut.clocks.datapath_pll.drop_lock;
+               wait (spi_bits == 48);
+               last_edge_time = $realtime;
+            end
+            begin
+               #(lock_end_time + edge_after_lock_ps - spi.start_delay_ps - 47.0 * spi.period_ps - $realtime);
+               start_capture;
+            end
+         join
+         read_capture_status(32'h0, 32'h0, "");
+         strobe_cycles = (start_strobe_time - write_release_time) / 20000.0;
+         $display("capture reset %0d, datapath PLL lock lost %0d cycles into the arming, state %0d at the reset, write path released on clk_reg %0.1f ns after the last drop, last SCLK edge of START %0.1f ns after that release, START strobe %0d clk_reg cycles after it and %0s",
+                  trial, armed_wait, capture_state_at_reset, (write_release_time - lock_end_time) / 1000.0,
+                  (last_edge_time - write_release_time) / 1000.0,
+                  strobe_cycles,
+                  (capture_status[0] || capture_status[1]) ? "taken" : "refused");
+         if (capture_state_at_reset != CAPTURE_ARMED)
+            fail("the write path reset did not meet an armed capture, the case timing is off");
+         if (capture_status[0] || capture_status[1]) begin
+            starts_taken = starts_taken + 1;
+         end else if (capture_status[2]) begin
+            starts_refused = starts_refused + 1;
+            reg_write(REG_CAP_STATUS, 32'h4);
+            start_capture;
+         end else begin
+            fail("START after the lock returned neither taken nor refused");
+         end
+         check_short_capture(1'b0);
+         $display("  capture of %0d samples of carriers %0d and %0d: status %h, first slot seen %0d cycles after the START",
+                  capture_length, capture_a, capture_b, capture_status, capture_offset);
+      end
+   endtask
+
+   // Loss of the local PLL while a capture is armed, which resets the
+   // register and memory domains. START is refused until MEM_READY.
+   task lose_local_in_armed_capture;
+      begin
+         draw_capture;
+         reg_write(REG_CAP_LENGTH, capture_length);
+         arm_capture;
+         seed = $random(seed);
+         oscillator_stop_us = 0.3 + ((seed & 32'h7FFFFFFF) % 701) / 1000.0;
+         lose_local_pll(oscillator_stop_us);
+         @(negedge dut.rst_reg);
+         start_capture;
+         $display("capture reset %0d, oscillator stopped %0d cycles into the arming for %0.3f us, state %0d at the reset",
+                  trial, armed_wait, oscillator_stop_us, capture_state_at_reset);
+         if (capture_state_at_reset != CAPTURE_ARMED)
+            fail("the write path reset did not meet an armed capture, the case timing is off");
+         read_capture_status(32'h97, 32'h04, "START after the register reset not refused");
+         wait_memory_ready;
+         reg_write(REG_CAP_LENGTH, capture_length);
+         reg_write(REG_CAP_STATUS, 32'h4);
+         start_capture;
+         check_short_capture(1'b0);
+         $display("  capture of %0d samples of carriers %0d and %0d: status %h, first slot seen %0d cycles after the START",
+                  capture_length, capture_a, capture_b, capture_status, capture_offset);
+      end
+   endtask
+
+   task run_capture_resets;
+      begin
+         bring_up(trained);
+         read_start_records;
+         use_test_path;
+         wait_register(REG_CAP_STATUS, 32'h80, 32'h80, 400.0, "HyperRAM not ready");
+         link_errors_before = link_rx.errors;
+
+         // Datapath and memory resets in a running capture, with the test path checked
+         for (trial = 0; trial < 10; trial = trial + 1)
+            reset_in_capture(trial == 5 ? 5 : 2, trial % 2);
+         link_errors_since(link_errors_before);
+         report_traffic;
+
+         // The lock loss restarts dp_count and the link, so the test path
+         // check and the read-back against the link end here
+         test_checking = 1'b0;
+         for (trial = 10; trial < 13; trial = trial + 1)
+            lose_lock_in_armed_capture;
+         lose_local_in_armed_capture;
+         $display("START after the lock returned: %0d taken, %0d refused and written again; first slot %0d to %0d cycles after the START",
+                  starts_taken, starts_refused, capture_offset_min, capture_offset_max);
+      end
+   endtask
+
+   // ========================================================================
    // A waiting bundle replaced by a later one
    // ========================================================================
    // Three words of one transaction arrive 39.3 samples apart. With 64-slot
@@ -3091,6 +3393,10 @@ module tb_top;
    task run_delay_restore;
       fail("the delay_restore case needs the RTL hierarchy");
    endtask
+
+   task run_capture_resets;
+      fail("the capture_resets case needs the RTL hierarchy");
+   endtask
 `endif
 
    // ========================================================================
@@ -3165,6 +3471,7 @@ module tb_top;
       else if (case_name == "est_resets")       run_est_resets;
       else if (case_name == "link_resets")      run_link_resets;
       else if (case_name == "delay_restore")    run_delay_restore;
+      else if (case_name == "capture_resets")   run_capture_resets;
       else                                 fail("unknown case");
       finish_case;
    end
