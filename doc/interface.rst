@@ -962,8 +962,10 @@ first, and every write of CAP_CONTROL also sets CARRIER_A and CARRIER_B.
 Case                                                Outcome                                                    Tested
 ==================================================  =========================================================  =======================
 START while a capture is BUSY                       refused (REFUSED set), the capture continues                capture unit
-START during a memory reset or before MEM_READY     refused (REFUSED set), taken once MEM_READY is 1            capture unit
-START during a datapath reset                       refused, taken from the first cycle after the reset         capture unit
+START during a memory reset or before MEM_READY     refused (REFUSED set), taken once MEM_READY is 1            capture unit, top level
+                                                                                                                (capture_resets)
+START during a datapath reset                       refused, taken from the first cycle after the reset         capture unit, top level
+                                                                                                                (capture_resets)
 START and STOP in one write                         STOP only, so nothing when no capture is BUSY               capture unit
 START and READ in one write                         START only, READ neither taken nor refused                  capture unit
 STOP and READ in one write                          STOP only, READ neither taken nor refused                   capture unit
@@ -979,7 +981,8 @@ CAP_DATA with no word within 8 cycles               returns 0, sets UNDERRUN, ad
 CAP_DATA word begun and cut by CS_N                 the word counts as read and is lost                         capture unit
 CAP_DATA word fetched but not begun at CS_N high    returned to the head of the port, address decremented       capture unit
 Memory reset during a read stream                   stream stops, CAP_DATA returns 0 with UNDERRUN              capture unit
-Memory or datapath reset during a capture           aborted (BUSY 0, ABORTED 1, DONE 0, CAPTURE_ENDED event)    capture unit
+Memory or datapath reset during a capture           aborted (BUSY 0, ABORTED 1, DONE 0, CAPTURE_ENDED event)    capture unit, top level
+                                                                                                                (capture_resets)
 Register reset during a capture                     engine reset, burst cut short, written samples kept         capture unit
 ==================================================  =========================================================  =======================
 
@@ -1142,6 +1145,11 @@ Loss of the local PLL in mid-traffic           as a register-domain reset (secti
                                                traffic, START records and slot numbers untouched
 Loss of the local PLL during a capture         BUSY 0, CONFIG_LOST set, the next capture matches     collisions
 (section 7.3)                                  the link once MEM_READY is 1
+Datapath, memory and register resets and       aborted with OVERFLOW 0, and the capture started      capture_resets
+losses of lock in a running or armed capture   in the next transaction ends with OVERFLOW 0 at
+(section 7.3)                                  the first frame boundary after its START
+START in the first ``clk_reg`` cycles after a  refused up to the release edge, taken from the        capture_resets
+loss of datapath PLL lock (section 7.3)        first cycle after it
 START write to band A while band B recovers    band A restarts from its record at the same           collisions
 from a clock loss (section 7.4)                latency, band B recovers
 START write of a cleared record while the      record reads 0, and the first start at recovery       collisions

@@ -973,6 +973,48 @@ slot refused while the FIFO is held in its own reset is not an overflow.
 Framing must then resume, and 45 us later the receiver must see no error
 for 10 us.
 
+The capture_resets case resets the capture write path 14 times, with the
+test path on. A reset of the datapath, memory or register domain resets the
+whole path (Capture Engine and HyperRAM Controller, section 6). Its FIFO
+refuses writes from the instant that the reset asserts and is released a few
+``clk_dp`` cycles after the capture input, and OVERFLOW must not count such
+a refusal. In the first ten resets a capture of 1,024 samples of two
+carriers is started, CAP_LENGTH is written with 1 to 16 samples for the next
+one, and after a random wait of up to 12 us RESET.DP is set, or RESET.MEM
+in the sixth. The clear follows 0 to 3 us later, and in odd resets a
+CAP_STATUS read between the two writes must show the capture aborted
+(BUSY 0, DONE 0, ABORTED 1). The next transaction writes START for two
+other carriers. After RESET.MEM this START must be refused, and it is
+written again once MEM_READY reads 1.
+
+A host write cannot reach an armed capture in the short-frame build,
+because a capture is armed for at most one frame (1.04 us) and a register
+write lasts 3.84 us. The last four resets are therefore made by the
+testbench while a capture is armed. The START of that capture is placed to
+arrive just after a frame start, and the reset follows 0 to 63 cycles into
+the arming: three losses of datapath PLL lock of 3.4 to 3.9 us, and a stop
+of the 25 MHz oscillator of 0.3 to 1.0 us, which resets the register and
+memory domains. In a loss of lock the last SCLK edge of the next START is
+placed 560 to 700 ns after the last drop, so that the capture control takes
+it in one of the first ``clk_reg`` cycles after the write path leaves reset,
+or refuses it in the reset, when it is written again. After the oscillator
+stop START is refused until MEM_READY. The loss of lock restarts
+``dp_count`` and the link, so the test path check and the read-back against
+the link end before the first one.
+
+Every capture after a reset must end with DONE 1, with BUSY, REFUSED,
+OVERFLOW, ABORTED, UNDERRUN and READ_ERROR 0, and with CAP_COUNT equal to
+CAP_LENGTH. CAP_START_INDEX must be the first frame start slot that the
+capture input sees after the START. Slot n reaches it on ``dp_count``
+8n + 105, which must come 8 to 24 + 8 FRAME_SAMPLES cycles after the last
+SCLK edge of the START, the crossing (12 to 20 cycles, Capture Engine and
+HyperRAM Controller, section 3) and up to one frame of arming. The read-back must equal
+the link slots of both carriers, and the capture input must be idle with an
+empty FIFO. OVERFLOW must read 0 in every CAP_STATUS read of the case. From
+the hierarchy the testbench also requires that each host reset met a
+running capture and each testbench reset an armed one. The carriers, the
+lengths, the waits and the reset times are drawn from ``+seed``.
+
 The delay_restore case skews lane 11 of both ADC models (Q bits 11:10) by
 3,400 ps, so that training sets it to tap 108, and fails if training sets
 it below tap 95. With the test path on, the twelve DELAY registers of a band
@@ -996,6 +1038,9 @@ Run                 Stimulus                                         Seed  Check
 ``link_resets``     16 link resets                                   3     LINK_COUNTS bits 23:16
 ``delay_restore``   restores of band A at 8.9 MHz, band B at 12.5    1     DELAY read-back, every test path
                     and 8.9 MHz, then band A at 12.5 MHz                   sample after each restore
+``capture_resets``  9 datapath and 1 memory resets of a running      3     CAP_STATUS, CAP_COUNT,
+                    capture, 3 losses of lock and 1 oscillator             CAP_START_INDEX, read-back
+                    stop while a capture is armed
 ==================  ===============================================  ====  =================================
 
 4 Cases
@@ -1056,6 +1101,9 @@ link_resets       16 link resets at random phases, no slot refused by a full FIF
                   counted (section 3.12)
 delay_restore     trained DELAY words restored in one transaction at 8.9 and           short
                   12.5 MHz, every sample exact afterwards (section 3.12)
+capture_resets    datapath, memory, lock and register resets of a running or armed     short
+                  capture, then a capture started in the next transaction, with
+                  OVERFLOW clear throughout (section 3.12)
 train_collisions  band B START and DELAY writes while band A trains, both bands        full
                   trained by one write, a START write in training (section 3.7)
 config_replace    a held bundle, a waiting one and the one that replaces it, 64-slot   full
@@ -1114,6 +1162,9 @@ Args file                                 Fault
                                           LINK_COUNTS (``top_link_reset_overflow.sed``)
 ``tb_rtl_reload_write_lost.args``         a DELAY write during a lane reload starting nothing
                                           (``adc_reload_write_lost.sed``)
+``tb_rtl_capture_reset_overflow.args``    the capture input reset by the datapath domain alone, so
+                                          that a capture runs on into the FIFO's memory or register
+                                          reset (``capture_input_reset_dp_only.sed``)
 ``tb_top64_spoil_longer.args``            the NCO restart window of config_replace expected one output
                                           longer (full set)
 ``tb_top64_replace_no_hold.args``         bundles scheduled while one is held, in the 64-slot build
