@@ -122,7 +122,7 @@ The figures describe the RTL of release 3.0 in progress (split tap set, FIFO res
 | Pattern from both ADC models to the link, word for word | met | top-level case `pattern` |
 | Capture of two carriers into HyperRAM and read-back over SPI at 12.5 MHz | met | top-level case `capture`; a full 921,600-sample capture by hand in `tb_capture` (Verilator, `-GLONG_CAPTURE=1`) |
 | HyperRAM set-up at power-up | met in simulation for the S80KS2562: CR0 written (0x8F1F, the part's reset value 0x8F2F with 6 clocks), read delays calibrated (MEM_CAL), ID read at the chosen setting into MEM_ID (0x0001_0E86), MEM_FAULT on a wrong ID (the 64 Mbit geometry 0x0C81), no strobe or no passing setting; the figures are the part data sheet's, some FPGA and board figures stay assumed (known issue 10) | `tb/unit/run_mem_reg.sh` (23 passed, `runs/hyperram-part.md`) with planted faults |
-| Every single-domain reset in mid-traffic, access in the first cycle after it | met; estimator and link resets at 16 random phases set no error flag and count no refused slot | top-level cases `resets`, `dp_resets`, `reg_reset`, `top_carriers_dp_phase`, `est_resets`, `est_resets_off` and `link_resets`, unit testbenches |
+| Every single-domain reset in mid-traffic, access in the first cycle after it | met; estimator and link resets at 16 random phases set no error flag and count no refused slot; 14 resets of the capture write path in a running or armed capture leave CAP_STATUS.OVERFLOW clear, and a START after a loss of datapath PLL lock is taken from the first `clk_reg` cycle after the write path reset | top-level cases `resets`, `dp_resets`, `reg_reset`, `top_carriers_dp_phase`, `est_resets`, `est_resets_off`, `link_resets` and `capture_resets`, unit testbenches |
 | Requests that meet at ports and registers | specified for every case in `doc/interface.rst` section 7; tested at the top level except the cases listed with their reasons in its section 8 (known issue 14); a restore of the twelve DELAY words in one transaction at 8.9 and 12.5 MHz leaves every lane at its written tap | top-level cases `config_meet`, `config_replace`, `collisions`, `train_collisions`, `status_bits` and `delay_restore`, capture and ADC unit testbenches |
 | Lost ADC clock: other band undisturbed, flags, recovery without the host | met | top-level cases `stop` and `carriers` |
 | Latency under 3 us, equal for all carriers, repeating across resets and reloads | met within each band; two bands on either side of the start detector's step differ by one sample (known issue 7) | group delay of the linear-phase chain 1,690.704 ns (band A) and 1,687.704 ns (band B), 80 band samples; first response 1,039.664 and 1,036.664 ns at the case's fixed step phase (known issue 27); every carrier of a band equal and repeated across a datapath reset, restored START records and an ADC clock stop, in case `latency`; case `band_latency` |

@@ -91,3 +91,96 @@ The full set with these cases (`make sim-full`) passed 171 of 171 in
 release run 56 on commit 404322d, and `make ci` passed on the commits that
 followed (runs/ci-time.md). The cases were not run on the synthesized
 netlist.
+
+# Capture write path resets
+
+## Cause and argument
+
+The capture write path (capture input, capture FIFO and the command,
+report and done crossings) is reset by a reset of the datapath, memory or
+register domain, so by RESET.DP, RESET.MEM, a loss of datapath PLL lock and
+a loss of the local PLL. The capture input registers the FIFO's `wr_full`,
+which includes the FIFO's joint reset, and sets OVERFLOW when it sees it on
+a slot in `ST_RUN`. That full flag is raised by every write path reset and
+released a few `clk_dp` cycles after the capture input. No false overflow
+follows only because the capture input is reset in the same instant and a
+new START reaches it well after the FIFO's release. No case showed this, so
+`capture_resets` was added to the short set (Top-Level Testbench and
+Simulation Models, section 3.12). The RTL was not changed.
+
+## Runs
+
+`capture_resets` was run on the RTL of commit eeba47e with the testbench of
+commit daef96f, on seed 3 (the short set's) and on seeds 1, 2, 4 and 5. It
+passed on all five. Each run holds 9 RESET.DP and 1 RESET.MEM in a running
+capture of 1,024 samples, 3 losses of datapath PLL lock and 1 oscillator
+stop in an armed capture, 2.0 ms of simulation. Over the five seeds the
+host resets met every slot phase (seed 3 alone phases 1, 4, 5 and 7), with
+0.10 to 2.92 us between the two RESET writes, or 4.6 to 7.5 us with a
+CAP_STATUS read in the reset. The first captured slot reached the capture
+input 21 to 146 cycles after the last SCLK edge of its START, inside the
+window of 8 to 152. Lines of the seed 3 log are given below.
+
+```
+capture reset 5, RESET bit 5 at dp_count 101053 (cycle 61 of a frame), 5.434 us between the writes
+  capture of 12 samples of carriers 2 and 5: status 000000c2, first slot seen 25 cycles after the START
+capture reset 10, datapath PLL lock lost 40 cycles into the arming, state 1 at the reset, write path released on clk_reg 670.9 ns after the last drop, last SCLK edge of START -26.6 ns after that release, START strobe 3 clk_reg cycles after it and taken
+capture reset 11, ... START strobe -2 clk_reg cycles after it and refused
+capture reset 13, oscillator stopped 22 cycles into the arming for 0.474 us, state 1 at the reset
+START after the lock returned: 2 taken, 1 refused and written again; first slot 25 to 131 cycles after the START
+PASS: capture_resets
+```
+
+Of the 15 START writes placed on the release of a loss of lock, 9 were
+taken, the capture control seeing their strobe 1 to 5 `clk_reg` cycles
+after the write path left reset (one in the first cycle), and 6 were
+refused with the strobe 2 cycles before to 0 cycles after it. Every
+refused START was taken when written again, and every capture ended with
+OVERFLOW 0, CAP_COUNT equal to CAP_LENGTH and the expected start index.
+
+The planted fault `tests/cases/capture_input_reset_dp_only.sed` connects the
+capture input to the datapath reset alone. Its copy of the RTL was built and
+run by the commands of `tb/run.sh` and then by the short set, and was caught
+at the memory reset. Without `+stop_on_error` it gave 124 errors. A trace of
+the oscillator stop on that copy showed the capture input armed through the
+reset, moving to `ST_RUN` at the next frame start 0.63 us later, setting
+OVERFLOW on the next slot from the held full flag, and the report with bit
+29 set reaching the register domain 0.12 us after the reset ended, so the
+register reset is caught as well.
+
+```
+PASS: tb_rtl_capture_reset_overflow (caught, ERROR: CAP_STATUS.OVERFLOW set across a reset of the capture write path at 841021708 ps)
+```
+
+The results and wall times (Verilator 5.046) are given in the following
+table.
+
+| Run | Result | Wall time |
+|---|---|---|
+| `capture_resets`, seed 3 | PASS | 69.4 s beside one other run, 90.4 s beside two |
+| `capture_resets`, seeds 1, 2, 4, 5, three runs side by side | PASS | 85.2 to 110.4 s |
+| `tb_rtl_capture_reset_overflow` (`+stop_on_error`) | caught at reset 5 (RESET.MEM) | 27.2 to 33.7 s, build 55 s |
+| Same without `+stop_on_error` | 124 errors, resets 5 and 13 | not timed |
+| `tb/run.sh short` on commit 0041089, pinned to 3 cores | 70 passed, 0 failed | 14 min 46 s |
+
+In that short set `capture_resets` took 113.2 s, against 53.4, 53.9, 20.3
+and 80.4 s for `est_resets`, `est_resets_off`, `link_resets` and
+`delay_restore`, under the 2 minutes that would move it to the full set
+but near it.
+
+## Not reached
+
+A host RESET write cannot reach an armed capture in the short-frame build,
+because a capture is armed for at most 1.04 us and a write lasts 3.84 us, so
+the armed phase is reached only by the resets that the testbench places.
+The 64-slot build, where the host could reach it, was not run. A START after
+a host RESET write always comes 3.8 us after the release, so only the losses
+of lock test a START in the first `clk_reg` cycles, and even there the
+register side leaves reset after the capture input and the FIFO. A fault
+that only releases the capture input early is therefore not visible at the
+ports, and none was planted. Only one memory reset and one register reset
+are made a seed, the resets never meet a capture in `ST_END` or
+`ST_REPORT` or a read stream, and the captures after a loss of lock or the
+oscillator stop are not compared with the link. OVERFLOW set by a FIFO that
+is really full is not produced by any top-level case. `make ci`, the full
+set and the netlist were not run.
