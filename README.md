@@ -349,6 +349,6 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 56. A crossing row names a register by the net name that synthesis chose: the falling-edge STOP register of the link divider is now named after the ECLK stop net, and a second row covers that name. Any later change can move such a name again, which `make crossings-netlist` then reports as an unlisted arc.
 57. `tests/run_dsp_est_units.sh` now builds ten Verilator testbenches (nine planted faults of `tb_dp_est`, three at a time) and runs 17 more Icarus simulations, which lengthens the `dsp-est` step of CI; its time on the CI machine has not been measured.
 58. Closure on all four seeds with 0.3 ns of `clk_dp` slack is not met on the release 3.0 RTL after three attempts with different fixes. The design no longer placed at all with HeAP's limit of 10,000 attempts a cell (release run 56): the legaliser gave up on small-control-set flops of the ADC bands, and trials on the flop count, the DSP plan, the samplers and the placer settings (run 56, trials A to P) showed no single cause. With the limit lifted (commit 8fbb745) every seed places, but the legaliser then puts some such flops far from their logic. Run 57 met every clock on three seeds; run 59, with the quarter-phase stages fixed beside their samplers, on one; release run 62, with the ADC reset synchronizers fixed and the link slot copy boxed, on none, its best clk_dp being 127.37 MHz (0.287 ns) on seed 4. Each fix moved the worst path to another group: on run 62 a framer reset flop placed 59 columns from the framer (clk_link 111.22 MHz on seed 3) and long single hops of 3.3 to 4.1 ns in the band B feed and from chain 0's output count to the index holds. The worst paths are mostly route (6.2 to 6.9 of about 8.2 ns). Doubling HeAP's timing weight (run 63) met two seeds with 0.02 and 0.14 ns of clk_dp slack and was not kept. A step that acts on the cause as a whole, moving every flop whose control set is its own to the median of its loads between placement and routing, was not written. Placement also takes longer, 677 to 1,425 s of HeAP and a three-hour limit a seed.
-59. The capture input's OVERFLOW was left unchanged by the FIFO reset mend, on the argument that its write-path reset asserts in the same instant as its FIFO's own reset, so a full flag raised by that reset never reaches a running capture. No case resets the write path at random phases during a capture to show it.
+59. The capture input's OVERFLOW was left unchanged by the FIFO reset mend, because its write-path reset asserts in the same instant as its FIFO's own reset. The top-level case `capture_resets` (short set) resets the write path 14 times at seeded phases, by RESET.DP and RESET.MEM in a running capture and by losses of datapath PLL lock and an oscillator stop in an armed one, and OVERFLOW stayed clear on seeds 1 to 5; a planted fault that leaves the capture input out of the memory reset is caught. The case is weaker than it looks in five ways. The armed state is reached only by resets that the testbench makes itself, because a host write cannot land in its 1.04 us in the 16-slot build, and the 64-slot build was not run. A START after a host RESET write comes about 3.8 us after the release, so a fault that only releases the capture input early is not visible at the ports and none was planted. Each seed meets one memory and one register reset. No reset meets a capture in its END or REPORT state or a read stream. No top-level case sets OVERFLOW from a FIFO that is really full.
 60. `link_resets` catches the old refused-slot count on its CI seed (3) from the first reset, but on the RTL before the mend seed 5 counted only one slot in 16 resets, so on other seeds the case is a weak check.
 61. The end of a capture after STOP is given as the slot presented about 0.1 us after the SCLK edge; the capture unit testbench measured 100 to 161 ns from that edge to the `clk_dp` edge that takes the last slot, over 16 phases, and no case checks it against a limit.
