@@ -102,11 +102,11 @@ figures of this RTL are in the Status table below.
 | Resources | 55,725 LUT4 and 62,246 flip-flops in `make synth` of commit 8fbb745, two more MULT18X18D, no block RAM; the split tap set added 2,504 LUT4 and 3,171 flip-flops, and the NCO delay lines moved to LUT RAM then freed 3,040 flip-flops | `doc/budget.rst` section 5, known issue 51 |
 | Named HyperRAM part | S80KS2562 (256 Mb, 1.8 V); figures from its data sheet; `make io-timing` on the routes of run 57 passes on all four seeds (least margins 0.601, 0.585, 0.551 and 0.551 ns against 0.25 ns) | `runs/hyperram-part.md`, `runs/full-device.md` run 57, known issue 10 |
 | Synthesis move proved on every unit that it touches | met: 196 of 196 moved flops in proved units | `make prove-flop-mapping` (CI), `runs/flop-move-proof.md` |
-| CI within about 20 minutes alone | met once, not strictly alone | CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 61 (33 checks): 12 min 58 s beside place and route and two suppression runs; CI run 64 (33 checks): 12 min 54 s beside a three-core testbench job; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
+| CI within about 20 minutes alone | met once, not strictly alone | CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 61 (33 checks): 12 min 58 s beside place and route and two suppression runs; CI run 64 (33 checks): 12 min 54 s beside a three-core testbench job; CI run 65 with the `capture_resets` case: 17 min 9 s; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
 
 ## Status
 
-The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM). Unless a row names another run, they come from release run 62, `make release` on a clean clone of commit 0b93ee1 with an empty HOME (`runs/full-device.md`), which passed 16 of its 17 checks and failed timing on all four seeds. Runs 57 and 59 (implementation lanes on commits 8fbb745 and 83298ae, the same RTL with earlier floorplans) and run 58 (simulation lanes on commit 3b8caaf) came before it, and run 63 placed run 62's netlist again with a higher HeAP timing weight. The commits after 0b93ee1 change documents, run records and this file only. CI (`.ci/run`, empty HOME) passed 33 of 33 checks on a clean clone of commit eeba47e in 12 min 54 s (CI run 64, `runs/ci-time.md`); the commits after it change documents, run records and this file only. Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
+The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM). Unless a row names another run, they come from release run 62, `make release` on a clean clone of commit 0b93ee1 with an empty HOME (`runs/full-device.md`), which passed 16 of its 17 checks and failed timing on all four seeds. Runs 57 and 59 (implementation lanes on commits 8fbb745 and 83298ae, the same RTL with earlier floorplans) and run 58 (simulation lanes on commit 3b8caaf) came before it, and run 63 placed run 62's netlist again with a higher HeAP timing weight. The commits after 0b93ee1 change documents, run records and this file only. CI (`.ci/run`, empty HOME) passed 33 of 33 checks on a clean clone of commit eeba47e in 12 min 54 s (CI run 64) and again with the `capture_resets` case merged (commit 0041089) in 17 min 9 s (CI run 65, `runs/ci-time.md`); the commits after those change documents, run records and this file only. The `capture_resets` case was added after release run 62 and is not in its simulation figures. Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
 
 Release run 62 gave the following verdicts (`build/release/summary.txt`).
 

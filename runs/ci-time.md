@@ -100,3 +100,12 @@ CI run 64 on a clean clone of commit eeba47e (the floorplan of release run
 in 12 min 54 s. Only a top-level testbench helper of up to three cores ran
 beside it. The longest steps were sim-short 773 s, model 500 s, dsp-est
 494 s, synth 415 s, mem-reg 380 s and adc-band 360 s.
+
+## CI run 65: the capture reset case
+
+CI run 65 on a clean clone of the floorplan commit f850396 merged with the
+`capture_resets` case (commit 0041089) with an empty HOME passed,
+`ci: 33 passed, 0 failed`, in 17 min 9 s, beside the end of a three-core testbench job in its first
+ten minutes. The short set grew by the case and its planted fault. The
+longest steps were sim-short 1,028 s, model 616 s, dsp-est 601 s, synth
+521 s, mem-reg 506 s and adc-band 482 s.
