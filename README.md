@@ -106,7 +106,7 @@ figures of this RTL are in the Status table below.
 
 ## Status
 
-The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM). Unless a row names another run, they come from release run 62, `make release` on a clean clone of commit 0b93ee1 with an empty HOME (`runs/full-device.md`), which passed 16 of its 17 checks and failed timing on all four seeds. Runs 57 and 59 (implementation lanes on commits 8fbb745 and 83298ae, the same RTL with earlier floorplans) and run 58 (simulation lanes on commit 3b8caaf) came before it, and run 63 placed run 62's netlist again with a higher HeAP timing weight. The commits after 0b93ee1 change documents, run records and this file only. CI (`.ci/run`, empty HOME) passed 33 of 33 checks on a clean clone of commit eeba47e in 12 min 54 s (CI run 64) and again with the `capture_resets` case merged (commit 0041089) in 17 min 9 s (CI run 65, `runs/ci-time.md`); the commits after those change documents, run records and this file only. The `capture_resets` case was added after release run 62 and is not in its simulation figures. Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
+The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM). Unless a row names another run, they come from release run 62, `make release` on a clean clone of commit 0b93ee1 with an empty HOME (`runs/full-device.md`), which passed 16 of its 17 checks and failed timing on all four seeds. Runs 57 and 59 (implementation lanes on commits 8fbb745 and 83298ae, the same RTL with earlier floorplans) and run 58 (simulation lanes on commit 3b8caaf) came before it, and run 63 placed run 62's netlist again with a higher HeAP timing weight. The commits after 0b93ee1 change documents, run records, this file and the top-level testbench (the `capture_resets` case) only; the RTL and flow are those of release run 62. CI (`.ci/run`, empty HOME) passed 33 of 33 checks on a clean clone of commit eeba47e in 12 min 54 s (CI run 64) and again with the `capture_resets` case merged (commit 0041089) in 17 min 9 s (CI run 65, `runs/ci-time.md`); the commits after those change documents, run records and this file only. The `capture_resets` case was added after release run 62 and is not in its simulation figures. Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
 
 Release run 62 gave the following verdicts (`build/release/summary.txt`).
 
