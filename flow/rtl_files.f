@@ -39,6 +39,7 @@ rtl/dsp/rfe_est_feed.v
 rtl/dsp/rfe_est_update.v
 rtl/dsp/rfe_estimator.v
 rtl/dsp/rfe_hold.v
+rtl/dsp/rfe_count_index.v
 rtl/dsp/rfe_lut_multiply.v
 rtl/dsp/rfe_mult18.v
 rtl/dsp/rfe_nco_mixer.v

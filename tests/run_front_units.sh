@@ -12,7 +12,7 @@ fi
 mkdir -p "$out"
 status=0
 
-front_sources="rtl/dsp/rfe_carrier_front.v rtl/dsp/rfe_nco_mixer.v rtl/dsp/rfe_hold.v rtl/dsp/rfe_mult18.v rtl/dsp/rfe_lut_multiply.v
+front_sources="rtl/dsp/rfe_carrier_front.v rtl/dsp/rfe_nco_mixer.v rtl/dsp/rfe_hold.v rtl/dsp/rfe_count_index.v rtl/dsp/rfe_mult18.v rtl/dsp/rfe_lut_multiply.v
     rtl/dsp/rfe_decimator.v rtl/dsp/rfe_cic.v rtl/dsp/rfe_channel_fir.v"
 
 # Model cases, frames of 16 samples

@@ -55,15 +55,12 @@ module rfe_carrier_front #(
       .out_q     (d_q)
    );
 
-   // Output index from the free-running count
-   /* verilator lint_off UNUSEDSIGNAL */
-   wire [31:0] output_count = dp_count - (LATENCY + 6);
-   /* verilator lint_on UNUSEDSIGNAL */
-
-   rfe_hold #(.WIDTH(29)) index_hold (
-      .clk (clk_dp),
-      .d   (output_count[31:3]),
-      .q   (d_index)
+   // Output index from the free-running count, dp_count - (LATENCY + 6)
+   // with its three low bits dropped, registered
+   rfe_count_index #(.OFFSET(LATENCY + 6), .SHIFT(3)) index_hold (
+      .clk   (clk_dp),
+      .count (dp_count),
+      .index (d_index)
    );
 
 endmodule

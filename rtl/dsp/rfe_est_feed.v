@@ -189,12 +189,18 @@ module rfe_est_feed (
    reg [3:0]  enable_history [0:1];
    reg [31:0] step_history [0:1];
    reg [1:0]  round_robin;
+   reg [28:0] restart_limit;
 
    wire       begin_now   = ~started & fifo_open & (s2_index[4:0] == 5'd30);
    wire       writing     = started | begin_now;
    wire [2:0] run_next    = begin_now ? 3'd1 : (run == 3'd5) ? 3'd5 : run + 3'd1;
    wire [4:0] ok_next     = {ok_history[3:0], s2_ok};
-   wire [3:0] request     = (writing && run_next == 3'd5 && (&ok_next)) ? enable_history[1] : 4'd0;
+   // A request needs run_next == 5 and five good samples. begin_now gives
+   // run_next = 1, so a request comes only from a started run at 4 or 5,
+   // which keeps begin_now, the index compare and the run adder off the
+   // path from s2_ok to the grant.
+   wire       request_run = started & ((run == 3'd4) | (run == 3'd5)) & (&ok_history[3:0]);
+   wire [3:0] request     = (request_run & s2_ok) ? enable_history[1] : 4'd0;
    wire [31:0] step       = step_history[1];
 
    // Round robin from rr
@@ -244,13 +250,14 @@ module rfe_est_feed (
                started       <= 1'b1;
                restart_valid <= 1'b1;
                restart_index <= s2_index + 29'd2;
+               restart_limit <= s2_index + 29'd19;
                round_robin   <= 2'd0;
             end
-            if (writing) begin
+            if (writing)
                run <= run_next;
-               if (grant_valid)
-                  round_robin <= grant + 2'd1;
-            end
+            // A grant comes only from a started run, never with begin_now
+            if (grant_valid)
+               round_robin <= grant + 2'd1;
          end
       end
 
@@ -290,25 +297,33 @@ module rfe_est_feed (
    reg        due_phase;
    reg [28:0] boundary;
    reg        due_published;
-   reg [7:0]  due_published_index;
    reg [11:0] due_published_state;
    reg        due_restart_valid;
-   reg [28:0] due_restart_index;
+   reg        due_after_restart;
+   reg        due_at_restart;
+   reg        due_index_match;
 
-   // Next residual is start_index - 1 and its boundary 16 below that
+   // Next residual is start_index - 1 and its boundary 16 below that. The
+   // comparisons of the boundary with the restart and the published index
+   // are registered in the same stage as the boundary, from start_index and
+   // restart_limit = restart_index + 17, which are set together, so the
+   // swap enable is one LUT from registers.
+   wire [28:0] boundary_next = start_index - 29'd17;
+   wire [28:0] since_restart = start_index - restart_limit;
+
    always @(posedge clk_dp) begin
       due_strobe          <= start_strobe;
       due_phase           <= start_index[4:0] == 5'd17;
-      boundary            <= start_index - 29'd17;
+      boundary            <= boundary_next;
       due_published       <= published;
-      due_published_index <= published_index;
       due_published_state <= published_state;
       due_restart_valid   <= restart_valid;
-      due_restart_index   <= restart_index;
+      due_after_restart   <= ~since_restart[28];
+      due_at_restart      <= start_index == restart_limit;
+      due_index_match     <= published_index == boundary_next[12:5];
    end
 
-   wire [28:0] since_restart = boundary - due_restart_index;
-   wire        due           = due_strobe & due_phase & due_restart_valid & ~since_restart[28];
+   wire        due           = due_strobe & due_phase & due_restart_valid & due_after_restart;
 
    always @(posedge clk_dp)
       if (rst_dp || rst_cross) begin
@@ -336,11 +351,11 @@ module rfe_est_feed (
          bank_state_before <= 13'h1000;
          bank_state_from   <= 29'd0;
       end else if (due) begin
-         if (due_published && due_published_index == boundary[12:5]) begin
+         if (due_published && due_index_match) begin
             tap_bank          <= ~tap_bank;
             tap_zero          <= 1'b0;
             swap_index        <= boundary;
-            bank_state        <= {boundary == due_restart_index, due_published_state};
+            bank_state        <= {due_at_restart, due_published_state};
             bank_state_before <= bank_state;
             bank_state_from   <= boundary + 29'd16;
          end else
