@@ -56,7 +56,7 @@ pack-check: synth
 
 pnr: synth
 	python3 flow/stage.py $(BUILD)/pnr --input $(NETLIST) --input $(LPF) --input flow/pnr.sh --input flow/floorplan.py \
-	    --input flow/dsp_plan.py --input flow/dsp_ties.py --input flow/io_placement.py \
+	    --input flow/dsp_plan.py --input flow/dsp_ties.py --input flow/io_placement.py --input flow/outlier_flops.py \
 	    $(foreach seed,$(SEEDS),--output $(BUILD)/pnr/seed$(seed)/report.json) -- \
 	    sh -c 'printf "%s\n" $(SEEDS) | xargs -P $(PNR_JOBS) -I SEED \
 	    env PNR_ROUTER=$(PNR_ROUTER) PNR_THREADS=$(PNR_THREADS) flow/pnr.sh $(NETLIST) $(LPF) $(BUILD)/pnr/seedSEED SEED'

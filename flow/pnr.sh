@@ -32,9 +32,17 @@ placer_options=""
 if [ "${PNR_PLACER:-heap}" = heap ]; then
     placer_options="--placer-heap-cell-placement-timeout 0"
 fi
+
+# Flops of small control sets that the legaliser left outside the nets they
+# join are moved back among them before routing (flow/outlier_flops.py);
+# PNR_OUTLIER_FLOPS=0 leaves the move out.
+route_options=""
+if [ "${PNR_OUTLIER_FLOPS:-1}" != 0 ]; then
+    route_options="--pre-route flow/outlier_flops.py"
+fi
 timeout "${PNR_TIMEOUT:-10800}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --placer "${PNR_PLACER:-heap}" $placer_options --seed "$seed" --pre-pack flow/dsp_ties.py --pre-place flow/floorplan.py \
-    --router "$router" $router_options \
+    $route_options --router "$router" $router_options \
     --lpf "$lpf" --json "$netlist" \
     --textcfg "$out/design.config" --write "$out/routed.json" \
     --report "$out/report.json" --detailed-timing-report \
