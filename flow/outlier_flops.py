@@ -20,8 +20,10 @@
 # within the search radius shortens that sum by more than MIN_GAIN tiles is
 # moved there. Flops fixed by the floorplan, flops in a placement region
 # and flops fed through the slice's own DI path from a LUT stay where they
-# are. The move has no timing model: a flop inside its nets' boxes is never
-# moved, so a move cannot take a flop out of the box of any net it joins.
+# are. The move has no timing model. A flop inside the box of every net it
+# joins gains nothing and stays, but a flop inside one box and far outside
+# the others can be moved out of the first, which then grows by less than
+# the others shrink.
 import os
 import re
 import sys
@@ -130,6 +132,26 @@ def median(values):
     return ordered[len(ordered) // 2]
 
 
+def outlying(ctx, name, cell):
+    """Nets, score and best point of a flop that its nets' best point
+    would shorten by more than MIN_GAIN, or None."""
+    groups = []
+    for net in scored_nets(cell):
+        groups.append(net_points(ctx, net, name))
+    groups = [points for points in groups if points]
+    if not groups:
+        return None
+    x, y = location_of(ctx, cell)
+    here = score(groups, x, y)
+
+    # Best point of the nets: the median of every pin
+    every = [point for points in groups for point in points]
+    tx, ty = median(p[0] for p in every), median(p[1] for p in every)
+    if here - score(groups, tx, ty) <= MIN_GAIN:
+        return None
+    return groups, here, tx, ty
+
+
 def move_outliers(ctx, weak):
     """Move every outlying flop; return the list of moves."""
     sets = {}
@@ -141,24 +163,19 @@ def move_outliers(ctx, weak):
     for name, cell in ctx.cells:
         if not movable(ctx, name, cell, weak) or sets[control_set(cell)] > MAX_SET:
             continue
-        groups = []
-        for net in scored_nets(cell):
-            groups.append(net_points(ctx, net, name))
-        groups = [points for points in groups if points]
-        if not groups:
-            continue
-        x, y = location_of(ctx, cell)
-        here = score(groups, x, y)
-        # Best point of the nets: the median of every pin
-        every = [point for points in groups for point in points]
-        tx, ty = median(p[0] for p in every), median(p[1] for p in every)
-        if here - score(groups, tx, ty) <= MIN_GAIN:
-            continue
-        candidates.append((name, cell, groups, here, tx, ty))
+        if outlying(ctx, name, cell) is not None:
+            candidates.append((name, cell))
 
+    # Each candidate is scored again when its turn comes, because a move
+    # changes the nets of the flops that share them
     sites = free_sites_by_tile(ctx)
     moves = []
-    for name, cell, groups, here, tx, ty in candidates:
+    for name, cell in candidates:
+        found = outlying(ctx, name, cell)
+        if found is None:
+            print("outlier_flops: %s kept at %s, no longer outlying after earlier moves" % (name, cell.bel))
+            continue
+        groups, here, tx, ty = found
         old_bel = cell.bel
         old = location_of(ctx, cell)
         options = []
