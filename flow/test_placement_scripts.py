@@ -22,18 +22,34 @@ FLOW = os.path.dirname(os.path.abspath(__file__))
 # Stand-in of the nextpnr context
 # ============================================================================
 
+# nextpnr's PlaceStrength values
+STRENGTH_NONE = 0
+STRENGTH_WEAK = 1
+STRENGTH_USER = 6
+
+
 class Port:
     def __init__(self):
         self.net = None
+
+
+class PortMap(dict):
+    """Ports by name. A plain loop gives (name, port) pairs, as nextpnr's port
+    map does."""
+
+    def __iter__(self):
+        return iter(list(self.items()))
 
 
 class Cell:
     def __init__(self, name, kind):
         self.name = name
         self.type = kind
-        self.ports = {}
+        self.ports = PortMap()
         self.attrs = {}
         self.params = {}
+        self.bel = None
+        self.belStrength = STRENGTH_NONE
 
     def addInput(self, port):
         self.ports[port] = Port()
@@ -60,11 +76,24 @@ class Net:
         self.users = []
 
 
+class Location:
+    def __init__(self, x, y, z):
+        self.x = x
+        self.y = y
+        self.z = z
+
+
 class Context:
-    def __init__(self):
+    def __init__(self, columns=0, rows=0):
         self.cell_map = {}
         self.net_map = {}
         self.regions = {}
+
+        # Logic tiles of four slices, each with two LUTs and two flops
+        self.bel_list = ["X%d/Y%d/SLICE%s.%s" % (x, y, slice_name, site)
+                         for x in range(columns) for y in range(rows)
+                         for slice_name in "ABCD" for site in ("K0", "K1", "FF0", "FF1")]
+        self.bound = {}
 
     @property
     def cells(self):
@@ -102,6 +131,52 @@ class Context:
 
     def constrainCellToRegion(self, cell_name, region):
         self.regions[region][1].append(cell_name)
+
+    def getBels(self):
+        return list(self.bel_list)
+
+    def getBelType(self, bel):
+        return "TRELLIS_FF" if bel.split(".")[-1].startswith("FF") else "TRELLIS_COMB"
+
+    def getBelLocation(self, bel):
+        x, y, site = bel.split("/")
+        slice_name, position = site.split(".")
+        z = "ABCD".index(slice_name[-1]) * 4 + ("K0", "K1", "FF0", "FF1").index(position)
+        return Location(int(x[1:]), int(y[1:]), z)
+
+    def checkBelAvail(self, bel):
+        return bel not in self.bound
+
+    # nextpnr stops on an assertion for either misuse
+    def bindBel(self, bel, cell, strength):
+        if bel in self.bound:
+            raise RuntimeError("bindBel: %s at %s, which holds %s" % (cell.name, bel, self.bound[bel].name))
+        self.bound[bel] = cell
+        cell.bel = bel
+        cell.belStrength = strength
+
+    def unbindBel(self, bel):
+        if bel not in self.bound:
+            raise RuntimeError("unbindBel: %s holds no cell" % bel)
+        cell = self.bound.pop(bel)
+        cell.bel = None
+        cell.belStrength = STRENGTH_NONE
+
+    def isBelLocationValid(self, bel, explain=False):
+        """The two flops of a slice must share their CLK, LSR and CE nets."""
+        slice_site = bel.rsplit(".", 1)[0]
+        flops = [self.bound.get(slice_site + ".FF%d" % index) for index in range(2)]
+        if None in flops:
+            return True
+        return control_nets(flops[0]) == control_nets(flops[1])
+
+
+def control_nets(cell):
+    nets = []
+    for port in ("CLK", "LSR", "CE"):
+        net = cell.ports[port].net if port in cell.ports else None
+        nets.append(None if net is None else net.name)
+    return tuple(nets)
 
 
 def datapath(constant_type="GND", fir_lanes=5, feeds=True):
