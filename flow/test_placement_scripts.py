@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# test_placement_scripts.py : DSP ties, capture region, placement figures
+# test_placement_scripts.py : DSP ties, capture region, outlier flops, placement figures
 # ============================================================================
 import contextlib
 import io
@@ -9,6 +9,7 @@ import os
 import re
 import sys
 import tempfile
+import types
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dsp_plan
@@ -412,6 +413,303 @@ def first_byte_unconnected():
 expect("capture flops, a first_byte flop without its DQ input", first_byte_unconnected,
        r"first_byte_TRELLIS_FF_Q_3 takes no single DQ input")
 
+
+
+# ============================================================================
+# Outlier flops on a grid of logic tiles
+# ============================================================================
+
+def flop_site(x, y, slot=0):
+    return "X%d/Y%d/SLICE%s.FF%d" % (x, y, "ABCD"[slot // 2], slot % 2)
+
+
+def lut_site(x, y, slot=0):
+    return "X%d/Y%d/SLICE%s.K%d" % (x, y, "ABCD"[slot // 2], slot % 2)
+
+
+def add_cell(ctx, name, kind, bel, strength=STRENGTH_WEAK, **pins):
+    """A placed cell whose Q or F output drives its net and whose other pins
+    are loads."""
+    cell = ctx.createCell(name, kind)
+    for port, net in pins.items():
+        if net not in ctx.net_map:
+            ctx.createNet(net)
+        ctx.connect(net, name, port, output=port in ("Q", "F"))
+    ctx.bindBel(bel, cell, strength)
+    return cell
+
+
+def add_flop(ctx, name, bel, strength=STRENGTH_WEAK, CLK="clk", **pins):
+    return add_cell(ctx, name, "TRELLIS_FF", bel, strength, CLK=CLK, **pins)
+
+
+def add_lut(ctx, name, bel, **pins):
+    return add_cell(ctx, name, "TRELLIS_COMB", bel, **pins)
+
+
+def register_design(name="bank.state_TRELLIS_FF_Q", set_size=4, strength=STRENGTH_WEAK, data_port="M"):
+    """One flop of a register at X2/Y2, far from its logic around X31/Y20, and
+    the other flops of its control set among that logic."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "bank.next_LUT4_Z", lut_site(30, 20), F="bank.next")
+    add_lut(ctx, "bank.enable_LUT4_Z", lut_site(31, 21), F="bank.enable")
+    add_lut(ctx, "bank.reset_LUT4_Z", lut_site(30, 21), F="bank.reset")
+    add_lut(ctx, "bank.use_LUT4_Z", lut_site(31, 20), A="bank.state")
+    pins = {data_port: "bank.next", "Q": "bank.state", "CE": "bank.enable", "LSR": "bank.reset"}
+    add_flop(ctx, name, flop_site(2, 2), strength, **pins)
+    tiles = [(31, 20), (32, 21), (30, 19), (33, 20), (31, 22)]
+    for index in range(set_size - 1):
+        x, y = tiles[index // 8]
+        add_flop(ctx, "bank.count_TRELLIS_FF_Q_%d" % index, flop_site(x, y, index % 8),
+                 M="bank.next", CE="bank.enable", LSR="bank.reset")
+    return ctx
+
+
+def synchronizer_design():
+    """A two-flop synchronizer whose second flop sits between its ends."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "link.request_LUT4_Z", lut_site(4, 5), F="link.request")
+    add_flop(ctx, "link.request_meta_TRELLIS_FF_Q", flop_site(5, 5), M="link.request", Q="link.request_meta")
+    add_flop(ctx, "link.request_sync_TRELLIS_FF_Q", flop_site(25, 15), M="link.request_meta",
+             Q="link.request_sync")
+    add_lut(ctx, "link.start_LUT4_Z", lut_site(45, 25), A="link.request_sync")
+    return ctx
+
+
+def edge_design(distance):
+    """A flop whose only load lies distance tiles to its left."""
+    ctx = Context(48, 32)
+    add_flop(ctx, "edge.flag_TRELLIS_FF_Q", flop_site(20 + distance, 10), Q="edge.flag")
+    add_lut(ctx, "edge.use_LUT4_Z", lut_site(20, 10), A="edge.flag")
+    return ctx
+
+
+def crowd_design(outliers=1, free_slices=0):
+    """Outliers of control sets of their own far right of their logic at
+    X20/Y15, every slice within 12 tiles of it holding a flop of another
+    control set in FF0, except for free_slices slices of X20/Y15."""
+    ctx = Context(48, 32)
+    empty = ["X20/Y15/SLICE%s" % slice_name for slice_name in "DC"[:free_slices]]
+    for x in range(8, 33):
+        for y in range(3, 28):
+            for slot in range(0, 8, 2):
+                bel = flop_site(x, y, slot)
+                if bel.rsplit(".", 1)[0] not in empty:
+                    add_flop(ctx, "filler_X%d_Y%d_%d" % (x, y, slot), bel, LSR="filler.reset")
+    for index in range(outliers):
+        prefix = "crowd.flag_%d" % index
+        add_lut(ctx, prefix + ".next_LUT4_Z", lut_site(20, 14, index), F=prefix + ".next")
+        add_lut(ctx, prefix + ".use_LUT4_Z", lut_site(20, 16, index), A=prefix + ".state")
+        add_lut(ctx, prefix + ".enable_LUT4_Z", lut_site(21, 15, index), F=prefix + ".enable")
+        add_flop(ctx, prefix + "_TRELLIS_FF_Q", flop_site(44, 2 + 6 * index), M=prefix + ".next",
+                 Q=prefix + ".state", CE=prefix + ".enable")
+    return ctx
+
+
+def outlier_script(replace=(), **limits):
+    """outlier_flops.py loaded afresh, with text replaced and limits set for a
+    planted fault."""
+    with open(os.path.join(FLOW, "outlier_flops.py")) as handle:
+        text = handle.read()
+    for old, new in replace:
+        if text.count(old) != 1:
+            raise RuntimeError("plant does not apply, %r found %d times" % (old, text.count(old)))
+        text = text.replace(old, new)
+    module = types.ModuleType("outlier_flops")
+    exec(compile(text, "outlier_flops.py", "exec"), module.__dict__)
+    for key, value in limits.items():
+        if not hasattr(module, key):
+            raise RuntimeError("plant does not apply, outlier_flops.py has no %s" % key)
+        setattr(module, key, value)
+    return module
+
+
+def pin_points(ctx, net, positions):
+    cells = [net.driver.cell] + [user.cell for user in net.users]
+    points = []
+    for cell in cells:
+        if cell is not None and positions.get(cell.name):
+            location = ctx.getBelLocation(positions[cell.name])
+            points.append((location.x, location.y))
+    return points
+
+
+def box_of(points):
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def net_sum(ctx, cell, positions):
+    """Half-perimeters of the nets on the flop's M, Q, CE and LSR pins."""
+    total = 0
+    for port in ("M", "Q", "CE", "LSR"):
+        if port in cell.ports and cell.ports[port].net is not None:
+            x0, y0, x1, y1 = box_of(pin_points(ctx, cell.ports[port].net, positions))
+            total += x1 - x0 + y1 - y0
+    return total
+
+
+def boxes_holding(ctx, cell, positions):
+    """Nets of the flop whose box of other pins holds the flop."""
+    location = ctx.getBelLocation(positions[cell.name])
+    others = dict(positions)
+    others[cell.name] = None
+    nets = set()
+    for port, info in cell.ports:
+        points = [] if info.net is None else pin_points(ctx, info.net, others)
+        if points:
+            x0, y0, x1, y1 = box_of(points)
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                nets.add(info.net.name)
+    return nets
+
+
+def check_bindings(ctx):
+    for bel, cell in ctx.bound.items():
+        if cell.bel != bel:
+            raise RuntimeError("%s is bound at %s and names %s" % (cell.name, bel, cell.bel))
+    for name, cell in ctx.cells:
+        if cell.bel and ctx.bound.get(cell.bel) is not cell:
+            raise RuntimeError("%s names %s, which does not hold it" % (name, cell.bel))
+    for bel, cell in ctx.bound.items():
+        if bel.endswith(".FF0") and not ctx.isBelLocationValid(bel):
+            raise RuntimeError("%s holds flops of two control sets" % bel.rsplit(".", 1)[0])
+
+
+def run_outliers(ctx, script=None):
+    """Runs the script and checks the bindings, the printed lines and each
+    move's gain against the placement at its moment."""
+    script = script or outlier_script()
+    before = {name: cell.bel for name, cell in ctx.cells}
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        moves = script.move_outliers(ctx, STRENGTH_WEAK)
+    text = output.getvalue()
+    check_bindings(ctx)
+
+    # Each move against the placement of its moment
+    positions = dict(before)
+    for name, old, new, gain in moves:
+        cell = ctx.cell_map[name]
+        if old != positions[name] or new == old or cell.bel != new:
+            raise RuntimeError("%s is reported moved from %s to %s and lies at %s" % (name, old, new, cell.bel))
+        line = "outlier_flops: %s moved from %s to %s, %d tiles shorter" % (name, old, new, gain)
+        if line not in text.splitlines():
+            raise RuntimeError("no line '%s'" % line)
+        held = boxes_holding(ctx, cell, positions)
+        was = net_sum(ctx, cell, positions)
+        positions[name] = new
+        change = was - net_sum(ctx, cell, positions)
+        if change != gain or change <= script.MIN_GAIN:
+            raise RuntimeError("%s moved from %s to %s, reported %d tiles shorter, %d tiles shorter in fact" % (
+                name, old, new, gain, change))
+        left = held - boxes_holding(ctx, cell, positions)
+        if left:
+            raise RuntimeError("%s moved from %s to %s out of the box of %s" % (
+                name, old, new, ", ".join(sorted(left))))
+    for name, cell in ctx.cells:
+        if cell.bel != positions[name]:
+            raise RuntimeError("%s lies at %s without a move from %s" % (name, cell.bel, positions[name]))
+    if not re.search(r"outlier_flops: %d of \d+ outlying flops moved\n" % len(moves), text):
+        raise RuntimeError("no summary of %d moves in:\n%s" % (len(moves), text))
+    return moves, text
+
+
+def moved_among_nets(script=None):
+    """The far flop moved to X31/Y20, inside the box of every net it joins."""
+    ctx = register_design()
+    moves, text = run_outliers(ctx, script)
+    if len(moves) != 1 or moves[0][0] != "bank.state_TRELLIS_FF_Q":
+        raise RuntimeError("bank.state_TRELLIS_FF_Q not moved, moves %s" % moves)
+    name, old, new, gain = moves[0]
+    location = ctx.getBelLocation(new)
+    cell = ctx.cell_map[name]
+    positions = {other: placed.bel for other, placed in ctx.cells}
+    if (location.x, location.y) != (31, 20) or len(boxes_holding(ctx, cell, positions)) != 5:
+        raise RuntimeError("%s moved to %s, not inside every box at X31/Y20" % (name, new))
+    return gain == 186 and cell.belStrength == STRENGTH_WEAK
+
+
+def stays(ctx, name, script=None):
+    """The named flop keeps its site and no flop is moved."""
+    old = ctx.cell_map[name].bel
+    moves, text = run_outliers(ctx, script)
+    if moves or ctx.cell_map[name].bel != old:
+        raise RuntimeError("%s moved from %s to %s" % (name, old, ctx.cell_map[name].bel))
+    return True
+
+
+def moved(ctx, name):
+    moves, text = run_outliers(ctx)
+    if [move[0] for move in moves] != [name]:
+        raise RuntimeError("moves %s, %s expected alone" % (moves, name))
+    return True
+
+
+def entry_point():
+    """The script run as nextpnr runs it, with ctx and STRENGTH_WEAK defined."""
+    ctx = register_design()
+    with open(os.path.join(FLOW, "outlier_flops.py")) as handle:
+        code = compile(handle.read(), "outlier_flops.py", "exec")
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        exec(code, {"ctx": ctx, "STRENGTH_WEAK": STRENGTH_WEAK, "__name__": "outlier_flops"})
+    check_bindings(ctx)
+    location = ctx.getBelLocation(ctx.cell_map["bank.state_TRELLIS_FF_Q"].bel)
+    return ((location.x, location.y) == (31, 20)
+            and "outlier_flops: 1 of 1 outlying flops moved" in output.getvalue())
+
+
+def kept_without_legal_site(script=None):
+    """The outlier bound again at its old site, with the kept line."""
+    ctx = crowd_design()
+    name = "crowd.flag_0_TRELLIS_FF_Q"
+    old = ctx.cell_map[name].bel
+    moves, text = run_outliers(ctx, script)
+    line = "outlier_flops: %s kept at %s, no legal site saves more than 12 tiles" % (name, old)
+    cell = ctx.cell_map[name]
+    if moves or cell.bel != old or ctx.bound.get(old) is not cell or cell.belStrength != STRENGTH_WEAK:
+        raise RuntimeError("%s not kept at %s: moves %s, bound at %s" % (name, old, moves, cell.bel))
+    if line not in text.splitlines() or "outlier_flops: 0 of 1 outlying flops moved" not in text:
+        raise RuntimeError("no kept line in:\n%s" % text)
+    return True
+
+
+def crowd_shared():
+    """Two outliers of five find a slice of their own, three are kept."""
+    ctx = crowd_design(outliers=5, free_slices=2)
+    moves, text = run_outliers(ctx)
+    slices = sorted(move[2].rsplit(".", 1)[0] for move in moves)
+    kept = len(re.findall(r" kept at ", text))
+    if slices != ["X20/Y15/SLICEC", "X20/Y15/SLICED"] or kept != 3:
+        raise RuntimeError("moves %s, %d kept" % (moves, kept))
+    return "outlier_flops: 2 of 5 outlying flops moved" in text
+
+
+expect("outlier flops, far flop of a set of 4 moved into its nets' boxes", moved_among_nets)
+expect("outlier flops, run as nextpnr's pre-route script", entry_point)
+expect("outlier flops, synchronizer flop between its ends stays",
+       lambda: stays(synchronizer_design(), "link.request_sync_TRELLIS_FF_Q"))
+expect("outlier flops, flop fed through DI stays",
+       lambda: stays(register_design(data_port="DI"), "bank.state_TRELLIS_FF_Q"))
+expect("outlier flops, flop fixed by the floorplan stays",
+       lambda: stays(register_design(strength=STRENGTH_USER), "bank.state_TRELLIS_FF_Q"))
+expect("outlier flops, link slot copy flop stays",
+       lambda: stays(register_design(name="link_slot_copy.slot_index_TRELLIS_FF_Q"),
+                     "link_slot_copy.slot_index_TRELLIS_FF_Q"))
+expect("outlier flops, read capture flop stays",
+       lambda: io_placement.CAPTURE_CELLS.search("capture.pins.first_byte_TRELLIS_FF_Q_3") is not None
+       and stays(register_design(name="capture.pins.first_byte_TRELLIS_FF_Q_3"),
+                 "capture.pins.first_byte_TRELLIS_FF_Q_3"))
+expect("outlier flops, far flop of a set of 32 moved",
+       lambda: moved(register_design(set_size=32), "bank.state_TRELLIS_FF_Q"))
+expect("outlier flops, far flop of a set of 33 stays",
+       lambda: stays(register_design(set_size=33), "bank.state_TRELLIS_FF_Q"))
+expect("outlier flops, 12 tiles to save stays", lambda: stays(edge_design(12), "edge.flag_TRELLIS_FF_Q"))
+expect("outlier flops, 13 tiles to save moved", lambda: moved(edge_design(13), "edge.flag_TRELLIS_FF_Q"))
+expect("outlier flops, every slice near its nets on another control set", kept_without_legal_site)
+expect("outlier flops, five outliers for two free slices", crowd_shared)
 
 
 # ============================================================================
