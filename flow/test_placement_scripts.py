@@ -711,6 +711,23 @@ expect("outlier flops, 13 tiles to save moved", lambda: moved(edge_design(13), "
 expect("outlier flops, every slice near its nets on another control set", kept_without_legal_site)
 expect("outlier flops, five outliers for two free slices", crowd_shared)
 
+# Planted faults
+# Each runs a copy of the script with one rule broken or one limit changed,
+# and the case that covers the rule must report the failure.
+expect("outlier flops, planted MIN_GAIN of 10,000", lambda: moved_among_nets(outlier_script(MIN_GAIN=10000)),
+       r"bank\.state_TRELLIS_FF_Q not moved, moves \[\]")
+expect("outlier flops, planted DI rule removed",
+       lambda: stays(register_design(data_port="DI"), "bank.state_TRELLIS_FF_Q",
+                     outlier_script([('if str(port) == "DI" and info.net is not None:', "if False:")])),
+       r"bank\.state_TRELLIS_FF_Q moved from X2/Y2/SLICEA\.FF0 to X3\d/Y\d+/")
+expect("outlier flops, planted region cells emptied",
+       lambda: stays(register_design(name="link_slot_copy.slot_index_TRELLIS_FF_Q"),
+                     "link_slot_copy.slot_index_TRELLIS_FF_Q", outlier_script(REGION_CELLS=[])),
+       r"link_slot_copy\.slot_index_TRELLIS_FF_Q moved from X2/Y2/SLICEA\.FF0")
+expect("outlier flops, planted slice check removed",
+       lambda: kept_without_legal_site(outlier_script([("if ctx.isBelLocationValid(bel, False):", "if True:")])),
+       r"X\d+/Y\d+/SLICE[A-D] holds flops of two control sets")
+
 
 # ============================================================================
 # Placement figures on a made-up routed netlist
