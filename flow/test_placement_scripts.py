@@ -484,6 +484,18 @@ def edge_design(distance):
     return ctx
 
 
+def enable_design(pins):
+    """A flop at X2/Y2 whose only scored net is an enable of pins pins, its
+    driver and other loads around X30/Y20."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "hold.enable_LUT4_Z", lut_site(29, 20), F="hold.enable")
+    for index in range(pins - 2):
+        add_lut(ctx, "hold.use_LUT4_Z_%d" % index, lut_site(30 + index // 16, 20 + index // 8 % 2, index % 8),
+                A="hold.enable")
+    add_flop(ctx, "hold.flag_TRELLIS_FF_Q", flop_site(2, 2), CE="hold.enable")
+    return ctx
+
+
 def crowd_design(outliers=1, free_slices=0):
     """Outliers of control sets of their own far right of their logic at
     X20/Y15, every slice within 12 tiles of it holding a flop of another
@@ -708,6 +720,8 @@ expect("outlier flops, far flop of a set of 33 stays",
        lambda: stays(register_design(set_size=33), "bank.state_TRELLIS_FF_Q"))
 expect("outlier flops, 12 tiles to save stays", lambda: stays(edge_design(12), "edge.flag_TRELLIS_FF_Q"))
 expect("outlier flops, 13 tiles to save moved", lambda: moved(edge_design(13), "edge.flag_TRELLIS_FF_Q"))
+expect("outlier flops, enable net of 64 pins scored", lambda: moved(enable_design(64), "hold.flag_TRELLIS_FF_Q"))
+expect("outlier flops, enable net of 65 pins left out", lambda: stays(enable_design(65), "hold.flag_TRELLIS_FF_Q"))
 expect("outlier flops, every slice near its nets on another control set", kept_without_legal_site)
 expect("outlier flops, five outliers for two free slices", crowd_shared)
 
