@@ -518,6 +518,32 @@ def crowd_design(outliers=1, free_slices=0):
     return ctx
 
 
+def chain_design():
+    """Two flops in a chain: the first far right of its driver at X2/Y10, the
+    second beside that driver and short of its load at X20/Y10."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "chain.source_LUT4_Z", lut_site(2, 10), F="chain.source")
+    add_flop(ctx, "chain.first_TRELLIS_FF_Q", flop_site(46, 10), M="chain.source", Q="chain.first")
+    add_flop(ctx, "chain.second_TRELLIS_FF_Q", flop_site(4, 10), M="chain.first", Q="chain.second")
+    add_lut(ctx, "chain.use_LUT4_Z", lut_site(20, 10), A="chain.second")
+    return ctx
+
+
+def wide_input_design():
+    """A flop inside the box of its M net, which spans X4 to X44 in row Y4,
+    and far below its output loads and its enable in row Y28."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "wide.next_LUT4_Z", lut_site(4, 4), F="wide.next")
+    add_lut(ctx, "wide.compare_LUT4_Z", lut_site(44, 4), A="wide.next")
+    add_flop(ctx, "wide.state_TRELLIS_FF_Q", flop_site(24, 4), M="wide.next", Q="wide.state", CE="wide.enable")
+    add_lut(ctx, "wide.use_LUT4_Z", lut_site(24, 28), A="wide.state")
+    add_lut(ctx, "wide.check_LUT4_Z", lut_site(26, 28), A="wide.state")
+    add_lut(ctx, "wide.enable_LUT4_Z", lut_site(25, 28), F="wide.enable")
+    add_lut(ctx, "wide.other_next_LUT4_Z", lut_site(25, 28, 1), F="wide.other_next")
+    add_flop(ctx, "wide.other_TRELLIS_FF_Q", flop_site(25, 28), M="wide.other_next", CE="wide.enable")
+    return ctx
+
+
 def outlier_script(replace=(), **limits):
     """outlier_flops.py loaded afresh, with text replaced and limits set for a
     planted fault."""
@@ -614,8 +640,8 @@ def run_outliers(ctx, script=None):
         positions[name] = new
         change = was - net_sum(ctx, cell, positions)
         if change != gain or change <= script.MIN_GAIN:
-            raise RuntimeError("%s moved from %s to %s, reported %d tiles shorter, %d tiles shorter in fact" % (
-                name, old, new, gain, change))
+            raise RuntimeError("%s moved from %s to %s, reported %d tiles shorter, its nets changed by %+d tiles" % (
+                name, old, new, gain, -change))
         left = held - boxes_holding(ctx, cell, positions)
         if left:
             raise RuntimeError("%s moved from %s to %s out of the box of %s" % (
@@ -724,6 +750,15 @@ expect("outlier flops, enable net of 64 pins scored", lambda: moved(enable_desig
 expect("outlier flops, enable net of 65 pins left out", lambda: stays(enable_design(65), "hold.flag_TRELLIS_FF_Q"))
 expect("outlier flops, every slice near its nets on another control set", kept_without_legal_site)
 expect("outlier flops, five outliers for two free slices", crowd_shared)
+
+# Known misses
+# Both cases fail on the present script (README, Known issues, item 62).
+# Its scores are taken once before any move, and a flop inside the box of
+# one net can leave that box for a gain on its other nets.
+expect("outlier flops, two chained flops, each move judged when made",
+       lambda: run_outliers(chain_design()) is not None)
+expect("outlier flops, flop inside the box of its M net kept inside it",
+       lambda: run_outliers(wide_input_design()) is not None)
 
 # Planted faults
 # Each runs a copy of the script with one rule broken or one limit changed,
