@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# test_placement_scripts.py : DSP ties, capture region, placement figures
+# test_placement_scripts.py : DSP ties, capture region, outlier flops, placement figures
 # ============================================================================
 import contextlib
 import io
@@ -9,6 +9,7 @@ import os
 import re
 import sys
 import tempfile
+import types
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dsp_plan
@@ -22,18 +23,34 @@ FLOW = os.path.dirname(os.path.abspath(__file__))
 # Stand-in of the nextpnr context
 # ============================================================================
 
+# nextpnr's PlaceStrength values
+STRENGTH_NONE = 0
+STRENGTH_WEAK = 1
+STRENGTH_USER = 6
+
+
 class Port:
     def __init__(self):
         self.net = None
+
+
+class PortMap(dict):
+    """Ports by name. A plain loop gives (name, port) pairs, as nextpnr's port
+    map does."""
+
+    def __iter__(self):
+        return iter(list(self.items()))
 
 
 class Cell:
     def __init__(self, name, kind):
         self.name = name
         self.type = kind
-        self.ports = {}
+        self.ports = PortMap()
         self.attrs = {}
         self.params = {}
+        self.bel = None
+        self.belStrength = STRENGTH_NONE
 
     def addInput(self, port):
         self.ports[port] = Port()
@@ -60,11 +77,24 @@ class Net:
         self.users = []
 
 
+class Location:
+    def __init__(self, x, y, z):
+        self.x = x
+        self.y = y
+        self.z = z
+
+
 class Context:
-    def __init__(self):
+    def __init__(self, columns=0, rows=0):
         self.cell_map = {}
         self.net_map = {}
         self.regions = {}
+
+        # Logic tiles of four slices, each with two LUTs and two flops
+        self.bel_list = ["X%d/Y%d/SLICE%s.%s" % (x, y, slice_name, site)
+                         for x in range(columns) for y in range(rows)
+                         for slice_name in "ABCD" for site in ("K0", "K1", "FF0", "FF1")]
+        self.bound = {}
 
     @property
     def cells(self):
@@ -102,6 +132,52 @@ class Context:
 
     def constrainCellToRegion(self, cell_name, region):
         self.regions[region][1].append(cell_name)
+
+    def getBels(self):
+        return list(self.bel_list)
+
+    def getBelType(self, bel):
+        return "TRELLIS_FF" if bel.split(".")[-1].startswith("FF") else "TRELLIS_COMB"
+
+    def getBelLocation(self, bel):
+        x, y, site = bel.split("/")
+        slice_name, position = site.split(".")
+        z = "ABCD".index(slice_name[-1]) * 4 + ("K0", "K1", "FF0", "FF1").index(position)
+        return Location(int(x[1:]), int(y[1:]), z)
+
+    def checkBelAvail(self, bel):
+        return bel not in self.bound
+
+    # nextpnr stops on an assertion for either misuse
+    def bindBel(self, bel, cell, strength):
+        if bel in self.bound:
+            raise RuntimeError("bindBel: %s at %s, which holds %s" % (cell.name, bel, self.bound[bel].name))
+        self.bound[bel] = cell
+        cell.bel = bel
+        cell.belStrength = strength
+
+    def unbindBel(self, bel):
+        if bel not in self.bound:
+            raise RuntimeError("unbindBel: %s holds no cell" % bel)
+        cell = self.bound.pop(bel)
+        cell.bel = None
+        cell.belStrength = STRENGTH_NONE
+
+    def isBelLocationValid(self, bel, explain=False):
+        """The two flops of a slice must share their CLK, LSR and CE nets."""
+        slice_site = bel.rsplit(".", 1)[0]
+        flops = [self.bound.get(slice_site + ".FF%d" % index) for index in range(2)]
+        if None in flops:
+            return True
+        return control_nets(flops[0]) == control_nets(flops[1])
+
+
+def control_nets(cell):
+    nets = []
+    for port in ("CLK", "LSR", "CE"):
+        net = cell.ports[port].net if port in cell.ports else None
+        nets.append(None if net is None else net.name)
+    return tuple(nets)
 
 
 def datapath(constant_type="GND", fir_lanes=5, feeds=True):
@@ -337,6 +413,369 @@ def first_byte_unconnected():
 expect("capture flops, a first_byte flop without its DQ input", first_byte_unconnected,
        r"first_byte_TRELLIS_FF_Q_3 takes no single DQ input")
 
+
+
+# ============================================================================
+# Outlier flops on a grid of logic tiles
+# ============================================================================
+
+def flop_site(x, y, slot=0):
+    return "X%d/Y%d/SLICE%s.FF%d" % (x, y, "ABCD"[slot // 2], slot % 2)
+
+
+def lut_site(x, y, slot=0):
+    return "X%d/Y%d/SLICE%s.K%d" % (x, y, "ABCD"[slot // 2], slot % 2)
+
+
+def add_cell(ctx, name, kind, bel, strength=STRENGTH_WEAK, **pins):
+    """A placed cell whose Q or F output drives its net and whose other pins
+    are loads."""
+    cell = ctx.createCell(name, kind)
+    for port, net in pins.items():
+        if net not in ctx.net_map:
+            ctx.createNet(net)
+        ctx.connect(net, name, port, output=port in ("Q", "F"))
+    ctx.bindBel(bel, cell, strength)
+    return cell
+
+
+def add_flop(ctx, name, bel, strength=STRENGTH_WEAK, CLK="clk", **pins):
+    return add_cell(ctx, name, "TRELLIS_FF", bel, strength, CLK=CLK, **pins)
+
+
+def add_lut(ctx, name, bel, **pins):
+    return add_cell(ctx, name, "TRELLIS_COMB", bel, **pins)
+
+
+def register_design(name="bank.state_TRELLIS_FF_Q", set_size=4, strength=STRENGTH_WEAK, data_port="M"):
+    """One flop of a register at X2/Y2, far from its logic around X31/Y20, and
+    the other flops of its control set among that logic."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "bank.next_LUT4_Z", lut_site(30, 20), F="bank.next")
+    add_lut(ctx, "bank.enable_LUT4_Z", lut_site(31, 21), F="bank.enable")
+    add_lut(ctx, "bank.reset_LUT4_Z", lut_site(30, 21), F="bank.reset")
+    add_lut(ctx, "bank.use_LUT4_Z", lut_site(31, 20), A="bank.state")
+    pins = {data_port: "bank.next", "Q": "bank.state", "CE": "bank.enable", "LSR": "bank.reset"}
+    add_flop(ctx, name, flop_site(2, 2), strength, **pins)
+    tiles = [(31, 20), (32, 21), (30, 19), (33, 20), (31, 22)]
+    for index in range(set_size - 1):
+        x, y = tiles[index // 8]
+        add_flop(ctx, "bank.count_TRELLIS_FF_Q_%d" % index, flop_site(x, y, index % 8),
+                 M="bank.next", CE="bank.enable", LSR="bank.reset")
+    return ctx
+
+
+def synchronizer_design():
+    """A two-flop synchronizer whose second flop sits between its ends."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "link.request_LUT4_Z", lut_site(4, 5), F="link.request")
+    add_flop(ctx, "link.request_meta_TRELLIS_FF_Q", flop_site(5, 5), M="link.request", Q="link.request_meta")
+    add_flop(ctx, "link.request_sync_TRELLIS_FF_Q", flop_site(25, 15), M="link.request_meta",
+             Q="link.request_sync")
+    add_lut(ctx, "link.start_LUT4_Z", lut_site(45, 25), A="link.request_sync")
+    return ctx
+
+
+def edge_design(distance):
+    """A flop whose only load lies distance tiles to its left."""
+    ctx = Context(48, 32)
+    add_flop(ctx, "edge.flag_TRELLIS_FF_Q", flop_site(20 + distance, 10), Q="edge.flag")
+    add_lut(ctx, "edge.use_LUT4_Z", lut_site(20, 10), A="edge.flag")
+    return ctx
+
+
+def enable_design(pins):
+    """A flop at X2/Y2 whose only scored net is an enable of pins pins, its
+    driver and other loads around X30/Y20."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "hold.enable_LUT4_Z", lut_site(29, 20), F="hold.enable")
+    for index in range(pins - 2):
+        add_lut(ctx, "hold.use_LUT4_Z_%d" % index, lut_site(30 + index // 16, 20 + index // 8 % 2, index % 8),
+                A="hold.enable")
+    add_flop(ctx, "hold.flag_TRELLIS_FF_Q", flop_site(2, 2), CE="hold.enable")
+    return ctx
+
+
+def crowd_design(outliers=1, free_slices=0):
+    """Outliers of control sets of their own far right of their logic at
+    X20/Y15, every slice within 12 tiles of it holding a flop of another
+    control set in FF0, except for free_slices slices of X20/Y15."""
+    ctx = Context(48, 32)
+    empty = ["X20/Y15/SLICE%s" % slice_name for slice_name in "DC"[:free_slices]]
+    for x in range(8, 33):
+        for y in range(3, 28):
+            for slot in range(0, 8, 2):
+                bel = flop_site(x, y, slot)
+                if bel.rsplit(".", 1)[0] not in empty:
+                    add_flop(ctx, "filler_X%d_Y%d_%d" % (x, y, slot), bel, LSR="filler.reset")
+    for index in range(outliers):
+        prefix = "crowd.flag_%d" % index
+        add_lut(ctx, prefix + ".next_LUT4_Z", lut_site(20, 14, index), F=prefix + ".next")
+        add_lut(ctx, prefix + ".use_LUT4_Z", lut_site(20, 16, index), A=prefix + ".state")
+        add_lut(ctx, prefix + ".enable_LUT4_Z", lut_site(21, 15, index), F=prefix + ".enable")
+        add_flop(ctx, prefix + "_TRELLIS_FF_Q", flop_site(44, 2 + 6 * index), M=prefix + ".next",
+                 Q=prefix + ".state", CE=prefix + ".enable")
+    return ctx
+
+
+def chain_design():
+    """Two flops in a chain: the first far right of its driver at X2/Y10, the
+    second beside that driver and short of its load at X20/Y10."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "chain.source_LUT4_Z", lut_site(2, 10), F="chain.source")
+    add_flop(ctx, "chain.first_TRELLIS_FF_Q", flop_site(46, 10), M="chain.source", Q="chain.first")
+    add_flop(ctx, "chain.second_TRELLIS_FF_Q", flop_site(4, 10), M="chain.first", Q="chain.second")
+    add_lut(ctx, "chain.use_LUT4_Z", lut_site(20, 10), A="chain.second")
+    return ctx
+
+
+def wide_input_design():
+    """A flop inside the box of its M net, which spans X4 to X44 in row Y4,
+    and far below its output loads and its enable in row Y28."""
+    ctx = Context(48, 32)
+    add_lut(ctx, "wide.next_LUT4_Z", lut_site(4, 4), F="wide.next")
+    add_lut(ctx, "wide.compare_LUT4_Z", lut_site(44, 4), A="wide.next")
+    add_flop(ctx, "wide.state_TRELLIS_FF_Q", flop_site(24, 4), M="wide.next", Q="wide.state", CE="wide.enable")
+    add_lut(ctx, "wide.use_LUT4_Z", lut_site(24, 28), A="wide.state")
+    add_lut(ctx, "wide.check_LUT4_Z", lut_site(26, 28), A="wide.state")
+    add_lut(ctx, "wide.enable_LUT4_Z", lut_site(25, 28), F="wide.enable")
+    add_lut(ctx, "wide.other_next_LUT4_Z", lut_site(25, 28, 1), F="wide.other_next")
+    add_flop(ctx, "wide.other_TRELLIS_FF_Q", flop_site(25, 28), M="wide.other_next", CE="wide.enable")
+    return ctx
+
+
+def outlier_script(replace=(), **limits):
+    """outlier_flops.py loaded afresh, with text replaced and limits set for a
+    planted fault."""
+    with open(os.path.join(FLOW, "outlier_flops.py")) as handle:
+        text = handle.read()
+    for old, new in replace:
+        if text.count(old) != 1:
+            raise RuntimeError("plant does not apply, %r found %d times" % (old, text.count(old)))
+        text = text.replace(old, new)
+    module = types.ModuleType("outlier_flops")
+    exec(compile(text, "outlier_flops.py", "exec"), module.__dict__)
+    for key, value in limits.items():
+        if not hasattr(module, key):
+            raise RuntimeError("plant does not apply, outlier_flops.py has no %s" % key)
+        setattr(module, key, value)
+    return module
+
+
+def pin_points(ctx, net, positions):
+    cells = [net.driver.cell] + [user.cell for user in net.users]
+    points = []
+    for cell in cells:
+        if cell is not None and positions.get(cell.name):
+            location = ctx.getBelLocation(positions[cell.name])
+            points.append((location.x, location.y))
+    return points
+
+
+def box_of(points):
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def net_sum(ctx, cell, positions):
+    """Half-perimeters of the nets on the flop's M, Q, CE and LSR pins."""
+    total = 0
+    for port in ("M", "Q", "CE", "LSR"):
+        if port in cell.ports and cell.ports[port].net is not None:
+            x0, y0, x1, y1 = box_of(pin_points(ctx, cell.ports[port].net, positions))
+            total += x1 - x0 + y1 - y0
+    return total
+
+
+def boxes_holding(ctx, cell, positions):
+    """Nets of the flop whose box of other pins holds the flop."""
+    location = ctx.getBelLocation(positions[cell.name])
+    others = dict(positions)
+    others[cell.name] = None
+    nets = set()
+    for port, info in cell.ports:
+        points = [] if info.net is None else pin_points(ctx, info.net, others)
+        if points:
+            x0, y0, x1, y1 = box_of(points)
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                nets.add(info.net.name)
+    return nets
+
+
+def check_bindings(ctx):
+    for bel, cell in ctx.bound.items():
+        if cell.bel != bel:
+            raise RuntimeError("%s is bound at %s and names %s" % (cell.name, bel, cell.bel))
+    for name, cell in ctx.cells:
+        if cell.bel and ctx.bound.get(cell.bel) is not cell:
+            raise RuntimeError("%s names %s, which does not hold it" % (name, cell.bel))
+    for bel, cell in ctx.bound.items():
+        if bel.endswith(".FF0") and not ctx.isBelLocationValid(bel):
+            raise RuntimeError("%s holds flops of two control sets" % bel.rsplit(".", 1)[0])
+
+
+def run_outliers(ctx, script=None):
+    """Runs the script and checks the bindings, the printed lines and each
+    move's gain against the placement at its moment."""
+    script = script or outlier_script()
+    before = {name: cell.bel for name, cell in ctx.cells}
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        moves = script.move_outliers(ctx, STRENGTH_WEAK)
+    text = output.getvalue()
+    check_bindings(ctx)
+
+    # Each move against the placement of its moment
+    positions = dict(before)
+    for name, old, new, gain in moves:
+        cell = ctx.cell_map[name]
+        if old != positions[name] or new == old or cell.bel != new:
+            raise RuntimeError("%s is reported moved from %s to %s and lies at %s" % (name, old, new, cell.bel))
+        line = "outlier_flops: %s moved from %s to %s, %d tiles shorter" % (name, old, new, gain)
+        if line not in text.splitlines():
+            raise RuntimeError("no line '%s'" % line)
+        held = boxes_holding(ctx, cell, positions)
+        was = net_sum(ctx, cell, positions)
+        positions[name] = new
+        change = was - net_sum(ctx, cell, positions)
+        if change != gain or change <= script.MIN_GAIN:
+            raise RuntimeError("%s moved from %s to %s, reported %d tiles shorter, its nets changed by %+d tiles" % (
+                name, old, new, gain, -change))
+        left = held - boxes_holding(ctx, cell, positions)
+        if left:
+            raise RuntimeError("%s moved from %s to %s out of the box of %s" % (
+                name, old, new, ", ".join(sorted(left))))
+    for name, cell in ctx.cells:
+        if cell.bel != positions[name]:
+            raise RuntimeError("%s lies at %s without a move from %s" % (name, cell.bel, positions[name]))
+    if not re.search(r"outlier_flops: %d of \d+ outlying flops moved\n" % len(moves), text):
+        raise RuntimeError("no summary of %d moves in:\n%s" % (len(moves), text))
+    return moves, text
+
+
+def moved_among_nets(script=None):
+    """The far flop moved to X31/Y20, inside the box of every net it joins."""
+    ctx = register_design()
+    moves, text = run_outliers(ctx, script)
+    if len(moves) != 1 or moves[0][0] != "bank.state_TRELLIS_FF_Q":
+        raise RuntimeError("bank.state_TRELLIS_FF_Q not moved, moves %s" % moves)
+    name, old, new, gain = moves[0]
+    location = ctx.getBelLocation(new)
+    cell = ctx.cell_map[name]
+    positions = {other: placed.bel for other, placed in ctx.cells}
+    if (location.x, location.y) != (31, 20) or len(boxes_holding(ctx, cell, positions)) != 5:
+        raise RuntimeError("%s moved to %s, not inside every box at X31/Y20" % (name, new))
+    return gain == 186 and cell.belStrength == STRENGTH_WEAK
+
+
+def stays(ctx, name, script=None):
+    """The named flop keeps its site and no flop is moved."""
+    old = ctx.cell_map[name].bel
+    moves, text = run_outliers(ctx, script)
+    if moves or ctx.cell_map[name].bel != old:
+        raise RuntimeError("%s moved from %s to %s" % (name, old, ctx.cell_map[name].bel))
+    return True
+
+
+def moved(ctx, name):
+    moves, text = run_outliers(ctx)
+    if [move[0] for move in moves] != [name]:
+        raise RuntimeError("moves %s, %s expected alone" % (moves, name))
+    return True
+
+
+def entry_point():
+    """The script run as nextpnr runs it, with ctx and STRENGTH_WEAK defined."""
+    ctx = register_design()
+    with open(os.path.join(FLOW, "outlier_flops.py")) as handle:
+        code = compile(handle.read(), "outlier_flops.py", "exec")
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        exec(code, {"ctx": ctx, "STRENGTH_WEAK": STRENGTH_WEAK, "__name__": "outlier_flops"})
+    check_bindings(ctx)
+    location = ctx.getBelLocation(ctx.cell_map["bank.state_TRELLIS_FF_Q"].bel)
+    return ((location.x, location.y) == (31, 20)
+            and "outlier_flops: 1 of 1 outlying flops moved" in output.getvalue())
+
+
+def kept_without_legal_site(script=None):
+    """The outlier bound again at its old site, with the kept line."""
+    ctx = crowd_design()
+    name = "crowd.flag_0_TRELLIS_FF_Q"
+    old = ctx.cell_map[name].bel
+    moves, text = run_outliers(ctx, script)
+    line = "outlier_flops: %s kept at %s, no legal site saves more than 12 tiles" % (name, old)
+    cell = ctx.cell_map[name]
+    if moves or cell.bel != old or ctx.bound.get(old) is not cell or cell.belStrength != STRENGTH_WEAK:
+        raise RuntimeError("%s not kept at %s: moves %s, bound at %s" % (name, old, moves, cell.bel))
+    if line not in text.splitlines() or "outlier_flops: 0 of 1 outlying flops moved" not in text:
+        raise RuntimeError("no kept line in:\n%s" % text)
+    return True
+
+
+def crowd_shared():
+    """Two outliers of five find a slice of their own, three are kept."""
+    ctx = crowd_design(outliers=5, free_slices=2)
+    moves, text = run_outliers(ctx)
+    slices = sorted(move[2].rsplit(".", 1)[0] for move in moves)
+    kept = len(re.findall(r" kept at ", text))
+    if slices != ["X20/Y15/SLICEC", "X20/Y15/SLICED"] or kept != 3:
+        raise RuntimeError("moves %s, %d kept" % (moves, kept))
+    return "outlier_flops: 2 of 5 outlying flops moved" in text
+
+
+expect("outlier flops, far flop of a set of 4 moved into its nets' boxes", moved_among_nets)
+expect("outlier flops, run as nextpnr's pre-route script", entry_point)
+expect("outlier flops, synchronizer flop between its ends stays",
+       lambda: stays(synchronizer_design(), "link.request_sync_TRELLIS_FF_Q"))
+expect("outlier flops, flop fed through DI stays",
+       lambda: stays(register_design(data_port="DI"), "bank.state_TRELLIS_FF_Q"))
+expect("outlier flops, flop fixed by the floorplan stays",
+       lambda: stays(register_design(strength=STRENGTH_USER), "bank.state_TRELLIS_FF_Q"))
+expect("outlier flops, link slot copy flop stays",
+       lambda: stays(register_design(name="link_slot_copy.slot_index_TRELLIS_FF_Q"),
+                     "link_slot_copy.slot_index_TRELLIS_FF_Q"))
+expect("outlier flops, read capture flop stays",
+       lambda: io_placement.CAPTURE_CELLS.search("capture.pins.first_byte_TRELLIS_FF_Q_3") is not None
+       and stays(register_design(name="capture.pins.first_byte_TRELLIS_FF_Q_3"),
+                 "capture.pins.first_byte_TRELLIS_FF_Q_3"))
+expect("outlier flops, far flop of a set of 32 moved",
+       lambda: moved(register_design(set_size=32), "bank.state_TRELLIS_FF_Q"))
+expect("outlier flops, far flop of a set of 33 stays",
+       lambda: stays(register_design(set_size=33), "bank.state_TRELLIS_FF_Q"))
+expect("outlier flops, 12 tiles to save stays", lambda: stays(edge_design(12), "edge.flag_TRELLIS_FF_Q"))
+expect("outlier flops, 13 tiles to save moved", lambda: moved(edge_design(13), "edge.flag_TRELLIS_FF_Q"))
+expect("outlier flops, enable net of 64 pins scored", lambda: moved(enable_design(64), "hold.flag_TRELLIS_FF_Q"))
+expect("outlier flops, enable net of 65 pins left out", lambda: stays(enable_design(65), "hold.flag_TRELLIS_FF_Q"))
+expect("outlier flops, every slice near its nets on another control set", kept_without_legal_site)
+expect("outlier flops, five outliers for two free slices", crowd_shared)
+
+# Known misses
+# Both cases fail on the present script (README, Known issues, item 62).
+# Its scores are taken once before any move, and a flop inside the box of
+# one net can leave that box for a gain on its other nets.
+expect("outlier flops, two chained flops, each move judged when made",
+       lambda: run_outliers(chain_design()) is not None)
+expect("outlier flops, flop inside the box of its M net kept inside it",
+       lambda: run_outliers(wide_input_design()) is not None)
+
+# Planted faults
+# Each runs a copy of the script with one rule broken or one limit changed,
+# and the case that covers the rule must report the failure.
+expect("outlier flops, planted MIN_GAIN of 10,000", lambda: moved_among_nets(outlier_script(MIN_GAIN=10000)),
+       r"bank\.state_TRELLIS_FF_Q not moved, moves \[\]")
+expect("outlier flops, planted DI rule removed",
+       lambda: stays(register_design(data_port="DI"), "bank.state_TRELLIS_FF_Q",
+                     outlier_script([('if str(port) == "DI" and info.net is not None:', "if False:")])),
+       r"bank\.state_TRELLIS_FF_Q moved from X2/Y2/SLICEA\.FF0 to X3\d/Y\d+/")
+expect("outlier flops, planted region cells emptied",
+       lambda: stays(register_design(name="link_slot_copy.slot_index_TRELLIS_FF_Q"),
+                     "link_slot_copy.slot_index_TRELLIS_FF_Q", outlier_script(REGION_CELLS=[])),
+       r"link_slot_copy\.slot_index_TRELLIS_FF_Q moved from X2/Y2/SLICEA\.FF0")
+expect("outlier flops, planted slice check removed",
+       lambda: kept_without_legal_site(outlier_script([("if ctx.isBelLocationValid(bel, False):", "if True:")])),
+       r"X\d+/Y\d+/SLICE[A-D] holds flops of two control sets")
 
 
 # ============================================================================
