@@ -109,3 +109,20 @@ CI run 65 on a clean clone of the floorplan commit f850396 merged with the
 ten minutes. The short set grew by the case and its planted fault. The
 longest steps were sim-short 1,028 s, model 616 s, dsp-est 601 s, synth
 521 s, mem-reg 506 s and adc-band 482 s.
+
+## CI run after commit ab65539: the disk full
+
+The CI run of commit ab65539 failed after 880 s. The machine's disk was
+full, and the steps that write most (test-budget, model, top-plan,
+test-suppression, dsp-est, adc-band) stopped on `No space left on device`.
+Old place and route, simulation and CI folders under `/var/cache` took
+117 GB. They were removed, which left 116 GB free, and nothing in the
+project changed.
+
+## CI run 66: commit ab65539 again
+
+CI run 66 on a clean clone of commit ab65539 with an empty HOME passed,
+`ci: 33 passed, 0 failed`, in 22 min 22 s, with the project's synthesis and
+unit testbenches of the next commit running beside it in its first minutes.
+The longest steps were sim-short 1,342 s, model 705 s, dsp-est 692 s and
+adc-band 540 s.
