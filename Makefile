@@ -225,7 +225,7 @@ model-bad:
 # Equivalence proofs (prove-agc outside CI, the others in CI)
 # ============================================================================
 
-.PHONY: check-mixer-delay prove-agc prove-link-write prove-capture-word prove-ck-run prove-flop-mapping
+.PHONY: check-mixer-delay check-feed-rework prove-agc prove-link-write prove-capture-word prove-ck-run prove-flop-mapping
 
 prove-agc:
 	tests/prove_agc.sh
@@ -236,6 +236,10 @@ prove-link-write:
 # NCO mixer against the flop delay line form of commit 404322d
 check-mixer-delay:
 	tests/check_mixer_delay.sh
+
+# Estimator feed and carrier front index against their forms of commit ab65539
+check-feed-rework:
+	tests/check_feed_rework.sh
 
 prove-capture-word:
 	tests/prove_capture_word.sh

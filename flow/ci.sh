@@ -60,6 +60,7 @@ proof_lane() {
    step burst-start make check-burst-start
    step link-write  make prove-link-write
    step mixer-delay make check-mixer-delay
+   step feed-rework make check-feed-rework
    step capture-word make prove-capture-word
    step ck-run      make prove-ck-run
    step common      bash tb/unit/run_tb_common.sh

@@ -3,10 +3,11 @@
 // ============================================================================
 `default_nettype none
 
-// Replaces rfe_mult18 in the bounded check of the retimed AGC. The product
-// register holds both operands instead of their product, with the same two
-// register stages, because SAT does not finish on two multipliers that
-// work a cycle apart.
+// Replaces rfe_mult18 in the bounded check of the retimed AGC and in the
+// estimator feed proof. The product register holds both operands instead
+// of their product, with the same two register stages, because SAT does
+// not finish on two multipliers that work a cycle apart, nor on the two
+// copies of the feed's multiplier.
 module rfe_mult18 (
    input  wire               clk,
    input  wire signed [17:0] a,
