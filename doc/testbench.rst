@@ -1043,6 +1043,91 @@ Run                 Stimulus                                         Seed  Check
                     stop while a capture is armed
 ==================  ===============================================  ====  =================================
 
+3.13 Estimator feed and output index against commit ab65539
+------------------------------------------------------------
+
+The estimator feed registers its tap bank swap terms in the boundary's own
+stage and takes its grant request from the run register without
+``run_next`` (the request of Datapath, Image Canceller and Estimator,
+section 4.2), and each carrier front takes its output index from
+``rfe_count_index``. These changes are meant to keep the cycle behaviour
+exactly. ``make check-feed-rework`` (``tests/check_feed_rework.sh``, in CI)
+proves both units equal to their forms of commit ab65539, which
+``tests/cases/dsp`` keeps with their modules renamed.
+
+The feed is proved with SymbiYosys and Yices on a miter of the two forms.
+The registers ``restart_limit``, ``due_after_restart``, ``due_at_restart``
+and ``due_index_match`` of the RTL have no counterpart in the earlier form,
+so a swap term for each is inserted into both copies for the proof. The
+proof is set up as given in the following table.
+
+=========================  ==================================================
+Item                       Setting
+=========================  ==================================================
+Compared in every cycle    the 12 output ports, the 60 registers that both
+                           forms share by name (every register of the
+                           earlier form except ``due_restart_index`` and
+                           ``due_published_index``) and the four swap terms
+Swap terms                 ``restart_limit`` against ``restart_index`` + 17
+                           while ``restart_valid`` is set, and
+                           ``due_after_restart``, ``due_at_restart`` and
+                           ``due_index_match`` against bit 28 of ``boundary
+                           - due_restart_index`` inverted, ``boundary ==
+                           due_restart_index`` and ``due_published_index ==
+                           boundary[12:5]`` while ``due_restart_valid`` is
+                           set, each 0 otherwise
+Initial state              any state in which every compared item agrees.
+                           Only the first cycle is constrained
+Inputs                     free in every cycle, resets included
+Proof                      k-induction of depth 2 with its base case, so
+                           every compared item agrees in every cycle
+Multiplier                 ``rfe_mult18`` replaced in both forms by the
+                           stand-in of the AGC check, whose product register
+                           holds both operands
+=========================  ==================================================
+
+The product of ``rfe_mult18`` is not compared, because both forms feed the
+same multiplier from registers that the proof holds equal. A start in which
+``restart_valid`` is set and ``restart_limit`` is not ``restart_index`` + 17,
+or ``due_restart_valid`` is set and a due register disagrees with its term,
+is left out. The two forms can differ from such a start, and without the
+swap terms the base case fails from one. It is never reached once
+``restart_valid`` and ``due_restart_valid`` have both been clear, which a
+reset on ``rst_dp`` or ``rst_cross`` brings about within two cycles, because
+only a restart sets ``restart_valid``, in the cycle that loads
+``restart_index`` and ``restart_limit`` together, and the due registers
+follow a cycle later with ``due_restart_valid``.
+
+The carrier front is proved with Yosys equivalence in the way of the link
+write side. Both forms are flattened with their NCO mixer and decimation
+chain, every net is matched by name, and ``equiv_simple -seq 2`` must prove
+every matched net, ``d_strobe``, ``d_i``, ``d_q`` and ``d_index`` included.
+Its initial state is not checked, so the index register is taken to start
+equal in both forms.
+
+Each planted fault of the following table is run on a copy of the RTL and
+must be caught. For the feed, the proof must end with a counterexample of
+its base case, and a BMC of 8 cycles from the same start that compares the
+output ports alone must fail as well, so that the fault is seen at a port.
+Cycles are counted from the start, which is cycle 0.
+
+=================================  ============================  ==========================================
+Fault                              Must give                     Result
+=================================  ============================  ==========================================
+``restart_limit`` loaded with      counterexample in the proof   swap term differs in cycle 1, and
+``s2_index`` + 18                  and at the ports              ``bank_state`` bit 12 of the restart
+(``feed_restart_limit_short``)                                   swap in cycle 3
+request only from run 5            counterexample in the proof   ``entry_data`` bits 147:145 (grant and
+(``feed_request_run_five``)        and at the ports              carrier) differ in cycle 1
+index offset of ``LATENCY`` + 7    ``d_index`` unproven          29 bits of ``d_index`` unproven, every
+(``front_index_offset``)                                         other net proved
+=================================  ============================  ==========================================
+
+On the RTL of commit f1ec77f the feed proof passed with 60 shared registers
+and four swap terms exposed, the carrier front proof proved all 6,898
+matched nets and every planted fault was caught. The whole target took 54
+to 65 s in three runs while other jobs shared the machine.
+
 4 Cases
 =======
 
