@@ -74,8 +74,9 @@ Full-size runs are outside CI:
 | `tb/unit/run_mem_cal.sh full` | HyperRAM read calibration (signed setting, strobe or DQ delays) swept over 0 to 4 ns of strobe insertion and 16.7 to 33.3 ps taps on the routes of a routed seed, with its nine planted faults (the short set runs in CI) |
 | `make ooc-datapath SEED=n` | the whole datapath placed and routed alone with its three clocks and the DSP plan |
 
-Tools: Yosys 0.69, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus
-Verilog 13, Python 3 with numpy and docutils. The Trellis database is read in place.
+Tools: Yosys 0.69, SymbiYosys 0.68 with Yices 2.7, nextpnr-ecp5 0.11.1,
+ecppack, Verilator 5.046, Icarus Verilog 13, Python 3 with numpy and
+docutils. The Trellis database is read in place.
 
 ## Release 3.0 in progress
 
