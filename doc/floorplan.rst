@@ -31,6 +31,10 @@ placement (``--pre-place``), fixes or bounds them:
 * the three flops of each band's ADC reset synchronizer, one tile to each band,
 * the 424 flops of the link's slot bus copy, kept in a box around the link.
 
+After placement, ``flow/outlier_flops.py`` (``--pre-route``) moves flops of
+small control sets that the legaliser left outside the nets they join back
+among them (section 5.10).
+
 HeAP is used rather than the static placer, because its legaliser places
 flops by their clock, reset and enable. With 70 % of the flops in use, the
 static placer's strict legaliser left flops far from every cell they share a
@@ -428,6 +432,29 @@ region box from X74/Y64 to X94/Y92 around the link's write side, framer and
 slot FIFO. Boxes around cells with small control sets stopped HeAP's
 legaliser before (sections 5.1 and 5.6); this one holds only flops of the
 commonest set.
+
+5.10 Outlying flops
+-------------------
+
+HeAP's legaliser can leave a flop of a small control set far from all of
+its logic. On release run 62 the 13 flops of ``bank_state_before`` in band
+B's estimator feed sat at X5, 72 columns from their loads, with 4.10 ns of
+route to their enable, and the framer's local reset flop ``rst_local`` sat
+59 columns from the framer. Boxes around such flops stop the legaliser
+(sections 5.1 and 5.6), and each seed leaves different flops out, so they
+are moved after placement instead.
+
+``flow/outlier_flops.py`` scores every flop of a control set of at most 32
+flops by the sum of the half-perimeters of its M input and output nets, and
+of its enable and reset nets when they have at most 64 pins. A flop that the
+median of those pins would shorten by more than 12 tiles is moved to the
+free legal site within 12 tiles of that point that saves the most. Each flop
+is scored again when its turn comes, because an earlier move changes the
+nets that it shares. Flops fixed by ``flow/floorplan.py``, flops of a region
+and flops fed through DI from the LUT of their own slice are never moved.
+The move has no timing model, so a flop inside the box of its M net can
+leave that box when its other nets gain more. ``PNR_OUTLIER_FLOPS=0`` leaves
+the move out.
 
 6 Five FIR lanes
 ================

@@ -25,7 +25,11 @@ bits) are built in fabric by ``rfe_lut_multiply`` from radix-4 digits that
 select 0, a, 2a or 3a. The mixer uses three MULT18X18D for k1, k2 and k3,
 with its operand and product registers inside the cells (``rfe_mult18``).
 The input register of every chain (band sample, NCO word, restart and tag)
-is an ``rfe_hold``, so that synthesis keeps one copy per chain.
+is an ``rfe_hold``, so that synthesis keeps one copy per chain. For the same
+reason the output index, ``dp_count`` less 57 with its three low bits
+dropped, has a subtractor and register of its own in every chain
+(``rfe_count_index``). A merged subtractor had fed the index registers of
+chains on the far side of the die.
 
 The CIC runs six pipelined 28-bit integrators on every band sample and six
 combs on every fourth sample. The integrator clear is a register of its own
