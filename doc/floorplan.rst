@@ -456,6 +456,14 @@ The move has no timing model, so a flop inside the box of its M net can
 leave that box when its other nets gain more. ``PNR_OUTLIER_FLOPS=0`` leaves
 the move out.
 
+On release run 67 the move took 88, 92, 72 and 64 flops on seeds 1 to 4 of
+the 209, 191, 209 and 197 that it found outlying, and the others had no
+legal site in reach that saved enough. The largest gain was a reset
+synchronizer flop of band B's entry FIFO, moved from X6/Y77 to X119/Y86 on
+seed 1 (334 tiles of half-perimeter). Router1 took 1,772 to 2,190 s against
+2,317 to 3,127 s on run 62, and ``clk_dp`` rose on every seed (Full-device
+place and route of rfe_top, release run 67).
+
 6 Five FIR lanes
 ================
 
@@ -529,7 +537,7 @@ each through a flop with a constant D input placed far from its logic.
 7 Placement picture
 ===================
 
-``runs/placement-seed1.png`` shows the placement of seed 1 of release run 62.
+``runs/placement-seed1.png`` shows the placement of seed 1 of release run 67.
 Every placed cell is a dot at its tile, drawn at 6 pixels a tile with Y0 at the
 top, and a tile takes the colour of the last cell drawn in it. The legend
 below the picture names the colours, which are given in the following table

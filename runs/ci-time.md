@@ -126,3 +126,11 @@ CI run 66 on a clean clone of commit ab65539 with an empty HOME passed,
 unit testbenches of the next commit running beside it in its first minutes.
 The longest steps were sim-short 1,342 s, model 705 s, dsp-est 692 s and
 adc-band 540 s.
+
+## CI run 67: the feed proof and the outlying flop move
+
+CI run 67 on a clean clone of commit d2c6b16 with an empty HOME passed,
+`ci: 34 passed, 0 failed`, in 21 min 34 s, beside release run 67's routing
+and simulation. The new step feed-rework (`make check-feed-rework`) took
+121 s under that load, and test-placement now runs the outlier flop cases. The
+longest steps were sim-short 1,293 s, model 845 s and dsp-est 828 s.
