@@ -99,31 +99,31 @@ figures of this RTL are in the Status table below.
 | Level correction (EST_STEP.LEVEL, K[m]) | built in RTL and model with M_REF 8; the float study fixes M_REF 12 and a 36 dB range | `tb_dp_est` checks v of every entry with LEVEL on and off; `model/level_study.py` runs D to F (known issue 48) |
 | Host calibration procedure | tool, float-model backend and datasheet built | `host/rfe_calibrate.py`, `doc/calibration.rst` (1.83 s a band at the pair-alone share), `tests/test_calibration.py` 13 passed and four planted faults, `model.calibration_runs check` 7 passed; not run on the bit-exact model or the RTL (known issue 47) |
 | 60 dB with C from the procedure under skew and corner offset, drift limits | met in the float model only (832 runs, 0 dB pair lowest 61.3 dB, mean 67.5 to 67.8 dB); RTL not run | known issue 47 |
-| Closure on four seeds with 0.3 ns of clk_dp slack | not met after three attempts: run 57 met every clock on seeds 1, 3 and 4 with 0.505 to 0.693 ns of clk_dp slack and missed clk_dp90 on seed 2; run 59 met every clock on seed 3 only; release run 62 met no seed (best clk_dp 127.37 MHz, 0.287 ns, on seed 4); HeAP's legalisation limit had to be lifted for the design to place at all | known issues 46 and 58, `runs/full-device.md` runs 56, 57, 59, 62 and 63 |
+| Closure on four seeds with 0.3 ns of clk_dp slack | not met after four attempts: release run 67, with outlying flops moved before routing and three long paths cut in the RTL, met every clock on seeds 3 and 4 with 0.792 and 0.833 ns of clk_dp slack, kept 0.279 ns on seed 2 and missed clk_dp on seed 1 (120.47 MHz); run 57 met seeds 1, 3 and 4 and missed clk_dp90 on seed 2; run 59 met seed 3 only; release run 62 met no seed; HeAP's legalisation limit had to be lifted for the design to place at all | known issues 46 and 58, `runs/full-device.md` runs 56, 57, 59, 62, 63 and 67 |
 | Resources | 55,725 LUT4 and 62,246 flip-flops in `make synth` of commit 8fbb745, two more MULT18X18D, no block RAM; the split tap set added 2,504 LUT4 and 3,171 flip-flops, and the NCO delay lines moved to LUT RAM then freed 3,040 flip-flops | `doc/budget.rst` section 5, known issue 51 |
 | Named HyperRAM part | S80KS2562 (256 Mb, 1.8 V); figures from its data sheet; `make io-timing` on the routes of run 57 passes on all four seeds (least margins 0.601, 0.585, 0.551 and 0.551 ns against 0.25 ns) | `runs/hyperram-part.md`, `runs/full-device.md` run 57, known issue 10 |
 | Synthesis move proved on every unit that it touches | met: 196 of 196 moved flops in proved units | `make prove-flop-mapping` (CI), `runs/flop-move-proof.md` |
-| CI within about 20 minutes alone | met once, not strictly alone | CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 61 (33 checks): 12 min 58 s beside place and route and two suppression runs; CI run 64 (33 checks): 12 min 54 s beside a three-core testbench job; CI run 65 with the `capture_resets` case: 17 min 9 s; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
+| CI within about 20 minutes alone | met once, not strictly alone | CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 64 (33 checks): 12 min 54 s beside a three-core testbench job; CI run 66 (33 checks): 22 min 22 s beside synthesis and unit testbenches; CI run 67 (34 checks, with `check-feed-rework`): 21 min 34 s beside release run 67; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
 
 ## Status
 
-The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM). Unless a row names another run, they come from release run 62, `make release` on a clean clone of commit 0b93ee1 with an empty HOME (`runs/full-device.md`), which passed 16 of its 17 checks and failed timing on all four seeds. Runs 57 and 59 (implementation lanes on commits 8fbb745 and 83298ae, the same RTL with earlier floorplans) and run 58 (simulation lanes on commit 3b8caaf) came before it, and run 63 placed run 62's netlist again with a higher HeAP timing weight. The commits after 0b93ee1 change documents, run records, this file and the top-level testbench (the `capture_resets` case) only; the RTL and flow are those of release run 62. CI (`.ci/run`, empty HOME) passed 33 of 33 checks on a clean clone of commit eeba47e in 12 min 54 s (CI run 64) and again with the `capture_resets` case merged (commit 0041089) in 17 min 9 s (CI run 65, `runs/ci-time.md`); the commits after those change documents, run records and this file only. The `capture_resets` case was added after release run 62 and is not in its simulation figures. Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
+The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM, three long paths cut without changing a cycle). Unless a row names another run, they come from release run 67, `make release` on a clean clone of commit 4eded9f with an empty HOME (`runs/full-device.md`), which passed 16 of its 17 checks and failed timing on seeds 1 and 2. Release run 62 (commit 0b93ee1) ran the same checks before the RTL path cuts and the move of outlying flops, runs 57 and 59 (implementation lanes on commits 8fbb745 and 83298ae) and run 58 (simulation lanes on commit 3b8caaf) came before it, and run 63 placed run 62's netlist again with a higher HeAP timing weight. The commits after 4eded9f change documents, run records and this file only. CI (`.ci/run`, empty HOME) passed 34 of 34 checks on a clean clone of commit d2c6b16 in 21 min 34 s beside release run 67 (CI run 67, `runs/ci-time.md`). Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
 
-Release run 62 gave the following verdicts (`build/release/summary.txt`).
+Release run 67 gave the following verdicts (`build/release/summary.txt`).
 
 | Check | Verdict | Figure |
 |---|---|---|
-| synth | pass | 55,725 LUT4 (66.6 %), 62,246 flip-flops (74.4 %) |
+| synth | pass | 55,873 LUT4 (66.8 %), 62,178 flip-flops (74.3 %) |
 | pins | pass | 58 port bits placed, 0 faults |
-| pnr | pass | all four seeds placed, routed and reported; HeAP 989 to 1,425 s, router1 2,317 to 3,127 s |
-| timing | FAIL | clk_dp 119.89, 122.84, 122.46 and 127.37 MHz (-0.203, -0.003, -0.028 and 0.287 ns against a 0.3 ns margin), link.clk_link 111.22 MHz on seed 3; hold met (known issue 58) |
-| crossings | pass | 2,019 routed arcs in 39 clock pairs, 0 faults; routed delays 0 faults |
-| detector | pass | spread 0.32 and 0.44 ns against 1.00 ns |
-| io-timing | pass | least margins 0.501, 0.551, 0.618 and 0.534 ns against 0.25 ns |
-| bitstream | pass | 1,513,696 bytes from seed 1, which misses clk_dp |
-| sim-gate, sim-full, sim-icarus | pass | 1, 171 and 1 passed, 0 failed |
-| coverage, coverage-bad | pass | 93.2 % of RTL lines; both bad inputs fail |
-| sim-suppression, sim-suppression-bad | pass | 7 carriers met on seed 21 in 4 s; the bad case fails 7 of 7 |
+| pnr | pass | all four seeds placed, routed and reported; HeAP 1,539 to 1,887 s beside a CI run, router1 1,772 to 2,190 s; 64 to 92 outlying flops moved a seed |
+| timing | FAIL | clk_dp 120.47, 127.24, 136.13 and 136.89 MHz (-0.163, 0.279, 0.792 and 0.833 ns against a 0.3 ns margin); every other clock met on every seed; hold met (known issue 58) |
+| crossings | pass | 2,020 routed arcs in 39 clock pairs, 0 faults; routed delays 0 faults |
+| detector | pass | spread 0.47 and 0.52 ns against 1.00 ns |
+| io-timing | pass | least margins 0.551, 0.568, 0.601 and 0.501 ns against 0.25 ns |
+| bitstream | pass | 1,512,486 bytes from seed 1, which misses clk_dp |
+| sim-gate, sim-full, sim-icarus | pass | 1, 173 and 1 passed, 0 failed |
+| coverage, coverage-bad | pass | 93.6 % of RTL lines; both bad inputs fail |
+| sim-suppression, sim-suppression-bad | pass | 7 carriers met on seed 21 in 4 s (0 dB pair lowest 65.5 dB, mean 68.9 dB); the bad case fails 7 of 7 |
 | model, model-bad | pass | 2 and 7 passed, 0 failed |
 
 `flow/untie_dsp.py` and `flow/router_arcs.py`, the router diagnostics of run 24, lie outside the build and CI; they were written at commit f093e5d for run 24 and have not been run since.
@@ -132,10 +132,10 @@ Release run 62 gave the following verdicts (`build/release/summary.txt`).
 |---|---|---|
 | Pin, bank and clock plan on the LFE5U-85F-8BG381 | met | `doc/pinout.rst`, `doc/clocking.rst`; `make pins` finds 0 faults, and ten bad LPFs each fail (`make test-pins`) |
 | Whole design packs on the final pins | met | `make pack-check` (CI) |
-| Every clock met, hold too, on all four release seeds, with 0.3 ns of clk_dp setup slack on each | not met (known issue 58). Release run 62: clk_dp 119.89, 122.84, 122.46 and 127.37 MHz on seeds 1 to 4 (-0.203, -0.003, -0.028 and 0.287 ns), link.clk_link missed on seed 3 (111.22 MHz, a framer reset flop placed 59 columns from the framer), both ADC clocks 0.623 ns or more, hold 0.327 ns or more; run 63 with HeAP timing weight 20 met two seeds with 0.14 and 0.02 ns of clk_dp slack. Run 57: seeds 1, 3 and 4 met every clock with clk_dp 131.01, 133.42 and 134.32 MHz (0.505, 0.643 and 0.693 ns of slack); seed 2 met clk_dp at 127.71 MHz (0.308 ns) but missed clk_dp90 (117.12 MHz, a quarter-phase retiming flop placed 82 tiles away). Run 59, with the quarter-phase stages fixed: seed 3 met every clock (clk_dp 130.92 MHz, 0.500 ns); seed 1 missed clk_dp (122.43 MHz), seed 2 missed clk_adc_a (120.09 MHz) and seeds 2 and 4 kept only 0.130 and 0.083 ns of clk_dp slack. Hold met on every clock of every seed of both runs (0.327 ns or more). Router1 1,168 to 2,870 s | `make timing` in runs 57, 59 and 62 (`timing: FAIL, missed on seed 2, met on seed 1, 3, 4`, `missed on seed 1, 2, 4, met on seed 3` and `missed on seed 1, 2, 3, 4`) |
-| Write pointer arrival at the start detector's samplers within 1.0 ns (review case Q1) | met on the committed seed of runs 57, 59 and 62 (run 62: spread 0.32 and 0.44 ns) | `make detector` |
-| Routed crossings within their bounds | met on seed 1 of release run 62 (2,019 routed arcs in 39 clock pairs, 0 faults) and of run 59: 2,020 routed arcs in 39 clock pairs with 0 faults, link divider detector 0.599 ns from its nearer threshold, with the device figures marked assumed (known issues 8 and 34); on seed 1 of run 57 one fault, band A's write pointer spread of 0.526 ns leaving -0.002 ns of margin if the PLL's FPHASE adds no offset | `make crossings` (`routed delays: pass, 0 faults` in run 59), `make crossings-netlist` (CI) |
-| External interface timing on the routed design | met on all four seeds of runs 57, 59 and 62 (run 62: least margins 0.501, 0.551, 0.618 and 0.534 ns) with the S80KS2562's figures (window 0.65 to 4.368 ns, enable limit 1.946 ns): the HyperRAM read has a passing calibration setting at every strobe insertion from 0 to 4 ns and tap size from 16.7 to 33.3 ps, the chosen one 0.534 ns or more from either end of its run (run 57: 0.601, 0.585, 0.551 and 0.551 ns; run 59: 0.585, 0.534, 0.551 and 0.534 ns); SPI routes 0.150 ns against 8.500 ns, IRQ_N 0.100 ns from its I/O register, DQ enables 0.813 ns against 1.946 ns; the DELAYF tap size and tap-0 delay are assumed (known issue 32) | `make io-timing` (`io_timing: pass on seed 1 2 3 4`) |
+| Every clock met, hold too, on all four release seeds, with 0.3 ns of clk_dp setup slack on each | not met (known issue 58). Release run 67: clk_dp 120.47, 127.24, 136.13 and 136.89 MHz on seeds 1 to 4 (-0.163, 0.279, 0.792 and 0.833 ns); every other clock met on every seed, link.clk_link 1.711 ns or more, both ADC clocks 1.205 ns or more; hold 0.408 ns or more; router1 1,772 to 2,190 s. Release run 62, before the move of outlying flops: clk_dp 119.89, 122.84, 122.46 and 127.37 MHz, link.clk_link missed on seed 3; run 63 with HeAP timing weight 20 met two seeds with 0.14 and 0.02 ns of clk_dp slack. Run 57: seeds 1, 3 and 4 met every clock with clk_dp 131.01, 133.42 and 134.32 MHz, seed 2 missed clk_dp90. Run 59: seed 3 met every clock | `make timing` in runs 57, 59, 62 and 67 (run 67: `timing: FAIL, missed on seed 1, 2, met on seed 3, 4`) |
+| Write pointer arrival at the start detector's samplers within 1.0 ns (review case Q1) | met on the committed seed of runs 57, 59, 62 and 67 (run 67: spread 0.47 and 0.52 ns) | `make detector` |
+| Routed crossings within their bounds | met on seed 1 of release run 67 (2,020 routed arcs in 39 clock pairs, 0 faults, link divider detector 0.612 ns from its nearer threshold), of release run 62 and of run 59, with the device figures marked assumed (known issues 8 and 34); on seed 1 of run 67 band B's write pointer spread of 0.521 ns leaves 0.681 ns of margin with FPHASE at 1/8 VCO period and 0.003 ns with no FPHASE offset; on seed 1 of run 57 one fault, band A's spread of 0.526 ns leaving -0.002 ns if the PLL's FPHASE adds no offset | `make crossings` (`routed delays: pass, 0 faults` in run 67), `make crossings-netlist` (CI) |
+| External interface timing on the routed design | met on all four seeds of runs 57, 59, 62 and 67 (run 67: least margins 0.551, 0.568, 0.601 and 0.501 ns) with the S80KS2562's figures (window 0.65 to 4.368 ns, enable limit 1.946 ns): the HyperRAM read has a passing calibration setting at every strobe insertion from 0 to 4 ns and tap size from 16.7 to 33.3 ps, the chosen one 0.501 ns or more from either end of its run (run 62: 0.501, 0.551, 0.618 and 0.534 ns; run 57: 0.601, 0.585, 0.551 and 0.551 ns); SPI routes 0.150 ns against 8.500 ns, IRQ_N 0.100 ns from its I/O register, DQ enables 0.813 ns against 1.946 ns; the DELAYF tap size and tap-0 delay are assumed (known issue 32) | `make io-timing` (`io_timing: pass on seed 1 2 3 4`) |
 | HyperRAM read calibrated at power-up over the delays that are not known | met in simulation: the signed setting (strobe or DQ delays) found and centred at every point from 0 to 4 ns of insertion at 16.7 to 33.3 ps taps (34 of 34 points on the seed 2 routes of the read-delay run, least margin 0.551 ns in the S80KS2562's window of 0.65 to 4.368 ns, 0.351 ns in the 1.05 to 3.968 ns of release 2.1), no-passing-setting case flagged, nine planted faults caught (`runs/hyperram-part.md`); tap size and DELAYF delay assumed (known issue 32) | `tb/unit/run_mem_cal.sh full`, short set in CI, `doc/interface.rst` section 4.3 |
 | Pattern from both ADC models to the link, word for word | met | top-level case `pattern` |
 | Capture of two carriers into HyperRAM and read-back over SPI at 12.5 MHz | met | top-level case `capture`; a full 921,600-sample capture by hand in `tb_capture` (Verilator, `-GLONG_CAPTURE=1`) |
@@ -145,17 +145,17 @@ Release run 62 gave the following verdicts (`build/release/summary.txt`).
 | Lost ADC clock: other band undisturbed, flags, recovery without the host | met | top-level cases `stop` and `carriers` |
 | Latency under 3 us, equal for all carriers, repeating across resets and reloads | met within each band; two bands on either side of the start detector's step differ by one sample (known issue 7) | group delay of the linear-phase chain 1,690.704 ns (band A) and 1,687.704 ns (band B), 80 band samples; first response 1,039.664 and 1,036.664 ns at the case's fixed step phase (known issue 27); every carrier of a band equal and repeated across a datapath reset, restored START records and an ADC clock stop, in case `latency`; case `band_latency` |
 | Bit-exact match with the reference model | met | top-level case `carriers` (ADC models to link pins, configuration derived from the host writes, ADC drift, a start-up and a second datapath reset, a clock gap): 7,351 of 7,351 slots, 56 of them restart slots; with the datapath reset released while both bands run (`top_carriers_dp_phase`): 7,346 of 7,346; with an estimator reset alone, a link reset and a 24-cycle clock stop: 11,738 of 11,738; with 64-slot frames: 7,319 of 7,319; `tests/run_model_tests.sh` (CI): `dp_resets` 8,027 of 8,027 over sixteen resets, `dp_boost1`, `dp_boost3`, `dp_gear_limits` and the other datapath cases |
-| 60 dB image suppression against 0.5 dB and 3 degrees, held after convergence | met on stimulus seed 21 in 4 s of bit-exact RTL, with C at zero: every tap snapshot and long window at or above 60 dB from the convergence time of its pair ratio, 0 dB pair lowest 65.5 dB and 68.9 dB in the mean against a 63 dB aim, floors 77.9 dB or more, in release run 56 and again in runs 58 and 62 with the NCO delay lines in LUT RAM, every figure equal to those of release run 51; seeds 22 to 24 were run on release 2.1 only; in the float model over 16 noise seeds and 35 s every record at or above 60 dB, 0 dB pair lowest 61.3 dB (known issue 3); with skew and unequal I and Q filters and C from the calibration, float model only (known issue 47) | `make sim-suppression` (runs 56 and 58); Reference Model Results (`runs/model-results.md`) |
+| 60 dB image suppression against 0.5 dB and 3 degrees, held after convergence | met on stimulus seed 21 in 4 s of bit-exact RTL, with C at zero: every tap snapshot and long window at or above 60 dB from the convergence time of its pair ratio, 0 dB pair lowest 65.5 dB and 68.9 dB in the mean against a 63 dB aim, floors 77.9 dB or more, in release run 56 and again in runs 58, 62 and 67 with the NCO delay lines in LUT RAM, every figure equal to those of release run 51; seeds 22 to 24 were run on release 2.1 only; in the float model over 16 noise seeds and 35 s every record at or above 60 dB, 0 dB pair lowest 61.3 dB (known issue 3); with skew and unequal I and Q filters and C from the calibration, float model only (known issue 47) | `make sim-suppression` (runs 56 and 58); Reference Model Results (`runs/model-results.md`) |
 | Adjacent-carrier rejection of at least 70 dB from 7.68 to 15.36 MHz, with the CIC | met, 80.2 dB (11.6 dB with the 32-tap filter of release 1.0) | `model/gen_coeffs.py --check`, which fails four bad coefficient files |
 | Ripple within 0.1 dB to 4.68 MHz, 110 dB from 10.68 MHz, CIC alias below -85 dBc | met, 0.064 dB, 114.7 dB and -85.7 dB | `model/gen_coeffs.py --check` |
 | Decimation chains grow by at most a tenth, within 5 multipliers and 8 block RAMs a chain | met on the netlist of commit 8fbb745: +7.0 to +7.5 % LUT4 and +9.4 % flip-flops a chain, 5 MULT18X18D and 6 DP16KD (known issue 31) | `make budget`, `doc/budget.rst` |
 | NCO spurs below -85 dBc | met, worst -114.4 dBc in RTL, the same as on the 32-tap tree | `tests/check_nco_spurs.py` |
-| 90 % of RTL lines covered | met: all testbenches cover 93.2 % of RTL lines (2,985 of 3,203) | `make coverage` (runs 58 and 62) |
-| Four-state run with no unknown control output after reset | met (1 passed, 0 failed) in runs 58 and 62; it failed in release run 56 because Icarus refused the testbench, which was put right | `make sim-icarus` |
+| 90 % of RTL lines covered | met: all testbenches cover 93.6 % of RTL lines (3,001 of 3,207) | `make coverage` (release run 67) |
+| Four-state run with no unknown control output after reset | met (1 passed, 0 failed) in runs 58, 62 and 67; it failed in release run 56 because Icarus refused the testbench, which was put right | `make sim-icarus` |
 | Smoke test on the synthesized netlist | met (pattern case, 1 passed, 0 failed) in release run 56 and run 59 | `make sim-gate` |
-| Protocol models of the tap store | met for the release 2.1 protocol (`make model`: 2 passed; `make model-bad`: 7 passed, runs 58 and 62); not extended to the split tap set (known issue 53) | `make model` |
+| Protocol models of the tap store | met for the release 2.1 protocol (`make model`: 2 passed; `make model-bad`: 7 passed, runs 58, 62 and 67); not extended to the split tap set (known issue 53) | `make model` |
 | Planted faults caught by CI | met | `tests/mutations.csv`: rows 3, 4 and 5 caught, rows 1 and 2 equivalent |
-| Bitstream packs | packs for the committed seed 1 of run 57, which met every clock (1,508,722 bytes), of run 59 (1,513,053 bytes) and of release run 62 (1,513,696 bytes), whose seed 1 misses clk_dp in both | `make bitstream` |
+| Bitstream packs | packs for the committed seed 1 of run 57, which met every clock (1,508,722 bytes), of release run 62 (1,513,696 bytes) and of release run 67 (1,512,486 bytes), whose seed 1 misses clk_dp in both | `make bitstream` |
 
 ## Release 2.1
 
@@ -337,7 +337,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 43. The level table K[m] is formed in the model by `level_table()` from its formula with M_REF = 8, the value held until the level study fixes it. It does not yet come from one generator script shared with the RTL, so the two tables agree only through the formula.
 44. EST_STEP.LEVEL resets to 1 in the register bank, but the model's configuration takes 0 when a case does not set it, so that the release 2.1 cases keep their outputs. A top-level comparison that starts from the register reset values must set LEVEL itself. `model/make_case.py` takes LEVEL from bit 15 of an EST_STEP change, but it has no testbench form for a commit, a pair clear or a snapshot, so a case must give those as model events.
 45. Points of the split tap set that the model decides, which the top-level split cases exercise only in part: a pair clear at a bank boundary F follows the publish of bank F (bank F keeps the old state and mode, bank F + 32 shows mode 1), a clear overrides a `gear_load` at the same sample and leaves the round robin alone, the banks below a restart without `keep` stay zero without C, a commit is applied at the first publish at or after its boundary (so one inside the kept banks of an estimator reset lands in the restart bank), a commit before a datapath restart moves to the restart bank of the reset span, and a snapshot at a bank that is not published is refused rather than moved to the next publish.
-46. The RTL of release 3.0 has not passed a whole release run. Release run 62 (commit 0b93ee1) ran every release check on it and passed 16 of 17, failing timing (known issue 58). Release run 56 stopped in placement, and runs 57 to 59 made the implementation and simulation lanes on earlier commits of the same RTL.
+46. The RTL of release 3.0 has not passed a whole release run. Release run 67 (commit 4eded9f) ran every release check on it and passed 16 of 17, failing timing on seeds 1 and 2 (known issue 58), as release run 62 (commit 0b93ee1) did on all four seeds. Release run 56 stopped in placement, and runs 57 to 59 made the implementation and simulation lanes on earlier commits of the same RTL.
 47. The calibration procedure (`host/rfe_calibrate.py`, Host Calibration of the Image Taps) runs only on its float-model backend, which has no decimation chain, AGC, level correction or NCO restart. There, every tap record and long window of the suppression stimulus stays at or above 60 dB from its convergence time with C from the procedure, over 13 mismatch cases (skew of 0, 10 and 50 ps and corner offset of 0, 1 and 5 %, both signs, alone and four combined) and 16 seeds (0 dB pair lowest 61.3 dB, mean 67.5 to 67.8 dB), a retune from 15 to 40 MHz holds 64.8 dB or more, and the drift limits are 1.31 ps and 0.072 % at 40 MHz to 8.04 ps and 0.285 % at 6 MHz (Reference Model Results, section Host calibration of C). The runs were 1 to 4 s long instead of 35 s, with one calibration a case. Not built or run: backends for the bit-exact model and the RTL, the 4 s RTL runs of seeds 21 to 24 with C from the procedure run on the RTL, and the other band held at 60 dB during a calibration in RTL.
 48. The level study (`model/level_study.py`, `doc/level_range.rst`, Reference Model Results section Input level range) fixes M_REF at 12: in the float model, with LEVEL 1, the convergence times and 60 dB hold on every pair ratio for pair levels from -48 to -12 dBFS at the ADC (36 dB), at both ends and at the worst points within a 6 dB step, on 16 seeds (0 dB pair held from 1.40 s, lowest 62.4 dB; LEVEL 0 misses at -33.82 dBFS with 59.3 dB). The RTL table and the bit-exact model are still built with M_REF 8, the bit-exact chain was not run over the range, and the level range section is not yet part of the datapath datasheet. The runs were 1 to 5 s long, ADC clipping is not modelled and an ideal 12-bit ADC sets the bottom of the range.
 49. NCO words and C written before one COMMIT do not switch at one frame start, as design review case M2 asks. Each NCO_FREQ write changes the configuration bundle and is sent at once, and a COMMIT comes at least 3.9 us later over SPI at 12.5 MHz, so the NCO words switch at an earlier frame start than C. The pair is cancelled with the old placement's C for the outputs between, and the top-level cases check each switch at its own frame start. The fix, holding a band's NCO words in the bundle until its commit, is not built.
@@ -349,7 +349,7 @@ Each item is a missed target, a failing or missing test, or a weakness, with its
 55. In `tb_dp_est` both carriers of pair 0 of each band get equal AGC codes, so the smaller-code select of the feed is exercised only on pair 1, and its planted fault sits on pair 1.
 56. A crossing row names a register by the net name that synthesis chose: the falling-edge STOP register of the link divider is now named after the ECLK stop net, and a second row covers that name. Any later change can move such a name again, which `make crossings-netlist` then reports as an unlisted arc.
 57. `tests/run_dsp_est_units.sh` now builds ten Verilator testbenches (nine planted faults of `tb_dp_est`, three at a time) and runs 17 more Icarus simulations, which lengthens the `dsp-est` step of CI; its time on the CI machine has not been measured.
-58. Closure on all four seeds with 0.3 ns of `clk_dp` slack is not met on the release 3.0 RTL after three attempts with different fixes. The design no longer placed at all with HeAP's limit of 10,000 attempts a cell (release run 56): the legaliser gave up on small-control-set flops of the ADC bands, and trials on the flop count, the DSP plan, the samplers and the placer settings (run 56, trials A to P) showed no single cause. With the limit lifted (commit 8fbb745) every seed places, but the legaliser then puts some such flops far from their logic. Run 57 met every clock on three seeds; run 59, with the quarter-phase stages fixed beside their samplers, on one; release run 62, with the ADC reset synchronizers fixed and the link slot copy boxed, on none, its best clk_dp being 127.37 MHz (0.287 ns) on seed 4. Each fix moved the worst path to another group: on run 62 a framer reset flop placed 59 columns from the framer (clk_link 111.22 MHz on seed 3) and long single hops of 3.3 to 4.1 ns in the band B feed and from chain 0's output count to the index holds. The worst paths are mostly route (6.2 to 6.9 of about 8.2 ns). Doubling HeAP's timing weight (run 63) met two seeds with 0.02 and 0.14 ns of clk_dp slack and was not kept. A step that acts on the cause as a whole, moving every flop whose control set is its own to the median of its loads between placement and routing, was not written. Placement also takes longer, 677 to 1,425 s of HeAP and a three-hour limit a seed.
+58. Closure on all four seeds with 0.3 ns of `clk_dp` slack is not met on the release 3.0 RTL after four attempts with different fixes. The design no longer placed at all with HeAP's limit of 10,000 attempts a cell (release run 56), and with the limit lifted (commit 8fbb745) the legaliser puts some flops of small control sets far from their logic. Run 57 met every clock on three seeds, run 59 (quarter-phase stages fixed) on one, and release run 62 (ADC reset synchronizers fixed, link slot copy boxed) on none. Release run 67 moved the outlying flops of small control sets among their nets before routing (`flow/outlier_flops.py`, 64 to 92 a seed) and cut three long paths of run 62 in the RTL. It met every clock on seeds 3 and 4 with 0.792 and 0.833 ns of clk_dp slack, kept 0.279 ns on seed 2 and missed clk_dp on seed 1 (120.47 MHz, -0.163 ns). The two worst paths left are route: on seed 1 from the capture command crossing through a capture input LUT placed towards the capture FIFO, 30 rows away, and back (8.30 ns, 7.19 ns of route), and on seed 2 from the shared datapath counter through the test path switch's 32-bit `dp_count + 4` adder (7.86 ns). Registering the capture input's FIFO write near the FIFO and comparing `dp_count` with a registered `test_target - 4` would cut them, and neither was made. Doubling HeAP's timing weight (run 63) was tried on run 62's netlist and not kept. Placement takes 989 to 1,887 s of HeAP and a three-hour limit a seed.
 59. The capture input's OVERFLOW was left unchanged by the FIFO reset mend, because its write-path reset asserts in the same instant as its FIFO's own reset. The top-level case `capture_resets` (short set) resets the write path 14 times at seeded phases, by RESET.DP and RESET.MEM in a running capture and by losses of datapath PLL lock and an oscillator stop in an armed one, and OVERFLOW stayed clear on seeds 1 to 5; a planted fault that leaves the capture input out of the memory reset is caught. The case is weaker than it looks in five ways. The armed state is reached only by resets that the testbench makes itself, because a host write cannot land in its 1.04 us in the 16-slot build, and the 64-slot build was not run. A START after a host RESET write comes about 3.8 us after the release, so a fault that only releases the capture input early is not visible at the ports and none was planted. Each seed meets one memory and one register reset. No reset meets a capture in its END or REPORT state or a read stream. No top-level case sets OVERFLOW from a FIFO that is really full.
 60. `link_resets` catches the old refused-slot count on its CI seed (3) from the first reset, but on the RTL before the mend seed 5 counted only one slot in 16 resets, so on other seeds the case is a weak check.
 61. The end of a capture after STOP is given as the slot presented about 0.1 us after the SCLK edge; the capture unit testbench measured 100 to 161 ns from that edge to the `clk_dp` edge that takes the last slot, over 16 phases, and no case checks it against a limit.

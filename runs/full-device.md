@@ -2414,3 +2414,68 @@ issue 58). A step that acts on the cause as a whole, rather than on one
 group at a time, is to move every flop whose control set is its own to the
 median of its loads after placement and before routing, in the way the
 reset driver move of release run 36 did. It was not written.
+
+## Release run 67 (commit 4eded9f), outlying flops moved before routing
+
+Two changes act on the causes that run 62 found. The RTL takes three
+groups of logic off the long paths without changing a cycle: each chain
+has its own output index subtractor and register (`rfe_count_index`), where
+yosys had merged the eight into one that fed chains 2 and 3 across the die,
+and the estimator feed registers its tap bank swap terms in the boundary's
+stage and forms a grant request without `begin_now` and the run adder.
+`make check-feed-rework` proves both against commit ab65539. The flow moves
+flops of small control sets that the legaliser left outside the nets they
+join back among them after placement (`flow/outlier_flops.py`, Floorplan
+section 5.10).
+
+`make release` ran on a clean clone of commit 4eded9f with an empty HOME,
+with synthesis taken from an identical netlist of the same inputs (stage
+key 27b9698a80b1), and a CI run beside it during its routing. A first
+start on commit 8f1ec2d was stopped in HeAP after 18 minutes, when the
+placement script's own tests found that it scored every flop once before
+any move, so two chained outliers could be swapped on stale scores. Commit
+4eded9f scores each flop again when its turn comes.
+Synthesis gave 55,873 LUT4 and 62,178 flops. HeAP took 1,539 to 1,887 s,
+the SA refinement 493 to 664 s and router1 1,772 to 2,190 s (2,317 to
+3,127 s on run 62). The move took 88, 92, 72 and 64 flops on seeds 1 to 4,
+of 209, 191, 209 and 197 found outlying, and the largest single gain was
+334 tiles of half-perimeter (a reset synchronizer flop of band B's entry
+FIFO moved from X6/Y77 to X119/Y86 on seed 1).
+
+| Seed | clk_dp MHz (setup ns) | link.clk_link MHz | clk_adc_a MHz | clk_adc_b MHz | Verdict |
+|---|---|---|---|---|---|
+| 1 | 120.47 (-0.163) | 161.11 | 167.11 | 144.26 | clk_dp missed |
+| 2 | 127.24 (0.279) | 155.69 | 151.61 | 160.75 | clk_dp short of 0.3 ns |
+| 3 | 136.13 (0.792) | 161.60 | 170.33 | 171.91 | met |
+| 4 | 136.89 (0.833) | 155.88 | 173.82 | 160.69 | met |
+
+Against run 62 every seed gained clk_dp, seeds 3 and 4 by 13.7 and 9.5
+MHz, and clk_link kept 1.7 ns or more on every seed. Hold was met on
+every clock (0.408 ns or more, 0.489 ns on the RWDS capture). The two worst
+paths left are again route:
+
+- seed 1 clk_dp, 8.30 ns of which 7.19 route, from the capture command
+  crossing's output at X71/Y75 through a LUT of the capture input at
+  X92/Y45, placed towards the capture FIFO at Y15, and back to the enable
+  of `samples` at X68/Y74 (2.54 and 2.74 ns hops),
+- seed 2 clk_dp, 7.86 ns, from the shared datapath counter at X81/Y72
+  (2.92 ns) through the 32-bit `dp_count + 4` adder of the test path
+  switch to `test_early` at X91/Y52.
+
+Neither path was the worst of run 62 on any seed. The first could be cut
+by registering the capture input's FIFO write near the FIFO, which changes
+the full flag's timing, and the second by comparing `dp_count` with a
+registered `test_target - 4`, which keeps every cycle. Neither was made.
+
+The other checks passed: crossings 2,020 routed arcs in 39 clock pairs
+with 0 faults and routed delays 0 faults, start detector spread 0.47 and
+0.52 ns against 1.00 ns, io-timing least margins 0.551, 0.568, 0.601 and
+0.501 ns with the S80KS2562's figures, the bitstream of seed 1 (1,512,486
+bytes), sim-gate, sim-full 173 of 173, sim-icarus, coverage 93.6 %, both
+bad coverage inputs failing, model 2 of 2 and model-bad 7 of 7.
+The 4 s suppression of seed 21 simulated in 2 h 34 min and passed with the
+figures of run 62 (0 dB pair lowest 65.5 dB, mean 68.9 dB, 7 carriers at or
+above 60 dB in every snapshot and window after convergence), and its bad
+case failed all 7 carriers. The whole run took 3 h 19 min.
+
+The placement picture `placement-seed1.png` now shows seed 1 of this run.
