@@ -60,7 +60,7 @@ Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every release check, in parallel lanes, after installing rumur with apt-get when it is missing and checking every other tool that the lanes call: synthesis and the pin check, place and route on four seeds side by side (committed seed 1, HeAP placer, router1, multipliers fixed per chain by `flow/floorplan.py`) with the netlist smoke test beside it, then the timing check of every clock on all four seeds (setup with the margins of `flow/clocks.csv`, and hold from the SDF of each routed seed), the crossing check, the start detector arrival check and the bitstream of the committed seed, which run even when a seed fails to route. `sim-full`, `sim-icarus`, `model`, `model-bad`, `coverage`, `coverage-bad`, `sim-suppression` and `sim-suppression-bad` run in the other lanes. The table `build/release/summary.txt` has one line a check (verdict, minutes, log and key figure), and the target fails if any check fails, leaves no key figure or does not run (`make test-release` checks this with stub checks) |
+| `make release` | every release check, in parallel lanes, after installing rumur with apt-get when it is missing and checking every other tool that the lanes call: synthesis and the pin check, place and route on four seeds side by side (committed seed 1, HeAP placer, router1, multipliers fixed per chain by `flow/floorplan.py`, outlying flops of small control sets moved before routing by `flow/outlier_flops.py`) with the netlist smoke test beside it, then the timing check of every clock on all four seeds (setup with the margins of `flow/clocks.csv`, and hold from the SDF of each routed seed), the crossing check, the start detector arrival check and the bitstream of the committed seed, which run even when a seed fails to route. `sim-full`, `sim-icarus`, `model`, `model-bad`, `coverage`, `coverage-bad`, `sim-suppression` and `sim-suppression-bad` run in the other lanes. The table `build/release/summary.txt` has one line a check (verdict, minutes, log and key figure), and the target fails if any check fails, leaves no key figure or does not run (`make test-release` checks this with stub checks) |
 | `make sim-full` | every top-level case, including the 5 ms run and the phase sweep (`tb/run.sh phase` runs the sweep alone) |
 | `make sim-suppression` | 4 s of datapath RTL at the EST_STEP reset values, image suppression of every carrier against 60 dB from the convergence time of its pair ratio, in long windows whose floor must reach 70 dB and in every tap snapshot (about 2 h 20 min with its measure); `SUPPRESSION_SEED=N` takes another stimulus seed; `make sim-suppression-bad` must fail |
 | `make placement-figures` | flops far from their logic, the distance of every reset tree register from its loads and the read capture region's occupancy, on every routed seed |
