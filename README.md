@@ -103,11 +103,11 @@ figures of this RTL are in the Status table below.
 | Resources | 55,725 LUT4 and 62,246 flip-flops in `make synth` of commit 8fbb745, two more MULT18X18D, no block RAM; the split tap set added 2,504 LUT4 and 3,171 flip-flops, and the NCO delay lines moved to LUT RAM then freed 3,040 flip-flops | `doc/budget.rst` section 5, known issue 51 |
 | Named HyperRAM part | S80KS2562 (256 Mb, 1.8 V); figures from its data sheet; `make io-timing` on the routes of run 57 passes on all four seeds (least margins 0.601, 0.585, 0.551 and 0.551 ns against 0.25 ns) | `runs/hyperram-part.md`, `runs/full-device.md` run 57, known issue 10 |
 | Synthesis move proved on every unit that it touches | met: 196 of 196 moved flops in proved units | `make prove-flop-mapping` (CI), `runs/flop-move-proof.md` |
-| CI within about 20 minutes alone | met once, not strictly alone | CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 64 (33 checks): 12 min 54 s beside a three-core testbench job; CI run 66 (33 checks): 22 min 22 s beside synthesis and unit testbenches; CI run 67 (34 checks, with `check-feed-rework`): 21 min 34 s beside release run 67; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
+| CI within about 20 minutes alone | met | CI run 68 (34 checks) alone: 16 min 2 s; CI run 55 on the eight lanes: 16 min 44 s, with other jobs ending in its first minutes; CI run 64 (33 checks): 12 min 54 s beside a three-core testbench job; CI run 66 (33 checks): 22 min 22 s beside synthesis and unit testbenches; CI run 67 (34 checks, with `check-feed-rework`): 21 min 34 s beside release run 67; CI run 52 took 33 min 25 s alone on the three-group schedule (`runs/ci-time.md`) |
 
 ## Status
 
-The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM, three long paths cut without changing a cycle). Unless a row names another run, they come from release run 67, `make release` on a clean clone of commit 4eded9f with an empty HOME (`runs/full-device.md`), which passed 16 of its 17 checks and failed timing on seeds 1 and 2. Release run 62 (commit 0b93ee1) ran the same checks before the RTL path cuts and the move of outlying flops, runs 57 and 59 (implementation lanes on commits 8fbb745 and 83298ae) and run 58 (simulation lanes on commit 3b8caaf) came before it, and run 63 placed run 62's netlist again with a higher HeAP timing weight. The commits after 4eded9f change documents, run records and this file only. CI (`.ci/run`, empty HOME) passed 34 of 34 checks on a clean clone of commit d2c6b16 in 21 min 34 s beside release run 67 (CI run 67, `runs/ci-time.md`). Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
+The figures describe the RTL of release 3.0 in progress (split tap set, FIFO reset counts and lane reload mended, NCO delay lines in LUT RAM, three long paths cut without changing a cycle). Unless a row names another run, they come from release run 67, `make release` on a clean clone of commit 4eded9f with an empty HOME (`runs/full-device.md`), which passed 16 of its 17 checks and failed timing on seeds 1 and 2. Release run 62 (commit 0b93ee1) ran the same checks before the RTL path cuts and the move of outlying flops, runs 57 and 59 (implementation lanes on commits 8fbb745 and 83298ae) and run 58 (simulation lanes on commit 3b8caaf) came before it, and run 63 placed run 62's netlist again with a higher HeAP timing weight. The commits after 4eded9f change documents, run records and this file only. CI (`.ci/run`, empty HOME) passed 34 of 34 checks on a clean clone of commit d2c6b16 in 21 min 34 s beside release run 67 (CI run 67) and on commit 32d09b2 in 16 min 2 s alone (CI run 68, `runs/ci-time.md`). Release 2.1 (commit 9f970f0, release run 51) is the last release whose checks all passed in one run.
 
 Release run 67 gave the following verdicts (`build/release/summary.txt`).
 

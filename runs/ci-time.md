@@ -134,3 +134,10 @@ CI run 67 on a clean clone of commit d2c6b16 with an empty HOME passed,
 and simulation. The new step feed-rework (`make check-feed-rework`) took
 121 s under that load, and test-placement now runs the outlier flop cases. The
 longest steps were sim-short 1,293 s, model 845 s and dsp-est 828 s.
+
+## CI run 68: the record of release run 67
+
+CI run 68 on a clean clone of commit 32d09b2 with an empty HOME passed,
+`ci: 34 passed, 0 failed`, in 16 min 2 s, with no other job on the machine.
+The longest steps were sim-short 961 s, model 566 s, dsp-est 551 s, synth
+451 s, mem-reg 449 s and adc-band 413 s.
